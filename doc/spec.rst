@@ -1,0 +1,549 @@
+Vieques-PIMC specification
+==========================
+
+Vieques-PIMC cancels passive intermodulation for the eight branches of the
+radio unit. Every branch delivers one transmit sample and one receive sample
+in each 64-cycle round of the 122.88 MHz core clock. For each transmit sample
+we form three basis terms, run them through a complex FIR whose taps belong to
+that branch, and subtract the estimate from the branch's receive sample. A
+sign-error correlator accumulates the residual against the basis history, and
+the host reads those sums and writes new coefficients over AXI4-Lite.
+
+The block is one flat macro on IHP SG13G2 with six SRAM macros. Ports,
+registers and every case where two requests meet are in ``interface.rst``.
+This document gives the arithmetic, the schedule, the memories, the clocks
+and resets, and the floorplan. The reference model in ``model/`` follows it
+bit for bit.
+
+Parameters
+----------
+
+========== ======= ===============================================
+Name       Value   Meaning
+========== ======= ===============================================
+``LANES``  3 or 4  complex MAC lanes (L), set from the first synthesis
+taps       2L      taps per term, so 6L complex products per sample
+branches   8       slot b of every round belongs to branch b
+round      64      core cycles, eight slots of 8 cycles
+ring       16      history entries per branch and term
+========== ======= ===============================================
+
+The lane count moves the size and nothing else. Each sample needs 6L
+products, which L lanes finish in six lane cycles whatever L is, so the
+throughput and the latency do not depend on it.
+
+Arithmetic
+----------
+
+Every rounding adds half and shifts right arithmetically, and every narrowing
+saturates. We write ``rshift(v, s)`` for ``(v + 2^(s-1)) >>> s`` when s > 0
+and ``v`` when s = 0, ``sat_u(v, n)`` for a clamp to [0, 2^n - 1] and
+``sat_s(v, n)`` for a clamp to [-2^(n-1), 2^(n-1) - 1]. Complex values are
+pairs (I, Q) and every operation on them acts on I and Q separately unless a
+product is written out.
+
+============== ===================================================== =========
+Quantity       Definition                                            Format
+============== ===================================================== =========
+x              transmit sample (``tx_i``, ``tx_q``)                  s16 I/Q
+p              ``sat_u((I^2 + Q^2 + 2^15) >> 16, 16)``               u16
+q              ``sat_u((p^2 + 2^15) >> 16, 16)``                     u16
+third order    ``sat_s(rshift(x * p, s3), 12)``                      s12 I/Q
+fifth order    ``sat_s(rshift(x * q, s5), 12)``                      s12 I/Q
+cross          ``sat_s(rshift(x * p_partner, sc), 12)``              s12 I/Q
+coefficient    written by the host                                   s16 I/Q
+product        basis times coefficient, exact                        s29 I/Q
+self sum S     sum of the 4L third- and fifth-order products         s34 I/Q
+cross sum C    sum of the 2L cross products                          s34 I/Q
+estimate e     ``sat_s(rshift(S + C, so), 16)``                      s16 I/Q
+corrected y    ``sat_s(r - e, 16)``, r the receive sample            s16 I/Q
+correlation    sum of sign(y) times conj(basis), saturating           s32 I/Q
+============== ===================================================== =========
+
+``x * p`` multiplies both parts of x by the unsigned p (a 16 by 16 signed
+times unsigned product of 32 bits). The basis generator uses no multiplier
+wider than 16 by 16 and the lanes none wider than 12 by 16. Since
+I^2 + Q^2 is at most 2^31, p is at most 32768 and q at most 16384, so the
+saturation of p and q never acts, but it is built and modelled.
+
+A lane product of basis b and coefficient c is
+``(bI*cI - bQ*cQ, bI*cQ + bQ*cI)``. The sums are exact, so the order in which
+the lanes add never shows.
+
+The shifts s3, s5, sc and so are 5-bit fields of ``SHIFT`` (0 to 31). They
+follow the shift-only quantisation of the letter "JPEG quantisation requires
+bit-shifts only" (section "Approximate quantisation"): every scale factor is
+a power of two, and a scale is applied by a rounding shift, never by a
+multiplier.
+
+Basis history
+-------------
+
+Branch b keeps its own sample index n, which counts the branch's accepted
+samples from zero after core reset. The basis value of term t at lag k for
+sample n is the term computed for sample n - k of the same branch, and zero
+when n - k < 0. A sample's cross value is zero when its partner's sample of
+the same round never came (see Pairing).
+
+The FIR output for sample n is
+
+  S = sum over k < 2L of ( T3[n-k] * a3[k] + T5[n-k] * a5[k] )
+
+  C = sum over k < 2L of ( X[n-k] * ac[k] )
+
+where T3, T5 and X are the branch's third-order, fifth-order and cross
+values and a3, a5, ac its coefficients in the set that the item latched.
+When an item is finished without its cross part, C = 0 (the cross values of
+the older samples are not used for that item).
+
+Items and work
+--------------
+
+An item is the work for one accepted transmit sample of one branch. When the
+sample is accepted the item latches its partner, the four shifts, its
+coefficient set (and whether the branch has committed a set yet), its
+correlation set, its sample index n and the count of older samples,
+``fill = min(n, 15)``. Lags above ``fill`` read as zero.
+
+The work of an item comes in two parts. The self part (both self terms, 4L
+products, four lane cycles) is released when the branch's own sample is
+accepted. The cross part (2L products, two lane cycles) is released when the
+later of the branch's sample and its partner's sample of the same round is
+accepted. A third kind of entry, the close marker, takes no lane cycle and
+finishes an item with C = 0.
+
+Released entries wait in a work queue of 16 entries in the order of release.
+When one acceptance releases several entries, cross parts go first, in
+ascending branch order, and the self part follows. The self sum of a branch
+waits in a per-branch register for the cross part or the close marker, and
+whichever part of an item finishes second forms the estimate.
+
+Pairing
+~~~~~~~
+
+Rounds are counted at branch 0. Every accepted sample of branch 0 starts a
+new round, and every accepted sample carries the round number at which it was
+accepted. The sample of branch b pairs with the sample of its partner a that
+carries the same round number. The partner is the one that b latched, so a
+change of ``PARTNER`` never moves an item that is already accepted.
+
+- If a has a sample of the current round when b is accepted (this includes
+  a = b), the cross value is formed at once and b's cross part is released
+  together with its self part.
+- Otherwise b's cross part is pending. When a's sample of the same round is
+  accepted, b's cross value is formed from b's stored sample and a's power,
+  and b's cross part is released.
+- A pending cross part is closed when a new round starts (before the new
+  branch-0 sample is handled), when another sample of b arrives, or 64
+  cycles after b's own acceptance edge, whichever comes first. The item
+  then gets a close marker, its cross value is zero, and ``CROSS_MISSED``
+  counts it.
+
+Partner map rule
+~~~~~~~~~~~~~~~~
+
+With any partner map that is a permutation (neighbour, reverse, pairwise and
+so on), one acceptance releases at most 8 lane cycles of work: 4 for the self
+part, 2 for its own cross part if its partner came earlier, and 2 for the
+one branch whose partner it is. A map that sends several branches to one
+partner stays correct, but an acceptance can then release up to 20 lane cycles,
+and the latency bound below holds only for permutations.
+
+Arrival rule
+~~~~~~~~~~~~
+
+The transmit chain delivers branches in slot order. The sample of slot s
+comes between cycle 8s and 8s + 4 of its round, so samples are at least four
+cycles apart and every round holds at most one sample per branch. The design
+stays correct for any order, but the latency bound assumes this rule.
+
+Latency
+~~~~~~~
+
+Latency is counted in core cycles from the edge that takes the later of an
+item's two transmit samples into the transmit port register to the edge that
+loads its corrected sample into the output register, with the receive
+sample already present and no host traffic. The budget, for an item whose
+last part starts at once:
+
+============================================================ =======
+Step                                                         Cycles
+============================================================ =======
+acceptance and release into the work queue                   1
+sequencer start and SRAM address register                    1
+SRAM read                                                    1
+lane cycles in the slot, 6 typical and 8 at most             6 to 8
+multiply, then complex add and accumulate                    2
+lane sum                                                     1
+self plus cross                                              1
+output shift, round and saturate                             1
+transfer to the west edge                                    1
+subtract, saturate, output register                          1
+total                                                        16 to 18
+============================================================ =======
+
+With the arrival rule and a permutation map, a slot never starts with more
+than 4 lane cycles of the previous slot's work outstanding (8 cycles of work
+a slot, arrivals spread by at most 4). The worst item therefore ends at
+18 + 4 = 22 cycles, inside the cap of 24. The bench measures the figure over
+the neighbour, reverse and pairwise maps with in-slot offsets.
+
+Lanes and swap streams
+----------------------
+
+The lanes multiply straight from the SRAM read stream, and tap 0 comes last
+from the basis generator's per-branch registers. In lane cycle j of a part,
+lane l multiplies the basis value of one (term, lag) by the matching
+coefficient. The tables below fix that assignment for both lane counts.
+``w_s[i]`` and ``w_c[i]`` are the history words of ring index i (see
+Memories), "lo" and "hi" their two halves, and "reg" the generator register.
+
+L = 4, self part (j = 0 to 3), with i0 = n - 7 + 2j:
+
+===== ============================ ============================
+Lane  Source                       (term, lag)
+===== ============================ ============================
+0     ``w_s[i0].lo``               (third, 7 - 2j)
+1     ``w_s[i0].hi``               (fifth, 7 - 2j)
+2     ``w_s[i0+1].lo``, reg at j=3 (third, 6 - 2j)
+3     ``w_s[i0+1].hi``, reg at j=3 (fifth, 6 - 2j)
+===== ============================ ============================
+
+L = 4, cross part:
+
+===== ===================== ============ ===================== ============
+Lane  Cycle A source        (term, lag)  Cycle B source        (term, lag)
+===== ===================== ============ ===================== ============
+0     ``w_c[n-5].lo``       (cross, 6)   reg                   (cross, 0)
+1     ``w_c[n-5].hi``       (cross, 5)   ``w_c[n-7].hi``       (cross, 7)
+2     ``w_c[n-3].lo``       (cross, 4)   ``w_c[n-1].lo``       (cross, 2)
+3     ``w_c[n-3].hi``       (cross, 3)   ``w_c[n-1].hi``       (cross, 1)
+===== ===================== ============ ===================== ============
+
+L = 3, self part:
+
+===== ============================ ============================ ============================ ============================
+Lane  j = 0                        j = 1                        j = 2                        j = 3
+===== ============================ ============================ ============================ ============================
+0     ``w_s[n-5].lo`` (third, 5)   ``w_s[n-4].hi`` (fifth, 4)   ``w_s[n-2].lo`` (third, 2)   ``w_s[n-1].hi`` (fifth, 1)
+1     ``w_s[n-5].hi`` (fifth, 5)   ``w_s[n-3].lo`` (third, 3)   ``w_s[n-2].hi`` (fifth, 2)   reg (third, 0)
+2     ``w_s[n-4].lo`` (third, 4)   ``w_s[n-3].hi`` (fifth, 3)   ``w_s[n-1].lo`` (third, 1)   reg (fifth, 0)
+===== ============================ ============================ ============================ ============================
+
+L = 3, cross part:
+
+===== ===================== ============ ===================== ============
+Lane  Cycle A source        (term, lag)  Cycle B source        (term, lag)
+===== ===================== ============ ===================== ============
+0     ``w_c[n-4].lo``       (cross, 5)   ``w_c[n-1].lo``       (cross, 2)
+1     ``w_c[n-4].hi``       (cross, 4)   ``w_c[n-1].hi``       (cross, 1)
+2     ``w_c[n-2].lo``       (cross, 3)   reg                   (cross, 0)
+===== ===================== ============ ===================== ============
+
+Each lane cycle reads at most one word from each history bank, because the
+two words of a cycle always lie in different banks (see Memories). A value
+whose lag is above the item's ``fill`` is replaced by zero at the lane
+input, and a branch that has never committed a coefficient set multiplies
+by zero coefficients.
+
+Memories
+--------
+
+============== ================================= ============================================
+Instance       Macro                             Contents
+============== ================================= ============================================
+``hist_bank0`` RM_IHPSG13_1P_256x64_c2_bm_bist   basis history, self words of even index,
+``hist_bank1`` RM_IHPSG13_1P_256x64_c2_bm_bist   cross words by bit 1 of the index
+``coef_bank0`` RM_IHPSG13_1P_256x64_c2_bm_bist   coefficients of lanes 0 and 1
+``coef_bank1`` RM_IHPSG13_1P_256x64_c2_bm_bist   coefficients of lanes 2 and 3 (lane 2 at L = 3)
+``acc_bank_i`` RM_IHPSG13_2P_512x32_c2_bm_bist   correlation I, port B reads, port A writes
+``acc_bank_q`` RM_IHPSG13_2P_512x32_c2_bm_bist   correlation Q, port B reads, port A writes
+============== ================================= ============================================
+
+Every macro sits behind ``pimc_sram_1p`` or ``pimc_sram_2p`` with A_DLY and
+B_DLY tied to 1 and the BIST pins tied off. Each read port has a capture
+register at the macro pins and a one-word skid register behind it.
+
+History words
+~~~~~~~~~~~~~
+
+A basis value packs as ``{Q[11:0], I[11:0]}``. Ring index i is the sample
+index n modulo 16.
+
+============ ========================== ============================== =======================
+Word         Bits [23:0]                Bits [47:24]                   Bank and address
+============ ========================== ============================== =======================
+``w_s[i]``   third order of index i     fifth order of index i         bank i[0], address 8b + i[3:1]
+``w_c[i]``   cross of index i - 1       cross of index i               bank i[1], address 64 + 8b + {i[3:2], i[0]}
+============ ========================== ============================== =======================
+
+Bits [63:48] are written as zero. Each branch takes 8 self and 8 cross words
+in each bank, 128 of the 256 words. Storing every cross value twice lets any
+pair of neighbouring lags be read as one word, so both parities of n fill
+the cross part's two lane cycles (for even and odd n alike).
+
+Every accepted sample writes two words. The self word is written in the
+self part's last lane cycle, into the bank that the part does not read in
+that cycle (the part reads index n - 1 and writes index n, of the other
+parity). The cross word ``w_c[n]`` is pushed into an eight-entry write
+buffer when the cross value of n is formed, or when its item is closed (with
+a zero cross value), and the buffer writes its oldest entry into any cycle in
+which that bank is free. The previous cross value of each branch is kept in
+a register to fill the low half. A lane part of sample n + 1 reads
+``w_c[n]`` no sooner than 56 cycles after it is pushed, and the buffer
+drains at least 8 words per round, so the lanes never read a word that
+is still in the buffer. The correlator reads history only while the buffer
+is empty.
+
+With every permutation and arrival spread of the rules above, the buffer
+peaks at 8 entries (the reverse map with the slot 4 to 7 samples late; the
+model's ``--buffer-sweep`` computes this). To keep it safe beyond those
+rules, the scheduler raises the stall for one cycle whenever 7 entries are
+waiting.
+
+Coefficient words
+~~~~~~~~~~~~~~~~~
+
+Lane cycle c of an item is numbered 0 to 3 for the self part and 4 (A) and
+5 (B) for the cross part. The coefficient of lane l in cycle c of branch b,
+set s, is stored in bank ``l >> 1``, address ``16b + 8s + c``, half
+``l & 1`` (bits [31:0] or [63:32], each ``{Q[15:0], I[15:0]}``). Each bank
+holds 128 words. The host addresses a coefficient by (branch, set, term,
+lag), and the core maps it to (cycle, lane) by the tables above.
+
+Correlation words
+~~~~~~~~~~~~~~~~~
+
+The accumulator of (set s, branch b, term t, lag k) is at address
+``256s + 32b + 8t + k`` in both macros, I in ``acc_bank_i`` and Q in
+``acc_bank_q``. Terms are 0 (third), 1 (fifth) and 2 (cross).
+
+Power-up contents
+~~~~~~~~~~~~~~~~~
+
+The design never depends on SRAM contents at power-up. History lags above
+``fill`` read as zero, coefficients are zero until the branch's first
+commit, and the first pass over each correlation tap after a flip (or after
+core reset) overwrites instead of adding.
+
+Coefficient sets
+----------------
+
+Every branch has two coefficient sets and an active-set bit. The host
+writes the inactive set and commits it through ``COMMIT``. The core toggles
+the active bit and sets the branch's committed bit at the edge at which it
+registers the commit, and every sample of that branch accepted from then on
+latches the new set. A write into the active set is refused with SLVERR.
+A write into the inactive set is held while an item of that branch that
+latched this set has not finished its coefficient reads (its last lane
+cycle, or its close marker, has not passed). This covers the case where the
+host commits and at once rewrites the set that was just retired.
+
+Correlator
+----------
+
+A pass is one update of the correlator with one residual. Every corrected
+sample that was paired with an estimate queues a pass (branch b, the item's
+ring index m, its ``fill``, its correlation set and the sign of the
+residual). Uncorrected samples queue none.
+
+The pass of branch b updates the three taps at lag k, where k is the
+branch's rotation counter (0 after core reset, advanced by one modulo 2L
+after every pass of that branch). It reads ``w_s[m-k]`` and ``w_c[m-k]``
+from the history banks, and takes the third-order, fifth-order and cross
+(high half of ``w_c``) values of index m - k, zero when k > fill. Each tap
+then gets one read-modify-write on the accumulators, one tap a cycle:
+
+  sI = +1 if yI >= 0 else -1,  sQ likewise
+
+  dI = sI*bI + sQ*bQ,  dQ = sQ*bI - sI*bQ
+
+  A = d on the first pass over (set, b, k) since the set was last made
+  active, else sat_s(A + d, 32)
+
+The rotation visits every tap of a branch once in 2L residuals, and a pass
+needs two history reads, so the correlator uses 16 of the 24 free history
+cycles of a round.
+
+Snapshot
+~~~~~~~~
+
+Correlation sums are double-buffered. The host writes ``SNAPSHOT``, and at
+the edge at which the core registers it, the active correlation set flips.
+Samples accepted from then on latch the new set, and their passes go to it.
+Items that latched the old set still finish into it, and ``STATUS.snap_busy``
+stays high until the last of them has retired (its pass written, or the item
+ended without a pass). The frozen set then holds exactly the passes of the
+items accepted before the flip, whatever stalls came in between. The host
+reads it through the correlation window. A tap that no pass visited since
+its set was made active reads as zero. A snapshot written while
+``snap_busy`` is high is held until it falls.
+
+Receive side
+------------
+
+An item becomes ready at the acceptance edge of its later transmit sample.
+An item closed without a cross part becomes ready at the acceptance edge of
+the sample that closed it, or at its own acceptance edge plus 64 for a
+time-out. A receive sample
+of branch b accepted at edge t pairs with b's ready item whose ready edge
+T satisfies 0 <= t - T <= 55. With the arrival rule, a branch's ready
+edges lie at least 56 cycles apart, so at most one item matches.
+
+============================================== ==============================================
+Event                                          Outcome
+============================================== ==============================================
+receive sample matches an item                 corrected with its estimate, as soon as the
+                                               estimate is present
+receive sample matches no item                 leaves uncorrected at once, ``RX_UNMATCHED``
+second receive sample in one item's window     leaves uncorrected, ``RX_OVERRUN``
+item window passes without a receive sample    estimate discarded, ``EST_EXPIRED``
+item becomes ready while an older one of the   older one discarded, ``EST_EXPIRED``
+same branch is still unpaired
+============================================== ==============================================
+
+Every receive sample gives exactly one corrected sample, and the corrected
+samples of one branch leave in receive order. Corrected samples of different
+branches can leave in any order. When several are ready in one cycle, the
+lowest branch goes first and the others wait.
+
+This rule pairs by time, not by count. A lost receive sample costs one
+expired estimate and nothing else, and a core reset or a receive stream
+that starts early leaves the first samples uncorrected instead of shifting
+the pairing by a round.
+
+Stall
+-----
+
+The scheduler ``pimc_sched`` grants every SRAM port in every cycle. It knows
+next cycle's pipeline requests one cycle early. The swap streams and the
+self-word writes have reserved cycles, the write buffer and the correlator
+use free cycles, and the host gets free cycles only. A host request that has
+waited 16 cycles gets its port in the next cycle, and the scheduler asserts
+``stall`` in that cycle. A buffer with 7 entries does the same. The stall is
+a register, copied once for each region it drives (history, coefficients,
+lanes and FIR, correlator), and each copy reaches its clock-gate enables and
+SRAM enables in the same cycle.
+
+A stalled cycle changes no pipeline register and issues no pipeline SRAM
+access. The skid register of each read port takes the word that arrives on
+a stalled edge and hands it on in the first cycle after the stall, so no
+read in flight is lost or used twice. The transmit and receive port
+registers, the acceptance logic, the basis generator, the receive pairing,
+the write buffer and the output register are never stalled. Everything that
+decides which value a sample gets (latched fields, pairing, ready edges,
+windows and snapshot sets) is decided there, so a run with other stalls
+gives the same corrected samples and correlation sums, only later.
+``STALL_COUNT`` counts stalled cycles.
+
+Clocks, resets and modes
+------------------------
+
+========== ====================== ================= =============
+Clock      Source                 Functional period Shift period
+========== ====================== ================= =============
+core_clk   port, south edge       8.138 ns          40 ns
+host_clk   port, south edge,      16.276 ns         40 ns
+           divided by two, rising
+           edges aligned
+========== ====================== ================= =============
+
+The two clocks come from one source, so host-to-core and core-to-host paths
+are timed, not synchronized. The host side holds a request (valid, write,
+address, data) in registers for the whole transfer, and the core takes it
+once on a core edge, then answers on its own registers, which the host side
+samples. Both directions use a four-phase handshake, so a request is taken
+exactly once whichever edge it lands on.
+
+Each domain has its own reset, asserted low at its port. Most registers are
+cleared asynchronously and released through ``pimc_reset_sync`` (two stages,
+asynchronous assertion, synchronous release). Registers that the other
+domain samples, and the logic that feeds them, use a reset that is
+synchronous in assertion as well as release: a two-stage synchronizer in the
+launching domain with no asynchronous clear. Such a register therefore only
+changes on an edge of its own clock, and an asynchronous reset can never
+clear half of a request while the other domain samples it.
+
+=================== ==============================================================
+Reset               Effect
+=================== ==============================================================
+``core_rst_n`` low  Core registers return to their reset values (``interface.rst``).
+                    Transmit and receive samples are ignored and ``rxc_valid`` is
+                    low. The AXI port accepts host-domain registers only, and a
+                    core-domain access already accepted ends with SLVERR.
+after core reset    The transmit input ignores samples until the first sample of
+                    branch 0, so every branch starts in the same round.
+                    ``TX_IGNORED`` counts the ignored samples.
+``host_rst_n`` low  Every AXI ready and valid is low. The core keeps running with
+                    its last configuration, which lives in the core domain.
+=================== ==============================================================
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1). Full scan uses eight chains,
+``scan_in[7:0]`` to ``scan_out[7:0]``: one chain carries the host domain and
+seven carry the core domain. In ``shift`` the clock gates are open (their
+test enable is ``scan_en``) and the resets come straight from their ports
+(``test_mode`` bypasses the synchronizers). The RTL has the scan ports with
+``scan_out`` tied low, and the flow replaces and stitches the flops.
+
+Floorplan
+---------
+
+The core is sized from 53% utilization (standard cells and macros over the
+core area) at 1.4:1, from the first full-size synthesis. The six macros
+(674,000 um2) form a column on the east edge in three facing pairs: history
+at the north, coefficients in the middle and accumulators at the south. In
+each pair the upper macro is R0 and the lower MX, so both pin edges face a
+shared channel of about 90 um that holds the capture, skid and driver
+registers and room for hold buffers.
+
+============== ============== =========== =============================
+Pair           Macro size     Pair height Column
+============== ============== =========== =============================
+history        784.5 x 118.8  327.6       north
+coefficients   784.5 x 118.8  327.6       middle
+accumulators   685.5 x 219.8  529.5       south
+============== ============== =========== =============================
+
+The column is 1,185 um of macros and channels plus the gaps between pairs,
+about 1,230 um. If the core comes out shorter, the accumulator pair turns to
+lie along the south edge at the east end. The west 55% of the core holds the
+logic: the basis generator below the transmit pins at the north, the lanes in
+the middle, the receive and corrected-sample registers in a narrow band at
+the west edge, the correlator beside the accumulator channel, and the host
+bridge near the AXI pins at the south. Signals route on Metal1 to Metal5. The
+grid uses Metal1 rails, Metal5 straps over each SRAM to cross its Metal4
+supply pins, and TopMetal1 straps, which are the block's supply pins.
+
+Clocking plan
+-------------
+
+One tree per clock, rooted near the clock pins on the south edge. The SRAM
+clock pins are clocked about 0.8 ns ahead of their channel flops, which
+covers the macros' input hold of 0.8 to 1.0 ns at the slow corner and widens
+the read path by the same amount. The port registers on the west and north
+edges are balanced near the mean arrival, since the port budgets count from
+it. The stall copies drive clock-gate enables, which are clocked earlier than
+their flops, so the stall is reported as its own path group.
+
+Departures from the plan
+------------------------
+
+Three rules differ from the architecture plan, each because a case of the
+review showed the plan's rule failing:
+
+- Cross words hold the cross values of index i - 1 and i, with the bank set
+  by bit 1 of i. With pairs of even and odd index, the two parities of n
+  needed different coefficient pairings, and one of them took three lane
+  cycles.
+- The self word is written in the self part's own last lane cycle, and only
+  cross words use the write buffer. Under the reverse map the plan's buffer
+  of four words overflowed after slot 5.
+- Receive samples pair by time against the item's ready edge, not with the
+  oldest item in flight. With the plan's rule one lost receive sample
+  shifted every later pairing by a round.
+
+The correlator reads its operands from the history banks instead of taking
+them from the swap stream of the next sample, because the residual of a
+branch whose partner comes later in the round is not known when that
+stream passes.

@@ -1,0 +1,72 @@
+# ORFS design configuration for pimc
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = pimc
+export DESIGN_NICKNAME = pimc
+export PLATFORM = ihp-sg13g2
+
+# sources from design.json
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+DESIGN_QUERY = $(shell $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/design_files.py $(DESIGN_JSON) $(1) $(PROJECT_ROOT))
+export VERILOG_FILES := $(call DESIGN_QUERY,files)
+export VERILOG_INCLUDE_DIRS := $(call DESIGN_QUERY,inc)
+export VERILOG_DEFINES := $(call DESIGN_QUERY,defines)
+export SYNTH_HDL_FRONTEND = slang
+
+# Sign-off reads the constraint files as a list, the flow as one file made from the same parts
+export PIMC_FLOW_SDC = $(WORK_HOME)/pimc_flow.sdc
+export SDC_FILE = $(PIMC_FLOW_SDC)
+
+# SRAM views, read from the kit at run time
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LOAD_ADDITIONAL_FILES = 0
+
+# corners
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8138
+export REMOVE_ABC_BUFFERS = 1
+export CLOCK_GATE_MIN_FLOPS = 4
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# floorplan
+export PIMC_UTILIZATION = 53
+export PIMC_WIDTH_TO_HEIGHT = 1.4
+export PIMC_CORE_MARGIN = 10.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/port_registers.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.62
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -1,0 +1,98 @@
+# ORFS flow for pimc: make -f flow/flow.mk place
+
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(abspath $(dir $(lastword $(MAKEFILE_LIST))))))
+WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+NUM_CORES ?= 4
+
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pimc/base
+REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pimc/base
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pimc/base
+OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/pimc/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES)
+OPENROAD_VARS = set -eo pipefail; source $(OBJECTS)/vars.sh; cd $(PROJECT_ROOT);
+
+# The flow reads one SDC made from the parts that sign-off reads as a list
+SDC_PARTS = $(addprefix $(PROJECT_ROOT)/constraints/,pimc_clocks.sdc pimc_ports.sdc pimc_scan.sdc)
+FLOW_SDC = $(WORK_HOME)/pimc_flow.sdc
+
+SYNTH_HOOKS = flow/config.mk flow/synth.tcl flow/design_files.py $(DESIGN_JSON)
+FLOORPLAN_HOOKS = flow/floorplan_size.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl \
+	flow/port_registers.tcl flow/pdn.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl
+CTS_HOOKS = flow/cts.tcl
+ROUTE_HOOKS = flow/global_route.tcl
+
+.PHONY: sdc synth floorplan place cts route final ci-place check-place check-floorplan clean
+
+sdc: $(FLOW_SDC)
+
+$(FLOW_SDC): $(SDC_PARTS)
+	mkdir -p $(WORK_HOME)
+	cat $(SDC_PARTS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A changed hook clears its stage, and ORFS then reruns that stage and all after it
+$(RESULTS)/.synth_hooks: $(addprefix $(PROJECT_ROOT)/,$(SYNTH_HOOKS))
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_*
+	touch $@
+
+$(RESULTS)/.floorplan_hooks: $(addprefix $(PROJECT_ROOT)/,$(FLOORPLAN_HOOKS))
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/2_*
+	touch $@
+
+$(RESULTS)/.place_hooks: $(addprefix $(PROJECT_ROOT)/,$(PLACE_HOOKS))
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/3_*
+	touch $@
+
+$(RESULTS)/.cts_hooks: $(addprefix $(PROJECT_ROOT)/,$(CTS_HOOKS))
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/4_*
+	touch $@
+
+$(RESULTS)/.route_hooks: $(addprefix $(PROJECT_ROOT)/,$(ROUTE_HOOKS))
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/5_*
+	touch $@
+
+synth: $(FLOW_SDC) $(RESULTS)/.synth_hooks
+	test -n "$$($(PYTHON_EXE) $(PROJECT_ROOT)/flow/design_files.py $(DESIGN_JSON) files $(PROJECT_ROOT))"
+	$(ORFS) synth
+
+floorplan: synth $(RESULTS)/.floorplan_hooks
+	$(ORFS) floorplan
+
+place: floorplan $(RESULTS)/.place_hooks
+	$(ORFS) place
+
+cts: place $(RESULTS)/.cts_hooks
+	$(ORFS) cts
+
+route: cts $(RESULTS)/.route_hooks
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# CI: through global placement, then the database checks
+ci-place: floorplan $(RESULTS)/.place_hooks
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) check-place check-floorplan
+
+$(OBJECTS)/vars.sh: $(PROJECT_ROOT)/flow/config.mk
+	$(ORFS) vars
+
+check-place: $(OBJECTS)/vars.sh
+	bash -c '$(OPENROAD_VARS) openroad -no_init -no_splash -exit flow/check_place.tcl \
+		-db $(RESULTS)/3_3_place_gp.odb -sdc $(FLOW_SDC)' 2>&1 | tee $(LOGS)/check_place.log
+
+check-floorplan: $(OBJECTS)/vars.sh
+	bash -c '$(OPENROAD_VARS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+		-floorplan $(RESULTS)/2_floorplan.odb -placed $(RESULTS)/3_3_place_gp.odb' 2>&1 | tee $(LOGS)/check_floorplan.log
+
+clean:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(FLOW_SDC)

@@ -1,0 +1,40 @@
+# Yosys synthesis for pimc, with clock gating ahead of flop mapping
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# generic synthesis, flat
+set adder_map "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
+synth -flatten -run :fine {*}$adder_map
+synth -top $::env(DESIGN_NAME) -run fine: {*}$adder_map
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Registers keep their RTL names, which the equivalence proofs and the stall group rely on
+splitnets
+rename -wire t:*DFF*
+
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Yosys turns each shared enable into one sg13g2_slgcp_1. SCE is tied low here and joined to scan_en by the scan step.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+log_cmd abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# reports
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
