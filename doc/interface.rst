@@ -53,6 +53,13 @@ Port               Dir   Width Clock     Meaning
 ``s_axi_rresp``    out   2     host      OKAY (0) or SLVERR (2)
 ================== ===== ===== ========= =====================================================
 
+Each reset is asserted asynchronously and released through two flops of
+its own clock. After ``core_rst_n`` rises, the third rising ``core_clk``
+edge is the first at which the core takes a sample or a request, and after
+``host_rst_n`` rises, the third rising ``host_clk`` edge is the first at
+which the AXI port can raise a ready. Anything presented earlier is not
+seen and not counted.
+
 A transmit sample is taken at every rising ``core_clk`` edge at which
 ``tx_valid`` is high, and likewise a receive sample with ``rx_valid``. The
 corrected sample appears on ``rxc_*`` for exactly one cycle with
