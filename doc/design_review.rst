@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was reviewed twice by reading, against the requirements, before
+design work. Each finding below came with a concrete failing case, and the
+plan or the specification was changed for each. The last column names the
+bench run (``+test=`` of ``tb/pimc_tb.sv``) or the flow run that shows the
+fix, and its state is kept in the README and in ``tb/pending`` or
+``signoff/pending`` until it passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Under the neighbour map, branch 7's sample releases items 7 and 0 in
+       one slot. With a shadow context filled from single-port banks the
+       second item ends near 30 cycles, over the cap of 24.
+     - critical
+     - No shadow context. The lanes multiply from the read stream, work
+       splits into a self part and a cross part, and the latency table
+       counts the swap reads (spec, Latency).
+     - ``latency``: neighbour, reverse and pairwise maps, even and odd
+       indices, in-slot offsets, worst figure at most 24
+   * - DR-2
+     - A stall on the edge at which a read lands either overwrites the
+       word before it or loses it to the host read in the stalled cycle.
+     - major
+     - A capture register at the macro pins and a one-word skid register
+       behind it on every read port.
+     - ``stall_offsets``: host reads at every offset of the history,
+       coefficient and correlator streams, bit-exact, with the wrappers'
+       assertions that no word is lost or used twice
+   * - DR-3
+     - A core reset released mid-round pairs branches across rounds for
+       good, and one lost receive sample shifts every later pairing.
+     - critical
+     - Rounds counted at branch 0, samples ignored after reset until
+       branch 0, and receive samples paired by time against the item's
+       ready edge (spec, Receive side).
+     - ``core_reset`` (release at every offset of a round, receive stream
+       two rounds early) and ``rx_faults`` (one sample dropped)
+   * - DR-4
+     - The host commits set B and at once rewrites set A while a queued
+       item of that branch still reads A.
+     - major
+     - Sets latched at acceptance, commit effective at a fixed core edge,
+       and a write into a set in use held until its readers are done.
+     - ``commit`` (branch 0, every cycle of a round) and ``stalls_a``
+   * - DR-5
+     - An output-shift write or a snapshot took effect at a point that
+       depended on earlier stalls, so two runs with different stalls
+       disagreed.
+     - major
+     - Every such decision is taken in logic that never stalls, and
+       latched into the item (spec, Stall and Snapshot).
+     - ``stalls_a`` and ``stalls_b``: same stimulus, two stall seeds, both
+       bit-exact against the model
+   * - DR-6
+     - ``host_rst_n`` falls near the core edge during a held configuration
+       write, and the core takes a valid with half the data cleared.
+     - major
+     - Registers that the other domain samples take a fully synchronous
+       reset (spec, Clocks, resets and modes).
+     - crossings check with the reset scheme, and a gate-level run that
+       steps the host reset across the core edge (first full pass; not run
+       yet)
+   * - DR-7
+     - Macro input hold of 0.8 to 1.0 ns at the slow corner fails against
+       flops at the pins, and repair at one corner leaves the other.
+     - major
+     - Macros clocked about 0.8 ns ahead of their channel flops, repair
+       with both corners loaded, room for hold cells in the channels.
+     - sign-off timing, hold at func/slow and func/fast on the SRAM input
+       pins (first full pass; not run yet)
+   * - DR-8
+     - The area estimate ignored the scan flop size and counted 2,500
+       shadow-context flops.
+     - minor
+     - Shadow contexts removed, outline and lane count taken from the
+       first full-size synthesis.
+     - first synthesis report in ``runs/`` and the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The synchronized host reset still asserts asynchronously, so a held
+       request can change inside the core's setup window, and the core
+       reset can clear response registers between host edges.
+     - major
+     - A reset that is synchronous in assertion and release, from a
+       two-flop synchronizer in the launching domain, on every crossing
+       register and the logic that feeds it, in both directions.
+     - ``host_reset`` and ``core_reset`` in RTL, and the DR-6 gate-level
+       run
+   * - R2-2
+     - With pairing by oldest item, one missing receive sample lets
+       estimate n pair with receive sample n + 1, and every later sample
+       takes the previous round's estimate.
+     - critical
+     - Pairing by time against the ready edge, window 0 to 55 cycles.
+     - ``rx_faults``
+   * - R2-3
+     - Under the reverse map slots 4 to 7 keep the lanes busy for 32
+       cycles and produce 12 history words for a buffer of four.
+     - critical
+     - Self words written in the self part's own last cycle, cross words
+       alone through a buffer of eight, a stall at seven entries, and the
+       depth checked over every permutation map.
+     - ``latency`` (reverse map) and the model's buffer sweep
+   * - R2-4
+     - With cross values stored in even-odd pairs, the two parities of n
+       need different coefficient pairings, so one takes three lane cycles
+       and the latency grows by two a slot.
+     - critical
+     - Each cross word holds the values of index i - 1 and i, in the bank
+       given by bit 1 of i.
+     - ``latency`` at even and odd indices, both lane counts
+   * - R2-5
+     - A partner sample that never comes leaves the item oldest in flight
+       for good, blocks the branch's receive samples and holds the host's
+       coefficient write forever.
+     - major
+     - A pending cross part closes at a new round, a repeat sample of the
+       branch, or 64 cycles after the item's own sample, with a zero cross
+       sum and a count.
+     - ``config`` (transmit chain stops after branch 2 and restarts at
+       branch 0)
