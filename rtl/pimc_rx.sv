@@ -1,0 +1,429 @@
+// Receive side. Each branch keeps its ready item and pairs a receive sample with it when the
+// sample comes 0 to 55 cycles after the item's ready edge. The branch's one holding entry keeps
+// whichever came first, the estimate or the sample, and then the corrected sample until the output
+// register takes it, lowest branch first. A sample that finds its branch's entry taken waits in
+// one shared overflow entry behind it. Each corrected sample hands a pass to the correlator.
+
+module pimc_rx (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        rx_valid,
+    input  logic [ 2:0] rx_branch,
+    input  logic [15:0] rx_i,
+    input  logic [15:0] rx_q,
+    output logic        rxc_valid,
+    output logic [ 2:0] rxc_branch,
+    output logic [15:0] rxc_i,
+    output logic [15:0] rxc_q,
+
+    input  logic        ready_valid,
+    input  logic [ 2:0] ready_branch,
+    input  logic [ 1:0] ready_seq,
+    input  logic [ 3:0] ready_index,
+    input  logic [ 3:0] ready_fill,
+    input  logic        ready_corr_set,
+
+    input  logic        est_valid,
+    input  logic [ 2:0] est_branch,
+    input  logic [ 1:0] est_seq,
+    input  logic [15:0] est_i,
+    input  logic [15:0] est_q,
+
+    output logic        pass_valid,
+    output logic [ 2:0] pass_branch,
+    output logic [ 3:0] pass_index,
+    output logic [ 3:0] pass_fill,
+    output logic        pass_set,
+    output logic        pass_sign_i,
+    output logic        pass_sign_q,
+    output logic [ 3:0] item_end_count0,
+    output logic [ 3:0] item_end_count1,
+
+    output logic        rx_unmatched_pulse,
+    output logic        rx_overrun_pulse,
+    output logic [ 3:0] est_expired_count
+);
+
+  localparam int Branches = 8;
+  localparam logic [5:0] WindowLast = 6'd55;
+
+  // what a holding entry keeps
+  localparam logic [1:0] HoldEmpty = 2'd0;
+  localparam logic [1:0] HoldEstimate = 2'd1;
+  localparam logic [1:0] HoldRaw = 2'd2;
+  localparam logic [1:0] HoldFinal = 2'd3;
+
+  function automatic logic [15:0] subtract_saturate(input logic [15:0] minuend, input logic [15:0] subtrahend);
+    logic [16:0] difference;
+    difference = {minuend[15], minuend} - {subtrahend[15], subtrahend};
+    if (difference[16] != difference[15]) begin
+      return difference[16] ? 16'h8000 : 16'h7FFF;
+    end
+    return difference[15:0];
+  endfunction
+
+  function automatic logic [3:0] count_ones(input logic [Branches-1:0] bits);
+    logic [3:0] total;
+    total = '0;
+    for (int b = 0; b < Branches; b++) begin
+      total = total + {3'd0, bits[b]};
+    end
+    return total;
+  endfunction
+
+  // Port and transfer registers
+
+  // The receive port register takes the pins with no logic in front, for the west-edge budget.
+  logic        rx_port_valid;
+  logic [ 2:0] rx_port_branch;
+  logic [31:0] rx_port_data;
+
+  // One stage behind the port so that a sample and a ready pulse of the same edge meet.
+  logic        rx_take_valid;
+  logic [ 2:0] rx_take_branch;
+  logic [31:0] rx_take_data;
+
+  logic        est_take_valid;
+  logic [ 2:0] est_take_branch;
+  logic [ 1:0] est_take_seq;
+  logic [31:0] est_take_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_port_valid <= 1'b0;
+      rx_port_branch <= '0;
+      rx_port_data <= '0;
+      rx_take_valid <= 1'b0;
+      rx_take_branch <= '0;
+      rx_take_data <= '0;
+      est_take_valid <= 1'b0;
+      est_take_branch <= '0;
+      est_take_seq <= '0;
+      est_take_data <= '0;
+    end else begin
+      rx_port_valid <= rx_valid;
+      rx_port_branch <= rx_branch;
+      rx_port_data <= {rx_q, rx_i};
+      rx_take_valid <= rx_port_valid;
+      rx_take_branch <= rx_port_branch;
+      rx_take_data <= rx_port_data;
+      est_take_valid <= est_valid;
+      est_take_branch <= est_branch;
+      est_take_seq <= est_seq;
+      est_take_data <= {est_q, est_i};
+    end
+  end
+
+  // Per-branch state
+
+  logic [Branches-1:0]            item_valid;
+  logic [Branches-1:0]            item_paired;
+  logic [Branches-1:0]            item_est_seen;
+  logic [Branches-1:0][1:0]       item_seq;
+  logic [Branches-1:0][3:0]       item_index;
+  logic [Branches-1:0][3:0]       item_fill;
+  logic [Branches-1:0]            item_set;
+  logic [Branches-1:0][5:0]       item_age;
+
+  logic [Branches-1:0][1:0]       hold_kind;
+  logic [Branches-1:0][1:0]       hold_seq;
+  logic [Branches-1:0][31:0]      hold_data;
+
+  logic                           spill_valid;
+  logic                           spill_behind;
+  logic [2:0]                     spill_branch;
+  logic [31:0]                    spill_data;
+
+  logic [Branches-1:0]            pass_pending;
+  logic [Branches-1:0][1:0]       pass_pending_sign;
+
+  // Shared subtractors
+
+  // A sample meets the estimate waiting in its branch's entry, or one in the transfer register.
+  logic        rx_hold_estimate;
+  logic [31:0] rx_est_data;
+  logic [31:0] rx_corrected;
+
+  assign rx_hold_estimate = hold_kind[rx_take_branch] == HoldEstimate;
+  assign rx_est_data = rx_hold_estimate ? hold_data[rx_take_branch] : est_take_data;
+  assign rx_corrected = {subtract_saturate(rx_take_data[31:16], rx_est_data[31:16]),
+                         subtract_saturate(rx_take_data[15:0], rx_est_data[15:0])};
+
+  // An estimate completes the raw sample of its item.
+  logic        est_raw;
+  logic [31:0] est_corrected;
+
+  assign est_raw = hold_kind[est_take_branch] == HoldRaw && hold_seq[est_take_branch] == est_take_seq;
+  assign est_corrected = {subtract_saturate(hold_data[est_take_branch][31:16], est_take_data[31:16]),
+                          subtract_saturate(hold_data[est_take_branch][15:0], est_take_data[15:0])};
+
+  // Per-branch step
+
+  logic [Branches-1:0]       next_item_valid;
+  logic [Branches-1:0]       next_item_paired;
+  logic [Branches-1:0]       next_item_est_seen;
+  logic [Branches-1:0][1:0]  next_item_seq;
+  logic [Branches-1:0]       next_item_set;
+  logic [Branches-1:0][5:0]  next_item_age;
+  logic [Branches-1:0][1:0]  step_kind;
+  logic [Branches-1:0][1:0]  step_seq;
+  logic [Branches-1:0][31:0] step_data;
+  logic [Branches-1:0]       step_expired;
+  logic [Branches-1:0]       step_lost;
+  logic [Branches-1:0]       step_unmatched;
+  logic [Branches-1:0]       step_overrun;
+  logic [Branches-1:0]       step_spill;
+  logic [Branches-1:0]       step_spill_corrected;
+  logic [Branches-1:0]       step_pass;
+  logic [Branches-1:0][1:0]  step_pass_sign;
+  logic [Branches-1:0]       hold_ready;
+
+  for (genvar b = 0; b < Branches; b++) begin : g_branch
+    logic ready_hit;
+    logic rx_hit;
+    logic est_hit;
+    logic old_unpaired;
+    logic matched;
+    logic expiring;
+    logic hold_free;
+    logic rx_convert;
+    logic est_now;
+    logic est_missed;
+    logic est_convert;
+    logic est_store;
+    logic rx_store;
+
+    assign ready_hit = ready_valid && ready_branch == 3'(b);
+    assign rx_hit = rx_take_valid && rx_take_branch == 3'(b);
+    assign est_hit = est_take_valid && est_take_branch == 3'(b);
+    assign old_unpaired = item_valid[b] && !item_paired[b];
+
+    // the ready item, replaced by a new one
+    assign next_item_seq[b] = ready_hit ? ready_seq : item_seq[b];
+    assign next_item_set[b] = ready_hit ? ready_corr_set : item_set[b];
+    assign next_item_age[b] = ready_hit ? 6'd1 : item_age[b] + 6'd1;
+
+    // receive sample against the new or the current item
+    assign matched = rx_hit && (ready_hit || old_unpaired);
+    assign step_unmatched[b] = rx_hit && !ready_hit && !item_valid[b];
+    assign step_overrun[b] = rx_hit && !ready_hit && item_valid[b] && item_paired[b];
+    assign next_item_paired[b] = ready_hit ? matched : item_paired[b] || matched;
+
+    // the window closes after a difference of 55 cycles
+    assign expiring = !ready_hit && item_valid[b] && item_age[b] == WindowLast;
+    assign next_item_valid[b] = ready_hit || (item_valid[b] && !expiring);
+    assign step_expired[b] = old_unpaired && (ready_hit || (expiring && !matched));
+
+    // A new item never meets its estimate in its ready cycle, so an estimate here is the current item's.
+    assign next_item_est_seen[b] = !ready_hit && (item_est_seen[b] || (est_hit && est_take_seq == item_seq[b]));
+
+    // The waiting estimate belongs to the current item and goes when that item ends unpaired.
+    assign hold_free = hold_kind[b] == HoldEmpty || (hold_kind[b] == HoldEstimate && step_expired[b]);
+    assign rx_convert = matched && !ready_hit && hold_kind[b] == HoldEstimate;
+    assign est_now = matched && !rx_convert && est_hit && est_take_seq == next_item_seq[b];
+    assign est_missed = matched && !ready_hit && !rx_convert && !est_now && item_est_seen[b];
+    assign est_convert = est_hit && est_raw;
+    assign est_store = est_hit && !est_convert && !est_now && next_item_valid[b] && !next_item_paired[b]
+                       && !expiring && est_take_seq == next_item_seq[b] && hold_kind[b] == HoldEmpty;
+    assign rx_store = rx_hit && !rx_convert && hold_free;
+
+    // Past the arrival rule a sample can find its entry taken, and it then waits in the spill entry.
+    assign step_spill[b] = rx_hit && !rx_convert && !hold_free;
+    assign step_spill_corrected[b] = step_spill[b] && est_now;
+    assign step_lost[b] = (matched && !hold_free && !est_now) || est_missed;
+
+    always_comb begin
+      step_kind[b] = hold_kind[b];
+      step_seq[b] = hold_seq[b];
+      step_data[b] = hold_data[b];
+      if (hold_kind[b] == HoldEstimate && step_expired[b]) begin
+        step_kind[b] = HoldEmpty;
+      end
+      if (rx_convert || (rx_store && est_now)) begin
+        step_kind[b] = HoldFinal;
+        step_data[b] = rx_corrected;
+      end else if (rx_store) begin
+        step_kind[b] = (matched && !est_missed) ? HoldRaw : HoldFinal;
+        step_seq[b] = next_item_seq[b];
+        step_data[b] = rx_take_data;
+      end else if (est_convert) begin
+        step_kind[b] = HoldFinal;
+        step_data[b] = est_corrected;
+      end else if (est_store) begin
+        step_kind[b] = HoldEstimate;
+        step_seq[b] = est_take_seq;
+        step_data[b] = est_take_data;
+      end
+    end
+
+    assign step_pass[b] = rx_convert || (est_now && (rx_store || step_spill[b])) || est_convert;
+    assign step_pass_sign[b] = est_convert ? {est_corrected[31], est_corrected[15]}
+                                           : {rx_corrected[31], rx_corrected[15]};
+    assign hold_ready[b] = step_kind[b] == HoldFinal;
+  end
+
+  // Output arbitration, lowest branch first
+
+  // The spill entry goes ahead of its branch's entry once the entry it waited behind has left.
+  logic                spill_first;
+  logic [Branches-1:0] candidate;
+  logic [Branches-1:0] winner;
+  logic [2:0]          winner_branch;
+  logic                winner_spill;
+
+  assign spill_first = spill_valid && !spill_behind;
+
+  always_comb begin
+    candidate = hold_ready;
+    if (spill_first) begin
+      candidate[spill_branch] = 1'b1;
+    end
+    winner = '0;
+    winner_branch = '0;
+    for (int b = Branches - 1; b >= 0; b--) begin
+      if (candidate[b]) begin
+        winner = '0;
+        winner[b] = 1'b1;
+        winner_branch = 3'(b);
+      end
+    end
+  end
+
+  assign winner_spill = spill_first && spill_branch == winner_branch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rxc_valid <= 1'b0;
+      rxc_branch <= '0;
+      rxc_i <= '0;
+      rxc_q <= '0;
+    end else begin
+      rxc_valid <= candidate != '0;
+      rxc_branch <= winner_branch;
+      rxc_i <= winner_spill ? spill_data[15:0] : step_data[winner_branch][15:0];
+      rxc_q <= winner_spill ? spill_data[31:16] : step_data[winner_branch][31:16];
+    end
+  end
+
+  // State update
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      item_valid <= '0;
+      item_paired <= '0;
+      item_est_seen <= '0;
+      item_seq <= '0;
+      item_index <= '0;
+      item_fill <= '0;
+      item_set <= '0;
+      item_age <= '0;
+      hold_kind <= '0;
+      hold_seq <= '0;
+      hold_data <= '0;
+    end else begin
+      item_valid <= next_item_valid;
+      item_paired <= next_item_paired;
+      item_est_seen <= next_item_est_seen;
+      item_seq <= next_item_seq;
+      item_set <= next_item_set;
+      hold_seq <= step_seq;
+      hold_data <= step_data;
+      for (int b = 0; b < Branches; b++) begin
+        if (ready_valid && ready_branch == 3'(b)) begin
+          item_index[b] <= ready_index;
+          item_fill[b] <= ready_fill;
+        end
+        if (next_item_valid[b]) begin
+          item_age[b] <= next_item_age[b];
+        end
+        hold_kind[b] <= (winner[b] && !winner_spill) ? HoldEmpty : step_kind[b];
+      end
+    end
+  end
+
+  // spill entry
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spill_valid <= 1'b0;
+      spill_behind <= 1'b0;
+      spill_branch <= '0;
+      spill_data <= '0;
+    end else if (spill_valid) begin
+      if (winner_spill) begin
+        spill_valid <= 1'b0;
+      end else if (winner[spill_branch]) begin
+        spill_behind <= 1'b0;
+      end
+    end else if (step_spill != '0) begin
+      spill_valid <= 1'b1;
+      spill_behind <= 1'b1;
+      spill_branch <= rx_take_branch;
+      spill_data <= step_spill_corrected != '0 ? rx_corrected : rx_take_data;
+    end
+  end
+
+  // Passes and item ends
+
+  // A corrected sample leaves its pass here, one per cycle, lowest branch first.
+  logic [Branches-1:0] pass_grant;
+  logic [2:0]          pass_grant_branch;
+
+  always_comb begin
+    pass_grant = '0;
+    pass_grant_branch = '0;
+    for (int b = Branches - 1; b >= 0; b--) begin
+      if (pass_pending[b]) begin
+        pass_grant = '0;
+        pass_grant[b] = 1'b1;
+        pass_grant_branch = 3'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_pending <= '0;
+      pass_pending_sign <= '0;
+      pass_valid <= 1'b0;
+      pass_branch <= '0;
+      pass_index <= '0;
+      pass_fill <= '0;
+      pass_set <= 1'b0;
+      pass_sign_i <= 1'b0;
+      pass_sign_q <= 1'b0;
+    end else begin
+      pass_pending <= (pass_pending & ~pass_grant) | step_pass;
+      for (int b = 0; b < Branches; b++) begin
+        if (step_pass[b]) begin
+          pass_pending_sign[b] <= step_pass_sign[b];
+        end
+      end
+      pass_valid <= pass_pending != '0;
+      pass_branch <= pass_grant_branch;
+      pass_index <= item_index[pass_grant_branch];
+      pass_fill <= item_fill[pass_grant_branch];
+      pass_set <= item_set[pass_grant_branch];
+      pass_sign_i <= pass_pending_sign[pass_grant_branch][0];
+      pass_sign_q <= pass_pending_sign[pass_grant_branch][1];
+    end
+  end
+
+  // counter events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_unmatched_pulse <= 1'b0;
+      rx_overrun_pulse <= 1'b0;
+      est_expired_count <= '0;
+      item_end_count0 <= '0;
+      item_end_count1 <= '0;
+    end else begin
+      rx_unmatched_pulse <= step_unmatched != '0;
+      rx_overrun_pulse <= step_overrun != '0;
+      est_expired_count <= count_ones(step_expired);
+      item_end_count0 <= count_ones(step_expired & ~item_set) + count_ones(step_lost & ~next_item_set);
+      item_end_count1 <= count_ones(step_expired & item_set) + count_ones(step_lost & next_item_set);
+    end
+  end
+
+endmodule
