@@ -111,7 +111,6 @@ module pimc_host #(
     StateIdle,
     StateWriteAddress,
     StateReadAddress,
-    StateLocal,
     StateCore,
     StateWriteResponse,
     StateReadResponse
@@ -214,11 +213,11 @@ module pimc_host #(
           state_next = StateReadAddress;
         end
       end
-      StateWriteAddress, StateReadAddress: begin
-        state_next = request_core ? StateCore : StateLocal;
+      StateWriteAddress: begin
+        state_next = request_core ? StateCore : StateWriteResponse;
       end
-      StateLocal: begin
-        state_next = request_write ? StateWriteResponse : StateReadResponse;
+      StateReadAddress: begin
+        state_next = request_core ? StateCore : StateReadResponse;
       end
       StateCore: begin
         if (core_ack || !core_ready) begin
@@ -298,7 +297,7 @@ module pimc_host #(
   always_ff @(posedge host_clk or negedge host_rst_n_sync) begin
     if (!host_rst_n_sync) begin
       scratch <= '0;
-    end else if (state == StateLocal && request_write && !local_error && local_register == 2'd2) begin
+    end else if (state == StateWriteAddress && !request_core && !local_error && local_register == 2'd2) begin
       scratch <= request_wdata;
     end
   end
@@ -320,7 +319,7 @@ module pimc_host #(
       s_axi_arready <= host_srst_n && state_next == StateReadAddress;
       s_axi_bvalid <= host_srst_n && state_next == StateWriteResponse;
       s_axi_rvalid <= host_srst_n && state_next == StateReadResponse;
-      if (state == StateLocal) begin
+      if ((state == StateWriteAddress || state == StateReadAddress) && !request_core) begin
         s_axi_bresp <= local_error ? RespSlverr : RespOkay;
         s_axi_rresp <= local_error ? RespSlverr : RespOkay;
         s_axi_rdata <= local_error ? '0 : local_rdata;
