@@ -197,6 +197,7 @@ module pimc_tb;
   int      all_worst_latency = -1;
 
   int      stall_reads = 0;
+  int      queue_transfers = 0;
   int      held_responses = 0;
 
   // Errors
@@ -802,11 +803,11 @@ module pimc_tb;
                                 receive_fifo[b].size(), receive_fifo[b][0].cycle)};
       end
     end
-    if (!axi_done) begin
-      text = {text, $sformatf(" AXI event %0d of %0d not done", axi_index, axi_events.size())};
-      if (axi_index < axi_events.size()) begin
-        text = {text, $sformatf(" (stim.txt line %0d)", axi_events[axi_index].line)};
-      end
+    if (axi_index < axi_events.size()) begin
+      text = {text, $sformatf(" AXI event %0d of %0d not done (stim.txt line %0d)", axi_index, axi_events.size(),
+                              axi_events[axi_index].line)};
+    end else if (!axi_done) begin
+      text = {text, " final ID and HOST_STATUS reads not done"};
     end
     return text;
   endfunction
@@ -1086,7 +1087,9 @@ module pimc_tb;
     logic [31:0] data;
 
     what = $sformatf("stim.txt line %0d (%s %h, started at cycle %0d)", access.line, access.kind.name(), access.address, now_cycle + 1);
-    delay = next_random() % 3;
+    // Hold bready and rready back by 0, 1 or 2 host cycles in turn, so the response rules are exercised in every run
+    delay = queue_transfers % 3;
+    queue_transfers++;
     case (access.kind)
       AXI_WRITE: begin
         axi_write(access.address, access.data, delay, what, response, lost);
@@ -1197,12 +1200,12 @@ module pimc_tb;
     end
   endtask
 
-  task automatic read_startup_register(input logic [15:0] address, input string name, output logic [31:0] data);
+  task automatic read_host_register(input logic [15:0] address, input string name, output logic [31:0] data);
     int response;
     bit lost;
-    axi_read(address, 0, $sformatf("startup read of %s", name), data, response, lost);
+    axi_read(address, 0, $sformatf("read of %s", name), data, response, lost);
     if (lost || response != OKAY) begin
-      abort_run($sformatf("startup read of %s ended with %s", name, lost ? "a lost transfer" : response_name(response)));
+      abort_run($sformatf("read of %s ended with %s", name, lost ? "a lost transfer" : response_name(response)));
     end
   endtask
 
@@ -1283,19 +1286,12 @@ module pimc_tb;
       expected_counts[b] = 0;
     end
 
+    // Only PARAM before the zero edge, so the first events keep their cycles
     wait (released);
-    read_startup_register(ID_ADDRESS, "ID", data);
-    if (data !== ID_VALUE) begin
-      report_error($sformatf("ID reads %h, expected %h", data, ID_VALUE));
-    end
-    read_startup_register(PARAM_ADDRESS, "PARAM", data);
+    read_host_register(PARAM_ADDRESS, "PARAM", data);
     lanes = int'(data[3:0]);
     if ((lanes != 3 && lanes != 4) || int'(data[11:8]) != 2 * lanes) begin
       abort_run($sformatf("PARAM reads %h, expected LANES 3 or 4 and taps 2L", data));
-    end
-    read_startup_register(HOST_STATUS_ADDRESS, "HOST_STATUS", data);
-    if (data[0] !== 1'b1) begin
-      report_error($sformatf("HOST_STATUS reads %h after both resets, core_ready low", data));
     end
 
     directory = $sformatf("tests/cases/L%0d/%s", lanes, test_name);
@@ -1307,10 +1303,20 @@ module pimc_tb;
     running = 1'b1;
 
     run_axi_queue();
-    axi_done = 1'b1;
     while (!(now_cycle >= end_cycle && outputs_complete())) begin
       @(negedge core_clk);
     end
+
+    // Identity and core state once the case is done
+    read_host_register(ID_ADDRESS, "ID", data);
+    if (data !== ID_VALUE) begin
+      report_error($sformatf("ID reads %h, expected %h", data, ID_VALUE));
+    end
+    read_host_register(HOST_STATUS_ADDRESS, "HOST_STATUS", data);
+    if (data[0] !== core_rst_n) begin
+      report_error($sformatf("HOST_STATUS reads %h with the core %s reset", data, core_rst_n ? "out of" : "in"));
+    end
+    axi_done = 1'b1;
     repeat (DRAIN_CYCLES) begin
       @(negedge core_clk);
     end
