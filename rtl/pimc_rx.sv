@@ -231,7 +231,7 @@ module pimc_rx (
     // Past the arrival rule a sample can find its entry taken, and it then waits in the spill entry.
     assign step_spill[b] = rx_hit && !rx_convert && !hold_free;
     assign step_spill_corrected[b] = step_spill[b] && est_now;
-    assign step_lost[b] = (matched && !hold_free && !est_now) || est_missed;
+    assign step_lost[b] = (matched && !rx_convert && !hold_free && !est_now) || est_missed;
 
     always_comb begin
       step_kind[b] = hold_kind[b];
