@@ -39,6 +39,9 @@ PAIRWISE = [b ^ 1 for b in range(8)]
 SELF = list(range(8))
 ALL_BRANCHES = frozenset(range(8))
 
+# Order of the events of one edge. A register write registered on the edge
+# of a transmit sample acts on it, as interface.rst fixes, and a receive
+# sample on the ready edge of its item pairs with it (t - T = 0).
 PHASE_CRST, PHASE_WRITE, PHASE_TIMEOUT, PHASE_TX, PHASE_RX, PHASE_READ = range(6)
 ORDER_RESET, ORDER_AXI, ORDER_TX, ORDER_RX, ORDER_MARK, ORDER_END = range(6)
 
@@ -195,17 +198,20 @@ class Case:
             return
         delay = special.get("delay")
         if delay is None:
-            delay = self.rng.randint(*self.rx_delay)
+            low, high = self.rx_delay
+            delay = self.rng.randint(low, high)
             older = self.model.previous[item.branch]
             if older is not None and getattr(older, "rx_time", None) is not None:
                 if older.rx_time >= item.ready:
                     raise CaseError(f"{self.name}: receive sample of {older} comes after {item} is ready")
-                if older.ready + WINDOW >= item.ready + delay:
-                    delay = older.ready + WINDOW + 1 - item.ready
-            cycle = item.ready + delay
-            while cycle in self.rx_at:
-                cycle += 1
-            if cycle - item.ready > WINDOW:
+                # Keep out of the older item's window, where the sample
+                # would meet two items
+                low = max(low, older.ready + WINDOW + 1 - item.ready)
+                high = max(high, low)
+                delay = max(delay, low)
+            choices = [delay] + list(range(low, high + 1)) + list(range(high + 1, WINDOW + 1))
+            cycle = next((item.ready + d for d in choices if item.ready + d not in self.rx_at), None)
+            if cycle is None:
                 raise CaseError(f"{self.name}: no receive cycle free for {item}")
         else:
             cycle = item.ready + delay
@@ -499,12 +505,16 @@ def latency(lanes):
     start = align(case.axi_free + 32)
     per_map = len(LATENCY_PATTERNS)
     maps = [NEIGHBOUR, REVERSE, PAIRWISE]
-    rounds = per_map * len(maps)
-    gaps = [(per_map * m - 1, 7) for m in range(1, len(maps))]
-    effects = case.traffic(start, rounds, offsets=lambda r, s: LATENCY_PATTERNS[r % per_map][s], gaps=gaps)
+
+    # One empty round at each map change keeps a branch's ready edges 56
+    # cycles apart across the change
+    rounds = (per_map + 1) * len(maps) - 1
+    skip = {((per_map + 1) * m - 1, s) for m in range(1, len(maps)) for s in range(8)}
+    case.traffic(start, rounds, offsets=lambda r, s: LATENCY_PATTERNS[(r % (per_map + 1)) % per_map][s], skip=skip)
     case.mark(start, f"WINDOW {start} {start + ROUND * rounds - 1}")
-    for effect, mapping in zip(effects, maps[1:]):
-        case.wr(effect - EFFECT, pm.PARTNER, partner_word(mapping), strict=True)
+    for m, mapping in enumerate(maps[1:], 1):
+        empty = start + ROUND * ((per_map + 1) * m - 1)
+        case.wr(empty + 26, pm.PARTNER, partner_word(mapping), strict=True)
     case.counters(start + ROUND * (rounds + 2))
     case.finish()
     return [case]
@@ -627,7 +637,10 @@ def core_reset(lanes):
         case.crst(cycle, cycles)
         if cycles >= 3:
             case.rx(cycle + 1, 5, 1234, -1234)
+        # Receive samples of the slots whose transmit samples are ignored
         base = start + ROUND * ((first - start) // ROUND)
+        if branch0_edges(case, base, 1)[0] >= first:
+            continue
         for b in range(8):
             t = base + 8 * (b + 1) + 5
             if t >= first and t not in case.rx_at:
@@ -641,10 +654,16 @@ def core_reset(lanes):
     case.crst(held_reset, 4)
 
     for k, (cycle, cycles, first) in enumerate(plan):
-        # TX_IGNORED stops moving at the first branch-0 sample after a release
-        late = cycle - RX_CLEAR - CORE_COST
-        if k and case.axi_free <= late:
+        # TX_IGNORED and RX_UNMATCHED stop moving once the first items after
+        # a release are paired
+        late = cycle - RX_CLEAR - 2 * CORE_COST
+        if case.axi_free <= late:
             case.rd(late, pm.TX_IGNORED, strict=True)
+            case.rd(case.axi_free, pm.RX_UNMATCHED)
+        # HOST_STATUS is a host-domain read and is taken during the reset;
+        # its flag is left unchecked. A core-domain read started 12 cycles
+        # into the reset, when the host side has seen the reset, waits for
+        # the release and reads the reset value.
         if cycles == 20:
             case.rd(cycle + 2, pm.HOST_STATUS)
             case.rd(cycle + 12, pm.SHIFT)

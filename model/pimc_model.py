@@ -242,6 +242,8 @@ class Model:
         self.active = [0] * BRANCHES
         self.committed = [False] * BRANCHES
         self.corr_active = 0
+        # The visited flags of both correlation sets clear with the core, so
+        # the frozen set reads zero until a pass lands in it after a flip.
         self.visited = set()
         self.count = {name: 0 for name in COUNTERS.values()}
         self.n = [0] * BRANCHES
@@ -285,6 +287,8 @@ class Model:
         if addr == PARTNER:
             self.partner = [(data >> (3 * b)) & 7 for b in range(BRANCHES)]
             return OKAY, None
+        # Only the fields are kept. The cases write clean words, so a design
+        # that keeps all 32 bits reads back the same.
         if addr == SHIFT:
             self.shift = data & 0x1F1F1F1F
             return OKAY, None
@@ -306,6 +310,8 @@ class Model:
             if field is None:
                 return SLVERR, None
             b, cset, term, lag = field
+            # Set 0 is the active set after reset even before any commit, so
+            # a write into it is refused too.
             if cset == self.active[b]:
                 return SLVERR, None
             hold = None
@@ -322,6 +328,9 @@ class Model:
             return OKAY, hold
         return SLVERR, None
 
+    # Every item that latched the set holds a write, committed or not; this
+    # only moves the response, never a value, since items keep the
+    # coefficients they latched.
     def inflight_items(self, cycle, branch, cset):
         for item in self.items:
             if item.branch == branch and item.coef_set == cset:
@@ -394,6 +403,9 @@ class Model:
                 formed.append((other, p))
                 del self.pending[c]
         formed.sort(key=lambda entry: entry[0].branch)
+        # The cross value uses the waiting item's own latched sc and the
+        # power of the partner's sample of the same round (its latest one if
+        # a branch breaks the arrival rule and comes twice in a round).
         for other, partner_power in formed:
             other.cross = basis(other.x, partner_power, other.shifts[2])
             other.cross_state = "formed"
@@ -434,7 +446,12 @@ class Model:
         return self.finish(cycle, item)
 
     def timeout(self, cycle, item):
-        """Time-out 64 cycles after the item's own acceptance edge."""
+        """Time-out 64 cycles after the item's own acceptance edge.
+
+        The caller steps time-outs before the transmit sample of the same
+        edge, so a partner sample that lands exactly 64 cycles after the
+        item's own is too late. The spec says only "whichever comes first";
+        the cases never put a partner on that edge."""
         if self.pending.get(item.branch) is not item:
             return []
         del self.pending[item.branch]
@@ -455,6 +472,9 @@ class Model:
 
     def estimate(self, item):
         so = item.shifts[3]
+        # An uncommitted branch multiplies by zero, so its estimate is zero,
+        # its receive sample leaves as a corrected sample equal to r, and it
+        # still queues a pass.
         if not item.committed:
             return (sat_s(rshift(0, so), 16),) * 2
         total = (0, 0)
@@ -471,6 +491,10 @@ class Model:
     # Receive side
 
     def make_ready(self, cycle, item):
+        # The newest ready item of a branch replaces the older one, paired or
+        # not. An unpaired older item counts in EST_EXPIRED whether its window
+        # had passed or the new item cut it short, also when both become
+        # ready on one edge.
         b = item.branch
         older = self.current[b]
         if older is not None and not older.paired and older.retired is None:
@@ -508,6 +532,8 @@ class Model:
                 self.correlate(item, y)
                 item.retired = max(cycle, item.ready + 24) + 40
             else:
+                # A second sample in a paired item's window leaves
+                # uncorrected, counts once and queues no pass.
                 self.bump("rx_overrun")
                 out = (b, r[0], r[1], "U", -1, cycle)
         else:
@@ -527,6 +553,8 @@ class Model:
         fresh = key not in self.visited
         self.visited.add(key)
         values = [(0, 0)] * 3
+        # The rotation counter of a branch never runs ahead of its earlier
+        # samples, so k > fill cannot happen; the rule is kept as written.
         if k <= item.fill:
             m = item.n - k
             s_word = self.hist_mem[self_word_location(b, m)]
