@@ -522,7 +522,7 @@ def latency(lanes):
 
 def stalls(lanes):
     case = Case("stalls_a", lanes)
-    configure(case, PAIRWISE, shift_word(14, 10, 14, 12), {1, 6})
+    configure(case, REVERSE, shift_word(14, 10, 14, 12), {1, 6})
     case.write_set(0, 1, 0)
     start = align(case.axi_free + 32)
     first_rounds = 30
@@ -532,8 +532,10 @@ def stalls(lanes):
     case.write_set(start, 2, 1)
     case.wr_at(case.axi_free + EFFECT, pm.COMMIT, 0x04, {2})
 
-    # Branch 1 commits and at once rewrites the retired set, then takes it back
-    case.wr_at(case.axi_free + EFFECT, pm.COMMIT, 0x02, {1})
+    # Branch 1 commits just after its sample and at once rewrites the
+    # retired set, which its item, waiting for branch 6, still reads
+    edges = [c for c in sorted(case.tx_at) if case.tx_at[c] == 1 and c >= case.axi_free]
+    case.wr(edges[0], pm.COMMIT, 0x02, strict=True)
     for lag in (0, 1):
         case.wr(case.axi_free, pm.coef_address(1, 1, pm.THIRD, lag), pm.pack(case.random_x(20000), 16))
     case.wr_at(case.axi_free + EFFECT, pm.COMMIT, 0x02, {1})
