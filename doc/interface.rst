@@ -211,7 +211,7 @@ arrival rule                            would overflow it is ignored and counted
                                         ``TX_IGNORED``.
 receive samples of several branches     The lowest branch leaves first. The others wait in
 ready in one cycle                      the holding file (one entry per branch).
-history write buffer at 7 entries       One stall cycle, so the buffer drains.
+history write buffer at 11 entries      One stall cycle, so the buffer drains.
 correlator pass queue full (8 passes)   The pass is dropped, ``PASS_DROPPED`` counts it.
 ======================================= ===================================================
 

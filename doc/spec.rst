@@ -285,7 +285,7 @@ the cross part's two lane cycles (for even and odd n alike).
 Every accepted sample writes two words. The self word is written in the
 self part's last lane cycle, into the bank that the part does not read in
 that cycle (the part reads index n - 1 and writes index n, of the other
-parity). The cross word ``w_c[n]`` is pushed into an eight-entry write
+parity). The cross word ``w_c[n]`` is pushed into a twelve-entry write
 buffer when the cross value of n is formed, or when its item is closed (with
 a zero cross value), and the buffer writes its oldest entry into any cycle in
 which that bank is free. The previous cross value of each branch is kept in
@@ -296,10 +296,12 @@ is still in the buffer. The correlator reads history only while the buffer
 is empty.
 
 With every permutation and arrival spread of the rules above, the buffer
-peaks at 8 entries (the reverse map with the slot 4 to 7 samples late; the
-model's ``--buffer-sweep`` computes this). To keep it safe beyond those
-rules, the scheduler raises the stall for one cycle whenever 7 entries are
-waiting.
+peaks at 8 entries (the reverse map reaches 8 at every offset; the model's
+``--buffer-sweep`` computes this). The buffer has 12 entries, so within
+those rules it never stalls the pipeline. To keep it safe beyond them, the
+scheduler raises the stall for one cycle whenever 11 entries are waiting.
+A stall inside the rules would cost latency: with a stall at 7 entries the
+sweep found items ending at 24 cycles.
 
 Coefficient words
 ~~~~~~~~~~~~~~~~~
@@ -351,7 +353,9 @@ The pass of branch b updates the three taps at lag k, where k is the
 branch's rotation counter (0 after core reset, advanced by one modulo 2L
 after every pass of that branch). It reads ``w_s[m-k]`` and ``w_c[m-k]``
 from the history banks, and takes the third-order, fifth-order and cross
-(high half of ``w_c``) values of index m - k, zero when k > fill. Each tap
+(high half of ``w_c``) values of index m - k. The rotation counter never
+runs ahead of the branch's sample count, so these entries are always
+written and need no zero rule. Each tap
 then gets one read-modify-write on the accumulators, one tap a cycle:
 
   sI = +1 if yI >= 0 else -1,  sQ likewise
@@ -420,7 +424,7 @@ next cycle's pipeline requests one cycle early. The swap streams and the
 self-word writes have reserved cycles, the write buffer and the correlator
 use free cycles, and the host gets free cycles only. A host request that has
 waited 16 cycles gets its port in the next cycle, and the scheduler asserts
-``stall`` in that cycle. A buffer with 7 entries does the same. The stall is
+``stall`` in that cycle. A buffer with 11 entries does the same. The stall is
 a register, copied once for each region it drives (history, coefficients,
 lanes and FIR, correlator), and each copy reaches its clock-gate enables and
 SRAM enables in the same cycle.

@@ -992,6 +992,7 @@ SWEEP_PATTERNS = [
     [4, 0, 0, 4] * 2,
 ]
 SWEEP_ROUNDS = 4
+STALL_AT = 11
 FIGURES = ("buffer", "queue", "backlog", "latency")
 STALLED = ("stalled buffer", "stalled latency", "stalled stalls")
 
@@ -1002,11 +1003,11 @@ def sweep_maps(maps_and_patterns):
     worst = {}
     for lanes in (4, 3):
         schedule = pm.Schedule(lanes)
-        stalling = pm.Schedule(lanes, stall_at=7)
+        stalling = pm.Schedule(lanes, stall_at=STALL_AT)
         for mapping in maps:
             for pattern in patterns:
                 result = schedule.run(mapping, [pattern], SWEEP_ROUNDS)
-                high = result["buffer"] >= 7
+                high = result["buffer"] >= STALL_AT
                 if high:
                     stalled = stalling.run(mapping, [pattern], SWEEP_ROUNDS)
                     for figure in ("buffer", "latency", "stalls"):
@@ -1016,7 +1017,7 @@ def sweep_maps(maps_and_patterns):
                     value = result.get(figure, 0)
                     if key not in worst or value > worst[key][0]:
                         worst[key] = (value, mapping, pattern)
-                key = (lanes, "at7")
+                key = (lanes, "at_stall")
                 count, _m, _p = worst.get(key, (0, None, None))
                 worst[key] = (count + high, mapping, pattern)
     return worst
@@ -1026,7 +1027,7 @@ def merge(results):
     total = {}
     for worst in results:
         for key, entry in worst.items():
-            if key[1] == "at7":
+            if key[1] == "at_stall":
                 count = total.get(key, (0, None, None))[0]
                 total[key] = (count + entry[0], entry[1], entry[2])
             elif key not in total or entry[0] > total[key][0]:
@@ -1074,9 +1075,9 @@ def buffer_sweep():
         print(f"  worst backlog {value} lane cycles ahead of a slot's first part, map {list(mapping)}, offsets {pattern}")
         value, mapping, pattern = max((table[lanes, "latency"] for table in (total, dense, sampled)), key=lambda e: e[0])
         print(f"  worst latency bound {value} cycles (10 fixed steps plus lane cycles), map {list(mapping)}, offsets {pattern}")
-        print(f"  runs that reach 7 entries: {total[lanes, 'at7'][0]} of {len(maps) * len(SWEEP_PATTERNS)}")
+        print(f"  runs that reach {STALL_AT} entries: {total[lanes, 'at7'][0]} of {len(maps) * len(SWEEP_PATTERNS)}")
         value, mapping, pattern = total[lanes, "stalled latency"]
-        print(f"  with the stall at 7 entries: peak {total[lanes, 'stalled buffer'][0]} entries, "
+        print(f"  with the stall at {STALL_AT} entries: peak {total[lanes, 'stalled buffer'][0]} entries, "
               f"up to {total[lanes, 'stalled stalls'][0]} stall cycles in {SWEEP_ROUNDS} rounds, "
               f"worst latency bound {value} cycles, map {list(mapping)}, offsets {pattern}")
     print(f"time {time.time() - began:.1f} s")

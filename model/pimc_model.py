@@ -552,14 +552,10 @@ class Model:
         key = (cset, b, k)
         fresh = key not in self.visited
         self.visited.add(key)
-        values = [(0, 0)] * 3
-        # The rotation counter of a branch never runs ahead of its earlier
-        # samples, so k > fill cannot happen; the rule is kept as written.
-        if k <= item.fill:
-            m = item.n - k
-            s_word = self.hist_mem[self_word_location(b, m)]
-            c_word = self.hist_mem[cross_word_location(b, m)]
-            values = [unpack(s_word, 12), unpack(s_word >> 24, 12), unpack(c_word >> 24, 12)]
+        m = item.n - k
+        s_word = self.hist_mem[self_word_location(b, m)]
+        c_word = self.hist_mem[cross_word_location(b, m)]
+        values = [unpack(s_word, 12), unpack(s_word >> 24, 12), unpack(c_word >> 24, 12)]
         s_i, s_q = sign(y[0]), sign(y[1])
         for term, value in enumerate(values):
             d_i = s_i * value[0] + s_q * value[1]
