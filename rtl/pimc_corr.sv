@@ -9,6 +9,7 @@ module pimc_corr #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        stall_corr,
 
     input  logic        pass_valid,
@@ -63,9 +64,18 @@ module pimc_corr #(
     logic       sign_q;
   } pass_t;
 
+  // The fetch, update and read-modify-write registers hold still in a stalled cycle.
   logic run;
+  logic corr_clk;
 
   assign run = !stall_corr;
+
+  pimc_clock_gate u_corr_gate (
+      .clk      (clk),
+      .enable   (run),
+      .scan_en  (scan_en),
+      .gated_clk(corr_clk)
+  );
 
   // Pass queue
 
@@ -130,7 +140,7 @@ module pimc_corr #(
   assign corr_hist_addr = fetch_issued == 2'd0 ? {2'b00, fetch_branch, fetch_ring[3:1]}
                                                : {2'b01, fetch_branch, fetch_ring[3:2], fetch_ring[0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge corr_clk or negedge rst_n) begin
     if (!rst_n) begin
       rotation <= '0;
       fetch_valid <= 1'b0;
@@ -145,7 +155,7 @@ module pimc_corr #(
       fetch_received <= '0;
       fetch_self <= '0;
       fetch_cross <= '0;
-    end else if (run) begin
+    end else begin
       if (queue_pop) begin
         rotation[queue_front.branch] <= pop_lag == LagLast ? 3'd0 : pop_lag + 3'd1;
         fetch_valid <= 1'b1;
@@ -210,7 +220,7 @@ module pimc_corr #(
   assign delta_i = (update_sign_i ? -14'(basis_i) : 14'(basis_i)) + (update_sign_q ? -14'(basis_q) : 14'(basis_q));
   assign delta_q = (update_sign_q ? -14'(basis_i) : 14'(basis_i)) + (update_sign_i ? 14'(basis_q) : -14'(basis_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge corr_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       update_tap <= '0;
@@ -221,7 +231,7 @@ module pimc_corr #(
       update_sign_i <= 1'b0;
       update_sign_q <= 1'b0;
       update_basis <= '0;
-    end else if (run) begin
+    end else begin
       if (update_load) begin
         update_valid <= 1'b1;
         update_tap <= '0;
@@ -254,7 +264,7 @@ module pimc_corr #(
   logic [31:0] write_i;
   logic [31:0] write_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge corr_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         modify_valid[s] <= 1'b0;
@@ -264,7 +274,7 @@ module pimc_corr #(
         modify_fresh[s] <= 1'b0;
         modify_last[s] <= 1'b0;
       end
-    end else if (run) begin
+    end else begin
       modify_valid[0] <= update_valid;
       modify_address[0] <= {update_set, update_branch, update_tap, update_lag};
       modify_delta_i[0] <= delta_i;

@@ -9,10 +9,10 @@ module pimc_host #(
     parameter int LANES = 4
 ) (
     input  logic        host_clk,
-    input  logic        host_rst_n_sync,
+    input  logic        host_rst_n,
     input  logic        host_srst_n,
     input  logic        core_clk,
-    input  logic        core_rst_n_sync,
+    input  logic        core_rst_n,
     input  logic        core_srst_n,
 
     input  logic        s_axi_awvalid,
@@ -21,6 +21,10 @@ module pimc_host #(
     input  logic        s_axi_wvalid,
     output logic        s_axi_wready,
     input  logic [31:0] s_axi_wdata,
+    // every write is a full word
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [ 3:0] s_axi_wstrb,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic        s_axi_bvalid,
     input  logic        s_axi_bready,
     output logic [ 1:0] s_axi_bresp,
@@ -294,8 +298,8 @@ module pimc_host #(
     endcase
   end
 
-  always_ff @(posedge host_clk or negedge host_rst_n_sync) begin
-    if (!host_rst_n_sync) begin
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       scratch <= '0;
     end else if (state == StateWriteAddress && !request_core && !local_error && local_register == 2'd2) begin
       scratch <= request_wdata;
@@ -303,8 +307,8 @@ module pimc_host #(
   end
 
   // AXI outputs mirror the state, and clear at once when the host reset asserts
-  always_ff @(posedge host_clk or negedge host_rst_n_sync) begin
-    if (!host_rst_n_sync) begin
+  always_ff @(posedge host_clk or negedge host_rst_n) begin
+    if (!host_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
       s_axi_arready <= 1'b0;
@@ -470,8 +474,8 @@ module pimc_host #(
   end
 
   // configuration
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
-    if (!core_rst_n_sync) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cfg_partner <= 24'hFA_C688;
       cfg_shift3 <= '0;
       cfg_shift5 <= '0;
@@ -497,8 +501,8 @@ module pimc_host #(
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
-  always_ff @(posedge core_clk or negedge core_rst_n_sync) begin
-    if (!core_rst_n_sync) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       stall_count <= '0;
       tx_ignored_count <= '0;
       cross_missed_count <= '0;

@@ -17,12 +17,11 @@ module pimc_rx (
     output logic [15:0] rxc_i,
     output logic [15:0] rxc_q,
 
-    input  logic        ready_valid,
-    input  logic [ 2:0] ready_branch,
-    input  logic [ 1:0] ready_seq,
-    input  logic [ 3:0] ready_index,
-    input  logic [ 3:0] ready_fill,
-    input  logic        ready_corr_set,
+    input  logic [ 7:0] ready_valid,
+    input  logic [15:0] ready_seq,
+    input  logic [31:0] ready_index,
+    input  logic [31:0] ready_fill,
+    input  logic [ 7:0] ready_corr_set,
 
     input  logic        est_valid,
     input  logic [ 2:0] est_branch,
@@ -145,7 +144,7 @@ module pimc_rx (
   logic [31:0] rx_est_data;
   logic [31:0] rx_corrected;
 
-  assign rx_hold_estimate = hold_kind[rx_take_branch] == HoldEstimate;
+  assign rx_hold_estimate = hold_kind[rx_take_branch] == HoldEstimate && !ready_valid[rx_take_branch];
   assign rx_est_data = rx_hold_estimate ? hold_data[rx_take_branch] : est_take_data;
   assign rx_corrected = {subtract_saturate(rx_take_data[31:16], rx_est_data[31:16]),
                          subtract_saturate(rx_take_data[15:0], rx_est_data[15:0])};
@@ -194,14 +193,14 @@ module pimc_rx (
     logic est_store;
     logic rx_store;
 
-    assign ready_hit = ready_valid && ready_branch == 3'(b);
+    assign ready_hit = ready_valid[b];
     assign rx_hit = rx_take_valid && rx_take_branch == 3'(b);
     assign est_hit = est_take_valid && est_take_branch == 3'(b);
     assign old_unpaired = item_valid[b] && !item_paired[b];
 
     // the ready item, replaced by a new one
-    assign next_item_seq[b] = ready_hit ? ready_seq : item_seq[b];
-    assign next_item_set[b] = ready_hit ? ready_corr_set : item_set[b];
+    assign next_item_seq[b] = ready_hit ? ready_seq[2*b+:2] : item_seq[b];
+    assign next_item_set[b] = ready_hit ? ready_corr_set[b] : item_set[b];
     assign next_item_age[b] = ready_hit ? 6'd1 : item_age[b] + 6'd1;
 
     // receive sample against the new or the current item
@@ -330,9 +329,9 @@ module pimc_rx (
       hold_seq <= step_seq;
       hold_data <= step_data;
       for (int b = 0; b < Branches; b++) begin
-        if (ready_valid && ready_branch == 3'(b)) begin
-          item_index[b] <= ready_index;
-          item_fill[b] <= ready_fill;
+        if (ready_valid[b]) begin
+          item_index[b] <= ready_index[4*b+:4];
+          item_fill[b] <= ready_fill[4*b+:4];
         end
         if (next_item_valid[b]) begin
           item_age[b] <= next_item_age[b];
