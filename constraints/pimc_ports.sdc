@@ -45,5 +45,5 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 
 # Report the stall register's fan-out as its own group, since it reaches enables across the die
-set stall_registers [get_cells -filter "is_sequential == 1" *stall*]
+set stall_registers [get_cells -filter "ref_name =~ *df*" *stall*]
 group_path -name stall -from $stall_registers

@@ -9,15 +9,17 @@ export PLATFORM = ihp-sg13g2
 
 # sources from design.json
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
-DESIGN_QUERY = $(shell $(or $(PYTHON_EXE),python3) $(FLOW_DIR)/design_files.py $(DESIGN_JSON) $(1) $(PROJECT_ROOT))
-export VERILOG_FILES := $(call DESIGN_QUERY,files)
-export VERILOG_INCLUDE_DIRS := $(call DESIGN_QUERY,inc)
-export VERILOG_DEFINES := $(call DESIGN_QUERY,defines)
+DESIGN_PYTHON := $(or $(PYTHON_EXE),python3)
+export VERILOG_FILES := $(shell $(DESIGN_PYTHON) $(FLOW_DIR)/design_files.py $(DESIGN_JSON) files $(PROJECT_ROOT))
+export VERILOG_INCLUDE_DIRS := $(shell $(DESIGN_PYTHON) $(FLOW_DIR)/design_files.py $(DESIGN_JSON) inc $(PROJECT_ROOT))
+export VERILOG_DEFINES := $(shell $(DESIGN_PYTHON) $(FLOW_DIR)/design_files.py $(DESIGN_JSON) defines $(PROJECT_ROOT))
 export SYNTH_HDL_FRONTEND = slang
 
-# Sign-off reads the constraint files as a list, the flow as one file made from the same parts
+# Sign-off reads the constraint files as a list, the flow as one file made from the same parts.
+# Yosys sees only the clocks, so that a constraint change reruns no synthesis.
 export PIMC_FLOW_SDC = $(WORK_HOME)/pimc_flow.sdc
-export SDC_FILE = $(PIMC_FLOW_SDC)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pimc_clocks.sdc
+export POST_SYNTH_TCL = $(FLOW_DIR)/import.tcl
 
 # SRAM views, read from the kit at run time
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -44,21 +46,21 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # floorplan
 export PIMC_UTILIZATION = 53
 export PIMC_WIDTH_TO_HEIGHT = 1.4
-export PIMC_CORE_MARGIN = 10.08
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
+export PIMC_CORE_MARGIN = 11
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/port_registers.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export MIN_ROUTING_LAYER = Metal1
+export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.62
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

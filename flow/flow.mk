@@ -1,9 +1,12 @@
 # ORFS flow for pimc: make -f flow/flow.mk place
 
-PROJECT_ROOT := $(patsubst %/,%,$(dir $(abspath $(dir $(lastword $(MAKEFILE_LIST))))))
+FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(FLOW_MK)))))
 WORK_HOME ?= $(PROJECT_ROOT)/build/flow
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
 NUM_CORES ?= 4
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
 
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pimc/base
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pimc/base
@@ -17,14 +20,14 @@ OPENROAD_VARS = set -eo pipefail; source $(OBJECTS)/vars.sh; cd $(PROJECT_ROOT);
 SDC_PARTS = $(addprefix $(PROJECT_ROOT)/constraints/,pimc_clocks.sdc pimc_ports.sdc pimc_scan.sdc)
 FLOW_SDC = $(WORK_HOME)/pimc_flow.sdc
 
-SYNTH_HOOKS = flow/config.mk flow/synth.tcl flow/design_files.py $(DESIGN_JSON)
-FLOORPLAN_HOOKS = flow/floorplan_size.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl \
+SYNTH_HOOKS = flow/synth.tcl flow/design_files.py
+FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl \
 	flow/port_registers.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl
 CTS_HOOKS = flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl
 
-.PHONY: sdc synth floorplan place cts route final ci-place check-place check-floorplan clean
+.PHONY: sdc synth floorplan place cts route final ci-place check-place check-floorplan flow-clean
 
 sdc: $(FLOW_SDC)
 
@@ -34,9 +37,15 @@ $(FLOW_SDC): $(SDC_PARTS)
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A changed hook clears its stage, and ORFS then reruns that stage and all after it
-$(RESULTS)/.synth_hooks: $(addprefix $(PROJECT_ROOT)/,$(SYNTH_HOOKS))
+$(RESULTS)/.synth_hooks: $(addprefix $(PROJECT_ROOT)/,$(SYNTH_HOOKS)) $(DESIGN_JSON)
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_*
+	touch $@
+
+# New constraints rerun the netlist's import, where scan flops go in and the flow reads the SDC
+$(RESULTS)/.constraints: $(FLOW_SDC) $(PROJECT_ROOT)/flow/import.tcl
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 	touch $@
 
 $(RESULTS)/.floorplan_hooks: $(addprefix $(PROJECT_ROOT)/,$(FLOORPLAN_HOOKS))
@@ -59,7 +68,7 @@ $(RESULTS)/.route_hooks: $(addprefix $(PROJECT_ROOT)/,$(ROUTE_HOOKS))
 	rm -f $(RESULTS)/5_*
 	touch $@
 
-synth: $(FLOW_SDC) $(RESULTS)/.synth_hooks
+synth: $(RESULTS)/.synth_hooks $(RESULTS)/.constraints
 	test -n "$$($(PYTHON_EXE) $(PROJECT_ROOT)/flow/design_files.py $(DESIGN_JSON) files $(PROJECT_ROOT))"
 	$(ORFS) synth
 
@@ -78,21 +87,21 @@ route: cts $(RESULTS)/.route_hooks
 final: route
 	$(ORFS) finish
 
-# CI: through global placement, then the database checks
+# CI: through global placement and the scan stitch with its repair, then the database checks
 ci-place: floorplan $(RESULTS)/.place_hooks
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) check-place check-floorplan
+	$(ORFS) $(RESULTS)/3_4_place_resized.odb
+	$(MAKE) -f $(FLOW_MK) check-place check-floorplan
 
 $(OBJECTS)/vars.sh: $(PROJECT_ROOT)/flow/config.mk
 	$(ORFS) vars
 
 check-place: $(OBJECTS)/vars.sh
-	bash -c '$(OPENROAD_VARS) openroad -no_init -no_splash -exit flow/check_place.tcl \
-		-db $(RESULTS)/3_3_place_gp.odb -sdc $(FLOW_SDC)' 2>&1 | tee $(LOGS)/check_place.log
+	bash -c '$(OPENROAD_VARS) CHECK_DB=$(RESULTS)/3_4_place_resized.odb CHECK_SDC=$(FLOW_SDC) \
+		openroad -no_init -no_splash -exit flow/check_place.tcl' 2>&1 | tee $(LOGS)/check_place.log
 
 check-floorplan: $(OBJECTS)/vars.sh
-	bash -c '$(OPENROAD_VARS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-		-floorplan $(RESULTS)/2_floorplan.odb -placed $(RESULTS)/3_3_place_gp.odb' 2>&1 | tee $(LOGS)/check_floorplan.log
+	bash -c '$(OPENROAD_VARS) CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb CHECK_PLACED_DB=$(RESULTS)/3_4_place_resized.odb \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl' 2>&1 | tee $(LOGS)/check_floorplan.log
 
-clean:
+flow-clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(FLOW_SDC)

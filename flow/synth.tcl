@@ -14,7 +14,7 @@ opt -purge
 
 # Registers keep their RTL names, which the equivalence proofs and the stall group rely on
 splitnets
-rename -wire t:*DFF*
+yosys rename -wire t:*DFF*
 
 techmap -map $::env(LATCH_MAP_FILE)
 

@@ -1,0 +1,56 @@
+# Core outline from the synthesized area, scan flops included
+
+# ABC's buffers go before the area is counted
+remove_buffers
+
+# cell and macro area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {[string match "sg13g2_sdf*" [$master getName]]} {
+      incr flop_count
+    }
+  }
+}
+
+# Width and height follow from the utilization and the width-to-height ratio, rounded up to whole sites and rows
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set utilization [expr {$::env(PIMC_UTILIZATION) / 100.0}]
+set ratio $::env(PIMC_WIDTH_TO_HEIGHT)
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $ratio) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $ratio / $site_width) * $site_width}]
+set margin_x [expr {ceil($::env(PIMC_CORE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(PIMC_CORE_MARGIN) / $row_height) * $row_height}]
+
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
+
+# record
+set record [open $::env(REPORTS_DIR)/floorplan_size.txt w]
+puts $record "cells $cell_count"
+puts $record "scan_flops $flop_count"
+puts $record [format "cell_area_um2 %.0f" $cell_area]
+puts $record [format "macro_area_um2 %.0f" $macro_area]
+puts $record [format "utilization_target %.2f" $utilization]
+puts $record [format "core_um %.2f %.2f" $core_width $core_height]
+puts $record "core_area $::env(CORE_AREA)"
+puts $record "die_area $::env(DIE_AREA)"
+close $record
+puts "Core [format %.2f $core_width] x [format %.2f $core_height] um for [format %.0f $cell_area] um2 of cells and [format %.0f $macro_area] um2 of macros"

@@ -1,0 +1,42 @@
+include = "signoff/pimc.limits.toml"
+design = "design.json"
+
+# core_clk and host_clk come from one source with rising edges aligned
+related_clocks = [["core_clk", "host_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/pimc/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/pimc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pimc_clocks.sdc", "constraints/pimc_func.sdc", "constraints/pimc_ports.sdc", "constraints/pimc_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pimc_shift.sdc", "constraints/pimc_ports.sdc", "constraints/pimc_scan.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops at netlist import and stitches the chains after global placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its pimc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "with test_mode high the resets bypass their synchronizers and come straight from the ports, which the tester holds inactive during shift"
