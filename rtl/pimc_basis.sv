@@ -1,0 +1,353 @@
+// Basis generator: power, third and fifth order, cross values
+
+// Each accepted sample runs through a five-stage pipeline (squares, power, power squared and
+// x * p, third order and x * q, fifth order) whose results land in per-branch registers that
+// feed tap 0 of the lanes and the self word. Cross values are formed one a cycle from the
+// stored sample of a branch and the stored power of its partner, in ascending branch order,
+// and each formed or closed cross value pushes the branch's cross word into the write buffer.
+
+module pimc_basis (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    // sample at the transmit port register
+    input  logic         sample_accept,
+    input  logic [  2:0] sample_branch,
+    input  logic [ 15:0] sample_i,
+    input  logic [ 15:0] sample_q,
+    input  logic [  4:0] shift3,
+    input  logic [  4:0] shift5,
+
+    // cross requests, one edge after acceptance
+    input  logic [  7:0] form_request,
+    input  logic [  7:0] close_request,
+    input  logic         accept_valid,
+    input  logic [  2:0] accept_branch,
+    input  logic [ 31:0] item_index,
+    input  logic [ 23:0] item_partner,
+    input  logic [ 39:0] item_shift_cross,
+
+    // per-branch values
+    output logic [191:0] third_values,
+    output logic [191:0] fifth_values,
+    output logic [191:0] cross_values,
+
+    // cross words
+    output logic         push_valid,
+    output logic [  2:0] push_branch,
+    output logic [  3:0] push_index,
+    output logic [ 47:0] push_data,
+    output logic         cross_missed_pulse,
+
+    // older cross words of a branch not yet in the write buffer
+    input  logic [  2:0] query_branch,
+    input  logic [  3:0] query_index,
+    output logic         query_pending
+);
+
+  // rshift(v, s) then sat_s(., 12)
+  function automatic logic [11:0] round_saturate(input logic signed [32:0] value,
+                                                 input logic [4:0] shift);
+    logic signed [34:0] halved;
+    logic signed [34:0] rounded;
+    halved = (35'(value) <<< 1) >>> shift;
+    rounded = (halved + 35'sd1) >>> 1;
+    if (rounded > 35'sd2047) begin
+      return 12'h7FF;
+    end else if (rounded < -35'sd2048) begin
+      return 12'h800;
+    end
+    return rounded[11:0];
+  endfunction
+
+  // sat_u((v + 2^15) >> 16, 16)
+  function automatic logic [15:0] round_power(input logic [32:0] value);
+    logic [16:0] rounded;
+    rounded = 17'((value + 33'd32768) >> 16);
+    return rounded[16] ? 16'hFFFF : rounded[15:0];
+  endfunction
+
+  // stage 1: squares
+  logic               stage1_valid;
+  logic [        2:0] stage1_branch;
+  logic signed [15:0] stage1_i;
+  logic signed [15:0] stage1_q;
+  logic [        4:0] stage1_shift3;
+  logic [        4:0] stage1_shift5;
+  logic [       31:0] square_i;
+  logic [       31:0] square_q;
+  logic signed [31:0] sample_wide_i;
+  logic signed [31:0] sample_wide_q;
+
+  assign sample_wide_i = 32'($signed(sample_i));
+  assign sample_wide_q = 32'($signed(sample_q));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+    end else begin
+      stage1_valid <= sample_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_branch <= sample_branch;
+    stage1_i <= sample_i;
+    stage1_q <= sample_q;
+    stage1_shift3 <= shift3;
+    stage1_shift5 <= shift5;
+    square_i <= 32'(sample_wide_i * sample_wide_i);
+    square_q <= 32'(sample_wide_q * sample_wide_q);
+  end
+
+  // stage 2: power
+  logic               stage2_valid;
+  logic [        2:0] stage2_branch;
+  logic signed [15:0] stage2_i;
+  logic signed [15:0] stage2_q;
+  logic [        4:0] stage2_shift3;
+  logic [        4:0] stage2_shift5;
+  logic [       15:0] power;
+  logic [       15:0] power_next;
+
+  assign power_next = round_power({1'b0, square_i} + {1'b0, square_q});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_valid <= 1'b0;
+    end else begin
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_branch <= stage1_branch;
+    stage2_i <= stage1_i;
+    stage2_q <= stage1_q;
+    stage2_shift3 <= stage1_shift3;
+    stage2_shift5 <= stage1_shift5;
+    power <= power_next;
+  end
+
+  // stage 3: power squared and x * p
+  logic               stage3_valid;
+  logic [        2:0] stage3_branch;
+  logic signed [15:0] stage3_i;
+  logic signed [15:0] stage3_q;
+  logic [        4:0] stage3_shift3;
+  logic [        4:0] stage3_shift5;
+  logic [       15:0] power2;
+  logic signed [32:0] third_i_product;
+  logic signed [32:0] third_q_product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_branch <= stage2_branch;
+    stage3_i <= stage2_i;
+    stage3_q <= stage2_q;
+    stage3_shift3 <= stage2_shift3;
+    stage3_shift5 <= stage2_shift5;
+    power2 <= round_power({1'b0, 32'(power) * 32'(power)});
+    third_i_product <= stage2_i * $signed({1'b0, power});
+    third_q_product <= stage2_q * $signed({1'b0, power});
+  end
+
+  // stage 4: third order and x * q
+  logic               stage4_valid;
+  logic [        2:0] stage4_branch;
+  logic [        4:0] stage4_shift5;
+  logic signed [32:0] fifth_i_product;
+  logic signed [32:0] fifth_q_product;
+  logic [       23:0] third[8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage4_branch <= stage3_branch;
+    stage4_shift5 <= stage3_shift5;
+    fifth_i_product <= stage3_i * $signed({1'b0, power2});
+    fifth_q_product <= stage3_q * $signed({1'b0, power2});
+    if (stage3_valid) begin
+      third[stage3_branch] <= {round_saturate(third_q_product, stage3_shift3),
+                               round_saturate(third_i_product, stage3_shift3)};
+    end
+  end
+
+  // stage 5: fifth order
+  logic [23:0] fifth[8];
+
+  always_ff @(posedge clk) begin
+    if (stage4_valid) begin
+      fifth[stage4_branch] <= {round_saturate(fifth_q_product, stage4_shift5),
+                               round_saturate(fifth_i_product, stage4_shift5)};
+    end
+  end
+
+  // stored samples and powers for the cross values
+  logic [31:0] stored_sample[8];
+  logic [15:0] stored_power[8];
+
+  always_ff @(posedge clk) begin
+    if (sample_accept) begin
+      stored_sample[sample_branch] <= {sample_q, sample_i};
+    end
+    if (stage1_valid) begin
+      stored_power[stage1_branch] <= power_next;
+    end
+  end
+
+  // Cross requests wait a cycle so that the power of the sample accepted with them is stored.
+  logic [7:0] form_pending;
+  logic [7:0] form_select;
+  logic [2:0] form_branch;
+
+  always_comb begin
+    form_select = 8'd0;
+    form_branch = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (form_pending[b]) begin
+        form_select = 8'd1 << b;
+        form_branch = 3'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      form_pending <= 8'd0;
+    end else begin
+      form_pending <= (form_pending & ~form_select) | form_request;
+    end
+  end
+
+  // cross product
+  logic               cross_valid;
+  logic [        2:0] cross_branch;
+  logic [        3:0] cross_index;
+  logic [        4:0] cross_shift;
+  logic signed [32:0] cross_i_product;
+  logic signed [32:0] cross_q_product;
+  logic [       15:0] partner_power;
+  logic [       31:0] form_sample;
+
+  assign partner_power = stored_power[item_partner[3*form_branch+:3]];
+  assign form_sample = stored_sample[form_branch];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_valid <= 1'b0;
+    end else begin
+      cross_valid <= form_pending != 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cross_branch <= form_branch;
+    cross_index <= item_index[4*form_branch+:4];
+    cross_shift <= item_shift_cross[5*form_branch+:5];
+    cross_i_product <= $signed(form_sample[15:0]) * $signed({1'b0, partner_power});
+    cross_q_product <= $signed(form_sample[31:16]) * $signed({1'b0, partner_power});
+  end
+
+  logic [23:0] cross_value;
+
+  assign cross_value = {round_saturate(cross_q_product, cross_shift),
+                        round_saturate(cross_i_product, cross_shift)};
+
+  // Closing: the cross value turns zero at once and the closed word waits for a push slot.
+  logic [23:0] cross_tap[8];
+  logic [ 7:0] close_pending;
+  logic [23:0] close_previous[8];
+  logic [ 3:0] close_index[8];
+  logic [ 7:0] close_select;
+  logic [ 2:0] close_branch;
+
+  always_comb begin
+    close_select = 8'd0;
+    close_branch = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (close_pending[b]) begin
+        close_select = 8'd1 << b;
+        close_branch = 3'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_pending <= 8'd0;
+      for (int b = 0; b < 8; b++) begin
+        cross_tap[b] <= 24'd0;
+      end
+    end else begin
+      close_pending <= (close_pending & ~(cross_valid ? 8'd0 : close_select)) | close_request;
+      if (cross_valid) begin
+        cross_tap[cross_branch] <= cross_value;
+      end
+      for (int b = 0; b < 8; b++) begin
+        if (close_request[b]) begin
+          cross_tap[b] <= 24'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (close_request[b]) begin
+        close_previous[b] <= cross_tap[b];
+        close_index[b] <= item_index[4*b+:4] - {3'd0, accept_valid && accept_branch == 3'(b)};
+      end
+    end
+  end
+
+  // cross word pushes, formed values first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      cross_missed_pulse <= 1'b0;
+    end else begin
+      push_valid <= cross_valid | (close_pending != 8'd0);
+      cross_missed_pulse <= ~cross_valid & (close_pending != 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cross_valid) begin
+      push_branch <= cross_branch;
+      push_index <= cross_index;
+      push_data <= {cross_value, cross_tap[cross_branch]};
+    end else begin
+      push_branch <= close_branch;
+      push_index <= close_index[close_branch];
+      push_data <= {24'd0, close_previous[close_branch]};
+    end
+  end
+
+  assign query_pending = close_pending[query_branch]
+                       | (cross_valid & (cross_branch == query_branch) & (cross_index != query_index))
+                       | (push_valid & (push_branch == query_branch) & (push_index != query_index));
+
+  // outputs
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      third_values[24*b+:24] = third[b];
+      fifth_values[24*b+:24] = fifth[b];
+      cross_values[24*b+:24] = cross_tap[b];
+    end
+  end
+
+endmodule

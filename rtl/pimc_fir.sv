@@ -1,0 +1,277 @@
+// Lanes, lane sum, self plus cross and output shift
+
+// The issued lane cycle follows its SRAM reads down a pipeline that drives the lanes, which
+// multiply straight from the read stream. At the end of a part the lane sums are added, and
+// the first part of an item to finish waits in a per-branch register until the second one
+// (or the item's close marker) adds its own sum, which forms the estimate. The whole region freezes
+// with its stall copy, and the estimate pulse is masked so a stall never repeats it.
+
+module pimc_fir #(
+    parameter int LANES = 4
+) (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               scan_en,
+    input  logic               stall_lane,
+
+    // issued lane cycle
+    input  logic               issue_valid,
+    input  logic               issue_close,
+    input  logic               issue_first,
+    input  logic               issue_last,
+    input  logic [        2:0] issue_branch,
+    input  logic [        1:0] issue_seq,
+    input  logic [        4:0] issue_shift,
+    input  logic               issue_committed,
+    input  logic [3*LANES-1:0] issue_select,
+
+    // read stream
+    input  logic [       47:0] hist_word0,
+    input  logic [       47:0] hist_word1,
+    input  logic [       63:0] coef_word0,
+    input  logic [       63:0] coef_word1,
+
+    // tap-0 values
+    input  logic [      191:0] third_values,
+    input  logic [      191:0] fifth_values,
+    input  logic [      191:0] cross_values,
+
+    // estimate
+    output logic               est_valid,
+    output logic [        2:0] est_branch,
+    output logic [        1:0] est_seq,
+    output logic [       15:0] est_i,
+    output logic [       15:0] est_q
+);
+
+  logic lane_clk;
+
+  pimc_clock_gate u_lane_gate (
+      .clk      (clk),
+      .enable   (~stall_lane),
+      .scan_en  (scan_en),
+      .gated_clk(lane_clk)
+  );
+
+  // SRAM read stage
+  logic               read_valid;
+  logic               read_close;
+  logic               read_first;
+  logic               read_last;
+  logic [        2:0] read_branch;
+  logic [        1:0] read_seq;
+  logic [        4:0] read_shift;
+  logic               read_committed;
+  logic [3*LANES-1:0] read_select;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_close <= 1'b0;
+      read_last <= 1'b0;
+    end else begin
+      read_valid <= issue_valid;
+      read_close <= issue_close;
+      read_last <= issue_last;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    read_first <= issue_first;
+    read_branch <= issue_branch;
+    read_seq <= issue_seq;
+    read_shift <= issue_shift;
+    read_committed <= issue_committed;
+    read_select <= issue_select;
+  end
+
+  // capture stage, with the tap-0 values of the branch taken from the basis generator
+  logic               capture_valid;
+  logic               capture_close;
+  logic               capture_first;
+  logic               capture_last;
+  logic [        2:0] capture_branch;
+  logic [        1:0] capture_seq;
+  logic [        4:0] capture_shift;
+  logic               capture_committed;
+  logic [3*LANES-1:0] capture_select;
+  logic [       23:0] tap_third;
+  logic [       23:0] tap_fifth;
+  logic [       23:0] tap_cross;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_close <= 1'b0;
+      capture_last <= 1'b0;
+    end else begin
+      capture_valid <= read_valid;
+      capture_close <= read_close;
+      capture_last <= read_last;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    capture_first <= read_first;
+    capture_branch <= read_branch;
+    capture_seq <= read_seq;
+    capture_shift <= read_shift;
+    capture_committed <= read_committed;
+    capture_select <= read_select;
+    tap_third <= third_values[24*read_branch+:24];
+    tap_fifth <= fifth_values[24*read_branch+:24];
+    tap_cross <= cross_values[24*read_branch+:24];
+  end
+
+  // lanes
+  logic               lane_valid;
+  logic signed [31:0] lane_sum_i[LANES];
+  logic signed [31:0] lane_sum_q[LANES];
+
+  assign lane_valid = capture_valid & ~capture_close;
+
+  // lanes 0 and 1 read coefficient bank 0 and lanes 2 and 3 bank 1, low half first
+  logic [31:0] coef_lane[4];
+
+  assign coef_lane[0] = coef_word0[31:0];
+  assign coef_lane[1] = coef_word0[63:32];
+  assign coef_lane[2] = coef_word1[31:0];
+  assign coef_lane[3] = coef_word1[63:32];
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    logic [31:0] coefficient;
+
+    assign coefficient = capture_committed ? coef_lane[l] : 32'd0;
+
+    pimc_lane u_lane (
+        .clk        (lane_clk),
+        .rst_n      (rst_n),
+        .valid      (lane_valid),
+        .first      (capture_first),
+        .select     (capture_select[3*l+:3]),
+        .word0      (hist_word0),
+        .word1      (hist_word1),
+        .tap_third  (tap_third),
+        .tap_fifth  (tap_fifth),
+        .tap_cross  (tap_cross),
+        .coefficient(coefficient),
+        .sum_i      (lane_sum_i[l]),
+        .sum_q      (lane_sum_q[l])
+    );
+  end
+
+  // part ends follow the lanes' multiply and accumulate stages
+  logic [1:0] end_valid;
+  logic [1:0] end_close;
+  logic [2:0] end_branch[2];
+  logic [1:0] end_seq[2];
+  logic [4:0] end_shift[2];
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_valid <= 2'b00;
+    end else begin
+      end_valid <= {end_valid[0], capture_valid & capture_last};
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    end_close <= {end_close[0], capture_close};
+    end_branch[0] <= capture_branch;
+    end_branch[1] <= end_branch[0];
+    end_seq[0] <= capture_seq;
+    end_seq[1] <= end_seq[0];
+    end_shift[0] <= capture_shift;
+    end_shift[1] <= end_shift[0];
+  end
+
+  // Lane sum and self plus cross in one stage: the first part of an item to finish is held
+  // for its branch, and the second adds it to its own lane sum.
+  logic [             7:0] held;
+  logic signed [34:0] held_i[8];
+  logic signed [34:0] held_q[8];
+  logic signed [34:0] base_i;
+  logic signed [34:0] base_q;
+  logic signed [34:0] sum_i;
+  logic signed [34:0] sum_q;
+  logic              total_valid;
+  logic [       2:0] total_branch;
+  logic [       1:0] total_seq;
+  logic [       4:0] total_shift;
+  logic signed [34:0] total_i;
+  logic signed [34:0] total_q;
+
+  assign base_i = held[end_branch[1]] ? held_i[end_branch[1]] : 35'sd0;
+  assign base_q = held[end_branch[1]] ? held_q[end_branch[1]] : 35'sd0;
+
+  always_comb begin
+    sum_i = base_i;
+    sum_q = base_q;
+    if (!end_close[1]) begin
+      for (int l = 0; l < LANES; l++) begin
+        sum_i = sum_i + 35'(lane_sum_i[l]);
+        sum_q = sum_q + 35'(lane_sum_q[l]);
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 8'd0;
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= end_valid[1] & held[end_branch[1]];
+      if (end_valid[1]) begin
+        held[end_branch[1]] <= ~held[end_branch[1]];
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (end_valid[1] && !held[end_branch[1]]) begin
+      held_i[end_branch[1]] <= sum_i;
+      held_q[end_branch[1]] <= sum_q;
+    end
+    total_branch <= end_branch[1];
+    total_seq <= end_seq[1];
+    total_shift <= end_shift[1];
+    total_i <= sum_i;
+    total_q <= sum_q;
+  end
+
+  // output shift, round and saturate
+  function automatic logic [15:0] round_saturate(input logic signed [34:0] value,
+                                                 input logic [4:0] shift);
+    logic signed [35:0] halved;
+    logic signed [35:0] rounded;
+    halved = (36'(value) <<< 1) >>> shift;
+    rounded = (halved + 36'sd1) >>> 1;
+    if (rounded > 36'sd32767) begin
+      return 16'h7FFF;
+    end else if (rounded < -36'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  logic estimate_ready;
+
+  always_ff @(posedge lane_clk) begin
+    est_branch <= total_branch;
+    est_seq <= total_seq;
+    est_i <= round_saturate(total_i, total_shift);
+    est_q <= round_saturate(total_q, total_shift);
+  end
+
+  // The pulse register runs on the free clock so the held estimate is not repeated.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_ready <= 1'b0;
+    end else begin
+      estimate_ready <= total_valid & ~stall_lane;
+    end
+  end
+
+  assign est_valid = estimate_ready;
+
+endmodule

@@ -1,0 +1,341 @@
+// Transmit port, acceptance, pairing and work queue
+
+// A sample in the transmit port register is accepted in the following cycle unless the core
+// still waits for its first branch-0 sample or the queue lacks room. Acceptance closes the
+// pending cross parts that the sample ends (all of them at a new round, the branch's own
+// otherwise), latches the item's fields, pairs the sample with its partner and releases close
+// markers, cross parts in ascending branch order and the self part into the work queue, all
+// at the next edge. Time-outs close a pending cross part 64 cycles after its acceptance edge.
+
+module pimc_tx_in #(
+    parameter int ENTRY_BITS = 22
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+
+    // transmit port
+    input  logic                  tx_valid,
+    input  logic [           2:0] tx_branch,
+    input  logic [          15:0] tx_i,
+    input  logic [          15:0] tx_q,
+
+    // configuration
+    input  logic [          23:0] cfg_partner,
+    input  logic [           4:0] cfg_shift_cross,
+    input  logic [           4:0] cfg_shift_out,
+    input  logic [           7:0] commit_pulse,
+    input  logic                  corr_active_set,
+    input  logic                  snapshot_pulse,
+
+    // sample for the basis generator
+    output logic                  sample_accept,
+    output logic [           2:0] sample_branch,
+    output logic [          15:0] sample_i,
+    output logic [          15:0] sample_q,
+
+    // work queue
+    input  logic [           4:0] queue_read_pointer,
+    output logic [ENTRY_BITS-1:0] queue_head,
+    output logic [           4:0] queue_count,
+
+    // acceptance
+    output logic                  accept_valid,
+    output logic [           2:0] accept_branch,
+    output logic                  accept_set,
+    output logic                  accept_corr_set,
+
+    // cross requests and latched item fields
+    output logic [           7:0] form_request,
+    output logic [           7:0] close_request,
+    output logic [          31:0] item_index,
+    output logic [          23:0] item_partner,
+    output logic [          39:0] item_shift_cross,
+
+    // ready items, one edge after their ready edge
+    output logic [           7:0] ready_valid,
+    output logic [          15:0] ready_seq,
+    output logic [          31:0] ready_index,
+    output logic [          31:0] ready_fill,
+    output logic [           7:0] ready_corr_set,
+
+    // status and counting
+    output logic [           7:0] coef_active_set,
+    output logic [           7:0] coef_committed,
+    output logic                  tx_ignored_pulse
+);
+
+  localparam logic [1:0] KIND_SELF = 2'd0;
+  localparam logic [1:0] KIND_CROSS = 2'd1;
+  localparam logic [1:0] KIND_CLOSE = 2'd2;
+
+  // transmit port register
+  logic        port_valid;
+  logic [ 2:0] port_branch;
+  logic [15:0] port_i;
+  logic [15:0] port_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_branch <= 3'd0;
+      port_i <= 16'd0;
+      port_q <= 16'd0;
+    end else begin
+      port_valid <= tx_valid;
+      port_branch <= tx_branch;
+      port_i <= tx_i;
+      port_q <= tx_q;
+    end
+  end
+
+  // branch state
+  logic       started;
+  logic [7:0] present;
+  logic [7:0] pending;
+  logic [5:0] tick;
+  logic [5:0] stamp[8];
+  logic [3:0] count[8];
+  logic [7:0] wrapped;
+  logic [1:0] sequence_number[8];
+  logic [7:0] active_set;
+  logic [7:0] committed;
+
+  // latched item fields of each branch's newest item
+  logic [3:0] latched_index[8];
+  logic [3:0] latched_fill[8];
+  logic [7:0] latched_set;
+  logic [7:0] latched_committed;
+  logic [4:0] latched_shift_out[8];
+  logic [4:0] latched_shift_cross[8];
+  logic [2:0] latched_partner[8];
+  logic [1:0] latched_seq[8];
+  logic [7:0] latched_corr_set;
+
+  // acceptance
+  logic [2:0] branch;
+  logic [7:0] branch_bit;
+  logic [3:0] pending_count;
+  logic       accept;
+  logic       round_start;
+  logic [7:0] timeout;
+  logic [7:0] close;
+  logic [7:0] pending_open;
+  logic [7:0] present_now;
+  logic [2:0] partner;
+  logic       own_ready;
+  logic [7:0] deferred;
+  logic [7:0] cross_release;
+
+  assign branch = port_branch;
+  assign branch_bit = 8'd1 << branch;
+
+  always_comb begin
+    pending_count = 4'd0;
+    for (int c = 0; c < 8; c++) begin
+      pending_count = pending_count + {3'd0, pending[c]};
+      timeout[c] = pending[c] & (tick == stamp[c]);
+    end
+  end
+
+  // Every item takes two queue entries in the end, so a pending item keeps one in reserve and a
+  // close marker always finds room.
+  assign accept = port_valid & (started | (branch == 3'd0))
+                & ({1'b0, queue_count} + {2'd0, pending_count} + 6'd2 <= 6'd16);
+  assign round_start = accept & (branch == 3'd0);
+  assign close = timeout | (round_start ? pending : 8'd0) | (accept ? (pending & branch_bit) : 8'd0);
+  assign pending_open = pending & ~close;
+  assign present_now = round_start ? 8'd0 : present;
+  assign partner = cfg_partner[3*branch+:3];
+  assign own_ready = accept & ((partner == branch) | present_now[partner]);
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      deferred[c] = accept & pending_open[c] & (latched_partner[c] == branch);
+    end
+  end
+
+  assign cross_release = deferred | (own_ready ? branch_bit : 8'd0);
+
+  // fields of the accepted sample's item
+  logic [3:0] new_index;
+  logic [3:0] new_fill;
+  logic       new_set;
+  logic       new_committed;
+  logic [1:0] new_seq;
+  logic       new_corr_set;
+
+  assign new_index = count[branch];
+  assign new_fill = wrapped[branch] ? 4'd15 : count[branch];
+  assign new_set = active_set[branch] ^ commit_pulse[branch];
+  assign new_committed = committed[branch] | commit_pulse[branch];
+  assign new_seq = sequence_number[branch];
+  assign new_corr_set = corr_active_set ^ snapshot_pulse;
+
+  // queue entries released now: close markers, cross parts, then the self part
+  logic [ENTRY_BITS-1:0] new_fields;
+  logic [ENTRY_BITS-1:0] old_fields[8];
+  logic [          16:0] source_valid;
+  logic [ENTRY_BITS-1:0] source_entry[17];
+  logic [           4:0] source_position[17];
+  logic [           4:0] release_count;
+
+  assign new_fields = {new_seq, cfg_shift_out, new_committed, new_set, new_fill, new_index,
+                       branch, KIND_SELF};
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      old_fields[c] = {latched_seq[c], latched_shift_out[c], latched_committed[c], latched_set[c],
+                       latched_fill[c], latched_index[c], 3'(c), KIND_SELF};
+    end
+    for (int c = 0; c < 8; c++) begin
+      source_valid[c] = close[c];
+      source_entry[c] = {old_fields[c][ENTRY_BITS-1:2], KIND_CLOSE};
+      source_valid[8+c] = cross_release[c];
+      if (deferred[c]) begin
+        source_entry[8+c] = {old_fields[c][ENTRY_BITS-1:2], KIND_CROSS};
+      end else begin
+        source_entry[8+c] = {new_fields[ENTRY_BITS-1:2], KIND_CROSS};
+      end
+    end
+    source_valid[16] = accept;
+    source_entry[16] = new_fields;
+    release_count = 5'd0;
+    for (int s = 0; s < 17; s++) begin
+      source_position[s] = release_count;
+      release_count = release_count + {4'd0, source_valid[s]};
+    end
+  end
+
+  // work queue
+  logic [ENTRY_BITS-1:0] queue[16];
+  logic [           4:0] write_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 5'd0;
+    end else begin
+      write_pointer <= write_pointer + release_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 16; q++) begin
+      logic                  hit;
+      logic [ENTRY_BITS-1:0] data;
+      hit = 1'b0;
+      data = '0;
+      for (int s = 0; s < 17; s++) begin
+        if (source_valid[s] && (write_pointer[3:0] + source_position[s][3:0]) == 4'(q)) begin
+          hit = 1'b1;
+          data = data | source_entry[s];
+        end
+      end
+      if (hit) begin
+        queue[q] <= data;
+      end
+    end
+  end
+
+  assign queue_count = write_pointer - queue_read_pointer;
+  assign queue_head = queue[queue_read_pointer[3:0]];
+
+  // branch state updates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      present <= 8'd0;
+      pending <= 8'd0;
+      tick <= 6'd0;
+      wrapped <= 8'd0;
+      active_set <= 8'd0;
+      committed <= 8'd0;
+      for (int c = 0; c < 8; c++) begin
+        stamp[c] <= 6'd0;
+        count[c] <= 4'd0;
+        sequence_number[c] <= 2'd0;
+      end
+    end else begin
+      tick <= tick + 6'd1;
+      active_set <= active_set ^ commit_pulse;
+      committed <= committed | commit_pulse;
+      present <= present_now | (accept ? branch_bit : 8'd0);
+      pending <= (pending_open & ~deferred) | ((accept && !own_ready) ? branch_bit : 8'd0);
+      if (accept) begin
+        started <= 1'b1;
+        stamp[branch] <= tick;
+        count[branch] <= count[branch] + 4'd1;
+        sequence_number[branch] <= sequence_number[branch] + 2'd1;
+        if (count[branch] == 4'd15) begin
+          wrapped[branch] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      latched_index[branch] <= new_index;
+      latched_fill[branch] <= new_fill;
+      latched_set[branch] <= new_set;
+      latched_committed[branch] <= new_committed;
+      latched_shift_out[branch] <= cfg_shift_out;
+      latched_shift_cross[branch] <= cfg_shift_cross;
+      latched_partner[branch] <= partner;
+      latched_seq[branch] <= new_seq;
+      latched_corr_set[branch] <= new_corr_set;
+    end
+  end
+
+  // events of this acceptance, one edge later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_valid <= 1'b0;
+      form_request <= 8'd0;
+      close_request <= 8'd0;
+      ready_valid <= 8'd0;
+      tx_ignored_pulse <= 1'b0;
+    end else begin
+      accept_valid <= accept;
+      form_request <= cross_release;
+      close_request <= close;
+      ready_valid <= close | cross_release;
+      tx_ignored_pulse <= port_valid & ~accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accept_branch <= branch;
+    accept_set <= new_set;
+    accept_corr_set <= new_corr_set;
+    for (int c = 0; c < 8; c++) begin
+      if (own_ready && branch == 3'(c)) begin
+        ready_seq[2*c+:2] <= new_seq;
+        ready_index[4*c+:4] <= new_index;
+        ready_fill[4*c+:4] <= new_fill;
+        ready_corr_set[c] <= new_corr_set;
+      end else begin
+        ready_seq[2*c+:2] <= latched_seq[c];
+        ready_index[4*c+:4] <= latched_index[c];
+        ready_fill[4*c+:4] <= latched_fill[c];
+        ready_corr_set[c] <= latched_corr_set[c];
+      end
+    end
+  end
+
+  // outputs
+  assign sample_accept = accept;
+  assign sample_branch = port_branch;
+  assign sample_i = port_i;
+  assign sample_q = port_q;
+  assign coef_active_set = active_set;
+  assign coef_committed = committed;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      item_index[4*c+:4] = latched_index[c];
+      item_partner[3*c+:3] = latched_partner[c];
+      item_shift_cross[5*c+:5] = latched_shift_cross[c];
+    end
+  end
+
+endmodule
