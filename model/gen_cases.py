@@ -1075,7 +1075,7 @@ def buffer_sweep():
         print(f"  worst backlog {value} lane cycles ahead of a slot's first part, map {list(mapping)}, offsets {pattern}")
         value, mapping, pattern = max((table[lanes, "latency"] for table in (total, dense, sampled)), key=lambda e: e[0])
         print(f"  worst latency bound {value} cycles (10 fixed steps plus lane cycles), map {list(mapping)}, offsets {pattern}")
-        print(f"  runs that reach {STALL_AT} entries: {total[lanes, 'at7'][0]} of {len(maps) * len(SWEEP_PATTERNS)}")
+        print(f"  runs that reach {STALL_AT} entries: {total[lanes, 'at_stall'][0]} of {len(maps) * len(SWEEP_PATTERNS)}")
         value, mapping, pattern = total[lanes, "stalled latency"]
         print(f"  with the stall at {STALL_AT} entries: peak {total[lanes, 'stalled buffer'][0]} entries, "
               f"up to {total[lanes, 'stalled stalls'][0]} stall cycles in {SWEEP_ROUNDS} rounds, "
