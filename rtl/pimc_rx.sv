@@ -356,7 +356,7 @@ module pimc_rx (
       end
     end else if (step_spill != '0) begin
       spill_valid <= 1'b1;
-      spill_behind <= 1'b1;
+      spill_behind <= !(winner[rx_take_branch] && !winner_spill);
       spill_branch <= rx_take_branch;
       spill_data <= step_spill_corrected != '0 ? rx_corrected : rx_take_data;
     end
