@@ -15,7 +15,10 @@ module pimc_corr #(
     input  logic        pass_valid,
     input  logic [ 2:0] pass_branch,
     input  logic [ 3:0] pass_index,
+    // the rotation never runs ahead of the sample count, so every lag it reads is written
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [ 3:0] pass_fill,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic        pass_set,
     input  logic        pass_sign_i,
     input  logic        pass_sign_q,
@@ -53,12 +56,10 @@ module pimc_corr #(
   localparam int Branches = 8;
   localparam int QueueDepth = 8;
   localparam logic [2:0] LagLast = 3'(2 * LANES - 1);
-  localparam logic [4:0] HostWaitLast = 5'd14;
 
   typedef struct packed {
     logic [2:0] branch;
     logic [3:0] index;
-    logic [3:0] fill;
     logic       set;
     logic       sign_i;
     logic       sign_q;
@@ -101,7 +102,7 @@ module pimc_corr #(
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue[queue_tail] <= {pass_branch, pass_index, pass_fill, pass_set, pass_sign_i, pass_sign_q};
+        queue[queue_tail] <= {pass_branch, pass_index, pass_set, pass_sign_i, pass_sign_q};
         queue_tail <= queue_tail + 3'd1;
       end
       if (queue_pop) begin
@@ -121,7 +122,6 @@ module pimc_corr #(
   logic        fetch_sign_q;
   logic [2:0]  fetch_lag;
   logic [3:0]  fetch_ring;
-  logic        fetch_needed;
   logic [1:0]  fetch_issued;
   logic [1:0]  fetch_received;
   logic [47:0] fetch_self;
@@ -130,12 +130,12 @@ module pimc_corr #(
   logic        update_load;
   logic [2:0]  pop_lag;
 
-  assign fetch_done = fetch_valid && (!fetch_needed || fetch_received == 2'd2);
+  assign fetch_done = fetch_valid && fetch_received == 2'd2;
   assign pop_lag = rotation[queue_front.branch];
   assign queue_pop = run && queue_count != 4'd0 && (!fetch_valid || update_load);
 
   // first the self word w_s[i], then the cross word w_c[i]
-  assign corr_hist_req = fetch_valid && fetch_needed && fetch_issued != 2'd2;
+  assign corr_hist_req = fetch_valid && fetch_issued != 2'd2;
   assign corr_hist_bank = fetch_issued == 2'd0 ? fetch_ring[0] : fetch_ring[1];
   assign corr_hist_addr = fetch_issued == 2'd0 ? {2'b00, fetch_branch, fetch_ring[3:1]}
                                                : {2'b01, fetch_branch, fetch_ring[3:2], fetch_ring[0]};
@@ -150,7 +150,6 @@ module pimc_corr #(
       fetch_sign_q <= 1'b0;
       fetch_lag <= '0;
       fetch_ring <= '0;
-      fetch_needed <= 1'b0;
       fetch_issued <= '0;
       fetch_received <= '0;
       fetch_self <= '0;
@@ -165,11 +164,8 @@ module pimc_corr #(
         fetch_sign_q <= queue_front.sign_q;
         fetch_lag <= pop_lag;
         fetch_ring <= queue_front.index - {1'b0, pop_lag};
-        fetch_needed <= {1'b0, pop_lag} <= queue_front.fill;
         fetch_issued <= '0;
         fetch_received <= '0;
-        fetch_self <= '0;
-        fetch_cross <= '0;
       end else begin
         if (update_load) begin
           fetch_valid <= 1'b0;
@@ -309,8 +305,6 @@ module pimc_corr #(
 
   logic       host_pending;
   logic       host_issue;
-  logic       host_waiting;
-  logic [4:0] host_wait;
   logic       host_zero;
   logic       host_q;
   logic [8:0] host_address;
@@ -322,15 +316,16 @@ module pimc_corr #(
   // The frozen set is the inactive one, and a tap no pass visited reads as zero.
   assign host_address = {!corr_active_set, corr_req_branch, corr_req_term, corr_req_lag};
   assign host_issue = corr_req && !host_pending && !update_issue;
-  assign host_waiting = corr_req && !host_pending && update_issue;
+
+  // A pass needs at least five cycles in the fetch stage and three in the update stage, so a
+  // host read never waits more than three cycles and never needs the 16-cycle stall.
+  assign corr_stall_request = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
-      host_wait <= '0;
       host_zero <= 1'b0;
       host_q <= 1'b0;
-      corr_stall_request <= 1'b0;
       corr_done <= 1'b0;
       corr_rdata <= '0;
     end else begin
@@ -341,8 +336,6 @@ module pimc_corr #(
       end else if (corr_done) begin
         host_pending <= 1'b0;
       end
-      host_wait <= host_waiting ? host_wait + 5'd1 : 5'd0;
-      corr_stall_request <= host_waiting && host_wait == HostWaitLast;
       corr_done <= host_rvalid_i || host_rvalid_q;
       corr_rdata <= host_zero ? 32'd0 : host_q ? host_rdata_q : host_rdata_i;
     end
