@@ -325,6 +325,9 @@ module pimc #(
 
   // scheduler and sequencer
   logic                  older_word_buffered;
+  logic                  corr_word_buffered;
+  logic                  corr_next_bank;
+  logic [           7:0] corr_next_addr;
   logic [          15:0] coef_set_busy;
   logic [           3:0] buffer_count;
   logic                  buffer_head_bank;
@@ -338,6 +341,8 @@ module pimc #(
   logic                  buffer_grant;
   logic                  hist_host_grant;
   logic                  corr_hist_grant;
+  logic [           1:0] corr_read;
+  logic                  corr_read_dual;
   logic                  corr_hist_rvalid;
   logic [          63:0] corr_hist_rdata;
   logic                  coef_host_pending;
@@ -389,9 +394,15 @@ module pimc #(
       .hist_host_bank    (hist_host_bank),
       .corr_hist_req     (corr_hist_req),
       .corr_hist_bank    (corr_hist_bank),
+      .corr_hist_addr    (corr_hist_addr),
+      .corr_word_buffered(corr_word_buffered),
+      .corr_next_bank    (corr_next_bank),
+      .corr_next_addr    (corr_next_addr),
       .buffer_grant      (buffer_grant),
       .hist_host_grant   (hist_host_grant),
       .corr_hist_grant   (corr_hist_grant),
+      .corr_read         (corr_read),
+      .corr_read_dual    (corr_read_dual),
       .coef_host_pending (coef_host_pending),
       .coef_host_grant   (coef_host_grant),
       .corr_stall_request(corr_stall_request),
@@ -440,7 +451,8 @@ module pimc #(
       .push_data        (push_data),
       .buffer_grant     (buffer_grant),
       .hist_host_grant  (hist_host_grant),
-      .corr_hist_grant  (corr_hist_grant),
+      .corr_read        (corr_read),
+      .corr_read_dual   (corr_read_dual),
       .buffer_count     (buffer_count),
       .buffer_head_bank (buffer_head_bank),
       .buffer_next_bank (buffer_next_bank),
@@ -450,6 +462,9 @@ module pimc #(
       .query_branch     (head_branch),
       .query_index      (head_index),
       .query_buffered   (older_word_buffered),
+      .corr_next_bank   (corr_next_bank),
+      .corr_next_addr   (corr_next_addr),
+      .corr_word_buffered(corr_word_buffered),
       .hist_req         (hist_req),
       .hist_req_bank    (hist_req_bank),
       .hist_req_word    (hist_req_word),

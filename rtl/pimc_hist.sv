@@ -31,7 +31,8 @@ module pimc_hist (
     // grants for this cycle
     input  logic         buffer_grant,
     input  logic         hist_host_grant,
-    input  logic         corr_hist_grant,
+    input  logic [  1:0] corr_read,
+    input  logic         corr_read_dual,
 
     // scheduler view
     output logic [  3:0] buffer_count,
@@ -43,6 +44,9 @@ module pimc_hist (
     input  logic [  2:0] query_branch,
     input  logic [  3:0] query_index,
     output logic         query_buffered,
+    input  logic         corr_next_bank,
+    input  logic [  7:0] corr_next_addr,
+    output logic         corr_word_buffered,
 
     // host window
     input  logic         hist_req,
@@ -141,9 +145,12 @@ module pimc_hist (
     end
   end
 
-  // older cross words of a branch still in the buffer
+  // Words still in the buffer: older cross words of a branch for the sequencer, and the word the
+  // correlator asks for next, which it may read only once written.
   always_comb begin
     query_buffered = 1'b0;
+    corr_word_buffered = push_valid & (corr_next_bank == push_index[1])
+                       & (corr_next_addr == {2'b01, push_branch, push_index[3:2], push_index[0]});
     for (int e = 0; e < BUFFER_WORDS; e++) begin
       logic [3:0] age;
       logic [3:0] index;
@@ -151,6 +158,10 @@ module pimc_hist (
       index = {buffer_word[e][2:1], buffer_bank[e], buffer_word[e][0]};
       if (age < buffer_fill && buffer_word[e][5:3] == query_branch && index != query_index) begin
         query_buffered = 1'b1;
+      end
+      if (age < buffer_fill && buffer_bank[e] == corr_next_bank
+          && {2'b01, buffer_word[e]} == corr_next_addr) begin
+        corr_word_buffered = 1'b1;
       end
     end
   end
@@ -195,7 +206,7 @@ module pimc_hist (
       pipe_go = pipe_access[k] & ~stall_hist;
       buffer_go = buffer_grant & (buffer_bank[buffer_read] == k[0]);
       host_go = hist_host_grant & (hist_req_bank == k[0]);
-      corr_go = corr_hist_grant & (corr_hist_bank == k[0]);
+      corr_go = corr_read[k];
       port_access[k] = pipe_go | buffer_go | host_go | corr_go;
       port_write[k] = pipe_go ? pipe_write[k] : buffer_go;
       port_host[k] = host_go;
@@ -203,6 +214,8 @@ module pimc_hist (
         port_address[k] = hist_req_word;
       end else if (buffer_go) begin
         port_address[k] = {2'b01, buffer_word[buffer_read]};
+      end else if (corr_go && corr_read_dual && corr_hist_bank != k[0]) begin
+        port_address[k] = corr_next_addr;
       end else if (corr_go) begin
         port_address[k] = corr_hist_addr;
       end else begin
@@ -260,29 +273,39 @@ module pimc_hist (
   assign hist_done = |host_rvalid;
   assign hist_rdata = hist_req_half ? host_word[63:32] : host_word[31:0];
 
-  // Correlator words come through the pipeline capture path, so their valid flag moves with the
-  // same stall copy and the frozen correlator sees it once.
-  logic corr_sent;
-  logic corr_sent_bank;
-  logic corr_landed;
-  logic corr_landed_bank;
+  // Correlator words come through the pipeline capture path, so their valid flags move with the
+  // same stall copy and the frozen correlator sees each once. The cross word of a read of both
+  // banks is kept one edge longer and handed on after the self word.
+  logic        corr_sent;
+  logic        corr_sent_dual;
+  logic        corr_sent_bank;
+  logic        corr_landed;
+  logic        corr_landed_dual;
+  logic        corr_landed_bank;
+  logic        corr_second;
+  logic [63:0] corr_held;
 
   always_ff @(posedge hist_clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_sent <= 1'b0;
       corr_landed <= 1'b0;
+      corr_second <= 1'b0;
     end else begin
-      corr_sent <= corr_hist_grant;
+      corr_sent <= |corr_read;
       corr_landed <= corr_sent;
+      corr_second <= corr_landed & corr_landed_dual;
     end
   end
 
   always_ff @(posedge hist_clk) begin
-    corr_sent_bank <= corr_hist_bank;
+    corr_sent_dual <= corr_read_dual;
+    corr_sent_bank <= corr_read_dual ? corr_hist_bank : corr_read[1];
+    corr_landed_dual <= corr_sent_dual;
     corr_landed_bank <= corr_sent_bank;
+    corr_held <= corr_landed_bank ? pipe_rdata[0] : pipe_rdata[1];
   end
 
-  assign corr_hist_rvalid = corr_landed;
-  assign corr_hist_rdata = corr_landed_bank ? pipe_rdata[1] : pipe_rdata[0];
+  assign corr_hist_rvalid = corr_landed | corr_second;
+  assign corr_hist_rdata = corr_second ? corr_held : (corr_landed_bank ? pipe_rdata[1] : pipe_rdata[0]);
 
 endmodule
