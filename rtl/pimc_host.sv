@@ -123,6 +123,7 @@ module pimc_host #(
   // Address decode
 
   // Where an access is answered: by the host side, by the core, or refused with SLVERR.
+  // Registers match on the whole byte address, while the windows ignore bits [1:0].
   typedef struct packed {
     logic       core;
     logic       error;
