@@ -30,9 +30,11 @@
     "top": "pimc_tb",
     "files": ["tb/pimc_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": ["+test=workload", "+test=latency", "+test=stalls_a +seed=1", "+test=stalls_b +seed=2",
+                 "+test=stall_offsets", "+test=core_reset", "+test=host_reset", "+test=rx_faults",
+                 "+test=commit", "+test=saturation", "+test=config", "+test=axi"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pimc_model.py",
