@@ -1,6 +1,15 @@
 # CI check after global placement: constraints that match nothing, unconstrained endpoints,
 # illegal macros and unconnected supplies, read from the database
 
+# Flow settings as ORFS exports them. Some exported values carry their own quotes, so each line is read by pattern.
+set vars_file [open $::env(FLOW_VARS)]
+foreach line [split [read $vars_file] "\n"] {
+  if {[regexp {^set env\(([^)]+)\) "(.*)"$} $line -> name value]} {
+    set ::env($name) [subst -nocommands -nobackslashes [string trim $value {"}]]
+  }
+}
+close $vars_file
+
 set failures {}
 proc fail {message} {
   lappend ::failures $message

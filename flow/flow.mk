@@ -14,7 +14,7 @@ LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pimc/base
 OBJECTS = $(WORK_HOME)/objects/ihp-sg13g2/pimc/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES)
-OPENROAD_VARS = set -eo pipefail; source $(OBJECTS)/vars.sh; cd $(PROJECT_ROOT);
+OPENROAD_VARS = cd $(PROJECT_ROOT) && FLOW_VARS=$(OBJECTS)/vars.tcl
 
 # The flow reads one SDC made from the parts that sign-off reads as a list
 SDC_PARTS = $(addprefix $(PROJECT_ROOT)/constraints/,pimc_clocks.sdc pimc_ports.sdc pimc_scan.sdc)
@@ -23,7 +23,7 @@ FLOW_SDC = $(WORK_HOME)/pimc_flow.sdc
 SYNTH_HOOKS = flow/synth.tcl flow/design_files.py
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl \
 	flow/port_registers.tcl flow/pdn.tcl
-PLACE_HOOKS = flow/scan_stitch.tcl
+PLACE_HOOKS = flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_HOOKS = flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl
 
@@ -87,21 +87,20 @@ route: cts $(RESULTS)/.route_hooks
 final: route
 	$(ORFS) finish
 
-# CI: through global placement and the scan stitch with its repair, then the database checks
-ci-place: floorplan $(RESULTS)/.place_hooks
-	$(ORFS) $(RESULTS)/3_4_place_resized.odb
+# CI: through placement, then the database checks
+ci-place: place
 	$(MAKE) -f $(FLOW_MK) check-place check-floorplan
 
-$(OBJECTS)/vars.sh: $(PROJECT_ROOT)/flow/config.mk
+$(OBJECTS)/vars.tcl: $(PROJECT_ROOT)/flow/config.mk
 	$(ORFS) vars
 
-check-place: $(OBJECTS)/vars.sh
-	bash -c '$(OPENROAD_VARS) CHECK_DB=$(RESULTS)/3_4_place_resized.odb CHECK_SDC=$(FLOW_SDC) \
-		openroad -no_init -no_splash -exit flow/check_place.tcl' 2>&1 | tee $(LOGS)/check_place.log
+check-place: $(OBJECTS)/vars.tcl
+	$(OPENROAD_VARS) CHECK_DB=$(RESULTS)/3_place.odb CHECK_SDC=$(FLOW_SDC) \
+		openroad -no_init -no_splash -exit flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place.log
 
-check-floorplan: $(OBJECTS)/vars.sh
-	bash -c '$(OPENROAD_VARS) CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb CHECK_PLACED_DB=$(RESULTS)/3_4_place_resized.odb \
-		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl' 2>&1 | tee $(LOGS)/check_floorplan.log
+check-floorplan: $(OBJECTS)/vars.tcl
+	$(OPENROAD_VARS) CHECK_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb CHECK_PLACED_DB=$(RESULTS)/3_place.odb \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 flow-clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(FLOW_SDC)

@@ -1,4 +1,5 @@
 """Placement picture: openroad -python scripts/placement_image.py DATABASE IMAGE"""
+import os
 import sys
 
 import klayout.db as kdb
@@ -38,15 +39,22 @@ for blockage in block.getBlockages():
 port_registers = set()
 for bterm in block.getBTerms():
     name = bterm.getName()
-    if not name.startswith(("rx_", "rxc_", "tx_")) or bterm.getNet() is None:
+    if bterm.getSigType() in ("POWER", "GROUND"):
         continue
-    for iterm in bterm.getNet().getITerms():
-        if iterm.getInst().getMaster().getName().startswith(("sg13g2_sdf", "sg13g2_df")):
-            port_registers.add(iterm.getInst().getName())
     for pin in bterm.getBPins():
         box = pin.getBBox()
-        grown = odb.Rect(box.xMin() - 4000, box.yMin() - 4000, box.xMax() + 4000, box.yMax() + 4000)
-        add("pins", grown)
+        add("pins", odb.Rect(box.xMin() - 4000, box.yMin() - 4000, box.xMax() + 4000, box.yMax() + 4000))
+    if not name.startswith(("rx_", "rxc_", "tx_")) or bterm.getNet() is None:
+        continue
+    # through the port buffer to the register
+    nets = [bterm.getNet()]
+    for iterm in bterm.getNet().getITerms():
+        if iterm.getInst().getMaster().getName().startswith("sg13g2_buf"):
+            nets += [other.getNet() for other in iterm.getInst().getITerms() if other.getNet() and other.getNet().getSigType() == "SIGNAL"]
+    for net in nets:
+        for iterm in net.getITerms():
+            if iterm.getInst().getMaster().getName().startswith(("sg13g2_sdf", "sg13g2_df")):
+                port_registers.add(iterm.getInst().getName())
 
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -76,3 +84,4 @@ for name, (number, frame, fill, pattern) in styles.items():
 view.max_hier()
 view.zoom_fit()
 view.save_image(image, 900, int(900 * block.getDieArea().dy() / block.getDieArea().dx()))
+os.remove(path)
