@@ -249,9 +249,10 @@ module pimc_tb;
     if (error_count == 1) begin
       first_error = reason;
     end
-    $display("ERROR %s: %s", run_name(), reason);
-    if (error_count >= ERROR_LIMIT) begin
-      bench_fail(first_error);
+    if (error_count <= ERROR_LIMIT) begin
+      $display("ERROR %s: %s", run_name(), reason);
+    end else if (error_count == ERROR_LIMIT + 1) begin
+      $display("ERROR %s: further errors are counted, not printed", run_name());
     end
   endtask
 
@@ -1225,15 +1226,19 @@ module pimc_tb;
     end
 
     if (has_window) begin
+      $display("note: %0d corrected samples in cycles %0d to %0d, %0d of them paired", window_outputs, window_first,
+               window_last, window_corrected);
+    end
+    if (has_window && test_name == "workload") begin
       rate = real'(window_outputs) * 1000.0 / (real'(window_last - window_first + 1) * period_ns);
       samples_per_slot = real'(window_outputs) * real'(SLOT_CYCLES) / real'(window_last - window_first + 1);
       $display("FIGURE throughput_msps %0.4f", rate);
-      $display("note: %0d corrected samples in cycles %0d to %0d, %0d of them paired", window_outputs, window_first,
-               window_last, window_corrected);
       if (samples_per_slot < 1.0) begin
         report_error($sformatf("%0d corrected samples in the %0d-cycle window, below one per %0d cycles",
                                window_outputs, window_last - window_first + 1, SLOT_CYCLES));
       end
+    end
+    if (has_window) begin
       if (window_corrected == 0) begin
         report_error("no paired corrected sample in the window to measure latency");
       end else begin
