@@ -1264,8 +1264,9 @@ module pimc_tb;
     if (error_count != 0) begin
       bench_fail(first_error);
     end
-    $display("BENCH PASS %s: %0d corrected samples, %0d AXI events, ended at cycle %0d", run_name(),
-             outputs_seen.sum(), axi_events.size(), now_cycle);
+    $display("note: %s, %0d corrected samples, %0d AXI events, ended at cycle %0d", run_name(), outputs_seen.sum(),
+             axi_events.size(), now_cycle);
+    $display("BENCH PASS");
     $finish;
   endtask
 
