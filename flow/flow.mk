@@ -27,7 +27,7 @@ PLACE_HOOKS = flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_HOOKS = flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl
 
-.PHONY: sdc synth floorplan place cts route final ci-place check-place check-floorplan flow-clean
+.PHONY: sdc synth floorplan place cts route final ci-place check-place check-floorplan image flow-clean
 
 sdc: $(FLOW_SDC)
 
@@ -104,3 +104,7 @@ check-floorplan: $(OBJECTS)/vars.tcl
 
 flow-clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(FLOW_SDC)
+
+# placement picture for the run records
+image: $(RESULTS)/3_place.odb
+	openroad -python -no_splash -exit $(PROJECT_ROOT)/scripts/placement_image.py $< $(WORK_HOME)/placement.png

@@ -70,18 +70,39 @@ foreach inst [$block getInsts] {
   dict lappend flops $port $inst
 }
 
-# A reset synchronizer stays in one piece, first stage ahead, so that no chain ends on its first stage
+# A reset synchronizer stays in one piece, first stage ahead, so that no chain ends on its first stage.
+# A first stage takes the raw reset on RESET_B (asynchronous assertion) or on D (synchronous assertion),
+# and each later stage is the only register that the stage before it feeds.
+proc source_net {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  return $net
+}
 set reset_ports [list [[$block findBTerm core_rst_n] getNet] [[$block findBTerm host_rst_n] getNet]]
 set following [dict create]
 foreach inst [concat [dict get $flops core_clk] [dict get $flops host_clk]] {
-  if {[net_of $inst RESET_B] ni $reset_ports} continue
-  set output [net_of $inst Q]
-  if {$output eq "NULL"} continue
-  foreach iterm [$output getITerms] {
-    set load [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [net_of $load RESET_B] in $reset_ports} {
-      dict set following $inst $load
+  if {[source_net [net_of $inst RESET_B]] ni $reset_ports && [source_net [net_of $inst D]] ni $reset_ports} continue
+  set stage $inst
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set output [net_of $stage Q]
+    if {$output eq "NULL"} break
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+        lappend loads [$iterm getInst]
+      }
     }
+    if {[llength $loads] != 1} break
+    dict set following $stage [lindex $loads 0]
+    set stage [lindex $loads 0]
   }
 }
 proc units_of {registers following} {

@@ -235,6 +235,41 @@ proc reach {net} {
   }
   return [list $scan_inputs $ports]
 }
+# A chain must not end on a register that takes a raw reset and feeds another register's D
+proc raw_source {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  return ""
+}
+proc ends_on_first_stage {block inst} {
+  set raw 0
+  foreach pin {RESET_B D} {
+    if {[raw_source [[$inst findITerm $pin] getNet]] in {core_rst_n host_rst_n}} {
+      set raw 1
+    }
+  }
+  if {!$raw} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
 set stitched 0
 foreach inst [$block getInsts] {
@@ -252,6 +287,7 @@ if {$scan_flops && $stitched} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set ended 0
+    set last ""
     while {1} {
       lassign [reach $net] scan_inputs ports
       if {"scan_out\[$chain\]" in $ports} {
@@ -262,7 +298,11 @@ if {$scan_flops && $stitched} {
         break
       }
       incr length
-      set net [[[lindex $scan_inputs 0] findITerm Q] getNet]
+      set last [lindex $scan_inputs 0]
+      set net [[$last findITerm Q] getNet]
+    }
+    if {$last ne "" && [ends_on_first_stage $block $last]} {
+      fail "scan chain $chain ends on [$last getName], a synchronizer's first stage"
     }
     if {!$ended || !$length} {
       fail "scan chain $chain is broken after $length flops"

@@ -9,6 +9,15 @@ synth = "build/flow/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/pimc/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/pimc/base/6_final.gds"
 
+# The specification budgets only the data ports in func. Scan and test ports, clocks, resets and the
+# shift mode take the board's driver and load and a 2 ns budget, which the SDC meets or exceeds.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pimc_clocks.sdc", "constraints/pimc_func.sdc", "constraints/pimc_ports.sdc", "constraints/pimc_scan.sdc"]
