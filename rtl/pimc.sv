@@ -226,6 +226,12 @@ module pimc #(
   logic [ENTRY_BITS-1:0] queue_head;
   logic [           4:0] queue_count;
   logic [           4:0] queue_read_pointer;
+  logic [           7:0] branch_full;
+  logic [           7:0] stored_in_use;
+  logic                  issue_valid;
+  logic                  issue_close;
+  logic                  issue_cross;
+  logic [           2:0] issue_branch;
   logic                  accept_valid;
   logic [           2:0] accept_branch;
   logic                  accept_set;
@@ -255,12 +261,16 @@ module pimc #(
       .cfg_shift_out     (cfg_shift_out),
       .commit_pulse      (commit_pulse),
       .corr_active_set   (corr_active_set),
-      .snapshot_pulse    (snapshot_pulse),
       .sample_accept     (sample_accept),
       .sample_branch     (sample_branch),
       .sample_i          (sample_i),
       .sample_q          (sample_q),
       .queue_read_pointer(queue_read_pointer),
+      .branch_full       (branch_full),
+      .issue_part        (issue_valid & ~issue_close),
+      .issue_cross       (issue_cross),
+      .stored_in_use     (stored_in_use),
+      .issue_branch      (issue_branch),
       .queue_head        (queue_head),
       .queue_count       (queue_count),
       .accept_valid      (accept_valid),
@@ -320,6 +330,7 @@ module pimc #(
       .cross_missed_pulse(cross_missed_pulse),
       .query_branch      (head_branch),
       .query_index       (head_index),
+      .stored_in_use     (stored_in_use),
       .query_pending     (older_word_pending)
   );
 
@@ -355,11 +366,8 @@ module pimc #(
   logic [           2:0] hist_next_branch;
   logic                  coef_next_access;
   logic [           7:0] coef_next_address;
-  logic                  issue_valid;
-  logic                  issue_close;
   logic                  issue_first;
   logic                  issue_last;
-  logic [           2:0] issue_branch;
   logic [           1:0] issue_seq;
   logic [           4:0] issue_shift;
   logic                  issue_committed;
@@ -386,6 +394,7 @@ module pimc #(
       .accept_branch     (accept_branch),
       .accept_set        (accept_set),
       .coef_set_busy     (coef_set_busy),
+      .branch_full       (branch_full),
       .buffer_count      (buffer_count),
       .buffer_head_bank  (buffer_head_bank),
       .buffer_next_bank  (buffer_next_bank),
@@ -415,6 +424,7 @@ module pimc #(
       .coef_next_address (coef_next_address),
       .issue_valid       (issue_valid),
       .issue_close       (issue_close),
+      .issue_cross       (issue_cross),
       .issue_first       (issue_first),
       .issue_last        (issue_last),
       .issue_branch      (issue_branch),

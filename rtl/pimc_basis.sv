@@ -39,6 +39,9 @@ module pimc_basis (
     output logic [ 47:0] push_data,
     output logic         cross_missed_pulse,
 
+    // stored samples and powers that a waiting cross value still reads
+    output logic [  7:0] stored_in_use,
+
     // older cross words of a branch not yet in the write buffer
     input  logic [  2:0] query_branch,
     input  logic [  3:0] query_index,
@@ -244,6 +247,15 @@ module pimc_basis (
   logic [       31:0] form_sample;
 
   assign partner_power = stored_power[item_partner[3*form_branch+:3]];
+
+  always_comb begin
+    stored_in_use = form_pending | form_request;
+    for (int b = 0; b < 8; b++) begin
+      if (form_pending[b] || form_request[b]) begin
+        stored_in_use[item_partner[3*b+:3]] = 1'b1;
+      end
+    end
+  end
   assign form_sample = stored_sample[form_branch];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -27,6 +27,7 @@ module pimc_sched #(
     input  logic [           2:0] accept_branch,
     input  logic                  accept_set,
     output logic [          15:0] coef_set_busy,
+    output logic [           7:0] branch_full,
 
     // history bank users
     input  logic [           3:0] buffer_count,
@@ -65,6 +66,7 @@ module pimc_sched #(
     // issued lane cycle
     output logic                  issue_valid,
     output logic                  issue_close,
+    output logic                  issue_cross,
     output logic                  issue_first,
     output logic                  issue_last,
     output logic [           2:0] issue_branch,
@@ -436,6 +438,7 @@ module pimc_sched #(
   assign queue_read_pointer = read_pointer;
   assign issue_valid = current_valid;
   assign issue_close = current_close;
+  assign issue_cross = current_cycle[2];
   assign issue_last = current_last;
   assign issue_branch = current_branch;
   assign issue_seq = current_seq;
@@ -477,6 +480,9 @@ module pimc_sched #(
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       coef_set_busy[s] = set_items[s] != 5'd0;
+    end
+    for (int b = 0; b < 8; b++) begin
+      branch_full[b] = ({1'b0, set_items[2*b]} + {1'b0, set_items[2*b+1]}) >= 6'd2;
     end
   end
 

@@ -6,6 +6,8 @@
 // otherwise), latches the item's fields, pairs the sample with its partner and releases close
 // markers, cross parts in ascending branch order and the self part into the work queue, all
 // at the next edge. Time-outs close a pending cross part 64 cycles after its acceptance edge.
+// A queue entry names its branch and the item's parity, and the latched fields of a branch's
+// two newest items sit in per-branch registers, so an entry is six bits wide.
 
 module pimc_tx_in #(
     parameter int ENTRY_BITS = 22
@@ -25,7 +27,6 @@ module pimc_tx_in #(
     input  logic [           4:0] cfg_shift_out,
     input  logic [           7:0] commit_pulse,
     input  logic                  corr_active_set,
-    input  logic                  snapshot_pulse,
 
     // sample for the basis generator
     output logic                  sample_accept,
@@ -35,6 +36,11 @@ module pimc_tx_in #(
 
     // work queue
     input  logic [           4:0] queue_read_pointer,
+    input  logic [           7:0] branch_full,
+    input  logic                  issue_part,
+    input  logic                  issue_cross,
+    input  logic [           7:0] stored_in_use,
+    input  logic [           2:0] issue_branch,
     output logic [ENTRY_BITS-1:0] queue_head,
     output logic [           4:0] queue_count,
 
@@ -100,16 +106,24 @@ module pimc_tx_in #(
   logic [7:0] active_set;
   logic [7:0] committed;
 
-  // latched item fields of each branch's newest item
+  // latched item fields of each branch's two newest items, by item parity
+  logic [3:0] item_index_field[8][2];
+  logic [3:0] item_fill_field[8][2];
+  logic [1:0] item_set_field[8];
+  logic [1:0] item_committed_field[8];
+  logic [4:0] item_shift_field[8][2];
+  logic [1:0] item_seq_field[8];
+
+  // newest item of each branch
   logic [3:0] latched_index[8];
   logic [3:0] latched_fill[8];
-  logic [7:0] latched_set;
-  logic [7:0] latched_committed;
-  logic [4:0] latched_shift_out[8];
   logic [4:0] latched_shift_cross[8];
   logic [2:0] latched_partner[8];
   logic [1:0] latched_seq[8];
   logic [7:0] latched_corr_set;
+
+  // work queue entries: item parity, branch and kind
+  logic [5:0] queue[16];
 
   // acceptance
   logic [2:0] branch;
@@ -122,6 +136,7 @@ module pimc_tx_in #(
   logic [7:0] pending_open;
   logic [7:0] present_now;
   logic [2:0] partner;
+  logic       partner_now;
   logic       own_ready;
   logic [7:0] deferred;
   logic [7:0] cross_release;
@@ -139,14 +154,59 @@ module pimc_tx_in #(
 
   // Every item takes two queue entries in the end, so a pending item keeps one in reserve and a
   // close marker always finds room.
-  assign accept = port_valid & (started | (branch == 3'd0))
+  // Samples that come faster than the arrival rule are ignored while a part of the branch still
+  // waits for the tap-0 value that the sample would replace (the third and fifth order for a self
+  // part, the cross value for a cross part when the sample forms its own at once), while a cross
+  // value still waits for its stored sample or power, or while the branch's two newest items are
+  // both unfinished, since their fields fill both registers.
+  logic [7:0] self_waiting;
+  logic [7:0] cross_waiting;
+  logic [7:0] self_queued;
+  logic [7:0] cross_queued;
+  logic [7:0] self_queued_before;
+  logic [7:0] cross_queued_before;
+
+  always_comb begin
+    self_queued = 8'd0;
+    cross_queued = 8'd0;
+    for (int q = 0; q < 16; q++) begin
+      logic [3:0] age;
+      age = 4'(q) - queue_read_pointer[3:0];
+      if ({1'b0, age} < queue_count && queue[q][1:0] == KIND_SELF) begin
+        self_queued[queue[q][4:2]] = 1'b1;
+      end
+      if ({1'b0, age} < queue_count && queue[q][1:0] == KIND_CROSS) begin
+        cross_queued[queue[q][4:2]] = 1'b1;
+      end
+    end
+  end
+
+  // The queue scan is a cycle old, so the parts released at the last edge are added.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      self_queued_before <= 8'd0;
+      cross_queued_before <= 8'd0;
+    end else begin
+      self_queued_before <= self_queued;
+      cross_queued_before <= cross_queued;
+    end
+  end
+
+  assign self_waiting = self_queued_before | ((issue_part && !issue_cross) ? (8'd1 << issue_branch) : 8'd0)
+                      | (accept_valid ? (8'd1 << accept_branch) : 8'd0);
+  assign cross_waiting = cross_queued_before | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0)
+                       | form_request;
+
+  assign accept = port_valid & (started | (branch == 3'd0)) & ~branch_full[branch] & ~self_waiting[branch]
+                & ~(cross_waiting[branch] & partner_now) & ~stored_in_use[branch]
                 & ({1'b0, queue_count} + {2'd0, pending_count} + 6'd2 <= 6'd16);
   assign round_start = accept & (branch == 3'd0);
   assign close = timeout | (round_start ? pending : 8'd0) | (accept ? (pending & branch_bit) : 8'd0);
   assign pending_open = pending & ~close;
   assign present_now = round_start ? 8'd0 : present;
   assign partner = cfg_partner[3*branch+:3];
-  assign own_ready = accept & ((partner == branch) | present_now[partner]);
+  assign partner_now = (partner == branch) | ((branch != 3'd0) & present[partner]);
+  assign own_ready = accept & partner_now;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -166,39 +226,30 @@ module pimc_tx_in #(
 
   assign new_index = count[branch];
   assign new_fill = wrapped[branch] ? 4'd15 : count[branch];
-  assign new_set = active_set[branch] ^ commit_pulse[branch];
-  assign new_committed = committed[branch] | commit_pulse[branch];
+  assign new_set = active_set[branch];
+  assign new_committed = committed[branch];
   assign new_seq = sequence_number[branch];
-  assign new_corr_set = corr_active_set ^ snapshot_pulse;
+  assign new_corr_set = corr_active_set;
 
   // queue entries released now: close markers, cross parts, then the self part
-  logic [ENTRY_BITS-1:0] new_fields;
-  logic [ENTRY_BITS-1:0] old_fields[8];
   logic [          16:0] source_valid;
-  logic [ENTRY_BITS-1:0] source_entry[17];
+  logic [           5:0] source_entry[17];
   logic [           4:0] source_position[17];
   logic [           4:0] release_count;
 
-  assign new_fields = {new_seq, cfg_shift_out, new_committed, new_set, new_fill, new_index,
-                       branch, KIND_SELF};
-
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      old_fields[c] = {latched_seq[c], latched_shift_out[c], latched_committed[c], latched_set[c],
-                       latched_fill[c], latched_index[c], 3'(c), KIND_SELF};
-    end
-    for (int c = 0; c < 8; c++) begin
       source_valid[c] = close[c];
-      source_entry[c] = {old_fields[c][ENTRY_BITS-1:2], KIND_CLOSE};
+      source_entry[c] = {latched_seq[c][0], 3'(c), KIND_CLOSE};
       source_valid[8+c] = cross_release[c];
       if (deferred[c]) begin
-        source_entry[8+c] = {old_fields[c][ENTRY_BITS-1:2], KIND_CROSS};
+        source_entry[8+c] = {latched_seq[c][0], 3'(c), KIND_CROSS};
       end else begin
-        source_entry[8+c] = {new_fields[ENTRY_BITS-1:2], KIND_CROSS};
+        source_entry[8+c] = {new_seq[0], 3'(c), KIND_CROSS};
       end
     end
     source_valid[16] = accept;
-    source_entry[16] = new_fields;
+    source_entry[16] = {new_seq[0], branch, KIND_SELF};
     release_count = 5'd0;
     for (int s = 0; s < 17; s++) begin
       source_position[s] = release_count;
@@ -207,8 +258,7 @@ module pimc_tx_in #(
   end
 
   // work queue
-  logic [ENTRY_BITS-1:0] queue[16];
-  logic [           4:0] write_pointer;
+  logic [4:0] write_pointer;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,8 +270,8 @@ module pimc_tx_in #(
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 16; q++) begin
-      logic                  hit;
-      logic [ENTRY_BITS-1:0] data;
+      logic       hit;
+      logic [5:0] data;
       hit = 1'b0;
       data = '0;
       for (int s = 0; s < 17; s++) begin
@@ -236,8 +286,30 @@ module pimc_tx_in #(
     end
   end
 
+  // head entry with its item's fields
+  logic [5:0] head;
+  logic [2:0] head_branch;
+  logic       head_parity;
+
+  assign head = queue[queue_read_pointer[3:0]];
+  assign head_branch = head[4:2];
+  assign head_parity = head[5];
   assign queue_count = write_pointer - queue_read_pointer;
-  assign queue_head = queue[queue_read_pointer[3:0]];
+  assign queue_head = {item_seq_field[head_branch][head_parity], head_parity,
+                       item_shift_field[head_branch][head_parity],
+                       item_committed_field[head_branch][head_parity],
+                       item_set_field[head_branch][head_parity],
+                       item_fill_field[head_branch][head_parity],
+                       item_index_field[head_branch][head_parity], head[4:0]};
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic parity;
+      parity = latched_seq[c][0];
+      latched_index[c] = item_index_field[c][parity];
+      latched_fill[c] = item_fill_field[c][parity];
+    end
+  end
 
   // branch state updates
   always_ff @(posedge clk or negedge rst_n) begin
@@ -274,11 +346,12 @@ module pimc_tx_in #(
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      latched_index[branch] <= new_index;
-      latched_fill[branch] <= new_fill;
-      latched_set[branch] <= new_set;
-      latched_committed[branch] <= new_committed;
-      latched_shift_out[branch] <= cfg_shift_out;
+      item_index_field[branch][new_seq[0]] <= new_index;
+      item_fill_field[branch][new_seq[0]] <= new_fill;
+      item_set_field[branch][new_seq[0]] <= new_set;
+      item_committed_field[branch][new_seq[0]] <= new_committed;
+      item_shift_field[branch][new_seq[0]] <= cfg_shift_out;
+      item_seq_field[branch][new_seq[0]] <= new_seq[1];
       latched_shift_cross[branch] <= cfg_shift_cross;
       latched_partner[branch] <= partner;
       latched_seq[branch] <= new_seq;
