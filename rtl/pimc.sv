@@ -371,7 +371,7 @@ module pimc #(
   logic [           1:0] issue_seq;
   logic [           4:0] issue_shift;
   logic                  issue_committed;
-  logic [   3*LANES-1:0] issue_select;
+  logic [   7*LANES-1:0] issue_select;
   logic                  stall_hist;
   logic                  stall_coef;
   logic                  stall_lane;

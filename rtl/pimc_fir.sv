@@ -23,7 +23,7 @@ module pimc_fir #(
     input  logic [        1:0] issue_seq,
     input  logic [        4:0] issue_shift,
     input  logic               issue_committed,
-    input  logic [3*LANES-1:0] issue_select,
+    input  logic [7*LANES-1:0] issue_select,
 
     // read stream
     input  logic [       47:0] hist_word0,
@@ -62,7 +62,7 @@ module pimc_fir #(
   logic [        1:0] read_seq;
   logic [        4:0] read_shift;
   logic               read_committed;
-  logic [3*LANES-1:0] read_select;
+  logic [7*LANES-1:0] read_select;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,7 +94,7 @@ module pimc_fir #(
   logic [        1:0] capture_seq;
   logic [        4:0] capture_shift;
   logic               capture_committed;
-  logic [3*LANES-1:0] capture_select;
+  logic [7*LANES-1:0] capture_select;
   logic [       23:0] tap_third;
   logic [       23:0] tap_fifth;
   logic [       23:0] tap_cross;
@@ -148,7 +148,7 @@ module pimc_fir #(
         .rst_n      (rst_n),
         .valid      (lane_valid),
         .first      (capture_first),
-        .select     (capture_select[3*l+:3]),
+        .select     (capture_select[7*l+:7]),
         .word0      (hist_word0),
         .word1      (hist_word1),
         .tap_third  (tap_third),
@@ -160,29 +160,31 @@ module pimc_fir #(
     );
   end
 
-  // part ends follow the lanes' multiply and accumulate stages
-  logic [1:0] end_valid;
-  logic [1:0] end_close;
-  logic [2:0] end_branch[2];
-  logic [1:0] end_seq[2];
-  logic [4:0] end_shift[2];
+  // part ends follow the lanes' operand, multiply and accumulate stages
+  logic [2:0] end_valid;
+  logic [2:0] end_close;
+  logic [2:0] end_branch[3];
+  logic [1:0] end_seq[3];
+  logic [4:0] end_shift[3];
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      end_valid <= 2'b00;
+      end_valid <= 3'b000;
     end else begin
-      end_valid <= {end_valid[0], capture_valid & capture_last};
+      end_valid <= {end_valid[1:0], capture_valid & capture_last};
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    end_close <= {end_close[0], capture_close};
+    end_close <= {end_close[1:0], capture_close};
     end_branch[0] <= capture_branch;
-    end_branch[1] <= end_branch[0];
     end_seq[0] <= capture_seq;
-    end_seq[1] <= end_seq[0];
     end_shift[0] <= capture_shift;
-    end_shift[1] <= end_shift[0];
+    for (int e = 1; e < 3; e++) begin
+      end_branch[e] <= end_branch[e-1];
+      end_seq[e] <= end_seq[e-1];
+      end_shift[e] <= end_shift[e-1];
+    end
   end
 
   // Lane sum and self plus cross in one stage: the first part of an item to finish is held
@@ -201,13 +203,13 @@ module pimc_fir #(
   logic signed [34:0] total_i;
   logic signed [34:0] total_q;
 
-  assign base_i = held[end_branch[1]] ? held_i[end_branch[1]] : 35'sd0;
-  assign base_q = held[end_branch[1]] ? held_q[end_branch[1]] : 35'sd0;
+  assign base_i = held[end_branch[2]] ? held_i[end_branch[2]] : 35'sd0;
+  assign base_q = held[end_branch[2]] ? held_q[end_branch[2]] : 35'sd0;
 
   always_comb begin
     sum_i = base_i;
     sum_q = base_q;
-    if (!end_close[1]) begin
+    if (!end_close[2]) begin
       for (int l = 0; l < LANES; l++) begin
         sum_i = sum_i + 35'(lane_sum_i[l]);
         sum_q = sum_q + 35'(lane_sum_q[l]);
@@ -220,21 +222,21 @@ module pimc_fir #(
       held <= 8'd0;
       total_valid <= 1'b0;
     end else begin
-      total_valid <= end_valid[1] & held[end_branch[1]];
-      if (end_valid[1]) begin
-        held[end_branch[1]] <= ~held[end_branch[1]];
+      total_valid <= end_valid[2] & held[end_branch[2]];
+      if (end_valid[2]) begin
+        held[end_branch[2]] <= ~held[end_branch[2]];
       end
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (end_valid[1] && !held[end_branch[1]]) begin
-      held_i[end_branch[1]] <= sum_i;
-      held_q[end_branch[1]] <= sum_q;
+    if (end_valid[2] && !held[end_branch[2]]) begin
+      held_i[end_branch[2]] <= sum_i;
+      held_q[end_branch[2]] <= sum_q;
     end
-    total_branch <= end_branch[1];
-    total_seq <= end_seq[1];
-    total_shift <= end_shift[1];
+    total_branch <= end_branch[2];
+    total_seq <= end_seq[2];
+    total_shift <= end_shift[2];
     total_i <= sum_i;
     total_q <= sum_q;
   end

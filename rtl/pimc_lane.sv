@@ -1,8 +1,9 @@
 // Complex multiply-accumulate lane
 
 // The lane picks its basis value from the two history words of the read stream or from a tap-0
-// register, multiplies it by its coefficient in one stage and adds the complex product into its
-// sum in the next. The first lane cycle of a part starts a new sum.
+// register and registers it with the operand sums of a three-product complex multiply, then
+// multiplies, then adds the complex product into its sum. The first lane cycle of a part starts
+// a new sum.
 
 module pimc_lane (
     input  logic               clk,
@@ -11,7 +12,7 @@ module pimc_lane (
     // read stream stage
     input  logic               valid,
     input  logic               first,
-    input  logic [        2:0] select,
+    input  logic [        6:0] select,
     input  logic [       47:0] word0,
     input  logic [       47:0] word1,
     input  logic [       23:0] tap_third,
@@ -23,55 +24,66 @@ module pimc_lane (
     output logic signed [31:0] sum_q
 );
 
-  // basis value
+  // basis value, one-hot select and zero when none
   logic [23:0] basis;
 
   always_comb begin
-    case (select)
-      3'd0: basis = word0[23:0];
-      3'd1: basis = word0[47:24];
-      3'd2: basis = word1[23:0];
-      3'd3: basis = word1[47:24];
-      3'd4: basis = tap_third;
-      3'd5: basis = tap_fifth;
-      3'd6: basis = tap_cross;
-      default: basis = 24'd0;
-    endcase
+    basis = ({24{select[0]}} & word0[23:0]) | ({24{select[1]}} & word0[47:24])
+          | ({24{select[2]}} & word1[23:0]) | ({24{select[3]}} & word1[47:24])
+          | ({24{select[4]}} & tap_third) | ({24{select[5]}} & tap_fifth)
+          | ({24{select[6]}} & tap_cross);
   end
 
+  // operands: re = cI (bI + bQ) - bQ (cI + cQ), im = cI (bI + bQ) + bI (cQ - cI)
+  logic               operand_valid;
+  logic               operand_first;
   logic signed [11:0] basis_i;
   logic signed [11:0] basis_q;
+  logic signed [12:0] basis_sum;
   logic signed [15:0] coef_i;
-  logic signed [15:0] coef_q;
+  logic signed [16:0] coef_sum;
+  logic signed [16:0] coef_difference;
 
-  assign basis_i = basis[11:0];
-  assign basis_q = basis[23:12];
-  assign coef_i = coefficient[15:0];
-  assign coef_q = coefficient[31:16];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+    end else begin
+      operand_valid <= valid;
+      operand_first <= first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    basis_i <= basis[11:0];
+    basis_q <= basis[23:12];
+    basis_sum <= 13'($signed(basis[11:0])) + 13'($signed(basis[23:12]));
+    coef_i <= coefficient[15:0];
+    coef_sum <= 17'($signed(coefficient[15:0])) + 17'($signed(coefficient[31:16]));
+    coef_difference <= 17'($signed(coefficient[31:16])) - 17'($signed(coefficient[15:0]));
+  end
 
   // multiply
   logic               product_valid;
   logic               product_first;
-  logic signed [27:0] product_ii;
-  logic signed [27:0] product_qq;
-  logic signed [27:0] product_iq;
-  logic signed [27:0] product_qi;
+  logic signed [28:0] product_shared;
+  logic signed [28:0] product_real;
+  logic signed [28:0] product_imaginary;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;
     end else begin
-      product_valid <= valid;
-      product_first <= first;
+      product_valid <= operand_valid;
+      product_first <= operand_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_ii <= basis_i * coef_i;
-    product_qq <= basis_q * coef_q;
-    product_iq <= basis_i * coef_q;
-    product_qi <= basis_q * coef_i;
+    product_shared <= coef_i * basis_sum;
+    product_real <= basis_q * coef_sum;
+    product_imaginary <= basis_i * coef_difference;
   end
 
   // complex add and accumulate
@@ -83,8 +95,8 @@ module pimc_lane (
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_i <= base_i + 32'(product_ii) - 32'(product_qq);
-      sum_q <= base_q + 32'(product_iq) + 32'(product_qi);
+      sum_i <= base_i + 32'(product_shared) - 32'(product_real);
+      sum_q <= base_q + 32'(product_shared) + 32'(product_imaginary);
     end
   end
 

@@ -73,7 +73,7 @@ module pimc_sched #(
     output logic [           1:0] issue_seq,
     output logic [           4:0] issue_shift,
     output logic                  issue_committed,
-    output logic [   3*LANES-1:0] issue_select,
+    output logic [   7*LANES-1:0] issue_select,
 
     // stall copies
     output logic                  stall_hist,
@@ -388,8 +388,8 @@ module pimc_sched #(
   assign coef_next_access = lanes_busy;
   assign coef_next_address = {1'b0, next_branch, next_set, next_cycle};
 
-  // lane selects, with lags above the fill read as zero
-  logic [3*LANES-1:0] next_select;
+  // one-hot lane selects, none for a lag above the fill
+  logic [7*LANES-1:0] next_select;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -398,10 +398,10 @@ module pimc_sched #(
       if (!source[2]) begin
         source = {1'b0, source[1] ^ bank_a, source[0]};
       end
-      if ({1'b0, lane_lag[l]} > next_fill) begin
-        source = SOURCE_ZERO;
+      next_select[7*l+:7] = 7'd0;
+      if ({1'b0, lane_lag[l]} <= next_fill && source != SOURCE_ZERO) begin
+        next_select[7*l+int'(source)] = 1'b1;
       end
-      next_select[3*l+:3] = source;
     end
   end
 
