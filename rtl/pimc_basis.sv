@@ -63,6 +63,22 @@ module pimc_basis (
     return rounded[11:0];
   endfunction
 
+  // Squares sum the symmetric partial products once, about half of a general multiplier.
+  function automatic logic [31:0] square(input logic [15:0] magnitude);
+    logic [31:0] total;
+    total = '0;
+    for (int i = 0; i < 16; i++) begin
+      logic [31:0] row;
+      row = '0;
+      row[2*i] = magnitude[i];
+      for (int j = i + 1; j < 16; j++) begin
+        row[i+j+1] = magnitude[i] & magnitude[j];
+      end
+      total = total + row;
+    end
+    return total;
+  endfunction
+
   // sat_u((v + 2^15) >> 16, 16)
   function automatic logic [15:0] round_power(input logic [32:0] value);
     logic [16:0] rounded;
@@ -79,11 +95,11 @@ module pimc_basis (
   logic [        4:0] stage1_shift5;
   logic [       31:0] square_i;
   logic [       31:0] square_q;
-  logic signed [31:0] sample_wide_i;
-  logic signed [31:0] sample_wide_q;
+  logic [       15:0] magnitude_i;
+  logic [       15:0] magnitude_q;
 
-  assign sample_wide_i = 32'($signed(sample_i));
-  assign sample_wide_q = 32'($signed(sample_q));
+  assign magnitude_i = sample_i[15] ? -sample_i : sample_i;
+  assign magnitude_q = sample_q[15] ? -sample_q : sample_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,8 +115,8 @@ module pimc_basis (
     stage1_q <= sample_q;
     stage1_shift3 <= shift3;
     stage1_shift5 <= shift5;
-    square_i <= 32'(sample_wide_i * sample_wide_i);
-    square_q <= 32'(sample_wide_q * sample_wide_q);
+    square_i <= square(magnitude_i);
+    square_q <= square(magnitude_q);
   end
 
   // stage 2: power
@@ -157,7 +173,7 @@ module pimc_basis (
     stage3_q <= stage2_q;
     stage3_shift3 <= stage2_shift3;
     stage3_shift5 <= stage2_shift5;
-    power2 <= round_power({1'b0, 32'(power) * 32'(power)});
+    power2 <= round_power({1'b0, square(power)});
     third_i_product <= stage2_i * $signed({1'b0, power});
     third_q_product <= stage2_q * $signed({1'b0, power});
   end

@@ -125,8 +125,8 @@ module pimc_fir #(
 
   // lanes
   logic               lane_valid;
-  logic signed [31:0] lane_sum_i[LANES];
-  logic signed [31:0] lane_sum_q[LANES];
+  logic signed [29:0] lane_sum_i[LANES];
+  logic signed [29:0] lane_sum_q[LANES];
 
   assign lane_valid = capture_valid & ~capture_close;
 
@@ -188,31 +188,32 @@ module pimc_fir #(
   end
 
   // Lane sum and self plus cross in one stage: the first part of an item to finish is held
-  // for its branch, and the second adds it to its own lane sum.
+  // for its branch, and the second adds it to its own lane sum. A self sum stays below 2^31 and
+  // a cross sum below 2^30, so 32 bits hold either part and 33 bits the estimate's sum.
   logic [             7:0] held;
-  logic signed [34:0] held_i[8];
-  logic signed [34:0] held_q[8];
-  logic signed [34:0] base_i;
-  logic signed [34:0] base_q;
-  logic signed [34:0] sum_i;
-  logic signed [34:0] sum_q;
+  logic signed [31:0] held_i[8];
+  logic signed [31:0] held_q[8];
+  logic signed [32:0] base_i;
+  logic signed [32:0] base_q;
+  logic signed [32:0] sum_i;
+  logic signed [32:0] sum_q;
   logic              total_valid;
   logic [       2:0] total_branch;
   logic [       1:0] total_seq;
   logic [       4:0] total_shift;
-  logic signed [34:0] total_i;
-  logic signed [34:0] total_q;
+  logic signed [32:0] total_i;
+  logic signed [32:0] total_q;
 
-  assign base_i = held[end_branch[2]] ? held_i[end_branch[2]] : 35'sd0;
-  assign base_q = held[end_branch[2]] ? held_q[end_branch[2]] : 35'sd0;
+  assign base_i = held[end_branch[2]] ? 33'(held_i[end_branch[2]]) : 33'sd0;
+  assign base_q = held[end_branch[2]] ? 33'(held_q[end_branch[2]]) : 33'sd0;
 
   always_comb begin
     sum_i = base_i;
     sum_q = base_q;
     if (!end_close[2]) begin
       for (int l = 0; l < LANES; l++) begin
-        sum_i = sum_i + 35'(lane_sum_i[l]);
-        sum_q = sum_q + 35'(lane_sum_q[l]);
+        sum_i = sum_i + 33'(lane_sum_i[l]);
+        sum_q = sum_q + 33'(lane_sum_q[l]);
       end
     end
   end
@@ -231,8 +232,8 @@ module pimc_fir #(
 
   always_ff @(posedge lane_clk) begin
     if (end_valid[2] && !held[end_branch[2]]) begin
-      held_i[end_branch[2]] <= sum_i;
-      held_q[end_branch[2]] <= sum_q;
+      held_i[end_branch[2]] <= sum_i[31:0];
+      held_q[end_branch[2]] <= sum_q[31:0];
     end
     total_branch <= end_branch[2];
     total_seq <= end_seq[2];
@@ -242,15 +243,15 @@ module pimc_fir #(
   end
 
   // output shift, round and saturate
-  function automatic logic [15:0] round_saturate(input logic signed [34:0] value,
+  function automatic logic [15:0] round_saturate(input logic signed [32:0] value,
                                                  input logic [4:0] shift);
-    logic signed [35:0] halved;
-    logic signed [35:0] rounded;
-    halved = (36'(value) <<< 1) >>> shift;
-    rounded = (halved + 36'sd1) >>> 1;
-    if (rounded > 36'sd32767) begin
+    logic signed [33:0] halved;
+    logic signed [33:0] rounded;
+    halved = (34'(value) <<< 1) >>> shift;
+    rounded = (halved + 34'sd1) >>> 1;
+    if (rounded > 34'sd32767) begin
       return 16'h7FFF;
-    end else if (rounded < -36'sd32768) begin
+    end else if (rounded < -34'sd32768) begin
       return 16'h8000;
     end
     return rounded[15:0];

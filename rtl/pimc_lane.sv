@@ -20,8 +20,8 @@ module pimc_lane (
     input  logic [       23:0] tap_cross,
     input  logic [       31:0] coefficient,
 
-    output logic signed [31:0] sum_i,
-    output logic signed [31:0] sum_q
+    output logic signed [29:0] sum_i,
+    output logic signed [29:0] sum_q
 );
 
   // basis value, one-hot select and zero when none
@@ -86,17 +86,18 @@ module pimc_lane (
     product_imaginary <= basis_i * coef_difference;
   end
 
-  // complex add and accumulate
-  logic signed [31:0] base_i;
-  logic signed [31:0] base_q;
+  // Complex add and accumulate. A complex product stays below 2^27 in magnitude and a part has
+  // at most four of them, so 30 bits hold the sum exactly.
+  logic signed [29:0] base_i;
+  logic signed [29:0] base_q;
 
-  assign base_i = product_first ? 32'sd0 : sum_i;
-  assign base_q = product_first ? 32'sd0 : sum_q;
+  assign base_i = product_first ? 30'sd0 : sum_i;
+  assign base_q = product_first ? 30'sd0 : sum_q;
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_i <= base_i + 32'(product_shared) - 32'(product_real);
-      sum_q <= base_q + 32'(product_shared) + 32'(product_imaginary);
+      sum_i <= base_i + 30'(product_shared) - 30'(product_real);
+      sum_q <= base_q + 30'(product_shared) + 30'(product_imaginary);
     end
   end
 
