@@ -228,6 +228,11 @@ module pimc #(
   logic [           4:0] queue_read_pointer;
   logic [           7:0] branch_full;
   logic [           7:0] stored_in_use;
+  logic [           7:0] forming;
+  logic [           7:0] form_waiting;
+  logic                  issue_part;
+  logic [           7:0] tap_self_reader;
+  logic [           7:0] tap_cross_reader;
   logic                  issue_valid;
   logic                  issue_close;
   logic                  issue_cross;
@@ -267,10 +272,13 @@ module pimc #(
       .sample_q          (sample_q),
       .queue_read_pointer(queue_read_pointer),
       .branch_full       (branch_full),
-      .issue_part        (issue_valid & ~issue_close),
+      .issue_part        (issue_part),
       .issue_cross       (issue_cross),
       .stored_in_use     (stored_in_use),
+      .forming           (forming),
       .issue_branch      (issue_branch),
+      .tap_self_reader   (tap_self_reader),
+      .tap_cross_reader  (tap_cross_reader),
       .queue_head        (queue_head),
       .queue_count       (queue_count),
       .accept_valid      (accept_valid),
@@ -331,6 +339,8 @@ module pimc #(
       .query_branch      (head_branch),
       .query_index       (head_index),
       .stored_in_use     (stored_in_use),
+      .forming           (forming),
+      .form_waiting      (form_waiting),
       .query_pending     (older_word_pending)
   );
 
@@ -387,6 +397,7 @@ module pimc #(
       .queue_head        (queue_head),
       .queue_count       (queue_count),
       .older_word_waiting(older_word_pending | older_word_buffered),
+      .form_waiting      (form_waiting),
       .queue_read_pointer(queue_read_pointer),
       .head_branch       (head_branch),
       .head_index        (head_index),
@@ -425,6 +436,7 @@ module pimc #(
       .issue_valid       (issue_valid),
       .issue_close       (issue_close),
       .issue_cross       (issue_cross),
+      .issue_part        (issue_part),
       .issue_first       (issue_first),
       .issue_last        (issue_last),
       .issue_branch      (issue_branch),
@@ -534,6 +546,7 @@ module pimc #(
       .stall_lane     (stall_lane),
       .issue_valid    (issue_valid),
       .issue_close    (issue_close),
+      .issue_cross    (issue_cross),
       .issue_first    (issue_first),
       .issue_last     (issue_last),
       .issue_branch   (issue_branch),
@@ -548,6 +561,8 @@ module pimc #(
       .third_values   (third_values),
       .fifth_values   (fifth_values),
       .cross_values   (cross_values),
+      .tap_self_reader(tap_self_reader),
+      .tap_cross_reader(tap_cross_reader),
       .est_valid      (est_valid),
       .est_branch     (est_branch),
       .est_seq        (est_seq),

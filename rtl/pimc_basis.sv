@@ -2,9 +2,10 @@
 
 // Each accepted sample runs through a five-stage pipeline (squares, power, power squared and
 // x * p, third order and x * q, fifth order) whose results land in per-branch registers that
-// feed tap 0 of the lanes and the self word. Cross values are formed one a cycle from the
-// stored sample of a branch and the stored power of its partner, in ascending branch order,
-// and each formed or closed cross value pushes the branch's cross word into the write buffer.
+// feed tap 0 of the lanes and the self word. Cross values are formed from the stored sample of
+// a branch and the stored power of its partner, in ascending branch order, I then Q through
+// one multiplier, and each formed or closed cross value pushes the branch's cross word into the
+// write buffer.
 
 module pimc_basis (
     input  logic         clk,
@@ -39,8 +40,11 @@ module pimc_basis (
     output logic [ 47:0] push_data,
     output logic         cross_missed_pulse,
 
-    // stored samples and powers that a waiting cross value still reads
+    // stored samples and powers that a waiting cross value still reads, and branches whose
+    // cross value is still being formed
     output logic [  7:0] stored_in_use,
+    output logic [  7:0] forming,
+    output logic [  7:0] form_waiting,
 
     // older cross words of a branch not yet in the write buffer
     input  logic [  2:0] query_branch,
@@ -228,75 +232,132 @@ module pimc_basis (
     end
   end
 
-  // Cross requests wait a cycle so that the power of the sample accepted with them is stored.
+  // Cross values are formed with one multiplier, I in one cycle and Q in the next. Requests wait
+  // a cycle so that the power of the sample accepted with them is stored.
   logic [7:0] form_pending;
   logic [7:0] form_select;
+  logic [2:0] form_lowest;
+  logic       form_second;
+  logic [2:0] form_held;
   logic [2:0] form_branch;
+  logic       form_start;
 
   always_comb begin
     form_select = 8'd0;
-    form_branch = 3'd0;
+    form_lowest = 3'd0;
     for (int b = 7; b >= 0; b--) begin
       if (form_pending[b]) begin
         form_select = 8'd1 << b;
-        form_branch = 3'(b);
+        form_lowest = 3'(b);
       end
     end
   end
+
+  assign form_start = ~form_second & (form_pending != 8'd0);
+  assign form_branch = form_second ? form_held : form_lowest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       form_pending <= 8'd0;
+      form_second <= 1'b0;
     end else begin
-      form_pending <= (form_pending & ~form_select) | form_request;
-    end
-  end
-
-  // cross product
-  logic               cross_valid;
-  logic [        2:0] cross_branch;
-  logic [        3:0] cross_index;
-  logic [        4:0] cross_shift;
-  logic signed [32:0] cross_i_product;
-  logic signed [32:0] cross_q_product;
-  logic [       15:0] partner_power;
-  logic [       31:0] form_sample;
-
-  assign partner_power = stored_power[item_partner[3*form_branch+:3]];
-
-  always_comb begin
-    stored_in_use = form_pending | form_request;
-    for (int b = 0; b < 8; b++) begin
-      if (form_pending[b] || form_request[b]) begin
-        stored_in_use[item_partner[3*b+:3]] = 1'b1;
-      end
-    end
-  end
-  assign form_sample = stored_sample[form_branch];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cross_valid <= 1'b0;
-    end else begin
-      cross_valid <= form_pending != 8'd0;
+      form_pending <= (form_pending & ~(form_start ? form_select : 8'd0)) | form_request;
+      form_second <= form_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    cross_branch <= form_branch;
-    cross_index <= item_index[4*form_branch+:4];
-    cross_shift <= item_shift_cross[5*form_branch+:5];
-    cross_i_product <= $signed(form_sample[15:0]) * $signed({1'b0, partner_power});
-    cross_q_product <= $signed(form_sample[31:16]) * $signed({1'b0, partner_power});
+    if (form_start) begin
+      form_held <= form_lowest;
+    end
   end
 
+  // cross product, with the Q half and the power kept from the I cycle
+  logic               cross_valid;
+  logic               cross_second;
+  logic [        2:0] cross_branch;
+  logic [        3:0] cross_index;
+  logic [        4:0] cross_shift;
+  logic signed [32:0] cross_product;
+  logic [       15:0] partner_power;
+  logic [       15:0] form_part;
+  logic [       15:0] held_part;
+  logic [       15:0] held_power;
+
+  assign partner_power = form_second ? held_power : stored_power[item_partner[3*form_lowest+:3]];
+  assign form_part = form_second ? held_part : stored_sample[form_lowest][15:0];
+
+  always_ff @(posedge clk) begin
+    if (form_start) begin
+      held_part <= stored_sample[form_lowest][31:16];
+      held_power <= partner_power;
+    end
+  end
+
+  // A new sample replaces its stored sample one edge after acceptance and its power two edges
+  // after, so one waiting cross value is always read in time, and only a second one makes
+  // the sample wait.
+  logic [7:0] form_users;
+  logic [3:0] form_count;
+
+  // cross values not started yet
+  assign form_waiting = form_request | (form_pending & ~(form_start ? form_select : 8'd0));
+
+  assign form_users = form_pending | form_request;
+
+  always_comb begin
+    form_count = {3'd0, form_second};
+    for (int b = 0; b < 8; b++) begin
+      form_count = form_count + {3'd0, form_users[b]};
+    end
+    stored_in_use = form_waiting;
+    for (int b = 0; b < 8; b++) begin
+      if (form_users[b] && form_count >= 4'd2) begin
+        stored_in_use[item_partner[3*b+:3]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cross_valid <= 1'b0;
+      cross_second <= 1'b0;
+    end else begin
+      cross_valid <= form_start | form_second;
+      cross_second <= form_second;
+    end
+  end
+
+  // the item's index and shift are taken at the I cycle, since a new sample may replace them
+  always_ff @(posedge clk) begin
+    cross_branch <= form_branch;
+    if (form_start) begin
+      cross_index <= item_index[4*form_lowest+:4];
+      cross_shift <= item_shift_cross[5*form_lowest+:5];
+    end
+    cross_product <= $signed(form_part) * $signed({1'b0, partner_power});
+  end
+
+  // I part waits for the Q part
+  logic [11:0] cross_part;
+  logic [11:0] cross_low;
   logic [23:0] cross_value;
+  logic        cross_done;
 
-  assign cross_value = {round_saturate(cross_q_product, cross_shift),
-                        round_saturate(cross_i_product, cross_shift)};
+  assign cross_part = round_saturate(cross_product, cross_shift);
+  assign cross_value = {cross_part, cross_low};
+  assign cross_done = cross_valid & cross_second;
 
-  // Closing: the cross value turns zero at once and the closed word waits for a push slot.
+  always_ff @(posedge clk) begin
+    if (cross_valid && !cross_second) begin
+      cross_low <= cross_part;
+    end
+  end
+
+  // Closing marks the branch's last cross value as zero and keeps the closed word's low half
+  // until a push slot, and leaves the tap-0 register alone for any cross part still reading it.
   logic [23:0] cross_tap[8];
+  logic [ 7:0] closed_last;
   logic [ 7:0] close_pending;
   logic [23:0] close_previous[8];
   logic [ 3:0] close_index[8];
@@ -317,26 +378,23 @@ module pimc_basis (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_pending <= 8'd0;
+      closed_last <= 8'd0;
       for (int b = 0; b < 8; b++) begin
         cross_tap[b] <= 24'd0;
       end
     end else begin
-      close_pending <= (close_pending & ~(cross_valid ? 8'd0 : close_select)) | close_request;
-      if (cross_valid) begin
+      close_pending <= (close_pending & ~(cross_done ? 8'd0 : close_select)) | close_request;
+      if (cross_done) begin
         cross_tap[cross_branch] <= cross_value;
       end
-      for (int b = 0; b < 8; b++) begin
-        if (close_request[b]) begin
-          cross_tap[b] <= 24'd0;
-        end
-      end
+      closed_last <= (closed_last & ~(cross_done ? (8'd1 << cross_branch) : 8'd0)) | close_request;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (close_request[b]) begin
-        close_previous[b] <= cross_tap[b];
+        close_previous[b] <= closed_last[b] ? 24'd0 : cross_tap[b];
         close_index[b] <= item_index[4*b+:4] - {3'd0, accept_valid && accept_branch == 3'(b)};
       end
     end
@@ -348,16 +406,16 @@ module pimc_basis (
       push_valid <= 1'b0;
       cross_missed_pulse <= 1'b0;
     end else begin
-      push_valid <= cross_valid | (close_pending != 8'd0);
-      cross_missed_pulse <= ~cross_valid & (close_pending != 8'd0);
+      push_valid <= cross_done | (close_pending != 8'd0);
+      cross_missed_pulse <= ~cross_done & (close_pending != 8'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (cross_valid) begin
+    if (cross_done) begin
       push_branch <= cross_branch;
       push_index <= cross_index;
-      push_data <= {cross_value, cross_tap[cross_branch]};
+      push_data <= {cross_value, closed_last[cross_branch] ? 24'd0 : cross_tap[cross_branch]};
     end else begin
       push_branch <= close_branch;
       push_index <= close_index[close_branch];
@@ -365,8 +423,13 @@ module pimc_basis (
     end
   end
 
+  // branches whose last cross word is still on its way to the write buffer
+  assign forming = form_users | (form_second ? (8'd1 << form_held) : 8'd0)
+                 | (cross_valid ? (8'd1 << cross_branch) : 8'd0) | close_pending | close_request;
+
   assign query_pending = close_pending[query_branch]
                        | (cross_valid & (cross_branch == query_branch) & (cross_index != query_index))
+                       | (form_second & (form_held == query_branch) & (cross_index != query_index))
                        | (push_valid & (push_branch == query_branch) & (push_index != query_index));
 
   // outputs

@@ -17,6 +17,7 @@ module pimc_fir #(
     // issued lane cycle
     input  logic               issue_valid,
     input  logic               issue_close,
+    input  logic               issue_cross,
     input  logic               issue_first,
     input  logic               issue_last,
     input  logic [        2:0] issue_branch,
@@ -35,6 +36,10 @@ module pimc_fir #(
     input  logic [      191:0] third_values,
     input  logic [      191:0] fifth_values,
     input  logic [      191:0] cross_values,
+
+    // parts between issue and their operand stage, which still read tap-0 values
+    output logic [        7:0] tap_self_reader,
+    output logic [        7:0] tap_cross_reader,
 
     // estimate
     output logic               est_valid,
@@ -56,6 +61,7 @@ module pimc_fir #(
   // SRAM read stage
   logic               read_valid;
   logic               read_close;
+  logic               read_cross;
   logic               read_first;
   logic               read_last;
   logic [        2:0] read_branch;
@@ -78,6 +84,7 @@ module pimc_fir #(
 
   always_ff @(posedge lane_clk) begin
     read_first <= issue_first;
+    read_cross <= issue_cross;
     read_branch <= issue_branch;
     read_seq <= issue_seq;
     read_shift <= issue_shift;
@@ -85,9 +92,10 @@ module pimc_fir #(
     read_select <= issue_select;
   end
 
-  // capture stage, with the tap-0 values of the branch taken from the basis generator
+  // capture stage
   logic               capture_valid;
   logic               capture_close;
+  logic               capture_cross;
   logic               capture_first;
   logic               capture_last;
   logic [        2:0] capture_branch;
@@ -95,9 +103,6 @@ module pimc_fir #(
   logic [        4:0] capture_shift;
   logic               capture_committed;
   logic [7*LANES-1:0] capture_select;
-  logic [       23:0] tap_third;
-  logic [       23:0] tap_fifth;
-  logic [       23:0] tap_cross;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,14 +118,36 @@ module pimc_fir #(
 
   always_ff @(posedge lane_clk) begin
     capture_first <= read_first;
+    capture_cross <= read_cross;
     capture_branch <= read_branch;
     capture_seq <= read_seq;
     capture_shift <= read_shift;
     capture_committed <= read_committed;
     capture_select <= read_select;
-    tap_third <= third_values[24*read_branch+:24];
-    tap_fifth <= fifth_values[24*read_branch+:24];
-    tap_cross <= cross_values[24*read_branch+:24];
+  end
+
+  // The lanes take the tap-0 values straight from the basis generator's registers into their
+  // operand stage, a cycle after the history words land, which leaves a cross value one more
+  // cycle to form.
+  logic [23:0] tap_third;
+  logic [23:0] tap_fifth;
+  logic [23:0] tap_cross;
+
+  assign tap_third = third_values[24*capture_branch+:24];
+  assign tap_fifth = fifth_values[24*capture_branch+:24];
+  assign tap_cross = cross_values[24*capture_branch+:24];
+
+  always_comb begin
+    tap_self_reader = 8'd0;
+    tap_cross_reader = 8'd0;
+    if (read_valid && !read_close) begin
+      tap_self_reader[read_branch] = ~read_cross;
+      tap_cross_reader[read_branch] = read_cross;
+    end
+    if (capture_valid && !capture_close) begin
+      tap_self_reader[capture_branch] = tap_self_reader[capture_branch] | ~capture_cross;
+      tap_cross_reader[capture_branch] = tap_cross_reader[capture_branch] | capture_cross;
+    end
   end
 
   // lanes

@@ -18,6 +18,7 @@ module pimc_sched #(
     input  logic [ENTRY_BITS-1:0] queue_head,
     input  logic [           4:0] queue_count,
     input  logic                  older_word_waiting,
+    input  logic [           7:0] form_waiting,
     output logic [           4:0] queue_read_pointer,
     output logic [           2:0] head_branch,
     output logic [           3:0] head_index,
@@ -67,6 +68,7 @@ module pimc_sched #(
     output logic                  issue_valid,
     output logic                  issue_close,
     output logic                  issue_cross,
+    output logic                  issue_part,
     output logic                  issue_first,
     output logic                  issue_last,
     output logic [           2:0] issue_branch,
@@ -161,6 +163,7 @@ module pimc_sched #(
   logic [4:0] current_shift;
   logic [1:0] current_seq;
   logic [1:0] current_hist_access;
+  logic       current_hold;
   logic       current_last;
   logic [4:0] read_pointer;
 
@@ -179,12 +182,15 @@ module pimc_sched #(
   logic       next_committed;
   logic [4:0] next_shift;
   logic [1:0] next_seq;
+  logic       next_hold;
   logic       next_pop;
 
-  // A cross part waits while an older cross word of its branch has not reached its bank, which
-  // only happens when samples break the arrival rule.
+  // A cross part waits while an older cross word of its branch has not reached its bank, and its
+  // second lane cycle waits while its own cross value has not started to form, since the lanes
+  // take it as tap 0 three cycles later. Both only happen when samples break the arrival rule.
   always_comb begin
     next_pop = 1'b0;
+    next_hold = 1'b0;
     next_valid = 1'b0;
     next_close = 1'b0;
     next_first = 1'b0;
@@ -196,8 +202,13 @@ module pimc_sched #(
     next_committed = current_committed;
     next_shift = current_shift;
     next_seq = current_seq;
-    if (current_valid && !current_last) begin
-      next_valid = 1'b1;
+    if ((current_valid && !current_last) || current_hold) begin
+      if (current_cycle == 3'd4 && form_waiting[current_branch]) begin
+        next_hold = 1'b1;
+        next_cycle = current_cycle;
+      end else begin
+        next_valid = 1'b1;
+      end
     end else if (queue_count != 5'd0 && !(head_kind == KIND_CROSS && older_word_waiting)) begin
       next_pop = 1'b1;
       next_valid = 1'b1;
@@ -409,6 +420,7 @@ module pimc_sched #(
   always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
+      current_hold <= 1'b0;
       current_close <= 1'b0;
       current_cycle <= 3'd0;
       current_hist_access <= 2'b00;
@@ -416,6 +428,7 @@ module pimc_sched #(
       issue_first <= 1'b0;
     end else begin
       current_valid <= next_valid;
+      current_hold <= next_hold;
       current_close <= next_close;
       current_cycle <= next_cycle;
       current_hist_access <= hist_next_access;
@@ -439,6 +452,7 @@ module pimc_sched #(
   assign issue_valid = current_valid;
   assign issue_close = current_close;
   assign issue_cross = current_cycle[2];
+  assign issue_part = (current_valid & ~current_close) | current_hold;
   assign issue_last = current_last;
   assign issue_branch = current_branch;
   assign issue_seq = current_seq;

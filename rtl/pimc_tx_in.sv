@@ -40,7 +40,10 @@ module pimc_tx_in #(
     input  logic                  issue_part,
     input  logic                  issue_cross,
     input  logic [           7:0] stored_in_use,
+    input  logic [           7:0] forming,
     input  logic [           2:0] issue_branch,
+    input  logic [           7:0] tap_self_reader,
+    input  logic [           7:0] tap_cross_reader,
     output logic [ENTRY_BITS-1:0] queue_head,
     output logic [           4:0] queue_count,
 
@@ -158,7 +161,9 @@ module pimc_tx_in #(
   // waits for the tap-0 value that the sample would replace (the third and fifth order for a self
   // part, the cross value for a cross part when the sample forms its own at once), while a cross
   // value still waits for its stored sample or power, or while the branch's two newest items are
-  // both unfinished, since their fields fill both registers.
+  // both unfinished, since their fields fill both registers. A sample that would close a
+  // pending item of a branch whose previous cross word is still on its way waits too, since the
+  // closed word takes that cross value as its low half.
   logic [7:0] self_waiting;
   logic [7:0] cross_waiting;
   logic [7:0] self_queued;
@@ -193,12 +198,13 @@ module pimc_tx_in #(
   end
 
   assign self_waiting = self_queued_before | ((issue_part && !issue_cross) ? (8'd1 << issue_branch) : 8'd0)
-                      | (accept_valid ? (8'd1 << accept_branch) : 8'd0);
+                      | (accept_valid ? (8'd1 << accept_branch) : 8'd0) | tap_self_reader;
   assign cross_waiting = cross_queued_before | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0)
-                       | form_request;
+                       | form_request | tap_cross_reader;
 
   assign accept = port_valid & (started | (branch == 3'd0)) & ~branch_full[branch] & ~self_waiting[branch]
                 & ~(cross_waiting[branch] & partner_now) & ~stored_in_use[branch]
+                & ((((branch == 3'd0) ? pending : (pending & branch_bit)) & forming) == 8'd0)
                 & ({1'b0, queue_count} + {2'd0, pending_count} + 6'd2 <= 6'd16);
   assign round_start = accept & (branch == 3'd0);
   assign close = timeout | (round_start ? pending : 8'd0) | (accept ? (pending & branch_bit) : 8'd0);
