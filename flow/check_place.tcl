@@ -51,9 +51,33 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set setup_report [sta::redirect_string_end]
 puts $setup_report
+
+# check_setup also lists endpoints that only a set_max_delay from an unclocked input reaches
+# (a synchronous-assert reset synchronizer's D), so each listed pin must also lack a timed path.
+set section ""
 foreach line [split $setup_report "\n"] {
-  if {[regexp -nocase {unconstrained endpoint|no clock|unclocked} $line]} {
-    fail "check_setup: [string trim $line]"
+  if {[regexp {unconstrained endpoint} $line]} {
+    set section endpoints
+    continue
+  }
+  if {[regexp {^Warning} $line]} {
+    set section ""
+    if {[regexp -nocase {no clock|unclocked} $line]} {
+      fail "check_setup: [string trim $line]"
+    }
+    continue
+  }
+  set pin [string trim $line]
+  if {$section ne "endpoints" || $pin eq ""} continue
+  if {[string first / $pin] >= 0} {
+    set endpoint [checked_get_pins $pin]
+  } else {
+    set endpoint [checked_get_ports $pin]
+  }
+  if {![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+    fail "unconstrained endpoint $pin"
+  } else {
+    puts "note: $pin is timed only by a path delay exception"
   }
 }
 

@@ -38,6 +38,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # synthesis
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ABC_AREA = 1
+
+# Yosys's own generic ABC pass took over 13 minutes on this RTL and the mapping pass redoes its work.
+# Without it synthesis took 1.4 minutes and gave 10% fewer logic cells.
+export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 8138
 export REMOVE_ABC_BUFFERS = 1
 export CLOCK_GATE_MIN_FLOPS = 4

@@ -15,6 +15,15 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match sg13g2_tie* [$master getName]]} {
+    # The floorplan gives every tied pin its own tie cell, so a tie counts once for each load
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+        set cell_area [expr {$cell_area + $loads * $area}]
+        incr cell_count $loads
+      }
+    }
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count

@@ -20,14 +20,16 @@ OPENROAD_VARS = cd $(PROJECT_ROOT) && FLOW_VARS=$(OBJECTS)/vars.tcl
 SDC_PARTS = $(addprefix $(PROJECT_ROOT)/constraints/,pimc_clocks.sdc pimc_ports.sdc pimc_scan.sdc)
 FLOW_SDC = $(WORK_HOME)/pimc_flow.sdc
 
-SYNTH_HOOKS = flow/synth.tcl flow/design_files.py
+SYNTH_HOOKS = flow/config.mk flow/synth.tcl flow/design_files.py
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl \
 	flow/port_registers.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_HOOKS = flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl
 
-.PHONY: sdc synth floorplan place cts route final ci-place check-place check-floorplan image flow-clean
+.PHONY: FORCE sdc synth floorplan place cts route final ci-place check-place check-floorplan image flow-clean
+
+FORCE:
 
 sdc: $(FLOW_SDC)
 
@@ -36,8 +38,14 @@ $(FLOW_SDC): $(SDC_PARTS)
 	cat $(SDC_PARTS) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Only design.json's source list, not its bench entries, counts for synthesis
+$(RESULTS)/.synth_sources: FORCE
+	mkdir -p $(RESULTS)
+	for key in files inc defines; do $(PYTHON_EXE) $(PROJECT_ROOT)/flow/design_files.py $(DESIGN_JSON) $$key $(PROJECT_ROOT); done > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # A changed hook clears its stage, and ORFS then reruns that stage and all after it
-$(RESULTS)/.synth_hooks: $(addprefix $(PROJECT_ROOT)/,$(SYNTH_HOOKS)) $(DESIGN_JSON)
+$(RESULTS)/.synth_hooks: $(addprefix $(PROJECT_ROOT)/,$(SYNTH_HOOKS)) $(RESULTS)/.synth_sources
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_*
 	touch $@
@@ -69,7 +77,7 @@ $(RESULTS)/.route_hooks: $(addprefix $(PROJECT_ROOT)/,$(ROUTE_HOOKS))
 	touch $@
 
 synth: $(RESULTS)/.synth_hooks $(RESULTS)/.constraints
-	test -n "$$($(PYTHON_EXE) $(PROJECT_ROOT)/flow/design_files.py $(DESIGN_JSON) files $(PROJECT_ROOT))"
+	test -n "$$(head -1 $(RESULTS)/.synth_sources)"
 	$(ORFS) synth
 
 floorplan: synth $(RESULTS)/.floorplan_hooks

@@ -5,9 +5,9 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # generic synthesis, flat
-set adder_map "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
-synth -flatten -run :fine {*}$adder_map
-synth -top $::env(DESIGN_NAME) -run fine: {*}$adder_map
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
 opt -purge
