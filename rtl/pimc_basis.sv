@@ -152,22 +152,36 @@ module pimc_basis (
     power <= power_next;
   end
 
-  // stage 3: power squared and x * p
+  // Stages 3 and 4 share one pair of multipliers and one rounding pair: x * p for the sample in
+  // stage 3, else x * q for the sample in stage 4. Samples at least two cycles apart never need
+  // both in one cycle, and the transmit input ignores a sample right behind another.
   logic               stage3_valid;
   logic [        2:0] stage3_branch;
   logic signed [15:0] stage3_i;
   logic signed [15:0] stage3_q;
-  logic [        4:0] stage3_shift3;
   logic [        4:0] stage3_shift5;
   logic [       15:0] power2;
-  logic signed [32:0] third_i_product;
-  logic signed [32:0] third_q_product;
+  logic               product_fifth;
+  logic               product_valid;
+  logic [        2:0] product_branch;
+  logic [        4:0] product_shift;
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
+  logic signed [15:0] factor_i;
+  logic signed [15:0] factor_q;
+  logic [       15:0] factor_power;
+
+  assign factor_i = stage2_valid ? stage2_i : stage3_i;
+  assign factor_q = stage2_valid ? stage2_q : stage3_q;
+  assign factor_power = stage2_valid ? power : power2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_valid <= 1'b0;
+      product_valid <= 1'b0;
     end else begin
       stage3_valid <= stage2_valid;
+      product_valid <= stage2_valid | stage3_valid;
     end
   end
 
@@ -175,47 +189,28 @@ module pimc_basis (
     stage3_branch <= stage2_branch;
     stage3_i <= stage2_i;
     stage3_q <= stage2_q;
-    stage3_shift3 <= stage2_shift3;
     stage3_shift5 <= stage2_shift5;
     power2 <= round_power({1'b0, square(power)});
-    third_i_product <= stage2_i * $signed({1'b0, power});
-    third_q_product <= stage2_q * $signed({1'b0, power});
+    product_fifth <= ~stage2_valid;
+    product_branch <= stage2_valid ? stage2_branch : stage3_branch;
+    product_shift <= stage2_valid ? stage2_shift3 : stage3_shift5;
+    product_i <= factor_i * $signed({1'b0, factor_power});
+    product_q <= factor_q * $signed({1'b0, factor_power});
   end
 
-  // stage 4: third order and x * q
-  logic               stage4_valid;
-  logic [        2:0] stage4_branch;
-  logic [        4:0] stage4_shift5;
-  logic signed [32:0] fifth_i_product;
-  logic signed [32:0] fifth_q_product;
-  logic [       23:0] third[8];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage4_valid <= 1'b0;
-    end else begin
-      stage4_valid <= stage3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage4_branch <= stage3_branch;
-    stage4_shift5 <= stage3_shift5;
-    fifth_i_product <= stage3_i * $signed({1'b0, power2});
-    fifth_q_product <= stage3_q * $signed({1'b0, power2});
-    if (stage3_valid) begin
-      third[stage3_branch] <= {round_saturate(third_q_product, stage3_shift3),
-                               round_saturate(third_i_product, stage3_shift3)};
-    end
-  end
-
-  // stage 5: fifth order
+  // third and fifth order
+  logic [23:0] third[8];
   logic [23:0] fifth[8];
+  logic [23:0] rounded_product;
+
+  assign rounded_product = {round_saturate(product_q, product_shift), round_saturate(product_i, product_shift)};
 
   always_ff @(posedge clk) begin
-    if (stage4_valid) begin
-      fifth[stage4_branch] <= {round_saturate(fifth_q_product, stage4_shift5),
-                               round_saturate(fifth_i_product, stage4_shift5)};
+    if (product_valid && !product_fifth) begin
+      third[product_branch] <= rounded_product;
+    end
+    if (product_valid && product_fifth) begin
+      fifth[product_branch] <= rounded_product;
     end
   end
 

@@ -157,13 +157,12 @@ module pimc_tx_in #(
 
   // Every item takes two queue entries in the end, so a pending item keeps one in reserve and a
   // close marker always finds room.
-  // Samples that come faster than the arrival rule are ignored while a part of the branch still
-  // waits for the tap-0 value that the sample would replace (the third and fifth order for a self
-  // part, the cross value for a cross part when the sample forms its own at once), while a cross
-  // value still waits for its stored sample or power, or while the branch's two newest items are
-  // both unfinished, since their fields fill both registers. A sample that would close a
-  // pending item of a branch whose previous cross word is still on its way waits too, since the
-  // closed word takes that cross value as its low half.
+  // Samples faster than the arrival rule are ignored and counted when they come right behind an
+  // accepted sample, since the basis stages share their multipliers. They are also ignored while
+  // a part of the branch waits for a tap-0 value the sample would replace, while a cross value
+  // waits for the stored sample or power it would replace, while the branch's two newest items
+  // are both unfinished, and when the sample would close a pending item whose branch still has
+  // its last cross word on the way, since the closed word takes that value as its low half.
   logic [7:0] self_waiting;
   logic [7:0] cross_waiting;
   logic [7:0] self_queued;
@@ -202,7 +201,8 @@ module pimc_tx_in #(
   assign cross_waiting = cross_queued_before | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0)
                        | form_request | tap_cross_reader;
 
-  assign accept = port_valid & (started | (branch == 3'd0)) & ~branch_full[branch] & ~self_waiting[branch]
+  assign accept = port_valid & ~accept_valid & (started | (branch == 3'd0)) & ~branch_full[branch]
+                & ~self_waiting[branch]
                 & ~(cross_waiting[branch] & partner_now) & ~stored_in_use[branch]
                 & ((((branch == 3'd0) ? pending : (pending & branch_bit)) & forming) == 8'd0)
                 & ({1'b0, queue_count} + {2'd0, pending_count} + 6'd2 <= 6'd16);
