@@ -224,7 +224,7 @@ module pimc #(
   logic [          15:0] sample_i;
   logic [          15:0] sample_q;
   logic [ENTRY_BITS-1:0] queue_head;
-  logic [           4:0] queue_count;
+  logic                  queue_ready;
   logic [           4:0] queue_read_pointer;
   logic [           7:0] branch_full;
   logic [           7:0] stored_in_use;
@@ -280,7 +280,7 @@ module pimc #(
       .tap_self_reader   (tap_self_reader),
       .tap_cross_reader  (tap_cross_reader),
       .queue_head        (queue_head),
-      .queue_count       (queue_count),
+      .queue_ready       (queue_ready),
       .accept_valid      (accept_valid),
       .accept_branch     (accept_branch),
       .accept_set        (accept_set),
@@ -395,7 +395,7 @@ module pimc #(
       .rst_n             (core_rst_n_sync),
       .scan_en           (scan_en),
       .queue_head        (queue_head),
-      .queue_count       (queue_count),
+      .queue_ready       (queue_ready),
       .older_word_waiting(older_word_pending | older_word_buffered),
       .form_waiting      (form_waiting),
       .queue_read_pointer(queue_read_pointer),

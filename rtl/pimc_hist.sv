@@ -146,21 +146,35 @@ module pimc_hist (
   end
 
   // Words still in the buffer: older cross words of a branch for the sequencer, and the word the
-  // correlator asks for next, which it may read only once written.
+  // correlator asks for next, which it may read only once written. Each entry keeps a valid
+  // flag so the checks need no pointer arithmetic.
+  logic [BUFFER_WORDS-1:0] buffer_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+    end else begin
+      for (int e = 0; e < BUFFER_WORDS; e++) begin
+        if (push_valid && buffer_write == 4'(e)) begin
+          buffer_valid[e] <= 1'b1;
+        end else if (buffer_pop && buffer_read == 4'(e)) begin
+          buffer_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     query_buffered = 1'b0;
     corr_word_buffered = push_valid & (corr_next_bank == push_index[1])
                        & (corr_next_addr == {2'b01, push_branch, push_index[3:2], push_index[0]});
     for (int e = 0; e < BUFFER_WORDS; e++) begin
-      logic [3:0] age;
       logic [3:0] index;
-      age = (4'(e) >= buffer_read) ? 4'(e) - buffer_read : 4'(e + BUFFER_WORDS) - buffer_read;
       index = {buffer_word[e][2:1], buffer_bank[e], buffer_word[e][0]};
-      if (age < buffer_fill && buffer_word[e][5:3] == query_branch && index != query_index) begin
+      if (buffer_valid[e] && buffer_word[e][5:3] == query_branch && index != query_index) begin
         query_buffered = 1'b1;
       end
-      if (age < buffer_fill && buffer_bank[e] == corr_next_bank
-          && {2'b01, buffer_word[e]} == corr_next_addr) begin
+      if (buffer_valid[e] && buffer_bank[e] == corr_next_bank && {2'b01, buffer_word[e]} == corr_next_addr) begin
         corr_word_buffered = 1'b1;
       end
     end

@@ -16,7 +16,7 @@ module pimc_sched #(
 
     // work queue
     input  logic [ENTRY_BITS-1:0] queue_head,
-    input  logic [           4:0] queue_count,
+    input  logic                  queue_ready,
     input  logic                  older_word_waiting,
     input  logic [           7:0] form_waiting,
     output logic [           4:0] queue_read_pointer,
@@ -209,7 +209,7 @@ module pimc_sched #(
       end else begin
         next_valid = 1'b1;
       end
-    end else if (queue_count != 5'd0 && !(head_kind == KIND_CROSS && older_word_waiting)) begin
+    end else if (queue_ready && !(head_kind == KIND_CROSS && older_word_waiting)) begin
       next_pop = 1'b1;
       next_valid = 1'b1;
       next_first = 1'b1;

@@ -45,7 +45,7 @@ module pimc_tx_in #(
     input  logic [           7:0] tap_self_reader,
     input  logic [           7:0] tap_cross_reader,
     output logic [ENTRY_BITS-1:0] queue_head,
-    output logic [           4:0] queue_count,
+    output logic                  queue_ready,
 
     // acceptance
     output logic                  accept_valid,
@@ -131,7 +131,6 @@ module pimc_tx_in #(
   // acceptance
   logic [2:0] branch;
   logic [7:0] branch_bit;
-  logic [3:0] pending_count;
   logic       accept;
   logic       round_start;
   logic [7:0] timeout;
@@ -148,15 +147,17 @@ module pimc_tx_in #(
   assign branch_bit = 8'd1 << branch;
 
   always_comb begin
-    pending_count = 4'd0;
     for (int c = 0; c < 8; c++) begin
-      pending_count = pending_count + {3'd0, pending[c]};
       timeout[c] = pending[c] & (tick == stamp[c]);
     end
   end
 
-  // Every item takes two queue entries in the end, so a pending item keeps one in reserve and a
-  // close marker always finds room.
+  // Every item takes two queue entries in the end, so each acceptance reserves two and each
+  // entry taken frees one, and a close marker always finds room.
+  logic [4:0] reserved;
+  logic [4:0] read_pointer_before;
+  logic [4:0] queue_count;
+
   // Samples faster than the arrival rule are ignored and counted when they come right behind an
   // accepted sample, since the basis stages share their multipliers. They are also ignored while
   // a part of the branch waits for a tap-0 value the sample would replace, while a cross value
@@ -185,27 +186,36 @@ module pimc_tx_in #(
     end
   end
 
-  // The queue scan is a cycle old, so the parts released at the last edge are added.
+  // The queue scan is a cycle old and the release register reaches the queue one edge later, so
+  // the parts released at the last two edges are added.
+  logic [7:0] self_released_before;
+  logic [7:0] cross_released_before;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       self_queued_before <= 8'd0;
       cross_queued_before <= 8'd0;
+      self_released_before <= 8'd0;
+      cross_released_before <= 8'd0;
     end else begin
       self_queued_before <= self_queued;
       cross_queued_before <= cross_queued;
+      self_released_before <= accept_valid ? (8'd1 << accept_branch) : 8'd0;
+      cross_released_before <= form_request;
     end
   end
 
-  assign self_waiting = self_queued_before | ((issue_part && !issue_cross) ? (8'd1 << issue_branch) : 8'd0)
-                      | (accept_valid ? (8'd1 << accept_branch) : 8'd0) | tap_self_reader;
-  assign cross_waiting = cross_queued_before | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0)
-                       | form_request | tap_cross_reader;
+  assign self_waiting = self_queued_before | self_released_before | tap_self_reader
+                      | ((issue_part && !issue_cross) ? (8'd1 << issue_branch) : 8'd0)
+                      | (accept_valid ? (8'd1 << accept_branch) : 8'd0);
+  assign cross_waiting = cross_queued_before | cross_released_before | tap_cross_reader
+                       | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0) | form_request;
 
   assign accept = port_valid & ~accept_valid & (started | (branch == 3'd0)) & ~branch_full[branch]
                 & ~self_waiting[branch]
                 & ~(cross_waiting[branch] & partner_now) & ~stored_in_use[branch]
                 & ((((branch == 3'd0) ? pending : (pending & branch_bit)) & forming) == 8'd0)
-                & ({1'b0, queue_count} + {2'd0, pending_count} + 6'd2 <= 6'd16);
+                & (reserved <= 5'd14);
   assign round_start = accept & (branch == 3'd0);
   assign close = timeout | (round_start ? pending : 8'd0) | (accept ? (pending & branch_bit) : 8'd0);
   assign pending_open = pending & ~close;
@@ -237,30 +247,59 @@ module pimc_tx_in #(
   assign new_seq = sequence_number[branch];
   assign new_corr_set = corr_active_set;
 
-  // queue entries released now: close markers, cross parts, then the self part
-  logic [          16:0] source_valid;
-  logic [           5:0] source_entry[17];
-  logic [           4:0] source_position[17];
-  logic [           4:0] release_count;
+  // Entries released at one edge wait a cycle in the release registers (close_request,
+  // form_request and accept_valid with their item parities) and then enter the queue in order:
+  // close markers, cross parts, then the self part. While the queue is empty the sequencer takes
+  // the first of them straight from the release registers.
+  logic [7:0] close_parity;
+  logic [7:0] cross_parity;
+  logic       self_parity;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      close_parity[c] <= latched_seq[c][0];
+      cross_parity[c] <= deferred[c] ? latched_seq[c][0] : new_seq[0];
+    end
+    self_parity <= new_seq[0];
+  end
+
+  logic [16:0] source_valid;
+  logic [ 5:0] source_entry[17];
+  logic [ 4:0] source_position[17];
+  logic [ 4:0] release_count;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      source_valid[c] = close[c];
-      source_entry[c] = {latched_seq[c][0], 3'(c), KIND_CLOSE};
-      source_valid[8+c] = cross_release[c];
-      if (deferred[c]) begin
-        source_entry[8+c] = {latched_seq[c][0], 3'(c), KIND_CROSS};
-      end else begin
-        source_entry[8+c] = {new_seq[0], 3'(c), KIND_CROSS};
-      end
+      source_valid[c] = close_request[c];
+      source_entry[c] = {close_parity[c], 3'(c), KIND_CLOSE};
+      source_valid[8+c] = form_request[c];
+      source_entry[8+c] = {cross_parity[c], 3'(c), KIND_CROSS};
     end
-    source_valid[16] = accept;
-    source_entry[16] = {new_seq[0], branch, KIND_SELF};
-    release_count = 5'd0;
-    for (int s = 0; s < 17; s++) begin
-      source_position[s] = release_count;
-      release_count = release_count + {4'd0, source_valid[s]};
+    source_valid[16] = accept_valid;
+    source_entry[16] = {self_parity, accept_branch, KIND_SELF};
+  end
+
+  // places counted within the close and cross groups side by side, then offset
+  logic [3:0] close_total;
+  logic [3:0] cross_total;
+  logic [3:0] close_place[8];
+  logic [3:0] cross_place[8];
+
+  always_comb begin
+    close_total = 4'd0;
+    cross_total = 4'd0;
+    for (int c = 0; c < 8; c++) begin
+      close_place[c] = close_total;
+      cross_place[c] = cross_total;
+      close_total = close_total + {3'd0, close_request[c]};
+      cross_total = cross_total + {3'd0, form_request[c]};
     end
+    for (int c = 0; c < 8; c++) begin
+      source_position[c] = {1'b0, close_place[c]};
+      source_position[8+c] = {1'b0, close_total} + {1'b0, cross_place[c]};
+    end
+    source_position[16] = {1'b0, close_total} + {1'b0, cross_total};
+    release_count = source_position[16] + {4'd0, accept_valid};
   end
 
   // work queue
@@ -269,8 +308,12 @@ module pimc_tx_in #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 5'd0;
+      read_pointer_before <= 5'd0;
+      reserved <= 5'd0;
     end else begin
       write_pointer <= write_pointer + release_count;
+      read_pointer_before <= queue_read_pointer;
+      reserved <= reserved + (accept ? 5'd2 : 5'd0) - {4'd0, queue_read_pointer != read_pointer_before};
     end
   end
 
@@ -292,15 +335,26 @@ module pimc_tx_in #(
     end
   end
 
-  // head entry with its item's fields
+  // head entry, from the release registers while the queue is empty, with its item's fields
   logic [5:0] head;
+  logic [5:0] release_first;
   logic [2:0] head_branch;
   logic       head_parity;
 
-  assign head = queue[queue_read_pointer[3:0]];
+  always_comb begin
+    release_first = source_entry[16];
+    for (int s = 15; s >= 0; s--) begin
+      if (source_valid[s]) begin
+        release_first = source_entry[s];
+      end
+    end
+  end
+
+  assign queue_count = write_pointer - queue_read_pointer;
+  assign queue_ready = (queue_count != 5'd0) | (source_valid != 17'd0);
+  assign head = (queue_count != 5'd0) ? queue[queue_read_pointer[3:0]] : release_first;
   assign head_branch = head[4:2];
   assign head_parity = head[5];
-  assign queue_count = write_pointer - queue_read_pointer;
   assign queue_head = {item_seq_field[head_branch][head_parity], head_parity,
                        item_shift_field[head_branch][head_parity],
                        item_committed_field[head_branch][head_parity],
