@@ -52,19 +52,18 @@ module pimc_basis (
     output logic         query_pending
 );
 
-  // rshift(v, s) then sat_s(., 12)
+  // rshift(v, s) then sat_s(., 12), with the range check on the shifted value beside the
+  // narrow increment: (t + 1) >>> 1 fits 12 bits exactly when -2^12 - 1 <= t <= 2^12 - 2.
   function automatic logic [11:0] round_saturate(input logic signed [32:0] value,
                                                  input logic [4:0] shift);
     logic signed [34:0] halved;
-    logic signed [34:0] rounded;
     halved = (35'(value) <<< 1) >>> shift;
-    rounded = (halved + 35'sd1) >>> 1;
-    if (rounded > 35'sd2047) begin
+    if (halved > 35'sd4094) begin
       return 12'h7FF;
-    end else if (rounded < -35'sd2048) begin
+    end else if (halved < -35'sd4097) begin
       return 12'h800;
     end
-    return rounded[11:0];
+    return halved[12:1] + 12'(halved[0]);
   endfunction
 
   // Squares sum the symmetric partial products once, about half of a general multiplier.

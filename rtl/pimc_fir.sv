@@ -216,12 +216,14 @@ module pimc_fir #(
 
   // Lane sum and self plus cross in one stage: the first part of an item to finish is held
   // for its branch, and the second adds it to its own lane sum. A self sum stays below 2^31 and
-  // a cross sum below 2^30, so 32 bits hold either part and 33 bits the estimate's sum.
-  logic [             7:0] held;
+  // a cross sum below 2^30, so 32 bits hold either part and 33 bits the estimate's sum. The held
+  // value is read a stage early, with the value being written forwarded to it.
+  logic [       7:0] held;
   logic signed [31:0] held_i[8];
   logic signed [31:0] held_q[8];
-  logic signed [32:0] base_i;
-  logic signed [32:0] base_q;
+  logic              base_held;
+  logic signed [31:0] base_i;
+  logic signed [31:0] base_q;
   logic signed [32:0] sum_i;
   logic signed [32:0] sum_q;
   logic              total_valid;
@@ -231,37 +233,59 @@ module pimc_fir #(
   logic signed [32:0] total_i;
   logic signed [32:0] total_q;
 
-  assign base_i = held[end_branch[2]] ? 33'(held_i[end_branch[2]]) : 33'sd0;
-  assign base_q = held[end_branch[2]] ? 33'(held_q[end_branch[2]]) : 33'sd0;
-
+  // The operands are reduced in carry-save form and added once, so the sum has one carry chain.
   always_comb begin
-    sum_i = base_i;
-    sum_q = base_q;
-    if (!end_close[2]) begin
-      for (int l = 0; l < LANES; l++) begin
-        sum_i = sum_i + 33'(lane_sum_i[l]);
-        sum_q = sum_q + 33'(lane_sum_q[l]);
-      end
+    logic [32:0] save_i;
+    logic [32:0] carry_i;
+    logic [32:0] save_q;
+    logic [32:0] carry_q;
+    save_i = base_held ? 33'(base_i) : 33'd0;
+    save_q = base_held ? 33'(base_q) : 33'd0;
+    carry_i = 33'd0;
+    carry_q = 33'd0;
+    for (int l = 0; l < LANES; l++) begin
+      logic [32:0] lane_i;
+      logic [32:0] lane_q;
+      logic [32:0] next_i;
+      logic [32:0] next_q;
+      lane_i = end_close[2] ? 33'd0 : 33'(lane_sum_i[l]);
+      lane_q = end_close[2] ? 33'd0 : 33'(lane_sum_q[l]);
+      next_i = save_i ^ carry_i ^ lane_i;
+      next_q = save_q ^ carry_q ^ lane_q;
+      carry_i = ((save_i & carry_i) | (save_i & lane_i) | (carry_i & lane_i)) << 1;
+      carry_q = ((save_q & carry_q) | (save_q & lane_q) | (carry_q & lane_q)) << 1;
+      save_i = next_i;
+      save_q = next_q;
     end
+    sum_i = $signed(save_i + carry_i);
+    sum_q = $signed(save_q + carry_q);
   end
+
+  logic same_branch;
+
+  assign same_branch = end_valid[2] && end_branch[2] == end_branch[1];
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 8'd0;
+      base_held <= 1'b0;
       total_valid <= 1'b0;
     end else begin
-      total_valid <= end_valid[2] & held[end_branch[2]];
+      total_valid <= end_valid[2] & base_held;
       if (end_valid[2]) begin
-        held[end_branch[2]] <= ~held[end_branch[2]];
+        held[end_branch[2]] <= ~base_held;
       end
+      base_held <= same_branch ? ~base_held : held[end_branch[1]];
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    if (end_valid[2] && !held[end_branch[2]]) begin
+    if (end_valid[2] && !base_held) begin
       held_i[end_branch[2]] <= sum_i[31:0];
       held_q[end_branch[2]] <= sum_q[31:0];
     end
+    base_i <= same_branch ? sum_i[31:0] : held_i[end_branch[1]];
+    base_q <= same_branch ? sum_q[31:0] : held_q[end_branch[1]];
     total_branch <= end_branch[2];
     total_seq <= end_seq[2];
     total_shift <= end_shift[2];
@@ -270,18 +294,18 @@ module pimc_fir #(
   end
 
   // output shift, round and saturate
+  // The range check runs on the shifted value beside the narrow increment: (t + 1) >>> 1 fits
+  // 16 bits exactly when -2^16 - 1 <= t <= 2^16 - 2.
   function automatic logic [15:0] round_saturate(input logic signed [32:0] value,
                                                  input logic [4:0] shift);
     logic signed [33:0] halved;
-    logic signed [33:0] rounded;
     halved = (34'(value) <<< 1) >>> shift;
-    rounded = (halved + 34'sd1) >>> 1;
-    if (rounded > 34'sd32767) begin
+    if (halved > 34'sd65534) begin
       return 16'h7FFF;
-    end else if (rounded < -34'sd32768) begin
+    end else if (halved < -34'sd65537) begin
       return 16'h8000;
     end
-    return rounded[15:0];
+    return halved[16:1] + 16'(halved[0]);
   endfunction
 
   logic estimate_ready;

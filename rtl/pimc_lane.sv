@@ -94,10 +94,29 @@ module pimc_lane (
   assign base_i = product_first ? 30'sd0 : sum_i;
   assign base_q = product_first ? 30'sd0 : sum_q;
 
+  // three operands in carry-save form, then one carry chain; -real is ~real plus one
+  logic [29:0] save_i;
+  logic [29:0] carry_i;
+  logic [29:0] save_q;
+  logic [29:0] carry_q;
+  logic [29:0] shared;
+  logic [29:0] real_inverted;
+  logic [29:0] imaginary;
+
+  assign shared = 30'(product_shared);
+  assign real_inverted = ~30'(product_real);
+  assign imaginary = 30'(product_imaginary);
+  assign save_i = base_i ^ shared ^ real_inverted;
+  assign carry_i = {(base_i[28:0] & shared[28:0]) | (base_i[28:0] & real_inverted[28:0])
+                    | (shared[28:0] & real_inverted[28:0]), 1'b1};
+  assign save_q = base_q ^ shared ^ imaginary;
+  assign carry_q = {(base_q[28:0] & shared[28:0]) | (base_q[28:0] & imaginary[28:0])
+                    | (shared[28:0] & imaginary[28:0]), 1'b0};
+
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum_i <= base_i + 30'(product_shared) - 30'(product_real);
-      sum_q <= base_q + 30'(product_shared) + 30'(product_imaginary);
+      sum_i <= $signed(save_i + carry_i);
+      sum_q <= $signed(save_q + carry_q);
     end
   end
 
