@@ -292,8 +292,7 @@ which that bank is free. The previous cross value of each branch is kept in
 a register to fill the low half. A lane part of sample n + 1 reads
 ``w_c[n]`` no sooner than 56 cycles after it is pushed, and the buffer
 drains at least 8 words per round, so the lanes never read a word that
-is still in the buffer. The correlator reads history only while the buffer
-is empty.
+is still in the buffer.
 
 With every permutation and arrival spread of the rules above, the buffer
 peaks at 8 entries (the reverse map reaches 8 at every offset; the model's
@@ -349,25 +348,30 @@ sample that was paired with an estimate queues a pass (branch b, the item's
 ring index m, its ``fill``, its correlation set and the sign of the
 residual). Uncorrected samples queue none.
 
-The pass of branch b updates the three taps at lag k, where k is the
-branch's rotation counter (0 after core reset, advanced by one modulo 2L
-after every pass of that branch). It reads ``w_s[m-k]`` and ``w_c[m-k]``
-from the history banks, and takes the third-order, fifth-order and cross
-(high half of ``w_c``) values of index m - k. The rotation counter never
-runs ahead of the branch's sample count, so these entries are always
-written and need no zero rule. Each tap
-then gets one read-modify-write on the accumulators, one tap a cycle:
+A pass reads one history word and updates the two taps that the word
+holds. Branch b keeps a rotation step r, 0 after core reset and advanced by
+one modulo 3L after every pass of that branch. Step r < 2L reads
+``w_s[m-r]`` and updates (third, r) and (fifth, r). Step r = 2L + j reads
+``w_c[m-2j]`` and updates (cross, 2j) from its high half and (cross, 2j + 1)
+from its low half. The rotation never runs ahead of the branch's sample
+count, so every word it reads has been written. Each tap then gets one
+read-modify-write on the accumulators, one tap a cycle:
 
   sI = +1 if yI >= 0 else -1,  sQ likewise
 
   dI = sI*bI + sQ*bQ,  dQ = sQ*bI - sI*bQ
 
-  A = d on the first pass over (set, b, k) since the set was last made
-  active, else sat_s(A + d, 32)
+  A = d on the first pass of step r of branch b since the set was last
+  made active, else sat_s(A + d, 32)
 
-The rotation visits every tap of a branch once in 2L residuals, and a pass
-needs two history reads, so the correlator uses 16 of the 24 free history
-cycles of a round.
+The rotation visits every tap of a branch once in 3L residuals. A pass
+needs one history read, so the correlator uses 8 of the 24 free history
+cycles of a round, and its reads can follow each other in consecutive free
+cycles. A first version read two words a pass. Its passes then needed both
+words of a free two-cycle window between lane parts, slot 7 of the
+neighbour map has no such window, and up to a third of the passes were
+lost to a full pass queue. A read waits while its word is still in the
+write buffer.
 
 Snapshot
 ~~~~~~~~
@@ -547,7 +551,7 @@ review showed the plan's rule failing:
   oldest item in flight. With the plan's rule one lost receive sample
   shifted every later pairing by a round.
 
-The correlator reads its operands from the history banks instead of taking
-them from the swap stream of the next sample, because the residual of a
-branch whose partner comes later in the round is not known when that
-stream passes.
+The correlator reads its operands from the history banks, one word a pass,
+instead of taking them from the swap stream of the next sample, because the
+residual of a branch whose partner comes later in the round is not known
+when that stream passes.

@@ -545,29 +545,36 @@ class Model:
     # Correlator
 
     def correlate(self, item, y):
+        # A pass reads one history word. Step r < 2L of the branch's rotation
+        # takes the self word at lag r (third and fifth order), and step
+        # 2L + j takes the cross word w_c[n - 2j], whose halves are the cross
+        # values at lags 2j (high) and 2j + 1 (low).
         b = item.branch
-        k = self.rotation[b]
-        self.rotation[b] = (k + 1) % self.taps
+        step = self.rotation[b]
+        self.rotation[b] = (step + 1) % (3 * self.lanes)
         cset = item.corr_set
-        key = (cset, b, k)
+        key = (cset, b, step)
         fresh = key not in self.visited
         self.visited.add(key)
-        m = item.n - k
-        s_word = self.hist_mem[self_word_location(b, m)]
-        c_word = self.hist_mem[cross_word_location(b, m)]
-        values = [unpack(s_word, 12), unpack(s_word >> 24, 12), unpack(c_word >> 24, 12)]
+        if step < self.taps:
+            word = self.hist_mem[self_word_location(b, item.n - step)]
+            taps = [((0, step), unpack(word, 12)), ((1, step), unpack(word >> 24, 12))]
+        else:
+            lag = 2 * (step - self.taps)
+            word = self.hist_mem[cross_word_location(b, item.n - lag)]
+            taps = [((2, lag), unpack(word >> 24, 12)), ((2, lag + 1), unpack(word, 12))]
         s_i, s_q = sign(y[0]), sign(y[1])
-        for term, value in enumerate(values):
+        for (term, lag), value in taps:
             d_i = s_i * value[0] + s_q * value[1]
             d_q = s_q * value[0] - s_i * value[1]
-            acc = self.acc_mem.get((cset, b, term, k), (0, 0))
+            acc = self.acc_mem.get((cset, b, term, lag), (0, 0))
             if fresh:
                 acc = (d_i, d_q)
             else:
                 acc = (sat_s(acc[0] + d_i, 32), sat_s(acc[1] + d_q, 32))
-            self.acc_mem[cset, b, term, k] = acc
+            self.acc_mem[cset, b, term, lag] = acc
         self.bump("pass_count")
-        self.passes.append((b, k, cset, item.n))
+        self.passes.append((b, step, cset, item.n))
 
     def snap_busy(self, cycle):
         """Upper-bound view of STATUS.snap_busy: high while an item of the
@@ -643,7 +650,8 @@ class Model:
             if term == 3 or lag >= self.taps:
                 return 0, ALL, SLVERR
             frozen = self.corr_active ^ 1
-            if (frozen, b, lag) not in self.visited:
+            step = lag if term < 2 else self.taps + lag // 2
+            if (frozen, b, step) not in self.visited:
                 return 0, ALL, OKAY
             return self.acc_mem[frozen, b, term, lag][part] & ALL, ALL, OKAY
         if HIST_BASE <= addr < HIST_END:

@@ -233,11 +233,11 @@ class Datapath(unittest.TestCase):
     def test_correlator_fresh_then_add(self):
         model, ready = self.load(4, 7, rx_branch=3)
         first = [item for item in ready if item.branch == 3]
-        self.assertEqual([k for _b, k, _s, _n in model.passes][:10], [0, 1, 2, 3, 4, 5, 6, 7, 0, 1])
-        # lag 0 got passes 0 and 8: the first overwrote, the second added
+        self.assertEqual([k for _b, k, _s, _n in model.passes][:14], list(range(12)) + [0, 1])
+        # third order at lag 0 got passes 0 and 12: the first overwrote, the second added
         out = model.outputs[3]
         expect = 0
-        for index in (0, 8):
+        for index in (0, 12):
             value = first[index].third
             expect += pm.sign(out[index][1]) * value[0] + pm.sign(out[index][2]) * value[1]
         self.assertEqual(model.acc_mem[0, 3, pm.THIRD, 0][0], expect)
@@ -250,21 +250,22 @@ class Datapath(unittest.TestCase):
 
     def test_fresh_tap_overwrites_stale_sum(self):
         model, ready = self.load(4, 9, rx_branch=5)
-        stale = model.acc_mem[0, 5, pm.CROSS, 0]
+        earlier = [entry for entry in ready if entry.branch == 5]
+        stale = model.acc_mem[0, 5, pm.THIRD, 4]
         model.write(10000, pm.SNAPSHOT, 1)
         model.write(10001, pm.SNAPSHOT, 1)
         self.assertEqual(model.corr_active, 0)
-        # one more pass of branch 5 lands on lag 16 mod 8 = 0 of set 0 again
+        # pass 16 of branch 5 is step 16 mod 12 = 4, the self word at lag 4, in set 0 again
         done, _waiting = model.tx(10064, 0, 100, 100)
         for b in range(1, 8):
             done += model.tx(10064 + 8 * b, b, 3000, -2000)[0]
         item = [entry for entry in done if entry.branch == 5][0]
         out = model.rx(item.ready, 5, 7, 7)
         s_i, s_q = pm.sign(out[1]), pm.sign(out[2])
-        cross = item.cross
-        expect = (s_i * cross[0] + s_q * cross[1], s_q * cross[0] - s_i * cross[1])
+        third = earlier[item.n - 4].third
+        expect = (s_i * third[0] + s_q * third[1], s_q * third[0] - s_i * third[1])
         self.assertNotEqual(stale, (0, 0))
-        self.assertEqual(model.acc_mem[0, 5, pm.CROSS, 0], expect)
+        self.assertEqual(model.acc_mem[0, 5, pm.THIRD, 4], expect)
 
 
 if __name__ == "__main__":

@@ -359,11 +359,13 @@ module pimc #(
   logic                  corr_hist_req;
   logic                  corr_hist_bank;
   logic [           7:0] corr_hist_addr;
+  logic                  corr_follow_req;
+  logic                  corr_follow_bank;
+  logic [           7:0] corr_follow_addr;
   logic                  buffer_grant;
   logic                  hist_host_grant;
   logic                  corr_hist_grant;
   logic [           1:0] corr_read;
-  logic                  corr_read_dual;
   logic                  corr_hist_rvalid;
   logic [          63:0] corr_hist_rdata;
   logic                  coef_host_pending;
@@ -415,6 +417,9 @@ module pimc #(
       .corr_hist_req     (corr_hist_req),
       .corr_hist_bank    (corr_hist_bank),
       .corr_hist_addr    (corr_hist_addr),
+      .corr_follow_req   (corr_follow_req),
+      .corr_follow_bank  (corr_follow_bank),
+      .corr_follow_addr  (corr_follow_addr),
       .corr_word_buffered(corr_word_buffered),
       .corr_next_bank    (corr_next_bank),
       .corr_next_addr    (corr_next_addr),
@@ -422,7 +427,6 @@ module pimc #(
       .hist_host_grant   (hist_host_grant),
       .corr_hist_grant   (corr_hist_grant),
       .corr_read         (corr_read),
-      .corr_read_dual    (corr_read_dual),
       .coef_host_pending (coef_host_pending),
       .coef_host_grant   (coef_host_grant),
       .corr_stall_request(corr_stall_request),
@@ -474,7 +478,6 @@ module pimc #(
       .buffer_grant     (buffer_grant),
       .hist_host_grant  (hist_host_grant),
       .corr_read        (corr_read),
-      .corr_read_dual   (corr_read_dual),
       .buffer_count     (buffer_count),
       .buffer_head_bank (buffer_head_bank),
       .buffer_next_bank (buffer_next_bank),
@@ -493,7 +496,6 @@ module pimc #(
       .hist_req_half    (hist_req_half),
       .hist_done        (hist_done),
       .hist_rdata       (hist_rdata),
-      .corr_hist_bank   (corr_hist_bank),
       .corr_hist_addr   (corr_hist_addr),
       .corr_hist_rvalid (corr_hist_rvalid),
       .corr_hist_rdata  (corr_hist_rdata),
@@ -638,6 +640,9 @@ module pimc #(
       .corr_hist_req     (corr_hist_req),
       .corr_hist_bank    (corr_hist_bank),
       .corr_hist_addr    (corr_hist_addr),
+      .corr_follow_req   (corr_follow_req),
+      .corr_follow_bank  (corr_follow_bank),
+      .corr_follow_addr  (corr_follow_addr),
       .corr_hist_grant   (corr_hist_grant),
       .corr_hist_rvalid  (corr_hist_rvalid),
       .corr_hist_rdata   (corr_hist_rdata),

@@ -1,7 +1,9 @@
-// Sign-error correlator. Passes from the receive side wait in an eight-entry queue, then fetch
-// their two history words through the scheduler and update the three taps at the branch's
-// rotating lag with one read-modify-write each on the accumulator banks. The pipeline holds still
-// in a stalled cycle, and the host reads the frozen set on port B in any cycle the pipeline leaves.
+// Sign-error correlator. Passes from the receive side wait in a sixteen-entry queue, then fetch
+// one history word through the scheduler, with up to three passes in flight, and update the two
+// taps that the word holds with one read-modify-write each on the accumulator banks. The branch's
+// rotation step picks the word: a self word at lag r, or for the last L steps a cross word that
+// holds two neighbouring cross lags. The pipeline holds still in a stalled cycle, and the host
+// reads the frozen set on port B in any cycle the pipeline leaves.
 // Outstanding items per correlation set give snap_busy.
 
 module pimc_corr #(
@@ -36,6 +38,9 @@ module pimc_corr #(
     output logic        corr_hist_req,
     output logic        corr_hist_bank,
     output logic [ 7:0] corr_hist_addr,
+    output logic        corr_follow_req,
+    output logic        corr_follow_bank,
+    output logic [ 7:0] corr_follow_addr,
     input  logic        corr_hist_grant,
     input  logic        corr_hist_rvalid,
     // bits [63:48] of a history word are always zero
@@ -54,8 +59,9 @@ module pimc_corr #(
 );
 
   localparam int Branches = 8;
-  localparam int QueueDepth = 8;
-  localparam logic [2:0] LagLast = 3'(2 * LANES - 1);
+  localparam int QueueDepth = 16;
+  localparam logic [3:0] StepLast = 4'(3 * LANES - 1);
+  localparam logic [3:0] CrossStep = 4'(2 * LANES);
 
   typedef struct packed {
     logic [2:0] branch;
@@ -65,7 +71,7 @@ module pimc_corr #(
     logic       sign_q;
   } pass_t;
 
-  // The fetch, update and read-modify-write registers hold still in a stalled cycle.
+  // The issue, flight, update and read-modify-write registers hold still in a stalled cycle.
   logic run;
   logic corr_clk;
 
@@ -82,16 +88,16 @@ module pimc_corr #(
 
   // Passes come from the receive side, which never stalls, so the queue takes them in any cycle.
   pass_t [QueueDepth-1:0] queue;
-  logic [2:0]             queue_head;
-  logic [2:0]             queue_tail;
-  logic [3:0]             queue_count;
+  logic [3:0]             queue_head;
+  logic [3:0]             queue_tail;
+  logic [4:0]             queue_count;
   logic                   queue_push;
   logic                   queue_pop;
   logic                   queue_drop;
   pass_t                  queue_front;
 
-  assign queue_push = pass_valid && queue_count != 4'(QueueDepth);
-  assign queue_drop = pass_valid && queue_count == 4'(QueueDepth);
+  assign queue_push = pass_valid && queue_count != 5'(QueueDepth);
+  assign queue_drop = pass_valid && queue_count == 5'(QueueDepth);
   assign queue_front = queue[queue_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,101 +109,137 @@ module pimc_corr #(
     end else begin
       if (queue_push) begin
         queue[queue_tail] <= {pass_branch, pass_index, pass_set, pass_sign_i, pass_sign_q};
-        queue_tail <= queue_tail + 3'd1;
+        queue_tail <= queue_tail + 4'd1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 3'd1;
+        queue_head <= queue_head + 4'd1;
       end
-      queue_count <= queue_count + {3'd0, queue_push} - {3'd0, queue_pop};
+      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
     end
   end
 
   // Fetch
 
-  logic [Branches-1:0][2:0] rotation;
-  logic        fetch_valid;
-  logic [2:0]  fetch_branch;
-  logic        fetch_set;
-  logic        fetch_sign_i;
-  logic        fetch_sign_q;
-  logic [2:0]  fetch_lag;
-  logic [3:0]  fetch_ring;
-  logic [1:0]  fetch_issued;
-  logic [1:0]  fetch_received;
-  logic [47:0] fetch_self;
-  logic [23:0] fetch_cross;
-  logic        fetch_done;
-  logic        update_load;
-  logic [2:0]  pop_lag;
+  // The issue stage asks for the word of its pass. A pass whose read is granted waits in a
+  // short list until its word is back, so the next pass can ask in the very next free cycle.
+  localparam int FlightDepth = 8;
 
-  assign fetch_done = fetch_valid && fetch_received == 2'd2;
-  assign pop_lag = rotation[queue_front.branch];
-  assign queue_pop = run && queue_count != 4'd0 && (!fetch_valid || update_load);
+  typedef struct packed {
+    logic [2:0] branch;
+    logic       set;
+    logic       sign_i;
+    logic       sign_q;
+    logic [3:0] step;
+  } flight_t;
 
-  // first the self word w_s[i], then the cross word w_c[i]
-  assign corr_hist_req = fetch_valid && fetch_issued != 2'd2;
-  assign corr_hist_bank = fetch_issued == 2'd0 ? fetch_ring[0] : fetch_ring[1];
-  assign corr_hist_addr = fetch_issued == 2'd0 ? {2'b00, fetch_branch, fetch_ring[3:1]}
-                                               : {2'b01, fetch_branch, fetch_ring[3:2], fetch_ring[0]};
+  logic [Branches-1:0][3:0]      rotation;
+  logic                          issue_valid;
+  logic                          issue_finish;
+  flight_t                       issue_pass;
+  logic                          issue_bank;
+  logic [7:0]                    issue_addr;
+  logic [3:0]                    front_step;
+  logic                          front_bank;
+  logic [7:0]                    front_addr;
+  flight_t [FlightDepth-1:0]     flight;
+  logic [FlightDepth-1:0][47:0]  flight_word;
+  logic [2:0]                    flight_head;
+  logic [2:0]                    flight_tail;
+  logic [2:0]                    flight_fill;
+  logic [3:0]                    flight_count;
+  logic [3:0]                    flight_ready;
+  logic                          flight_room;
+  logic                          update_load;
 
+  // word of a pass: w_s[m - r] for step r < 2L, else w_c[m - 2j] for step 2L + j
+  function automatic logic [8:0] word_of(input logic [2:0] branch, input logic [3:0] index, input logic [3:0] step);
+    logic [3:0] ring;
+    if (step < CrossStep) begin
+      ring = index - step;
+      return {ring[0], 2'b00, branch, ring[3:1]};
+    end
+    ring = index - {(step - CrossStep), 1'b0}[3:0];
+    return {ring[1], 2'b01, branch, ring[3:2], ring[0]};
+  endfunction
+
+  assign front_step = rotation[queue_front.branch];
+  assign {front_bank, front_addr} = word_of(queue_front.branch, queue_front.index, front_step);
+  assign flight_room = flight_count <= 4'(FlightDepth - 2);
+  assign issue_finish = issue_valid && corr_hist_grant;
+  assign queue_pop = run && queue_count != 5'd0 && (!issue_valid || issue_finish) && flight_room;
+
+  assign corr_hist_req = issue_valid;
+  assign corr_hist_bank = issue_bank;
+  assign corr_hist_addr = issue_addr;
+  assign corr_follow_req = queue_count != 5'd0 && flight_room;
+  assign corr_follow_bank = front_bank;
+  assign corr_follow_addr = front_addr;
+
+  // issue
   always_ff @(posedge corr_clk or negedge rst_n) begin
     if (!rst_n) begin
       rotation <= '0;
-      fetch_valid <= 1'b0;
-      fetch_branch <= '0;
-      fetch_set <= 1'b0;
-      fetch_sign_i <= 1'b0;
-      fetch_sign_q <= 1'b0;
-      fetch_lag <= '0;
-      fetch_ring <= '0;
-      fetch_issued <= '0;
-      fetch_received <= '0;
-      fetch_self <= '0;
-      fetch_cross <= '0;
+      issue_valid <= 1'b0;
+      issue_pass <= '0;
+      issue_bank <= 1'b0;
+      issue_addr <= '0;
     end else begin
       if (queue_pop) begin
-        rotation[queue_front.branch] <= pop_lag == LagLast ? 3'd0 : pop_lag + 3'd1;
-        fetch_valid <= 1'b1;
-        fetch_branch <= queue_front.branch;
-        fetch_set <= queue_front.set;
-        fetch_sign_i <= queue_front.sign_i;
-        fetch_sign_q <= queue_front.sign_q;
-        fetch_lag <= pop_lag;
-        fetch_ring <= queue_front.index - {1'b0, pop_lag};
-        fetch_issued <= '0;
-        fetch_received <= '0;
-      end else begin
-        if (update_load) begin
-          fetch_valid <= 1'b0;
-        end
-        if (corr_hist_grant) begin
-          fetch_issued <= fetch_issued + 2'd1;
-        end
-        if (corr_hist_rvalid) begin
-          fetch_received <= fetch_received + 2'd1;
-          if (fetch_received == 2'd0) begin
-            fetch_self <= corr_hist_rdata[47:0];
-          end else begin
-            fetch_cross <= corr_hist_rdata[47:24];
-          end
-        end
+        rotation[queue_front.branch] <= front_step == StepLast ? 4'd0 : front_step + 4'd1;
+        issue_valid <= 1'b1;
+        issue_pass <= {queue_front.branch, queue_front.set, queue_front.sign_i, queue_front.sign_q, front_step};
+        issue_bank <= front_bank;
+        issue_addr <= front_addr;
+      end else if (issue_finish) begin
+        issue_valid <= 1'b0;
       end
+    end
+  end
+
+  // passes in flight, words in grant order
+  always_ff @(posedge corr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight <= '0;
+      flight_word <= '0;
+      flight_head <= '0;
+      flight_tail <= '0;
+      flight_fill <= '0;
+      flight_count <= '0;
+      flight_ready <= '0;
+    end else begin
+      if (issue_finish) begin
+        flight[flight_tail] <= issue_pass;
+        flight_tail <= flight_tail + 3'd1;
+      end
+      if (corr_hist_rvalid) begin
+        flight_word[flight_fill] <= corr_hist_rdata[47:0];
+        flight_fill <= flight_fill + 3'd1;
+      end
+      if (update_load) begin
+        flight_head <= flight_head + 3'd1;
+      end
+      flight_count <= flight_count + {3'd0, issue_finish} - {3'd0, update_load};
+      flight_ready <= flight_ready + {3'd0, corr_hist_rvalid} - {3'd0, update_load};
     end
   end
 
   // Update
 
-  logic [1:0][Branches-1:0][2*LANES-1:0] visited;
+  logic [1:0][Branches-1:0][3*LANES-1:0] visited;
   logic        update_valid;
-  logic [1:0]  update_tap;
+  logic        update_tap;
   logic [2:0]  update_branch;
   logic        update_set;
-  logic [2:0]  update_lag;
+  logic [3:0]  update_step;
   logic        update_fresh;
   logic        update_sign_i;
   logic        update_sign_q;
-  logic [71:0] update_basis;
+  logic [47:0] update_word;
   logic        update_issue;
+  logic        update_cross;
+  logic [1:0]  update_term;
+  logic [2:0]  update_lag;
+  logic [1:0]  cross_pair;
   logic [23:0] tap_basis;
   logic signed [11:0] basis_i;
   logic signed [11:0] basis_q;
@@ -205,10 +247,14 @@ module pimc_corr #(
   logic signed [13:0] delta_q;
 
   assign update_issue = run && update_valid;
-  assign update_load = run && fetch_done && (!update_valid || update_tap == 2'd2);
+  assign update_load = run && flight_ready != 4'd0 && (!update_valid || update_tap);
 
-  // third, fifth, then cross at the pass's lag
-  assign tap_basis = update_basis[24*update_tap+:24];
+  // third then fifth of a self word, or the high then the low half of a cross word
+  assign update_cross = update_step >= CrossStep;
+  assign cross_pair = 2'(update_step - CrossStep);
+  assign update_term = update_cross ? 2'd2 : {1'b0, update_tap};
+  assign update_lag = update_cross ? {cross_pair[1:0], update_tap} : update_step[2:0];
+  assign tap_basis = (update_cross ^ update_tap) ? update_word[47:24] : update_word[23:0];
   assign basis_i = tap_basis[11:0];
   assign basis_q = tap_basis[23:12];
 
@@ -219,28 +265,28 @@ module pimc_corr #(
   always_ff @(posedge corr_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
-      update_tap <= '0;
+      update_tap <= 1'b0;
       update_branch <= '0;
       update_set <= 1'b0;
-      update_lag <= '0;
+      update_step <= '0;
       update_fresh <= 1'b0;
       update_sign_i <= 1'b0;
       update_sign_q <= 1'b0;
-      update_basis <= '0;
+      update_word <= '0;
     end else begin
       if (update_load) begin
         update_valid <= 1'b1;
-        update_tap <= '0;
-        update_branch <= fetch_branch;
-        update_set <= fetch_set;
-        update_lag <= fetch_lag;
-        update_fresh <= !visited[fetch_set][fetch_branch][fetch_lag];
-        update_sign_i <= fetch_sign_i;
-        update_sign_q <= fetch_sign_q;
-        update_basis <= {fetch_cross, fetch_self};
+        update_tap <= 1'b0;
+        update_branch <= flight[flight_head].branch;
+        update_set <= flight[flight_head].set;
+        update_step <= flight[flight_head].step;
+        update_fresh <= !visited[flight[flight_head].set][flight[flight_head].branch][flight[flight_head].step];
+        update_sign_i <= flight[flight_head].sign_i;
+        update_sign_q <= flight[flight_head].sign_q;
+        update_word <= flight_word[flight_head];
       end else if (update_valid) begin
-        update_valid <= update_tap != 2'd2;
-        update_tap <= update_tap + 2'd1;
+        update_valid <= !update_tap;
+        update_tap <= 1'b1;
       end
     end
   end
@@ -254,6 +300,7 @@ module pimc_corr #(
   logic [13:0] modify_delta_q  [2];
   logic        modify_fresh    [2];
   logic        modify_last     [2];
+  logic [3:0]  modify_step     [2];
   logic        write_access;
   logic [31:0] acc_i;
   logic [31:0] acc_q;
@@ -269,20 +316,23 @@ module pimc_corr #(
         modify_delta_q[s] <= '0;
         modify_fresh[s] <= 1'b0;
         modify_last[s] <= 1'b0;
+        modify_step[s] <= '0;
       end
     end else begin
       modify_valid[0] <= update_valid;
-      modify_address[0] <= {update_set, update_branch, update_tap, update_lag};
+      modify_address[0] <= {update_set, update_branch, update_term, update_lag};
       modify_delta_i[0] <= delta_i;
       modify_delta_q[0] <= delta_q;
       modify_fresh[0] <= update_fresh;
-      modify_last[0] <= update_tap == 2'd2;
+      modify_last[0] <= update_tap;
+      modify_step[0] <= update_step;
       modify_valid[1] <= modify_valid[0];
       modify_address[1] <= modify_address[0];
       modify_delta_i[1] <= modify_delta_i[0];
       modify_delta_q[1] <= modify_delta_q[0];
       modify_fresh[1] <= modify_fresh[0];
       modify_last[1] <= modify_last[0];
+      modify_step[1] <= modify_step[0];
     end
   end
 
@@ -314,12 +364,27 @@ module pimc_corr #(
   logic       host_rvalid_q;
 
   // The frozen set is the inactive one, and a tap no pass visited reads as zero.
+  logic [3:0] host_step;
+
+  assign host_step = corr_req_term[1] ? CrossStep + {2'd0, corr_req_lag[2:1]} : {1'b0, corr_req_lag};
   assign host_address = {!corr_active_set, corr_req_branch, corr_req_term, corr_req_lag};
   assign host_issue = corr_req && !host_pending && !update_issue;
 
-  // A pass needs at least five cycles in the fetch stage and three in the update stage, so a
-  // host read never waits more than three cycles and never needs the 16-cycle stall.
-  assign corr_stall_request = 1'b0;
+  // A backed-up pass queue keeps port B busy for up to 24 cycles, so a host read that has waited
+  // 16 cycles asks for the stall and goes in the stalled cycle.
+  logic [3:0] host_wait;
+
+  assign corr_stall_request = corr_req && !host_pending && !host_issue && host_wait == 4'd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_wait <= '0;
+    end else if (host_issue || !corr_req || host_pending) begin
+      host_wait <= '0;
+    end else if (host_wait != 4'd15) begin
+      host_wait <= host_wait + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -331,7 +396,7 @@ module pimc_corr #(
     end else begin
       if (host_issue) begin
         host_pending <= 1'b1;
-        host_zero <= !visited[!corr_active_set][corr_req_branch][corr_req_lag];
+        host_zero <= !visited[!corr_active_set][corr_req_branch][host_step];
         host_q <= corr_req_q;
       end else if (corr_done) begin
         host_pending <= 1'b0;
@@ -356,7 +421,7 @@ module pimc_corr #(
       .write_data  (write_i),
       .read_access (update_issue || (host_issue && !corr_req_q)),
       .read_host   (host_issue),
-      .read_addr   (host_issue ? host_address : {update_set, update_branch, update_tap, update_lag}),
+      .read_addr   (host_issue ? host_address : {update_set, update_branch, update_term, update_lag}),
       .pipe_rdata  (acc_i),
       .host_rdata  (host_rdata_i),
       .host_rvalid (host_rvalid_i)
@@ -375,7 +440,7 @@ module pimc_corr #(
       .write_data  (write_q),
       .read_access (update_issue || (host_issue && corr_req_q)),
       .read_host   (host_issue),
-      .read_addr   (host_issue ? host_address : {update_set, update_branch, update_tap, update_lag}),
+      .read_addr   (host_issue ? host_address : {update_set, update_branch, update_term, update_lag}),
       .pipe_rdata  (acc_q),
       .host_rdata  (host_rdata_q),
       .host_rvalid (host_rvalid_q)
@@ -394,7 +459,7 @@ module pimc_corr #(
         visited[!corr_active_set] <= '0;
       end
       if (write_access && modify_last[1]) begin
-        visited[modify_address[1][8]][modify_address[1][7:5]][modify_address[1][2:0]] <= 1'b1;
+        visited[modify_address[1][8]][modify_address[1][7:5]][modify_step[1]] <= 1'b1;
       end
     end
   end

@@ -32,7 +32,6 @@ module pimc_hist (
     input  logic         buffer_grant,
     input  logic         hist_host_grant,
     input  logic [  1:0] corr_read,
-    input  logic         corr_read_dual,
 
     // scheduler view
     output logic [  3:0] buffer_count,
@@ -57,7 +56,6 @@ module pimc_hist (
     output logic [ 31:0] hist_rdata,
 
     // correlator reads
-    input  logic         corr_hist_bank,
     input  logic [  7:0] corr_hist_addr,
     output logic         corr_hist_rvalid,
     output logic [ 63:0] corr_hist_rdata,
@@ -228,8 +226,6 @@ module pimc_hist (
         port_address[k] = hist_req_word;
       end else if (buffer_go) begin
         port_address[k] = {2'b01, buffer_word[buffer_read]};
-      end else if (corr_go && corr_read_dual && corr_hist_bank != k[0]) begin
-        port_address[k] = corr_next_addr;
       end else if (corr_go) begin
         port_address[k] = corr_hist_addr;
       end else begin
@@ -288,38 +284,28 @@ module pimc_hist (
   assign hist_rdata = hist_req_half ? host_word[63:32] : host_word[31:0];
 
   // Correlator words come through the pipeline capture path, so their valid flags move with the
-  // same stall copy and the frozen correlator sees each once. The cross word of a read of both
-  // banks is kept one edge longer and handed on after the self word.
-  logic        corr_sent;
-  logic        corr_sent_dual;
-  logic        corr_sent_bank;
-  logic        corr_landed;
-  logic        corr_landed_dual;
-  logic        corr_landed_bank;
-  logic        corr_second;
-  logic [63:0] corr_held;
+  // same stall copy and the frozen correlator sees each once.
+  logic corr_sent;
+  logic corr_sent_bank;
+  logic corr_landed;
+  logic corr_landed_bank;
 
   always_ff @(posedge hist_clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_sent <= 1'b0;
       corr_landed <= 1'b0;
-      corr_second <= 1'b0;
     end else begin
       corr_sent <= |corr_read;
       corr_landed <= corr_sent;
-      corr_second <= corr_landed & corr_landed_dual;
     end
   end
 
   always_ff @(posedge hist_clk) begin
-    corr_sent_dual <= corr_read_dual;
-    corr_sent_bank <= corr_read_dual ? corr_hist_bank : corr_read[1];
-    corr_landed_dual <= corr_sent_dual;
+    corr_sent_bank <= corr_read[1];
     corr_landed_bank <= corr_sent_bank;
-    corr_held <= corr_landed_bank ? pipe_rdata[0] : pipe_rdata[1];
   end
 
-  assign corr_hist_rvalid = corr_landed | corr_second;
-  assign corr_hist_rdata = corr_second ? corr_held : (corr_landed_bank ? pipe_rdata[1] : pipe_rdata[0]);
+  assign corr_hist_rvalid = corr_landed;
+  assign corr_hist_rdata = corr_landed_bank ? pipe_rdata[1] : pipe_rdata[0];
 
 endmodule

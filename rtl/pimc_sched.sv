@@ -40,6 +40,9 @@ module pimc_sched #(
     input  logic                  corr_hist_req,
     input  logic                  corr_hist_bank,
     input  logic [           7:0] corr_hist_addr,
+    input  logic                  corr_follow_req,
+    input  logic                  corr_follow_bank,
+    input  logic [           7:0] corr_follow_addr,
     input  logic                  corr_word_buffered,
     output logic                  corr_next_bank,
     output logic [           7:0] corr_next_addr,
@@ -47,7 +50,6 @@ module pimc_sched #(
     output logic                  hist_host_grant,
     output logic                  corr_hist_grant,
     output logic [           1:0] corr_read,
-    output logic                  corr_read_dual,
 
     // coefficient bank users
     input  logic                  coef_host_pending,
@@ -536,71 +538,49 @@ module pimc_sched #(
   assign hist_use = stall_next ? 2'b00 : pipe_hist_use;
   assign coef_use = ~stall_next & pipe_coef_use;
 
-  // The correlator reads the self word of ring index i and then the cross word of the same
-  // index, whose bank and address follow from the self word's. With the two in different free
-  // banks both go in one cycle, and the second grant pulse follows with no access. It goes
-  // before the write buffer, since a pass has to fit in the two free cycles that a slot leaves.
-  logic       corr_owed;
-  logic       corr_self_asked;
-  logic       corr_self_granted;
-  logic       corr_cross_asked;
-  logic       corr_cross_bank;
-  logic [1:0] corr_free;
-  logic       corr_dual;
-  logic       corr_single_self;
-  logic       corr_single_cross;
-  logic [1:0] corr_read_next;
-
-  assign corr_self_asked = corr_hist_req & ~corr_hist_grant & ~corr_owed & (corr_hist_addr[7:6] == 2'b00);
-  assign corr_self_granted = corr_hist_grant & ~corr_read_dual & (corr_hist_addr[7:6] == 2'b00);
-  assign corr_cross_asked = corr_self_granted
-                          | (corr_hist_req & ~corr_hist_grant & ~corr_owed & (corr_hist_addr[7:6] != 2'b00));
-  assign corr_cross_bank = (corr_hist_addr[7:6] == 2'b00) ? corr_hist_addr[0] : corr_hist_bank;
-  assign corr_next_bank = corr_cross_bank;
-  assign corr_next_addr = (corr_hist_addr[7:6] == 2'b00) ? {2'b01, corr_hist_addr[5:1], corr_hist_bank}
-                                                         : corr_hist_addr;
-
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      corr_free[k] = ~stall_next & ~hist_use[k] & ~(hist_force & (hist_host_bank == k[0]));
-    end
-  end
-
-  assign corr_dual = corr_self_asked & (corr_hist_bank != corr_cross_bank) & (&corr_free)
-                   & ~corr_word_buffered;
-  assign corr_single_self = corr_self_asked & ~corr_dual & corr_free[corr_hist_bank];
-  assign corr_single_cross = corr_cross_asked & corr_free[corr_cross_bank] & ~corr_word_buffered;
-  assign corr_grant_next = corr_dual | corr_single_self | corr_single_cross | (corr_owed & ~stall_next);
-
-  always_comb begin
-    corr_read_next = 2'b00;
-    if (corr_dual) begin
-      corr_read_next = 2'b11;
-    end else if (corr_single_self) begin
-      corr_read_next[corr_hist_bank] = 1'b1;
-    end else if (corr_single_cross) begin
-      corr_read_next[corr_cross_bank] = 1'b1;
-    end
-  end
-
-  // then the write buffer, then the host
+  // The write buffer goes first, since a full buffer stalls the pipeline.
   assign buffer_available = buffer_count - {3'd0, buffer_grant};
   assign buffer_bank = buffer_grant ? buffer_next_bank : buffer_head_bank;
   assign buffer_grant_next = (buffer_available != 4'd0) & ~hist_use[buffer_bank]
-                           & ~(hist_force & (hist_host_bank == buffer_bank)) & ~corr_read_next[buffer_bank];
+                           & ~(hist_force & (hist_host_bank == buffer_bank));
+
+  // Then the correlator, one word a pass. In the cycle that serves its request the correlator
+  // still shows that request, so the scheduler looks at the read that follows it instead, and
+  // passes can read in back-to-back free cycles.
+  logic       corr_asked;
+  logic       corr_ask_bank;
+  logic [1:0] corr_free;
+  logic [1:0] corr_read_next;
+
+  assign corr_asked = corr_hist_grant ? corr_follow_req : corr_hist_req;
+  assign corr_ask_bank = corr_hist_grant ? corr_follow_bank : corr_hist_bank;
+  assign corr_next_bank = corr_ask_bank;
+  assign corr_next_addr = corr_hist_grant ? corr_follow_addr : corr_hist_addr;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      corr_free[k] = ~stall_next & ~hist_use[k] & ~(hist_force & (hist_host_bank == k[0]))
+                   & ~(buffer_grant_next & (buffer_bank == k[0]));
+    end
+  end
+
+  assign corr_grant_next = corr_asked & corr_free[corr_ask_bank] & ~corr_word_buffered;
+
+  always_comb begin
+    corr_read_next = 2'b00;
+    corr_read_next[corr_ask_bank] = corr_grant_next;
+  end
+
+  // then the host
   assign hist_free = hist_eligible & ~hist_use[hist_host_bank] & ~corr_read_next[hist_host_bank]
                    & ~(buffer_grant_next & (buffer_bank == hist_host_bank));
   assign hist_grant_next = hist_force | hist_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      corr_owed <= 1'b0;
       corr_read <= 2'b00;
-      corr_read_dual <= 1'b0;
     end else begin
-      corr_owed <= corr_dual | (corr_owed & stall_next);
       corr_read <= corr_read_next;
-      corr_read_dual <= corr_dual;
     end
   end
 
