@@ -3,7 +3,7 @@
 // Each reset port feeds an asynchronous-assert and a fully synchronous synchronizer.
 /* verilator lint_off SYNCASYNCNET */
 module pimc #(
-    parameter int LANES = 4
+    parameter int LANES = 3
 ) (
     input  logic        core_clk,
     input  logic        host_clk,
