@@ -226,110 +226,114 @@ module pimc_basis (
     end
   end
 
-  // Cross values are formed with one multiplier, I in one cycle and Q in the next. Requests wait
-  // a cycle so that the power of the sample accepted with them is stored.
-  logic [7:0] form_pending;
-  logic [7:0] form_select;
-  logic [2:0] form_lowest;
-  logic       form_second;
-  logic [2:0] form_held;
-  logic [2:0] form_branch;
-  logic       form_start;
+  // Cross values are formed with one multiplier, I in one cycle and Q in the next, from operands
+  // chosen a cycle ahead. A request counts from the cycle it is registered, and the power of a
+  // sample accepted with it is taken from the pipeline in the cycle it is stored.
+  logic [ 7:0] form_pending;
+  logic [ 7:0] form_candidates;
+  logic [ 7:0] form_select;
+  logic [ 2:0] form_lowest;
+  logic        form_load;
+  logic [ 2:0] lowest_partner;
+  logic [15:0] lowest_power;
+
+  assign form_candidates = form_pending | form_request;
 
   always_comb begin
     form_select = 8'd0;
     form_lowest = 3'd0;
     for (int b = 7; b >= 0; b--) begin
-      if (form_pending[b]) begin
+      if (form_candidates[b]) begin
         form_select = 8'd1 << b;
         form_lowest = 3'(b);
       end
     end
   end
 
-  assign form_start = ~form_second & (form_pending != 8'd0);
-  assign form_branch = form_second ? form_held : form_lowest;
+  assign lowest_partner = item_partner[3*form_lowest+:3];
+  assign lowest_power = (stage1_valid && stage1_branch == lowest_partner) ? power_next
+                                                                         : stored_power[lowest_partner];
+
+  // operands
+  logic        operand_valid;
+  logic        operand_second;
+  logic [ 2:0] operand_branch;
+  logic [15:0] operand_i;
+  logic [15:0] operand_q;
+  logic [15:0] operand_power;
+  logic [ 3:0] operand_index;
+  logic [ 4:0] operand_shift;
+
+  assign form_load = (form_candidates != 8'd0) & (~operand_valid | operand_second);
+  assign form_waiting = form_candidates;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       form_pending <= 8'd0;
-      form_second <= 1'b0;
+      operand_valid <= 1'b0;
+      operand_second <= 1'b0;
     end else begin
-      form_pending <= (form_pending & ~(form_start ? form_select : 8'd0)) | form_request;
-      form_second <= form_start;
+      form_pending <= form_candidates & ~(form_load ? form_select : 8'd0);
+      operand_valid <= form_load | (operand_valid & ~operand_second);
+      operand_second <= operand_valid & ~operand_second & ~form_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (form_start) begin
-      form_held <= form_lowest;
-    end
-  end
-
-  // cross product, with the Q half and the power kept from the I cycle
-  logic               cross_valid;
-  logic               cross_second;
-  logic [        2:0] cross_branch;
-  logic [        3:0] cross_index;
-  logic [        4:0] cross_shift;
-  logic signed [32:0] cross_product;
-  logic [       15:0] partner_power;
-  logic [       15:0] form_part;
-  logic [       15:0] held_part;
-  logic [       15:0] held_power;
-
-  assign partner_power = form_second ? held_power : stored_power[item_partner[3*form_lowest+:3]];
-  assign form_part = form_second ? held_part : stored_sample[form_lowest][15:0];
-
-  always_ff @(posedge clk) begin
-    if (form_start) begin
-      held_part <= stored_sample[form_lowest][31:16];
-      held_power <= partner_power;
+    if (form_load) begin
+      operand_branch <= form_lowest;
+      operand_i <= stored_sample[form_lowest][15:0];
+      operand_q <= stored_sample[form_lowest][31:16];
+      operand_power <= lowest_power;
+      operand_index <= item_index[4*form_lowest+:4];
+      operand_shift <= item_shift_cross[5*form_lowest+:5];
     end
   end
 
   // A new sample replaces its stored sample one edge after acceptance and its power two edges
   // after, so one waiting cross value is always read in time, and only a second one makes
   // the sample wait.
-  logic [7:0] form_users;
+  logic [7:0] form_unread;
   logic [3:0] form_count;
 
-  // cross values not started yet
-  assign form_waiting = form_request | (form_pending & ~(form_start ? form_select : 8'd0));
-
-  assign form_users = form_pending | form_request;
+  assign form_unread = form_candidates & ~(form_load ? form_select : 8'd0);
 
   always_comb begin
-    form_count = {3'd0, form_second};
+    form_count = {3'd0, operand_valid};
     for (int b = 0; b < 8; b++) begin
-      form_count = form_count + {3'd0, form_users[b]};
+      form_count = form_count + {3'd0, form_candidates[b]};
     end
-    stored_in_use = form_waiting;
+    stored_in_use = form_unread;
     for (int b = 0; b < 8; b++) begin
-      if (form_users[b] && form_count >= 4'd2) begin
+      if (form_candidates[b] && form_count >= 4'd2) begin
         stored_in_use[item_partner[3*b+:3]] = 1'b1;
       end
     end
   end
+
+  // cross product
+  logic               cross_valid;
+  logic               cross_second;
+  logic [        2:0] cross_branch;
+  logic [        3:0] cross_index;
+  logic [        4:0] cross_shift;
+  logic signed [32:0] cross_product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_valid <= 1'b0;
       cross_second <= 1'b0;
     end else begin
-      cross_valid <= form_start | form_second;
-      cross_second <= form_second;
+      cross_valid <= operand_valid;
+      cross_second <= operand_second;
     end
   end
 
-  // the item's index and shift are taken at the I cycle, since a new sample may replace them
   always_ff @(posedge clk) begin
-    cross_branch <= form_branch;
-    if (form_start) begin
-      cross_index <= item_index[4*form_lowest+:4];
-      cross_shift <= item_shift_cross[5*form_lowest+:5];
-    end
-    cross_product <= $signed(form_part) * $signed({1'b0, partner_power});
+    cross_branch <= operand_branch;
+    cross_index <= operand_index;
+    cross_shift <= operand_shift;
+    cross_product <= $signed(operand_second ? operand_q : operand_i) * $signed({1'b0, operand_power});
   end
 
   // I part waits for the Q part
@@ -418,12 +422,12 @@ module pimc_basis (
   end
 
   // branches whose last cross word is still on its way to the write buffer
-  assign forming = form_users | (form_second ? (8'd1 << form_held) : 8'd0)
+  assign forming = form_candidates | (operand_valid ? (8'd1 << operand_branch) : 8'd0)
                  | (cross_valid ? (8'd1 << cross_branch) : 8'd0) | close_pending | close_request;
 
   assign query_pending = close_pending[query_branch]
                        | (cross_valid & (cross_branch == query_branch) & (cross_index != query_index))
-                       | (form_second & (form_held == query_branch) & (cross_index != query_index))
+                       | (operand_valid & (operand_branch == query_branch) & (operand_index != query_index))
                        | (push_valid & (push_branch == query_branch) & (push_index != query_index));
 
   // outputs
