@@ -264,7 +264,7 @@ class Case:
         self.line(c, ORDER_AXI, f"WR {addr:04X} {data & ALL:08X} {got}")
         return c
 
-    def rd(self, cycle, addr, mask=ALL, strict=False, settled=True, expect=None):
+    def rd(self, cycle, addr, mask=ALL, strict=False, settled=True, expect=None, cost=None):
         c = self.start(cycle, strict)
         effect = c + EFFECT
         self.run_to(effect, PHASE_READ)
@@ -272,7 +272,7 @@ class Case:
         if expect is not None:
             data, known = expect, ALL
         mask &= known
-        self.axi_free = c + cost_of(addr, self.nearby_traffic(c))
+        self.axi_free = c + (cost or cost_of(addr, self.nearby_traffic(c)))
         self.line(c, ORDER_AXI, f"RD {addr:04X} {data & mask:08X} {mask:08X} {resp}")
         return c
 
@@ -663,11 +663,14 @@ def core_reset(lanes):
             case.rd(late, pm.TX_IGNORED, strict=True)
             case.rd(case.axi_free, pm.RX_UNMATCHED)
         # HOST_STATUS is a host-domain read and is taken during the reset;
-        # its flag is left unchecked. A core-domain read started 12 cycles
-        # into the reset, when the host side has seen the reset, waits for
-        # the release and reads the reset value.
+        # its flag is left unchecked. Core-domain accesses started 12 cycles
+        # into the reset, when the host side has seen the reset, wait for
+        # the release: the write to a read-only register ends with OKAY and
+        # the read returns the reset value. The host read takes about ten
+        # cycles, so the write still starts well inside the reset.
         if cycles == 20:
-            case.rd(cycle + 2, pm.HOST_STATUS)
+            case.rd(cycle + 2, pm.HOST_STATUS, cost=10)
+            case.wr(cycle + 12, pm.TX_IGNORED, 0x0000FFFF)
             case.rd(cycle + 12, pm.SHIFT)
         case.rd(cycle + cycles, pm.PARTNER if k % 2 == 0 else pm.STATUS)
         if k % 2:
@@ -743,8 +746,10 @@ def host_reset(lanes):
 
 def rx_faults(lanes):
     case = Case("rx_faults", lanes)
-    configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {2, 5})
+    configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {2, 4, 5, 6})
     start = align(case.axi_free + 32)
+    # A second sample ahead of the estimate waits behind the first, and a
+    # late sample finds its estimate already waiting
     case.rx_special = {
         (0, 2, 8): {"drop": True},
         (0, 5, 10): {"extra": 40},
@@ -753,6 +758,10 @@ def rx_faults(lanes):
         (0, 1, 14): {"delay": 55},
         (0, 4, 15): {"delay": 0},
         (0, 7, 16): {"extra": 55},
+        (0, 4, 17): {"delay": 40},
+        (0, 6, 18): {"delay": 1, "extra": 5},
+        (0, 1, 19): {"delay": 0, "extra": 3},
+        (0, 4, 20): {"delay": 28},
     }
     rounds = 24
     case.traffic(start, rounds)
@@ -898,6 +907,8 @@ def config(lanes):
 
 
 UNMAPPED = [0x0010, 0x00FC, 0x0114, 0x0118, 0x011C, 0x0140, 0x0FFC, 0x1800, 0x1FFC, 0x3000, 0x2800, 0x5000, 0x8000, 0xFFFC]
+# Registers decode the whole byte address, so these are unmapped too
+UNALIGNED = [0x0001, 0x0002, 0x0003, 0x0006, 0x000A, 0x000F, 0x0101, 0x0106, 0x0109, 0x010E, 0x0112, 0x013B]
 
 
 def axi(lanes):
@@ -917,11 +928,19 @@ def axi(lanes):
     for addr in (pm.ID, pm.PARAM, pm.HOST_STATUS, pm.STATUS, pm.PASS_COUNT, pm.TX_IGNORED):
         case.wr(c, addr, 0x12345678)
         case.rd(c, addr)
+    case.rd(c, pm.SCRATCH)
+    case.rd(c, pm.SCRATCH)
 
     # Unmapped addresses
     for addr in UNMAPPED:
         case.rd(c, addr)
         case.wr(c, addr, 0xDEADBEEF)
+    for addr in UNALIGNED:
+        case.rd(c, addr)
+        case.wr(c, addr, 0xFFFFFFFF)
+    case.rd(c, pm.SCRATCH)
+    case.rd(c, pm.SHIFT)
+    case.rd(c, pm.STATUS)
 
     # Coefficient window: term 3, lag past 2L, the active set
     case.rd(c, pm.coef_address(2, 1, 3, 0))
