@@ -888,13 +888,15 @@ def config(lanes):
     start = align(case.axi_free + 32)
     rounds = 34
     skip = {(14, s) for s in range(3, 8)} | {(19, s) for s in range(3, 8)} | {(20, s) for s in range(8)}
+    skip |= {(26, 3), (27, 3)}
     gaps = [(6, 3), (12, 5), (24, 7), (28, 7)]
     effects = case.traffic(start, rounds, gaps=gaps, skip=skip)
     case.comment(start + ROUND * 14, "transmit chain stops after branch 2 and restarts at branch 0")
     case.comment(start + ROUND * 19, "transmit chain stops after branch 2 for two rounds: time-outs")
     case.wr(effects[0] - EFFECT, pm.PARTNER, partner_word(REVERSE), strict=True)
     case.wr(effects[1] - EFFECT, pm.SHIFT, shift_word(13, 9, 15, 11), strict=True)
-    case.comment(effects[2] - EFFECT, "every branch pairs with branch 3 for four rounds")
+    case.comment(effects[2] - EFFECT, "every branch pairs with branch 3 for four rounds, and branch 3 misses two "
+                 "of them, so each branch closes two items in a row")
     case.wr(effects[2] - EFFECT, pm.PARTNER, partner_word([3] * 8), strict=True)
     case.wr(effects[3] - EFFECT, pm.PARTNER, partner_word(NEIGHBOUR), strict=True)
     end = start + ROUND * (rounds + 3)

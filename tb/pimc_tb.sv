@@ -821,6 +821,9 @@ module pimc_tb;
     end
     if (!released) begin
       init_cycles++;
+      // The first half of the reset runs in shift mode, where the resets bypass their synchronizers
+      test_mode = init_cycles < INITIAL_RESET_CYCLES / 2;
+      scan_en = test_mode;
       if (init_cycles >= INITIAL_RESET_CYCLES && host_clk) begin
         core_rst_n = 1'b1;
         host_rst_n = 1'b1;
