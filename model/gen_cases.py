@@ -633,8 +633,13 @@ def core_reset(lanes):
         first = start + ROUND * (4 * k + 2) + (13 * k) % ROUND
         cycles = lengths[k % 4]
         plan.append((first - cycles - 2, cycles, first))
-    held_round = 4 * count + 3
-    case.traffic(start, rounds, gaps=gaps + [(held_round - 2, 7)])
+    # Held writes across core resets of 4 cycles and of 1 cycle, the short
+    # ones on an even and an odd edge, so they meet both phases of host_clk
+    held_rounds = [4 * count + 3, 4 * count + 8, 4 * count + 13]
+    held_lengths = [4, 1, 1]
+    held_parities = [None, 0, 1]
+    rounds = 4 * count + 18
+    case.traffic(start, rounds, gaps=gaps + [(r - 2, 7) for r in held_rounds])
     for cycle, cycles, first in plan:
         case.crst(cycle, cycles)
         if cycles >= 3:
@@ -648,12 +653,17 @@ def core_reset(lanes):
             if t >= first and t not in case.rx_at:
                 case.rx(t, b, *case.random_x(8000))
 
-    # Held coefficient write across the last core reset, under a map that
+    # Held coefficient writes across the last core resets, under a map that
     # keeps branch 0's item waiting for branch 7
-    held_base = start + ROUND * held_round
-    edge0 = branch0_edges(case, held_base, 1)[0]
-    held_reset = edge0 + 44
-    case.crst(held_reset, 4)
+    held_plan = []
+    for held_round, length, parity in zip(held_rounds, held_lengths, held_parities):
+        held_base = start + ROUND * held_round
+        edge0 = branch0_edges(case, held_base, 1)[0]
+        held_reset = edge0 + 44
+        if parity is not None and held_reset % 2 != parity:
+            held_reset += 1
+        case.crst(held_reset, length)
+        held_plan.append((held_base, edge0, held_reset, length))
 
     for k, (cycle, cycles, first) in enumerate(plan):
         # TX_IGNORED and RX_UNMATCHED stop moving once the first items after
@@ -680,19 +690,26 @@ def core_reset(lanes):
         if k + 1 < count and case.axi_free > plan[k + 1][0] - RX_CLEAR:
             raise CaseError("core_reset: reconfiguration runs into the next reset")
 
-    effect = held_base - ROUND - 8 + EFFECT
-    case.wr(effect - EFFECT, pm.PARTNER, partner_word(REVERSE), strict=True)
-    case.wr(edge0, pm.COMMIT, 0x01, strict=True)
-    addr = pm.coef_address(0, 1, pm.THIRD, 0)
-    new = case.coef[addr] ^ 0x0F0F0F0F
-    case.comment(case.axi_free, "held by branch 0's item and ended by the core reset")
-    held = case.wr(case.axi_free, addr, new, certain=False, resp=pm.SLVERR)
-    if held + EFFECT + MARGIN > held_reset:
-        raise CaseError("core_reset: held write too close to the reset")
-    case.axi_free = held_reset + 4
-    case.rd(held_reset + 4, addr)
-    case.wr(case.axi_free, addr, new)
-    case.rd(case.axi_free, addr)
+    # The item latched the set that the commit retires, and the write into
+    # it waits for the item until the reset ends it with SLVERR. That set is
+    # set 1, which the reset leaves inactive, so a write taken again after
+    # the reset would not be refused.
+    for held_base, edge0, held_reset, length in held_plan:
+        effect = held_base - ROUND - 8 + EFFECT
+        case.wr(effect - EFFECT, pm.PARTNER, partner_word(REVERSE), strict=True)
+        if case.model.active[0] == 0:
+            case.wr_at(case.axi_free + EFFECT, pm.COMMIT, 0x01, {0})
+        case.wr(edge0, pm.COMMIT, 0x01, strict=True)
+        addr = pm.coef_address(0, 1, pm.THIRD, 0)
+        new = case.coef[addr] ^ 0x0F0F0F0F
+        case.comment(case.axi_free, f"held by branch 0's item and ended by the {length}-cycle core reset")
+        held = case.wr(case.axi_free, addr, new, certain=False, resp=pm.SLVERR)
+        if held + EFFECT + MARGIN > held_reset:
+            raise CaseError("core_reset: held write too close to the reset")
+        case.axi_free = held_reset + length
+        case.rd(held_reset + length, addr)
+        case.wr(case.axi_free, addr, new)
+        case.rd(case.axi_free, addr)
 
     stop = start + ROUND * rounds
     case.counters(stop + 3 * ROUND)
