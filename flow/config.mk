@@ -39,8 +39,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export ABC_AREA = 1
 
-# Yosys's own generic ABC pass took over 13 minutes on this RTL and the mapping pass redoes its work.
-# Without it synthesis took 1.4 minutes and gave 10% fewer logic cells.
+# Yosys's generic ABC pass took most of a 25-minute synthesis, and the mapping pass redoes its work.
+# Without it the same RTL took 1.4 minutes, for 4% more logic cells and 2.6% more area, and placed
+# with a worst functional slack of -1.19 ns at the slow corner against -3.33 ns.
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 8138
 export REMOVE_ABC_BUFFERS = 1
@@ -56,7 +57,7 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/port_registers.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/pin_registers.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

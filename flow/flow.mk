@@ -22,7 +22,7 @@ FLOW_SDC = $(WORK_HOME)/pimc_flow.sdc
 
 SYNTH_HOOKS = flow/config.mk flow/synth.tcl flow/design_files.py
 FLOORPLAN_HOOKS = flow/config.mk flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl \
-	flow/port_registers.tcl flow/pdn.tcl
+	flow/pin_registers.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_HOOKS = flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl

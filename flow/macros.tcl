@@ -27,10 +27,14 @@ proc size_of {inst} {
 }
 
 # Macros sit on whole rows, so that the rows cut around them stay whole
-proc place_sram {inst x y orientation {rounding floor}} {
+proc on_row {y rounding} {
   set rows [expr {($y - $::row_origin) / 3.78}]
   set rows [expr {$rounding eq "floor" ? floor($rows + 1e-6) : ceil($rows - 1e-6)}]
-  set y [expr {$::row_origin + $rows * 3.78}]
+  return [expr {$::row_origin + $rows * 3.78}]
+}
+
+proc place_sram {inst x y orientation {rounding floor}} {
+  set y [on_row $y $rounding]
   place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
   return $y
 }
@@ -54,22 +58,41 @@ set column_height [expr {$pairs_height + $acc_pair_height + 2 * $gap_least}]
 set core_height [expr {$core_top - $core_bottom}]
 set wide_x [expr {$core_right - $wide_width}]
 
-set hist_bottom [place_sram $hist_upper $wide_x [expr {$core_top - $wide_height}] R0]
-set hist_bottom [place_sram $hist_lower $wide_x [expr {$hist_bottom - $channel - $wide_height}] MX]
-
 if {$core_height >= $column_height} {
-  # Accumulators from the south edge up, coefficients midway in what is left
+  # The pairs stay close, since cells between them would reach the channels only around the macros.
+  # Spare height goes to both ends of the column, where it joins the logic to the west. Row snapping
+  # lowers each macro by up to a row, which the first pass measures and the second takes back.
+  set heights [list $wide_height $wide_height $wide_height $wide_height $acc_height $acc_height]
+  set spacings [list 0 $channel $gap_least $channel $gap_least $channel]
+  set top [expr {$core_top - ($core_height - $column_height) / 2}]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set bottoms {}
+    set bottom $top
+    foreach height $heights spacing $spacings {
+      set bottom [on_row [expr {$bottom - $spacing - $height}] floor]
+      lappend bottoms $bottom
+    }
+    set deficit [expr {$core_bottom - $bottom}]
+    if {$deficit > 0} {
+      set top [expr {$top + ceil($deficit / 3.78 - 1e-6) * 3.78}]
+    }
+  }
+  if {[lindex $bottoms 0] + $wide_height > $core_top || [lindex $bottoms end] < $core_bottom} {
+    error "Column of [format %.1f $column_height] um does not fit the core of [format %.1f $core_height] um"
+  }
   set acc_x [expr {$core_right - $acc_width}]
-  place_sram $acc_lower $acc_x $core_bottom MX
-  set acc_top [expr {[place_sram $acc_upper $acc_x [expr {$core_bottom + $acc_height + $channel}] R0 ceil] + $acc_height}]
-  set coef_top [expr {($hist_bottom + $acc_top + 2 * $wide_height + $channel) / 2}]
-  set coef_bottom [place_sram $coef_upper $wide_x [expr {$coef_top - $wide_height}] R0]
-  place_sram $coef_lower $wide_x [expr {$coef_bottom - $channel - $wide_height}] MX
+  foreach inst [list $hist_upper $hist_lower $coef_upper $coef_lower $acc_upper $acc_lower] \
+      x [list $wide_x $wide_x $wide_x $wide_x $acc_x $acc_x] \
+      orientation {R0 MX R0 MX R0 MX} bottom $bottoms {
+    place_sram $inst $x $bottom $orientation
+  }
 } else {
   # A short core takes the accumulators out of the column, side by side along the south edge with their pins up
-  set coef_bottom [place_sram $coef_upper $wide_x [expr {$hist_bottom - $gap_least - $wide_height}] R0]
-  set coef_bottom [place_sram $coef_lower $wide_x [expr {$coef_bottom - $channel - $wide_height}] MX]
-  if {$coef_bottom - $gap_least < $core_bottom + $acc_height} {
+  set bottom [place_sram $hist_upper $wide_x [expr {$core_top - $wide_height}] R0]
+  set bottom [place_sram $hist_lower $wide_x [expr {$bottom - $channel - $wide_height}] MX]
+  set bottom [place_sram $coef_upper $wide_x [expr {$bottom - $gap_least - $wide_height}] R0]
+  set bottom [place_sram $coef_lower $wide_x [expr {$bottom - $channel - $wide_height}] MX]
+  if {$bottom - $gap_least < $core_bottom + $acc_height} {
     error "Core of [format %.1f $core_height] um leaves no room for the accumulators below the column"
   }
   place_sram $acc_lower [expr {$core_right - $acc_width}] $core_bottom MX
@@ -93,4 +116,18 @@ foreach {upper lower} [list $hist_lower $coef_upper $coef_lower $acc_upper] {
     set left [expr {min([[$lower getBBox] xMin], [[$upper getBBox] xMin])}]
     odb::dbBlockage_create $block $left $bottom [[$upper getBBox] xMax] $top
   }
+}
+
+# The registers at the SRAM pins are placed in the channels beforehand (pin_registers.tcl), and soft
+# blockages keep the placer from filling the rest: a cell there would reach the other channels only
+# around the macros, which overflowed global routing over the coefficient pair. Repair and hold
+# buffers may still go there.
+foreach {upper lower} [list $hist_upper $hist_lower $coef_upper $coef_lower $acc_upper $acc_lower] {
+  set high [$upper getBBox]
+  set low [$lower getBBox]
+  if {[$high yMin] <= [$low yMax]} continue
+  set margin [expr {round($halo * $dbu)}]
+  set channel_keepout [odb::dbBlockage_create $block [expr {max([$high xMin], [$low xMin]) - $margin}] \
+    [expr {[$low yMax] + $margin}] [$core xMax] [expr {[$high yMin] - $margin}]]
+  $channel_keepout setSoft
 }
