@@ -197,7 +197,13 @@ in one cycle                            edge comes before the core edge of the w
                                         new one otherwise.
 core reset and a core-domain access     Not accepted while the core is in reset (the readies
                                         stay low). One already accepted ends with SLVERR and
-                                        may or may not have taken effect.
+                                        may or may not have taken effect. The host side sees
+                                        a core reset two to four core cycles after
+                                        ``core_rst_n`` falls and until four core cycles after
+                                        the core leaves it, so even a one-cycle reset ends an
+                                        accepted access with SLVERR. An access that arrives
+                                        in the few cycles before the host side sees the reset
+                                        can end either way.
 host reset and an access                Every ready and valid goes low, and a transfer in
                                         flight is lost. The core finishes a request it has
                                         already taken, so a register holds exactly its old

@@ -264,7 +264,7 @@ class Case:
         self.line(c, ORDER_AXI, f"WR {addr:04X} {data & ALL:08X} {got}")
         return c
 
-    def rd(self, cycle, addr, mask=ALL, strict=False, settled=True, expect=None, cost=None):
+    def rd(self, cycle, addr, mask=ALL, strict=False, settled=True, expect=None, cost=None, either=False):
         c = self.start(cycle, strict)
         effect = c + EFFECT
         self.run_to(effect, PHASE_READ)
@@ -272,6 +272,8 @@ class Case:
         if expect is not None:
             data, known = expect, ALL
         mask &= known
+        if either:
+            resp = "EITHER"
         self.axi_free = c + (cost or cost_of(addr, self.nearby_traffic(c)))
         self.line(c, ORDER_AXI, f"RD {addr:04X} {data & mask:08X} {mask:08X} {resp}")
         return c
@@ -682,7 +684,11 @@ def core_reset(lanes):
             case.rd(cycle + 2, pm.HOST_STATUS, cost=10)
             case.wr(cycle + 12, pm.TX_IGNORED, 0x0000FFFF)
             case.rd(cycle + 12, pm.SHIFT)
-        case.rd(cycle + cycles, pm.PARTNER if k % 2 == 0 else pm.STATUS)
+        # The host side sees a core reset a few cycles after it asserts. A
+        # core-domain access taken before then ends with SLVERR, one taken
+        # after waits for the release, so after the short resets either
+        # response is right and the read checks the data only if OKAY.
+        case.rd(cycle + cycles, pm.PARTNER if k % 2 == 0 else pm.STATUS, either=cycles < 8)
         if k % 2:
             effect = start + ROUND * (4 * k + 3) + 8 * 6 + EFFECT
             case.wr(effect - EFFECT, pm.PARTNER, partner_word(NEIGHBOUR), strict=True)

@@ -361,7 +361,7 @@ module pimc_host #(
   logic [15:0] pass_dropped_count;
 
   assign window_busy = coef_req || hist_req || corr_req;
-  assign request_new = core_srst_n && request_valid && !core_ack && !window_busy;
+  assign request_new = core_srst_n && core_ready && request_valid && !core_ack && !window_busy;
   assign is_register = request_kind == KindRegister;
   assign register_index = request_index[3:0];
   assign register_write = is_register && request_write;
@@ -394,15 +394,30 @@ module pimc_host #(
     endcase
   end
 
+  // A core reset of one cycle would clear core_ready between two host edges, and the host
+  // would never end its request with SLVERR. core_ready stays low for four more core cycles,
+  // so a host edge always sees it, and no request is taken until it rises.
+  logic [1:0] settle;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      settle <= 2'd0;
+      core_ready <= 1'b0;
+    end else begin
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+      core_ready <= settle == 2'd3;
+    end
+  end
+
   // acknowledge and answer
   always_ff @(posedge core_clk) begin
     if (!core_srst_n) begin
-      core_ready <= 1'b0;
       core_ack <= 1'b0;
       core_err <= 1'b0;
       core_rdata <= '0;
     end else begin
-      core_ready <= 1'b1;
       if (take && (is_register || (request_kind == KindCoef && coef_write_refused))) begin
         core_ack <= 1'b1;
         core_err <= !is_register;

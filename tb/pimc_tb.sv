@@ -17,6 +17,8 @@ module pimc_tb;
   localparam int SLOT_CYCLES = 8;
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
+  // either response, for an access that meets a core reset before the host side has seen it
+  localparam int EITHER = -1;
 
   localparam logic [15:0] ID_ADDRESS = 16'h0000;
   localparam logic [15:0] PARAM_ADDRESS = 16'h0004;
@@ -349,8 +351,10 @@ module pimc_tb;
       value = OKAY;
     end else if (text == "SLVERR") begin
       value = SLVERR;
+    end else if (text == "EITHER") begin
+      value = EITHER;
     end else begin
-      abort_run($sformatf("%s: response '%s' is neither OKAY nor SLVERR", where, text));
+      abort_run($sformatf("%s: response '%s' is not OKAY, SLVERR or EITHER", where, text));
     end
   endtask
 
@@ -1079,7 +1083,7 @@ module pimc_tb;
   endtask
 
   function automatic string response_name(input int response);
-    return (response == OKAY) ? "OKAY" : (response == SLVERR) ? "SLVERR" : $sformatf("%0d", response);
+    return (response == OKAY) ? "OKAY" : (response == SLVERR) ? "SLVERR" : (response == EITHER) ? "EITHER" : $sformatf("%0d", response);
   endfunction
 
   task automatic run_axi_event(input axi_event_t access);
@@ -1097,7 +1101,7 @@ module pimc_tb;
     case (access.kind)
       AXI_WRITE: begin
         axi_write(access.address, access.data, delay, what, response, lost);
-        if (!lost && response != access.response) begin
+        if (!lost && access.response != EITHER && response != access.response) begin
           report_error($sformatf("cycle %0d: %s wrote %h, expected %s, got %s", now_cycle, what, access.data,
                                  response_name(access.response), response_name(response)));
         end
@@ -1105,11 +1109,11 @@ module pimc_tb;
 
       AXI_READ: begin
         axi_read(access.address, delay, what, data, response, lost);
-        if (!lost && response != access.response) begin
+        if (!lost && access.response != EITHER && response != access.response) begin
           report_error($sformatf("cycle %0d: %s expected %s, got %s", now_cycle, what,
                                  response_name(access.response), response_name(response)));
         end
-        if (!lost && (data & access.mask) !== (access.data & access.mask)) begin
+        if (!lost && !(access.response == EITHER && response == SLVERR) && (data & access.mask) !== (access.data & access.mask)) begin
           report_error($sformatf("cycle %0d: %s expected %h under mask %h, got %h", now_cycle, what,
                                  access.data, access.mask, data));
         end
