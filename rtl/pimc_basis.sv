@@ -66,10 +66,11 @@ module pimc_basis (
     return halved[12:1] + 12'(halved[0]);
   endfunction
 
-  // Squares sum the symmetric partial products once, about half of a general multiplier.
-  function automatic logic [31:0] square(input logic [15:0] magnitude);
+  // Squares sum the symmetric partial products once, about half of a general multiplier. With
+  // invert set the value squared is magnitude + 1, whose extra 2 * magnitude + 1 starts the sum.
+  function automatic logic [31:0] square(input logic [15:0] magnitude, input logic invert);
     logic [31:0] total;
-    total = '0;
+    total = {15'd0, magnitude & {16{invert}}, invert};
     for (int i = 0; i < 16; i++) begin
       logic [31:0] row;
       row = '0;
@@ -101,8 +102,10 @@ module pimc_basis (
   logic [       15:0] magnitude_i;
   logic [       15:0] magnitude_q;
 
-  assign magnitude_i = sample_i[15] ? -sample_i : sample_i;
-  assign magnitude_q = sample_q[15] ? -sample_q : sample_q;
+  // A negative sample is inverted and not negated, and the square adds the missing one, so no
+  // carry chain sits in front of the partial products.
+  assign magnitude_i = sample_i ^ {16{sample_i[15]}};
+  assign magnitude_q = sample_q ^ {16{sample_q[15]}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,8 +121,8 @@ module pimc_basis (
     stage1_q <= sample_q;
     stage1_shift3 <= shift3;
     stage1_shift5 <= shift5;
-    square_i <= square(magnitude_i);
-    square_q <= square(magnitude_q);
+    square_i <= square(magnitude_i, sample_i[15]);
+    square_q <= square(magnitude_q, sample_q[15]);
   end
 
   // stage 2: power
@@ -189,7 +192,7 @@ module pimc_basis (
     stage3_i <= stage2_i;
     stage3_q <= stage2_q;
     stage3_shift5 <= stage2_shift5;
-    power2 <= round_power({1'b0, square(power)});
+    power2 <= round_power({1'b0, square(power, 1'b0)});
     product_fifth <= ~stage2_valid;
     product_branch <= stage2_valid ? stage2_branch : stage3_branch;
     product_shift <= stage2_valid ? stage2_shift3 : stage3_shift5;
