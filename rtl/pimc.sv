@@ -226,6 +226,7 @@ module pimc #(
   logic [ENTRY_BITS-1:0] queue_head;
   logic                  queue_ready;
   logic [           4:0] queue_read_pointer;
+  logic                  queue_pop;
   logic [           7:0] branch_full;
   logic [           7:0] stored_in_use;
   logic [           7:0] forming;
@@ -271,6 +272,7 @@ module pimc #(
       .sample_i          (sample_i),
       .sample_q          (sample_q),
       .queue_read_pointer(queue_read_pointer),
+      .queue_pop         (queue_pop),
       .branch_full       (branch_full),
       .issue_part        (issue_part),
       .issue_cross       (issue_cross),
@@ -401,6 +403,7 @@ module pimc #(
       .older_word_waiting(older_word_pending | older_word_buffered),
       .form_waiting      (form_waiting),
       .queue_read_pointer(queue_read_pointer),
+      .queue_pop         (queue_pop),
       .head_branch       (head_branch),
       .head_index        (head_index),
       .accept_valid      (accept_valid),

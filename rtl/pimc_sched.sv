@@ -20,6 +20,7 @@ module pimc_sched #(
     input  logic                  older_word_waiting,
     input  logic [           7:0] form_waiting,
     output logic [           4:0] queue_read_pointer,
+    output logic                  queue_pop,
     output logic [           2:0] head_branch,
     output logic [           3:0] head_index,
 
@@ -385,14 +386,27 @@ module pimc_sched #(
                                 : {2'b00, next_branch, index_b[3:1]};
   assign lanes_busy = next_valid & ~next_close;
 
+  // The first lane cycle of a part reads both banks in either table, so bank use takes the
+  // index only of a part already running. The port schedule then does not wait for the head's
+  // index and its subtraction.
+  logic [3:0] running_index_a;
+  logic       running_bank_a;
+
+  assign running_index_a = current_index - offset_a;
+  assign running_bank_a = next_cross ? running_index_a[1] : running_index_a[0];
+
   always_comb begin
     hist_next_access = 2'b00;
     hist_next_write = 2'b00;
     hist_next_address0 = bank_a ? address_b : address_a;
     hist_next_address1 = bank_a ? address_a : address_b;
+    if (lanes_busy && next_first) begin
+      hist_next_access = 2'b11;
+    end else if (lanes_busy) begin
+      hist_next_access[running_bank_a] = 1'b1;
+      hist_next_access[~running_bank_a] = read_b | write_b;
+    end
     if (lanes_busy) begin
-      hist_next_access[bank_a] = 1'b1;
-      hist_next_access[~bank_a] = read_b | write_b;
       hist_next_write[~bank_a] = write_b;
     end
   end
@@ -451,6 +465,7 @@ module pimc_sched #(
   end
 
   assign queue_read_pointer = read_pointer;
+  assign queue_pop = ~stall_sequencer & next_pop;
   assign issue_valid = current_valid;
   assign issue_close = current_close;
   assign issue_cross = current_cycle[2];

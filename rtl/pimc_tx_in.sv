@@ -36,6 +36,7 @@ module pimc_tx_in #(
 
     // work queue
     input  logic [           4:0] queue_read_pointer,
+    input  logic                  queue_pop,
     input  logic [           7:0] branch_full,
     input  logic                  issue_part,
     input  logic                  issue_cross,
@@ -155,6 +156,8 @@ module pimc_tx_in #(
   // Every item takes two queue entries in the end, so each acceptance reserves two and each
   // entry taken frees one, and a close marker always finds room.
   logic [4:0] reserved;
+  logic [4:0] reserved_kept;
+  logic [4:0] reserved_grown;
   logic [4:0] read_pointer_before;
   logic [4:0] queue_count;
 
@@ -302,8 +305,17 @@ module pimc_tx_in #(
     release_count = source_position[16] + {4'd0, accept_valid};
   end
 
+  // Both reservation counts are ready before the late acceptance picks one.
+  assign reserved_kept = reserved - {4'd0, queue_read_pointer != read_pointer_before};
+  assign reserved_grown = reserved_kept + 5'd2;
+
   // work queue
   logic [4:0] write_pointer;
+  logic [4:0] write_pointer_next;
+  logic       queue_hit[16];
+  logic [5:0] queue_data[16];
+
+  assign write_pointer_next = write_pointer + release_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,28 +323,58 @@ module pimc_tx_in #(
       read_pointer_before <= 5'd0;
       reserved <= 5'd0;
     end else begin
-      write_pointer <= write_pointer + release_count;
+      write_pointer <= write_pointer_next;
       read_pointer_before <= queue_read_pointer;
-      reserved <= reserved + (accept ? 5'd2 : 5'd0) - {4'd0, queue_read_pointer != read_pointer_before};
+      reserved <= accept ? reserved_grown : reserved_kept;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      queue_hit[q] = 1'b0;
+      queue_data[q] = '0;
+      for (int s = 0; s < 17; s++) begin
+        if (source_valid[s] && (write_pointer[3:0] + source_position[s][3:0]) == 4'(q)) begin
+          queue_hit[q] = 1'b1;
+          queue_data[q] = queue_data[q] | source_entry[s];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 16; q++) begin
-      logic       hit;
-      logic [5:0] data;
-      hit = 1'b0;
-      data = '0;
-      for (int s = 0; s < 17; s++) begin
-        if (source_valid[s] && (write_pointer[3:0] + source_position[s][3:0]) == 4'(q)) begin
-          hit = 1'b1;
-          data = data | source_entry[s];
-        end
-      end
-      if (hit) begin
-        queue[q] <= data;
+      if (queue_hit[q]) begin
+        queue[q] <= queue_data[q];
       end
     end
+  end
+
+  // The front entry and whether the queue holds any are registered for both read pointers of the
+  // next cycle, and the sequencer's pop picks one at the edge. The head then needs no pointer
+  // arithmetic, which sits on the sequencer start path.
+  logic [4:0] read_pointer_step;
+  logic [5:0] front_stay;
+  logic [5:0] front_step;
+  logic [5:0] queue_front;
+  logic       queue_filled;
+
+  assign read_pointer_step = queue_read_pointer + 5'd1;
+  assign front_stay = queue_hit[queue_read_pointer[3:0]] ? queue_data[queue_read_pointer[3:0]]
+                                                         : queue[queue_read_pointer[3:0]];
+  assign front_step = queue_hit[read_pointer_step[3:0]] ? queue_data[read_pointer_step[3:0]]
+                                                        : queue[read_pointer_step[3:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_filled <= 1'b0;
+    end else begin
+      queue_filled <= write_pointer_next != (queue_pop ? read_pointer_step : queue_read_pointer);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_front <= queue_pop ? front_step : front_stay;
   end
 
   // head entry, from the release registers while the queue is empty, with its item's fields
@@ -351,8 +393,8 @@ module pimc_tx_in #(
   end
 
   assign queue_count = write_pointer - queue_read_pointer;
-  assign queue_ready = (queue_count != 5'd0) | (source_valid != 17'd0);
-  assign head = (queue_count != 5'd0) ? queue[queue_read_pointer[3:0]] : release_first;
+  assign queue_ready = queue_filled | (source_valid != 17'd0);
+  assign head = queue_filled ? queue_front : release_first;
   assign head_branch = head[4:2];
   assign head_parity = head[5];
   assign queue_head = {item_seq_field[head_branch][head_parity], head_parity,
