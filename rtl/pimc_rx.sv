@@ -81,6 +81,7 @@ module pimc_rx (
   // One stage behind the port so that a sample and a ready pulse of the same edge meet.
   logic        rx_take_valid;
   logic [ 2:0] rx_take_branch;
+  logic [ 7:0] rx_take_bits;
   logic [31:0] rx_take_data;
 
   logic        est_take_valid;
@@ -95,6 +96,7 @@ module pimc_rx (
       rx_port_data <= '0;
       rx_take_valid <= 1'b0;
       rx_take_branch <= '0;
+      rx_take_bits <= '0;
       rx_take_data <= '0;
       est_take_valid <= 1'b0;
       est_take_branch <= '0;
@@ -106,6 +108,7 @@ module pimc_rx (
       rx_port_data <= {rx_q, rx_i};
       rx_take_valid <= rx_port_valid;
       rx_take_branch <= rx_port_branch;
+      rx_take_bits <= 8'd1 << rx_port_branch;
       rx_take_data <= rx_port_data;
       est_take_valid <= est_valid;
       est_take_branch <= est_branch;
@@ -140,12 +143,24 @@ module pimc_rx (
   // Shared subtractors
 
   // A sample meets the estimate waiting in its branch's entry, or one in the transfer register.
-  logic        rx_hold_estimate;
-  logic [31:0] rx_est_data;
-  logic [31:0] rx_corrected;
+  // The branch comes decoded from the transfer register, so the entry's data is picked by an
+  // AND-OR in front of the subtractors.
+  logic [Branches-1:0] rx_hold_estimates;
+  logic                rx_hold_estimate;
+  logic [31:0]         rx_hold_data;
+  logic [31:0]         rx_est_data;
+  logic [31:0]         rx_corrected;
 
-  assign rx_hold_estimate = hold_kind[rx_take_branch] == HoldEstimate && !ready_valid[rx_take_branch];
-  assign rx_est_data = rx_hold_estimate ? hold_data[rx_take_branch] : est_take_data;
+  always_comb begin
+    rx_hold_data = '0;
+    for (int b = 0; b < Branches; b++) begin
+      rx_hold_estimates[b] = rx_take_bits[b] && hold_kind[b] == HoldEstimate && !ready_valid[b];
+      rx_hold_data = rx_hold_data | ({32{rx_take_bits[b]}} & hold_data[b]);
+    end
+  end
+
+  assign rx_hold_estimate = rx_hold_estimates != '0;
+  assign rx_est_data = rx_hold_estimate ? rx_hold_data : est_take_data;
   assign rx_corrected = {subtract_saturate(rx_take_data[31:16], rx_est_data[31:16]),
                          subtract_saturate(rx_take_data[15:0], rx_est_data[15:0])};
 
@@ -177,6 +192,10 @@ module pimc_rx (
   logic [Branches-1:0]       step_pass;
   logic [Branches-1:0][1:0]  step_pass_sign;
   logic [Branches-1:0]       hold_ready;
+  logic [Branches-1:0]       take_corrected;
+  logic [Branches-1:0]       take_raw;
+  logic [Branches-1:0]       take_est_corrected;
+  logic [Branches-1:0]       take_est_raw;
 
   for (genvar b = 0; b < Branches; b++) begin : g_branch
     logic ready_hit;
@@ -260,6 +279,12 @@ module pimc_rx (
     assign step_pass_sign[b] = est_convert ? {est_corrected[31], est_corrected[15]}
                                            : {rx_corrected[31], rx_corrected[15]};
     assign hold_ready[b] = step_kind[b] == HoldFinal;
+
+    // source of the step's data, in the order of the step above
+    assign take_corrected[b] = rx_convert || (rx_store && est_now);
+    assign take_raw[b] = !take_corrected[b] && rx_store;
+    assign take_est_corrected[b] = !rx_convert && !rx_store && est_convert;
+    assign take_est_raw[b] = !rx_convert && !rx_store && !est_convert && est_store;
   end
 
   // Output arbitration, lowest branch first
@@ -291,6 +316,26 @@ module pimc_rx (
 
   assign winner_spill = spill_first && spill_branch == winner_branch;
 
+  // The output word comes from the winner's step sources and not from its step data, so the
+  // subtractors see one small select instead of the step and the branch mux behind it.
+  logic [31:0] winner_data;
+
+  always_comb begin
+    if (winner_spill) begin
+      winner_data = spill_data;
+    end else if (take_corrected[winner_branch]) begin
+      winner_data = rx_corrected;
+    end else if (take_raw[winner_branch]) begin
+      winner_data = rx_take_data;
+    end else if (take_est_corrected[winner_branch]) begin
+      winner_data = est_corrected;
+    end else if (take_est_raw[winner_branch]) begin
+      winner_data = est_take_data;
+    end else begin
+      winner_data = hold_data[winner_branch];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rxc_valid <= 1'b0;
@@ -300,8 +345,8 @@ module pimc_rx (
     end else begin
       rxc_valid <= candidate != '0;
       rxc_branch <= winner_branch;
-      rxc_i <= winner_spill ? spill_data[15:0] : step_data[winner_branch][15:0];
-      rxc_q <= winner_spill ? spill_data[31:16] : step_data[winner_branch][31:16];
+      rxc_i <= winner_data[15:0];
+      rxc_q <= winner_data[31:16];
     end
   end
 
