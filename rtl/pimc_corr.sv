@@ -347,9 +347,33 @@ module pimc_corr #(
     return total[31:0];
   endfunction
 
-  assign write_access = run && modify_valid[1];
-  assign write_i = accumulate(acc_i, modify_delta_i[1], modify_fresh[1]);
-  assign write_q = accumulate(acc_q, modify_delta_q[1], modify_fresh[1]);
+  // The sums are registered once more before the macros' data pins. The correlator's logic sits
+  // between the history banks at the north and the accumulators at the south, and the wire to
+  // the pins took more than the cycle. The next read of the same tap comes a whole rotation later.
+  logic        write_valid;
+  logic [8:0]  write_address;
+  logic        write_last;
+  logic [3:0]  write_step;
+
+  always_ff @(posedge corr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_address <= '0;
+      write_last <= 1'b0;
+      write_step <= '0;
+      write_i <= '0;
+      write_q <= '0;
+    end else begin
+      write_valid <= modify_valid[1];
+      write_address <= modify_address[1];
+      write_last <= modify_last[1];
+      write_step <= modify_step[1];
+      write_i <= accumulate(acc_i, modify_delta_i[1], modify_fresh[1]);
+      write_q <= accumulate(acc_q, modify_delta_q[1], modify_fresh[1]);
+    end
+  end
+
+  assign write_access = run && write_valid;
 
   // Host reads
 
@@ -417,7 +441,7 @@ module pimc_corr #(
       .rst_n       (rst_n),
       .stall       (stall_corr),
       .write_access(write_access),
-      .write_addr  (modify_address[1]),
+      .write_addr  (write_address),
       .write_data  (write_i),
       .read_access (update_issue || (host_issue && !corr_req_q)),
       .read_host   (host_issue),
@@ -436,7 +460,7 @@ module pimc_corr #(
       .rst_n       (rst_n),
       .stall       (stall_corr),
       .write_access(write_access),
-      .write_addr  (modify_address[1]),
+      .write_addr  (write_address),
       .write_data  (write_q),
       .read_access (update_issue || (host_issue && corr_req_q)),
       .read_host   (host_issue),
@@ -458,8 +482,8 @@ module pimc_corr #(
         corr_active_set <= !corr_active_set;
         visited[!corr_active_set] <= '0;
       end
-      if (write_access && modify_last[1]) begin
-        visited[modify_address[1][8]][modify_address[1][7:5]][modify_step[1]] <= 1'b1;
+      if (write_access && write_last) begin
+        visited[write_address[8]][write_address[7:5]][write_step] <= 1'b1;
       end
     end
   end
@@ -469,8 +493,8 @@ module pimc_corr #(
   logic [1:0]      retire_write;
   logic [1:0]      retire_drop;
 
-  assign retire_write = {write_access && modify_last[1] && modify_address[1][8],
-                         write_access && modify_last[1] && !modify_address[1][8]};
+  assign retire_write = {write_access && write_last && write_address[8],
+                         write_access && write_last && !write_address[8]};
   assign retire_drop = {queue_drop && pass_set, queue_drop && !pass_set};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -483,7 +507,7 @@ module pimc_corr #(
                         - {5'd0, retire_write[0]} - {5'd0, retire_drop[0]};
       outstanding[1] <= outstanding[1] + {5'd0, accept_valid && accept_corr_set} - {2'd0, item_end_count1}
                         - {5'd0, retire_write[1]} - {5'd0, retire_drop[1]};
-      pass_done_pulse <= write_access && modify_last[1];
+      pass_done_pulse <= write_access && write_last;
       pass_dropped_pulse <= queue_drop;
     end
   end
