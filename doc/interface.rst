@@ -218,7 +218,7 @@ arrival rule                            would overflow it is ignored and counted
 receive samples of several branches     The lowest branch leaves first. The others wait in
 ready in one cycle                      the holding file (one entry per branch).
 history write buffer at 11 entries      One stall cycle, so the buffer drains.
-correlator pass queue full (8 passes)   The pass is dropped, ``PASS_DROPPED`` counts it.
+correlator pass queue full (16 passes)  The pass is dropped, ``PASS_DROPPED`` counts it.
 ======================================= ===================================================
 
 The order is free between a host read of a coefficient and a commit of that

@@ -344,7 +344,7 @@ Correlator
 ----------
 
 A pass is one update of the correlator with one residual. Every corrected
-sample that was paired with an estimate queues a pass (branch b, the item's
+sample that was paired with an estimate queues a pass in a queue of 16 (branch b, the item's
 ring index m, its ``fill``, its correlation set and the sign of the
 residual). Uncorrected samples queue none.
 
