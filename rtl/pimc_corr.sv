@@ -336,27 +336,55 @@ module pimc_corr #(
     end
   end
 
-  function automatic logic [31:0] accumulate(input logic [31:0] sum, input logic [13:0] delta, input logic fresh);
-    logic [32:0] total;
-    total = {sum[31], sum} + {{19{delta[13]}}, delta};
-    if (fresh) begin
-      return {{18{delta[13]}}, delta};
-    end else if (total[32] != total[31]) begin
-      return total[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
-    end
-    return total[31:0];
-  endfunction
-
-  // The sums are registered once more before the macros' data pins. The correlator's logic sits
-  // between the history banks at the north and the accumulators at the south, and the wire to
-  // the pins took more than the cycle. The next read of the same tap comes a whole rotation later.
+  // The saturating add takes two stages, the low half and its carry first, and the sums are
+  // registered before the macros' data pins. The correlator's logic sits between the history
+  // banks at the north and the accumulators at the south, and one stage of add and wire took
+  // more than the cycle. The next read of the same tap comes a whole rotation later.
+  logic        low_valid;
+  logic [8:0]  low_address;
+  logic        low_last;
+  logic [3:0]  low_step;
+  logic        low_fresh;
+  logic [13:0] low_delta_i;
+  logic [13:0] low_delta_q;
+  logic [16:0] low_sum_i;
+  logic [16:0] low_sum_q;
+  logic [15:0] low_high_i;
+  logic [15:0] low_high_q;
   logic        write_valid;
   logic [8:0]  write_address;
   logic        write_last;
   logic [3:0]  write_step;
 
+  function automatic logic [16:0] add_low(input logic [15:0] sum, input logic [13:0] delta);
+    return {1'b0, sum} + {1'b0, {2{delta[13]}}, delta};
+  endfunction
+
+  function automatic logic [31:0] add_high(input logic [15:0] high, input logic [16:0] low, input logic [13:0] delta,
+                                           input logic fresh);
+    logic [16:0] upper;
+    upper = {high[15], high} + {17{delta[13]}} + {16'd0, low[16]};
+    if (fresh) begin
+      return {{18{delta[13]}}, delta};
+    end else if (upper[16] != upper[15]) begin
+      return upper[16] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    end
+    return {upper[15:0], low[15:0]};
+  endfunction
+
   always_ff @(posedge corr_clk or negedge rst_n) begin
     if (!rst_n) begin
+      low_valid <= 1'b0;
+      low_address <= '0;
+      low_last <= 1'b0;
+      low_step <= '0;
+      low_fresh <= 1'b0;
+      low_delta_i <= '0;
+      low_delta_q <= '0;
+      low_sum_i <= '0;
+      low_sum_q <= '0;
+      low_high_i <= '0;
+      low_high_q <= '0;
       write_valid <= 1'b0;
       write_address <= '0;
       write_last <= 1'b0;
@@ -364,12 +392,23 @@ module pimc_corr #(
       write_i <= '0;
       write_q <= '0;
     end else begin
-      write_valid <= modify_valid[1];
-      write_address <= modify_address[1];
-      write_last <= modify_last[1];
-      write_step <= modify_step[1];
-      write_i <= accumulate(acc_i, modify_delta_i[1], modify_fresh[1]);
-      write_q <= accumulate(acc_q, modify_delta_q[1], modify_fresh[1]);
+      low_valid <= modify_valid[1];
+      low_address <= modify_address[1];
+      low_last <= modify_last[1];
+      low_step <= modify_step[1];
+      low_fresh <= modify_fresh[1];
+      low_delta_i <= modify_delta_i[1];
+      low_delta_q <= modify_delta_q[1];
+      low_sum_i <= add_low(acc_i[15:0], modify_delta_i[1]);
+      low_sum_q <= add_low(acc_q[15:0], modify_delta_q[1]);
+      low_high_i <= acc_i[31:16];
+      low_high_q <= acc_q[31:16];
+      write_valid <= low_valid;
+      write_address <= low_address;
+      write_last <= low_last;
+      write_step <= low_step;
+      write_i <= add_high(low_high_i, low_sum_i, low_delta_i, low_fresh);
+      write_q <= add_high(low_high_q, low_sum_q, low_delta_q, low_fresh);
     end
   end
 
