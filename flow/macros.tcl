@@ -99,7 +99,7 @@ if {$core_height >= $column_height} {
   place_sram $acc_upper [expr {$core_right - 2 * $acc_width - $channel}] $core_bottom MX
 }
 
-# Halos keep cells off the macro edges, and the gaps between pairs face only macro backs, so they take no cells
+# Halos keep cells off the macro edges
 set halo 10.0
 set srams [list $hist_upper $hist_lower $coef_upper $coef_lower $acc_upper $acc_lower]
 foreach inst $srams {
@@ -108,6 +108,15 @@ foreach inst $srams {
   set margin [expr {round($halo * $dbu)}]
   odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+# The spare ends of a full column and the gaps between pairs face only macro backs, so they take no
+# cells: a cell there could reach the channels only around the macros
+if {[[$acc_lower getBBox] yMin] > [$core yMin]} {
+  set margin [expr {round($halo * $dbu)}]
+  set north [$hist_upper getBBox]
+  odb::dbBlockage_create $block [expr {[$north xMin] - $margin}] [$north yMax] [$core xMax] [$core yMax]
+  set south [$acc_lower getBBox]
+  odb::dbBlockage_create $block [expr {[$south xMin] - $margin}] [$core yMin] [$core xMax] [$south yMin]
 }
 foreach {upper lower} [list $hist_lower $coef_upper $coef_lower $acc_upper] {
   set top [[$upper getBBox] yMin]
@@ -118,16 +127,3 @@ foreach {upper lower} [list $hist_lower $coef_upper $coef_lower $acc_upper] {
   }
 }
 
-# The registers at the SRAM pins are placed in the channels beforehand (pin_registers.tcl), and soft
-# blockages keep the placer from filling the rest: a cell there would reach the other channels only
-# around the macros, which overflowed global routing over the coefficient pair. Repair and hold
-# buffers may still go there.
-foreach {upper lower} [list $hist_upper $hist_lower $coef_upper $coef_lower $acc_upper $acc_lower] {
-  set high [$upper getBBox]
-  set low [$lower getBBox]
-  if {[$high yMin] <= [$low yMax]} continue
-  set margin [expr {round($halo * $dbu)}]
-  set channel_keepout [odb::dbBlockage_create $block [expr {max([$high xMin], [$low xMin]) - $margin}] \
-    [expr {[$low yMax] + $margin}] [$core xMax] [expr {[$high yMin] - $margin}]]
-  $channel_keepout setSoft
-}

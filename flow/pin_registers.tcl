@@ -1,5 +1,5 @@
 # Registers at their pins: receive and corrected on the west edge, transmit on the north edge,
-# and the capture, skid and driver registers of each SRAM in its channel
+# and the capture, skid and driver registers and tie cells of each SRAM in its channel
 
 # Held fixed through global placement and released afterwards, so that repair can still size them.
 
@@ -23,7 +23,8 @@ proc output_of {inst} {
 }
 
 # Registers that take a net on D or drive it, directly or through one small gate, which then
-# goes with them: the read path from an SRAM passes the skid select mux on its way to the register
+# goes with them: the read path from an SRAM passes the skid select mux on its way to the register.
+# Tie cells count as drivers, so that the SRAMs' tied BIST and delay pins take no wire through the channel.
 proc registers_on {net direction} {
   set found {}
   if {$net eq "NULL"} {
@@ -49,7 +50,7 @@ proc registers_on {net direction} {
       }
     } else {
       if {![$iterm isOutputSignal]} continue
-      if {[is_register $inst]} {
+      if {[is_register $inst] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
         lappend found $inst
       } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
         foreach source [[[$inst findITerm A] getNet] getITerms] {
@@ -186,4 +187,4 @@ foreach macro [$block getInsts] {
     }
   }
 }
-puts "Placed $placed SRAM registers and their gates at their pins"
+puts "Placed $placed SRAM registers, gates and tie cells at their pins"

@@ -1,7 +1,7 @@
 # Scan chains stitched by location after global placement, then port buffers, ahead of repair
 
 # execute_dft_plan mixes clocks in a chain and can end one on a synchronizer, so chains are built here:
-# chain 7 holds the host_clk registers and chains 0 to 6 split the core_clk registers into balanced strips.
+# chain 7 holds the host_clk registers and chains 0 to 6 split the core_clk registers into balanced bands.
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -120,20 +120,26 @@ proc units_of {registers following} {
   return $units
 }
 
-# Snake through a strip: up its western half from the south edge, back down its eastern half
-proc snake {units} {
-  set keyed {}
+# A chain walks its band in lanes of four rows, east and west in turn. Links then run mostly
+# east-west, which is the only way across an SRAM, since only Metal5 is free over the macros.
+proc lanes {units} {
+  set lane_height [expr {4 * 3780}]
+  set lanes [dict create]
   foreach unit $units {
     lassign [center [lindex $unit 0]] x y
-    lappend keyed [list $x $y $unit]
+    dict lappend lanes [expr {$y / $lane_height}] [list $x $unit]
   }
-  set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set up [lsort -integer -index 1 [lrange $keyed 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 1 [lrange $keyed $half end]]
   set order {}
-  foreach entry [concat $up $down] {
-    lappend order {*}[lindex $entry 2]
+  set eastward 1
+  foreach lane [lsort -integer [dict keys $lanes]] {
+    set entries [lsort -integer -index 0 [dict get $lanes $lane]]
+    if {!$eastward} {
+      set entries [lreverse $entries]
+    }
+    foreach entry $entries {
+      lappend order {*}[lindex $entry 1]
+    }
+    set eastward [expr {!$eastward}]
   }
   return $order
 }
@@ -160,29 +166,29 @@ proc stitch {chain registers} {
   $scan_out connect $previous
 }
 
-# core chains: seven strips of about equal length, west to east
+# core chains: seven bands of about equal length, south to north
 set core_units {}
 foreach unit [units_of [dict get $flops core_clk] $following] {
   lassign [center [lindex $unit 0]] x y
-  lappend core_units [list $x $unit]
+  lappend core_units [list $y $unit]
 }
 set core_units [lsort -integer -index 0 $core_units]
 set total [llength [dict get $flops core_clk]]
-set strips [dict create]
+set bands [dict create]
 set count 0
 foreach entry $core_units {
   set chain [expr {min(6, $count * 7 / $total)}]
-  dict lappend strips $chain [lindex $entry 1]
+  dict lappend bands $chain [lindex $entry 1]
   incr count [llength [lindex $entry 1]]
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 7} {incr chain} {
-  set order [snake [dict get $strips $chain]]
+  set order [lanes [dict get $bands $chain]]
   stitch $chain $order
   puts $report "chain $chain core_clk [llength $order]"
 }
-set order [snake [units_of [dict get $flops host_clk] $following]]
+set order [lanes [units_of [dict get $flops host_clk] $following]]
 stitch 7 $order
 puts $report "chain 7 host_clk [llength $order]"
 close $report
