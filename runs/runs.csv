@@ -1,3 +1,8 @@
 run,design,stage,setup_wns_slow_ns,setup_tns_slow_ns,setup_wns_fast_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilization_pct,record
 flowdev-1,development top,3_place,-3.867,-1633.9,0.788,-0.507,0,,545059,56,flow_development_top.rst
 flowdev-1,development top,4_cts,-0.23,-1.12,,0.05,,,580627,57,flow_development_top.rst
+rtl-stock-abc,RTL 17:08 snapshot,3_place,-3.330,-797.5,2.247,-0.356,1129,,,,place_rtl.rst
+rtl-noabc,RTL 17:08 snapshot,3_place,-1.192,-197.9,2.238,-0.469,,,,,place_rtl.rst
+rtl-soft-channels,RTL 19:10,4_cts,-1.458,-615.0,1.626,-0.449,,,,,place_rtl.rst
+rtl-ends-blocked,RTL 20:05,3_place,-4.165,-234.4,2.230,-0.677,2653,,1762212,55,place_rtl.rst
+rtl-open-channels,RTL 888b51f,3_place,-0.640,-80.4,2.061,-0.677,202,,1760547,55,place_rtl.rst
