@@ -5,6 +5,7 @@ PROJECT_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(FLOW_MK)))))
 WORK_HOME ?= $(PROJECT_ROOT)/build/flow
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
 NUM_CORES ?= 4
+PYTHON_EXE ?= python3
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 

@@ -1,4 +1,4 @@
-# SRAM column on the east edge: history pair at the north, coefficients in the middle, accumulators at the south
+# SRAM column on the east edge, history, coefficient and accumulator pairs from north to south
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,14 +27,13 @@ proc size_of {inst} {
 }
 
 # Macros sit on whole rows, so that the rows cut around them stay whole
-proc on_row {y rounding} {
-  set rows [expr {($y - $::row_origin) / 3.78}]
-  set rows [expr {$rounding eq "floor" ? floor($rows + 1e-6) : ceil($rows - 1e-6)}]
+proc on_row {y} {
+  set rows [expr {floor(($y - $::row_origin) / 3.78 + 1e-6)}]
   return [expr {$::row_origin + $rows * 3.78}]
 }
 
-proc place_sram {inst x y orientation {rounding floor}} {
-  set y [on_row $y $rounding]
+proc place_sram {inst x y orientation} {
+  set y [on_row $y]
   place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orientation -exact
   return $y
 }
@@ -69,7 +68,7 @@ if {$core_height >= $column_height} {
     set bottoms {}
     set bottom $top
     foreach height $heights spacing $spacings {
-      set bottom [on_row [expr {$bottom - $spacing - $height}] floor]
+      set bottom [on_row [expr {$bottom - $spacing - $height}]]
       lappend bottoms $bottom
     }
     set deficit [expr {$core_bottom - $bottom}]

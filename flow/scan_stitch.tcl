@@ -86,6 +86,7 @@ proc source_net {net} {
   }
   return $net
 }
+
 set reset_ports [list [[$block findBTerm core_rst_n] getNet] [[$block findBTerm host_rst_n] getNet]]
 set following [dict create]
 foreach inst [concat [dict get $flops core_clk] [dict get $flops host_clk]] {
@@ -105,6 +106,7 @@ foreach inst [concat [dict get $flops core_clk] [dict get $flops host_clk]] {
     set stage [lindex $loads 0]
   }
 }
+
 proc units_of {registers following} {
   set later [dict create]
   dict for {first next} $following { dict set later $next 1 }
