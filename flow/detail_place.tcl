@@ -1,2 +1,12 @@
-# Supplies of the cells that placement and repair added
+# Setup repair at both corners in functional mode. scan_en and test_mode are held at 0 for it,
+# because shift runs at 40 ns and the free enables would pull the repair onto scan-enable
+# fan-out that the functional mode never times.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Legalize what repair moved, then supplies of the cells that placement and repair added
+detailed_placement
 global_connect
