@@ -515,8 +515,24 @@ accumulators   685.5 x 219.8  529.5       south
 
 The column is 1,185 um of macros and channels plus the gaps between pairs,
 about 1,230 um. If the core comes out shorter, the accumulator pair turns to
-lie along the south edge at the east end. The west 55% of the core holds the
-logic: the basis generator below the transmit pins at the north, the lanes in
+lie along the south edge at the east end.
+
+The first full-size synthesis came out at about twice the planned 30,000
+cells (``runs/place_rtl.rst``), and LANES = 3 came nearest the plan. The plan
+was corrected to the synthesized size, not padded or cut:
+
+==================================== ==========================
+Quantity                             Value (commit 888b51f)
+==================================== ==========================
+standard-cell area at the floorplan  1,011,709 um2 (scan flops in)
+macro area                           674,022 um2
+core area at 53%                     3,180,600 um2
+core at 1.4:1                        2,111.5 x 1,508.2 um
+die, with the ring margin            2,133.6 x 1,530.9 um
+==================================== ==========================
+
+The core is taller than the column, so the column stands upright, and its
+east 800 um leave the west 62% of the core to the logic: the basis generator below the transmit pins at the north, the lanes in
 the middle, the receive and corrected-sample registers in a narrow band at
 the west edge, the correlator beside the accumulator channel, and the host
 bridge near the AXI pins at the south. Signals route on Metal1 to Metal5. The
