@@ -19,22 +19,32 @@ are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Status
 
-The design is **not signed off**. The RTL, the model and the bench are
-complete and the bench passes bit-exact. The flow runs through detailed
-placement. The clock tree, routing, GDS and a whole `signoff run` are the
-next work, and RTL freeze is not declared.
+The design is **not signed off**. The RTL, the reference model and the bench are
+complete, and the bench passes bit-exact with random stalls and host traffic.
+The flow runs through detailed placement with setup repair at both corners.
+The clock tree, routing, GDS and a whole `signoff run` are the next work, and
+RTL freeze is not declared.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| throughput | 15.36 Msps | 15.36 Msps | bench `workload` | 11e5fb8 |
-| latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (neighbour, reverse, pairwise maps) | bench `workload`, `latency` | 11e5fb8 |
-| bit-exact against the model, random stalls and host writes | all runs | 12 of 12 runs pass | `make test` | 11e5fb8 |
-| mutants | 85% of 30, 70% of 20 in control | pass | `make test` | 11e5fb8 |
-| cells | about 30,000 (estimate) | 62,683 at the floorplan, LANES 3 | `runs/place_rtl.rst` | bae0257 |
-| outline | 1.4:1 at 53% | 2106.24 x 1504.44 um core, 52.7% | `runs/place_rtl.rst` | bae0257 |
-| setup, slow corner, after placement | worst slack no worse than -0.41 ns | -1.41 ns before timing repair | `runs/place_rtl.rst` | bae0257 |
+| throughput | 15.36 Msps | 15.36 Msps | bench `workload` | 888b51f |
+| latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (neighbour, reverse and pairwise maps) | bench `workload`, `latency` | 888b51f |
+| bit-exact against the model, random stalls and host writes | every run | 12 of 12 runs pass | `make test` | 888b51f |
+| mutants | 85% of 30, 70% of 20 in control | pass | `make test` | 888b51f |
+| coverage (from RTL freeze) | 90% of lines and branches | 99.6% of lines, 98.5% of branches | `signoff --only coverage` | d6d2427 |
+| cells | about 30,000 (estimate) | 56,851 logic cells, 7,994 flops, LANES 3 | `runs/place_rtl.rst` | 888b51f |
+| outline | 1.4:1 at 53% | core 2111.52 x 1508.22 um, die 2133.60 x 1530.90 um | `runs/place_rtl.rst` | 888b51f |
+| setup at placement, slow corner | within 5% of the period (-0.41 ns) | -0.23 ns, TNS -1.31 ns | `runs/place_repair.rst` | 888b51f |
+| setup at placement, fast corner | met | +2.06 ns | `runs/place_repair.rst` | 888b51f |
+| stall path group | positive setup and hold, both corners | setup +1.63 ns slow at placement; hold after the tree not run | `runs/place_repair.rst` | 888b51f |
 | core clock | 8.138 ns | 8.138 ns in every run | | |
-| hold, stall group, IR drop, DRC, LVS | sign-off targets | not run yet | | |
+| hold, IR drop, DRC, LVS, equivalence, power | sign-off targets | not run yet | | |
+
+The planned 30,000 cells was an estimate. The first full-size synthesis gave
+about twice that, and the outline follows the synthesized area. The
+limits' `cells = 60000` is read by `signoff` as the planned size, with 1.5
+times that as the ceiling, while its comment calls it a ceiling of twice the
+plan.
 
 ## Use
 
