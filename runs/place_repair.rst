@@ -44,7 +44,10 @@ mode.
      - -0.677 and -0.275 ns
      - -0.68 and -0.27 ns (``acc_bank_q`` A_DIN)
 
-The worst setup slack is inside 5% of the period (-0.41 ns). The repair reported
+A clean checkout of commit c396a43 run through ``.ci/run`` (8 cores) gave the
+same database and the same figures to the picosecond, and the placement picture
+``pimc_placement.png`` comes from it. The worst setup slack is inside 5% of the
+period (-0.41 ns). The repair reported
 -0.085 ns inside the flow and our own timing session -0.23 ns, since it estimates
 the wires of the unrepaired scan paths differently. The hold misses are the SRAM
 input pins before the clock tree; the plan clocks the macros 0.8 ns early and

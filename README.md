@@ -33,10 +33,10 @@ RTL freeze is not declared.
 | mutants | 85% of 30, 70% of 20 in control | pass | `make test` | 888b51f |
 | coverage (from RTL freeze) | 90% of lines and branches | 99.6% of lines, 98.5% of branches | `signoff --only coverage` | d6d2427 |
 | cells | about 30,000 (estimate) | 56,851 logic cells, 7,994 flops, LANES 3 | `runs/place_rtl.rst` | 888b51f |
-| outline | 1.4:1 at 53% | core 2111.52 x 1508.22 um, die 2133.60 x 1530.90 um | `runs/place_rtl.rst` | 888b51f |
-| setup at placement, slow corner | within 5% of the period (-0.41 ns) | -0.23 ns, TNS -1.31 ns | `runs/place_repair.rst` | 888b51f |
-| setup at placement, fast corner | met | +2.06 ns | `runs/place_repair.rst` | 888b51f |
-| stall path group | positive setup and hold, both corners | setup +1.63 ns slow at placement; hold after the tree not run | `runs/place_repair.rst` | 888b51f |
+| outline | 1.4:1 at 53% | core 2111.52 x 1508.22 um, die 2133.60 x 1530.90 um, 52.9% | `.ci/run` placement | c396a43 |
+| setup at placement, slow corner | within 5% of the period (-0.41 ns) | -0.23 ns, TNS -1.31 ns | `runs/place_repair.rst` | c396a43 |
+| setup at placement, fast corner | met | +2.06 ns | `runs/place_repair.rst` | c396a43 |
+| stall path group | positive setup and hold, both corners | setup +1.63 ns slow, +5.34 ns fast, hold +0.53 and +0.19 ns at placement, ideal clocks | `runs/place_repair.rst` | c396a43 |
 | core clock | 8.138 ns | 8.138 ns in every run | | |
 | hold, IR drop, DRC, LVS, equivalence, power | sign-off targets | not run yet | | |
 
