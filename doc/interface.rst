@@ -212,9 +212,14 @@ core reset during traffic               Items, history fill, pairing and counter
                                         Samples are ignored until the first branch-0 sample
                                         after the release.
 second receive sample in an item window Leaves uncorrected, ``RX_OVERRUN`` counts it.
-transmit samples faster than the        The work queue (16 entries) can fill. A sample that
-arrival rule                            would overflow it is ignored and counted in
-                                        ``TX_IGNORED``.
+transmit samples faster than the        A sample is ignored and counted in ``TX_IGNORED``
+arrival rule                            when the work queue (16 entries) lacks room for
+                                        its item, when it follows another sample in the
+                                        next cycle, when it would overwrite a tap-0 value
+                                        or stored sample that queued work still needs,
+                                        when its branch already has two unfinished items,
+                                        or when it would close an item whose last cross
+                                        word is still being formed.
 receive samples of several branches     The lowest branch leaves first. The others wait in
 ready in one cycle                      the holding file (one entry per branch).
 history write buffer at 11 entries      One stall cycle, so the buffer drains.

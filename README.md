@@ -46,6 +46,21 @@ limits' `cells = 60000` is read by `signoff` as the planned size, with 1.5
 times that as the ceiling, while its comment calls it a ceiling of twice the
 plan.
 
+Known weaknesses, found by reasoning or by the mutants and not fixed:
+
+- A receive sample that matches a new item while its branch's holding entry
+  still waits for an older estimate goes to a shared spill entry, and leaves
+  uncorrected unless its estimate arrives in that same cycle. Two branches
+  overrunning at once lose the second sample. The arrival rule never leads
+  there.
+- Six mutants survive (two lost resets, a queue-write compare, a self-queued
+  flag, a host-read landing flag and a spill step). Each is argued
+  unobservable within the arrival rule, none is proved.
+- The correlator's pass queue of 16 rests on the bench's runs (peak 12), not
+  on a bound, and the model does not model dropped passes.
+- A core-domain access that arrives in the few cycles before the host side
+  sees a core reset can end with OKAY or SLVERR.
+
 ## Use
 
 The test command is
