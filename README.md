@@ -53,9 +53,10 @@ Known weaknesses, found by reasoning or by the mutants and not fixed:
   uncorrected unless its estimate arrives in that same cycle. Two branches
   overrunning at once lose the second sample. The arrival rule never leads
   there.
-- Six mutants survive (two lost resets, a queue-write compare, a self-queued
-  flag, a host-read landing flag and a spill step). Each is argued
-  unobservable within the arrival rule, none is proved.
+- Seven of the drawn mutants survive (two lost resets, two work-queue write
+  compares, a self-queued flag, a history-read landing flag and a spill
+  step), within the bars. Each is argued unobservable within the arrival
+  rule, none is proved.
 - The correlator's pass queue of 16 rests on the bench's runs (peak 12), not
   on a bound, and the model does not model dropped passes.
 - A core-domain access that arrives in the few cycles before the host side
