@@ -7,3 +7,4 @@ rtl-soft-channels,RTL 19:10,4_cts,-1.458,-615.0,1.626,-0.449,,,,,place_rtl.rst
 rtl-ends-blocked,RTL 20:05,3_place,-4.165,-234.4,2.230,-0.677,2653,,1762212,55,place_rtl.rst
 rtl-open-channels,RTL 888b51f,3_place,-0.640,-80.4,2.061,-0.677,202,,1760547,55,place_rtl.rst
 rtl-place-repair,RTL 888b51f with flow/detail_place.tcl,3_place repaired,-0.23,-1.31,2.06,-0.68,,,,55,place_repair.rst
+rtl-cts-first,RTL 888b51f,4_1_cts failed DPL-0036,-1.17 (flow view),-494.1 (flow view),,,,,,,cts_first.rst
