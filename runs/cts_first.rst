@@ -2,7 +2,7 @@ First clock tree of the repaired placement
 ==========================================
 
 ``make -f flow/flow.mk cts`` on the placement of ``place_repair.rst`` (HEAD c396a43,
-4 cores, ``build/lead/flow``) built the trees, re-read the SDC and repaired at both
+4 cores, in a work folder of its own under ``build/``) built the trees, re-read the SDC and repaired at both
 corners in the flow's own view, where ``scan_en`` and ``test_mode`` are free. It
 then stopped in the legalization that follows the repair.
 

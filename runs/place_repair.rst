@@ -12,7 +12,7 @@ chased the scan-enable fan-out first.
 The hook ``flow/detail_place.tcl`` now holds both inputs at 0, runs
 ``repair_design`` and ``repair_timing -setup`` with the slow and fast corners
 loaded, releases them and legalizes again. The run below is HEAD 888b51f with that
-hook, ``make -f flow/flow.mk place`` at 4 cores in ``build/lead/flow``, timed
+hook, ``make -f flow/flow.mk place`` at 4 cores in a work folder of its own under ``build/``, timed
 afterwards with both corners, placement parasitics and ideal clocks, functional
 mode.
 
