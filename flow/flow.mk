@@ -113,3 +113,11 @@ flow-clean:
 # placement picture for the run records
 image: $(RESULTS)/3_place.odb
 	openroad -python -no_splash -exit $(PROJECT_ROOT)/scripts/placement_image.py $< $(WORK_HOME)/placement.png
+
+# layout picture for the README, from the final database or LAYOUT_DB, with the run named in its legend
+LAYOUT_DB ?= $(RESULTS)/6_final.odb
+LAYOUT_RUN ?= $(notdir $(LAYOUT_DB))
+.PHONY: layout-image
+layout-image:
+	openroad -python -no_splash -exit $(PROJECT_ROOT)/scripts/layout_image.py $(LAYOUT_DB) \
+		--out $(PROJECT_ROOT)/runs/pimc_layout.png --title "pimc, $(LAYOUT_RUN)"
