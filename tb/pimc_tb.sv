@@ -24,6 +24,12 @@ module pimc_tb;
   localparam logic [15:0] PARAM_ADDRESS = 16'h0004;
   localparam logic [15:0] HOST_STATUS_ADDRESS = 16'h000C;
   localparam logic [31:0] ID_VALUE = 32'h5049_4D43;
+  localparam logic [15:0] SNAPSHOT_ADDRESS = 16'h010C;
+  localparam logic [15:0] STALL_COUNT_ADDRESS = 16'h0120;
+  localparam logic [15:0] COEF_LOW = 16'h1000;
+  localparam logic [15:0] COEF_HIGH = 16'h17FF;
+  localparam logic [15:0] CORR_LOW = 16'h2000;
+  localparam logic [15:0] CORR_HIGH = 16'h27FF;
 
   typedef struct {
     int          cycle;
@@ -201,6 +207,15 @@ module pimc_tb;
   int      stall_reads = 0;
   int      queue_transfers = 0;
   int      held_responses = 0;
+
+  // Host traffic, in all and inside the stall windows
+  int      coefficient_writes = 0;
+  int      correlation_reads = 0;
+  int      snapshot_writes = 0;
+  int      window_coefficient_writes = 0;
+  int      window_correlation_reads = 0;
+  int      window_snapshot_writes = 0;
+  int      stalled_cycles = -1;
 
   // Errors
   bit    finished = 1'b0;
@@ -1086,15 +1101,35 @@ module pimc_tb;
     return (response == OKAY) ? "OKAY" : (response == SLVERR) ? "SLVERR" : (response == EITHER) ? "EITHER" : $sformatf("%0d", response);
   endfunction
 
+  // Coefficient writes that were taken, correlation reads and snapshots, for the summary
+  task automatic count_host_traffic(input axi_event_t access, input int response, input int started);
+    bit in_window;
+    in_window = stall_window_at(started) >= 0;
+    if (access.kind == AXI_WRITE && access.address >= COEF_LOW && access.address <= COEF_HIGH && response == OKAY) begin
+      coefficient_writes++;
+      window_coefficient_writes += int'(in_window);
+    end
+    if (access.kind != AXI_WRITE && access.address >= CORR_LOW && access.address <= CORR_HIGH) begin
+      correlation_reads++;
+      window_correlation_reads += int'(in_window);
+    end
+    if (access.kind == AXI_WRITE && access.address == SNAPSHOT_ADDRESS && access.data[0] && response == OKAY) begin
+      snapshot_writes++;
+      window_snapshot_writes += int'(in_window);
+    end
+  endtask
+
   task automatic run_axi_event(input axi_event_t access);
     string       what;
+    int          started;
     int          response;
     int          reads;
     int          delay;
     bit          lost;
     logic [31:0] data;
 
-    what = $sformatf("stim.txt line %0d (%s %h, started at cycle %0d)", access.line, access.kind.name(), access.address, now_cycle + 1);
+    started = now_cycle + 1;
+    what = $sformatf("stim.txt line %0d (%s %h, started at cycle %0d)", access.line, access.kind.name(), access.address, started);
     // Hold bready and rready back by 0, 1 or 2 host cycles in turn, so the response rules are exercised in every run
     delay = queue_transfers % 3;
     queue_transfers++;
@@ -1144,6 +1179,8 @@ module pimc_tb;
       if (!finished) begin
         $display("note: %s lost to host reset at cycle %0d", what, now_cycle);
       end
+    end else begin
+      count_host_traffic(access, response, started);
     end
   endtask
 
@@ -1268,6 +1305,21 @@ module pimc_tb;
     end
 
     $display("note: %0d stall reads, %0d host edges with a response held for its ready", stall_reads, held_responses);
+    $display("SUMMARY %s: %0d transmit and %0d receive samples, %0d corrected samples, %0d stalled cycles, %0d stall reads, %0d coefficient writes, %0d correlation reads, %0d snapshots",
+             run_name(), transmit_events.size(), receive_events.size(), outputs_seen.sum(), stalled_cycles, stall_reads,
+             coefficient_writes, correlation_reads, snapshot_writes);
+
+    // A run with stall windows must stall, and write coefficients and read the frozen set while it does
+    if (stall_windows.size() != 0) begin
+      $display("note: inside the stall windows %0d stall reads, %0d coefficient writes, %0d correlation reads, %0d snapshots",
+               stall_reads, window_coefficient_writes, window_correlation_reads, window_snapshot_writes);
+      if (stalled_cycles <= 0 || stall_reads == 0 || window_coefficient_writes == 0 || window_correlation_reads == 0
+          || window_snapshot_writes == 0) begin
+        report_error($sformatf("the stall windows lack stalls, coefficient writes, correlation reads or snapshots (%0d stalled cycles, %0d stall reads, %0d writes, %0d reads, %0d snapshots)",
+                               stalled_cycles, stall_reads, window_coefficient_writes, window_correlation_reads,
+                               window_snapshot_writes));
+      end
+    end
     if (error_count != 0) begin
       bench_fail(first_error);
     end
@@ -1329,6 +1381,8 @@ module pimc_tb;
     if (data[0] !== core_rst_n) begin
       report_error($sformatf("HOST_STATUS reads %h with the core %s reset", data, core_rst_n ? "out of" : "in"));
     end
+    read_host_register(STALL_COUNT_ADDRESS, "STALL_COUNT", data);
+    stalled_cycles = int'(data[15:0]);
     axi_done = 1'b1;
     repeat (DRAIN_CYCLES) begin
       @(negedge core_clk);
