@@ -1,65 +1,326 @@
 Integration notes
 =================
 
-Vieques-PIMC is delivered as one hard macro with its own grid, clock trees
-and scan chains. This page lists what the chip around it has to provide and
-what it can rely on. Port timing and registers are in ``interface.rst``.
+Vieques-PIMC is delivered as one flat hard macro, ``pimc``, on IHP SG13G2.
+The die is 2,133.60 x 1,530.90 um and the block brings its own power grid,
+clock trees and scan chains. This page lists what the chip around it has to
+provide and what it can rely on. Port timing and registers are in
+``interface.rst``.
+
+Figures marked (route_first) come from the saved route_first layout, built
+at e07ac0c, and its sign-off parasitics. They will be replaced by the next
+layout's. Clock arrivals were read with OpenSTA on the slow and fast SPEF
+of that layout in functional mode, with the flow's SDC and its 5% derate.
+
+Pins
+----
+
+Every signal pin is a 0.2 x 1.0 um shape on the die edge, on the tracks of
+its layer. The sides and the order are set by ``flow/pins.tcl`` and frozen
+with the outline, so the positions below, read from the route_first
+database, hold for later layouts as well. The east edge has no pins, because
+the SRAM column fills the east of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 56 26
+
+   * - Edge
+     - Layer
+     - Ports, in order
+     - Span (um)
+   * - north
+     - Metal2
+     - ``tx_valid``, ``tx_branch[0:2]``, ``tx_i[0:15]``, ``tx_q[0:15]``,
+       west to east at a pitch of about 20 um
+     - x 324.48 to 1,024.80
+   * - west
+     - Metal3
+     - ``rxc_*`` and ``rx_*`` interleaved bit by bit, from the south
+       ``rxc_q[0]``, ``rx_q[0]``, ``rxc_q[1]`` up to ``rx_q[15]``, then the
+       I buses, the branches and ``rxc_valid``, ``rx_valid``, at a pitch of
+       about 10 um
+     - y 410.34 to 1,120.56
+   * - south
+     - Metal2
+     - AXI4-Lite from the west: write address, write data and strobes,
+       write response, read address, read data and response
+     - x 31.20 to 1,079.04
+   * - south
+     - Metal2
+     - ``scan_in[0:7]``, ``scan_en``, ``test_mode``, ``core_rst_n``,
+       ``core_clk``, ``host_clk``, ``host_rst_n``, ``scan_out[0:7]``
+     - x 1,125.12 to 1,318.08
+   * - top
+     - TopMetal1
+     - ``VDD`` and ``VSS``, 42 vertical straps each, 2.2 um wide, 50.4 um
+       pitch per net, the first ``VSS`` strap nearest the west edge
+     - x 23.64 to 2,115.24
+
+The data ports are timed against budgets that count from the clock arrival
+at the block's port registers (the mean arrival of the tree), so the chip
+balances its own launch and capture flops against that arrival (see
+Clocks).
+
+=============== ======== ============ ===============================================
+Interface       Clock    Budget       Note
+=============== ======== ============ ===============================================
+receive         core_clk 5.3 ns in    captured at the west edge, because the
+                                      decimator's last rounding stage is
+                                      unregistered and crosses the die
+corrected       core_clk 5.3 ns out   launched from registers at the west edge
+transmit        core_clk 3.6 ns in
+AXI4-Lite       host_clk 7.3 ns both  readies registered
+scan and test   both     2 ns         ``test_mode`` and ``scan_en`` are held at 0
+                                      in functional mode
+=============== ======== ============ ===============================================
 
 Clocks
 ------
 
 ``core_clk`` (122.88 MHz) and ``host_clk`` (61.44 MHz) must come from one
-source, with every rising edge of ``host_clk`` aligned with a rising edge
-of ``core_clk``. The block times the paths between the two clocks and has no
-synchronizers on them, so a skew between the two clock pins is taken out of
-those paths. The constraints model the chip's divider as an ideal related
-clock. A chip that cannot keep the edges aligned within the block's clock
-uncertainty must not use this macro with unrelated clocks.
+source, with every rising edge of ``host_clk`` at the pin aligned with a
+rising edge of ``core_clk``. The block uses rising edges only. The paths
+between the two clocks are timed, with no synchronizer on them, and the
+constraints model both clocks as ideal at the pins with no skew between
+them. Any skew that the chip leaves between the two pins therefore comes
+out of those paths. Their worst slacks are 0.160 ns of hold from
+``host_clk`` to ``core_clk`` and 0.177 ns of hold from ``core_clk`` to
+``host_clk``, both at the fast corner, and 0.275 ns of setup from
+``host_clk`` to ``core_clk`` at the slow corner (route_first). So
+``host_clk`` may reach its pin at most 0.160 ns before ``core_clk`` and at
+most 0.177 ns after it (route_first).
 
-In scan shift both clocks run at 25 MHz.
+The block's trees put the registers a few nanoseconds after the pins. The
+SRAM clock pins hang on a branch of their own about 0.8 ns ahead of the
+registers, and ``host_clk`` is delayed at its pin to reach its registers
+together with ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arrival after the pin
+     - ``core_clk``
+     - ``host_clk``
+   * - port registers (budget reference), slow
+     - 4.07 ns (route_first)
+     - 4.15 ns (route_first)
+   * - port registers (budget reference), fast
+     - 1.81 ns (route_first)
+     - 1.86 ns (route_first)
+   * - all clock pins, slow
+     - 3.09 to 4.63 ns, SRAMs earliest (route_first)
+     - 3.70 to 4.18 ns (route_first)
+   * - all clock pins, fast
+     - 1.33 to 2.07 ns (route_first)
+     - 1.67 to 1.88 ns (route_first)
 
 Resets
 ------
 
-``core_rst_n`` and ``host_rst_n`` can be asserted at any time, without a
-clock, and may be released asynchronously. The block synchronizes the
-release itself. Either reset can be used alone (``spec.rst``, Clocks,
-resets and modes).
+Each domain has its own active-low reset, which is asserted asynchronously
+and released through two flops of its own clock in ``pimc_reset_sync``.
+The release needs no timing from the chip. The registers that the other
+domain samples are cleared through a second synchronizer without an
+asynchronous clear, so they need clock edges to see the reset. Each reset
+must therefore be held low with its clock running until they have cleared,
+which takes up to four rising edges of that clock (``interface.rst``,
+Collisions).
 
-Ports and budgets
------------------
+The sequence at power-up is as follows.
 
-=============== ======== ============ ===============================================
-Interface       Clock    Budget       Note
-=============== ======== ============ ===============================================
-receive         core_clk 5.3 ns in    the decimator's last rounding stage is
-                                      unregistered and crosses the die, so the block
-                                      captures at its west edge
-corrected       core_clk 5.3 ns out   launched from registers at the west edge
-transmit        core_clk 3.6 ns in    north edge
-AXI4-Lite       host_clk 7.3 ns both  south edge, readies registered
-static control           static       ``test_mode`` and ``scan_en`` are held at 0 in
-                                      functional mode
-=============== ======== ============ ===============================================
+1. Start both clocks and hold ``core_rst_n`` and ``host_rst_n`` low for at
+   least four ``host_clk`` cycles.
+2. Release both, in any order and at any time. The third rising edge of
+   each clock after its release is the first at which that domain acts.
+3. The host polls ``HOST_STATUS`` until ``core_ready`` is 1, then writes
+   ``PARTNER``, ``SHIFT`` and a coefficient set and commits it
+   (``interface.rst``, Using the block).
+4. Samples can start at any time. The transmit input ignores them until the
+   first branch-0 sample, so every branch starts in the same round.
 
-The budgets count from the mean clock arrival at the block's port
-registers, so the chip balances its launch and capture flops against the
-block's clock pins with the latency that the timing views report.
+Either reset can be used alone later. A core reset leaves the host side
+running and ends an accepted core-domain access with SLVERR. A host reset
+drops the AXI transfer in flight and leaves the core running with its last
+configuration. With ``test_mode`` at 1 the resets bypass the synchronizers
+and come straight from the pins, so the tester holds both high during shift.
+
+Scan
+----
+
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The flow replaces
+the flops with scan flops and stitches the chains by location after global
+placement, one clock per chain, and records the lengths in
+``scan_chains.txt``. Together the chains hold every flop of the netlist,
+7,994 (route_first). In shift, ``test_mode`` and ``scan_en`` are 1, every
+clock gate (``sg13g2_slgcp_1``) is open through its ``SCE`` pin, and both
+clocks run at 40 ns (25 MHz) with their rising edges aligned.
+
+===== =============== ================ ========== =====================
+Chain Input           Output           Clock      Length
+===== =============== ================ ========== =====================
+0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,124 (route_first)
+1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,123 (route_first)
+2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,124 (route_first)
+3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,123 (route_first)
+4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,124 (route_first)
+5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,123 (route_first)
+6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,123 (route_first)
+7     ``scan_in[7]``  ``scan_out[7]``  host_clk   130 (route_first)
+===== =============== ================ ========== =====================
+
+Only the shift mode is constrained and signed off. Capture with
+``test_mode`` at 1 and ``scan_en`` at 0 has no constraints of its own.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS). TopMetal2
-belongs to the chip, whose VDD and VSS straps are assumed to run east to
-west across the block, 10 um wide, with a pitch of 100 um for each net, and
-to feed every crossing with a TopMetal1 strap through a via array. The
-static IR-drop analysis of the block feeds it at exactly those crossings,
-so the 2% per rail that the block reaches is the block's own share. The
-chip's drop down to TopMetal2 adds to it.
+The block's supply pins are its TopMetal1 straps. TopMetal2 belongs to the
+chip, and the grid assumes the chip's straps there as follows.
+
+- ``VDD`` and ``VSS`` straps run east to west across the block, 10 um wide,
+  with a pitch of 100 um for each net, so the nets alternate every 50 um.
+- The set is centred in the core, with the lowest strap ``VDD`` at
+  y 40.45 um and the lowest ``VSS`` strap at y 90.45 um, 15 straps per net.
+- Every crossing with a TopMetal1 strap of the same net is joined through a
+  via array, 630 crossings per net.
+
+The static IR-drop analysis feeds the grid at exactly those crossings. The
+block's budget is 2% of the supply per rail, from the crossings down to the
+cell rails, and it uses 0.07% (0.90 mV) on ``VDD`` and 0.09% (1.03 mV) on
+``VSS`` (route_first). The chip's own drop down to TopMetal2 adds to these.
+The figures hold for ``VDD`` lowest. With ``VSS`` lowest every feed point
+moves 50 um along its strap, and the analysis has to be repeated. The power
+at the typical corner is 54.7 mW on the bench workload, glitches left out
+(route_first).
+
+SRAM test pins
+--------------
+
+The six SRAM macros sit behind ``pimc_sram_1p`` and ``pimc_sram_2p``, which
+tie their test pins inside the block. No BIST pin reaches the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Pins
+     - Tied to
+     - Effect
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - 0
+     - the functional pins drive the array
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+       ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM`` and their ``B_``
+       counterparts
+     - 0
+     - unused
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - the kit's recommended internal timing
+   * - two-port macros: ``A_REN``, ``B_WEN``, ``B_DIN``, ``B_BM``
+     - 0
+     - port A only writes, port B only reads, ``A_DOUT`` is left open
+   * - two-port macros: ``A_BM``
+     - all 1
+     - every write is a full word
+
+The macros are not on the scan chains, which see their outputs only through
+the capture registers. The host can write and read back the coefficient
+macros through the coefficient window, and can only read the history and
+accumulator macros.
+
+Keep-outs
+---------
+
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid over
+the whole outline. The chip may use only TopMetal2 over the block, and its
+supply straps there must lie where Power describes them. The core sits
+11.04 um inside the die on the west and east and 11.34 um on the south and
+north. That margin holds no cells, only the pins, their wires and the ends
+of the TopMetal1 straps. The chip must leave room to reach the pins on
+Metal2 at the north and south edges and on Metal3 at the west edge. The east
+edge has no pins.
 
 Hand-off views
 --------------
 
-``make handoff`` writes GDS, LEF, Liberty for the slow, typical and fast
-corners (each from a session with one corner loaded), the netlist, SPEF and
-the SDC of both modes into ``build/handoff``.
+``make views`` builds the views into ``build/views``. The LEF abstract and
+both Liberty models are also committed under ``views/``. The typical corner
+has no view of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - View
+     - Corner
+     - Mode
+     - Use
+   * - GDS
+     - none
+     - none
+     - chip assembly, DRC and LVS
+   * - LEF abstract
+     - none
+     - none
+     - chip floorplan, placement and routing
+   * - Liberty, slow (1.08 V, 125 C)
+     - slow
+     - func
+     - chip setup timing
+   * - Liberty, fast (1.32 V, -40 C)
+     - fast
+     - func
+     - chip hold timing
+   * - Verilog without supply pins
+     - every corner
+     - both
+     - chip netlist, timing and gate-level simulation
+   * - Verilog with supply pins
+     - none
+     - none
+     - chip LVS and supply connection checks
+   * - SPEF, slow and fast
+     - its own
+     - both
+     - flat timing of the chip with the block's netlist
+   * - SDC, one per mode
+     - every corner
+     - func or shift
+     - the block's own constraints, standalone, for timing the netlist with
+       its SPEF and for checking the chip's budgets against the block's
+
+Status and known weaknesses
+---------------------------
+
+The block is not signed off. The route_first layout ended SIGNOFF OPEN on
+setup in functional mode at the slow corner, hold on a few scan data pins,
+slew and capacitance on the stall's fan-out, one port register 0.599 ns from
+the mean clock arrival (limit 0.5 ns) and one clock pin at 155.7 ps of slew
+(limit 150 ps) (route_first). The remaining weaknesses below are found by
+reasoning or by the mutants and are not fixed.
+
+- A receive sample that matches a new item while its branch's holding entry
+  still waits for an older estimate goes to a shared spill entry, and leaves
+  uncorrected unless its estimate arrives in that same cycle. Two branches
+  overrunning at once lose the second sample. The arrival rule never leads
+  there.
+- Seven mutants survive, each argued unobservable within the arrival rule,
+  none proved.
+- The correlator's pass queue of 16 rests on the bench's runs (peak 12), not
+  on a bound, and the model does not model dropped passes.
+- A core-domain access that arrives in the few cycles before the host side
+  sees a core reset can end with OKAY or SLVERR.
+- Synthesis merges the stall copies into one register, so the flow's buffers
+  carry the stall across the die. The ``stall`` path group also takes in the
+  ``u_host.stall_count`` counter.
+- The gate-level runs use one fixed delay per cell output from the slow
+  corner, with no wire delay and no timing check.
+- The scan shift check traces the chain order from the netlist, and the
+  flow records only the lengths, so a consistent reordering inside a chain
+  passes.
+- The IR feed points assume the chip's TopMetal2 straps and their order
+  (``VDD`` lowest). The EM check leaves the cell-pin joins to the rails
+  unjudged and reads only scalar current-density limits.
