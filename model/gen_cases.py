@@ -131,6 +131,10 @@ class Case:
     def do_rx(self, cycle, sample):
         self.model.rx(cycle, *sample)
 
+    def do_ignored(self, cycle, sample):
+        if cycle >= self.model.active_from:
+            self.model.bump("tx_ignored")
+
     def do_crst(self, cycle, cycles):
         self.model.core_reset(cycle, cycles)
         self.epoch += 1
@@ -143,6 +147,14 @@ class Case:
         self.tx_at[cycle] = b
         self.line(cycle, ORDER_TX, f"TX {b} {i} {q}")
         self.push(cycle, PHASE_TX, "tx", (b, i & 0xFFFF, q & 0xFFFF))
+
+    def tx_ignored(self, cycle, b, i, q):
+        """A transmit sample that the design ignores by a rule the model leaves out; it only counts."""
+        if cycle in self.tx_at:
+            raise CaseError(f"{self.name}: two transmit samples at {cycle}")
+        self.tx_at[cycle] = b
+        self.line(cycle, ORDER_TX, f"TX {b} {i} {q}")
+        self.push(cycle, PHASE_TX, "ignored", (b, i & 0xFFFF, q & 0xFFFF))
 
     def rx(self, cycle, b, i, q):
         if cycle in self.rx_at:
@@ -741,8 +753,13 @@ def host_reset(lanes):
     case.comment(case.axi_free, "held by branch 0's item; the host reset ends the transfer, no response is checked")
     held = case.wr(case.axi_free, addr, new, certain=False)
     reset = held + 2 * EFFECT
-    case.hrst(reset, 20)
-    release = reset + 20
+
+    # The reset lasts 20 to 27 cycles, so a transmit sample and a receive sample come in the
+    # first cycle after it
+    length = next(n for n in range(20, 28) if reset + n in case.tx_at and reset + n not in case.rx_at)
+    release = reset + length
+    case.rx(release, case.tx_at[release], *case.random_x(8000))
+    case.hrst(reset, length)
     case.rd(release, pm.SCRATCH)
     case.rd(case.axi_free, addr)
     case.rd(case.axi_free + 32, pm.HOST_STATUS)
@@ -922,6 +939,25 @@ def config(lanes):
                  "of them, so each branch closes two items in a row")
     case.wr(effects[2] - EFFECT, pm.PARTNER, partner_word([3] * 8), strict=True)
     case.wr(effects[3] - EFFECT, pm.PARTNER, partner_word(NEIGHBOUR), strict=True)
+
+    # Branches 3, 4 and 5 come two cycles apart at the end of a round, so branch 0's self part
+    # waits behind 16 lane cycles. Branch 1 follows branch 0 at once and forms its cross value,
+    # so branch 0's stored sample is free again, and a second branch-0 sample six cycles after
+    # the first is ignored only because it would replace the tap-0 value of the queued self part.
+    # Each repetition releases 42 queue entries, so over eight of them that self part takes
+    # every even queue slot.
+    late = start + ROUND * (rounds + 1)
+    repeats = 8
+    case.traffic(late, 3 * repeats, offsets=lambda r, s: 0 if (r % 3, s) == (2, 0) else 4,
+                 skip={(3 * k + 1, s) for k in range(repeats) for s in range(3, 8)}
+                 | {(3 * k, 6) for k in range(repeats)} | {(3 * k + 2, 1) for k in range(repeats)})
+    for k in range(repeats):
+        edge0 = late + ROUND * (3 * k + 2)
+        for s, offset in ((3, -6), (4, -4), (5, -2), (1, 2)):
+            case.tx(edge0 + offset, s, *case.random_x(10000))
+        case.tx_ignored(edge0 + 6, 0, *case.random_x(10000))
+    case.comment(late, "branches 3 to 5 two cycles apart, then a branch-0 sample that is ignored, eight times")
+    rounds += 3 * repeats + 1
     end = start + ROUND * (rounds + 3)
     case.counters(end)
     for addr in (pm.PARTNER, pm.SHIFT, pm.STATUS):
