@@ -760,7 +760,11 @@ def host_reset(lanes):
     release = reset + length
     case.rx(release, case.tx_at[release], *case.random_x(8000))
     case.hrst(reset, length)
-    case.rd(release, pm.SCRATCH)
+
+    # The read is raised in the first cycle after the release and waits for the ready, which the
+    # port raises from the third host edge on
+    case.axi_free = release
+    case.rd(release, pm.SCRATCH, strict=True)
     case.rd(case.axi_free, addr)
     case.rd(case.axi_free + 32, pm.HOST_STATUS)
     case.wr(case.axi_free, addr, new)
