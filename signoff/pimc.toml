@@ -66,3 +66,8 @@ scheme = "other"
 from = ["core_rst_n", "host_rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the resets bypass their synchronizers and come straight from the ports, which the tester holds inactive during shift"
+
+# The committed LEF abstract and Liberty models are the ones that make views writes from this layout
+[[rebuilt]]
+committed = "views/pimc*.l*"
+built = "build/views/pimc*.l*"
