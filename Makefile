@@ -74,3 +74,18 @@ stall-group:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# Hand-off views of the final layout and the check of their Liberty models against it
+VIEWS_DB ?= $(FINAL)/6_final.odb
+VIEWS_SPEF ?= $(SIGNOFF_OUT)/parasitics
+VIEWS_SPEF_DB ?= $(SIGNOFF_OUT)/layout/final.odb
+VIEWS_MODELS ?= views
+
+.PHONY: views check-views
+
+views:
+	$(PYTHON) scripts/views_build.py --db $(VIEWS_DB) --spef-dir $(VIEWS_SPEF) --spef-db $(VIEWS_SPEF_DB) --out build/views
+
+check-views:
+	$(PYTHON) scripts/check_views.py --db $(VIEWS_DB) --spef-dir $(VIEWS_SPEF) --spef-db $(VIEWS_SPEF_DB) \
+		--models $(VIEWS_MODELS) --out build/viewcheck
