@@ -54,10 +54,25 @@ def main():
                         help="the database that the SPEF was extracted from; must equal --db")
     parser.add_argument("--supply-layer", default="TopMetal1")
     parser.add_argument("--out", default="build/views")
+    parser.add_argument("--check-lef", metavar="LEF", help="only check the supply pins of this LEF")
     args = parser.parse_args()
 
+    if args.check_lef:
+        lines = []
+        try:
+            check_lef(Path(args.check_lef), args.supply_layer, lines)
+        except Failure as error:
+            print(f"FAIL {error}")
+            sys.exit(1)
+        print("\n".join(lines) + "\nRESULT PASS")
+        return
+
+    # A failed run leaves no view of an earlier one behind
     out = Path(args.out).resolve()
     work = out / "work"
+    for old in list(out.glob("pimc*")) + [out / "views_report.txt"]:
+        old.unlink(missing_ok=True)
+    shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True, exist_ok=True)
     lines = [f"Hand-off views of {args.db}", f"SPEF from {args.spef_dir}", ""]
     try:
