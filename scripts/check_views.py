@@ -240,6 +240,9 @@ def main():
                 problems += compare(corner, derates, flat, read_ports(wrapped_out), tolerance, rows, notes)
             if untimed:
                 notes.append(f"{corner}: model pins without a port to time, left out of the wrapper: {' '.join(untimed)}")
+        for corner in args.corners.split(","):
+            if not any(row[0] == corner and row[1] == "plain" and row[6] is not None for row in rows):
+                raise Failure(f"no port figure compared at the {corner} corner")
     except Failure as error:
         problems.append(f"check could not run: {error}")
 

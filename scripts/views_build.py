@@ -98,8 +98,7 @@ def build(args, out, work, lines):
     if not filecmp.cmp(args.spef_db, database, shallow=False):
         raise Failure(f"{args.spef_db} differs from {database}, so the SPEF in {args.spef_dir} is not this layout's")
     corners = list(CORNERS)
-    env = {"VIEWS_DB": str(database), "VIEWS_CORNERS": " ".join(corners), "VIEWS_OUT": str(out),
-           "VIEWS_WORK": str(work)}
+    env = {"VIEWS_DB": str(database), "VIEWS_CORNERS": " ".join(corners), "VIEWS_OUT": str(out)}
     for corner in corners:
         env[f"VIEWS_LIBS_{corner}"] = " ".join(corner_libs(corner))
         spef = Path(corner_spef(args.spef_dir, corner)).resolve()

@@ -1,5 +1,4 @@
-# Flat timing of the routed pimc at one corner, port by port, as sign-off reads the mode,
-# then again without the derates
+# Flat timing of the routed pimc at one corner, port by port, with and without the derates
 
 foreach lib $::env(VIEWS_LIBS) { read_liberty $lib }
 read_db $::env(VIEWS_DB)

@@ -1,5 +1,4 @@
-# One mode of the routed pimc at the slow and fast corners: its standalone SDC, and with the
-# first mode the LEF abstract and the netlists
+# Standalone SDC of one mode at the slow and fast corners, with the first mode also the LEF and netlists
 
 set corners $::env(VIEWS_CORNERS)
 define_corners {*}$corners
@@ -8,7 +7,6 @@ foreach corner $corners {
 }
 read_db $::env(VIEWS_DB)
 foreach corner $corners { read_spef -corner $corner $::env(VIEWS_SPEF_$corner) }
-report_parasitic_annotation -report_unannotated > $::env(VIEWS_WORK)/unannotated.txt
 
 # Constraint parts as sign-off reads them, once the tree is built
 set ::clock_tree_built 1
