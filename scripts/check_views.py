@@ -141,6 +141,35 @@ def wrapper_verilog(names, pins, out):
     Path(out).write_text("\n".join(text))
 
 
+def port_clock(direction, checks):
+    """The clock of the port's worst setup path."""
+    side = "target_clock" if direction == "input" else "source_clock"
+    timed = [check for check in checks if check["type"] != "path_delay" and check.get(side)]
+    timed.sort(key=lambda check: (check["path_type"] != "max", check["slack"]))
+    return timed[0][side] if timed else "none"
+
+
+def spread(rows, limit):
+    """Each plain figure against the median of its corner, clock, direction and kind.
+
+    The model's clock pin is one lumped load, so every figure on one clock moves by about the same
+    amount; a single arc that strays from its fellows shows here well below the tolerance."""
+    groups, problems, medians = {}, [], {}
+    for row in rows:
+        if row[1] == "plain" and row[6] is not None:
+            groups.setdefault((row[0], row[7], row[8], row[3]), []).append(row)
+    for key, members in sorted(groups.items()):
+        differences = sorted(row[6] for row in members)
+        middle = differences[len(differences) // 2]
+        worst = max(members, key=lambda row: abs(row[6] - middle))
+        medians[key] = (middle, worst[6] - middle, worst[2], len(members))
+        for row in members:
+            if abs(row[6] - middle) > limit:
+                problems.append(f"{row[0]} {row[2]} {row[3]}: {(row[6] - middle) * 1e9:+.3f} ns from the "
+                                f"{row[7]} {row[8]}s' median difference {middle * 1e9:+.3f} ns")
+    return problems, medians
+
+
 def compare(corner, derates, flat, wrapped, tolerance, rows, notes):
     """Rows of every figure; with plain timing, the problems above the tolerance."""
     periods, flat_ports = flat
@@ -158,6 +187,7 @@ def compare(corner, derates, flat, wrapped, tolerance, rows, notes):
             notes.append(f"{corner} {name}: timed by set_max_delay in the flat layout (slack {min(bounded) * 1e9:.3f} ns), "
                          f"which a cell's arc can't carry; model setup slack "
                          f"{min(modelled) * 1e9 if modelled else float('nan'):.3f} ns, not compared")
+        clock = port_clock(direction, flat_ports[name][1])
         flat_figures = figures(periods, direction, flat_ports[name][1])
         model_figures = figures(periods, direction, [check for check in wrapped_ports[name][1]
                                                      if not bounded or check["path_type"] != "max"])
@@ -165,10 +195,12 @@ def compare(corner, derates, flat, wrapped, tolerance, rows, notes):
             if key not in flat_figures or key not in model_figures:
                 side = "model" if key not in model_figures else "flat layout"
                 problems.append(f"{corner} {derates} {name} {key}: no path in the {side}")
-                rows.append((corner, derates, name, key, flat_figures.get(key), model_figures.get(key), None))
+                rows.append((corner, derates, name, key, flat_figures.get(key), model_figures.get(key), None,
+                             clock, direction))
                 continue
             difference = model_figures[key] - flat_figures[key]
-            rows.append((corner, derates, name, key, flat_figures[key], model_figures[key], difference))
+            rows.append((corner, derates, name, key, flat_figures[key], model_figures[key], difference,
+                         clock, direction))
             if derates == "plain" and abs(difference) > tolerance:
                 problems.append(f"{corner} {name} {key}: model {model_figures[key] * 1e9:.3f} ns, "
                                 f"flat {flat_figures[key] * 1e9:.3f} ns")
@@ -185,6 +217,7 @@ def main():
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--tolerance-ps", type=float, default=50.0)
+    parser.add_argument("--spread-ps", type=float, default=20.0)
     parser.add_argument("--out", default="build/viewcheck")
     args = parser.parse_args()
 
@@ -245,16 +278,19 @@ def main():
                 raise Failure(f"no port figure compared at the {corner} corner")
     except Failure as error:
         problems.append(f"check could not run: {error}")
+    spread_problems, medians = spread(rows, args.spread_ps * 1e-12)
+    problems += spread_problems
 
-    write_report(report, args, rows, problems, notes)
+    write_report(report, args, rows, problems, notes, medians)
     print(report.read_text())
     sys.exit(1 if problems else 0)
 
 
-def write_report(report, args, rows, problems, notes):
+def write_report(report, args, rows, problems, notes, medians):
     lines = [f"Liberty models against the flat layout, mode {args.mode}",
              f"database {args.db}, SPEF {args.spef_dir}, models {args.models}",
-             f"tolerance {args.tolerance_ps:.0f} ps on every figure of the plain timing (no derates)",
+             f"tolerance {args.tolerance_ps:.0f} ps on every figure of the plain timing (no derates), and "
+             f"{args.spread_ps:.0f} ps from the median of its corner, clock, direction and figure",
              "difference = model - flat; a positive slack difference means that the model is optimistic", ""]
     measured = [row for row in rows if row[6] is not None]
     lines.append(f"{'corner':6} {'timing':8} {'figure':20} {'ports':>5} {'largest difference, ns':>22}  port")
@@ -265,6 +301,11 @@ def write_report(report, args, rows, problems, notes):
                 if subset:
                     worst = max(subset, key=lambda row: abs(row[6]))
                     lines.append(f"{corner:6} {derates:8} {key:20} {len(subset):5} {worst[6] * 1e9:+22.3f}  {worst[2]}")
+    lines += ["", f"{'corner':6} {'clock':9} {'ports':7} {'figure':20} {'count':>5} {'median, ns':>10} "
+                  f"{'largest from it, ns':>19}  port"]
+    for (corner, clock, direction, key), (middle, largest, name, count) in medians.items():
+        lines.append(f"{corner:6} {clock:9} {direction + 's':7} {key:20} {count:5} {middle * 1e9:+10.3f} "
+                     f"{largest * 1e9:+19.3f}  {name}")
     lines.append("")
     plain = [row for row in measured if row[1] == "plain"]
     if plain:
@@ -276,7 +317,7 @@ def write_report(report, args, rows, problems, notes):
         lines.append(f"... and {len(problems) - 60} more")
     lines.append("RESULT " + ("FAIL" if problems else "PASS"))
     lines += ["", "corner timing port figure flat_ns model_ns difference_ns"]
-    for corner, derates, name, key, flat, model, difference in rows:
+    for corner, derates, name, key, flat, model, difference, _, _ in rows:
         show = lambda value: "-" if value is None else f"{value * 1e9:.3f}"
         lines.append(f"{corner} {derates} {name} {key} {show(flat)} {show(model)} {show(difference)}")
     report.write_text("\n".join(lines) + "\n")
