@@ -5,7 +5,7 @@ import pathlib
 import sys
 
 # Each change is the exact text that signoff's draw names (file and line) and what replaces it.
-# The renames give the mutated copy and its changed children their own module names.
+# The rename gives the mutated copy its own module name.
 MUTANTS = {
     3: {
         "file": "rtl/pimc_coef.sv",
@@ -31,19 +31,6 @@ MUTANTS = {
     },
 }
 
-# mutant 94 sits in hist_bank0 alone, so the history module gets a copy that uses it there
-PARENTS = {
-    94: {
-        "file": "rtl/pimc_hist.sv",
-        "renames": [("module pimc_hist ", "module pimc_hist_mutant "),
-                    ("  pimc_sram_1p #(\n      .WORDS    (256),\n      .BITS     (64),\n"
-                     "      .ADDR_BITS(8)\n  ) hist_bank0 (",
-                     "  pimc_sram_1p_mutant #(\n      .WORDS    (256),\n      .BITS     (64),\n"
-                     "      .ADDR_BITS(8)\n  ) hist_bank0 (")],
-    },
-}
-
-
 def replace_once(text, old, new, where):
     if text.count(old) != 1:
         sys.exit(f"mutate: {where}: expected text found {text.count(old)} times")
@@ -68,16 +55,7 @@ def main():
     text = replace_once(text, change["find"], change["replace"], change["file"])
     for old, new in change["renames"]:
         text = replace_once(text, old, new, change["file"])
-    output = [f"// mutant {args.mutant}: {change['file']}:{change['line']}\n", text]
-
-    parent = PARENTS.get(args.mutant)
-    if parent:
-        parent_text = (root / parent["file"]).read_text()
-        for old, new in parent["renames"]:
-            parent_text = replace_once(parent_text, old, new, parent["file"])
-        output.append(parent_text)
-
-    pathlib.Path(args.out).write_text("".join(output))
+    pathlib.Path(args.out).write_text(f"// mutant {args.mutant}: {change['file']}:{change['line']}\n" + text)
 
 
 if __name__ == "__main__":
