@@ -2,8 +2,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 30,000 cells, and this ceiling is twice that.
-cells = 60000
+# Planned size. The first estimate was about 30,000 cells; the first full synthesis at
+# LANES 3, the smallest accepted lane count, gave 56,851 logic cells, and the plan follows it.
+cells = 57000
 
 # Core clock 122.88 MHz, host clock 61.44 MHz from the same source, scan shift 25 MHz.
 [[timing.clock]]
@@ -72,3 +73,14 @@ min = 15.36
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: 1.4:1 at 53% starting utilization, die 2,133.60 x 1,530.90 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3266330
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.35
+max = 1.45
