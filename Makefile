@@ -1,7 +1,6 @@
 # Vieques-PIMC build and check targets
 
 PYTHON ?= python3
-LANES ?= 4
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CONFIG := signoff/pimc.toml
@@ -35,14 +34,18 @@ test: model-test bench
 # Flow targets come from the flow's own fragment
 -include flow/flow.mk
 
-# Whole sign-off: the flow to GDS from whatever is missing or changed, the command, then our own
-# checks of what it doesn't judge. Every check runs, and the target fails if any of them failed.
-FINAL := build/flow/results/ihp-sg13g2/pimc/base
+# Whole sign-off: the flow to GDS and its ECO from whatever is missing or changed, the hand-off
+# views, the command, then our own checks of what it doesn't judge. Every check runs, and the
+# target fails if any of them failed.
+FINAL := build/flow/results/ihp-sg13g2/pimc/eco
 SIGNOFF_OUT := build/signoff/pimc
-OWN_CHECKS := check-place check-floorplan scan-shift gate-sim stall-group em-check
+VIEW_PARASITICS := build/signoff/views
+OWN_CHECKS := check-place check-floorplan scan-shift gate-sim stall-group em-check check-views
 
 signoff:
-	$(MAKE) final NUM_CORES=$(NUM_CORES)
+	$(MAKE) eco NUM_CORES=$(NUM_CORES)
+	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(VIEW_PARASITICS)
+	$(MAKE) views VIEWS_SPEF=$(VIEW_PARASITICS)/parasitics VIEWS_SPEF_DB=$(VIEW_PARASITICS)/layout/final.odb
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) own-checks || status=1; \

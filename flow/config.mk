@@ -69,8 +69,10 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # clock tree
+# Repeaters every 100 um put the core registers 2.7 ns after the pin at the slow corner, and every
+# 400 um 2.1 ns, with the worst register clock slew at 0.16 ns either way (runs/cts_regions.rst)
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl

@@ -4,7 +4,7 @@ FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 PROJECT_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(FLOW_MK)))))
 WORK_HOME ?= $(PROJECT_ROOT)/build/flow
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PYTHON_EXE ?= python3
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -21,7 +21,7 @@ OPENROAD_VARS = cd $(PROJECT_ROOT) && FLOW_VARS=$(OBJECTS)/vars.tcl
 SDC_PARTS = $(addprefix $(PROJECT_ROOT)/constraints/,pimc_clocks.sdc pimc_ports.sdc pimc_scan.sdc)
 FLOW_SDC = $(WORK_HOME)/pimc_flow.sdc
 
-SYNTH_HOOKS = flow/synth.tcl flow/design_files.py
+SYNTH_HOOKS = flow/synth.tcl flow/flatten_gates.py flow/design_files.py
 FLOORPLAN_HOOKS = flow/floorplan.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl \
 	flow/pin_registers.tcl flow/pdn.tcl
 PLACE_HOOKS = flow/scan_stitch.tcl flow/detail_place.tcl
@@ -29,7 +29,7 @@ CTS_HOOKS = flow/cts_pre.tcl flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/global_route_post.tcl
 FINAL_HOOKS =
 
-.PHONY: FORCE sdc synth floorplan place cts route final ci-place check-place check-floorplan image flow-clean
+.PHONY: FORCE sdc synth floorplan place cts grt route final eco eco-run ci-place check-place check-floorplan image flow-clean
 
 FORCE:
 
@@ -86,11 +86,41 @@ place: floorplan $(RESULTS)/.place_hooks
 cts: place $(RESULTS)/.cts_hooks
 	$(ORFS) cts
 
+# global route alone, to judge a run before detailed routing
+grt: cts $(RESULTS)/.route_hooks
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
 route: cts $(RESULTS)/.route_hooks
 	$(ORFS) route
 
 final: route $(RESULTS)/.final_hooks
 	$(ORFS) finish
+
+# ECO on the routed layout: repair against sign-off's parasitics of the base layout, route the
+# changes, then the final report and GDS again as the variant eco. It reruns when the base layout
+# or the ECO script changes.
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pimc/eco
+ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pimc/eco
+ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pimc/eco
+BASE_SIGNOFF = $(PROJECT_ROOT)/build/signoff/base
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+
+eco: final
+	$(STAMP) $(ECO_RESULTS)/.eco_inputs --section eco --clear '$(ECO_RESULTS)/6_*' \
+		--upstream $(RESULTS)/6_final.odb flow/eco.tcl
+	if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then $(MAKE) -f $(FLOW_MK) eco-run; fi
+
+eco-run:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/pimc.toml --only parasitics -D variant=base \
+		-j $(SIGNOFF_JOBS) --out $(BASE_SIGNOFF) > $(ECO_LOGS)/base_parasitics.log 2>&1
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -s $(BASE_SIGNOFF)/parasitics/$$corner.spef; done
+	cd $(PROJECT_ROOT) && ECO_BASE=$(RESULTS) ECO_OUT=$(ECO_RESULTS) ECO_SPEF=$(BASE_SIGNOFF)/parasitics \
+		ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" NUM_CORES=$(NUM_CORES) \
+		openroad -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # CI: through placement, then the database checks
 ci-place: place

@@ -6,7 +6,7 @@ import os
 import sys
 import time
 
-STAGES = ["synthesis", "floorplan", "placement", "clock tree", "routing", "finishing"]
+STAGES = ["synthesis", "floorplan", "placement", "clock tree", "routing", "finishing", "eco"]
 
 
 def config_section(path, stage):

@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# The scheduler's stall register and its copies hold the same value, and opt_merge would leave one
+# flop to drive every enable on the die. Each copy is kept to be placed beside its own loads.
+yosys proc
+yosys select -assert-count 6 pimc_sched*/w:stall_* {%ci1:+[Q]} {t:$adff} {t:$aldff} %u %i
+yosys setattr -set keep 1 pimc_sched*/w:stall_* {%ci1:+[Q]} {t:$adff} {t:$aldff} %u %i
+
 # generic synthesis, flat
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
@@ -22,6 +28,7 @@ techmap -map $::env(LATCH_MAP_FILE)
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+yosys select -assert-count 6 w:u_sched.stall_sequencer w:u_sched.stall_*_copy %u %ci1 t:sg13g2_df* %i
 opt
 setundef -zero
 
@@ -38,3 +45,4 @@ tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec python3 [file join [file dirname [info script]] flatten_gates.py] $::env(RESULTS_DIR)/1_2_yosys.v >@ stdout
