@@ -962,6 +962,19 @@ def config(lanes):
         case.tx_ignored(edge0 + 6, 0, *case.random_x(10000))
     case.comment(late, "branches 3 to 5 two cycles apart, then a branch-0 sample that is ignored, eight times")
     rounds += 3 * repeats + 1
+
+    # Without branch 4, branch 3's cross part waits until the next branch-0 sample closes it, and
+    # that edge releases branch 3's close marker ahead of branch 0's self part. A round of seven
+    # branches releases 14 entries, so eight such rounds put the close marker on every odd queue
+    # slot. Without branch 6 as well, branch 5's close marker follows branch 3's, and a round
+    # takes 12 entries, so two runs of four such rounds, one round apart, cover the even slots.
+    closing = start + ROUND * rounds
+    plan = ["odd"] * 8 + ["even"] * 4 + ["odd"] + ["even"] * 4
+    case.traffic(closing, len(plan), skip={(r, 4) for r in range(len(plan))}
+                 | {(r, 6) for r, kind in enumerate(plan) if kind == "even"})
+    case.comment(closing, "branch 4 misses 17 rounds and branch 6 eight of them: close markers of "
+                 "branches 3 and 5 over every queue slot")
+    rounds += len(plan) + 1
     end = start + ROUND * (rounds + 3)
     case.counters(end)
     for addr in (pm.PARTNER, pm.SHIFT, pm.STATUS):
