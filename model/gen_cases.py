@@ -926,6 +926,36 @@ def saturation_points(model):
     return hits
 
 
+# At LANES 3 the estimate of a branch-3 item whose part starts at once reaches the receive
+# pairing this many cycles after the item's ready edge, counted like the receive sample's cycle.
+# It comes from the RTL's pipeline depth and was read from a simulation of the spill segment.
+SPILL_ESTIMATE_L3 = 10
+
+
+def branch3_spill(case, begin):
+    """Branch 3's corrected sample is kept from leaving by a receive sample of branch 1 or 2 in
+    every cycle, which match no item, so the next branch-3 sample goes to the spill entry and
+    meets its estimate in that same cycle. Returns the rounds it takes."""
+    case.traffic(begin, 4, offsets=lambda r, s: 4, skip={(r, s) for r in (1, 2) for s in (1, 2)})
+    first_ready = begin + ROUND + 8 * 4 + 4
+    second_ready = first_ready + ROUND
+    first_rx = first_ready + 1
+    second_rx = second_ready + SPILL_ESTIMATE_L3
+    case.rx(first_rx, 3, *case.random_x(8000))
+    for cycle in range(first_rx + 1, second_rx):
+        case.rx(cycle, 1 + cycle % 2, *case.random_x(8000))
+    case.rx(second_rx, 3, *case.random_x(8000))
+
+    # The other items ready meanwhile find no free receive cycle and expire.
+    case.run_to(first_ready - 1)
+    case.rx_enabled = False
+    case.run_to(second_rx + 1)
+    case.rx_enabled = True
+    case.comment(first_rx, "branch 1 and 2 samples in every cycle hold back branch 3's output, and the next "
+                 "branch-3 sample spills in the cycle of its estimate")
+    return 5
+
+
 def config(lanes):
     case = Case("config", lanes)
     configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {0, 2, 7})
@@ -975,6 +1005,9 @@ def config(lanes):
     case.comment(closing, "branch 4 misses 17 rounds and branch 6 eight of them: close markers of "
                  "branches 3 and 5 over every queue slot")
     rounds += len(plan) + 1
+
+    if lanes == 3:
+        rounds += branch3_spill(case, start + ROUND * rounds)
     end = start + ROUND * (rounds + 3)
     case.counters(end)
     for addr in (pm.PARTNER, pm.SHIFT, pm.STATUS):
