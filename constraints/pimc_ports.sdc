@@ -44,6 +44,9 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_ports {core_rst_n host_rst_
 # Release is synchronous inside the block, so removal at the raw reset has no meaning.
 set_false_path -hold -from [get_ports {core_rst_n host_rst_n}]
 
-# Report the stall register's fan-out as its own group, since it reaches enables across the die
-set stall_registers [get_cells -filter "ref_name =~ *df*" *stall*]
+# The stall register and its copies form their own path group, since together they reach enables
+# across the die. Synthesis keeps each copy under its RTL name.
+set stall_registers [get_cells {u_sched.stall_sequencer$_DFF_PN0_ u_sched.stall_hist_copy$_DFF_PN0_
+  u_sched.stall_coef_copy$_DFF_PN0_ u_sched.stall_lane_copy$_DFF_PN0_ u_sched.stall_corr_copy$_DFF_PN0_
+  u_sched.stall_count_copy$_DFF_PN0_}]
 group_path -name stall -from $stall_registers

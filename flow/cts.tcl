@@ -67,6 +67,63 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# Skew trim
+# The tree builder leaves the core_clk registers spread over 0.43 ns at the slow corner, and the
+# paths between early and late leaves lose that spread as setup or as hold. Each leaf net whose
+# registers arrive more than 0.08 ns before the mean gets a chain of tree buffers in front of those
+# registers, towards the mean. Two passes, since each buffer's delay depends on its load.
+proc leaf_arrivals {clock_name} {
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "direction == input && name == CLK"] {
+    set clock_names {}
+    foreach clock [get_property $pin clocks] {
+      lappend clock_names [get_name $clock]
+    }
+    if {[lsearch -exact $clock_names $clock_name] < 0} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend leaves $net [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return $leaves
+}
+set trim_count 0
+set trim_step 0.09
+for {set pass 0} {$pass < 2} {incr pass} {
+  set leaves [leaf_arrivals core_clk]
+  set all {}
+  dict for {net entries} $leaves {
+    lappend all {*}[lmap entry $entries {lindex $entry 1}]
+  }
+  set all [lsort -real $all]
+  if {$pass == 0} {
+    set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  }
+  puts [format "Skew trim, pass %d: core_clk registers %.3f to %.3f ns, target %.3f ns" $pass [lindex $all 0] [lindex $all end] $target]
+  foreach net [dict keys $leaves] {
+    set pins [lmap entry [dict get $leaves $net] {lindex $entry 0}]
+    set values [lmap entry [dict get $leaves $net] {lindex $entry 1}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$mean > $target - 0.08} continue
+    set stages [expr {int(($target - $mean) / $trim_step + 0.3)}]
+    if {$stages < 1} continue
+    set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      incr trim_count
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+        -buffer_name "skew_trim_$trim_count" -net_name "skew_trim_${trim_count}_net"
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set all {}
+dict for {net entries} [leaf_arrivals core_clk] {
+  lappend all {*}[lmap entry $entries {lindex $entry 1}]
+}
+set all [lsort -real $all]
+puts [format "Skew trim: %d tree buffers added, core_clk registers now %.3f to %.3f ns" $trim_count [lindex $all 0] [lindex $all end]]
+
 # Mean arrival at the core_clk registers, slow corner
 set total 0.0
 set count 0
@@ -216,6 +273,10 @@ if {[llength $chains]} {
   remove_buffers {*}$chains
   puts "Removed [llength $chains] buffers of earlier setup repair"
 }
+estimate_parasitics -placement
+
+# The cloned clock gates share their enables, so those nets are longer now
+repair_design -slew_margin 15 -cap_margin 15 -verbose
 estimate_parasitics -placement
 
 # Setup in functional mode, as at placement, then hold with the enables free so that shift paths

@@ -12,6 +12,11 @@ proc legalize_and_reroute {} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 }
 
+# Slew, capacitance and fanout first, with margin for the extracted wires
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15 -verbose
+legalize_and_reroute
+
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 if {[catch {repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose} message]} {

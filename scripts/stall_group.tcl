@@ -71,21 +71,24 @@ if {$uncertainty ne ""} {
   puts "stall note: clock uncertainty replaced by $uncertainty ns for setup and hold"
 }
 
-# group members
-set registers [get_cells -filter "ref_name =~ *df*" *stall*]
-set scheduler_registers {}
+# group members, against the stall register and its copies in the RTL
+set expected {stall_sequencer stall_hist_copy stall_coef_copy stall_lane_copy stall_corr_copy stall_count_copy}
+if {![info exists ::stall_registers]} {
+  stop "the constraints define no stall_registers list"
+}
+set registers $::stall_registers
+set names [lsort [lmap register $registers {get_full_name $register}]]
+set wanted [lsort [lmap name $expected {format {u_sched.%s$_DFF_PN0_} $name}]]
 set register_file [open $reports/stall_registers.txt w]
 foreach register $registers {
   set name [get_full_name $register]
-  puts $register_file "$name [get_property $register ref_name]"
-  if {[string match u_sched.* $name]} {
-    lappend scheduler_registers $name
-  }
+  set fanout [llength [get_pins -of_objects [get_nets -of_objects [get_pins $name/Q]] -filter "direction == input"]]
+  puts $register_file "$name [get_property $register ref_name] fanout $fanout"
 }
 close $register_file
-puts "stall registers: [llength $registers], in the scheduler: [join $scheduler_registers {, }]"
-if {![llength $registers]} {
-  stop "no register matches *stall*, so the group is empty"
+puts "stall registers: [llength $registers]: [join $names {, }]"
+if {$names ne $wanted} {
+  stop "the stall group holds [join $names {, }], not the stall register and its copies [join $wanted {, }]"
 }
 
 # worst paths and endpoint slacks

@@ -5,10 +5,15 @@ design = "design.json"
 # core_clk and host_clk come from one source with rising edges aligned
 related_clocks = [["core_clk", "host_clk"]]
 
+# The layout that is signed off is the ECO's (variant eco). The ECO reads sign-off's parasitics of
+# the routed layout before it (variant base).
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/pimc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pimc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pimc/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/pimc/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/pimc/$variant/6_final.gds"
 
 # The specification budgets only the data ports in func. Scan and test ports, clocks, resets and the
 # shift mode take the board's driver and load and a 2 ns budget, which the SDC meets or exceeds.
