@@ -956,6 +956,18 @@ def branch3_spill(case, begin):
     return 5
 
 
+def pass_burst(case, begin, rounds, late, early):
+    """Receive samples late in their items' windows in one round and at the ready edge in the
+    next, so the passes of two rounds meet. Returns the rounds it takes."""
+    case.traffic(begin, rounds, offsets=lambda r, s: 4)
+    for r in range(rounds + 1):
+        case.run_to(begin + ROUND * r)
+        case.rx_delay = (late, late) if r % 2 == 0 else (early, early)
+    case.run_to(begin + ROUND * (rounds + 1))
+    case.rx_delay = (0, 6)
+    return rounds + 1
+
+
 def config(lanes):
     case = Case("config", lanes)
     configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {0, 2, 7})
@@ -1008,6 +1020,16 @@ def config(lanes):
 
     if lanes == 3:
         rounds += branch3_spill(case, start + ROUND * rounds)
+
+    # Every branch pairs with branch 3 from a gap in the first round on, so up to four items get
+    # ready at one edge, and the receive samples alternate between the end of their windows and
+    # the ready edge, round by round, so the passes of two rounds meet. The probe build saw the
+    # deepest pass queue of all runs here (9 of 16).
+    burst = start + ROUND * rounds
+    effects = case.traffic(burst, 2, gaps=[(0, 3)])
+    case.wr(effects[0] - EFFECT, pm.PARTNER, partner_word([3] * 8), strict=True)
+    case.comment(burst, "every branch pairs with branch 3, receive samples late and early in turn")
+    rounds += 2 + pass_burst(case, burst + 2 * ROUND, 12, late=47, early=0)
     end = start + ROUND * (rounds + 3)
     case.counters(end)
     for addr in (pm.PARTNER, pm.SHIFT, pm.STATUS):
