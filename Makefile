@@ -92,3 +92,14 @@ views:
 check-views:
 	$(PYTHON) scripts/check_views.py --db $(VIEWS_DB) --spef-dir $(VIEWS_SPEF) --spef-db $(VIEWS_SPEF_DB) \
 		--models $(VIEWS_MODELS) --out build/viewcheck
+
+# Formal miters of surviving mutants against the RTL (tb/formal), each with the variant that must fail
+FORMAL_OUT ?= build/formal
+
+.PHONY: formal
+
+formal:
+	mkdir -p $(FORMAL_OUT)
+	for proof in mutant3 mutant94; do \
+	  sby -f -j 2 --prefix $(FORMAL_OUT)/$$proof tb/formal/$$proof.sby || exit 1; \
+	done
