@@ -148,7 +148,8 @@ while {[llength $queue]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sram_clock_* [$inst getName]]
+        || [string match skew_trim_* [$inst getName]]} continue
     set output [$inst findITerm X]
     if {[$output getNet] eq "NULL"} continue
     lappend queue [$output getNet]
