@@ -88,9 +88,9 @@ proc leaf_arrivals {clock_name} {
 set trim_count 0
 set trim_step 0.09
 for {set pass 0} {$pass < 2} {incr pass} {
-  set leaves [leaf_arrivals core_clk]
+  set trim_leaves [leaf_arrivals core_clk]
   set all {}
-  dict for {net entries} $leaves {
+  dict for {net entries} $trim_leaves {
     lappend all {*}[lmap entry $entries {lindex $entry 1}]
   }
   set all [lsort -real $all]
@@ -98,9 +98,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set target [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   }
   puts [format "Skew trim, pass %d: core_clk registers %.3f to %.3f ns, target %.3f ns" $pass [lindex $all 0] [lindex $all end] $target]
-  foreach net [dict keys $leaves] {
-    set pins [lmap entry [dict get $leaves $net] {lindex $entry 0}]
-    set values [lmap entry [dict get $leaves $net] {lindex $entry 1}]
+  foreach net [dict keys $trim_leaves] {
+    set pins [lmap entry [dict get $trim_leaves $net] {lindex $entry 0}]
+    set values [lmap entry [dict get $trim_leaves $net] {lindex $entry 1}]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     if {$mean > $target - 0.08} continue
     set stages [expr {int(($target - $mean) / $trim_step + 0.3)}]
