@@ -31,7 +31,9 @@ if {![file readable $base_db]} {
 }
 read_db $base_db
 read_sdc $::env(ECO_BASE)/6_final.sdc
+# Nets that the repair changes get placement estimates, the others keep their extracted parasitics
 source $platform/setRC.tcl
+estimate_parasitics -placement
 foreach {corner cell_corner sram_corner} $corners {
   set spef $::env(ECO_SPEF)/$cell_corner.spef
   if {![file readable $spef]} {
@@ -68,7 +70,7 @@ global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.02 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 0.05 -max_iterations 600 -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin 0.05 -verbose
 set after [summary "after repair, new wires estimated"]
@@ -115,6 +117,10 @@ dict for {name net} $nets {
 }
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Rerouted nets can break antenna rules again, and each round after detailed routing costs a route
+repair_antennas -iterations 3
+check_placement -verbose
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -29,7 +29,7 @@ CTS_HOOKS = flow/cts_pre.tcl flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/global_route_post.tcl
 FINAL_HOOKS =
 
-.PHONY: FORCE sdc synth floorplan place cts grt route final eco eco-run ci-place check-place check-floorplan image flow-clean
+.PHONY: FORCE sdc synth floorplan place cts grt route final eco eco-run eco-round ci-place check-place check-floorplan image flow-clean
 
 FORCE:
 
@@ -96,13 +96,10 @@ route: cts $(RESULTS)/.route_hooks
 final: route $(RESULTS)/.final_hooks
 	$(ORFS) finish
 
-# ECO on the routed layout: repair against sign-off's parasitics of the base layout, route the
-# changes, then the final report and GDS again as the variant eco. It reruns when the base layout
-# or the ECO script changes.
+# ECO on the routed layout in two rounds: each repairs against sign-off's parasitics of the layout
+# before it, routes the changes, and writes the final report and GDS again, first as the variant
+# eco_1, then as eco. It reruns when the base layout or the ECO script changes.
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pimc/eco
-ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pimc/eco
-ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pimc/eco
-BASE_SIGNOFF = $(PROJECT_ROOT)/build/signoff/base
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 
@@ -112,15 +109,22 @@ eco: final
 	if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then $(MAKE) -f $(FLOW_MK) eco-run; fi
 
 eco-run:
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/pimc.toml --only parasitics -D variant=base \
-		-j $(SIGNOFF_JOBS) --out $(BASE_SIGNOFF) > $(ECO_LOGS)/base_parasitics.log 2>&1
-	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do test -s $(BASE_SIGNOFF)/parasitics/$$corner.spef; done
-	cd $(PROJECT_ROOT) && ECO_BASE=$(RESULTS) ECO_OUT=$(ECO_RESULTS) ECO_SPEF=$(BASE_SIGNOFF)/parasitics \
-		ECO_REPORTS=$(ECO_REPORTS) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" NUM_CORES=$(NUM_CORES) \
-		openroad -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=base ECO_TO=eco_1
+	$(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=eco_1 ECO_TO=eco
+
+eco-round:
+	mkdir -p $(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_TO) $(WORK_HOME)/reports/ihp-sg13g2/pimc/$(ECO_TO) \
+		$(WORK_HOME)/logs/ihp-sg13g2/pimc/$(ECO_TO)
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/pimc.toml --only parasitics -D variant=$(ECO_FROM) \
+		-j $(SIGNOFF_JOBS) --out build/signoff/$(ECO_FROM) > $(WORK_HOME)/logs/ihp-sg13g2/pimc/$(ECO_TO)/parasitics.log 2>&1
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		test -s $(PROJECT_ROOT)/build/signoff/$(ECO_FROM)/parasitics/$$corner.spef; done
+	cd $(PROJECT_ROOT) && ECO_BASE=$(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_FROM) \
+		ECO_OUT=$(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_TO) ECO_SPEF=build/signoff/$(ECO_FROM)/parasitics \
+		ECO_REPORTS=$(WORK_HOME)/reports/ihp-sg13g2/pimc/$(ECO_TO) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+		NUM_CORES=$(NUM_CORES) openroad -no_splash -exit flow/eco.tcl 2>&1 | tee $(WORK_HOME)/logs/ihp-sg13g2/pimc/$(ECO_TO)/6_0_eco.log
+	cp $(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_FROM)/6_final.sdc $(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_TO)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 
 # CI: through placement, then the database checks
 ci-place: place
