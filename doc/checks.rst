@@ -49,11 +49,14 @@ a bad input and failed, as listed in the last column.
        clear straight from the reset port (``--async-bit``)
    * - ``stall-group``
      - ``scripts/stall_group.sh``, ``scripts/stall_group.tcl``
-     - Worst setup and hold slack of the ``stall`` path group in functional
-       mode, each corner in a session of its own, with sign-off's extracted
-       parasitics. Both must be positive at both corners.
+     - The ``stall`` path group holds exactly the stall register and its
+       five copies, by name. Worst setup and hold slack of the group in
+       functional mode, each corner in a session of its own, with sign-off's
+       extracted parasitics, must be positive at both corners. Each
+       register's endpoints and worst setup slack are listed.
      - an uncertainty larger than the slack, a database without the stall
-       registers, a missing database and a time-out
+       registers, the first routed layout (one merged stall register), a
+       missing database and a time-out
    * - ``em-check``
      - ``scripts/check_em.py``
      - Every grid segment and via current of sign-off's IR run against the

@@ -116,6 +116,19 @@ foreach side {max min} check {setup hold} {
   }
 }
 
+# each register's own endpoints and worst setup slack
+set register_file [open $reports/stall_registers.txt a]
+foreach register $registers {
+  set path_ends [find_timing_paths -from $register -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $path_ends]} {
+    stop "[get_full_name $register] starts no path at the $corner corner"
+  }
+  puts $register_file [format "%s endpoints %d worst setup %.3f ns" [get_full_name $register] [llength $path_ends] \
+    [sta::time_sta_ui [[lindex $path_ends 0] slack]]]
+}
+close $register_file
+
 puts "stall parasitics: $parasitics"
 puts [format "stall %s setup %.3f hold %.3f endpoints %d" $corner $slack(setup) $slack(hold) [dict size $endpoints]]
 if {$slack(setup) <= 0 || $slack(hold) <= 0} {
