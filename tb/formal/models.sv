@@ -18,7 +18,7 @@ module sg13g2_slgcp_1 (
 endmodule
 
 // A read loads read_value, which the proof script joins across the two copies of a miter and
-// leaves free in every step. The contents therefore never need modelling: the proofs assert that
+// leaves free in every step. The contents therefore need no model, because the proofs assert that
 // both copies write alike and read the same address whenever they read together.
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
     input         A_CLK,
