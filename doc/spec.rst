@@ -373,6 +373,36 @@ neighbour map has no such window, and up to a third of the passes were
 lost to a full pass queue. A read waits while its word is still in the
 write buffer.
 
+The pass queue's depth rests on a derivation that leaves no margin and on
+the bench's runs. At LANES 3, five of an item's six lane cycles use both
+history banks, and its second cross cycle reads one bank. A round of eight
+items therefore leaves 16 cycles with both banks free and 8 with one bank
+free, and the write buffer takes 8 of them on bank bit 1 of n. With every
+branch at the same sample index, the reads left on one bank per round are:
+
+========= =================== ================== ============ ============
+n mod 4   Write buffer bank   Bank freed in the  Reads left,  Reads left,
+                              second cross cycle bank 0       bank 1
+========= =================== ================== ============ ============
+0         0                   0                  16           16
+1         0                   1                  8            24
+2         1                   1                  16           16
+3         1                   0                  24           8
+========= =================== ================== ============ ============
+
+A branch's six self passes in a row read one bank, and branches in step
+read the same one, so in the worst round the correlator gets 8 reads for up
+to 8 passes, while any four rounds in a row give 64 reads for 32 passes.
+An estimate reaches the receive side at least 11 cycles after its ready
+edge and a sample pairs at most 55 cycles after it, so up to 16 passes can
+arrive within 68 cycles. The schedule alone gives no bound below 16. The
+deepest queue in any bench run is 9 of 16, in the last segment of
+``config``, which pairs every branch with branch 3 and alternates late and
+early receive samples so that the passes of two rounds meet (probe build of
+the bench at LANES 3, reading the queue count). Every run reads
+``PASS_DROPPED`` and ``PASS_COUNT``, so a dropped pass fails it. The model
+never drops a pass.
+
 Snapshot
 ~~~~~~~~
 
@@ -545,23 +575,50 @@ supply pins, and TopMetal1 straps, which are the block's supply pins.
 Clocking plan
 -------------
 
-One tree per clock, rooted near the clock pins on the south edge. The tree
-builder balances the gated and ungated branches of core_clk with chains of
-delay buffers, which puts the core registers about 4.4 ns after the pin at
-the slow corner. The SRAM clock pins are taken off that tree before it is
-built and hang on a branch of their own (a tap buffer, a driver beside the
-middle of the column and one buffer per macro), tapped where the tree
-reaches them 0.8 ns before the core registers' mean arrival. That covers the
+Each clock has one tree, rooted at its pin on the south edge. The target is
+a core_clk insertion delay of at most 2.5 ns at the slow corner, with the
+registers within 0.3 ns of one another, so that no path loses more than a
+few tenths of a nanosecond to the 5% derates on its unshared clock path.
+
+The target follows from the die and the kit's clock buffer. The farthest
+register lies about 2,600 um of wire from the clock pin (from the pin to the
+middle of the die, then half its perimeter). With a repeater every 400 um,
+a path holds about seven repeaters and five branching and leaf stages of
+``sg13g2_buf_16``, at 0.09 to 0.13 ns each at the slow corner, or about
+1.3 ns. A clock gate (``sg13g2_slgcp_1``, 0.3 to 0.55 ns) and a gated
+subtree of at most 64 registers (two buffer levels, about 0.25 ns) bring a
+gated register to about 2.1 ns. A repeater every 100 um, the tree builder's
+usual spacing, adds about 0.6 ns.
+
+The tree is built from the data flow:
+
+- Synthesis gives every shared enable its own clock gate. A gate that would
+  sit behind an RTL gate takes the root clock and the AND of both enables
+  instead (``flow/flatten_gates.py``), so that no register is behind two
+  gates.
+- Before the tree, a gate whose registers spread over more than 64
+  registers or 300 um is cloned, each clone taking the registers of one
+  region, and each gate is placed at the centroid of its registers
+  (``flow/cts_pre.tcl``).
+- The tree builder places repeaters every 400 um and balances the gated
+  and ungated branches with delay buffers.
+- After the tree, each leaf net whose registers arrive more than 0.08 ns
+  before the mean gets tree buffers in front of them (``flow/cts.tcl``).
+
+The SRAM clock pins are taken off the tree before it is built and hang on a
+branch of their own (a tap buffer, a driver beside the middle of the column
+and one buffer per macro). The branch is tapped where the tree reaches it
+about 0.8 ns before the core registers' mean arrival, which covers the
 macros' input hold of 0.8 to 1.0 ns at the slow corner and widens the read
-path by the same amount. host_clk would reach its registers about 3.2 ns
-before core_clk reaches its own, and the paths between the two clocks are
-timed, so a chain of the tree's buffers at the host_clk pin brings the host
-registers to the core registers' mean arrival. The port registers on the
-west and north edges are balanced near the mean arrival, since the port
-budgets count from it. The stall drives clock-gate enables, which are
-clocked earlier than their flops, so the stall is reported as its own path
-group. Synthesis merges the stall copies of the RTL into one register, and
-the flow's buffer tree takes their place.
+path by the same amount. host_clk has its own, smaller tree, and a short
+chain of tree buffers at its pin brings the host registers to the core
+registers' mean arrival, since the paths between the two clocks are timed.
+The port budgets count from the mean arrival.
+
+The stall register and its five copies are kept through synthesis, and
+each copy is placed beside the enables and clock gates that it drives. The
+stall still reaches every enable one cycle after its register, and the six
+registers form the path group ``stall``.
 
 RTL freeze
 ----------
