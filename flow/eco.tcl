@@ -31,9 +31,9 @@ if {![file readable $base_db]} {
 }
 read_db $base_db
 read_sdc $::env(ECO_BASE)/6_final.sdc
-# Nets that the repair changes get placement estimates, the others keep their extracted parasitics
+# Nets that the repair changes have no extracted parasitics, and the resizer takes wire-load models
+# for them (EST-0027). Estimating all nets first stopped it (EST-0104).
 source $platform/setRC.tcl
-estimate_parasitics -placement
 foreach {corner cell_corner sram_corner} $corners {
   set spef $::env(ECO_SPEF)/$cell_corner.spef
   if {![file readable $spef]} {
@@ -68,6 +68,81 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Useful skew
+# Most setup misses end at registers whose own outputs have slack to spare, behind logic that
+# repair cannot shorten. Each such register's clock, or the clock of a gate whose enable is late,
+# is delayed by tree buffers in front of its clock pin, by what it misses plus 0.05 ns, at most by
+# the slack of the paths from its registers less 0.05 ns, and at most 0.25 ns where a register
+# drives a port, whose skew sign-off bounds.
+proc gated_registers {gate} {
+  set registers {}
+  set queue [list [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set kind [get_property $cell ref_name]
+      if {[string match sg13g2_*df* $kind]} {
+        lappend registers $cell
+      } elseif {[string match sg13g2_buf_* $kind]} {
+        lappend queue [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $registers
+}
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set misses {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1] {
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {$slack < 0} {
+    lappend misses [list [get_full_name [$path_end pin]] $slack]
+  }
+}
+set skew_count 0
+set skewed 0
+foreach miss $misses {
+  lassign $miss pin_name slack
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set register [get_cells -of_objects $pin]
+  set kind [get_property $register ref_name]
+  if {[string match sg13g2_*df* $kind]} {
+    set outputs [get_pins -of_objects $register -filter "direction == output"]
+  } elseif {[string match *lgcp* $kind] && [get_property $pin lib_pin_name] eq "GATE"} {
+    # a late enable: the gate's clock and so all its registers move, and their outputs bound it
+    set outputs [get_pins -of_objects [gated_registers $register] -filter "direction == output"]
+  } else {
+    continue
+  }
+  set later [find_timing_paths -through $outputs -path_delay max -group_path_count 50 -endpoint_path_count 1]
+  if {![llength $later]} continue
+  set room [expr {[sta::time_sta_ui [[lindex $later 0] slack]] - 0.05}]
+  set delay [expr {min(0.05 - $slack, $room)}]
+  foreach path_end $later {
+    if {[get_ports -quiet [get_full_name [$path_end pin]]] ne ""} {
+      set delay [expr {min($delay, 0.25)}]
+    }
+  }
+  set stages [expr {int($delay / 0.09 + 0.5)}]
+  if {$stages < 1} continue
+  set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+  set location [[sta::sta_to_db_inst $register] getLocation]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr skew_count
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $clock_pin \
+      -location [list [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
+        [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name "useful_skew_$skew_count" -net_name "useful_skew_${skew_count}_net"
+    [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+  }
+  incr skewed
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "eco: [llength $misses] setup misses, $skewed registers clocked later by $skew_count tree buffers"
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 -max_iterations 600 -verbose
@@ -95,26 +170,64 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a new, resized or moved cell are routed again
-set nets [dict create]
+# Wires of every net on a new, resized or moved cell are routed again, and so are the nets of the
+# cells beside them: with their old wires in place, the router found no access to some of their
+# pins (DRT-1231) on nets that the repair had not touched.
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  lappend moved $inst
+}
+
+proc nets_near {block moved margin} {
+  set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {int($margin * [$block getDbUnitsPerMicron])}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+  }
+  set nets [dict create]
+  foreach inst $moved {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} continue
+        foreach other [dict get $bins "$bx,$by"] {
+          set near [$other getBBox]
+          if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+
+set nets [nets_near $block $moved 2]
+destroy_wires $nets
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
@@ -122,7 +235,12 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 repair_antennas -iterations 3
 check_placement -verbose
 
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+if {[catch {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1} message]} {
+  set nets [nets_near $block $moved 10]
+  puts "eco: detailed routing stopped ($message), routing again with [dict size $nets] nets within 10 um of the changed cells"
+  destroy_wires $nets
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
@@ -138,7 +256,7 @@ check_placement -verbose
 set report [open $reports/eco_summary.txt w]
 puts $report $before
 puts $report $after
-puts $report "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+puts $report "eco: [llength $changed] new or resized cells, [llength $moved] cells new or moved, [dict size $nets] nets routed again"
 close $report
 
 write_db $::env(ECO_OUT)/6_1_fill.odb
