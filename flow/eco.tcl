@@ -170,9 +170,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net on a new, resized or moved cell are routed again, and so are the nets of the
-# cells beside them: with their old wires in place, the router found no access to some of their
-# pins (DRT-1231) on nets that the repair had not touched.
+# Wires of every net on a new, resized or moved cell, or on a cell that touches one, are routed
+# again. Should the router find no access to a pin (DRT-1231), the wires of every net within 10 um
+# go as well and it routes once more. Antenna diodes placed before detailed routing left pins
+# without access, so antennas are repaired after it.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -226,14 +227,11 @@ proc destroy_wires {nets} {
   }
 }
 
-set nets [nets_near $block $moved 2]
+set nets [nets_near $block $moved 0]
 destroy_wires $nets
 puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Rerouted nets can break antenna rules again, and each round after detailed routing costs a route
-repair_antennas -iterations 3
-check_placement -verbose
 
 if {[catch {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1} message]} {
   set nets [nets_near $block $moved 10]
