@@ -68,6 +68,39 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock nets over the kit's fanout limit of 8, which also binds clocks: the tree builder gave the
+# host tree's root 16 loads. Every load of such a net moves behind one of a few new buffers, so all
+# of them keep the same delay.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]] -filter "direction == input"]
+  if {[llength $loads] <= 8} continue
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set placed_loads {}
+  foreach load $loads {
+    lappend placed_loads [list $load {*}[[[sta::sta_to_db_pin $load] getInst] getLocation]]
+  }
+  set placed_loads [lsort -integer -index 1 $placed_loads]
+  for {set first 0} {$first < [llength $placed_loads]} {incr first $size} {
+    set group [lrange $placed_loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach entry $group {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    incr split
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap entry $group {lindex $entry 0}] \
+      -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]] \
+      -buffer_name "clock_fanout_$split" -net_name "clock_fanout_${split}_net"
+    [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
+  }
+}
+puts "eco: $split buffers split clock nets over a fanout of 8"
+
 # Useful skew
 # Most setup misses end at registers whose own outputs have slack to spare, behind logic that
 # repair cannot shorten. Each such register's clock, or the clock of a gate whose enable is late,
