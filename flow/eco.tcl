@@ -58,6 +58,18 @@ proc summary {label} {
 }
 set before [summary before]
 
+# A layout that already meets every figure here is handed on unchanged
+if {[regexp {setup (-?[0-9.]+) ns .*hold (-?[0-9.]+) ns, slew ([0-9]+), capacitance ([0-9]+)} $before -> setup hold slews caps]
+    && $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+  set report [open $reports/eco_summary.txt w]
+  puts $report $before
+  puts $report "eco: nothing to repair, the layout is handed on unchanged"
+  close $report
+  write_db $::env(ECO_OUT)/6_1_fill.odb
+  file copy -force $::env(ECO_BASE)/6_final.sdc $::env(ECO_OUT)/6_1_fill.sdc
+  exit 0
+}
+
 # Cells before the repair, to find what it changed
 set block [ord::get_db_block]
 set placed [dict create]
