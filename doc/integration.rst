@@ -8,9 +8,12 @@ provide and what it can rely on. Port timing and registers are in
 ``interface.rst``.
 
 Figures marked (route_first) come from the saved route_first layout, built
-at e07ac0c, and its sign-off parasitics. They will be replaced by the next
-layout's. Clock arrivals were read with OpenSTA on the slow and fast SPEF
-of that layout in functional mode, with the flow's SDC and its 5% derate.
+at e07ac0c, and its sign-off parasitics. That layout still had the earlier
+clock structure, with its registers about 4 ns after the pins, so its clock
+figures do not match the trees described under Clocks. They will be replaced
+by the final layout's. Clock arrivals and the paths between the clocks were
+read with OpenSTA on the layout's slow and fast SPEF in functional mode, with
+the block's constraints and their 5% derates.
 
 Pins
 ----
@@ -80,41 +83,68 @@ Clocks
 
 ``core_clk`` (122.88 MHz) and ``host_clk`` (61.44 MHz) must come from one
 source, with every rising edge of ``host_clk`` at the pin aligned with a
-rising edge of ``core_clk``. The block uses rising edges only. The paths
-between the two clocks are timed, with no synchronizer on them, and the
-constraints model both clocks as ideal at the pins with no skew between
-them. Any skew that the chip leaves between the two pins therefore comes
-out of those paths. Their worst slacks are 0.160 ns of hold from
-``host_clk`` to ``core_clk`` and 0.177 ns of hold from ``core_clk`` to
-``host_clk``, both at the fast corner, and 0.275 ns of setup from
-``host_clk`` to ``core_clk`` at the slow corner (route_first). So
-``host_clk`` may reach its pin at most 0.160 ns before ``core_clk`` and at
-most 0.177 ns after it (route_first).
+rising edge of ``core_clk``. The block uses rising edges only.
 
-The block's trees put the registers a few nanoseconds after the pins. The
-SRAM clock pins hang on a branch of their own about 0.8 ns ahead of the
-registers, and ``host_clk`` is delayed at its pin to reach its registers
-together with ``core_clk``.
+Each clock has one tree, rooted at its pin on the south edge. The
+``core_clk`` tree reaches the core registers about 1.9 to 2.2 ns after the
+pin at the slow corner. The SRAM clock pins hang on a branch of their own,
+tapped where the tree runs about 0.8 ns ahead of the registers, which covers
+the macros' input hold. ``host_clk`` has a smaller tree behind a short chain
+of tree buffers at its pin, which brings the host registers to the core
+registers' mean arrival.
+
+The port budgets count from the mean arrival of each clock at its registers,
+so the chip balances its own launch and capture flops against that arrival.
+The arrivals below lie midway between the early and the late arrival, as the
+budgets take them, so the derates cancel.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the pin
+   * - Arrival after the pin (route_first)
      - ``core_clk``
      - ``host_clk``
-   * - port registers (budget reference), slow
-     - 4.07 ns (route_first)
-     - 4.15 ns (route_first)
-   * - port registers (budget reference), fast
-     - 1.81 ns (route_first)
-     - 1.86 ns (route_first)
-   * - all clock pins, slow
-     - 3.09 to 4.63 ns, SRAMs earliest (route_first)
-     - 3.70 to 4.18 ns (route_first)
-   * - all clock pins, fast
-     - 1.33 to 2.07 ns (route_first)
-     - 1.67 to 1.88 ns (route_first)
+   * - registers, mean (budget reference), slow
+     - 3.89 ns
+     - 3.94 ns
+   * - registers, mean (budget reference), fast
+     - 1.72 ns
+     - 1.77 ns
+   * - registers, slow
+     - 3.26 to 4.41 ns
+     - 3.90 to 3.98 ns
+   * - registers, fast
+     - 1.45 to 1.97 ns
+     - 1.76 to 1.79 ns
+   * - SRAM clock pins, slow
+     - 3.25 to 3.32 ns
+     - none
+   * - SRAM clock pins, fast
+     - 1.40 to 1.46 ns
+     - none
+
+The ``host_clk`` pin drives a chain of 31 buffers before its tree branches,
+which the clock leaves 3.07 ns after the pin at the slow corner
+(route_first).
+
+The paths between the two clocks are timed, with no synchronizer on them,
+and the constraints model both clocks as ideal at the pins with no skew
+between them. Any skew that the chip leaves between the two pins therefore
+comes out of those paths. A ``host_clk`` edge that comes early takes from
+the hold of host-to-core paths and the setup of core-to-host paths, and a
+late one takes from the other two.
+
+======================== =============================== ==============================
+Paths                    Worst setup slack, slow         Worst hold slack, fast
+                         (route_first)                   (route_first)
+======================== =============================== ==============================
+host_clk to core_clk     0.275 ns                        0.160 ns
+core_clk to host_clk     2.465 ns                        0.177 ns
+======================== =============================== ==============================
+
+So ``host_clk`` may reach its pin at most 0.160 ns before ``core_clk`` and
+at most 0.177 ns after it (route_first).
 
 Resets
 ------
@@ -158,16 +188,16 @@ clock gate (``sg13g2_slgcp_1``) is open through its ``SCE`` pin, and both
 clocks run at 40 ns (25 MHz) with their rising edges aligned.
 
 ===== =============== ================ ========== =====================
-Chain Input           Output           Clock      Length
+Chain Input           Output           Clock      Length (route_first)
 ===== =============== ================ ========== =====================
-0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,124 (route_first)
-1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,123 (route_first)
-2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,124 (route_first)
-3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,123 (route_first)
-4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,124 (route_first)
-5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,123 (route_first)
-6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,123 (route_first)
-7     ``scan_in[7]``  ``scan_out[7]``  host_clk   130 (route_first)
+0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,124
+1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,123
+2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,124
+3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,123
+4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,124
+5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,123
+6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,123
+7     ``scan_in[7]``  ``scan_out[7]``  host_clk   130
 ===== =============== ================ ========== =====================
 
 Only the shift mode is constrained and signed off. Capture with
@@ -246,51 +276,109 @@ edge has no pins.
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/views``. The LEF abstract and
-both Liberty models are also committed under ``views/``. The typical corner
-has no view of its own.
+``make views`` writes the views of the final database
+(``build/flow/results/ihp-sg13g2/pimc/eco/6_final.odb``, or ``VIEWS_DB``)
+into ``build/views``. The SPEF comes from the sign-off run on the same
+layout, and the target stops if sign-off extracted another database. The LEF
+abstract and both Liberty models are also committed under ``views/``, and
+sign-off holds them to the ones that ``make views`` has just written. The
+typical corner has no view of its own.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 15 35
+======================================= ===================== ======= ==================================================
+File                                    Corner                Mode    Use
+======================================= ===================== ======= ==================================================
+``pimc.gds``                            none                  none    chip assembly, DRC and LVS (the GDS as streamed)
+``pimc.lef``                            none                  none    chip floorplan, placement and routing
+``pimc_slow.lib``                       slow, 1.08 V, 125 C   func    chip setup timing
+``pimc_fast.lib``                       fast, 1.32 V, -40 C   func    chip hold timing
+``pimc.v``                              every corner          both    chip netlist, flat timing, gate-level simulation
+``pimc_pg.v``                           none                  none    chip LVS and supply connection checks
+``pimc_slow.spef``, ``pimc_fast.spef``  its own               both    flat timing of the chip with ``pimc.v``
+``pimc_func.sdc``, ``pimc_shift.sdc``   every corner          its own the block's constraints for ``pimc.v`` with its SPEF
+======================================= ===================== ======= ==================================================
 
-   * - View
-     - Corner
-     - Mode
-     - Use
-   * - GDS
-     - none
-     - none
-     - chip assembly, DRC and LVS
-   * - LEF abstract
-     - none
-     - none
-     - chip floorplan, placement and routing
-   * - Liberty, slow (1.08 V, 125 C)
-     - slow
-     - func
-     - chip setup timing
-   * - Liberty, fast (1.32 V, -40 C)
-     - fast
-     - func
-     - chip hold timing
-   * - Verilog without supply pins
-     - every corner
-     - both
-     - chip netlist, timing and gate-level simulation
-   * - Verilog with supply pins
-     - none
-     - none
-     - chip LVS and supply connection checks
-   * - SPEF, slow and fast
-     - its own
-     - both
-     - flat timing of the chip with the block's netlist
-   * - SDC, one per mode
-     - every corner
-     - func or shift
-     - the block's own constraints, standalone, for timing the netlist with
-       its SPEF and for checking the chip's budgets against the block's
+The LEF abstract gives the signal pins on Metal2 and Metal3 and the supply
+pins ``VDD`` and ``VSS`` on their TopMetal1 straps, with obstructions from
+Metal1 to TopMetal1. Each SDC is written by OpenSTA from the mode's
+constraints on the routed database and reads alone in OpenSTA on ``pimc.v``
+with both SPEF files. Its port delays name the clock pin of the budget's
+reference register, so it needs ``pimc.v``. A chip that times the block
+through its Liberty model uses the model's clock latency instead.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The models are written by OpenSTA's ``write_timing_model`` in functional
+mode, one corner at a time. Every data port has a setup and a hold arc to its
+clock, every output a clock-to-output table over its load, and each clock
+pin gives the latency of its tree.
+
+=========== ======================= =======================
+Clock pin   Slow, ns (min to max)   Fast, ns (min to max)
+            (route_first)           (route_first)
+=========== ======================= =======================
+core_clk    3.087 to 4.448          1.350 to 1.985
+host_clk    3.876 to 4.218          1.749 to 1.883
+=========== ======================= =======================
+
+Note the following about the models.
+
+- ``test_mode`` and ``scan_en`` have no arcs, since functional mode holds
+  them at 0. Scan shift is timed with ``pimc_shift.sdc`` on the netlist.
+- ``s_axi_wstrb``, ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` have no arcs,
+  because the strobes are not read and the two response bits are constant.
+- ``core_rst_n`` and ``host_rst_n`` carry only a setup arc to their clock.
+  The block bounds reset assertion with ``set_max_delay 8.138
+  -ignore_clock_latency``, which a cell's arc cannot hold, so the chip must
+  give the two resets that bound itself.
+- The models carry no on-chip variation, because ``write_timing_model``
+  leaves the derates out. A chip's derates scale the clock-to-output arcs
+  but not the setup and hold values, so with the block's 5% derates the
+  model is optimistic at the inputs (below). The chip must keep that margin
+  in its input budgets.
+
+Model check
+~~~~~~~~~~~
+
+``make check-views`` times the block as one cell in a wrapper netlist, with
+the committed models, and compares every port with the flat timing of the
+final layout at each corner: the worst setup and hold slack of every port
+and the clock-to-output range of every output, first with the derates set to
+1 and then with the block's own. Without derates, every figure must lie
+within 50 ps of the flat one and within 20 ps of the median difference of
+its corner, clock, direction and kind. The second bound catches a single
+wrong arc that the lumped clock pin (below) would hide under the first.
+
+The difference is model minus flat, so a positive slack difference means
+that the model is optimistic. The check passed, with every figure within
+2 ps of its median at the slow corner and within 10 ps at the fast one
+(route_first).
+
+======= ========= ====================== ===================== ==================
+Corner  Derates   Figure                 Largest difference    Port
+                                         (route_first)
+======= ========= ====================== ===================== ==================
+slow    none      setup slack            -0.044 ns             ``rxc_i[1]``
+slow    none      hold slack             +0.044 ns             ``rxc_i[13]``
+slow    none      clock to output        +0.044 ns             ``rxc_branch[1]``
+fast    none      setup slack            +0.032 ns             ``scan_in[4]``
+fast    none      hold slack             -0.031 ns             ``rx_branch[2]``
+fast    none      clock to output        +0.032 ns             ``rxc_branch[1]``
+slow    5%        setup slack            +0.443 ns             ``s_axi_awaddr[10]``
+slow    5%        hold slack             +0.264 ns             ``s_axi_awaddr[0]``
+slow    5%        clock to output        +0.046 ns             ``rxc_i[0]``
+fast    5%        setup slack            +0.175 ns             ``s_axi_awaddr[10]``
+fast    5%        hold slack             +0.113 ns             ``s_axi_wdata[2]``
+fast    5%        clock to output        +0.033 ns             ``rxc_branch[0]``
+======= ========= ====================== ===================== ==================
+
+Without derates, nearly all of the difference comes from the clock pins.
+The board's driver sees the model's clock pin as one lumped capacitance
+(171 fF on ``core_clk`` at the slow corner), where the flat run sees the
+wire's resistance as well. The clock therefore reaches the model about
+43 ps later at the slow corner and 31 ps later at the fast one
+(route_first), which delays the outputs and relaxes setup at the inputs by
+that much.
 
 Status and known weaknesses
 ---------------------------
