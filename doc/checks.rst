@@ -63,6 +63,23 @@ a bad input and failed, as listed in the last column.
        technology LEF's DC current density (mA per um of width, mA per cut).
      - the one-strap case in ``tests/cases/em``, and missing, empty or
        unreadable files
+   * - ``check-views``
+     - ``scripts/check_views.py``
+     - Times the block as one cell in a wrapper with the committed Liberty
+       models and compares every port's setup and hold slack and every
+       output's clock-to-output range with flat timing of the final layout
+       at the slow and fast corners. Every figure must lie within 50 ps of
+       the flat one, and within 20 ps of the median difference of its
+       corner, clock and kind. The run with the block's 5% derates is
+       reported, not bounded.
+     - a model whose ``tx_valid`` setup arc is 0.1 ns or 30 ps larger
+       (``tests/cases/views/changed_arc.py``)
+   * - ``formal``
+     - ``tb/formal/``
+     - The miters of mutants 3, 4 and 94 (``doc/verification.rst``),
+       proved at every depth by ``abc pdr``, each with a task that drops one
+       rule and must fail.
+     - the task without its rule, in each of the three
    * - feed points
      - ``scripts/power_sources.py``
      - Writes ``signoff/pimc.power.toml``, the IR run's sources at every
