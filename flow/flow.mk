@@ -96,9 +96,9 @@ route: cts $(RESULTS)/.route_hooks
 final: route $(RESULTS)/.final_hooks
 	$(ORFS) finish
 
-# ECO on the routed layout in two rounds: each repairs against sign-off's parasitics of the layout
-# before it, routes the changes, and writes the final report and GDS again, first as the variant
-# eco_1, then as eco. It reruns when the base layout or the ECO script changes.
+# ECO on the routed layout: it repairs against sign-off's parasitics of the routed layout, routes
+# the changes, and writes the final report and GDS again as the variant eco. It reruns when the
+# base layout or the ECO script changes.
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/pimc/eco
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -109,8 +109,7 @@ eco: final
 	if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then $(MAKE) -f $(FLOW_MK) eco-run; fi
 
 eco-run:
-	$(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=base ECO_TO=eco_1
-	$(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=eco_1 ECO_TO=eco
+	$(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=base ECO_TO=eco
 
 eco-round:
 	mkdir -p $(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_TO) $(WORK_HOME)/reports/ihp-sg13g2/pimc/$(ECO_TO) \
