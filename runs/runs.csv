@@ -12,3 +12,7 @@ rtl-cts-balanced,RTL 888b51f at d6d7721,4_cts,-0.81 (func),-162.8 (func),,0.03,,
 rtl-route-channels-90,RTL 888b51f at 112b58c,5_1_grt stopped (overflow),,,,,3085 tiles,,,,route_channels.rst
 rtl-route-channels-150,RTL 888b51f at c8d4f78,5_1_grt GRT-0116,,,,,13 tracks,,,,route_channels.rst
 route-first,RTL 888b51f at e07ac0c,6_final (sign-off),-1.838 (func slow),-201.7 (func slow),1.799 (func fast),-0.108 (fast),0,0 (router),1933947,61,route_first.rst
+layout-a,RTL 888b51f at f71e4dd,4_cts (flow view),-0.39 (func),,,0.05,,,,,cts_regions.rst
+layout-a,RTL 888b51f at f71e4dd,5_1_grt,-0.79 (func),-92.1 (func),,0.04,0,,,,cts_regions.rst
+layout-a,RTL 888b51f at f71e4dd,6_final (sign-off timing),-1.505 (func slow),-39.6 (func slow),,-0.114 (slow),0,0 (router),,,cts_regions.rst
+layout-a-eco,RTL 888b51f at f71e4dd,ECO view (new wires estimated),+0.053 (func),0.0,,0.050,,,,,cts_regions.rst
