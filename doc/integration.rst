@@ -7,20 +7,20 @@ clock trees and scan chains. This page lists what the chip around it has to
 provide and what it can rely on. Port timing and registers are in
 ``interface.rst``.
 
-Figures marked (route_first) come from the saved route_first layout, built
-at e07ac0c, and its sign-off parasitics. That layout still had the earlier
-clock structure, with its registers about 4 ns after the pins, so its clock
-figures do not match the trees described under Clocks. They will be replaced
-by the final layout's. Clock arrivals and the paths between the clocks were
-read with OpenSTA on the layout's slow and fast SPEF in functional mode, with
-the block's constraints and their 5% derates.
+Figures marked (final, 8c9d71c) come from the final layout, built at
+8c9d71c, with its sign-off parasitics and report. Clock arrivals and the
+paths between the clocks were read with OpenSTA on the layout's slow and fast
+SPEF in functional mode, with the block's constraints and their 5% derates.
+The model check under Hand-off views has not been run on the final layout,
+and its figures, marked (route_first), come from the earlier route_first
+layout built at e07ac0c.
 
 Pins
 ----
 
 Every signal pin is a 0.2 x 1.0 um shape on the die edge, on the tracks of
 its layer. The sides and the order are set by ``flow/pins.tcl`` and frozen
-with the outline, so the positions below, read from the route_first
+with the outline, so the positions below, read from the final
 database, hold for later layouts as well. The east edge has no pins, because
 the SRAM column fills the east of the core.
 
@@ -86,12 +86,16 @@ source, with every rising edge of ``host_clk`` at the pin aligned with a
 rising edge of ``core_clk``. The block uses rising edges only.
 
 Each clock has one tree, rooted at its pin on the south edge. The
-``core_clk`` tree reaches the core registers about 1.9 to 2.2 ns after the
-pin at the slow corner. The SRAM clock pins hang on a branch of their own,
-tapped where the tree runs about 0.8 ns ahead of the registers, which covers
-the macros' input hold. ``host_clk`` has a smaller tree behind a short chain
-of tree buffers at its pin, which brings the host registers to the core
-registers' mean arrival.
+``core_clk`` tree reaches the core registers 1.59 to 2.02 ns after the pin
+at the slow corner (final, 8c9d71c). The SRAM clock pins hang on a branch
+of their own, tapped from the tree ahead of the registers to meet the
+macros' input hold, and are reached 0.57 ns before the core registers' mean
+at the slow corner (final, 8c9d71c). ``host_clk`` has a smaller tree behind
+a short chain of tree buffers at its pin, which is meant to bring the host
+registers to the core registers' mean arrival. In the final layout the chain
+holds 12 buffers, which the clock leaves 1.22 ns after the pin, and the host
+registers' mean lies 0.17 ns after the core registers' mean at the slow
+corner (final, 8c9d71c).
 
 The port budgets count from the mean arrival of each clock at its registers,
 so the chip balances its own launch and capture flops against that arrival.
@@ -102,31 +106,27 @@ budgets take them, so the derates cancel.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the pin (route_first)
+   * - Arrival after the pin (final, 8c9d71c)
      - ``core_clk``
      - ``host_clk``
    * - registers, mean (budget reference), slow
-     - 3.89 ns
-     - 3.94 ns
+     - 1.81 ns
+     - 1.98 ns
    * - registers, mean (budget reference), fast
-     - 1.72 ns
-     - 1.77 ns
+     - 0.78 ns
+     - 0.89 ns
    * - registers, slow
-     - 3.26 to 4.41 ns
-     - 3.90 to 3.98 ns
+     - 1.59 to 2.02 ns
+     - 1.91 to 2.06 ns
    * - registers, fast
-     - 1.45 to 1.97 ns
-     - 1.76 to 1.79 ns
+     - 0.71 to 0.87 ns
+     - 0.86 to 0.92 ns
    * - SRAM clock pins, slow
-     - 3.25 to 3.32 ns
+     - 1.21 to 1.26 ns
      - none
    * - SRAM clock pins, fast
-     - 1.40 to 1.46 ns
+     - 0.47 to 0.51 ns
      - none
-
-The ``host_clk`` pin drives a chain of 31 buffers before its tree branches,
-which the clock leaves 3.07 ns after the pin at the slow corner
-(route_first).
 
 The paths between the two clocks are timed, with no synchronizer on them,
 and the constraints model both clocks as ideal at the pins with no skew
@@ -137,14 +137,18 @@ late one takes from the other two.
 
 ======================== =============================== ==============================
 Paths                    Worst setup slack, slow         Worst hold slack, fast
-                         (route_first)                   (route_first)
+                         (final, 8c9d71c)                (final, 8c9d71c)
 ======================== =============================== ==============================
-host_clk to core_clk     0.275 ns                        0.160 ns
-core_clk to host_clk     2.465 ns                        0.177 ns
+host_clk to core_clk     -0.173 ns                       0.198 ns
+core_clk to host_clk     1.614 ns                        0.184 ns
 ======================== =============================== ==============================
 
-So ``host_clk`` may reach its pin at most 0.160 ns before ``core_clk`` and
-at most 0.177 ns after it (route_first).
+With the pins aligned, the host-to-core paths already miss setup at the slow
+corner (final, 8c9d71c), because the host registers are reached after the
+core registers' mean rather than at it. The chip must therefore bring
+``host_clk`` to its pin no later than ``core_clk``, and at most 0.198 ns
+before it (final, 8c9d71c). The misses stay until the chain is shortened
+(see Status).
 
 Resets
 ------
@@ -183,20 +187,20 @@ Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The flow replaces
 the flops with scan flops and stitches the chains by location after global
 placement, one clock per chain, and records the lengths in
 ``scan_chains.txt``. Together the chains hold every flop of the netlist,
-7,994 (route_first). In shift, ``test_mode`` and ``scan_en`` are 1, every
+7,999 (final, 8c9d71c). In shift, ``test_mode`` and ``scan_en`` are 1, every
 clock gate (``sg13g2_slgcp_1``) is open through its ``SCE`` pin, and both
 clocks run at 40 ns (25 MHz) with their rising edges aligned.
 
 ===== =============== ================ ========== =====================
-Chain Input           Output           Clock      Length (route_first)
+Chain Input           Output           Clock      Length (final, 8c9d71c)
 ===== =============== ================ ========== =====================
-0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,124
-1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,123
+0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,125
+1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,124
 2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,124
-3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,123
+3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,124
 4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,124
-5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,123
-6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,123
+5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,124
+6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,124
 7     ``scan_in[7]``  ``scan_out[7]``  host_clk   130
 ===== =============== ================ ========== =====================
 
@@ -218,12 +222,12 @@ chip, and the grid assumes the chip's straps there as follows.
 
 The static IR-drop analysis feeds the grid at exactly those crossings. The
 block's budget is 2% of the supply per rail, from the crossings down to the
-cell rails, and it uses 0.07% (0.90 mV) on ``VDD`` and 0.09% (1.03 mV) on
-``VSS`` (route_first). The chip's own drop down to TopMetal2 adds to these.
+cell rails, and it uses 0.09% (1.03 mV) on ``VDD`` and 0.08% (0.93 mV) on
+``VSS`` (final, 8c9d71c). The chip's own drop down to TopMetal2 adds to these.
 The figures hold for ``VDD`` lowest. With ``VSS`` lowest every feed point
 moves 50 um along its strap, and the analysis has to be repeated. The power
-at the typical corner is 54.7 mW on the bench workload, glitches left out
-(route_first).
+at the typical corner is 58.2 mW on the bench workload, glitches left out,
+of which 36.1 mW is in the clock network (final, 8c9d71c).
 
 SRAM test pins
 --------------
@@ -315,10 +319,10 @@ pin gives the latency of its tree.
 
 =========== ======================= =======================
 Clock pin   Slow, ns (min to max)   Fast, ns (min to max)
-            (route_first)           (route_first)
+            (final, 8c9d71c)        (final, 8c9d71c)
 =========== ======================= =======================
-core_clk    3.087 to 4.448          1.350 to 1.985
-host_clk    3.876 to 4.218          1.749 to 1.883
+core_clk    1.005 to 1.883          0.411 to 0.850
+host_clk    1.883 to 2.096          0.845 to 0.933
 =========== ======================= =======================
 
 Note the following about the models.
@@ -350,7 +354,8 @@ its corner, clock, direction and kind. The second bound catches a single
 wrong arc that the lumped clock pin (below) would hide under the first.
 
 The difference is model minus flat, so a positive slack difference means
-that the model is optimistic. The check passed, with every figure within
+that the model is optimistic. On the route_first layout and its models the
+check passed, with every figure within
 2 ps of its median at the slow corner and within 10 ps at the fast one
 (route_first).
 
@@ -374,8 +379,8 @@ fast    5%        clock to output        +0.033 ns             ``rxc_branch[0]``
 
 Without derates, nearly all of the difference comes from the clock pins.
 The board's driver sees the model's clock pin as one lumped capacitance
-(171 fF on ``core_clk`` at the slow corner), where the flat run sees the
-wire's resistance as well. The clock therefore reaches the model about
+(171 fF on ``core_clk`` at the slow corner, route_first), where the flat
+run sees the wire's resistance as well. The clock therefore reaches the model about
 43 ps later at the slow corner and 31 ps later at the fast one
 (route_first), which delays the outputs and relaxes setup at the inputs by
 that much.
@@ -383,27 +388,42 @@ that much.
 Status and known weaknesses
 ---------------------------
 
-The block is not signed off. The route_first layout ended SIGNOFF OPEN on
-setup in functional mode at the slow corner, hold on a few scan data pins,
-slew and capacitance on the stall's fan-out, one port register 0.599 ns from
-the mean clock arrival (limit 0.5 ns) and one clock pin at 155.7 ps of slew
-(limit 150 ps) (route_first). The remaining weaknesses below are found by
-reasoning or by the mutants and are not fixed.
+The block is not signed off. Sign-off of the final layout ended SIGNOFF
+FAIL (final, 8c9d71c) on the following.
+
+- Setup in functional mode at the slow corner misses at 199 of 17,091
+  endpoints, by up to 1.368 ns (``close_request[6]`` to
+  ``u_sched.set_items[68]``). The host-to-core paths of Clocks are among
+  them.
+- At the slow corner, 10 pins are over the slew limit (worst 4.04 ns
+  against 2.51 ns) and three over their capacitance limit, among them the
+  stall copy ``u_sched.stall_hist_copy`` (348.2 fF against 300 fF) and the
+  SRAM output ``A_DOUT[5]`` of ``u_hist.hist_bank0`` (68.7 fF against
+  64 fF).
+- The LEF abstract and Liberty models committed under ``views/`` are still
+  those of route_first and differ from the ones that ``make views`` wrote
+  for the final layout.
+- The pending list still carries rows for hold, port skew and clock slew,
+  which now pass, and the recorded figures are route_first's.
+
+Hold passes at every corner (worst 0.039 ns at the fast corner), every port
+register lies within 0.186 ns of its clock's mean arrival (limit 0.5 ns),
+and the worst clock slew is 79.2 ps (limit 150 ps) (final, 8c9d71c). The
+remaining weaknesses below are found by reasoning or by the mutants and are
+not fixed.
 
 - A receive sample that matches a new item while its branch's holding entry
   still waits for an older estimate goes to a shared spill entry, and leaves
   uncorrected unless its estimate arrives in that same cycle. Two branches
   overrunning at once lose the second sample. The arrival rule never leads
   there.
-- Seven mutants survive, each argued unobservable within the arrival rule,
-  none proved.
+- Three mutants survive (final, 8c9d71c). Mutants 3 and 94 are proved
+  unobservable, 94 only within the arrival rule, and mutant 4 is proved on
+  its receive side and argued on its transmit side (``verification.rst``).
 - The correlator's pass queue of 16 rests on the bench's runs (peak 12), not
   on a bound, and the model does not model dropped passes.
 - A core-domain access that arrives in the few cycles before the host side
   sees a core reset can end with OKAY or SLVERR.
-- Synthesis merges the stall copies into one register, so the flow's buffers
-  carry the stall across the die. The ``stall`` path group also takes in the
-  ``u_host.stall_count`` counter.
 - The gate-level runs use one fixed delay per cell output from the slow
   corner, with no wire delay and no timing check.
 - The scan shift check traces the chain order from the netlist, and the
