@@ -11,9 +11,6 @@ Figures marked (final, 8c9d71c) come from the final layout, built at
 8c9d71c, with its sign-off parasitics and report. Clock arrivals and the
 paths between the clocks were read with OpenSTA on the layout's slow and fast
 SPEF in functional mode, with the block's constraints and their 5% derates.
-The model check under Hand-off views has not been run on the final layout,
-and its figures, marked (route_first), come from the earlier route_first
-layout built at e07ac0c.
 
 Pins
 ----
@@ -354,42 +351,41 @@ its corner, clock, direction and kind. The second bound catches a single
 wrong arc that the lumped clock pin (below) would hide under the first.
 
 The difference is model minus flat, so a positive slack difference means
-that the model is optimistic. On the route_first layout and its models the
-check passed, with every figure within
-2 ps of its median at the slow corner and within 10 ps at the fast one
-(route_first).
+that the model is optimistic. On the final layout and its models the check
+passed, with every figure within 9 ps of its median at both corners
+(final, 8c9d71c).
 
 ======= ========= ====================== ===================== ==================
 Corner  Derates   Figure                 Largest difference    Port
-                                         (route_first)
+                                         (final, 8c9d71c)
 ======= ========= ====================== ===================== ==================
-slow    none      setup slack            -0.044 ns             ``rxc_i[1]``
-slow    none      hold slack             +0.044 ns             ``rxc_i[13]``
-slow    none      clock to output        +0.044 ns             ``rxc_branch[1]``
-fast    none      setup slack            +0.032 ns             ``scan_in[4]``
-fast    none      hold slack             -0.031 ns             ``rx_branch[2]``
-fast    none      clock to output        +0.032 ns             ``rxc_branch[1]``
-slow    5%        setup slack            +0.443 ns             ``s_axi_awaddr[10]``
-slow    5%        hold slack             +0.264 ns             ``s_axi_awaddr[0]``
-slow    5%        clock to output        +0.046 ns             ``rxc_i[0]``
-fast    5%        setup slack            +0.175 ns             ``s_axi_awaddr[10]``
-fast    5%        hold slack             +0.113 ns             ``s_axi_wdata[2]``
-fast    5%        clock to output        +0.033 ns             ``rxc_branch[0]``
+slow    none      setup slack            +0.035 ns             ``scan_in[1]``
+slow    none      hold slack             +0.035 ns             ``scan_out[4]``
+slow    none      clock to output        +0.035 ns             ``scan_out[0]``
+fast    none      setup slack            +0.025 ns             ``rx_branch[2]``
+fast    none      hold slack             -0.025 ns             ``rx_i[8]``
+fast    none      clock to output        +0.025 ns             ``rxc_branch[0]``
+slow    5%        setup slack            +0.362 ns             ``s_axi_awaddr[10]``
+slow    5%        hold slack             +0.170 ns             ``s_axi_awaddr[0]``
+slow    5%        clock to output        +0.037 ns             ``scan_out[1]``
+fast    5%        setup slack            +0.140 ns             ``s_axi_awaddr[6]``
+fast    5%        hold slack             +0.069 ns             ``s_axi_awaddr[0]``
+fast    5%        clock to output        +0.026 ns             ``rxc_i[14]``
 ======= ========= ====================== ===================== ==================
 
 Without derates, nearly all of the difference comes from the clock pins.
 The board's driver sees the model's clock pin as one lumped capacitance
-(171 fF on ``core_clk`` at the slow corner, route_first), where the flat
-run sees the wire's resistance as well. The clock therefore reaches the model about
-43 ps later at the slow corner and 31 ps later at the fast one
-(route_first), which delays the outputs and relaxes setup at the inputs by
-that much.
+(153 fF on ``core_clk`` at the slow corner, final, 8c9d71c), where the flat
+run sees the wire's resistance as well. The clock therefore reaches the
+model about 32 ps later at the slow corner and 24 ps later at the fast one
+(the medians of the core_clk figures, final, 8c9d71c), which delays the
+outputs and relaxes setup at the inputs by that much.
 
 Status and known weaknesses
 ---------------------------
 
-The block is not signed off. Sign-off of the final layout ended SIGNOFF
-FAIL (final, 8c9d71c) on the following.
+The block is not signed off. The recorded sign-off run of the final layout
+ended SIGNOFF OPEN (final, 8c9d71c) on the following.
 
 - Setup in functional mode at the slow corner misses at 199 of 17,091
   endpoints, by up to 1.368 ns (``close_request[6]`` to
@@ -400,11 +396,6 @@ FAIL (final, 8c9d71c) on the following.
   stall copy ``u_sched.stall_hist_copy`` (348.2 fF against 300 fF) and the
   SRAM output ``A_DOUT[5]`` of ``u_hist.hist_bank0`` (68.7 fF against
   64 fF).
-- The LEF abstract and Liberty models committed under ``views/`` are still
-  those of route_first and differ from the ones that ``make views`` wrote
-  for the final layout.
-- The pending list still carries rows for hold, port skew and clock slew,
-  which now pass, and the recorded figures are route_first's.
 
 Hold passes at every corner (worst 0.039 ns at the fast corner), every port
 register lies within 0.186 ns of its clock's mean arrival (limit 0.5 ns),

@@ -16,3 +16,5 @@ layout-a,RTL 888b51f at f71e4dd,4_cts (flow view),-0.39 (func),,,0.05,,,,,cts_re
 layout-a,RTL 888b51f at f71e4dd,5_1_grt,-0.79 (func),-92.1 (func),,0.04,0,,,,cts_regions.rst
 layout-a,RTL 888b51f at f71e4dd,6_final (sign-off timing),-1.505 (func slow),-39.6 (func slow),,-0.114 (slow),0,0 (router),,,cts_regions.rst
 layout-a-eco,RTL 888b51f at f71e4dd,ECO view (new wires estimated),+0.053 (func),0.0,,0.050,,,,,cts_regions.rst
+final,RTL 888b51f at 8c9d71c,eco 6_final (sign-off),-1.368 (func slow),-145.6 (func slow),2.067 (func fast),0.039 (fast),0,0 (router),1263999,61,closure.rst
+final-base,RTL 888b51f at 8c9d71c,base 6_final before the ECO (ECO view of sign-off parasitics),-1.018 (func slow),-59.9 (func slow),,-0.139,0,0 (router),,,closure.rst

@@ -12,96 +12,121 @@ macros. The design is flat, so its flat timing is the top's own timing.
 ![layout](runs/pimc_layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), the review findings in
-[doc/design_review.rst](doc/design_review.rst), the integration notes in
-[doc/integration.rst](doc/integration.rst) and the project's own checks in
-[doc/checks.rst](doc/checks.rst). Runs are recorded in [runs/](runs/).
+are in [doc/interface.rst](doc/interface.rst), the bench, mutants and proofs
+in [doc/verification.rst](doc/verification.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst), the integration notes and
+hand-off views in [doc/integration.rst](doc/integration.rst) and the
+project's own checks in [doc/checks.rst](doc/checks.rst). Runs are recorded
+in [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. The first full pass reached a routed GDS
-with no router violation, and a whole `signoff run signoff/pimc.toml` on it
-(both modes, slow, typical and fast corners, extracted parasitics) ended
-**SIGNOFF OPEN**: 26 checks pass, and `slack`, `clocks` and `electrical`
-fail on the items listed in [signoff/pending](signoff/pending) with their
-figures. The misses are setup in functional mode at the slow corner, a few
-hold paths into scan data pins, slew and capacitance on the stall's fan-out,
-one port register's skew and one clock pin's slew. Of the project's own
-checks, the stall path group misses setup at the slow corner, and the
-others pass. RTL freeze is declared at 888b51f, the RTL's last change, with
-the outline of doc/spec.rst (die 2,133.60 x 1,530.90 um, 3.266 mm2).
+The design is **not signed off**. `make signoff` on a clean clone (flow
+inputs of 8c9d71c, views and pending rows of 4bcdcf1) built the layout,
+its ECO and the hand-off views, and the whole `signoff run
+signoff/pimc.toml` on it (both modes, slow, typical and fast corners,
+extracted parasitics) leaves setup in functional mode at the slow corner
+and a few slew and capacitance pins open, each listed in
+[signoff/pending](signoff/pending) with its figure. Every other check
+passes, hold at every corner, clock slew and port skew among them. The
+setup misses are logic depth in the work queue's release path into the
+scheduler, the lane multipliers and the receive pairing. Three attempts
+(the clock tree rebuilt from the data flow, a skew trim, an ECO against the
+extracted parasitics) took the first layout's -1.838 ns to -1.018 ns before
+the ECO, and the ECO then left -1.368 ns, since its resizer saw no wires on
+the nets it made (`runs/closure.rst`). The cure left is a pipeline register
+in the release path, which changes the schedule.
 
-The layout was built at e07ac0c (flow hooks) and judged by the sign-off run
-at 6a1a7ca, recorded in `runs/route_first.rst` and `runs/signoff.csv`. That
-run checks the kit's main DRC rules (`[decks] extra_rules = false`, as at a
-release of a block this size). A run on the same GDS with the extra rules
-as well found no marker in any deck, latch-up included, in 100 minutes of
-DRC. Its other results equal the recorded run's, except `structure`, which
-failed there on the AXI response bits and write strobes that are now listed
-under `[[allow]]`.
+RTL freeze stands at 888b51f, with the outline of doc/spec.rst (die
+2,133.60 x 1,530.90 um, 3.266 mm2). The clock structure, the ECO stage and
+the views changed the flow only.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| throughput | 15.36 Msps | 15.36 Msps | bench `workload` | 888b51f |
-| latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (neighbour, reverse and pairwise maps) | bench `workload`, `latency` | 888b51f |
-| bit-exact against the model, random stalls and host writes | every run | 12 of 12 runs pass, on the RTL and on the synthesized and final netlists | `make test`, sign-off `gatesim` | e07ac0c |
-| mutants | 85% of 30, 70% of 20 in control | pass | `make test` (CI) | e07ac0c |
-| coverage | 90% of lines and branches | pass (99.6% of lines, 98.5% of branches at d6d2427) | `make test` (CI) | e07ac0c |
-| cells | about 30,000 (estimate) | 56,851 logic cells, 7,994 flops at synthesis, LANES 3 | `runs/place_rtl.rst` | 888b51f |
-| outline | 1.4:1 at 53% | die 2,133.60 x 1,530.90 um, core 2,111.52 x 1,508.22 um | flow | e07ac0c |
-| setup, func, slow | met | -1.838 ns, 419 endpoints, TNS -201.7 ns | sign-off `slack` | e07ac0c |
-| setup, func, typical and fast; shift, every corner | met | met | sign-off `slack` | e07ac0c |
-| hold, func and shift | met | -0.095 ns slow, -0.069 ns typical, -0.108 ns fast, all on scan data pins | sign-off `slack` | e07ac0c |
-| hold at the SRAM inputs (DR-7) | met at slow and fast | +0.093 ns slow, +0.003 ns fast | sign-off `slack` | e07ac0c |
-| stall path group | positive setup and hold, slow and fast | setup -0.945 ns slow, +4.779 ns fast; hold +0.521 ns slow, +0.175 ns fast | `make stall-group` | e07ac0c |
-| slew, capacitance | Liberty and SDC limits | 128 pins over the slew limit and 6 over capacitance at the slow corner, all on the stall's fan-out | sign-off `electrical` | e07ac0c |
-| clock slew, port skew | 150 ps, 500 ps | 155.7 ps on one pin, 0.599 ns on one port register | sign-off `clocks` | e07ac0c |
-| routing, antennas, LVS, equivalence, crossings | clean | clean | sign-off | e07ac0c |
-| DRC | clean | 0 markers, main and extra rules (the extra ones in the earlier run on the same GDS) | sign-off `drc` | e07ac0c |
-| static IR drop | 2% per rail | VDD 0.07% (0.90 mV), VSS 0.09% (1.03 mV), fed at the 630 assumed TopMetal2 crossings of each net | sign-off `ir` | e07ac0c |
-| electromigration | the LEF's DC limits | worst 0.17 of the limit (Metal1) | `make em-check` | e07ac0c |
-| power | reported | 54.7 mW at the typical corner on the bench workload (clock 32.7 mW, macros 1.2 mW, leakage 0.02 mW), glitches left out | sign-off `power` | e07ac0c |
-| scan shift, eight chains | every chain shifts | pass | `make scan-shift` | e07ac0c |
-| four-state after reset | no unknown control output | pass | `make gate-sim` | e07ac0c |
-| host reset across the core edge (DR-6) | old or new value | pass, 108 steps | `make gate-sim` | e07ac0c |
+| throughput | 15.36 Msps | 15.36 Msps | bench `workload` | 8c9d71c |
+| latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (neighbour, reverse and pairwise maps) | bench `workload`, `latency` | 8c9d71c |
+| bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL and on the synthesized and final netlists; `stalls_a` and `stalls_b`: 368 samples, 19 and 17 stalled cycles, 74 coefficient writes, 22 correlation reads, 2 snapshots each (doc/verification.rst) | sign-off `bench`, `gatesim` | 8c9d71c |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; mutants 3 and 94 proved unobservable, 4 in part | sign-off `mutants`, `make formal` | 8c9d71c |
+| coverage | 90% of lines and branches | pass | sign-off `coverage` | 8c9d71c |
+| cells | planned 57,000 (ceiling 1.5 times) | 116,470 cells in the synthesized netlist, buffers and ties included | sign-off `size` | 8c9d71c |
+| outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` | 8c9d71c |
+| setup, func, slow | met | **-1.368 ns**, 199 of 17,091 endpoints, TNS -145.6 ns (-1.018 ns before the ECO) | sign-off `slack` | 8c9d71c |
+| setup, func typical and fast; shift, every corner | met | +1.786 and +2.067 ns; shift +2.463, +4.793, +6.103 ns | sign-off `slack` | 8c9d71c |
+| hold, func and shift, every corner | met | +0.144 ns slow, +0.101 ns typical, +0.039 ns fast | sign-off `slack` | 8c9d71c |
+| hold at the SRAM inputs (DR-7) | met at slow and fast | +0.144 ns slow (the worst hold path of the corner is an SRAM data input); the fast corner's worst of all paths is +0.039 ns | sign-off `slack` | 8c9d71c |
+| stall path group | positive setup and hold, slow and fast | setup +0.156 ns slow, +5.171 ns fast; hold +0.447 ns slow, +0.159 ns fast; 677 endpoints; the group holds exactly the stall register and its five copies | `make stall-group` | 8c9d71c |
+| slew, capacitance, fanout | Liberty and SDC limits | **10 slew pins** (worst 4.04 ns against 2.51 ns) and **3 capacitance pins** (348.2 fF against 300 fF) at slow, 1 at typical; fanout met | sign-off `electrical` | 8c9d71c |
+| clock slew, port skew | 150 ps, 500 ps | 79.2 ps; 0.186 ns core_clk, 0.084 ns host_clk (slow) | sign-off `clocks` | 8c9d71c |
+| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | about 1.9 ns (port registers' mean 1.81 ns) | sign-off `clocks`, `runs/cts_regions.rst` | 8c9d71c |
+| routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off | 8c9d71c |
+| DRC | clean | 0 markers, main rules | sign-off `drc` | 8c9d71c |
+| static IR drop | 2% per rail | VDD 0.086% (1.03 mV), VSS 0.077% (0.93 mV), fed at the 630 assumed TopMetal2 crossings of each net | sign-off `ir` | 8c9d71c |
+| electromigration | the LEF's DC limits | 0 of 812,814 segments and vias over the limit | `make em-check` | 8c9d71c |
+| power | reported | 58.2 mW at the typical corner on the bench workload (clock 36.1 mW, macros 1.2 mW, leakage 0.02 mW), glitches left out | sign-off `power` | 8c9d71c |
+| scan shift, eight chains | every chain shifts | pass, chains of 1,123 to 1,124 flops on core_clk and 130 on host_clk | `make scan-shift` | 8c9d71c |
+| four-state after reset, host reset across the core edge (DR-6) | no unknown control output; old or new value | pass (four-state and the 108-step DR-6 sweep) | `make gate-sim` | 8c9d71c |
+| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | models within 35 ps at slow and 25 ps at fast without derates (optimistic at the inputs by up to 0.362 ns of setup with the 5% derates); the committed LEF and Liberty equal the rebuilt ones | sign-off `rebuilt`, `make check-views` | 8c9d71c |
 | core clock | 8.138 ns | 8.138 ns in every run | | |
 
-The planned 30,000 cells was an estimate. The first full-size synthesis gave
-about twice that, and the outline follows the synthesized area. The
-limits' `cells = 60000` is read by `signoff` as the planned size, with 1.5
-times that as the ceiling, while its comment calls it a ceiling of twice the
-plan. The design is flat, so its flat timing is the top's own timing.
+Run of record: `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` in a clean clone,
+begun at 9092641 and resumed after each fix to the clock-tree and ECO
+scripts, with stages whose inputs were unchanged kept by their content
+stamps. Stage times on 8 cores: synthesis 1.5 min, floorplan 0.4 min,
+placement 8 min, clock tree 6 min, global route with repair 10.6 min,
+detailed route with three antenna rounds 55 min (shared with other runs),
+final report 4 min, ECO 40 min, views 7 min, sign-off 15 min. The sign-off run in `make signoff`
+ended SIGNOFF FAIL only because the committed views, the pending rows and
+the run record were still those of the first layout. With the views and
+pending rows of 4bcdcf1, `signoff run signoff/pimc.toml --record` on the
+same build ended **SIGNOFF OPEN**: 28 checks pass, `rebuilt` and `clocks`
+among them, and `slack` and `electrical` are open on their pending rows. Its
+figures are in `runs/signoff.csv`, and the table above takes them.
 
-Known weaknesses, found by reasoning or by the mutants and not fixed:
+## Release 1.0
+
+Release 1.0 is tagged `v1.0` on the commit that carries this note. It is
+the ECO'd layout of the flow at 8c9d71c, with its views under `views/`, and
+it is **not signed off**: setup in functional mode at the slow corner misses
+by up to 1.368 ns at 199 endpoints, and 10 slew and 3 capacitance pins are
+over their limits, as `signoff/pending` lists. `signoff run
+signoff/pimc.toml --release` on the same build RELEASE_LINE Everything else,
+function, hold, clocks, DRC, LVS, IR drop and the hand-off views, passes. An
+integrator can take the views for floorplanning and for timing at the
+typical and fast corners, and must not close the chip's timing at the slow
+corner on this release.
+
+Known weaknesses, found by reasoning, by the mutants or by probe runs, and
+not fixed:
 
 - A receive sample that matches a new item while its branch's holding entry
   still waits for an older estimate goes to a shared spill entry, and leaves
-  uncorrected unless its estimate arrives in that same cycle. Two branches
-  overrunning at once lose the second sample. The arrival rule never leads
-  there.
-- Seven of the drawn mutants survive (two lost resets, two work-queue write
-  compares, a self-queued flag, a history-read landing flag and a spill
-  step), within the bars. Each is argued unobservable within the arrival
-  rule, none is proved.
-- The correlator's pass queue of 16 rests on the bench's runs (peak 12), not
-  on a bound, and the model does not model dropped passes.
+  uncorrected unless its estimate arrives in that same cycle. A stream of
+  unmatched receive samples of other branches can lead there within the
+  arrival rule: in a probe run a branch-3 sample 10 cycles after its ready
+  edge left without its estimate and its pass was lost. The bench's
+  ``config`` run reaches the one cycle in which the spill still works.
+- Three drawn mutants survive. Mutants 3 and 94 are proved unobservable,
+  94 only within the arrival rule. Mutant 4 is proved on the receive side
+  and argued on the transmit side (doc/verification.rst).
+- The correlator's pass queue of 16 has no margin in the worst round of the
+  schedule. The deepest queue in any run is 9 (doc/spec.rst, Correlator).
 - A core-domain access that arrives in the few cycles before the host side
   sees a core reset can end with OKAY or SLVERR.
-- Synthesis merges the RTL's stall copies into one register
-  (`u_sched.stall_coef_copy`), so the flow's buffers carry the stall across
-  the die. The `stall` path group also takes in the `u_host.stall_count`
-  counter, whose name matches its pattern.
 - The gate-level runs use one fixed delay per cell output, from the
   slow-corner SDF, with no wire delay and no timing check, because Icarus
-  could not annotate the SDF that OpenSTA writes. The DR-6 run's fine sweep
-  (+-0.5 ns) alone did not catch a planted asynchronous clear, which the
-  coarse sweep did.
+  could not annotate the SDF that OpenSTA writes.
 - The scan shift check traces the chain order from the netlist and the
   flow records only the chain lengths, so a reordering inside a chain that
   stays consistent passes.
 - The IR feed points assume the chip's TopMetal2 straps and their order
   (VDD lowest). The EM check leaves the cell-pin joins to the rails
   unjudged and reads only scalar current-density limits.
+- The Liberty models carry no on-chip variation. With the block's 5%
+  derates they are optimistic at the inputs by up to 0.362 ns of setup
+  and 0.170 ns of hold at the slow corner (``make check-views``), which the
+  chip must keep in its input budgets.
+- The ECO's own view gives the nets it changes wire-load models, so its
+  figures are estimates until sign-off extracts the new wires.
 
 ## Use
 
@@ -112,20 +137,29 @@ The test command is
 It runs the model's unit tests, then `signoff run signoff/pimc.toml --only
 lock,design,bench,mutants,coverage`. `make place` takes the design through
 detailed placement in `build/flow`, `make early` runs sign-off's early checks
-on the placed database, and `make cases` regenerates the bench's stimulus and
-expected files from the model. CI runs `.ci/run`. `make signoff` rebuilds
-everything from a clean checkout to GDS (about 80 minutes on 8 cores), runs
-`signoff run signoff/pimc.toml` and then the project's own checks, and fails
-if any of them fails. It runs outside CI.
+on the placed database, `make cases` regenerates the bench's stimulus and
+expected files from the model, and `make formal` runs the mutant proofs.
+CI runs `.ci/run`.
+
+`make signoff` rebuilds everything that is missing or whose inputs changed:
+the flow to GDS (`build/flow/results/ihp-sg13g2/pimc/base`), the ECO stage
+(variant `eco`, which sign-off reads), the hand-off views (`make views`,
+into `build/views`), then `signoff run signoff/pimc.toml` and the project's
+own checks. It fails if any of them fails, and runs outside CI. Flow stages
+rerun by the content of their inputs, so a fresh checkout reruns nothing
+that is current. The thread count is pinned at 8 (`NUM_CORES`), since a run
+repeats exactly only at a fixed count.
 
 ## Tools
 
 | Tool | Use |
 |---|---|
 | `signoff` | the project's sign-off; only SIGNOFF PASS is signed off |
-| OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang) | synthesis, floorplan, placement |
+| OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang) | synthesis, layout, ECO, views |
 | Verilator | the bench (through `signoff`) |
 | Icarus Verilog | the scan shift and gate-level runs (`scripts/scan_shift.py`, `scripts/gate_sim.py`) |
-| KLayout (Python module) | the layout picture (`scripts/layout_image.py`) |
+| OpenSTA | the hand-off views and their check |
+| SymbiYosys with Yices | the mutant proofs (`make formal`) |
+| OpenROAD's Python and KLayout (Python module) | the layout picture (`scripts/layout_image.py`) |
 | Python 3 with docutils | the reference model, case generator and document check |
 | IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) | cells and SRAM macros |
