@@ -89,7 +89,9 @@ the ECO'd layout of the flow at 8c9d71c, with its views under `views/`, and
 it is **not signed off**: setup in functional mode at the slow corner misses
 by up to 1.368 ns at 199 endpoints, and 10 slew and 3 capacitance pins are
 over their limits, as `signoff/pending` lists. `signoff run
-signoff/pimc.toml --release` on the same build RELEASE_LINE Everything else,
+signoff/pimc.toml --release` on the same build ended SIGNOFF FAIL on
+exactly those two checks, since the release bars allow nothing open, and
+passed the other 29 (`runs/signoff_final.txt`). Everything else,
 function, hold, clocks, DRC, LVS, IR drop and the hand-off views, passes. An
 integrator can take the views for floorplanning and for timing at the
 typical and fast corners, and must not close the chip's timing at the slow
