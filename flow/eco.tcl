@@ -135,6 +135,57 @@ foreach net [$block getNets] {
 }
 puts "eco: $split buffers split clock nets over a fanout of 8"
 
+# Slew and capacitance misses on signal nets
+# Sign-off's extraction gave the history read data nets (a22oi_1 drivers, 360 um in a parallel bus)
+# 127 fF of coupling against 66 fF to ground, and the flow's estimate saw a third of their slew.
+# The SRAM data and address pins (0.595 ns limit) were driven by o21ai_1 and buf_1 cells. Each such
+# net gets a buffer at its driver that takes every load, so the weak cell drives only a stub and the
+# extracted wire keeps its shape.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+set dbu [$block getDbUnitsPerMicron]
+set repair_nets [dict create]
+foreach name [electrical_violators] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    stop "no pin $name in the report of slew and capacitance misses"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set repair_nets [get_full_name $net] $net
+  }
+}
+set electrical 0
+dict for {net_name net} $repair_nets {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]]} {
+    puts "eco: $net_name left as it is (clock or port net)"
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || ![llength $loads]} {
+    stop "net $net_name has [llength $driver] drivers and [llength $loads] loads"
+  }
+  set location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
+  incr electrical
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -buffer_name "eco_drive_$electrical" -net_name "eco_drive_${electrical}_net"
+  puts "eco: $net_name of [get_full_name $driver] now behind eco_drive_$electrical"
+}
+puts "eco: $electrical buffers at drivers of nets over their slew or capacitance limit"
+
 # No repair_design: in this mode it builds each buffer tree from the net's global route, which a net
 # with wires lacks, and it stopped on the first one (RSZ-0074). Run with wire-load models it had put
 # an sg13g2_buf_1 on a long net (fanout34776, 169 fF at 1.07 ns) on the worst path of a layout whose
