@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 4
 CONFIG := signoff/pimc.toml
 PLACED := build/flow/results/ihp-sg13g2/pimc/base/3_place.odb
 
-.PHONY: help test model-test cases bench early signoff signoff-run own-checks scan-shift gate-sim stall-group em-check clean
+.PHONY: help test model-test cases bench early signoff signoff-run own-checks scan-shift gate-sim stall-group em-check clock-figures clean
 
 help:
 	@echo "make test       model unit tests, then lock, design, bench, mutants and coverage through signoff"
@@ -74,6 +74,22 @@ em-check:
 
 stall-group:
 	scripts/stall_group.sh $(FINAL)/6_final.odb $(SIGNOFF_OUT)/parasitics
+
+# Clock figures of doc/integration.rst (arrivals, SRAM clock pins, host_clk chain, paths between
+# the clocks) on the final layout with sign-off's extraction in functional mode, one session per corner
+CLOCK_FIGURES_DB ?= $(FINAL)/6_final.odb
+CLOCK_FIGURES_SPEF ?= $(SIGNOFF_OUT)/parasitics
+clock-figures:
+	mkdir -p build/clocks
+	cat $(addprefix constraints/,pimc_clocks.sdc pimc_func.sdc pimc_ports.sdc pimc_scan.sdc) > build/clocks/func.sdc
+	for corner in slow fast; do \
+	  spef=$$(ls $(CLOCK_FIGURES_SPEF)/$${corner}_*.spef | head -n 1); test -s "$$spef"; \
+	  CLOCK_DB=$(CLOCK_FIGURES_DB) CLOCK_SPEF=$$spef CLOCK_SDC=build/clocks/func.sdc CLOCK_CORNER=$$corner \
+	    CLOCK_OUT=build/clocks/$$corner.txt openroad -threads 4 -no_init -no_splash -exit scripts/clock_groups.tcl \
+	    > build/clocks/$$corner.log 2>&1 || { tail -n 5 build/clocks/$$corner.log; exit 1; }; \
+	  grep -q 'to core_clk, hold' build/clocks/$$corner.txt; \
+	done
+	head -n 12 build/clocks/slow.txt build/clocks/fast.txt
 
 clean:
 	rm -rf build/flow build/signoff

@@ -1,4 +1,5 @@
-# Clock insertion, skew per clock-gate group, and tree and hold-buffer counts at one corner
+# Clock insertion, skew per clock-gate group, tree and hold-buffer counts, the SRAM clock pins and
+# the worst paths between the two clocks at one corner: the figures of doc/integration.rst, Clocks
 # Run from the project root: CLOCK_DB (database), CLOCK_SPEF (optional), CLOCK_SDC, CLOCK_CORNER (slow or fast), CLOCK_OUT
 
 proc stop {message} {
@@ -65,6 +66,31 @@ if {![dict size $arrivals]} {
   stop "no register clock pin has a clock"
 }
 
+# The port budgets take the arrival midway between the early and the late one, where the derates cancel
+proc midway {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+proc range_line {label values} {
+  set values [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [format "%s: %d pins, min %.3f mean %.3f max %.3f ns" $label [llength $values] [lindex $values 0] $mean [lindex $values end]]
+}
+set midways [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "direction == input && name == CLK"] {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} continue
+  dict lappend midways [get_name [lindex $clocks 0]] [midway $pin]
+}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      lappend sram_pins [midway [get_pins [$inst getName]/$pin]]
+    }
+  }
+}
+
 set out [open $::env(CLOCK_OUT) w]
 puts $out "corner $::env(CLOCK_CORNER), parasitics $parasitics"
 dict for {clock values} $arrivals {
@@ -72,6 +98,35 @@ dict for {clock values} $arrivals {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts $out [format "clock %s: %d registers, insertion min %.3f mean %.3f max %.3f ns" $clock [llength $values] \
     [lindex $values 0] $mean [lindex $values end]]
+}
+dict for {clock values} $midways {
+  puts $out [range_line "midway $clock registers" $values]
+}
+if {![llength $sram_pins]} {
+  stop "no SRAM clock pin is connected"
+}
+puts $out [range_line "midway SRAM clock pins" $sram_pins]
+set chain [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match host_clock_delay_* [$inst getName]]} continue
+  $inst getName
+}]]
+if {[llength $chain]} {
+  set last [lindex [lsort -real -index 1 [lmap name $chain {list $name [midway [get_pins $name/X]]}]] end]
+  puts $out [format "host_clk chain: %d buffers, left at %.3f ns (midway, %s)" [llength $chain] [lindex $last 1] [lindex $last 0]]
+} else {
+  puts $out "host_clk chain: 0 buffers"
+}
+# Worst paths between the clocks, setup at this corner and hold at this corner
+foreach {from to} {host_clk core_clk core_clk host_clk} {
+  foreach kind {max min} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $kind -group_path_count 1]
+    if {![llength $paths]} {
+      stop "no $kind path from $from to $to"
+    }
+    set path [lindex $paths 0]
+    puts $out [format "%s to %s, %s: worst slack %.3f ns, %s to %s" $from $to [dict get {max setup min hold} $kind] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
 set gated 0
 set worst_skew 0.0
@@ -94,7 +149,8 @@ dict for {key values} $groups {
 set counts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  foreach {kind pattern} {tree_buffers clkbuf* balance_buffers delaybuf* hold_buffers hold* host_chain host_clock_delay_* clock_gates *} {
+  foreach {kind pattern} {tree_buffers clkbuf* balance_buffers delaybuf* hold_buffers hold* host_chain host_clock_delay_*
+      skew_trim skew_trim_* clock_fanout clock_fanout_* clock_gates *} {
     if {$kind eq "clock_gates"} {
       if {[string match *lgcp* [[$inst getMaster] getName]]} {
         dict incr counts $kind
@@ -104,7 +160,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach kind {clock_gates tree_buffers balance_buffers host_chain hold_buffers} {
+foreach kind {clock_gates tree_buffers balance_buffers host_chain skew_trim clock_fanout hold_buffers} {
   if {![dict exists $counts $kind]} {
     dict set counts $kind 0
   }
