@@ -90,3 +90,42 @@ at slow, so host_clk's registers lie 0.13 ns after the core's. Clock power
 was 40.3 of 62.9 mW at typical, against 36.1 of 58.2 mW for release 1.0.
 DRC, LVS, antennas, equivalence and the gate-level runs pass, with IR drop
 0.074%.
+
+Clock tree trial: smaller trim buffers and the fanout split in the tree stage
+-----------------------------------------------------------------------------
+
+Run D's tree needed 718 trim buffers, all ``sg13g2_buf_16`` (17 fF of input
+capacitance each, 12.2 pF in all), and its clock power at typical was
+40.3 mW against release 1.0's 36.1 mW. Its host_clk root drove 16 loads
+against the kit's 8, which only the ECO repaired, one stage behind the
+tree's balance. A trial of ``flow/cts.tcl`` changed both at the tree
+stage: each trim chain is built of ``sg13g2_buf_4`` (3.7 fF, a step of
+0.12 ns at slow, three passes), and every clock net over 8 loads is split
+over buffers of its driver's size, placed at the centroids of groups of up
+to 8, before the trim and the host_clk balance. The trial ran on the same
+placement as run F (flow inputs of a5283ea, placement at 6 threads, which
+gave the same tree as at 8), in a build folder of its own outside the
+repository. Figures are the flow's, slow corner, placement parasitics; power is
+``report_power`` at typical with the default activity, which makes it an
+estimate.
+
+================================== ========================= =========================
+Figure                             Tree of a5283ea           Trial
+================================== ========================= =========================
+trim buffers                       718 ``sg13g2_buf_16``     572 ``sg13g2_buf_4``
+clock fanout splits                0 (left to the ECO)       2 buffers (host_clk root)
+core_clk registers after the trim  2.380 to 2.810 ns         2.375 to 2.810 ns
+host_clk chain                     15 stages, 0.014 ns late  16 stages, 0.066 ns late
+setup after the tree's repair      +0.202 ns                 +0.202 ns
+hold buffers                       434                       415
+clock power, estimate              48.5 mW                   39.9 mW
+setup after global route's repair  +0.013 ns                 -0.159 ns (``u_fir.base_q[30]``)
+global route overflow              0                         0
+================================== ========================= =========================
+
+The trial saves about a sixth of the clock power in the estimate, but its
+global route ended 0.17 ns worse in setup. On placement parasitics the
+launch clock of the worst clock-gate enable path arrives 0.15 ns later in
+the trial (2.693 against 2.545 ns), so the smaller trim buffers move some
+registers' arrival, which the tree's repair does not see. The cause was
+not traced further, and the trial is not in the flow of release 1.1.
