@@ -127,5 +127,13 @@ The trial saves about a sixth of the clock power in the estimate, but its
 global route ended 0.17 ns worse in setup. On placement parasitics the
 launch clock of the worst clock-gate enable path arrives 0.15 ns later in
 the trial (2.693 against 2.545 ns), so the smaller trim buffers move some
-registers' arrival, which the tree's repair does not see. The cause was
-not traced further, and the trial is not in the flow of release 1.1.
+registers' arrival. Register by register on placement parasitics, 876
+of the 8,120 registers arrive more than 0.05 ns later in the trial and 470
+more than 0.05 ns earlier, and the host_clk registers 0.06 to 0.24 ns
+later. The last stage of an ``sg13g2_buf_4`` chain drives the leaf's
+registers and their wire, which takes longer than the 0.12 ns step that
+sizes the chain, so short chains overshoot the target while the step holds
+for the stages between, and the host_clk chain's last stage overshot by
+0.066 ns. A trim that inserts one stage, measures what it moved, and sizes
+the rest of the chain from that would avoid both. The trial is not in the
+flow of release 1.1.
