@@ -141,6 +141,36 @@ puts "eco: $split buffers split clock nets over a fanout of 8"
 # The SRAM data and address pins (0.595 ns limit) were driven by o21ai_1 and buf_1 cells. Each such
 # net gets a buffer at its driver that takes every load, so the weak cell drives only a stub and the
 # extracted wire keeps its shape.
+#
+# Nets within 5% of their slew limit count as misses. On the layout of a5283ea (run F) the ECO's own
+# changes and routes took one net from 2.449 to 2.511 ns at its three pins and an SRAM write enable
+# from 0.589 to 0.596 ns, against limits of 2.507 and 0.595 ns, while its estimate saw no miss. The
+# cells' limit is the library's default_max_transition, which every cell pin carries, and the SRAM
+# input pins' limit is the smallest max_transition of their Liberty files. Capacitance keeps its
+# limits as they are.
+set slew_margin 0.95
+proc liberty_numbers {file pattern} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach {all value} [regexp -all -inline $pattern $text] {
+    lappend values $value
+  }
+  if {![llength $values]} {
+    stop "no $pattern in $file"
+  }
+  return $values
+}
+set cell_slew_limit [lindex [liberty_numbers $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  {default_max_transition\s*:\s*([0-9.]+)}] 0]
+set sram_slew_limit {}
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  lappend sram_slew_limit {*}[liberty_numbers $sram_lib/${macro}_slow_1p08V_125C.lib \
+    {[^_]max_transition\s*:\s*"?([0-9.]+)}]
+}
+set sram_slew_limit [tcl::mathfunc::min {*}$sram_slew_limit]
+
 proc electrical_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -153,9 +183,28 @@ proc electrical_violators {} {
   }
   return [lsort -unique $pins]
 }
+# The design's limit takes the margin for the report and goes back to the library's value after it;
+# a pin's limit is the smaller of the two.
+set_max_transition [expr {$slew_margin * $cell_slew_limit}] [current_design]
+set violators [electrical_violators]
+set_max_transition $cell_slew_limit [current_design]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $slew_margin * $sram_slew_limit} {
+      puts [format "eco: %s at %.3f ns against %.4f ns, less %.0f%%" $name $slew $sram_slew_limit [expr {100 * (1 - $slew_margin)}]]
+      lappend violators $name
+    }
+  }
+}
+puts [format "eco: %d pins over or within %.0f%% of their slew limit (cells %.4f ns, SRAM inputs %.4f ns), or over their capacitance limit" \
+  [llength [lsort -unique $violators]] [expr {100 * (1 - $slew_margin)}] $cell_slew_limit $sram_slew_limit]
 set dbu [$block getDbUnitsPerMicron]
 set repair_nets [dict create]
-foreach name [electrical_violators] {
+foreach name [lsort -unique $violators] {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     stop "no pin $name in the report of slew and capacitance misses"
@@ -189,8 +238,8 @@ puts "eco: $electrical buffers at drivers of nets over their slew or capacitance
 # No repair_design: in this mode it builds each buffer tree from the net's global route, which a net
 # with wires lacks, and it stopped on the first one (RSZ-0074). Run with wire-load models it had put
 # an sg13g2_buf_1 on a long net (fanout34776, 169 fF at 1.07 ns) on the worst path of a layout whose
-# setup at the slow corner went from -1.018 to -1.368 ns. Slew and capacitance misses are left as
-# they came.
+# setup at the slow corner went from -1.018 to -1.368 ns. Slew and capacitance misses are left to
+# the buffers above.
 
 # Setup is repaired by sizing and pin swaps only, which keep every net and nearly all of its wire.
 # A buffer would make a new net that is known only from its global route until sign-off extracts it.
