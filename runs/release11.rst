@@ -137,3 +137,37 @@ for the stages between, and the host_clk chain's last stage overshot by
 0.066 ns. A trim that inserts one stage, measures what it moved, and sizes
 the rest of the chain from that would avoid both. The trial is not in the
 flow of release 1.1.
+
+Run F: the flow of a5283ea from a clean checkout
+------------------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=6`` in a clean clone of a5283ea,
+with an empty build folder. Stage times: synthesis 1.8 min, floorplan
+0.5 min, placement 5.7 min, clock tree 5.3 min, global route with repair
+13.9 min, detailed route with antenna repair 32.6 min, final report
+3.2 min, ECO stage 36 min (sign-off of the base layout, the ECO itself
+22 min, reports, sign-off of the ECO's layout). Run F repeated run D
+exactly: the same tree (core_clk registers 2.140 to 2.810 ns before the
+trim, 718 trim buffers, 15 host_clk chain stages), and sign-off of the
+base layout gave run D's figures to the digit (setup +0.233 ns at slow,
+hold +0.005 ns at fast, the same 11 slew pins and one fanout pin).
+
+The ECO split the host_clk root into two buffers and put a buffer at the
+driver of the six nets behind the 11 slew pins. Its comparison passed
+(none of 106 classes worse): setup +0.233 ns at slow, hold +0.042 ns at
+fast (+0.005 before), fanout met, and slew down from 11 pins to 4. The 4
+were new: three pins of one net at 2.511 ns (2.449 ns before the ECO)
+and ``u_coef.coef_bank1`` A_WEN at 0.5955 ns (0.589 ns before), against
+limits of 2.507 and 0.595 ns. The ECO's routes moved them, and its own
+estimate, which keeps the extraction of the nets it did not change, saw
+no miss.
+
+The make process was stopped by mistake while ``signoff run`` ran, which
+finished on its own; the project's own checks did not run. That sign-off
+ended SIGNOFF FAIL with 28 checks passing, on the 4 slew pins, the
+pending fanout row with nothing left under it, the views of run D
+(``rebuilt``) and the record of release 1.0 (``record``).
+
+From 1d8f773 the ECO buffers every net within 5% of its slew limit as
+well as those over it, which on run F's base layout takes 10 nets instead
+of 6 (the four of the new misses among them).

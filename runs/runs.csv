@@ -32,3 +32,6 @@ r11-runD,RTL d668419 at 13dbc5f,5_1_grt,+0.013 (flow),,,0.05 (flow),0 after 9 it
 r11-runD,RTL d668419 at 13dbc5f,6_final before the ECO (sign-off),+0.233 (func slow),0,2.018 (func fast),0.005 (fast),0,0 (router); DRC 0,1325069,62.8,release11.rst
 r11-cts-trial,flow of a5283ea with sg13g2_buf_4 trim chains and the clock fanout split at the tree stage,4_cts,+0.202 after repair (flow),,,0.050 (flow),,,,,release11.rst
 r11-cts-trial,flow of a5283ea with sg13g2_buf_4 trim chains and the clock fanout split at the tree stage,5_1_grt,-0.159 (flow),-0.28,,0.04 (flow),0,,,,release11.rst
+r11-runF,clean clone of a5283ea,5_1_grt,+0.013 (flow),0,,0.05 (flow),0 after 9 iterations,,,,release11.rst
+r11-runF,clean clone of a5283ea,6_final before the ECO (sign-off),+0.233 (func slow),0,2.018 (func fast),0.005 (fast),0,0 (router),,,release11.rst
+r11-runF,clean clone of a5283ea,ECO (sign-off),+0.233 (func slow),0,2.019 (func fast),0.042 (fast),0,4 slew pins over by up to 3 ps,1325800,,release11.rst
