@@ -7,10 +7,13 @@ clock trees and scan chains. This page lists what the chip around it has to
 provide and what it can rely on. Port timing and registers are in
 ``interface.rst``.
 
-Figures marked (final, 8c9d71c) come from the final layout, built at
-8c9d71c, with its sign-off parasitics and report. Clock arrivals and the
+Figures marked (release 1.1) come from the final layout of release 1.1,
+with its sign-off parasitics and report: the flow of a5283ea through
+detailed routing and the ECO stage of 33028c1 (run F2 in
+``runs/release11.rst``), with the views of 18a4dbd. Clock arrivals and the
 paths between the clocks were read with OpenSTA on the layout's slow and fast
-SPEF in functional mode, with the block's constraints and their 5% derates.
+SPEF in functional mode, with the block's constraints and their 5% derates
+(``make clock-figures``).
 
 Pins
 ----
@@ -83,16 +86,18 @@ source, with every rising edge of ``host_clk`` at the pin aligned with a
 rising edge of ``core_clk``. The block uses rising edges only.
 
 Each clock has one tree, rooted at its pin on the south edge. The
-``core_clk`` tree reaches the core registers 1.59 to 2.02 ns after the pin
-at the slow corner (final, 8c9d71c). The SRAM clock pins hang on a branch
+``core_clk`` tree reaches the core registers 1.69 to 2.37 ns after the pin
+at the slow corner (release 1.1). The SRAM clock pins hang on a branch
 of their own, tapped from the tree ahead of the registers to meet the
-macros' input hold, and are reached 0.57 ns before the core registers' mean
-at the slow corner (final, 8c9d71c). ``host_clk`` has a smaller tree behind
+macros' input hold, and are reached 0.73 ns before the core registers' mean
+at the slow corner (release 1.1). ``host_clk`` has a smaller tree behind
 a short chain of tree buffers at its pin, which is meant to bring the host
 registers to the core registers' mean arrival. In the final layout the chain
-holds 12 buffers, which the clock leaves 1.22 ns after the pin, and the host
-registers' mean lies 0.17 ns after the core registers' mean at the slow
-corner (final, 8c9d71c).
+holds 15 buffers, which the clock leaves 1.51 ns after the pin, and the host
+registers' mean lies 0.14 ns after the core registers' mean at the slow
+corner and 0.08 ns after it at the fast corner (release 1.1). The flow
+balanced the two means to 0.014 ns on its estimated wires, and the tree's
+root, which drove 16 loads, was split in two by the ECO after that balance.
 
 The port budgets count from the mean arrival of each clock at its registers,
 so the chip balances its own launch and capture flops against that arrival.
@@ -103,26 +108,26 @@ budgets take them, so the derates cancel.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the pin (final, 8c9d71c)
+   * - Arrival after the pin (release 1.1)
      - ``core_clk``
      - ``host_clk``
    * - registers, mean (budget reference), slow
-     - 1.81 ns
-     - 1.98 ns
+     - 2.04 ns
+     - 2.17 ns
    * - registers, mean (budget reference), fast
-     - 0.78 ns
-     - 0.89 ns
+     - 0.90 ns
+     - 0.98 ns
    * - registers, slow
-     - 1.59 to 2.02 ns
-     - 1.91 to 2.06 ns
+     - 1.69 to 2.37 ns
+     - 2.05 to 2.29 ns
    * - registers, fast
-     - 0.71 to 0.87 ns
-     - 0.86 to 0.92 ns
+     - 0.79 to 1.05 ns
+     - 0.93 to 1.02 ns
    * - SRAM clock pins, slow
-     - 1.21 to 1.26 ns
+     - 1.28 to 1.34 ns
      - none
    * - SRAM clock pins, fast
-     - 0.47 to 0.51 ns
+     - 0.53 to 0.58 ns
      - none
 
 The paths between the two clocks are timed, with no synchronizer on them,
@@ -134,18 +139,19 @@ late one takes from the other two.
 
 ======================== =============================== ==============================
 Paths                    Worst setup slack, slow         Worst hold slack, fast
-                         (final, 8c9d71c)                (final, 8c9d71c)
+                         (release 1.1)                   (release 1.1)
 ======================== =============================== ==============================
-host_clk to core_clk     -0.173 ns                       0.198 ns
-core_clk to host_clk     1.614 ns                        0.184 ns
+host_clk to core_clk     2.011 ns                        0.218 ns
+core_clk to host_clk     3.289 ns                        0.131 ns
 ======================== =============================== ==============================
 
-With the pins aligned, the host-to-core paths already miss setup at the slow
-corner (final, 8c9d71c), because the host registers are reached after the
-core registers' mean rather than at it. The chip must therefore bring
-``host_clk`` to its pin no later than ``core_clk``, and at most 0.198 ns
-before it (final, 8c9d71c). The misses stay until the chain is shortened
-(see Status).
+With the pins aligned, every path between the clocks meets setup and hold
+at every corner (release 1.1). The chip may bring ``host_clk`` to its pin
+at most 0.218 ns before ``core_clk`` (the hold of the host-to-core paths)
+and at most 0.131 ns after it (the hold of the core-to-host paths), and the
+skew it leaves between the two pins must lie in that window. The window is
+narrower after the pin than before it because the host registers are
+reached 0.08 ns after the core registers' mean at the fast corner.
 
 Resets
 ------
@@ -184,20 +190,20 @@ Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The flow replaces
 the flops with scan flops and stitches the chains by location after global
 placement, one clock per chain, and records the lengths in
 ``scan_chains.txt``. Together the chains hold every flop of the netlist,
-7,999 (final, 8c9d71c). In shift, ``test_mode`` and ``scan_en`` are 1, every
+8,120 (release 1.1). In shift, ``test_mode`` and ``scan_en`` are 1, every
 clock gate (``sg13g2_slgcp_1``) is open through its ``SCE`` pin, and both
 clocks run at 40 ns (25 MHz) with their rising edges aligned.
 
 ===== =============== ================ ========== =====================
-Chain Input           Output           Clock      Length (final, 8c9d71c)
+Chain Input           Output           Clock      Length (release 1.1)
 ===== =============== ================ ========== =====================
-0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,125
-1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,124
-2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,124
-3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,124
-4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,124
-5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,124
-6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,124
+0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,142
+1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,141
+2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,142
+3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,141
+4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,142
+5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,141
+6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,141
 7     ``scan_in[7]``  ``scan_out[7]``  host_clk   130
 ===== =============== ================ ========== =====================
 
@@ -219,12 +225,12 @@ chip, and the grid assumes the chip's straps there as follows.
 
 The static IR-drop analysis feeds the grid at exactly those crossings. The
 block's budget is 2% of the supply per rail, from the crossings down to the
-cell rails, and it uses 0.09% (1.03 mV) on ``VDD`` and 0.08% (0.93 mV) on
-``VSS`` (final, 8c9d71c). The chip's own drop down to TopMetal2 adds to these.
+cell rails, and it uses 0.074% (0.89 mV) on ``VDD`` and 0.069% (0.83 mV)
+on ``VSS`` (release 1.1). The chip's own drop down to TopMetal2 adds to these.
 The figures hold for ``VDD`` lowest. With ``VSS`` lowest every feed point
 moves 50 um along its strap, and the analysis has to be repeated. The power
-at the typical corner is 58.2 mW on the bench workload, glitches left out,
-of which 36.1 mW is in the clock network (final, 8c9d71c).
+at the typical corner is 62.9 mW on the bench workload, glitches left out,
+of which 40.3 mW is in the clock network (release 1.1).
 
 SRAM test pins
 --------------
@@ -316,10 +322,10 @@ pin gives the latency of its tree.
 
 =========== ======================= =======================
 Clock pin   Slow, ns (min to max)   Fast, ns (min to max)
-            (final, 8c9d71c)        (final, 8c9d71c)
+            (release 1.1)           (release 1.1)
 =========== ======================= =======================
-core_clk    1.005 to 1.883          0.411 to 0.850
-host_clk    1.883 to 2.096          0.845 to 0.933
+core_clk    1.079 to 2.219          0.470 to 1.002
+host_clk    2.029 to 2.356          0.915 to 1.046
 =========== ======================= =======================
 
 Note the following about the models.
@@ -352,67 +358,61 @@ wrong arc that the lumped clock pin (below) would hide under the first.
 
 The difference is model minus flat, so a positive slack difference means
 that the model is optimistic. On the final layout and its models the check
-passed, with every figure within 9 ps of its median at both corners
-(final, 8c9d71c).
+passed, with every figure within 11 ps of its median at both corners
+(release 1.1).
 
 ======= ========= ====================== ===================== ==================
 Corner  Derates   Figure                 Largest difference    Port
-                                         (final, 8c9d71c)
+                                         (release 1.1)
 ======= ========= ====================== ===================== ==================
-slow    none      setup slack            +0.035 ns             ``scan_in[1]``
-slow    none      hold slack             +0.035 ns             ``scan_out[4]``
-slow    none      clock to output        +0.035 ns             ``scan_out[0]``
-fast    none      setup slack            +0.025 ns             ``rx_branch[2]``
-fast    none      hold slack             -0.025 ns             ``rx_i[8]``
-fast    none      clock to output        +0.025 ns             ``rxc_branch[0]``
-slow    5%        setup slack            +0.362 ns             ``s_axi_awaddr[10]``
-slow    5%        hold slack             +0.170 ns             ``s_axi_awaddr[0]``
-slow    5%        clock to output        +0.037 ns             ``scan_out[1]``
-fast    5%        setup slack            +0.140 ns             ``s_axi_awaddr[6]``
-fast    5%        hold slack             +0.069 ns             ``s_axi_awaddr[0]``
-fast    5%        clock to output        +0.026 ns             ``rxc_i[14]``
+slow    none      setup slack            +0.045 ns             ``rx_i[9]``
+slow    none      hold slack             +0.045 ns             ``scan_out[2]``
+slow    none      clock to output        +0.045 ns             ``rxc_branch[0]``
+fast    none      setup slack            +0.031 ns             ``scan_in[0]``
+fast    none      hold slack             -0.031 ns             ``rx_branch[2]``
+fast    none      clock to output        +0.031 ns             ``rxc_branch[2]``
+slow    5%        setup slack            +0.332 ns             ``s_axi_awaddr[6]``
+slow    5%        hold slack             +0.177 ns             ``s_axi_awvalid``
+slow    5%        clock to output        +0.047 ns             ``rxc_i[10]``
+fast    5%        setup slack            +0.131 ns             ``s_axi_awaddr[6]``
+fast    5%        hold slack             +0.072 ns             ``s_axi_awvalid``
+fast    5%        clock to output        +0.032 ns             ``rxc_branch[0]``
 ======= ========= ====================== ===================== ==================
 
 Without derates, nearly all of the difference comes from the clock pins.
 The board's driver sees the model's clock pin as one lumped capacitance
-(153 fF on ``core_clk`` at the slow corner, final, 8c9d71c), where the flat
+(161 fF on ``core_clk`` at the slow corner, release 1.1), where the flat
 run sees the wire's resistance as well. The clock therefore reaches the
-model about 32 ps later at the slow corner and 24 ps later at the fast one
-(the medians of the core_clk figures, final, 8c9d71c), which delays the
-outputs and relaxes setup at the inputs by that much.
+model about 44 ps later at the slow corner and 30 ps later at the fast one
+(the medians of the core_clk figures, release 1.1), which delays the
+outputs and relaxes setup at the inputs by that much. The host_clk figures
+lie within 1 ps of the flat ones.
 
 Status and known weaknesses
 ---------------------------
 
-The block is not signed off. The recorded sign-off run of the final layout
-ended SIGNOFF OPEN (final, 8c9d71c) on the following.
-
-- Setup in functional mode at the slow corner misses at 199 of 17,091
-  endpoints, by up to 1.368 ns (``close_request[6]`` to
-  ``u_sched.set_items[68]``). The host-to-core paths of Clocks are among
-  them.
-- At the slow corner, 10 pins are over the slew limit (worst 4.04 ns
-  against 2.51 ns) and three over their capacitance limit, among them the
-  stall copy ``u_sched.stall_hist_copy`` (348.2 fF against 300 fF) and the
-  SRAM output ``A_DOUT[5]`` of ``u_hist.hist_bank0`` (68.7 fF against
-  64 fF).
-
-Hold passes at every corner (worst 0.039 ns at the fast corner), every port
-register lies within 0.186 ns of its clock's mean arrival (limit 0.5 ns),
-and the worst clock slew is 79.2 ps (limit 150 ps) (final, 8c9d71c). The
-remaining weaknesses below are found by reasoning or by the mutants and are
-not fixed.
+The recorded sign-off run of the final layout with these views ended
+SIGNOFF PASS (release 1.1). Setup in functional mode is met at every
+corner (worst +0.233 ns at slow), hold at every corner and mode (worst
++0.043 ns at fast), no pin is over its slew, capacitance or fanout limit,
+every port register lies within 0.333 ns of its clock's mean arrival (limit
+0.5 ns), and the worst clock slew is 52.0 ps (limit 150 ps) (release 1.1).
+The weaknesses below are found by reasoning, by the mutants or by probe
+runs, and are not fixed.
 
 - A receive sample that matches a new item while its branch's holding entry
   still waits for an older estimate goes to a shared spill entry, and leaves
-  uncorrected unless its estimate arrives in that same cycle. Two branches
-  overrunning at once lose the second sample. The arrival rule never leads
-  there.
-- Three mutants survive (final, 8c9d71c). Mutants 3 and 94 are proved
-  unobservable, 94 only within the arrival rule, and mutant 4 is proved on
-  its receive side and argued on its transmit side (``verification.rst``).
-- The correlator's pass queue of 16 rests on the bench's runs (peak 12), not
-  on a bound, and the model does not model dropped passes.
+  uncorrected unless its estimate arrives in that same cycle. A stream of
+  unmatched receive samples of other branches can lead there within the
+  arrival rule: in a probe run a branch-3 sample 10 cycles after its ready
+  edge left without its estimate and its pass was lost.
+- Three mutants survive on the RTL of d668419. Mutants 3 and 95 are proved
+  unobservable, 95 only within the arrival rule, and mutant 4 is proved on
+  its receive side, checked to 10 cycles on its transmit side and argued
+  beyond (``verification.rst``).
+- The correlator's pass queue of 16 has no margin in the worst round of the
+  schedule. The deepest queue in any bench run is 9 (``spec.rst``,
+  Correlator).
 - A core-domain access that arrives in the few cycles before the host side
   sees a core reset can end with OKAY or SLVERR.
 - The gate-level runs use one fixed delay per cell output from the slow
@@ -423,3 +423,6 @@ not fixed.
 - The IR feed points assume the chip's TopMetal2 straps and their order
   (``VDD`` lowest). The EM check leaves the cell-pin joins to the rails
   unjudged and reads only scalar current-density limits.
+- The host_clk registers are reached 0.14 ns after the core_clk registers'
+  mean at the slow corner, which narrows the window of Clocks for a
+  ``host_clk`` pin that comes late.

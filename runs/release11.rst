@@ -171,3 +171,30 @@ pending fanout row with nothing left under it, the views of run D
 From 1d8f773 the ECO buffers every net within 5% of its slew limit as
 well as those over it, which on run F's base layout takes 10 nets instead
 of 6 (the four of the new misses among them).
+
+Run F2: the ECO of 33028c1 on run F's base layout
+-------------------------------------------------
+
+Run F's results through the final report were copied into a build folder
+of their own under a checkout of 33028c1 at the same path, so that the
+content stamps of every stage before the ECO held. ORFS still rebuilt
+synthesis there, because its own targets go by file dates and a checkout
+renews them, so the steps of ``make signoff`` after the flow were run one
+by one: ``make -f flow/flow.mk eco-run``, sign-off's parasitics,
+``make views``, ``make signoff-run`` and ``make own-checks``.
+
+With the slew margin the ECO buffered 10 nets, split the host_clk root,
+and sized for setup and hold as before (44 new or resized cells, 528 nets
+routed again). The stage took 29 minutes and its comparison passed, with
+none of 106 classes worse. On sign-off's extraction of the result, setup
+is +0.233 ns at slow, hold +0.043 ns at fast, and no pin is over its slew,
+capacitance or fanout limit at any corner (worst slew 0.555 ns against
+0.595 ns at ``u_hist.hist_bank1`` A_DIN[8], worst capacitance 288 against
+300 fF).
+
+``make signoff-run`` in that checkout ended SIGNOFF FAIL on ``rebuilt``
+and ``record`` alone, since its views and record were still those of run D
+and release 1.0, with 29 checks passing. With the views that ``make
+views`` had just written, ``signoff run signoff/pimc.toml --record`` on the
+same build ended **SIGNOFF PASS** with 30 checks passing, and its figures
+are in ``runs/signoff.csv`` (18a4dbd).
