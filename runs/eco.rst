@@ -178,6 +178,30 @@ A first run of the same script routed the same changes but ended before
 writing its database, because ``flow/eco.tcl`` was edited while OpenROAD
 was still reading it.
 
+Slew and capacitance at the drivers
+-----------------------------------
+
+From a5283ea the stage reads sign-off's slew and capacitance misses on the
+base layout and puts an ``sg13g2_buf_4`` at the driver of each signal net
+behind them, which takes every load, so that the weak cell drives only a
+stub and the extracted wire keeps its shape. Clock and port nets are left
+as they are. On run F's base layout (``release11.rst``) that was six nets
+behind all 11 slew pins (the history read data, SRAM data and address, one
+clock-gate enable), and sign-off's extraction of the result had no pin of
+them left over. It had four other pins over by up to 3 ps, which the
+ECO's routes had moved from within 3% of their limit: three pins of one
+net from 2.449 to 2.511 ns (limit 2.507 ns) and ``u_coef.coef_bank1``
+A_WEN from 0.589 to 0.5955 ns (limit 0.5952 ns).
+
+From 1d8f773 every net with a pin within 5% of its slew limit counts as a
+miss too. The cells' limit is the library's ``default_max_transition``,
+which every cell pin carries, and the SRAM input pins' limit is the
+smallest ``max_transition`` of their Liberty files. On run F's base layout
+that took 10 nets, and sign-off on the result (run F2) found no pin over
+its slew, capacitance or fanout limit at any corner, with setup +0.233 ns
+at slow and hold +0.043 ns at fast. The comparison passed with none of 106
+classes worse.
+
 Open points
 -----------
 
@@ -185,9 +209,10 @@ Open points
   Resizing hardly moves such a wire, but after a pin swap or a hold buffer
   the net is only partly annotated (411 drivers in run 2), and its delay in
   that view is a guess until sign-off extracts it.
-- The stage repairs no slew or capacitance miss, since ``repair_design``
-  cannot run here (RSZ-0074). Those misses need a repair before detailed
-  routing, or a resizer that routes a wired net globally.
+- The stage does not run ``repair_design``, which cannot run here
+  (RSZ-0074). Its slew and capacitance repair is one buffer at a net's
+  driver, which fixes a weak driver but not a net whose wire alone is too
+  long for an ``sg13g2_buf_4``. Capacitance has no margin.
 - A figure that still meets its bar may lose margin without failing the
   comparison (hold at the fast corner may fall from +0.039 to +0.001 ns).
   TNS uses one absolute tolerance, however many endpoints miss.
