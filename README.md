@@ -153,7 +153,8 @@ lock,design,bench,mutants,coverage`. `make place` takes the design through
 detailed placement in `build/flow`, `make early` runs sign-off's early checks
 on the placed database, `make cases` regenerates the bench's stimulus and
 expected files from the model, and `make formal` runs the mutant proofs.
-CI runs `.ci/run`.
+`make clock-figures` prints the clock figures of doc/integration.rst from
+the final layout and sign-off's extraction. CI runs `.ci/run`.
 
 `make signoff` rebuilds everything that is missing or whose inputs changed:
 the flow to GDS (`build/flow/results/ihp-sg13g2/pimc/base`), the ECO stage
