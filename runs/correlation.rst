@@ -173,3 +173,43 @@ The fit comes from the same layout it was tested on, and a layout with a
 different mix of layers can give other global-route ratios. The layer RC
 file was not tried in a flow run, set A was not timed with it, and the
 0.9 ns margin rests on the 50 endpoints of set B (the two sets share 42).
+
+Release 1.1's base layout
+-------------------------
+
+The same comparison ran on run F's layout before the ECO (flow of a5283ea,
+the base of release 1.1, ``release11.rst``), with the flow's own
+``flow/layer_rc.tcl`` for the estimates, on the 50 worst endpoints of
+sign-off's view (35 in the receive pairing, 1 in the lanes, 14 others):
+
+.. code-block:: text
+
+   python3 scripts/path_table.py --db $R/flow/results/ihp-sg13g2/pimc/base/6_final.odb \
+       --spef $R/flow/signoff/base/parasitics/slow_1p08V_125C.spef --json build/paths/runF_base.json \
+       --write-endpoints build/paths/endpoints_runF.txt
+   python3 scripts/correlation.py --release $R --endpoints build/paths/endpoints_runF.txt \
+       --signoff build/paths/runF_base.json --signoff-spef $R/flow/signoff/base/parasitics/slow_1p08V_125C.spef \
+       --out build/paths/correlation_runF --rc flow/layer_rc.tcl
+
+``R`` is run F's build folder.
+
+====================== ==== ========== ============== ====== ====== ====== ====== ======= =========
+Stage                  Ends Flow slack Sign-off slack Slack  Cell   Wire   Launch Capture Over 0.15
+====================== ==== ========== ============== ====== ====== ====== ====== ======= =========
+placement              49   0.698      0.433          +0.265 -0.034 +0.075 -2.221 -1.869  36
+global route           50   0.243      0.434          -0.191 +0.172 -0.005 +0.134 +0.107  35
+final, flow extraction 50   0.706      0.434          +0.272 -0.261 -0.007 -0.055 -0.055  50
+====================== ==== ========== ============== ====== ====== ====== ====== ======= =========
+
+Global route is 0.05 to 0.36 ns pessimistic on every endpoint, and the
+final report 0.22 to 0.56 ns optimistic. The per-layer figures now agree
+with the extraction (resistance within 1%, capacitance within 7% on every
+layer, vias within 0.1%). What remains at global route is length: on the
+491 path nets the detailed routes are 0.685 of the global routes' length
+(median), 35.6 against 45.1 mm summed, so the path nets' resistance is
+1.34 times and their capacitance 1.22 times the extraction's. Cells are
+0.17 ns slower and clocks 0.11 to 0.13 ns later in that view. With the
+0.15 ns setup margin at global route, the flow left +0.013 ns where sign-off
+then found +0.233 ns, so that stage's margin is about 0.2 ns larger than it
+needs on this layout. The global routes' length was not corrected in the
+flow; the final report still reads the typical extraction.
