@@ -10,7 +10,9 @@ provide and what it can rely on. Port timing and registers are in
 Figures marked (release 1.1) come from the final layout of release 1.1,
 with its sign-off parasitics and report: the flow of a5283ea through
 detailed routing and the ECO stage of 33028c1 (run F2 in
-``runs/release11.rst``), with the views of 18a4dbd. Clock arrivals and the
+``runs/release11.rst``), with the views of 18a4dbd, which ``make signoff``
+from a clean checkout of 18a4dbd (run G) rebuilt to the same DEF and the
+same sign-off figures. Clock arrivals and the
 paths between the clocks were read with OpenSTA on the layout's slow and fast
 SPEF in functional mode, with the block's constraints and their 5% derates
 (``make clock-figures``).
@@ -391,8 +393,9 @@ lie within 1 ps of the flat ones.
 Status and known weaknesses
 ---------------------------
 
-The recorded sign-off run of the final layout with these views ended
-SIGNOFF PASS (release 1.1). Setup in functional mode is met at every
+Sign-off of the final layout with these views ended SIGNOFF PASS, in
+``make signoff`` from a clean checkout and with the release bars (release
+1.1). Setup in functional mode is met at every
 corner (worst +0.233 ns at slow), hold at every corner and mode (worst
 +0.043 ns at fast), no pin is over its slew, capacitance or fanout limit,
 every port register lies within 0.333 ns of its clock's mean arrival (limit

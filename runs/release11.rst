@@ -198,3 +198,18 @@ and release 1.0, with 29 checks passing. With the views that ``make
 views`` had just written, ``signoff run signoff/pimc.toml --record`` on the
 same build ended **SIGNOFF PASS** with 30 checks passing, and its figures
 are in ``runs/signoff.csv`` (18a4dbd).
+
+Run G: release 1.1 from a clean checkout
+----------------------------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=6`` in a clean clone of 18a4dbd
+(the ECO of 33028c1 with the views and record of run F2), with an empty
+build folder, took 6,677 s (111 minutes) and exited 0. It repeated runs F
+and F2 exactly: the same global route, the same ECO comparison and the
+same final DEF, and every figure of its sign-off equal to the recorded
+one (the RTL simulation's run time aside). Its ``signoff run`` ended
+**SIGNOFF PASS** with 31 checks passing, ``rebuilt`` and ``record``
+among them, and its own checks passed (check-place, check-floorplan,
+scan-shift, gate-sim, stall-group, em-check, check-views).
+``signoff run signoff/pimc.toml --release`` on the same build ended
+**SIGNOFF PASS** with 31 checks passing (``signoff_release11.txt``).

@@ -36,3 +36,4 @@ r11-runF,clean clone of a5283ea,5_1_grt,+0.013 (flow),0,,0.05 (flow),0 after 9 i
 r11-runF,clean clone of a5283ea,6_final before the ECO (sign-off),+0.233 (func slow),0,2.018 (func fast),0.005 (fast),0,0 (router),,,release11.rst
 r11-runF,clean clone of a5283ea,ECO (sign-off),+0.233 (func slow),0,2.019 (func fast),0.042 (fast),0,4 slew pins over by up to 3 ps,1325800,,release11.rst
 r11-runF2,run F's base with the ECO of 33028c1,ECO (sign-off),+0.233 (func slow),0,2.019 (func fast),0.043 (fast),0,0 (router); DRC 0; no electrical pin over,1325855,62.8,release11.rst
+r11-runG,clean clone of 18a4dbd (release 1.1),6_final after the ECO (sign-off; --release too),+0.233 (func slow),0,2.019 (func fast),0.043 (fast),0,0 (router); DRC 0; SIGNOFF PASS,1325855,62.8,release11.rst

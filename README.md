@@ -21,16 +21,17 @@ in [runs/](runs/).
 
 ## Status
 
-Release 1.1's layout is **signed off**: `signoff run signoff/pimc.toml
---record` on it, with the views of 18a4dbd, ended SIGNOFF PASS with 30
-checks passing, and the project's own checks pass on it. The layout is the
-flow of a5283ea through detailed routing (run F, a clean clone, 8 cores)
-with the ECO stage of 33028c1 (run F2), both recorded in
-`runs/release11.rst`. Setup and hold are met at every corner and mode, and
-no pin is over its slew, capacitance or fanout limit. Release 1.1 is not
-tagged yet: the run it is tagged from is `make signoff` from a clean
-checkout with an empty build folder, and that run of 18a4dbd is not
-recorded here.
+Release 1.1 is **signed off** and tagged `v1.1`. `make signoff
+NUM_CORES=8 SIGNOFF_JOBS=6` from a clean checkout of 18a4dbd, with an
+empty build folder (run G), rebuilt the flow, the ECO and the views in
+111 minutes, ended **SIGNOFF PASS** with 31 checks passing (`rebuilt` and
+`record` among them), and the project's own checks passed. Setup and hold
+are met at every corner and mode, and no pin is over its slew, capacitance
+or fanout limit. Run G repeated the layout of runs F and F2 exactly (the
+same DEF, every sign-off figure equal), so the figures below are run G's.
+`signoff run signoff/pimc.toml --release` on run G's build ended
+**SIGNOFF PASS** with 31 checks passing (`runs/signoff_release11.txt`). The runs are recorded in
+`runs/release11.rst`.
 
 What changed since release 1.0, which missed setup at the slow corner by
 1.368 ns:
@@ -56,7 +57,7 @@ and is not in the flow (`runs/release11.rst`). The host_clk registers lie
 0.218 ns early to 0.131 ns late for `host_clk` (doc/integration.rst,
 Clocks).
 
-| Target | Specification | Measured (release 1.1) | Run |
+| Target | Specification | Measured (release 1.1, run G) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
@@ -82,10 +83,21 @@ Clocks).
 | hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 45 ps at slow and 31 ps at fast without derates, every figure within 11 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
 
-The figures are those of the recorded run (`runs/signoff.csv`, 18a4dbd) and
-of the own checks on the same build. The own checks ran in the checkout of
-33028c1 except `make check-views`, which ran with the views of 18a4dbd; in
-that checkout it failed against run D's views, as expected.
+The figures come from run G's sign-off (`runs/signoff.csv` holds the same
+figures, recorded on run F2's build with the views of 18a4dbd) and from
+the own checks of run G's `make signoff`.
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1` on the commit that carries this note. Its
+layout, views and figures are those of `make signoff` at 18a4dbd (run G):
+the RTL frozen at d668419, the flow of a5283ea with the ECO stage of
+33028c1, and the views under `views/`. Setup +0.233 ns and hold +0.126 ns
+at slow, hold +0.043 ns at fast, 62,819 logic cells, 62.9 mW at typical,
+IR drop 0.074%. The commits between 18a4dbd and the tag change only
+documents, run records and the layout picture. Open at this release: the
+clock insertion and power targets against release 1.0, and the host_clk
+window of doc/integration.rst, Clocks.
 
 ## Release 1.0
 
