@@ -54,6 +54,12 @@ module pimc #(
 
   localparam int ENTRY_BITS = 22;
 
+  // Two coefficient banks give four coefficients a cycle, and five lanes would need five, so
+  // the lane count is 3 or 4 with these macros.
+  if (LANES < 3 || LANES > 4) begin : g_lanes_check
+    $error("pimc: LANES is %0d, and only 3 and 4 have a lane schedule", LANES);
+  end
+
   // the flow stitches the scan chains
   logic [7:0] scan_unused;
 
@@ -149,6 +155,7 @@ module pimc #(
   logic [ 3:0] est_expired_count;
   logic        pass_done_pulse;
   logic        pass_dropped_pulse;
+  logic [ 5:0] pass_queue_peak;
 
   pimc_host #(
       .LANES(LANES)
@@ -217,7 +224,8 @@ module pimc #(
       .rx_overflow_count (rx_overflow_count),
       .est_expired_count (est_expired_count),
       .pass_done_pulse   (pass_done_pulse),
-      .pass_dropped_pulse(pass_dropped_pulse)
+      .pass_dropped_pulse(pass_dropped_pulse),
+      .pass_queue_peak   (pass_queue_peak)
   );
 
   // transmit side
@@ -664,7 +672,8 @@ module pimc #(
       .snap_busy         (snap_busy),
       .corr_stall_request(corr_stall_request),
       .pass_done_pulse   (pass_done_pulse),
-      .pass_dropped_pulse(pass_dropped_pulse)
+      .pass_dropped_pulse(pass_dropped_pulse),
+      .pass_queue_peak   (pass_queue_peak)
   );
 
 endmodule

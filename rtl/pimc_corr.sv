@@ -1,4 +1,4 @@
-// Sign-error correlator. Passes from the receive side wait in a sixteen-entry queue, then fetch
+// Sign-error correlator. Passes from the receive side wait in a 32-entry queue, then fetch
 // one history word through the scheduler, with up to three passes in flight, and update the two
 // taps that the word holds with one read-modify-write each on the accumulator banks. The branch's
 // rotation step picks the word: a self word at lag r, or for the last L steps a cross word that
@@ -34,6 +34,7 @@ module pimc_corr #(
     output logic        snap_busy,
     output logic        pass_done_pulse,
     output logic        pass_dropped_pulse,
+    output logic [ 5:0] pass_queue_peak,
 
     output logic        corr_hist_req,
     output logic        corr_hist_bank,
@@ -59,7 +60,8 @@ module pimc_corr #(
 );
 
   localparam int Branches = 8;
-  localparam int QueueDepth = 16;
+  localparam int QueueDepth = 32;
+  localparam int QueueBits = $clog2(QueueDepth);
   localparam logic [3:0] StepLast = 4'(3 * LANES - 1);
   localparam logic [3:0] CrossStep = 4'(2 * LANES);
 
@@ -87,17 +89,18 @@ module pimc_corr #(
   // Pass queue
 
   // Passes come from the receive side, which never stalls, so the queue takes them in any cycle.
+  // Every stream inside the receive and arrival rules leaves it room with margin.
   pass_t [QueueDepth-1:0] queue;
-  logic [3:0]             queue_head;
-  logic [3:0]             queue_tail;
-  logic [4:0]             queue_count;
+  logic [QueueBits-1:0]   queue_head;
+  logic [QueueBits-1:0]   queue_tail;
+  logic [QueueBits:0]     queue_count;
   logic                   queue_push;
   logic                   queue_pop;
   logic                   queue_drop;
   pass_t                  queue_front;
 
-  assign queue_push = pass_valid && queue_count != 5'(QueueDepth);
-  assign queue_drop = pass_valid && queue_count == 5'(QueueDepth);
+  assign queue_push = pass_valid && queue_count != (QueueBits+1)'(QueueDepth);
+  assign queue_drop = pass_valid && queue_count == (QueueBits+1)'(QueueDepth);
   assign queue_front = queue[queue_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,12 +112,21 @@ module pimc_corr #(
     end else begin
       if (queue_push) begin
         queue[queue_tail] <= {pass_branch, pass_index, pass_set, pass_sign_i, pass_sign_q};
-        queue_tail <= queue_tail + 4'd1;
+        queue_tail <= queue_tail + 1'b1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head + 4'd1;
+        queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + {4'd0, queue_push} - {4'd0, queue_pop};
+      queue_count <= queue_count + (QueueBits+1)'(queue_push) - (QueueBits+1)'(queue_pop);
+    end
+  end
+
+  // deepest fill since core reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_queue_peak <= '0;
+    end else if (6'(queue_count) > pass_queue_peak) begin
+      pass_queue_peak <= 6'(queue_count);
     end
   end
 
@@ -166,12 +178,12 @@ module pimc_corr #(
   assign {front_bank, front_addr} = word_of(queue_front.branch, queue_front.index, front_step);
   assign flight_room = flight_count <= 4'(FlightDepth - 2);
   assign issue_finish = issue_valid && corr_hist_grant;
-  assign queue_pop = run && queue_count != 5'd0 && (!issue_valid || issue_finish) && flight_room;
+  assign queue_pop = run && queue_count != '0 && (!issue_valid || issue_finish) && flight_room;
 
   assign corr_hist_req = issue_valid;
   assign corr_hist_bank = issue_bank;
   assign corr_hist_addr = issue_addr;
-  assign corr_follow_req = queue_count != 5'd0 && flight_room;
+  assign corr_follow_req = queue_count != '0 && flight_room;
   assign corr_follow_bank = front_bank;
   assign corr_follow_addr = front_addr;
 

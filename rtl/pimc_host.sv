@@ -58,6 +58,7 @@ module pimc_host #(
     input  logic [ 3:0] est_expired_count,
     input  logic        pass_done_pulse,
     input  logic        pass_dropped_pulse,
+    input  logic [ 5:0] pass_queue_peak,
 
     output logic        coef_req,
     output logic        coef_req_write,
@@ -104,6 +105,7 @@ module pimc_host #(
   localparam logic [3:0] RegSnapshot = 4'd3;
   localparam logic [3:0] RegStatus = 4'd4;
   localparam logic [3:0] RegRxOverflow = 4'd5;
+  localparam logic [3:0] RegPassPeak = 4'd6;
   localparam logic [3:0] RegStallCount = 4'd8;
   localparam logic [3:0] RegTxIgnored = 4'd9;
   localparam logic [3:0] RegCrossMissed = 4'd10;
@@ -150,7 +152,7 @@ module pimc_host #(
     if (address[15:4] == 12'h000 && word_aligned) begin
       result.error = 1'b0;
     end else if (address[15:6] == 10'b0000_0001_00 && word_aligned) begin
-      if (address[5:2] <= RegRxOverflow || address[5] == 1'b1) begin
+      if (address[5:2] <= RegPassPeak || address[5] == 1'b1) begin
         result.core = 1'b1;
         result.error = 1'b0;
       end
@@ -414,6 +416,7 @@ module pimc_host #(
                       & {3'd0, cfg_shift_out, 3'd0, cfg_shift_cross, 3'd0, cfg_shift5, 3'd0, cfg_shift3})
                    | ({32{read_select[RegStatus]}}
                       & {14'd0, snap_busy, corr_active_set, coef_committed, coef_active_set})
+                   | ({32{read_select[RegPassPeak]}} & {26'd0, pass_queue_peak})
                    | ({32{read_select[RegStallCount]}} & {16'd0, stall_count})
                    | ({32{read_select[RegTxIgnored]}} & {16'd0, tx_ignored_count})
                    | ({32{read_select[RegCrossMissed]}} & {16'd0, cross_missed_count})
