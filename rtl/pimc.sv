@@ -155,7 +155,7 @@ module pimc #(
   logic [ 3:0] est_expired_count;
   logic        pass_done_pulse;
   logic        pass_dropped_pulse;
-  logic [ 5:0] pass_queue_peak;
+  logic [ 6:0] pass_queue_peak;
 
   pimc_host #(
       .LANES(LANES)

@@ -1,4 +1,4 @@
-// Sign-error correlator. Passes from the receive side wait in a 32-entry queue, then fetch
+// Sign-error correlator. Passes from the receive side wait in a 64-entry queue, then fetch
 // one history word through the scheduler, with up to three passes in flight, and update the two
 // taps that the word holds with one read-modify-write each on the accumulator banks. The branch's
 // rotation step picks the word: a self word at lag r, or for the last L steps a cross word that
@@ -34,7 +34,7 @@ module pimc_corr #(
     output logic        snap_busy,
     output logic        pass_done_pulse,
     output logic        pass_dropped_pulse,
-    output logic [ 5:0] pass_queue_peak,
+    output logic [ 6:0] pass_queue_peak,
 
     output logic        corr_hist_req,
     output logic        corr_hist_bank,
@@ -60,7 +60,7 @@ module pimc_corr #(
 );
 
   localparam int Branches = 8;
-  localparam int QueueDepth = 32;
+  localparam int QueueDepth = 64;
   localparam int QueueBits = $clog2(QueueDepth);
   localparam logic [3:0] StepLast = 4'(3 * LANES - 1);
   localparam logic [3:0] CrossStep = 4'(2 * LANES);
@@ -125,8 +125,8 @@ module pimc_corr #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_queue_peak <= '0;
-    end else if (6'(queue_count) > pass_queue_peak) begin
-      pass_queue_peak <= 6'(queue_count);
+    end else if (7'(queue_count) > pass_queue_peak) begin
+      pass_queue_peak <= 7'(queue_count);
     end
   end
 

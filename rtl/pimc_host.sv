@@ -58,7 +58,7 @@ module pimc_host #(
     input  logic [ 3:0] est_expired_count,
     input  logic        pass_done_pulse,
     input  logic        pass_dropped_pulse,
-    input  logic [ 5:0] pass_queue_peak,
+    input  logic [ 6:0] pass_queue_peak,
 
     output logic        coef_req,
     output logic        coef_req_write,
@@ -416,7 +416,7 @@ module pimc_host #(
                       & {3'd0, cfg_shift_out, 3'd0, cfg_shift_cross, 3'd0, cfg_shift5, 3'd0, cfg_shift3})
                    | ({32{read_select[RegStatus]}}
                       & {14'd0, snap_busy, corr_active_set, coef_committed, coef_active_set})
-                   | ({32{read_select[RegPassPeak]}} & {26'd0, pass_queue_peak})
+                   | ({32{read_select[RegPassPeak]}} & {25'd0, pass_queue_peak})
                    | ({32{read_select[RegStallCount]}} & {16'd0, stall_count})
                    | ({32{read_select[RegTxIgnored]}} & {16'd0, tx_ignored_count})
                    | ({32{read_select[RegCrossMissed]}} & {16'd0, cross_missed_count})
