@@ -12,7 +12,7 @@ help:
 	@echo "make test       model unit tests, then lock, design, bench, mutants and coverage through signoff"
 	@echo "make early      signoff's early checks on the placed database"
 	@echo "make cases      regenerate tests/cases from the reference model"
-	@echo "make bench-lanes3, bench-lanes4  the bench's runs at LANES 3 or 4 with Verilator"
+	@echo "make bench-lanes3, bench-lanes4, bench-lanes5  the bench's runs at one lane count with Verilator"
 	@echo "make place      flow through detailed placement (build/flow)"
 	@echo "make signoff    rebuild everything to GDS and run the whole sign-off"
 
@@ -33,9 +33,10 @@ early:
 test: model-test bench
 
 # The bench's runs at each lane count, built with Verilator from a copy of the top whose LANES
-# default is changed under build/bench, since sign-off builds LANES 3 only
-.PHONY: bench-lanes3 bench-lanes4
-bench-lanes3 bench-lanes4: bench-lanes%:
+# default is changed under build/bench, since sign-off builds LANES 3 only. LANES 5 stops at
+# elaboration, a miss listed in tb/pending.
+.PHONY: bench-lanes3 bench-lanes4 bench-lanes5
+bench-lanes3 bench-lanes4 bench-lanes5: bench-lanes%:
 	scripts/bench_lanes.sh $*
 
 # Flow targets come from the flow's own fragment

@@ -156,6 +156,8 @@ Address  Name             Type Reset      Fields
                                           correlation set, [17] snap_busy
 0x0114   ``RX_OVERFLOW``  RO   0          receive samples and estimates discarded because
                                           both entries of their branch were taken
+0x0118   ``PASS_PEAK``    RO   0          [6:0] deepest fill of the correlator's pass queue
+                                          since core reset (0 to 64)
 0x0120   ``STALL_COUNT``  RO   0          stalled core cycles
 0x0124   ``TX_IGNORED``   RO   0          transmit samples ignored after core reset
 0x0128   ``CROSS_MISSED`` RO   0          items closed without a cross part
@@ -249,7 +251,8 @@ ready in one cycle                      their branch's entries (two per branch).
 receive sample or estimate with both    Discarded, ``RX_OVERFLOW`` counts it. Only a stream
 entries of its branch taken             outside the receive rule gets here.
 history write buffer at 11 entries      One stall cycle, so the buffer drains.
-correlator pass queue full (16 passes)  The pass is dropped, ``PASS_DROPPED`` counts it.
+correlator pass queue full (64 passes)  The pass is dropped, ``PASS_DROPPED`` counts it. Only a
+                                        stream outside the rules gets here.
 ======================================= ===================================================
 
 The order is free between a host read of a coefficient and a commit of that

@@ -32,6 +32,15 @@ The lane count moves the size and nothing else. Each sample needs 6L
 products, which L lanes finish in six lane cycles whatever L is, so the
 throughput and the latency do not depend on it.
 
+The requirements accept 3 to 5 lanes, but five lanes have no schedule with
+these macros. A lane takes one coefficient of 32 bits a cycle, and the two
+coefficient banks give two words of two coefficients each, so four lanes is
+the most that six lane cycles can feed. Five lanes would need 15
+coefficient words a sample, which takes eight cycles of both banks, the
+whole slot, and leaves no free cycle for the write buffer and the
+correlator. The top level stops elaboration for any lane count other than 3
+and 4.
+
 Arithmetic
 ----------
 
@@ -344,7 +353,7 @@ Correlator
 ----------
 
 A pass is one update of the correlator with one residual. Every corrected
-sample that was paired with an estimate queues a pass in a queue of 16 (branch b, the item's
+sample that was paired with an estimate queues a pass in a queue of 64 (branch b, the item's
 ring index m, its ``fill``, its correlation set and the sign of the
 residual). Uncorrected samples queue none.
 
@@ -373,35 +382,72 @@ neighbour map has no such window, and up to a third of the passes were
 lost to a full pass queue. A read waits while its word is still in the
 write buffer.
 
-The pass queue's depth rests on a derivation that leaves no margin and on
-the bench's runs. At LANES 3, five of an item's six lane cycles use both
-history banks, and its second cross cycle reads one bank. A round of eight
-items therefore leaves 16 cycles with both banks free and 8 with one bank
-free, and the write buffer takes 8 of them on bank bit 1 of n. With every
-branch at the same sample index, the reads left on one bank per round are:
+Pass queue depth
+~~~~~~~~~~~~~~~~
 
-========= =================== ================== ============ ============
-n mod 4   Write buffer bank   Bank freed in the  Reads left,  Reads left,
-                              second cross cycle bank 0       bank 1
-========= =================== ================== ============ ============
-0         0                   0                  16           16
-1         0                   1                  8            24
-2         1                   1                  16           16
-3         1                   0                  24           8
-========= =================== ================== ============ ============
+The queue must take every pass that a stream inside the arrival and
+receive rules can make while the correlator waits for history reads. We
+count, over a busy period of n rounds in which the queue is never empty,
+the passes that can arrive against the reads that the correlator is sure to
+get. The count is the same at both lane counts, because LANES 3 only adds
+free cycles.
 
-A branch's six self passes in a row read one bank, and branches in step
-read the same one, so in the worst round the correlator gets 8 reads for up
-to 8 passes, while any four rounds in a row give 64 reads for 32 passes.
-An estimate reaches the receive side at least 11 cycles after its ready
-edge and a sample pairs at most 55 cycles after it, so up to 16 passes can
-arrive within 68 cycles. The schedule alone gives no bound below 16. The
-deepest queue in any bench run is 9 of 16, in the last segment of
-``config``, which pairs every branch with branch 3 and alternates late and
-early receive samples so that the passes of two rounds meet (probe build of
-the bench at LANES 3, reading the queue count). Every run reads
-``PASS_DROPPED`` and ``PASS_COUNT``, so a dropped pass fails it. The model
-never drops a pass.
+Arrivals. A pass comes when its sample is corrected, 11 to 70 cycles after
+its item's ready edge (the estimate needs 11, the sample may come 55 cycles
+late and then wait up to 14 for the output register). A branch's ready edge
+of round k lies in cycles 64k to 64k + 68 of the round count, so n rounds
+take the passes of at most n + 2 items of each branch, 8(n + 2) in all.
+Stalls only delay estimates, so they add no passes to a period.
+
+Reads. With eight branches the lanes use both history banks in 48 cycles of
+a round and leave 16 cycles with both banks free. At LANES 3 the second
+cross cycle also frees one bank, which we leave out. The scheduler gives
+a free cycle to the correlator unless the write buffer writes the bank that
+the correlator's next pass reads. A stalled cycle freezes the correlator,
+and the lanes take the lost cycle back from the next free one, so a stall
+costs one read. Inside the rules only a forced host access stalls, since
+the write buffer peaks at 8 words and stalls at 11, and two forced accesses
+lie at least 17 cycles apart because each waits 16 cycles first. n rounds
+thus hold at most floor(64n/17) + 1 stalls. The lanes may also begin the
+period with up to 12 lane cycles of work (a part waits at most six cycles,
+plus the stalls not yet made up).
+
+Bank. A branch's 2L self passes in a row read one bank, and branches in
+step read the same one. The write buffer writes the cross word of sample n
+into the bank of bit 1 of n, so it writes that bank in two rounds of every
+four. In n rounds it writes the correlator's bank at most 4n + 4 times, plus
+the 8 words it may hold when the period begins. A pass whose word is still in
+the buffer waits for it among those writes.
+
+The reads in n rounds are therefore at least
+16n - 12 - (floor(64n/17) + 1) - (4n + 12), and the fill is at most
+8(n + 2) less that figure:
+
+===== ========= ======== ================ ========
+n     Arrivals  Stalls   Reads, at least  Fill
+===== ========= ======== ================ ========
+1     24        4        0                24
+2     32        8        0                32
+3     40        12       0                40
+4     48        16       8                40
+6     64        23       25               39
+10    96        38       58               38
+===== ========= ======== ================ ========
+
+The fill peaks at 40 and falls for longer periods, since a round gives at
+least 16 - 64/17 - 4 = 8.2 reads against 8 passes. The queue holds 64, a
+margin of 24 passes over the bound. The bound counts every worst case at
+once (the passes of two rounds, a full buffer on the correlator's bank, a
+lane backlog and the most stalls), which no stream that we have driven
+combines. The deepest fill in 3,000 random streams of the rules was 20 at
+LANES 4 and 15 at LANES 3, and the first segment of the ``config`` run,
+the worst of them made directed, reaches the figures in
+``doc/verification.rst``. The bench reads ``PASS_PEAK`` and ``PASS_DROPPED`` at
+the end of every run and fails a run whose queue filled beyond 40 or dropped
+a pass. The model never drops a pass.
+
+With the queue of 16 of release 1.2 the same count allowed drops, and the
+directed segment dropped passes at LANES 4 (``doc/verification.rst``).
 
 Snapshot
 ~~~~~~~~

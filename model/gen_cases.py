@@ -1247,6 +1247,30 @@ def pass_burst(case, begin, rounds, late, early):
     return rounds + 1
 
 
+def pass_queue_segment(case, begin):
+    """The deepest pass queue found: the passes of two rounds meet, as in pass_burst, for 32
+    rounds, while back-to-back host reads of one history bank force a stall whenever one has
+    waited 16 cycles. Returns the rounds it takes."""
+    if case.lanes == 4:
+        mapping, late = [3] * 8, 47
+    else:
+        mapping, late = [5, 7, 4, 6, 4, 6, 1, 5], 53
+    bank = 1
+    rounds = 32
+    map_change(case, begin, mapping)
+    case.traffic(begin, rounds, offsets=lambda r, s: 4 if (3 * r + 5 * s) % 7 < 3 else 0)
+    for r in range(rounds + 1):
+        case.run_to(begin + ROUND * r)
+        case.rx_delay = (late, late) if r % 2 == 0 else (0, 0)
+    case.run_to(begin + ROUND * (rounds + 1))
+    case.rx_delay = (0, 6)
+    low = pm.HIST_BASE | (bank << 11)
+    case.mark(begin, f"RANDSTALL {begin} {begin + ROUND * (rounds + 1)} {low:04X} {low + (1 << 11) - 4:04X}")
+    case.comment(begin, f"passes of two rounds meet for {rounds} rounds, host reads of history bank {bank} "
+                 "in every cycle the bridge allows")
+    return rounds + 2
+
+
 # Receive rule segments. An item of every branch with partner 7 waits for branch 7, so with
 # branch 7 in every round all eight items get ready at its edge. When branch 7 misses a round,
 # the next branch-0 sample closes those items, and branch 7's edge of that round comes 56 cycles
@@ -1409,6 +1433,12 @@ def config(lanes):
     case = Case("config", lanes)
     configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {0, 2, 7})
     start = align(case.axi_free + 32)
+
+    # The deepest pass queue comes from the first rounds, with every branch at the same sample
+    # index, so that its passes read one bank
+    case.traffic(start, 2, offsets=lambda r, s: 4)
+    start += ROUND * (3 + pass_queue_segment(case, start + 3 * ROUND))
+    map_change(case, start, NEIGHBOUR)
     rounds = 34
     skip = {(14, s) for s in range(3, 8)} | {(19, s) for s in range(3, 8)} | {(20, s) for s in range(8)}
     skip |= {(26, 3), (27, 3)}
@@ -1460,8 +1490,7 @@ def config(lanes):
 
     # Every branch pairs with branch 3 from a gap in the first round on, so up to four items get
     # ready at one edge, and the receive samples alternate between the end of their windows and
-    # the ready edge, round by round, so the passes of two rounds meet. The probe build saw the
-    # deepest pass queue of all runs here (9 of 16).
+    # the ready edge, round by round, so the passes of two rounds meet.
     burst = start + ROUND * rounds
     effects = case.traffic(burst, 2, gaps=[(0, 3)])
     case.wr(effects[0] - EFFECT, pm.PARTNER, partner_word([3] * 8), strict=True)
@@ -1489,7 +1518,7 @@ def config(lanes):
     return [case]
 
 
-UNMAPPED = [0x0010, 0x00FC, 0x0118, 0x011C, 0x0140, 0x0FFC, 0x1800, 0x1FFC, 0x3000, 0x2800, 0x5000, 0x8000, 0xFFFC]
+UNMAPPED = [0x0010, 0x00FC, 0x011C, 0x0140, 0x0FFC, 0x1800, 0x1FFC, 0x3000, 0x2800, 0x5000, 0x8000, 0xFFFC]
 # Registers decode the whole byte address, so these are unmapped too
 UNALIGNED = [0x0001, 0x0002, 0x0003, 0x0006, 0x000A, 0x000F, 0x0101, 0x0106, 0x0109, 0x010E, 0x0112, 0x013B]
 
@@ -1500,7 +1529,7 @@ def axi(lanes):
 
     # Reset values
     for addr in (pm.ID, pm.PARAM, pm.SCRATCH, pm.HOST_STATUS, pm.PARTNER, pm.SHIFT,
-                 pm.COMMIT, pm.SNAPSHOT, pm.STATUS):
+                 pm.COMMIT, pm.SNAPSHOT, pm.STATUS, pm.PASS_PEAK):
         case.rd(c, addr)
     case.counters(c, stall_exact=True)
 
@@ -1508,7 +1537,7 @@ def axi(lanes):
     for value in (0xA5A5F00F, 0xFFFFFFFF, 0x00000001):
         case.wr(c, pm.SCRATCH, value)
         case.rd(c, pm.SCRATCH)
-    for addr in (pm.ID, pm.PARAM, pm.HOST_STATUS, pm.STATUS, pm.PASS_COUNT, pm.TX_IGNORED):
+    for addr in (pm.ID, pm.PARAM, pm.HOST_STATUS, pm.STATUS, pm.PASS_PEAK, pm.PASS_COUNT, pm.TX_IGNORED):
         case.wr(c, addr, 0x12345678)
         case.rd(c, addr)
     case.rd(c, pm.SCRATCH)

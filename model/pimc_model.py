@@ -32,6 +32,7 @@ COMMIT = 0x0108
 SNAPSHOT = 0x010C
 STATUS = 0x0110
 RX_OVERFLOW = 0x0114
+PASS_PEAK = 0x0118
 STALL_COUNT = 0x0120
 TX_IGNORED = 0x0124
 CROSS_MISSED = 0x0128
@@ -320,7 +321,7 @@ class Model:
         if addr == SCRATCH:
             self.scratch = data
             return OKAY, None
-        if addr in (ID, PARAM, HOST_STATUS, STATUS) or addr in COUNTERS:
+        if addr in (ID, PARAM, HOST_STATUS, STATUS, PASS_PEAK) or addr in COUNTERS:
             return OKAY, None
         if addr == PARTNER:
             self.partner = [(data >> (3 * b)) & 7 for b in range(BRANCHES)]
@@ -790,6 +791,9 @@ class Model:
             value |= int(busy) << 17
             mask = ALL if settled else ALL & ~(1 << 17)
             return value, mask, OKAY
+        if addr == PASS_PEAK:
+            # the queue's timing is not modelled
+            return 0, 0, OKAY
         if addr in COUNTERS:
             name = COUNTERS[addr]
             mask = 0 if name == "stall" else ALL

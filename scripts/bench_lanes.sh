@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-lanes=${1:?LANES 3 or 4}
+lanes=${1:?LANES 3, 4 or 5}
 shift
 out=${BENCH_OUT:-build/bench/L$lanes}
 mkdir -p "$out"
@@ -21,6 +21,12 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique -j 4 \
   --top-module pimc_tb -Mdir "$out/obj" -o bench $models $sources > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; echo "BENCH BUILD FAILED at LANES $lanes"; exit 1; }
+# -Wno-fatal lets an elaboration error of the RTL through as a warning
+if grep -q "USERERROR" "$out/build.log"; then
+  grep -A 1 "USERERROR" "$out/build.log"
+  echo "BENCH BUILD FAILED at LANES $lanes"
+  exit 1
+fi
 
 # Runs in parallel, four at a time
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')

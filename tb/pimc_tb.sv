@@ -30,6 +30,10 @@ module pimc_tb;
   localparam logic [15:0] SNAPSHOT_ADDRESS = 16'h010C;
   localparam logic [15:0] STALL_COUNT_ADDRESS = 16'h0120;
   localparam logic [15:0] RX_OVERFLOW_ADDRESS = 16'h0114;
+  localparam logic [15:0] PASS_PEAK_ADDRESS = 16'h0118;
+  localparam logic [15:0] PASS_DROPPED_ADDRESS = 16'h013C;
+  // deepest pass queue that a stream inside the rules can build
+  localparam int PASS_QUEUE_BOUND = 40;
   localparam logic [15:0] COEF_LOW = 16'h1000;
   localparam logic [15:0] COEF_HIGH = 16'h17FF;
   localparam logic [15:0] CORR_LOW = 16'h2000;
@@ -222,6 +226,7 @@ module pimc_tb;
   int      window_correlation_reads = 0;
   int      window_snapshot_writes = 0;
   int      stalled_cycles = -1;
+  int      pass_queue_peak = -1;
 
   // Errors
   bit    finished = 1'b0;
@@ -1336,6 +1341,7 @@ module pimc_tb;
       end
     end
 
+    $display("FIGURE pass_queue_peak %0d", pass_queue_peak);
     $display("note: %0d stall reads, %0d host edges with a response held for its ready", stall_reads, held_responses);
     $display("SUMMARY %s: %0d transmit and %0d receive samples, %0d corrected samples, %0d stalled cycles, %0d stall reads, %0d coefficient writes, %0d correlation reads, %0d snapshots",
              run_name(), transmit_events.size(), receive_events.size(), outputs_seen.sum(), stalled_cycles, stall_reads,
@@ -1423,6 +1429,18 @@ module pimc_tb;
     read_host_register(RX_OVERFLOW_ADDRESS, "RX_OVERFLOW", data);
     if (data !== overflow_expected) begin
       report_error($sformatf("RX_OVERFLOW reads %h at the end, expected %h", data, overflow_expected));
+    end
+
+    // The pass queue never overflows, and never fills deeper than the rules allow, since core reset.
+    read_host_register(PASS_DROPPED_ADDRESS, "PASS_DROPPED", data);
+    if (data !== 32'd0) begin
+      report_error($sformatf("pass queue overflowed: PASS_DROPPED reads %0d at the end", data));
+    end
+    read_host_register(PASS_PEAK_ADDRESS, "PASS_PEAK", data);
+    pass_queue_peak = int'(data);
+    if (pass_queue_peak > PASS_QUEUE_BOUND) begin
+      report_error($sformatf("pass queue filled to %0d, deeper than the %0d the rules allow", pass_queue_peak,
+                             PASS_QUEUE_BOUND));
     end
     axi_done = 1'b1;
     repeat (DRAIN_CYCLES) begin
