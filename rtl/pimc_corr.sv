@@ -98,10 +98,27 @@ module pimc_corr #(
   logic                   queue_pop;
   logic                   queue_drop;
   pass_t                  queue_front;
+  pass_t                  queue_second;
+  pass_t                  incoming;
 
   assign queue_push = pass_valid && queue_count != (QueueBits+1)'(QueueDepth);
   assign queue_drop = pass_valid && queue_count == (QueueBits+1)'(QueueDepth);
-  assign queue_front = queue[queue_head];
+  assign incoming = {pass_branch, pass_index, pass_set, pass_sign_i, pass_sign_q};
+  assign queue_second = queue[queue_head + 1'b1];
+
+  // The head entry is kept in a register of its own, so the selection among the entries, which
+  // sit beside the receive side, ends in a flop and the fetch starts from it. It holds
+  // queue[queue_head] whenever the queue is not empty, and a pass pushed into a queue that is
+  // empty after this cycle's pop goes straight into it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_front <= '0;
+    end else if (queue_pop && queue_count > (QueueBits+1)'(1)) begin
+      queue_front <= queue_second;
+    end else if (queue_push && (queue_count == '0 || (queue_pop && queue_count == (QueueBits+1)'(1)))) begin
+      queue_front <= incoming;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,7 +128,7 @@ module pimc_corr #(
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue[queue_tail] <= {pass_branch, pass_index, pass_set, pass_sign_i, pass_sign_q};
+        queue[queue_tail] <= incoming;
         queue_tail <= queue_tail + 1'b1;
       end
       if (queue_pop) begin
