@@ -34,7 +34,7 @@ test: model-test bench
 
 # The bench's runs at each lane count, built with Verilator from a copy of the top whose LANES
 # default is changed under build/bench, since sign-off builds LANES 3 only. LANES 5 stops at
-# elaboration, a miss listed in tb/pending.
+# elaboration, a miss listed in flow/pending.
 .PHONY: bench-lanes3 bench-lanes4 bench-lanes5
 bench-lanes3 bench-lanes4 bench-lanes5: bench-lanes%:
 	scripts/bench_lanes.sh $*
@@ -117,8 +117,8 @@ check-views:
 	$(PYTHON) scripts/check_views.py --db $(VIEWS_DB) --spef-dir $(VIEWS_SPEF) --spef-db $(VIEWS_SPEF_DB) \
 		--models $(VIEWS_MODELS) --out build/viewcheck
 
-# Formal miters of surviving mutants against the RTL and the receive-rule proof of pimc_rx
-# (tb/formal), each with the variant that must fail
+# Formal miters of surviving mutants against the RTL, the receive-rule proof of pimc_rx and the
+# local facts of the pass queue's supply (tb/formal), each with the variant that must fail
 FORMAL_OUT ?= build/formal
 
 .PHONY: formal
@@ -129,3 +129,5 @@ formal:
 	  sby -f -j 2 --prefix $(FORMAL_OUT)/$$proof tb/formal/$$proof.sby || exit 1; \
 	done
 	sby -f -j 2 --prefix $(FORMAL_OUT)/mutant4_tx tb/formal/mutant4_tx.sby bounded labels_equal
+	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue tb/formal/pass_queue.sby sched corr corr_reach \
+		sched_buffer_mutant sched_force_mutant corr_flight_mutant corr_ask_without_issue
