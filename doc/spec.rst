@@ -406,11 +406,17 @@ a free cycle to the correlator unless the write buffer writes the bank that
 the correlator's next pass reads. A stalled cycle freezes the correlator,
 and the lanes take the lost cycle back from the next free one, so a stall
 costs one read. Inside the rules only a forced host access stalls, since
-the write buffer peaks at 8 words and stalls at 11, and two forced accesses
-lie at least 17 cycles apart because each waits 16 cycles first. n rounds
+the write buffer peaks at 8 words and stalls at 11. Two forced accesses of
+one kind lie at least 17 cycles apart because each waits 16 cycles first,
+and accesses of different kinds do as well, since the bridge holds one
+window request at a time and a new one waits its own 16 cycles. n rounds
 thus hold at most floor(64n/17) + 1 stalls. The lanes may also begin the
 period with up to 12 lane cycles of work (a part waits at most six cycles,
-plus the stalls not yet made up).
+plus the stalls not yet made up). The correlator asks for a read in every
+cycle in which it holds a pass, except the cycle in which its issue stage
+loads a pass after standing empty. That costs one cycle at the start of the
+period, and otherwise only after seven reads in a row have filled the flight
+list, when the correlator is ahead of this count.
 
 Bank. A branch's 2L self passes in a row read one bank, and branches in
 step read the same one. The write buffer writes the cross word of sample n
@@ -420,7 +426,7 @@ the 8 words it may hold when the period begins. A pass whose word is still in
 the buffer waits for it among those writes.
 
 The reads in n rounds are therefore at least
-16n - 12 - (floor(64n/17) + 1) - (4n + 12), and the fill is at most
+16n - 13 - (floor(64n/17) + 1) - (4n + 12), and the fill is at most
 8(n + 2) less that figure:
 
 ===== ========= ======== ================ ========
@@ -429,25 +435,34 @@ n     Arrivals  Stalls   Reads, at least  Fill
 1     24        4        0                24
 2     32        8        0                32
 3     40        12       0                40
-4     48        16       8                40
-6     64        23       25               39
-10    96        38       58               38
+4     48        16       7                41
+6     64        23       24               40
+10    96        38       57               39
 ===== ========= ======== ================ ========
 
-The fill peaks at 40 and falls for longer periods, since a round gives at
+The fill peaks at 41 and falls for longer periods, since a round gives at
 least 16 - 64/17 - 4 = 8.2 reads against 8 passes. The queue holds 64, a
-margin of 24 passes over the bound. The bound counts every worst case at
+margin of 23 passes over the bound. The bound counts every worst case at
 once (the passes of two rounds, a full buffer on the correlator's bank, a
 lane backlog and the most stalls), which no stream that we have driven
 combines. The deepest fill in 3,000 random streams of the rules was 20 at
 LANES 4 and 15 at LANES 3, and the first segment of the ``config`` run,
 the worst of them made directed, reaches the figures in
 ``doc/verification.rst``. The bench reads ``PASS_PEAK`` and ``PASS_DROPPED`` at
-the end of every run and fails a run whose queue filled beyond 40 or dropped
+the end of every run and fails a run whose queue filled beyond 41 or dropped
 a pass. The model never drops a pass.
 
 With the queue of 16 of release 1.2 the same count allowed drops, and the
 directed segment dropped passes at LANES 4 (``doc/verification.rst``).
+
+The facts of the RTL that the count uses are proved by 1-induction in
+``tb/formal/pass_queue.sby``. They are the correlator's grant in a cycle that
+the lanes and the write buffer leave free, one user for each bank port, the
+stall's sources and the 17 cycles between forced accesses of one kind, and
+the correlator's issue, queue count and flight list. The count over the
+rounds is not proved. A bounded check of the scheduler and the correlator
+together, under a loose model of the rules, reached 88 cycles, far short of
+the four rounds that the count spans, so it proves nothing.
 
 Snapshot
 ~~~~~~~~

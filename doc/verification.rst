@@ -290,8 +290,8 @@ assertion::
 
 The eight-in-a-row, spacing and edge segments passed on v1.1. So did
 ``branch3_spill``, since its sample meets its estimate in the one cycle in
-which the spill entry corrects it. The logs are kept under
-``/var/cache/pimc-bench/v1.1-logs``.
+which the spill entry corrects it. The lines above are quoted from those
+runs, whose logs were not committed.
 
 Late pass
 ~~~~~~~~~

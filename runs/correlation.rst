@@ -23,14 +23,15 @@ layout (43 in the release cone, 7 in the host read path).
    python3 scripts/path_table.py --db $R/flow/results/ihp-sg13g2/pimc/base/6_final.odb \
        --spef $R/signoff/base/parasitics/slow_1p08V_125C.spef --json build/paths/base_own.json \
        --write-endpoints build/paths/endpoints_base.txt
-   python3 scripts/correlation.py --endpoints build/paths/endpoints.txt --signoff build/paths/base.json \
+   python3 scripts/correlation.py --release $R --endpoints build/paths/endpoints.txt --signoff build/paths/base.json \
        --out build/paths/correlation
-   python3 scripts/correlation.py --endpoints build/paths/endpoints_base.txt --signoff build/paths/base_own.json \
+   python3 scripts/correlation.py --release $R --endpoints build/paths/endpoints_base.txt --signoff build/paths/base_own.json \
        --out build/paths/correlation_base
-   python3 scripts/correlation.py --endpoints build/paths/endpoints_base.txt --signoff build/paths/base_own.json \
+   python3 scripts/correlation.py --release $R --endpoints build/paths/endpoints_base.txt --signoff build/paths/base_own.json \
        --out build/paths/correlation_base_rc --rc flow/layer_rc.tcl
 
-``R`` is ``/var/cache/pimc-clean``. A correlation run times the three stages in
+``R`` is the ``build`` folder of ``make signoff`` from a clean checkout of
+ff472d3 (``R=build`` in that checkout). A correlation run times the three stages in
 parallel on one thread each and takes about 3 minutes.
 
 Per stage
@@ -138,7 +139,8 @@ which ORFS reads in place of the platform's ``setRC.tcl`` when
 
    python3 flow/layer_rc.py --def $R/flow/results/ihp-sg13g2/pimc/base/6_final.def \
        --spef $R/signoff/base/parasitics/slow_1p08V_125C.spef \
-       --platform-rc $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl --out flow/layer_rc.tcl
+       --platform-rc $FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl --out flow/layer_rc.tcl \
+       --run "the base layout of release 1.0 (make signoff at ff472d3)"
 
 Set B with these figures in the estimates (``--rc flow/layer_rc.tcl``):
 

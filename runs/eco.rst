@@ -10,8 +10,8 @@ class. When any class is worse than before, the ECO's results are moved to
 layout stands (``signoff run signoff/pimc.toml -D variant=base``).
 
 Every run below is on a copy of release 1.0's base layout
-(``/var/cache/pimc-clean/flow/results/ihp-sg13g2/pimc/base/6_final.odb``,
-flow inputs of 8c9d71c) in ``build/ecodev/flow``, made by
+(``build/flow/results/ihp-sg13g2/pimc/base/6_final.odb`` of ``make signoff``
+from a clean checkout of ff472d3, flow inputs of 8c9d71c) in ``build/ecodev/flow``, made by
 ``make -f flow/flow.mk eco-run WORK_HOME=$PWD/build/ecodev/flow NUM_CORES=4
 Sign-off's figures (``--only parasitics,slack,clocks,electrical``,
 extracted parasitics, one corner a session) of the base layout and of run
@@ -117,7 +117,7 @@ The comparison was seen to fail on crafted pairs in
 met its bar before. ``same.json`` loses 3 ps of setup and passes, and
 ``truncated.json`` lacks the electrical check and ends with exit 2. On
 real reports, sign-off's run on the base layout against release 1.0's
-ECO layout (``/var/cache/pimc-clean/signoff/pimc/report.json``)
+ECO layout (``build/signoff/pimc/report.json`` of that clean run)
 fails on setup WNS and TNS at the slow corner and on the worst
 capacitance excess (47.0 to 48.2 fF over 300 fF), so this stage would have
 set the release's ECO aside.

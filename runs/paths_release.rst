@@ -12,7 +12,7 @@ on-chip variation). The run gives the worst setup slack as sign-off does,
 
 .. code-block:: text
 
-   R=/var/cache/pimc-clean
+   R=build    # of make signoff from a clean checkout of ff472d3
    python3 scripts/path_table.py --db $R/flow/results/ihp-sg13g2/pimc/eco/6_final.odb \
        --spef $R/signoff/pimc/parasitics/slow_1p08V_125C.spef --json build/paths/eco.json \
        --csv build/paths/paths_eco.csv --write-endpoints build/paths/endpoints.txt --families

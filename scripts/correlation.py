@@ -269,7 +269,7 @@ def compare(flow, signoff):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--release", default="/var/cache/pimc-clean", help="clean build of the release")
+    parser.add_argument("--release", required=True, help="build folder of the release run (the clean checkout's build/)")
     parser.add_argument("--endpoints", required=True, help="endpoints, one a line (path_table.py --write-endpoints)")
     parser.add_argument("--signoff", required=True, help="path_table.py JSON of the base layout on sign-off's SPEF")
     parser.add_argument("--signoff-spef", help="sign-off's parasitics of the base layout at the slow corner")
