@@ -196,3 +196,55 @@ passes since the fix named in the row.
      - The host side accepts no core-domain access while the core still
        works on a window request (``pimc_host``, c2666e8).
      - ``host_reset`` at LANES 4 (``make bench-lanes4``)
+
+After release 1.2
+-----------------
+
+This finding came from a probe build of the bench that read the pass
+queue's count, and from random streams of the rules on the RTL of release
+1.2 (tag ``v1.2``). It failed there at LANES 4 and passes since the fix
+named in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - Every branch pairs with branch 3, receive samples come late and
+       early in turn so that the passes of two rounds meet, and back-to-back
+       host reads of history bank 1 force a stall whenever one has waited 16
+       cycles. At LANES 4 the pass queue of 16 fills and drops 3 passes, so
+       ``PASS_COUNT`` and the correlation sums miss updates that the model
+       makes (``config``, first segment). The count of the specification
+       allows up to 41 waiting passes inside the rules at either lane count.
+     - major
+     - A pass queue of 64 entries, a margin of 23 over the count, with its
+       head entry in a register so that the selection among 64 entries ends
+       in a flop (``pimc_corr``, 994d5a5 and 7f98bb5), and ``PASS_PEAK``
+       (0x0118) with the deepest fill since core reset. The cost is in
+       ``runs/release13.rst``. Latency, throughput and the west-edge port
+       registers do not change, since nothing in the pass's path to the
+       queue or in the lanes changes.
+     - ``config`` (first segment), the bench's pass-queue check in every
+       run (``PASS_DROPPED`` zero and ``PASS_PEAK`` at most 41), and the
+       local facts of ``tb/formal/pass_queue.sby``. The count itself is not
+       proved (``doc/spec.rst``, Pass queue depth).
+   * - R4-2
+     - The requirements accept 3 to 5 lanes. At LANES 5 the RTL of release
+       1.2 gives the scheduler the lane table of LANES 3 (its ``else``
+       branch), Verilator builds it with an out-of-range warning only, and
+       synthesis stops at an index of ``pimc_fir`` past the four
+       coefficients a cycle. No table for five lanes can exist with these
+       macros, and nothing said so.
+     - major
+     - The top level stops elaboration for a lane count other than 3 and
+       4, since five lanes need 15 coefficient words a sample and the two
+       coefficient banks give 12 in six lane cycles (``doc/spec.rst``,
+       Parameters).
+     - ``make bench-lanes5`` fails at its build, a miss listed in
+       ``flow/pending``

@@ -26,6 +26,121 @@ those runs, so they pass on the RTL and on the final netlist. ``make
 bench-lanes4`` passes the twelve runs at LANES 4 (CI). The sections below
 record each piece at the commit on which it was made.
 
+Release 1.3: pass queue
+-----------------------
+
+Release 1.3 sizes the correlator's pass queue from a count of the passes
+that a stream inside the rules can leave waiting (``doc/spec.rst``, Pass
+queue depth, design review R4-1). Every run now reads ``PASS_DROPPED`` and
+``PASS_PEAK`` after its traffic, prints ``FIGURE pass_queue_peak`` and fails
+when a pass was dropped or the queue filled beyond the count's 41. A core
+reset clears ``PASS_PEAK``, so ``core_reset`` reports the fill since its
+last reset.
+
+The first segment of ``config`` drives the worst stream that a search of
+random streams found. Every branch pairs with branch 3 at LANES 4, and at
+LANES 3 the partners of branches 0 to 7 are 5, 7, 4, 6, 4, 6, 1 and 5,
+which gave the deeper queue there. Receive samples
+come 47 cycles (LANES 3: 53) after their ready edge and at it in turn, and
+back-to-back host reads of history bank 1 force a stall whenever one has
+waited 16 cycles, for 32 rounds. On the RTL of release 1.2 (d17a051) with
+the cases and bench of this release, ``config`` at LANES 4 dropped three
+passes::
+
+    ERROR config: cycle 15217: stim.txt line 3078 (AXI_READ 0138, started at
+      cycle 15208) expected 0000045c under mask ffffffff, got 00000459
+    ERROR config: cycle 15239: stim.txt line 3079 (AXI_READ 013c, started at
+      cycle 15232) expected 00000000 under mask ffffffff, got 00000003
+    ERROR config: pass queue overflowed: PASS_DROPPED reads 3 at the end
+    ERROR config: read of PASS_PEAK ended with SLVERR
+
+At LANES 3 the same RTL filled the queue to 13 and dropped nothing, so there
+it failed only on the missing ``PASS_PEAK``. The count allows 41 at either
+lane count, so it does not exclude a drop at LANES 3 with 16 entries, and no
+stream that we drove made one.
+
+The check was also seen failing on this release's RTL with a queue cut to 8
+entries (``stalls_b``: ``pass queue overflowed: PASS_DROPPED reads 1 at the
+end``) and with the bench's bound lowered to 10 (``config`` at LANES 3:
+``pass queue filled to 13, deeper than the 10 the rules allow``).
+
+Deepest fill in each run of ``make bench-lanes3`` and ``make bench-lanes4``
+at bc1604c, all 24 runs passing:
+
+=================== ========= =========
+Run                 LANES 3   LANES 4
+=================== ========= =========
+``workload``        4         4
+``latency``         7         11
+``stalls_a``        7         12
+``stalls_b``        9         15
+``stall_offsets``   4         5
+``core_reset``      2         3
+``host_reset``      7         9
+``rx_faults``       7         10
+``commit``          7         11
+``saturation``      4         5
+``config``          13        17
+``axi``             2         2
+=================== ========= =========
+
+The search drove 3,000 random streams at each lane count through a
+Verilator build with a probe of the queue count (random partner maps,
+slot offsets of 0 or 4, receive samples late and early in turn or anywhere
+in their windows, host reads of one bank or both, 20 to 40 rounds). The
+deepest fill was 20 at LANES 4 and 15 at LANES 3, the same on the queues of
+32 and 64 entries and with the registered head, and the forced stalls came
+at least 30 cycles apart. Eight of the streams, all with a map that sends
+several branches to one partner, failed on every RTL, that of release 1.2
+included: the design ignored transmit samples (``TX_IGNORED`` 3 in one of
+them) by a rule that the model leaves out, and the corrected samples that
+followed differed. That is a weakness of the model and the specification's
+claim for such maps, listed in the README. These streams are not in
+``tests/cases``.
+
+``make bench-lanes5`` fails at its build, since the top stops elaboration::
+
+    %Warning-USERERROR: build/bench/L5/pimc.sv:60:5: pimc: LANES is 5, and only 3 and 4 have a lane schedule
+    BENCH BUILD FAILED at LANES 5
+
+Synthesis at LANES 5 (``read_slang`` of the same copy) stops with the same
+message and with ``rtl/pimc_fir.sv:181:56: error: cannot refer to element 4
+of 'logic[31:0]$[4]'``, so there is no cell count at LANES 5. The miss is
+listed in ``flow/pending``.
+
+``tb/formal/pass_queue.sby`` (``make formal``) proves the facts of the RTL
+that the count uses, each on its module with free inputs. The gated-clock
+registers are modelled as enable registers on the clock (written by
+``tb/formal/pass_queue_enable.py``), the accumulator macros as free stubs,
+at LANES 3. These results are from bc1604c.
+
+========================== ==================================================== =====================
+Task                       Property                                             Result
+========================== ==================================================== =====================
+``sched``                  ``pimc_sched``: the correlator's grant in a cycle    proved, 1-induction,
+                           that the lanes and the write buffer leave free, one  under 1 s
+                           user a bank port, no grant in a stalled cycle, the
+                           stall's four sources, forced host and coefficient
+                           accesses each at least 17 cycles apart
+``corr``                   ``pimc_corr``: pops less grants is the pass in the   proved, 1-induction,
+                           issue register, the queue count is pushes less       under 1 s
+                           pops, a drop only at 64, the flight list at most 7,
+                           stall requests at least 17 cycles apart
+``corr_reach``             flight list of 7, a drop, a stall request 17 cycles  all reached, 10 s
+                           after the last
+``sched_buffer_mutant``    the correlator's free-bank test ignores the buffer   fails, as it must
+``sched_force_mutant``     a host access forced after 15 cycles                 fails, as it must
+``corr_flight_mutant``     flight room for 7 passes in flight                   fails, as it must
+``corr_ask_without_issue`` the correlator asks in every cycle it holds a pass   fails: it loses the
+                                                                                cycle in which its
+                                                                                issue stage loads
+``global`` (not in make)   scheduler and correlator together under a loose      88 cycles of bmc in
+                           model of the rules, queue at most 31                 15 minutes, no proof
+========================== ==================================================== =====================
+
+The count over rounds, and the spacing of forced accesses of different
+kinds, are argued in the specification and not proved.
+
 Stalls with host traffic
 ------------------------
 
