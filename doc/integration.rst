@@ -410,9 +410,17 @@ found by reasoning, by the mutants or by probe runs, and are not fixed.
 - Mean ``core_clk`` insertion is 0.2 ns later than in release 1.1, from two
   more balancing buffers at the root of the ungated register tree
   (``runs/release12.rst``).
-- The correlator's pass queue of 16 has no margin in the worst round of the
-  schedule. The deepest queue in any bench run of release 1.1 was 9 (``spec.rst``,
-  Correlator).
+- The pass queue of 64 rests on a count of the specification (at most 41
+  passes wait inside the rules) whose local facts are proved and whose sum
+  over rounds is not (``spec.rst``, Pass queue depth). ``PASS_PEAK`` gives
+  the deepest fill since core reset, and ``PASS_DROPPED`` counts a pass lost
+  beyond the rules.
+- A partner map that sends several branches to one partner can make the
+  design ignore transmit samples inside the arrival rule (``TX_IGNORED``),
+  which the model does not predict (``verification.rst``, Release 1.3).
+- The lane count is 3 or 4. The requirements' range of 3 to 5 is not met,
+  since the coefficient banks feed four lanes at most (``spec.rst``,
+  Parameters).
 - A core-domain access that arrives in the few cycles before the host side
   sees a core reset can end with OKAY or SLVERR.
 - The gate-level runs use one fixed delay per cell output from the slow

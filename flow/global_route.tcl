@@ -1,10 +1,12 @@
 # Global-route capacity by layer, and antenna diodes at the SRAM pins
 
 # Metal2 holds most pin access, so it keeps the most room. Detailed routing took half the time of a flat 0.2.
-# With 0.15 on the upper layers, 12 Metal5 tiles at the coefficient channel's mouth stayed one track over.
+# The coefficient channel's mouth is the crowded spot on Metal5. With 0.15 on the upper layers 12 of its
+# tiles stayed one track over, and with the correlator's larger pass queue 0.1 left 62 Metal5 and 7 Metal3
+# overflows, although Metal4 and Metal5 carry under a quarter of their capacity over the die.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4-Metal5 0
 
 # The SRAM abstracts carry no antenna values, so check_antennas can't see a long net into a macro
 # input or from a macro output to a gate. Every such net gets a diode beside its macro pin or gate.
