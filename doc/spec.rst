@@ -792,8 +792,12 @@ and the cuts of Register-to-register paths reopened the RTL once. It was
 frozen again at commit d668419, the last of those cuts. Release 1.2
 reopened it for the receive side: a matching receive sample that found its
 branch's holding entry taken left uncorrected (design review R3-1), and two
-smaller faults came up with it (R3-2, R3-3). The RTL is frozen at commit
-c2666e8, the last of those fixes. The outline stays as it was fixed:
+smaller faults came up with it (R3-2, R3-3), frozen again at c2666e8.
+Release 1.3 reopened it for the correlator: a stream inside the rules
+filled the pass queue of 16 and dropped passes at LANES 4 (design review
+R4-1). The RTL is frozen at commit 7f98bb5, the last of that fix (the queue
+of 64 with its registered head, ``PASS_PEAK`` and the lane-count check).
+The outline stays as it was fixed:
 
 ============================ ===================================
 Item                         Value

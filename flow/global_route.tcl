@@ -1,11 +1,13 @@
 # Global-route capacity by layer, and antenna diodes at the SRAM pins
 
 # Metal2 holds most pin access, so it keeps the most room. Detailed routing took half the time of a flat 0.2.
-# The coefficient channel's mouth is the crowded spot on Metal5. With 0.15 on the upper layers 12 of its
-# tiles stayed one track over, and with the correlator's larger pass queue 0.1 left 62 Metal5 and 7 Metal3
-# overflows, although Metal4 and Metal5 carry under a quarter of their capacity over the die.
+# The coefficient channel's mouth is the crowded spot on Metal3 and Metal5. With 0.15 on the upper layers
+# 12 of its tiles stayed one track over, and with the correlator's larger pass queue 0.1 left 62 Metal5
+# and 7 Metal3 overflows, although Metal4 and Metal5 carry under a quarter of their capacity over the
+# die. Metal3 at 0.45 routed, but the repair's buffers there then stopped the incremental route
+# (GRT-0232, which asked for 0.17).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0
 
 # The SRAM abstracts carry no antenna values, so check_antennas can't see a long net into a macro

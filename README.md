@@ -150,12 +150,27 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
 - That the work queue's registered head equals the head of the earlier
   RTL rests on the bench and an argument (an item's fields never change
   while one of its entries waits), not on an equivalence proof.
-- The correlator's pass queue of 16 has no margin in the worst round of the
-  schedule. The deepest queue in any run of release 1.1's bench was 9
-  (doc/spec.rst, Correlator). A probe build of release 1.2's bench, which
-  reads the queue count and is not yet in the repository, saw 9 at LANES 3
-  and 15 at LANES 4 (`stalls_b`, inside its stall window), one pass short
-  of a drop. A drop would fail the run on `PASS_DROPPED`.
+- The pass queue's depth of 64 rests on a count in the specification (at
+  most 41 passes wait inside the rules, doc/spec.rst, Pass queue depth).
+  `tb/formal/pass_queue.sby` proves the local facts of the RTL that the
+  count uses, but the count over rounds is not proved: a bounded check of
+  the scheduler and the correlator together reached 88 cycles of the four
+  rounds it would need. The deepest fill seen is 20 (random streams at
+  LANES 4) and 17 in the bench (`config`).
+- At LANES 3 the directed stream fills the queue of release 1.2 to 13 of 16
+  and drops nothing, and no stream that we drove dropped a pass there, so
+  the failing case on release 1.2's RTL exists at LANES 4 only.
+- A partner map that sends several branches to one partner can make the
+  design ignore transmit samples that keep the arrival rule (`TX_IGNORED`),
+  which the model does not predict. Eight of 3,000 random streams with such
+  maps failed this way, on release 1.2's RTL as well
+  (doc/verification.rst, Release 1.3).
+- The lane count is 3 or 4. The requirements accept 3 to 5, but two
+  coefficient banks feed four lanes at most, so LANES 5 stops at
+  elaboration and `make bench-lanes5` fails (listed in `flow/pending`).
+- The search of random streams found forced host stalls at least 30 cycles
+  apart; the count uses the 17 that the proof gives for one kind of access
+  and argues it for accesses of different kinds.
 - A core-domain access that arrives in the few cycles before the host side
   sees a core reset can end with OKAY or SLVERR.
 - The gate-level runs use one fixed delay per cell output, from the
