@@ -129,5 +129,6 @@ formal:
 	  sby -f -j 2 --prefix $(FORMAL_OUT)/$$proof tb/formal/$$proof.sby || exit 1; \
 	done
 	sby -f -j 2 --prefix $(FORMAL_OUT)/mutant4_tx tb/formal/mutant4_tx.sby bounded labels_equal
+	sby -f -j 2 --prefix $(FORMAL_OUT)/mutant30 tb/formal/mutant30.sby prove reach stray_samples
 	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue tb/formal/pass_queue.sby sched corr corr_reach \
 		sched_buffer_mutant sched_force_mutant corr_flight_mutant corr_ask_without_issue

@@ -141,6 +141,24 @@ Task                       Property                                             
 The count over rounds, and the spacing of forced accesses of different
 kinds, are argued in the specification and not proved.
 
+The mutants were drawn again on the RTL of 7f98bb5 (``signoff run
+signoff/pimc.toml --only lock,design,bench,mutants,coverage``): 26 of 30
+caught over all modules, one more proved equivalent by sign-off, and 19 of
+20 in control logic. Coverage reached 99.8% of lines and 99.0% of branches.
+Mutants 1, 3, 4 and 95 survive as before and keep their proofs. The new
+survivor, mutant 30, reads bit 1 of the kind of branch 7's first receive
+entry as 0 where the branch's taken entries are counted, so the branch
+counts one entry too few while that entry holds a raw sample.
+``tb/formal/mutant30.sby`` proves by 1-induction, inside the receive rule
+of ``rx_rule.sv``, that every output and register of the mutated
+``pimc_rx`` equals the original's in every cycle (245 s). Its ``reach``
+task shows that the rule allows the raw sample in branch 7's first entry,
+and ``stray_samples``, with a second receive sample in one window, fails at
+step 5 as it must, with a branch-7 output that the original does not make.
+Inside the rule the wrong count is never read: a new receive sample or an
+early estimate would need it, and neither comes while a raw sample waits
+for its estimate.
+
 Stalls with host traffic
 ------------------------
 

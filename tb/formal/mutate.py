@@ -79,6 +79,16 @@ MUTANTS = {
                    "        count[c] <= 4'd0;\n",
         "renames": [("module pimc_tx_in ", "module pimc_tx_in_mutant ")],
     },
+    30: {
+        "file": "rtl/pimc_rx.sv",
+        "line": 154,
+        # The draw holds bit 1 of the input of branch 7's compare at 0, so only taken[7] sees the
+        # bit clear, while has_estimate and every other reader of the register see it as stored.
+        "find": "      taken[b] = {1'b0, hold_kind[b][0] != HoldEmpty} + {1'b0, hold_kind[b][1] != HoldEmpty};\n",
+        "replace": "      taken[b] = {1'b0, {hold_kind[b][0][1] && b != 7, hold_kind[b][0][0]} != HoldEmpty}\n"
+                   "                 + {1'b0, hold_kind[b][1] != HoldEmpty};\n",
+        "renames": [("module pimc_rx ", "module pimc_rx_mutant ")],
+    },
     95: {
         "file": "rtl/pimc_sram_1p.sv",
         "line": 57,
