@@ -402,11 +402,11 @@ found by reasoning, by the mutants or by probe runs, and are not fixed.
 - ``host_rst_n`` must be held across a rising ``host_clk`` edge
   (``interface.rst``). A shorter pulse left a held coefficient write open
   in a probe run.
-- Four drawn mutants survive on the RTL of c2666e8 (``verification.rst``).
+- Five drawn mutants survive on the RTL of 7f98bb5 (``verification.rst``).
   Mutants 3 and 95 are proved unobservable, 95 only within the arrival
   rule, mutant 4 is proved on its receive side and argued on its transmit
-  side, and mutant 1 is proved unobservable on ``pimc_rx`` alone within the
-  receive rule.
+  side, and mutants 1 and 30 are proved unobservable on ``pimc_rx`` alone
+  within the receive rule.
 - Mean ``core_clk`` insertion is 0.2 ns later than in release 1.1, from two
   more balancing buffers at the root of the ungated register tree
   (``runs/release12.rst``).

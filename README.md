@@ -141,12 +141,17 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   reset (doc/interface.rst).
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
-- Four drawn mutants survive on the RTL of c2666e8. Mutants 3 and 95 are
+- Five drawn mutants survive on the RTL of 7f98bb5. Mutants 3 and 95 are
   proved unobservable, 95 only within the arrival rule. Mutant 4 is proved
   on the receive side, checked to 10 cycles on the transmit side and argued
-  beyond. Mutant 1, a label bit of branch 0's second receive entry, is
-  proved unobservable within the receive rule on `pimc_rx` alone
-  (`tb/formal/mutant1.sby`, doc/verification.rst).
+  beyond. Mutants 1 and 30, a label bit of branch 0's second receive entry
+  and branch 7's count of taken entries, are proved unobservable within the
+  receive rule on `pimc_rx` alone (`tb/formal/mutant1.sby`,
+  `tb/formal/mutant30.sby`, doc/verification.rst).
+- The pass queue's head register is checked against the queue by the bench
+  and by a probe build over the bench and 3,000 random streams, not by a
+  proof: a 1-induction of that invariant failed on its own, and the check
+  was left out of `tb/formal/pass_queue.sby`.
 - That the work queue's registered head equals the head of the earlier
   RTL rests on the bench and an argument (an item's fields never change
   while one of its entries waits), not on an equivalence proof.
