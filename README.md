@@ -148,10 +148,11 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   and branch 7's count of taken entries, are proved unobservable within the
   receive rule on `pimc_rx` alone (`tb/formal/mutant1.sby`,
   `tb/formal/mutant30.sby`, doc/verification.rst).
-- The pass queue's head register is checked against the queue by the bench
-  and by a probe build over the bench and 3,000 random streams, not by a
-  proof: a 1-induction of that invariant failed on its own, and the check
-  was left out of `tb/formal/pass_queue.sby`.
+- The pass queue's head register rests on the bench, on a probe build that
+  compared it with the queue's head entry in every cycle of three runs at
+  LANES 4, and on 3,000 random streams that gave the same fills and results
+  as the queue without it, not on a proof: a 1-induction of that invariant
+  alone failed, and it was left out of `tb/formal/pass_queue.sby`.
 - That the work queue's registered head equals the head of the earlier
   RTL rests on the bench and an argument (an item's fields never change
   while one of its entries waits), not on an equivalence proof.
