@@ -135,6 +135,32 @@ foreach net [$block getNets] {
 }
 puts "eco: $split buffers split clock nets over a fanout of 8"
 
+# Register clock pins near sign-off's clock slew limit of 150 ps. A flop that the placer left far from
+# its leaf buffer (hist_rdata[23], 350 um into the coefficient channel from its skew trim buffer,
+# 267 ps at the typical corner) gets a buffer halfway along its clock wire. The hold repair below
+# covers the delay that this adds to its clock.
+set reach 0
+set dbu [$block getDbUnitsPerMicron]
+foreach pin [get_pins -quiet */CLK] {
+  if {[get_property $pin slew_max] < 0.14} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [[$iterm getInst] getLocation] sink_x sink_y
+  incr reach
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+    -location [list [expr {($driver_x + $sink_x) / 2.0 / $dbu}] [expr {($driver_y + $sink_y) / 2.0 / $dbu}]] \
+    -buffer_name "clock_reach_$reach" -net_name "clock_reach_${reach}_net"
+  [$iterm getNet] setSigType CLOCK
+}
+puts "eco: $reach buffers halve clock wires to pins over 140 ps of slew"
+
 # Slew and capacitance misses on signal nets
 # Sign-off's extraction gave the history read data nets (a22oi_1 drivers, 360 um in a parallel bus)
 # 127 fF of coupling against 66 fF to ground, and the flow's estimate saw a third of their slew.
