@@ -44,3 +44,7 @@ r12-runI,clean clone of 48fa2ea (release 1.2),6_final after the ECO (sign-off; -
 r12-runJ,clean clone of c985f09 (release 1.2),6_final after the ECO (sign-off; --release too),+0.158 (func slow),0,2.023 (func fast),0.017 (fast),0,0 (router); DRC 0; SIGNOFF PASS,1387963,64.7,release12.rst
 r12-ctsE2,run J's 3_place with macro clusters of 8 and 200 um (4 threads),5_1_grt (trial; failed),,,,,27 (GRT-0116; 21 on Metal5 at the coefficient channel's mouth),,,,release12.rst
 r12-ctsE4,run J's 3_place with macro clusters of 8 and 300 um (4 threads),5_1_grt (trial),-0.05 (flow estimate),-0.05,,0.04 (flow),0,,,,release12.rst
+r13-runR1-994d5a5,clean clone of 994d5a5 (queue of 64),4_cts (stopped),-0.551 (func slow; placement estimate at the tree),,,,,,,,release13.rst
+r13-runR1-7f98bb5,clean clone of 7f98bb5 (registered head),5_1_grt (failed),-0.11 (func slow; estimate at the tree),,,,69 (GRT-0116; 62 on Metal5 at the coefficient channel's mouth),,,57.2 (floorplan),release13.rst
+r13-runR1-37751cf,run R1 from global route (Metal3 0.45; Metal4-5 0),5_1_grt (failed),-0.131 (flow; after setup repair),,,,0 then GRT-0232 in the incremental route,,,,release13.rst
+r13-runR1-1afdfec,run R1 from global route (Metal3 0.2),6_final after the ECO (set aside; sign-off),+0.049 (func slow),0,,0.042,0,0 (router); DRC 0; SIGNOFF FAIL on clocks (2 clock pins 267 ps at typ),1428200,57.2 (floorplan),release13.rst

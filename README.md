@@ -21,6 +21,21 @@ in [runs/](runs/).
 
 ## Status
 
+Release 1.3 is **not signed off yet**. It enlarges the correlator's pass
+queue from 16 to 64 entries after a stream inside the rules dropped passes
+at LANES 4 on release 1.2 (design review R4-1), adds `PASS_PEAK` (0x0118),
+and stops elaboration at a lane count other than 3 and 4, since the
+coefficient banks feed four lanes at most (R4-2). The RTL is frozen at
+7f98bb5 for these findings. Its verification (bench at both lane counts,
+the pass-queue check in every run, mutants, coverage and proofs) is in
+doc/verification.rst, Release 1.3, and its layout runs are in
+`runs/release13.rst`. Run R1, from a clean clone with an empty build
+folder, routed only after the global-route adjustments of 37751cf and
+1afdfec, and its ECO was set aside for one clock pin over the slew limit;
+the ECO of 68d9d3f is the next step, then the release run (see the
+section Release 1.3 below). Release 1.2 remains the signed-off release,
+and the table below carries its figures.
+
 Release 1.2 is **signed off** and tagged `v1.2`. `make signoff
 NUM_CORES=8 SIGNOFF_JOBS=6` from a clean checkout of 48fa2ea, with an
 empty build folder (run I), rebuilt the flow, the ECO and the views in
@@ -92,6 +107,20 @@ Open:
 The figures come from run I's sign-off and own checks, and run J's are
 equal. Runs I and J repeated run H4 (a clean clone of c2666e8) to the same
 layout, whose `signoff run --record` gave `runs/signoff.csv`.
+
+## Release 1.3
+
+Release 1.3 is in progress and **not tagged**. Its RTL is frozen at
+7f98bb5: the pass queue of 64 with a registered head, `PASS_PEAK` and the
+lane-count check. Run R1 (`runs/release13.rst`) is the only layout so far.
+Its ECO layout passed 27 sign-off checks, setup +0.049 ns and hold
++0.042 ns at their worst corners among them, with DRC, LVS, IR drop and the
+gate-level runs clean, and failed `clocks` on two register clock pins at
+267 ps against 150 ps at the typical corner. The ECO of 68d9d3f buffers
+such pins. `rebuilt` and `record` failed as they must until this layout's
+views and figures are committed. Cells rose to 66,912 logic cells
+(+1.3%), standard-cell area by 2.9%, starting utilization to 57.2%, and
+power at typical to 65.5 mW (+4.0%, not traced to its cause yet).
 
 ## Release 1.2
 
