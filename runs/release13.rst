@@ -107,7 +107,25 @@ R1's base layout it buffered two pins, and the ECO's repair ended at setup
 +0.075 ns and hold +0.051 ns on its own estimate, with 62 cells new or
 resized and 1,234 nets to route again.
 
-@ECO2@
+The ECO stage was rerun with that step on the same base layout. Its layout
+passed ``slack`` and ``clocks`` (setup +0.037 ns, hold +0.037 ns, no clock
+pin over 150 ps), but the rerouted nets left ``hist_bank1`` A_DOUT[3] at
+66.07 fF against 64 fF at the slow corner, and the comparison found the
+clock skew class worse (0.833 to 1.043 ns, from the two new buffers), so
+this layout was set aside as well:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 163 s
+   PASS  slack        39 of 39 items passed, 165 s
+   PASS  clocks       16 of 16 items passed, 268 s
+   figures: period_ns=8.138 setup_slack_ns=0.037009 hold_slack_ns=0.036531
+   eco compare: FAIL, 1 of 106 classes worse: clock skew
+
+The next step is to move ``hist_rdata[23]`` back beside its three siblings
+(or to give the skew trim net a second buffer at the channel) instead of a
+halfway buffer on one pin, and to hold the SRAM outputs' capacitance with
+margin in the ECO's reroute.
 
 Not done in this release's runs: the views, ``signoff run --record``,
 ``make signoff`` from a clean checkout of the final commit, ``signoff run

@@ -32,7 +32,7 @@ doc/verification.rst, Release 1.3, and its layout runs are in
 `runs/release13.rst`. Run R1, from a clean clone with an empty build
 folder, routed only after the global-route adjustments of 37751cf and
 1afdfec, and its ECO was set aside for one clock pin over the slew limit;
-the ECO of 68d9d3f is the next step, then the release run (see the
+a better ECO of that pin is the next step, then the release run (see the
 section Release 1.3 below). Release 1.2 remains the signed-off release,
 and the table below carries its figures.
 
@@ -117,8 +117,10 @@ Its ECO layout passed 27 sign-off checks, setup +0.049 ns and hold
 +0.042 ns at their worst corners among them, with DRC, LVS, IR drop and the
 gate-level runs clean, and failed `clocks` on two register clock pins at
 267 ps against 150 ps at the typical corner. The ECO of 68d9d3f buffers
-such pins. `rebuilt` and `record` failed as they must until this layout's
-views and figures are committed. Cells rose to 66,912 logic cells
+such pins: its layout passed `slack` and `clocks` (setup +0.037 ns, hold
++0.037 ns) but left one SRAM output at 66.07 fF against 64 fF and a worse
+clock skew class, so it was set aside too. `rebuilt` and `record` fail as
+they must until a final layout's views and figures are committed. Cells rose to 66,912 logic cells
 (+1.3%), standard-cell area by 2.9%, starting utilization to 57.2%, and
 power at typical to 65.5 mW (+4.0%, not traced to its cause yet).
 
