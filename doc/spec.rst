@@ -445,8 +445,8 @@ least 16 - 64/17 - 4 = 8.2 reads against 8 passes. The queue holds 64, a
 margin of 23 passes over the bound. The bound counts every worst case at
 once (the passes of two rounds, a full buffer on the correlator's bank, a
 lane backlog and the most stalls), which no stream that we have driven
-combines. The deepest fill in 3,000 random streams of the rules was 20 at
-LANES 4 and 15 at LANES 3, and the first segment of the ``config`` run,
+combines. The deepest fill in 3,000 random streams of the rules (1,500 at
+each lane count) was 20 at LANES 4 and 15 at LANES 3, and the first segment of the ``config`` run,
 the worst of them made directed, reaches the figures in
 ``doc/verification.rst``. The bench reads ``PASS_PEAK`` and ``PASS_DROPPED`` at
 the end of every run and fails a run whose queue filled beyond 41 or dropped

@@ -84,7 +84,7 @@ Run                 LANES 3   LANES 4
 ``axi``             2         2
 =================== ========= =========
 
-The search drove 3,000 random streams at each lane count through a
+The search drove 3,000 random streams, 1,500 at each lane count, through a
 Verilator build with a probe of the queue count (random partner maps,
 slot offsets of 0 or 4, receive samples late and early in turn or anywhere
 in their windows, host reads of one bank or both, 20 to 40 rounds). The
