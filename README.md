@@ -31,7 +31,7 @@ the pass-queue check in every run, mutants, coverage and proofs) is in
 doc/verification.rst, Release 1.3, and its layout runs are in
 `runs/release13.rst`. Run R1, from a clean clone with an empty build
 folder, routed only after the global-route adjustments of 37751cf and
-1afdfec, and its ECO was set aside for one clock pin over the slew limit;
+1afdfec, and its ECO was set aside for two clock pins over the slew limit;
 a better ECO of that pin is the next step, then the release run (see the
 section Release 1.3 below). Release 1.2 remains the signed-off release,
 and the table below carries its figures.
