@@ -135,31 +135,105 @@ foreach net [$block getNets] {
 }
 puts "eco: $split buffers split clock nets over a fanout of 8"
 
-# Register clock pins near sign-off's clock slew limit of 150 ps. A flop that the placer left far from
-# its leaf buffer (hist_rdata[23], 350 um into the coefficient channel from its skew trim buffer,
-# 267 ps at the typical corner) gets a buffer halfway along its clock wire. The hold repair below
-# covers the delay that this adds to its clock.
-set reach 0
+# Clock leaves that reach too far. Sign-off holds register clock pins to 150 ps of slew at the
+# typical corner. On run R1 the tree builder and the skew trim left leaf nets whose loads lie in two
+# places: the trim buffer at (1793, 1236) drove hist_rdata[2], [6] and [19] beside it and
+# hist_rdata[23] 350 um away in the coefficient channel (267 ps at the typical corner), and a leaf
+# buffer drove a clock gate 300 um off. A buffer halfway along such a wire fixed the slew but put a
+# stage more on that register's clock, which widened sign-off's clock skew from 0.833 to 1.043 ns.
+# Here each net with a register or gate clock pin over 140 ps (its worst corner) is split at its
+# loads instead: loads are grouped by 100 um of distance, the group at the driver stays, and every
+# other group gets a copy of the driving buffer beside it, fed from that buffer's input. Each
+# register keeps the same number of stages, and the long wire moves to the copy's input, which is
+# no register clock pin.
 set dbu [$block getDbUnitsPerMicron]
+set leaf_reach [expr {100 * $dbu}]
+set split_nets [dict create]
 foreach pin [get_pins -quiet */CLK] {
   if {[get_property $pin slew_max] < 0.14} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set driver ""
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
-    }
-  }
-  if {$driver eq ""} continue
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [[$iterm getInst] getLocation] sink_x sink_y
-  incr reach
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
-    -location [list [expr {($driver_x + $sink_x) / 2.0 / $dbu}] [expr {($driver_y + $sink_y) / 2.0 / $dbu}]] \
-    -buffer_name "clock_reach_$reach" -net_name "clock_reach_${reach}_net"
-  [$iterm getNet] setSigType CLOCK
+  dict set split_nets [[[sta::sta_to_db_pin $pin] getNet] getName] [get_nets -of_objects $pin]
 }
-puts "eco: $reach buffers halve clock wires to pins over 140 ps of slew"
+proc near {a b reach} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) <= $reach}
+}
+set copies 0
+dict for {net_name net} $split_nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lappend loads [list $pin [[[sta::sta_to_db_pin $pin] getInst] getLocation]]
+  }
+  if {[llength $driver] != 1} {
+    stop "clock net $net_name has [llength $driver] drivers"
+  }
+  set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+  if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+    stop "clock net $net_name is driven by [[$driver_inst getMaster] getName], not a buffer"
+  }
+  set feed [[$driver_inst findITerm A] getNet]
+  set origin [$driver_inst getLocation]
+  # single-linkage groups of the loads; the group that comes within reach of the driver stays
+  set groups {}
+  foreach load $loads {
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set hit 0
+      foreach other $group {
+        if {[near [lindex $load 1] [lindex $other 1] $leaf_reach]} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [linsert $rest end [linsert $joined end $load]]
+  }
+  foreach group $groups {
+    set home 0
+    foreach load $group {
+      if {[near [lindex $load 1] $origin $leaf_reach]} {
+        set home 1
+      }
+    }
+    if {$home} continue
+    set x 0
+    set y 0
+    set pins {}
+    foreach load $group {
+      incr x [lindex $load 1 0]
+      incr y [lindex $load 1 1]
+      lappend pins [lindex $load 0]
+    }
+    incr copies
+    set name "clock_leaf_$copies"
+    insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins $pins \
+      -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]] \
+      -buffer_name $name -net_name "${name}_net"
+    # the router may number the names it is given, so the copy is found from its loads
+    set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    $leaf_net setSigType CLOCK
+    set copy ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set copy [$iterm getInst]
+      }
+    }
+    if {$copy eq "" || [$copy getName] eq [$driver_inst getName]} {
+      stop "no new buffer drives the loads taken from $net_name"
+    }
+    set input [$copy findITerm A]
+    $input disconnect
+    $input connect $feed
+    puts [format "eco: %s, a copy of %s, takes %d of its loads from %.0f um away" [$copy getName] [$driver_inst getName] \
+      [llength $group] [expr {(abs($x / [llength $group] - [lindex $origin 0]) + abs($y / [llength $group] - [lindex $origin 1])) / double($dbu)}]]
+  }
+}
+puts "eco: $copies copies of leaf buffers split [dict size $split_nets] clock nets with a pin over 140 ps of slew"
 
 # Slew and capacitance misses on signal nets
 # Sign-off's extraction gave the history read data nets (a22oi_1 drivers, 360 um in a parallel bus)
@@ -172,8 +246,8 @@ puts "eco: $reach buffers halve clock wires to pins over 140 ps of slew"
 # changes and routes took one net from 2.449 to 2.511 ns at its three pins and an SRAM write enable
 # from 0.589 to 0.596 ns, against limits of 2.507 and 0.595 ns, while its estimate saw no miss. The
 # cells' limit is the library's default_max_transition, which every cell pin carries, and the SRAM
-# input pins' limit is the smallest max_transition of their Liberty files. Capacitance keeps its
-# limits as they are.
+# input pins' limit is the smallest max_transition of their Liberty files. Capacitance keeps the
+# cells' limits as they are; SRAM outputs take the same 5% (below).
 set slew_margin 0.95
 proc liberty_numbers {file pattern} {
   set handle [open $file]
@@ -226,8 +300,33 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "eco: %d pins over or within %.0f%% of their slew limit (cells %.4f ns, SRAM inputs %.4f ns), or over their capacitance limit" \
-  [llength [lsort -unique $violators]] [expr {100 * (1 - $slew_margin)}] $cell_slew_limit $sram_slew_limit]
+# SRAM outputs within 5% of their capacitance limit count too. On run R1 hist_bank1's A_DOUT[3]
+# stood at 64 fF against 64 fF before the ECO, and the ECO's routes near it took it to 66.07 fF.
+set sram_cap_limit {}
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  lappend sram_cap_limit {*}[liberty_numbers $sram_lib/${macro}_slow_1p08V_125C.lib {max_capacitance\s*:\s*([0-9.]+)}]
+}
+set sram_cap_limit [tcl::mathfunc::min {*}$sram_cap_limit]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects [get_pins $name]]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $text -> capacitance]} {
+      stop "no total capacitance in the report of the net on $name"
+    }
+    if {$capacitance > $slew_margin * $sram_cap_limit} {
+      puts [format "eco: %s drives %.2f fF against %.0f fF, less %.0f%%" $name [expr {1000 * $capacitance}] \
+        [expr {1000 * $sram_cap_limit}] [expr {100 * (1 - $slew_margin)}]]
+      lappend violators $name
+    }
+  }
+}
+puts [format "eco: %d pins over or within %.0f%% of their slew limit (cells %.4f ns, SRAM inputs %.4f ns), over their capacitance limit, or SRAM outputs within %.0f%% of theirs" \
+  [llength [lsort -unique $violators]] [expr {100 * (1 - $slew_margin)}] $cell_slew_limit $sram_slew_limit [expr {100 * (1 - $slew_margin)}]]
 set dbu [$block getDbUnitsPerMicron]
 set repair_nets [dict create]
 foreach name [lsort -unique $violators] {
@@ -252,7 +351,9 @@ dict for {net_name net} $repair_nets {
   if {[llength $driver] != 1 || ![llength $loads]} {
     stop "net $net_name has [llength $driver] drivers and [llength $loads] loads"
   }
-  set location [[[sta::sta_to_db_pin $driver] getInst] getLocation]
+  # at the driving pin itself: an SRAM's origin is its corner, far from its outputs
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   incr electrical
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
     -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
