@@ -1,17 +1,18 @@
 name,figure,value
 pimc,bench_latency_cycles,20
+pimc,bench_pass_queue_peak,4
 pimc,bench_throughput_msps,15.36
-pimc,cell_area_um2,1.38796e+06
+pimc,cell_area_um2,1.42828e+06
 pimc,core_area_um2,3.18464e+06
 pimc,die_area_um2,3.26633e+06
 pimc,die_aspect,1.39369
-pimc,excepted_endpoints,8618
+pimc,excepted_endpoints,9632
 pimc,exceptions,6
-pimc,hold_slack_ns,0.016898
+pimc,hold_slack_ns,0.042204
 pimc,max_delays_ns,8.138
 pimc,period_ns,8.138
-pimc,power_mw,62.9405
-pimc,setup_slack_ns,0.158127
-pimc,synth_cells,135898
-pimc,timed_endpoints,44175
-pimc,wire_length_um,4.17077e+06
+pimc,power_mw,65.4455
+pimc,setup_slack_ns,0.053969
+pimc,synth_cells,137710
+pimc,timed_endpoints,47273
+pimc,wire_length_um,4.24418e+06
