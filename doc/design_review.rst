@@ -226,8 +226,13 @@ named in the row.
      - A pass queue of 64 entries, a margin of 23 over the count, with its
        head entry in a register so that the selection among 64 entries ends
        in a flop (``pimc_corr``, 994d5a5 and 7f98bb5), and ``PASS_PEAK``
-       (0x0118) with the deepest fill since core reset. The cost is in
-       ``runs/release13.rst``. Latency, throughput and the west-edge port
+       (0x0118) with the deepest fill since core reset. The cost is 504
+       flops (8,435 to 8,939, of which the RTL declares 454), 890 logic
+       cells (66,022 to 66,912), 2.9% of standard-cell area and 1.2 points
+       of utilization on the frozen outline (56.0% to 57.2%, the listed
+       miss of ``flow/pending``), and 2.5 mW of clock power at typical
+       (``runs/release13.rst``). Latency (20 cycles on the workload, 22 on
+       the worst map), throughput (15.36 Msps) and the west-edge port
        registers do not change, since nothing in the pass's path to the
        queue or in the lanes changes.
      - ``config`` (first segment), the bench's pass-queue check in every

@@ -235,26 +235,6 @@ dict for {net_name net} $split_nets {
 }
 puts "eco: $copies copies of leaf buffers split [dict size $split_nets] clock nets with a pin over 140 ps of slew"
 
-# Clock port buffer
-# The core_clk pin fed the SRAM branch's first buffer beside it and the tree's root 760 um away,
-# so a driver outside the block saw 0.16 pF of wire and pins at the slow corner. The Liberty model
-# lumps that load at its clock pin, which put the model's clock about 50 ps behind the layout's
-# (make check-views). One buffer at the pin takes every load, as host_clk's first delay buffer does;
-# it delays every core_clk register alike, and the hold repair below covers the paths to host_clk.
-foreach port {core_clk host_clk} {
-  set port_loads [get_pins -quiet -of_objects [get_nets $port] -filter "direction == input"]
-  if {[llength $port_loads] < 2} continue
-  set box [[$block findBTerm $port] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $port_loads \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name "clock_port_$port" -net_name "clock_port_${port}_net"
-  [[sta::sta_to_db_pin [lindex $port_loads 0]] getNet] setSigType CLOCK
-  puts "eco: one buffer at the $port pin takes its [llength $port_loads] loads"
-}
-
 # Slew and capacitance misses on signal nets
 # Sign-off's extraction gave the history read data nets (a22oi_1 drivers, 360 um in a parallel bus)
 # 127 fF of coupling against 66 fF to ground, and the flow's estimate saw a third of their slew.

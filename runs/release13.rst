@@ -122,12 +122,87 @@ this layout was set aside as well:
    figures: period_ns=8.138 setup_slack_ns=0.037009 hold_slack_ns=0.036531
    eco compare: FAIL, 1 of 106 classes worse: clock skew
 
-The next step is to move ``hist_rdata[23]`` back beside its three siblings
-(or to give the skew trim net a second buffer at the channel) instead of a
-halfway buffer on one pin, and to hold the SRAM outputs' capacitance with
-margin in the ECO's reroute.
+ECO with leaf copies
+--------------------
 
-Not done in this release's runs: the views, ``signoff run --record``,
-``make signoff`` from a clean checkout of the final commit, ``signoff run
---release``, the stall group, EM, scan shift and the other own checks on
-this layout, and the tag v1.3.
+deb20af replaces the halfway buffer. A clock net with a register or gate
+clock pin over 140 ps (its worst corner) is split at its loads: they are
+grouped by 100 um of distance, the group at the driver stays, and each
+other group gets a copy of the driving buffer beside it, fed from that
+buffer's input. Every register keeps its number of stages, and the long
+wire moves to the copy's input. On the base layout of run R1 it made three
+copies:
+
+.. code-block:: text
+
+   eco: clock_leaf_131669, a copy of clkbuf_leaf_117_core_clk, takes 1 of its loads from 383 um away
+   eco: clock_leaf_231670, a copy of skew_trim_7230176, takes 2 of its loads from 263 um away
+   eco: clock_leaf_331671, a copy of skew_trim_7230176, takes 1 of its loads from 451 um away
+
+The same commit counts SRAM outputs within 5% of their 64 fF limit as
+misses, as the ECO already did for slew. ``hist_bank1`` A_DOUT[3] stood at
+63.94 fF on the base layout and now gets a buffer at its pin, beside those
+of ``coef_bank0`` A_DOUT[5] and [9] and ``coef_bank1`` A_DOUT[4] and [5].
+Each repair buffer is placed at the driving pin, where it had been placed
+at the driver's origin, the far corner of an SRAM. The ECO changed 38 cells
+and routed 431 nets again, and its comparison passed with no class worse:
+
+==================================== ============ ============
+Sign-off, slow unless named          base layout  after the ECO
+==================================== ============ ============
+setup WNS, func                      -0.162 ns    +0.054 ns
+hold WNS, func, fast                 +0.023 ns    +0.042 ns
+slew, capacitance, fanout pins over  6, 3, 1      0, 0, 0
+clock pin slew, typical (worst)      264.2 ps     50.6 ps
+clock skew (sign-off figure)         0.833 ns     0.701 ns
+==================================== ============ ============
+
+Sign-off of run R1
+------------------
+
+``signoff run --only parasitics`` and ``make views`` on that layout gave
+the views under ``views/``, and ``signoff run signoff/pimc.toml --record
+-j 6`` gave ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 191 s
+   PASS  slack        39 of 39 items passed, 200 s
+   PASS  clocks       16 of 16 items passed, 360 s
+   PASS  gatesim      24 of 24 items passed, 884 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pimc: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+``lock`` is not applicable in that folder, which lies outside the project's
+home. Setup is +0.054 ns at slow, +1.734 ns at typical and +2.023 ns at
+fast in functional mode, and hold +0.058, +0.092 and +0.042 ns. The worst
+SRAM output load is 60.01 fF (``coef_bank1`` A_DOUT[6]), and the worst
+clock pin slew 50.6 ps at typical. IR drop is 0.093% on VDD and 0.086% on
+VSS.
+
+Against release 1.2
+-------------------
+
+================================ ================ ================
+Figure                           release 1.2      release 1.3 (R1)
+================================ ================ ================
+flops (scan chains)              8,435            8,939
+logic cells                      66,022           66,912
+standard-cell area               1,387,963 um2    1,428,283 um2
+utilization at the floorplan     56.0%            57.2%
+power at typical                 62.94 mW         65.45 mW
+clock power at typical           39.92 mW         42.40 mW
+mean core_clk insertion, slow    2.231 ns         see below
+================================ ================ ================
+
+Power rose by 2.51 mW (4.0%), and 2.48 mW of it is in the clock network
+(+6.2%), which follows the flop count. The chains hold 504 more flops
+(+6.0%), and release 1.2's clock power scaled by that ratio gives
+42.31 mW against the 42.40 mW measured. The RTL declares 454 of the new
+flops (48 queue entries of 9 bits, the head register of 9, one more bit in
+each pointer, two in the count and the 7 of ``PASS_PEAK``). The other 50
+come from synthesis and were not traced to their registers. Of the clock
+network's power, 39.9 mW is in its 3,802 ``sg13g2_buf_16`` tree and trim
+buffers (sign-off's power report, summed by instance over the clock group
+that it lists). Sequential power outside the clock network is 16.4 mW,
+other logic 5.5 mW and the macros 1.2 mW.

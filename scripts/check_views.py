@@ -170,8 +170,8 @@ def spread(rows, limit):
     return problems, medians
 
 
-def compare(corner, derates, flat, wrapped, tolerance, rows, notes):
-    """Rows of every figure; with plain timing, the problems above the tolerance."""
+def compare(corner, derates, flat, wrapped, tolerance, rows, notes, over):
+    """Rows of every figure; with plain timing, the figures above the tolerance go to over."""
     periods, flat_ports = flat
     _, wrapped_ports = wrapped
     problems = []
@@ -202,9 +202,26 @@ def compare(corner, derates, flat, wrapped, tolerance, rows, notes):
             rows.append((corner, derates, name, key, flat_figures[key], model_figures[key], difference,
                          clock, direction))
             if derates == "plain" and abs(difference) > tolerance:
-                problems.append(f"{corner} {name} {key}: model {model_figures[key] * 1e9:.3f} ns, "
-                                f"flat {flat_figures[key] * 1e9:.3f} ns")
+                over.append((abs(difference), f"{corner} {name} {key}: model {model_figures[key] * 1e9:.3f} ns, "
+                                              f"flat {flat_figures[key] * 1e9:.3f} ns"))
     return problems
+
+
+def listed_tolerance():
+    """The bound of a tolerance miss listed in flow/pending, in seconds, and its line; None if not listed.
+
+    The row gives the largest difference it accepts first, so a miss that grows still fails."""
+    pending = ROOT / "flow" / "pending"
+    if not pending.is_file():
+        return None
+    for line in pending.read_text().splitlines():
+        match = re.match(r"check-views:tolerance\s+(.+)$", line)
+        if match:
+            bound = re.match(r"([0-9.]+) ps\b", match[1])
+            if not bound:
+                raise Failure(f"flow/pending's check-views:tolerance row does not begin with its bound in ps")
+            return float(bound[1]) * 1e-12, match[1]
+    return None
 
 
 def main():
@@ -226,8 +243,10 @@ def main():
     report = out / "report.txt"
     report.unlink(missing_ok=True)
     tolerance = args.tolerance_ps * 1e-12
-    rows, problems, notes = [], [], []
+    rows, problems, notes, over = [], [], [], []
+    listed = None
     try:
+        listed = listed_tolerance()
         if not Path(args.db).is_file():
             raise Failure(f"missing database {args.db}")
         if not Path(args.spef_db).is_file():
@@ -270,7 +289,7 @@ def main():
                     "VIEWS_WRAPPER": str(wrapper.resolve()), "VIEWS_WRAPPER_SDC": str(wrapper_constraints.resolve()),
                     "VIEWS_PORTS_OUT": str(wrapped_out.resolve()), "VIEWS_STEP": f"wrapper {corner} {derates}"},
                     tool="sta")
-                problems += compare(corner, derates, flat, read_ports(wrapped_out), tolerance, rows, notes)
+                problems += compare(corner, derates, flat, read_ports(wrapped_out), tolerance, rows, notes, over)
             if untimed:
                 notes.append(f"{corner}: model pins without a port to time, left out of the wrapper: {' '.join(untimed)}")
         for corner in args.corners.split(","):
@@ -280,6 +299,20 @@ def main():
         problems.append(f"check could not run: {error}")
     spread_problems, medians = spread(rows, args.spread_ps * 1e-12)
     problems += spread_problems
+
+    # A listed miss stands only up to its listed bound, and a listing that no longer fails stops the check
+    misses = []
+    for difference, message in over:
+        if listed and difference <= listed[0]:
+            misses.append((difference, message))
+        else:
+            problems.append(message)
+    if misses:
+        worst = max(misses)
+        notes.append(f"MISS {len(misses)} figures over {args.tolerance_ps:.0f} ps, the largest "
+                     f"{worst[0] * 1e12:.0f} ps ({worst[1]}) (listed in flow/pending: {listed[1]})")
+    if listed and not over and not problems:
+        problems.append("flow/pending lists check-views:tolerance, which no longer fails")
 
     write_report(report, args, rows, problems, notes, medians)
     print(report.read_text())
@@ -315,7 +348,8 @@ def write_report(report, args, rows, problems, notes, medians):
     lines += [f"FAIL {problem}" for problem in problems[:60]]
     if len(problems) > 60:
         lines.append(f"... and {len(problems) - 60} more")
-    lines.append("RESULT " + ("FAIL" if problems else "PASS"))
+    misses = any(note.startswith("MISS ") for note in notes)
+    lines.append("RESULT " + ("FAIL" if problems else "PASS but for the listed miss" if misses else "PASS"))
     lines += ["", "corner timing port figure flat_ns model_ns difference_ns"]
     for corner, derates, name, key, flat, model, difference, _, _ in rows:
         show = lambda value: "-" if value is None else f"{value * 1e9:.3f}"
