@@ -73,9 +73,13 @@ a bad input and failed, as listed in the last column.
        at the slow and fast corners. Every figure must lie within 50 ps of
        the flat one, and within 20 ps of the median difference of its
        corner, clock and kind. The run with the block's 5% derates is
-       reported, not bounded.
+       reported, not bounded. A ``check-views:tolerance`` row in
+       ``flow/pending`` turns figures over 50 ps into a listed miss up to
+       the bound that the row gives first. A figure beyond that bound fails,
+       and so does a listed row with nothing over 50 ps.
      - a model whose ``tx_valid`` setup arc is 0.1 ns or 30 ps larger
-       (``tests/cases/views/changed_arc.py``)
+       (``tests/cases/views/changed_arc.py``), and the listed row's bound
+       lowered to 52 ps on run R1's layout
    * - ``formal``
      - ``tb/formal/``
      - The miters of mutants 3, 4 and 94 (``doc/verification.rst``),

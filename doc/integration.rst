@@ -7,10 +7,12 @@ clock trees and scan chains. This page lists what the chip around it has to
 provide and what it can rely on. Port timing and registers are in
 ``interface.rst``.
 
-Figures marked (release 1.2) come from the final layout of release 1.2,
-with its sign-off parasitics and report: ``make signoff`` in a clean clone
-of c2666e8 (run H4 in ``runs/release12.rst``), with the views committed at
-f6c0cc4. Clock arrivals and the
+Figures marked (release 1.3) come from the final layout of release 1.3,
+with its sign-off parasitics and report: run R1 in ``runs/release13.rst``
+(the RTL of 7f98bb5, the flow of 1afdfec and the ECO of deb20af), whose
+views were committed at 2b5b015, and which ``make signoff`` from a clean
+clone of dd95ac6 (run R3) rebuilt. Figures marked (release 1.2) come from
+release 1.2's final layout (run H4 in ``runs/release12.rst``). Clock arrivals and the
 paths between the clocks were read with OpenSTA on the layout's slow and fast
 SPEF in functional mode, with the block's constraints and their 5% derates
 (``make clock-figures``).
@@ -86,16 +88,16 @@ source, with every rising edge of ``host_clk`` at the pin aligned with a
 rising edge of ``core_clk``. The block uses rising edges only.
 
 Each clock has one tree, rooted at its pin on the south edge. The
-``core_clk`` tree reaches the core registers 1.97 to 2.59 ns after the pin
-at the slow corner (release 1.2). The SRAM clock pins hang on a branch
+``core_clk`` tree reaches the core registers 1.92 to 2.62 ns after the pin
+at the slow corner (release 1.3). The SRAM clock pins hang on a branch
 of their own, tapped from the tree ahead of the registers to meet the
-macros' input hold, and are reached 0.78 ns before the core registers' mean
-at the slow corner (release 1.2). ``host_clk`` has a smaller tree behind
+macros' input hold, and are reached 0.51 ns before the core registers' mean
+at the slow corner (release 1.3). ``host_clk`` has a smaller tree behind
 a short chain of tree buffers at its pin, which is meant to bring the host
 registers to the core registers' mean arrival. In the final layout the chain
-holds 15 buffers, which the clock leaves 1.50 ns after the pin, and the host
-registers' mean lies 0.05 ns after the core registers' mean at the slow
-corner and 0.04 ns after it at the fast corner (release 1.2).
+holds 16 buffers, which the clock leaves 1.60 ns after the pin, and the host
+registers' mean lies 0.13 ns after the core registers' mean at the slow
+corner and 0.06 ns after it at the fast corner (release 1.3).
 
 The port budgets count from the mean arrival of each clock at its registers,
 so the chip balances its own launch and capture flops against that arrival.
@@ -106,26 +108,26 @@ budgets take them, so the derates cancel.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the pin (release 1.2)
+   * - Arrival after the pin (release 1.3)
      - ``core_clk``
      - ``host_clk``
    * - registers, mean (budget reference), slow
-     - 2.23 ns
-     - 2.28 ns
+     - 2.17 ns
+     - 2.29 ns
    * - registers, mean (budget reference), fast
-     - 0.99 ns
-     - 1.03 ns
+     - 0.96 ns
+     - 1.02 ns
    * - registers, slow
-     - 1.97 to 2.59 ns
-     - 2.21 to 2.34 ns
+     - 1.92 to 2.62 ns
+     - 2.22 to 2.36 ns
    * - registers, fast
-     - 0.90 to 1.13 ns
-     - 1.00 to 1.06 ns
+     - 0.88 to 1.26 ns
+     - 0.99 to 1.05 ns
    * - SRAM clock pins, slow
-     - 1.43 to 1.46 ns
+     - 1.63 to 1.69 ns
      - none
    * - SRAM clock pins, fast
-     - 0.60 to 0.63 ns
+     - 0.66 to 0.70 ns
      - none
 
 The paths between the two clocks are timed, with no synchronizer on them,
@@ -137,17 +139,21 @@ late one takes from the other two.
 
 ======================== =============================== ==============================
 Paths                    Worst setup slack, slow         Worst hold slack, fast
-                         (release 1.2)                   (release 1.2)
+                         (release 1.3)                   (release 1.3)
 ======================== =============================== ==============================
-host_clk to core_clk     1.932 ns                        0.241 ns
-core_clk to host_clk     2.825 ns                        0.262 ns
+host_clk to core_clk     1.652 ns                        0.236 ns
+core_clk to host_clk     1.628 ns                        0.070 ns
 ======================== =============================== ==============================
 
 With the pins aligned, every path between the clocks meets setup and hold
-at every corner (release 1.2). The chip may bring ``host_clk`` to its pin
-at most 0.241 ns before ``core_clk`` (the hold of the host-to-core paths)
-and at most 0.262 ns after it (the hold of the core-to-host paths), and the
-skew it leaves between the two pins must lie in that window.
+at every corner (release 1.3). The chip may bring ``host_clk`` to its pin
+at most 0.236 ns before ``core_clk`` (the hold of the host-to-core paths)
+and at most 0.070 ns after it (the hold of the core-to-host paths), and the
+skew it leaves between the two pins must lie in that window. The late side
+was 0.262 ns in release 1.2. The host chain now leaves the host registers
+0.13 ns after the core registers' mean at the slow corner, against 0.05 ns,
+and the path from ``u_host.core_rdata[30]`` to ``s_axi_rdata[30]`` has that
+much less hold.
 
 Resets
 ------
@@ -186,20 +192,20 @@ Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The flow replaces
 the flops with scan flops and stitches the chains by location after global
 placement, one clock per chain, and records the lengths in
 ``scan_chains.txt``. Together the chains hold every flop of the netlist,
-8,435 (release 1.2). In shift, ``test_mode`` and ``scan_en`` are 1, every
+8,939 (release 1.3). In shift, ``test_mode`` and ``scan_en`` are 1, every
 clock gate (``sg13g2_slgcp_1``) is open through its ``SCE`` pin, and both
 clocks run at 40 ns (25 MHz) with their rising edges aligned.
 
 ===== =============== ================ ========== =====================
-Chain Input           Output           Clock      Length (release 1.2)
+Chain Input           Output           Clock      Length (release 1.3)
 ===== =============== ================ ========== =====================
-0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,187
-1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,186
-2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,187
-3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,186
-4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,187
-5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,186
-6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,186
+0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,259
+1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,258
+2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,259
+3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,258
+4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,259
+5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,258
+6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,258
 7     ``scan_in[7]``  ``scan_out[7]``  host_clk   130
 ===== =============== ================ ========== =====================
 
@@ -221,12 +227,12 @@ chip, and the grid assumes the chip's straps there as follows.
 
 The static IR-drop analysis feeds the grid at exactly those crossings. The
 block's budget is 2% of the supply per rail, from the crossings down to the
-cell rails, and it uses 0.070% (0.84 mV) on ``VDD`` and 0.093% (1.12 mV)
-on ``VSS`` (release 1.2). The chip's own drop down to TopMetal2 adds to these.
+cell rails, and it uses 0.093% (1.12 mV) on ``VDD`` and 0.086% (1.03 mV)
+on ``VSS`` (release 1.3). The chip's own drop down to TopMetal2 adds to these.
 The figures hold for ``VDD`` lowest. With ``VSS`` lowest every feed point
 moves 50 um along its strap, and the analysis has to be repeated. The power
-at the typical corner is 62.9 mW on the bench workload, glitches left out,
-of which 39.9 mW is in the clock network (release 1.2).
+at the typical corner is 65.4 mW on the bench workload, glitches left out,
+of which 42.4 mW is in the clock network (release 1.3).
 
 SRAM test pins
 --------------
@@ -318,10 +324,10 @@ pin gives the latency of its tree.
 
 =========== ======================= =======================
 Clock pin   Slow, ns (min to max)   Fast, ns (min to max)
-            (release 1.2)           (release 1.2)
+            (release 1.3)           (release 1.3)
 =========== ======================= =======================
-core_clk    1.274 to 2.435          0.554 to 1.080
-host_clk    2.188 to 2.316          0.985 to 1.044
+core_clk    1.470 to 2.472          0.620 to 1.214
+host_clk    2.197 to 2.441          0.980 to 1.080
 =========== ======================= =======================
 
 Note the following about the models.
@@ -353,36 +359,44 @@ its corner, clock, direction and kind. The second bound catches a single
 wrong arc that the lumped clock pin (below) would hide under the first.
 
 The difference is model minus flat, so a positive slack difference means
-that the model is optimistic. On the final layout and its models the check
-passed, with every figure within 13 ps of its median at both corners
-(release 1.2).
+that the model is optimistic. On the final layout and its models every
+figure lies within 6 ps of its median at both corners, but the core_clk
+figures at the slow corner lie 46 to 53 ps from the flat ones, over the
+50 ps bound, and stand as a listed miss in ``flow/pending`` (release 1.3).
+In release 1.2 they stood at 48 to 49 ps.
 
 ======= ========= ====================== ===================== ==================
 Corner  Derates   Figure                 Largest difference    Port
-                                         (release 1.2)
+                                         (release 1.3)
 ======= ========= ====================== ===================== ==================
-slow    none      setup slack            +0.049 ns             ``rx_i[8]``
-slow    none      hold slack             +0.048 ns             ``rxc_q[9]``
-slow    none      clock to output        +0.048 ns             ``rxc_branch[2]``
-fast    none      setup slack            +0.034 ns             ``tx_i[0]``
-fast    none      hold slack             -0.033 ns             ``rx_branch[0]``
-fast    none      clock to output        +0.033 ns             ``rxc_q[11]``
-slow    5%        setup slack            +0.304 ns             ``s_axi_awaddr[11]``
-slow    5%        hold slack             +0.182 ns             ``s_axi_awaddr[0]``
-slow    5%        clock to output        +0.050 ns             ``rxc_i[4]``
-fast    5%        setup slack            +0.126 ns             ``s_axi_araddr[10]``
-fast    5%        hold slack             +0.074 ns             ``s_axi_awaddr[0]``
-fast    5%        clock to output        +0.035 ns             ``rxc_i[0]``
+slow    none      setup slack            +0.053 ns             ``rx_i[10]``
+slow    none      hold slack             -0.053 ns             ``scan_in[2]``
+slow    none      clock to output        +0.053 ns             ``rxc_i[12]``
+fast    none      setup slack            +0.034 ns             ``scan_in[2]``
+fast    none      hold slack             -0.034 ns             ``rx_branch[1]``
+fast    none      clock to output        +0.034 ns             ``rxc_q[12]``
+slow    5%        setup slack            +0.378 ns             ``s_axi_awaddr[14]``
+slow    5%        hold slack             +0.219 ns             ``s_axi_awaddr[0]``
+slow    5%        clock to output        +0.056 ns             ``rxc_i[6]``
+fast    5%        setup slack            +0.145 ns             ``s_axi_awaddr[14]``
+fast    5%        hold slack             +0.086 ns             ``s_axi_awaddr[0]``
+fast    5%        clock to output        +0.035 ns             ``rxc_i[14]``
 ======= ========= ====================== ===================== ==================
 
 Without derates, nearly all of the difference comes from the clock pins.
 The board's driver sees the model's clock pin as one lumped capacitance
-(164 fF on ``core_clk`` at the slow corner, release 1.2), where the flat
-run sees the wire's resistance as well. The clock therefore reaches the
-model about 48 ps later at the slow corner and 33 ps later at the fast one
-(the medians of the core_clk figures, release 1.2), which delays the
-outputs and relaxes setup at the inputs by that much. The host_clk figures
-lie within 1 ps of the flat ones.
+(162 fF on ``core_clk`` at the slow corner, release 1.3), where the flat
+run sees the wire's resistance as well. The ``core_clk`` pin feeds the SRAM
+branch's first buffer beside it and the tree's root 760 um away, so most of
+that load sits behind the wire. The clock therefore reaches the model about
+52 ps later at the slow corner and 33 ps later at the fast one (the medians
+of the core_clk figures, release 1.3), which delays the outputs and relaxes
+setup at the inputs by that much. The chip must take 53 ps of that margin
+from its input budgets at the slow corner. The host_clk figures lie within
+1 ps of the flat ones, since ``host_clk`` feeds one buffer at its pin. A
+buffer at the ``core_clk`` pin, placed by the ECO, left one SRAM input
+15 ps short of hold and was set aside before its models were built
+(``runs/release13.rst``).
 
 Status and known weaknesses
 ---------------------------

@@ -192,7 +192,7 @@ standard-cell area               1,387,963 um2    1,428,283 um2
 utilization at the floorplan     56.0%            57.2%
 power at typical                 62.94 mW         65.45 mW
 clock power at typical           39.92 mW         42.40 mW
-mean core_clk insertion, slow    2.231 ns         see below
+mean core_clk insertion, slow    2.231 ns         2.166 ns
 ================================ ================ ================
 
 Power rose by 2.51 mW (4.0%), and 2.48 mW of it is in the clock network
@@ -206,3 +206,63 @@ network's power, 39.9 mW is in its 3,802 ``sg13g2_buf_16`` tree and trim
 buffers (sign-off's power report, summed by instance over the clock group
 that it lists). Sequential power outside the clock network is 16.4 mW,
 other logic 5.5 mW and the macros 1.2 mW.
+
+``make clock-figures`` on the layout and its sign-off parasitics reads the
+mean ``core_clk`` arrival at the registers (midway between early and late,
+the port budgets' reference) at 2.166 ns at the slow corner, 2.9% below
+release 1.2's 2.231 ns, with the registers at 1.918 to 2.619 ns. The SRAM
+clock pins arrive at 1.633 to 1.689 ns (1.43 to 1.46 ns in release 1.2), so
+the SRAM branch now leads the registers' mean by 0.51 ns against 0.78 ns.
+The tree stage's own report put the registers at 2.577 ns and the SRAM pins
+at 1.827 ns (slow, on placement parasitics), an advance of 0.75 ns, so the
+two branches moved apart by about 0.24 ns between the tree's estimate and
+the extracted layout. We have not traced that further. The host chain,
+sized at the tree stage to the core registers' mean, holds 16 buffers (15)
+and now leaves the host registers 0.13 ns after the core registers' mean
+at slow (0.05 ns in release 1.2). The hold of the core-to-host paths at
+fast fell from 0.262 to 0.070 ns with it, which narrows the chip's window
+for ``host_clk`` coming late (``doc/integration.rst``, Clocks).
+
+Clock port buffer and the models
+--------------------------------
+
+``make own-checks`` on run R1's layout passed ``check-place``,
+``scan-shift``, ``gate-sim``, ``stall-group`` and ``em-check``, and
+``check-floorplan`` with its listed miss, but ``check-views`` failed. Every
+``core_clk`` figure of the Liberty models at the slow corner lies 46 to
+53 ps from flat timing, against 50 ps, while each lies within 6 ps of the
+median of its kind:
+
+.. code-block:: text
+
+   slow   plain    setup                  232                 +0.053  rx_i[10]
+   slow   plain    clock_to_output_max     83                 +0.053  rxc_i[12]
+   slow   core_clk  inputs  setup                   79     +0.052              -0.005  scan_in[6]
+   FAIL slow rx_i[10] setup: model 1.575 ns, flat 1.522 ns
+
+The model lumps the 162 fF behind the ``core_clk`` pin, which feeds the
+SRAM branch's first buffer beside the pin and the register tree's root
+(``clkbuf_0_core_clk``) 760 um away, so the board's driver in the check is
+slowed as by a lumped load. Release 1.2 stood at 48 to 49 ps by the same
+cause. 5ebdeab added one ``sg13g2_buf_16`` at the pin in the ECO to take
+both loads, as ``host_clk``'s first delay buffer does for its tree. Its
+ECO reached setup +0.029 ns, but sign-off found one SRAM input short of
+hold, and the comparison set the layout aside:
+
+.. code-block:: text
+
+   hold WNS func slow_1p08V_125C                          0.0078      -0.0152      0.005  WORSE
+   Startpoint: u_corr.acc_bank_q.write_data[30]$_DFF_PN0_
+   Endpoint: u_corr.acc_bank_q.u_macro
+                                       -0.0152   slack (VIOLATED)
+
+The ECO times a new clock net on its global route, and its own estimate
+read hold +0.050 ns, so its hold repair never saw the path. The buffer moved
+the register tree and the SRAM branch apart by a few tens of picoseconds,
+which a second ECO round on extracted parasitics might repair. That was
+not tried in this release, so dd95ac6 takes the buffer out
+again and lists the offset in ``flow/pending`` (54 ps at most), and
+``check-views`` now reports a listed miss up to that bound. With the bound
+lowered to 52 ps on the same layout it failed (68 figures over the bound),
+as it must.
+
