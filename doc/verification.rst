@@ -26,6 +26,19 @@ those runs, so they pass on the RTL and on the final netlist. ``make
 bench-lanes4`` passes the twelve runs at LANES 4 (CI). The sections below
 record each piece at the commit on which it was made.
 
+Release 1.3
+-----------
+
+In sign-off's run on the release layout (run R1, ``signoff run --record``,
+``runs/release13.rst``) ``bench`` passed all twelve runs on the RTL,
+``gatesim`` passed all twelve on the synthesized and the final netlist
+(24 of 24 items), ``mutants`` caught 26 of 30 (one more proved equivalent)
+and 19 of 20, and ``coverage`` reached 99.8% of lines and 99.0% of
+branches. The pass-queue check is part of every run, so the directed
+segment of R4-1 and the assertion pass on the RTL and on the final
+netlist. The deepest fill in sign-off's runs is 13 (``config``, LANES 3),
+and ``make bench-lanes4`` reaches 17 in ``config``.
+
 Release 1.3: pass queue
 -----------------------
 

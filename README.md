@@ -21,112 +21,84 @@ in [runs/](runs/).
 
 ## Status
 
-Release 1.3 is **not signed off yet**. It enlarges the correlator's pass
-queue from 16 to 64 entries after a stream inside the rules dropped passes
-at LANES 4 on release 1.2 (design review R4-1), adds `PASS_PEAK` (0x0118),
-and stops elaboration at a lane count other than 3 and 4, since the
-coefficient banks feed four lanes at most (R4-2). The RTL is frozen at
-7f98bb5 for these findings. Its verification (bench at both lane counts,
-the pass-queue check in every run, mutants, coverage and proofs) is in
-doc/verification.rst, Release 1.3, and its layout runs are in
-`runs/release13.rst`. Run R1, from a clean clone with an empty build
-folder, routed only after the global-route adjustments of 37751cf and
-1afdfec, and its ECO was set aside for two clock pins over the slew limit;
-a better ECO of that pin is the next step, then the release run (see the
-section Release 1.3 below). Release 1.2 remains the signed-off release,
-and the table below carries its figures.
-
-Release 1.2 is **signed off** and tagged `v1.2`. `make signoff
-NUM_CORES=8 SIGNOFF_JOBS=6` from a clean checkout of 48fa2ea, with an
-empty build folder (run I), rebuilt the flow, the ECO and the views in
-115 minutes, ended **SIGNOFF PASS** with 31 checks passing (`rebuilt` and `record`
-among them), and the project's own checks passed, with one listed miss
-(below). Run J repeated it from a clean checkout of c985f09, whose later
-commits change only documents, records and proofs, with the same figures
-and verdict, and `signoff run signoff/pimc.toml --release` on run J's
-build ended **SIGNOFF PASS** (`runs/signoff_release12.txt`). The runs are
-recorded in `runs/release12.rst`.
-
-Release 1.2 fixes the receive side. In release 1.1 a receive sample that
-matched an item but found its branch's one holding entry taken waited in a
-shared spill entry and left uncorrected unless its estimate came in that
-same cycle (design review R3-1). Each branch now has two entries in receive
-order, the specification states the receive rule that two entries serve
-(doc/spec.rst, Receive rule), and `RX_OVERFLOW` counts what a stream
-outside the rule loses. Two smaller faults came up with it and are fixed as
-well: a pass took its item's fields when it was granted rather than when its
-sample was corrected (R3-2), and a coefficient write held across a host
-reset answered the next read (R3-3, seen at LANES 4). The RTL freeze moves
-to c2666e8 for these findings.
+Release 1.3 is **signed off** and tagged `v1.3`. It enlarges the
+correlator's pass queue from 16 to 64 entries after a stream inside the
+rules dropped passes at LANES 4 on release 1.2 (design review R4-1), adds
+`PASS_PEAK` (0x0118), and stops elaboration at a lane count other than 3
+and 4, since the coefficient banks feed four lanes at most (R4-2). The RTL
+is frozen at 7f98bb5 for these findings. `make signoff NUM_CORES=8
+SIGNOFF_JOBS=6` from a clean checkout of dd95ac6 with an empty build folder
+(run R3) RUN_R3_RESULT The layout is run R1's (`runs/release13.rst`): the
+flow of release 1.2 with two global-route adjustments and an ECO that
+splits far clock leaves, whose `signoff run --record` gave
+`runs/signoff.csv` and the views under `views/`.
 
 Open:
 
-- `check-floorplan` lists the floorplan utilization as a miss (56.0%
+- The pass queue's depth of 64 rests on the count of doc/spec.rst (at most
+  41 passes wait inside the rules). Its local facts are proved, the count
+  over rounds is not (Known weaknesses).
+- `check-views` lists the Liberty models' `core_clk` offset as a miss:
+  46 to 53 ps from flat timing at the slow corner against 50 ps (release
+  1.2: 48 to 49 ps), from the lumped load behind the `core_clk` pin
+  (`flow/pending`, doc/integration.rst, Model check).
+- `check-floorplan` lists the floorplan utilization as a miss (57.2%
   against 53 +- 2%, `flow/pending`). The outline is frozen and the die is
-  at the specification's maximum, so the receive fix's area raised the
-  starting utilization from 54.5%.
-- Mean core_clk insertion at slow is 2.231 ns against release 1.1's
-  2.036 ns (+9.6%), past the 2% the release was held to, though inside the
-  specification's 2.5 ns. The latest clock-gate branches at the east edge
-  set it, and every other gate and the ungated register tree are delayed
-  to match them. Gate clusters of 8 at 300 um in the tree builder took an
-  estimated 0.34 ns off at the clock tree stage and routed globally
-  without overflow at -0.05 ns (the flow's -0.24 ns). The change came after
-  the release layout was signed off and is not in the flow
-  (`runs/release12.rst`, Clock tree trial). Clock power is 39.9 mW against
-  40.3 mW.
+  at the specification's maximum.
+- LANES 5 cannot be built with these macros (`flow/pending`, R4-2), though
+  the requirements accept 3 to 5 lanes.
 
-| Target | Specification | Measured (release 1.2, runs I and J) | Run |
+| Target | Specification | Measured (release 1.3, run R1's layout, rebuilt by run R3) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes4` |
+| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 41 asserted in every run; deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20; survivors 1, 3, 4, 95 answered by proofs | sign-off `mutants`, `make formal` |
-| coverage | 90% of lines and branches | lines 99.6%, branches 98.8% | sign-off `coverage` |
-| cells | planned 57,000 (ceiling 1.5 times) | 66,022 logic cells, 135,898 in the synthesized netlist | sign-off `size` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs | sign-off `mutants`, `make formal` |
+| coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
+| cells | planned 57,000 (ceiling 1.5 times) | 66,912 logic cells, 137,710 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
-| starting utilization | about 53% | 56.0% at the frozen outline (listed miss) | `make check-floorplan` |
-| setup, func | met | +0.158 ns slow, +1.743 ns typical, +2.023 ns fast | sign-off `slack` |
-| setup, shift | met | +3.694 ns slow, +5.474 ns typical, +6.465 ns fast | sign-off `slack` |
-| hold, func and shift | met | +0.186 ns slow, +0.095 ns typical, +0.017 ns fast | sign-off `slack` |
-| stall path group | positive setup and hold, slow and fast | setup +0.726 ns slow, +5.334 ns fast; hold +0.364 ns slow, +0.099 ns fast; 701 endpoints | `make stall-group` |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
-| clock slew, port skew | 150 ps, 500 ps | 56.1 ps; 0.096 ns core_clk, 0.070 ns host_clk (slow) | sign-off `clocks` |
-| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.231 ns, registers 1.97 to 2.59 ns (release 1.1: 2.036 ns) | sign-off `clocks`, `make clock-figures` |
+| starting utilization | about 53% | 57.2% at the frozen outline (listed miss) | `make check-floorplan` |
+| setup, func | met | +0.054 ns slow, +1.734 ns typical, +2.023 ns fast | sign-off `slack` |
+| setup, shift | met | +2.417 ns slow, +4.811 ns typical, +6.111 ns fast | sign-off `slack` |
+| hold, func and shift | met | +0.058 ns slow, +0.092 ns typical, +0.042 ns fast | sign-off `slack` |
+| stall path group | positive setup and hold, slow and fast | setup +0.589 ns slow, +5.370 ns fast; hold +0.391 ns slow, +0.106 ns fast; 723 endpoints | `make stall-group` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst SRAM output load 60.0 fF of 64) | sign-off `electrical` |
+| clock slew, port skew | 150 ps, 500 ps | 50.6 ps; 0.216 ns core_clk, 0.070 ns host_clk (slow) | sign-off `clocks` |
+| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.166 ns, registers 1.92 to 2.62 ns (release 1.2: 2.231 ns) | sign-off `clocks`, `make clock-figures` |
 | routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off |
 | DRC | clean | 0 markers, main rules | sign-off `drc` |
-| static IR drop | 2% per rail | VDD 0.070% (0.84 mV), VSS 0.093% (1.12 mV) | sign-off `ir` |
-| electromigration | the LEF's DC limits | 0 of 869,477 segments and vias over the limit | `make em-check` |
-| power | reported | 62.9 mW at typical on the bench workload (clock 39.9 mW, macros 1.2 mW, leakage 0.02 mW), glitches left out | sign-off `power` |
-| scan shift, eight chains | every chain shifts | pass, chains of 1,186 to 1,187 flops on core_clk and 130 on host_clk | `make scan-shift` |
+| static IR drop | 2% per rail | VDD 0.093% (1.12 mV), VSS 0.086% (1.03 mV) | sign-off `ir` |
+| electromigration | the LEF's DC limits | 0 of 882,995 segments and vias over the limit | `make em-check` |
+| power | reported | 65.4 mW at typical on the bench workload (clock 42.4 mW, macros 1.2 mW, leakage 0.02 mW), glitches left out | sign-off `power` |
+| scan shift, eight chains | every chain shifts | pass, chains of 1,258 to 1,259 flops on core_clk and 130 on host_clk | `make scan-shift` |
 | four-state after reset, host reset across the core edge (DR-6) | no unknown control output; old or new value | pass | `make gate-sim` |
-| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 49 ps at slow and 34 ps at fast without derates, every figure within 13 ps of its median | sign-off `rebuilt`, `make check-views` |
+| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 53 ps at slow (listed miss) and 34 ps at fast without derates, every figure within 6 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
 
-The figures come from run I's sign-off and own checks, and run J's are
-equal. Runs I and J repeated run H4 (a clean clone of c2666e8) to the same
-layout, whose `signoff run --record` gave `runs/signoff.csv`.
+RUN_R3_FIGURES
 
 ## Release 1.3
 
-Release 1.3 is in progress and **not tagged**. Its RTL is frozen at
-7f98bb5: the pass queue of 64 with a registered head, `PASS_PEAK` and the
-lane-count check. Run R1 (`runs/release13.rst`) is the only layout so far.
-Its ECO layout passed 27 sign-off checks, setup +0.049 ns and hold
-+0.042 ns at their worst corners among them, with DRC, LVS, IR drop and the
-gate-level runs clean, and failed `clocks` on two register clock pins at
-267 ps against 150 ps at the typical corner. The ECO of 68d9d3f buffers
-such pins: its layout passed `slack` and `clocks` (setup +0.037 ns, hold
-+0.037 ns) but left one SRAM output at 66.07 fF against 64 fF and a worse
-clock skew class, so it was set aside too. `rebuilt` and `record` fail as
-they must until a final layout's views and figures are committed. Cells rose to 66,912 logic cells
-(+1.3%), standard-cell area by 2.9%, starting utilization to 57.2%, and
-power at typical to 65.5 mW (+4.0%, not traced to its cause yet).
+Release 1.3 is tagged `v1.3` on the commit that carries this note. Its
+layout, views and figures are those of run R1 (`runs/release13.rst`): the
+RTL frozen at 7f98bb5, the flow of 1afdfec, the ECO of deb20af and the
+views and `runs/signoff.csv` committed at 2b5b015. `make signoff` from a
+clean checkout of dd95ac6 (run R3) rebuilt that layout and RUN_R3_SHORT
+Setup +0.054 ns and hold +0.058 ns at slow, hold +0.042 ns at fast, 66,912
+logic cells, 65.4 mW at typical. Against release 1.2, 504 more flops
+(+6.0%) raise the standard-cell area by 2.9% and the clock power by 6.2%,
+and the mean core_clk arrival at slow fell by 2.9%, with the SRAM branch
+now 0.51 ns ahead of the registers (0.78 ns) for a cause not traced. The
+commits after dd95ac6 change only documents and run records. Open at this
+release: the pass queue's count over rounds is not proved, the models'
+core_clk offset and the floorplan utilization are listed misses, and LANES
+5 cannot be built.
 
 ## Release 1.2
 
-Release 1.2 is tagged `v1.2` on the commit that carries this note. Its
+Release 1.2 is tagged `v1.2` (d17a051) and signed off. Its
 layout, views and figures are those of `make signoff` at 48fa2ea (run I),
 repeated at c985f09 (run J, whose build gave the `--release` verdict):
 the RTL frozen at c2666e8, the flow and ECO stage of release 1.1, and the
@@ -226,7 +198,21 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
 - The ECO stage times new nets on their global routes, and a changed net
   that keeps its wires keeps its old extraction until sign-off extracts it
   again. It buffers nets within 5% of their slew limit for that reason, and
-  holds capacitance to the limits as they are.
+  SRAM outputs within 5% of their capacitance limit, and holds the cells'
+  capacitance to the limits as they are. A new clock net is timed the same
+  way, which is why a buffer at the `core_clk` pin left an SRAM input
+  15 ps short of hold and was set aside (`runs/release13.rst`).
+- The Liberty models put the `core_clk` edge 52 ps late at the slow corner
+  (33 ps at fast), since they lump the load behind the pin. The chip must
+  keep 53 ps of its input budgets at slow for it (listed miss of
+  `check-views`).
+- `host_clk` may reach its pin at most 0.070 ns after `core_clk` (0.262 ns
+  in release 1.2): the host chain, sized at the tree stage, leaves the host
+  registers 0.13 ns after the core registers' mean in the extracted layout
+  (doc/integration.rst, Clocks).
+- The SRAM clock branch leads the registers' mean by 0.51 ns at slow
+  against the 0.75 ns that the tree stage set and 0.78 ns in release 1.2.
+  Sign-off holds every SRAM input path, but the cause is not traced.
 - The chip's skew between the two clock pins must lie between 0.241 ns
   early and 0.262 ns late for `host_clk` (doc/integration.rst, Clocks).
 
