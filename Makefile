@@ -132,3 +132,5 @@ formal:
 	sby -f -j 2 --prefix $(FORMAL_OUT)/mutant30 tb/formal/mutant30.sby prove reach stray_samples
 	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue tb/formal/pass_queue.sby sched corr corr_reach \
 		sched_buffer_mutant sched_force_mutant corr_flight_mutant corr_ask_without_issue
+	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue_bound tb/formal/pass_queue_bound.sby count count_excess_low \
+		count_heavy count_free_lanes spacing spacing_20 rtl_heavy rtl_heavy_peak rtl_heavy_host rtl_flight_full rtl_induct

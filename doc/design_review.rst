@@ -221,7 +221,8 @@ named in the row.
        cycles. At LANES 4 the pass queue of 16 fills and drops 3 passes, so
        ``PASS_COUNT`` and the correlation sums miss updates that the model
        makes (``config``, first segment). The count of the specification
-       allows up to 41 waiting passes inside the rules at either lane count.
+       allows up to 41 waiting passes at round ends, and up to 52 within a
+       round (57 proved on its counter model), at either lane count.
      - major
      - A pass queue of 64 entries, a margin of 23 over the count, with its
        head entry in a register so that the selection among 64 entries ends
@@ -237,8 +238,10 @@ named in the row.
        queue or in the lanes changes.
      - ``config`` (first segment), the bench's pass-queue check in every
        run (``PASS_DROPPED`` zero and ``PASS_PEAK`` at most 41), and the
-       local facts of ``tb/formal/pass_queue.sby``. The count itself is not
-       proved (``doc/spec.rst``, Pass queue depth).
+       local facts of ``tb/formal/pass_queue.sby`` and the counter model
+       of ``tb/formal/pass_queue_bound.sby``. The bound is not proved on
+       the RTL, whose flight list can fill (``doc/spec.rst``, Pass queue
+       depth).
    * - R4-2
      - The requirements accept 3 to 5 lanes. At LANES 5 the RTL of release
        1.2 gives the scheduler the lane table of LANES 3 (its ``else``

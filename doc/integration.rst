@@ -424,9 +424,9 @@ found by reasoning, by the mutants or by probe runs, and are not fixed.
 - Mean ``core_clk`` insertion is 0.2 ns later than in release 1.1, from two
   more balancing buffers at the root of the ungated register tree
   (``runs/release12.rst``).
-- The pass queue of 64 rests on a count of the specification (at most 41
-  passes wait inside the rules) whose local facts are proved and whose sum
-  over rounds is not (``spec.rst``, Pass queue depth). ``PASS_PEAK`` gives
+- The pass queue of 64 rests on a count of the specification (at most 57
+  passes wait inside the rules, proved on a counter model of the count's
+  facts) that is not proved on the RTL (``spec.rst``, Pass queue depth). ``PASS_PEAK`` gives
   the deepest fill since core reset, and ``PASS_DROPPED`` counts a pass lost
   beyond the rules.
 - A partner map that sends several branches to one partner can make the

@@ -440,17 +440,37 @@ n     Arrivals  Stalls   Reads, at least  Fill
 10    96        38       57               39
 ===== ========= ======== ================ ========
 
-The fill peaks at 41 and falls for longer periods, since a round gives at
-least 16 - 64/17 - 4 = 8.2 reads against 8 passes. The queue holds 64, a
-margin of 23 passes over the bound. The bound counts every worst case at
-once (the passes of two rounds, a full buffer on the correlator's bank, a
-lane backlog and the most stalls), which no stream that we have driven
-combines. The deepest fill in 3,000 random streams of the rules (1,500 at
-each lane count) was 20 at LANES 4 and 15 at LANES 3, and the first segment of the ``config`` run,
+The table is taken at round ends, and that is not enough. After three
+rounds with no reads the queue holds 40, and the next round's 8 passes can
+arrive in its cycles 11 to 18, ahead of that round's reads. Counted cycle by
+cycle with the same facts, the fill can reach 49 in the fifth round, and an
+exhaustive search of those facts, written as counters
+(``tb/formal/pass_queue_bound_count.sv``), puts the peak at 52. That model is
+proved by 1-induction never to exceed 57, with the invariant that the
+passes waiting or still to come, plus the lane and buffer budget carried
+into the next round, stay within 45. The queue of 64 has a margin of 7
+over that bound.
+
+The counter model takes a read in every free cycle in which the correlator
+holds a pass. The RTL does not always ask: after seven reads in a row its
+flight list is full, and a bounded check of the scheduler and correlator
+together shows the list full with 22 passes waiting (``rtl_flight_full``).
+So the bound of 57 is a bound of the count, not of the RTL. A bounded check
+of the RTL with the heaviest stream of the count and the host's real stall
+rule reached 44 at cycle 212, above the 41 that the table gives. The
+cross-kind stall spacing of 17 cycles, which the count uses, is proved on
+the scheduler and correlator together (``spacing``, abc pdr). A proof of the
+queue bound on the RTL (pdr) gave no answer in 30 minutes.
+
+No stream through the whole design has come near these figures. The deepest
+fill in 3,000 random streams of the rules (1,500 at each lane count) was 20
+at LANES 4 and 15 at LANES 3, and the first segment of the ``config`` run,
 the worst of them made directed, reaches the figures in
-``doc/verification.rst``. The bench reads ``PASS_PEAK`` and ``PASS_DROPPED`` at
-the end of every run and fails a run whose queue filled beyond 41 or dropped
-a pass. The model never drops a pass.
+``doc/verification.rst``. The bench reads ``PASS_PEAK`` and
+``PASS_DROPPED`` at the end of every run and fails a run whose queue filled
+beyond 41 or dropped a pass. The bound of 41 is the table's, and a stream
+inside the rules may exceed it without a drop. The model never drops a
+pass.
 
 With the queue of 16 of release 1.2 the same count allowed drops, and the
 directed segment dropped passes at LANES 4 (``doc/verification.rst``).
@@ -459,10 +479,8 @@ The facts of the RTL that the count uses are proved by 1-induction in
 ``tb/formal/pass_queue.sby``. They are the correlator's grant in a cycle that
 the lanes and the write buffer leave free, one user for each bank port, the
 stall's sources and the 17 cycles between forced accesses of one kind, and
-the correlator's issue, queue count and flight list. The count over the
-rounds is not proved. A bounded check of the scheduler and the correlator
-together, under a loose model of the rules, reached 88 cycles, far short of
-the four rounds that the count spans, so it proves nothing.
+the correlator's issue, queue count and flight list. ``tb/formal/pass_queue_bound.sby``
+holds the counter model, the cross-kind spacing and the bounded checks above.
 
 Snapshot
 ~~~~~~~~

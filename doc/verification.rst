@@ -46,7 +46,7 @@ Release 1.3 sizes the correlator's pass queue from a count of the passes
 that a stream inside the rules can leave waiting (``doc/spec.rst``, Pass
 queue depth, design review R4-1). Every run now reads ``PASS_DROPPED`` and
 ``PASS_PEAK`` after its traffic, prints ``FIGURE pass_queue_peak`` and fails
-when a pass was dropped or the queue filled beyond the count's 41. A core
+when a pass was dropped or the queue filled beyond the table's 41. A core
 reset clears ``PASS_PEAK``, so ``core_reset`` reports the fill since its
 last reset.
 
@@ -151,8 +151,41 @@ Task                       Property                                             
                            model of the rules, queue at most 31                 15 minutes, no proof
 ========================== ==================================================== =====================
 
-The count over rounds, and the spacing of forced accesses of different
-kinds, are argued in the specification and not proved.
+``tb/formal/pass_queue_bound.sby`` (``make formal``, about 2 minutes)
+writes the specification's count cycle by cycle as counters
+(``pass_queue_bound_count.sv``) and joins the scheduler and the correlator
+under the rules (``pass_queue_bound.sv``). These results are from this
+release's RTL (7f98bb5):
+
+===================== ======================================================= ======================
+Task                  Property                                                Result
+===================== ======================================================= ======================
+``count``             counter model: fill at most 57, with the invariant      proved, 1-induction,
+                      that waiting and coming passes plus the carried budget  5 s
+                      stay within 45
+``count_excess_low``  the same invariant at 44                                fails, step 6
+``count_heavy``       the heaviest stream of the count against 48             fails at 49, step 276
+``count_free_lanes``  that stream with the lane budget dropped                fails, step 334
+``spacing``           joined RTL: forced accesses of any kinds at least 17    proved, abc pdr, 3 s
+                      cycles apart
+``spacing_20``        the same at 20                                          fails, step 35 (19)
+``rtl_heavy``         joined RTL, stalls every 17 cycles, heaviest stream,    fails at 47, step 212
+                      bound 46
+``rtl_heavy_peak``    the same, bound 47                                      holds 300 cycles (bmc)
+``rtl_heavy_host``    joined RTL with the host's stall rule, bound 43         fails at 44, step 212
+``rtl_flight_full``   flight list full while 20 or more passes wait           reached, step 142
+``rtl_induct``        the counter model's invariants on the joined RTL        unknown: fails where
+                                                                              the flight list fills
+``rtl_prove`` (not    joined RTL, fill at most 57, abc pdr                    no answer in 30 min
+in make)
+===================== ======================================================= ======================
+
+The count therefore holds 57 on its own facts and is not proved on the
+RTL, and the table's 41 is exceeded by one stream of those facts
+(``doc/spec.rst``, Pass queue depth). The heaviest stream takes the lanes
+whenever the correlator asks, within the lanes' budget, so it is a stream
+of the count's facts and not one that the design's fixed lane schedule is
+known to produce.
 
 The mutants were drawn again on the RTL of 7f98bb5 (``signoff run
 signoff/pimc.toml --only lock,design,bench,mutants,coverage``): 26 of 30

@@ -37,9 +37,10 @@ splits far clock leaves, whose `signoff run --record` gave
 
 Open:
 
-- The pass queue's depth of 64 rests on the count of doc/spec.rst (at most
-  41 passes wait inside the rules). Its local facts are proved, the count
-  over rounds is not (Known weaknesses).
+- The pass queue's depth of 64 rests on the count of doc/spec.rst. On the
+  count's own facts at most 57 passes wait (proved on a counter model), but
+  the bound is not proved on the RTL, and the bench's bound of 41 is below
+  what those facts allow (Known weaknesses).
 - `check-views` lists the Liberty models' `core_clk` offset as a miss:
   46 to 53 ps from flat timing at the slow corner against 50 ps (release
   1.2: 48 to 49 ps), from the lumped load behind the `core_clk` pin
@@ -55,7 +56,7 @@ Open:
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes4` |
-| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 41 asserted in every run; deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4` |
+| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 41 (the table's figure; the count allows 57) asserted in every run; deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs | sign-off `mutants`, `make formal` |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
@@ -160,13 +161,21 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
 - That the work queue's registered head equals the head of the earlier
   RTL rests on the bench and an argument (an item's fields never change
   while one of its entries waits), not on an equivalence proof.
-- The pass queue's depth of 64 rests on a count in the specification (at
-  most 41 passes wait inside the rules, doc/spec.rst, Pass queue depth).
-  `tb/formal/pass_queue.sby` proves the local facts of the RTL that the
-  count uses, but the count over rounds is not proved: a bounded check of
-  the scheduler and the correlator together reached 88 cycles of the four
-  rounds it would need. The deepest fill seen is 20 (random streams at
-  LANES 4) and 17 in the bench (`config`).
+- The pass queue's depth of 64 rests on a count in the specification
+  (doc/spec.rst, Pass queue depth). Its table, taken at round ends, gives
+  41, but within a round the count's own facts allow 52, and a counter
+  model of those facts is proved by induction to stay at or below 57
+  (`tb/formal/pass_queue_bound.sby`). The bound is not proved on the RTL:
+  the counter model assumes a read in every free cycle, the RTL's flight
+  list can fill with 22 passes waiting, and pdr on the joined scheduler and
+  correlator gave no answer in 30 minutes. A bounded check of that joined
+  RTL with the count's heaviest stream and the host's stall rule reached
+  44. The deepest fill seen through the whole design is 20 (random streams
+  at LANES 4) and 17 in the bench (`config`).
+- The bench fails a run whose queue filled beyond 41, the table's figure.
+  A stream inside the rules may exceed 41 without losing a pass, so that
+  assertion can fail a legal stream. None of the bench's runs comes near
+  it.
 - At LANES 3 the directed stream fills the queue of release 1.2 to 13 of 16
   and drops nothing, and no stream that we drove dropped a pass there, so
   the failing case on release 1.2's RTL exists at LANES 4 only.
