@@ -443,9 +443,10 @@ n     Arrivals  Stalls   Reads, at least  Fill
 The table is taken at round ends, and that is not enough. After three
 rounds with no reads the queue holds 40, and the next round's 8 passes can
 arrive in its cycles 11 to 18, ahead of that round's reads. Counted cycle by
-cycle with the same facts, the fill can reach 49 in the fifth round, and an
-exhaustive search of those facts, written as counters
-(``tb/formal/pass_queue_bound_count.sv``), puts the peak at 52. That model is
+cycle with the same facts, the fill can reach 49 in the fifth round, and a
+search of every state of those facts over the first six rounds
+(``tb/formal/pass_queue_search.py``) puts the peak at 52. Written as
+counters (``tb/formal/pass_queue_bound_count.sv``), the same facts are
 proved by 1-induction never to exceed 57, with the invariant that the
 passes waiting or still to come, plus the lane and buffer budget carried
 into the next round, stay within 45. The queue of 64 has a margin of 7

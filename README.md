@@ -163,7 +163,8 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   while one of its entries waits), not on an equivalence proof.
 - The pass queue's depth of 64 rests on a count in the specification
   (doc/spec.rst, Pass queue depth). Its table, taken at round ends, gives
-  41, but within a round the count's own facts allow 52, and a counter
+  41, but within a round the count's own facts allow 52 (a search of the
+  first six rounds, `tb/formal/pass_queue_search.py`), and a counter
   model of those facts is proved by induction to stay at or below 57
   (`tb/formal/pass_queue_bound.sby`). The bound is not proved on the RTL:
   the counter model assumes a read in every free cycle, the RTL's flight
