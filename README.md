@@ -241,8 +241,8 @@ expected files from the model, `make bench-lanes3` and `make bench-lanes4`
 build the bench with Verilator at either lane count and run its twelve runs
 (sign-off builds LANES 3 only), `make bench-lanes5` fails at its build
 as `flow/pending` lists, and `make formal` runs the proofs of `tb/formal`
-(the receive rule on `pimc_rx`, the surviving mutants and the pass queue's
-local facts).
+(the receive rule on `pimc_rx`, the surviving mutants, the pass queue's
+local facts and the counter model and bounded checks of its count).
 `check-floorplan` prints a failure that `flow/pending` lists as a listed
 miss, and fails on a listed item that passes.
 `make clock-figures` prints the clock figures of doc/integration.rst from
