@@ -37,7 +37,9 @@ and 19 of 20, and ``coverage`` reached 99.8% of lines and 99.0% of
 branches. The pass-queue check is part of every run, so the directed
 segment of R4-1 and the assertion pass on the RTL and on the final
 netlist. The deepest fill in sign-off's runs is 13 (``config``, LANES 3),
-and ``make bench-lanes4`` reaches 17 in ``config``.
+and ``make bench-lanes4`` reaches 17 in ``config``. The release run
+(run R3, ``make signoff`` from a clean checkout of dd95ac6) gave the same
+results.
 
 Release 1.3: pass queue
 -----------------------

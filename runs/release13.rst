@@ -266,3 +266,31 @@ again and lists the offset in ``flow/pending`` (54 ps at most), and
 lowered to 52 ps on the same layout it failed (68 figures over the bound),
 as it must.
 
+Release run R3
+--------------
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=6`` ran from a clean clone of
+dd95ac6 with an empty build folder and ended with exit 0 after 9,234 s. Its
+base layout and its ECO layout are byte for byte those of run R1 (the same
+``6_final.def`` before and after the ECO), and a clean clone of fa52091
+(run R2, flow only) gave the same base layout too.
+
+.. code-block:: text
+
+   eco compare: PASS, none of 106 classes worse
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 903 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimc: 30 passed; not applicable: lock, frozen, levels, faults
+   Floorplan checks passed but for the listed misses: utilization
+   stall group: pass
+   EM PASS: 882995 segments and vias judged, 130428 pin joins counted, 0 over limit, 0 errors
+   RESULT PASS but for the listed miss
+   Own checks passed: check-place check-floorplan scan-shift gate-sim stall-group em-check check-views
+
+``lock`` is not applicable in a clone outside the project's home. Every
+figure equals run R1's: setup +0.054 ns, hold +0.042 ns at fast, 65.45 mW,
+the stall group at setup +0.589 and +5.370 ns and hold +0.391 and
++0.106 ns over 723 endpoints, and the models' largest core_clk offset of
+53 ps, within the listed bound of 54 ps.
+

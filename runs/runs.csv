@@ -51,3 +51,4 @@ r13-runR1-1afdfec,run R1 from global route (Metal3 0.2),6_final after the ECO (s
 r13-runR1-68d9d3f,run R1's base layout with the clock reach step,6_final after the ECO (set aside; sign-off),+0.037 (func slow),0,,0.037,0,0 (router); electrical: hist_bank1 A_DOUT[3] 66.07 fF; clock skew class worse,,57.2 (floorplan),release13.rst
 r13-runR1-deb20af,run R1's base layout with the leaf-split ECO,6_final after the ECO (sign-off --record),+0.054 (func slow),0,2.023 (func fast),0.042 (fast),0,0 (router); DRC 0; SIGNOFF PASS (29 checks),1428283,57.2 (floorplan),release13.rst
 r13-runR1-5ebdeab,run R1's base layout with a core_clk port buffer in the ECO,6_final after the ECO (set aside; sign-off),+0.029 (func slow),0,,-0.015 (slow; one SRAM input),0,0 (router); hold worse in the comparison,,57.2 (floorplan),release13.rst
+r13-runR3,clean clone of dd95ac6 (release 1.3),6_final after the ECO (sign-off),+0.054 (func slow),0,2.023 (func fast),0.042 (fast),0,0 (router); DRC 0; SIGNOFF PASS (30 checks),1428283,57.2 (floorplan),release13.rst

@@ -21,16 +21,18 @@ in [runs/](runs/).
 
 ## Status
 
-Release 1.3's layout passed sign-off (SIGNOFF PASS, 29 checks, in
-`signoff run --record` on run R1), but the release run is not finished,
-so release 1.3 is **not tagged yet**. It enlarges the
+Release 1.3 is **signed off** and tagged `v1.3`. It enlarges the
 correlator's pass queue from 16 to 64 entries after a stream inside the
 rules dropped passes at LANES 4 on release 1.2 (design review R4-1), adds
 `PASS_PEAK` (0x0118), and stops elaboration at a lane count other than 3
 and 4, since the coefficient banks feed four lanes at most (R4-2). The RTL
 is frozen at 7f98bb5 for these findings. `make signoff NUM_CORES=8
 SIGNOFF_JOBS=6` from a clean checkout of dd95ac6 with an empty build folder
-(run R3) is the release run. The layout is run R1's (`runs/release13.rst`): the
+(run R3) rebuilt the flow, the ECO and the views in 154 minutes, ended
+**SIGNOFF PASS** with 30 checks passing (`rebuilt` and `record` among
+them), and the project's own checks passed with two listed misses (below).
+`signoff run signoff/pimc.toml --release` on run R3's build also ended
+**SIGNOFF PASS** (`runs/signoff_release13.txt`). The layout is run R1's (`runs/release13.rst`): the
 flow of release 1.2 with two global-route adjustments and an ECO that
 splits far clock leaves, whose `signoff run --record` gave
 `runs/signoff.csv` and the views under `views/`.
@@ -80,15 +82,18 @@ Open:
 | hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 53 ps at slow (listed miss) and 34 ps at fast without derates, every figure within 6 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
 
-The figures come from run R1's `signoff run --record` and own checks.
+The figures come from run R3's sign-off and own checks, and run R1's are
+equal. Run R3 rebuilt run R1's layout byte for byte, whose `signoff run
+--record` gave `runs/signoff.csv`.
 
 ## Release 1.3
 
-Release 1.3 is not tagged yet. Its
+Release 1.3 is tagged `v1.3` on the commit that carries this note. Its
 layout, views and figures are those of run R1 (`runs/release13.rst`): the
 RTL frozen at 7f98bb5, the flow of 1afdfec, the ECO of deb20af and the
 views and `runs/signoff.csv` committed at 2b5b015. `make signoff` from a
-clean checkout of dd95ac6 (run R3) is to rebuild that layout. Setup +0.054 ns and hold +0.058 ns at slow, hold +0.042 ns at fast, 66,912
+clean checkout of dd95ac6 (run R3) rebuilt that layout and ended SIGNOFF
+PASS, and `--release` on its build passed too. Setup +0.054 ns and hold +0.058 ns at slow, hold +0.042 ns at fast, 66,912
 logic cells, 65.4 mW at typical. Against release 1.2, 504 more flops
 (+6.0%) raise the standard-cell area by 2.9% and the clock power by 6.2%,
 and the mean core_clk arrival at slow fell by 2.9%, with the SRAM branch
