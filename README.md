@@ -98,8 +98,9 @@ logic cells, 65.4 mW at typical. Against release 1.2, 504 more flops
 (+6.0%) raise the standard-cell area by 2.9% and the clock power by 6.2%,
 and the mean core_clk arrival at slow fell by 2.9%, with the SRAM branch
 now 0.51 ns ahead of the registers (0.78 ns) for a cause not traced. The
-commits after dd95ac6 change only documents and run records. Open at this
-release: the pass queue's count over rounds is not proved, the models'
+commits after dd95ac6 change only documents, run records, the layout
+picture and the pass queue's proofs (with their `make formal` tasks). Open at this
+release: the pass queue's bound is not proved on the RTL, the models'
 core_clk offset and the floorplan utilization are listed misses, and LANES
 5 cannot be built.
 
