@@ -935,4 +935,8 @@ see. With the probe list moved to ``tb/formal/rx_rule_probes.ys``,
 ``tb/formal/rx_miter.sv`` connects the new ``rx_overflow_count`` of both
 copies and compares it. On the two-entry ``pimc_rx`` (commit e8875ed) the
 ``prove`` task of ``mutant4`` passes in 9 to 10 minutes, and
-``offset_moves`` fails at step 10 as before.
+``offset_moves`` fails at step 10 as before. On the same ``pimc_rx``, in
+``make formal`` at 0d792b4 and alone at two threads on an idle machine, the
+``prove`` task reached its timeout of 900 s twice without an answer, so
+``make formal`` now fails there and mutant 4's receive-side proof does not
+stand at this release.

@@ -153,8 +153,11 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
 - Five drawn mutants survive on the RTL of 7f98bb5. Mutants 3 and 95 are
-  proved unobservable, 95 only within the arrival rule. Mutant 4 is proved
-  on the receive side, checked to 10 cycles on the transmit side and argued
+  proved unobservable, 95 only within the arrival rule. Mutant 4's
+  receive-side proof (`tb/formal/mutant4.sby`), which passed in 9 to 10
+  minutes before, reached its 900 s timeout twice at this release, so
+  `make formal` fails there and that proof does not stand now. Mutant 4 is
+  otherwise argued on the receive side, checked to 10 cycles on the transmit side and argued
   beyond. Mutants 1 and 30, a label bit of branch 0's second receive entry
   and branch 7's count of taken entries, are proved unobservable within the
   receive rule on `pimc_rx` alone (`tb/formal/mutant1.sby`,
