@@ -60,7 +60,7 @@ Open:
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes4` |
 | no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 41 (the table's figure; the count allows 57) asserted in every run; deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs | sign-off `mutants`, `make formal` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 30, 95 answered by proofs; mutant 4's receive-side proof timed out at this release | sign-off `mutants`, `make formal` |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
 | cells | planned 57,000 (ceiling 1.5 times) | 66,912 logic cells, 137,710 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
@@ -156,9 +156,8 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   proved unobservable, 95 only within the arrival rule. Mutant 4's
   receive-side proof (`tb/formal/mutant4.sby`), which passed in 9 to 10
   minutes before, reached its 900 s timeout twice at this release, so
-  `make formal` fails there and that proof does not stand now. Mutant 4 is
-  otherwise argued on the receive side, checked to 10 cycles on the transmit side and argued
-  beyond. Mutants 1 and 30, a label bit of branch 0's second receive entry
+  `make formal` fails there and that proof does not stand now. On the
+  transmit side mutant 4 is checked to 10 cycles and argued beyond. Mutants 1 and 30, a label bit of branch 0's second receive entry
   and branch 7's count of taken entries, are proved unobservable within the
   receive rule on `pimc_rx` alone (`tb/formal/mutant1.sby`,
   `tb/formal/mutant30.sby`, doc/verification.rst).
