@@ -1,5 +1,5 @@
 // Sign-error correlator. Passes from the receive side wait in a 64-entry queue, then fetch
-// one history word through the scheduler, with up to three passes in flight, and update the two
+// one history word through the scheduler, with up to fifteen passes in flight, and update the two
 // taps that the word holds with one read-modify-write each on the accumulator banks. The branch's
 // rotation step picks the word: a self word at lag r, or for the last L steps a cross word that
 // holds two neighbouring cross lags. The pipeline holds still in a stalled cycle, and the host
@@ -150,8 +150,12 @@ module pimc_corr #(
   // Fetch
 
   // The issue stage asks for the word of its pass. A pass whose read is granted waits in a
-  // short list until its word is back, so the next pass can ask in the very next free cycle.
-  localparam int FlightDepth = 8;
+  // list until its word is back and the update takes it, so the next pass can ask in the very
+  // next free cycle. The update takes a pass every other cycle, and the lanes can leave a run of
+  // about 24 free cycles at a round's end, so the list holds 15 passes: with 7 it filled in such
+  // a run and the correlator fell behind the arrivals.
+  localparam int FlightDepth = 16;
+  localparam int FlightBits = $clog2(FlightDepth);
 
   typedef struct packed {
     logic [2:0] branch;
@@ -172,11 +176,11 @@ module pimc_corr #(
   logic [7:0]                    front_addr;
   flight_t [FlightDepth-1:0]     flight;
   logic [FlightDepth-1:0][47:0]  flight_word;
-  logic [2:0]                    flight_head;
-  logic [2:0]                    flight_tail;
-  logic [2:0]                    flight_fill;
-  logic [3:0]                    flight_count;
-  logic [3:0]                    flight_ready;
+  logic [FlightBits-1:0]         flight_head;
+  logic [FlightBits-1:0]         flight_tail;
+  logic [FlightBits-1:0]         flight_fill;
+  logic [FlightBits:0]           flight_count;
+  logic [FlightBits:0]           flight_ready;
   logic                          flight_room;
   logic                          update_load;
 
@@ -193,7 +197,7 @@ module pimc_corr #(
 
   assign front_step = rotation[queue_front.branch];
   assign {front_bank, front_addr} = word_of(queue_front.branch, queue_front.index, front_step);
-  assign flight_room = flight_count <= 4'(FlightDepth - 2);
+  assign flight_room = flight_count <= (FlightBits+1)'(FlightDepth - 2);
   assign issue_finish = issue_valid && corr_hist_grant;
   assign queue_pop = run && queue_count != '0 && (!issue_valid || issue_finish) && flight_room;
 
@@ -238,17 +242,17 @@ module pimc_corr #(
     end else begin
       if (issue_finish) begin
         flight[flight_tail] <= issue_pass;
-        flight_tail <= flight_tail + 3'd1;
+        flight_tail <= flight_tail + 1'b1;
       end
       if (corr_hist_rvalid) begin
         flight_word[flight_fill] <= corr_hist_rdata[47:0];
-        flight_fill <= flight_fill + 3'd1;
+        flight_fill <= flight_fill + 1'b1;
       end
       if (update_load) begin
-        flight_head <= flight_head + 3'd1;
+        flight_head <= flight_head + 1'b1;
       end
-      flight_count <= flight_count + {3'd0, issue_finish} - {3'd0, update_load};
-      flight_ready <= flight_ready + {3'd0, corr_hist_rvalid} - {3'd0, update_load};
+      flight_count <= flight_count + (FlightBits+1)'(issue_finish) - (FlightBits+1)'(update_load);
+      flight_ready <= flight_ready + (FlightBits+1)'(corr_hist_rvalid) - (FlightBits+1)'(update_load);
     end
   end
 
@@ -276,7 +280,7 @@ module pimc_corr #(
   logic signed [13:0] delta_q;
 
   assign update_issue = run && update_valid;
-  assign update_load = run && flight_ready != 4'd0 && (!update_valid || update_tap);
+  assign update_load = run && flight_ready != '0 && (!update_valid || update_tap);
 
   // third then fifth of a self word, or the high then the low half of a cross word
   assign update_cross = update_step >= CrossStep;

@@ -32,8 +32,8 @@ module pimc_tb;
   localparam logic [15:0] RX_OVERFLOW_ADDRESS = 16'h0114;
   localparam logic [15:0] PASS_PEAK_ADDRESS = 16'h0118;
   localparam logic [15:0] PASS_DROPPED_ADDRESS = 16'h013C;
-  // deepest pass queue that a stream inside the rules can build
-  localparam int PASS_QUEUE_BOUND = 41;
+  // deepest pass queue that the count's facts allow (tb/formal/pass_queue_bound.sby, count)
+  localparam int PASS_QUEUE_BOUND = 57;
   localparam logic [15:0] COEF_LOW = 16'h1000;
   localparam logic [15:0] COEF_HIGH = 16'h17FF;
   localparam logic [15:0] CORR_LOW = 16'h2000;

@@ -24,9 +24,9 @@ MUTANTS = {
     # a host history request is forced after 15 cycles of waiting
     "force_early": ("sched", "pipe_hist_use[hist_host_bank] & (hist_wait == 4'd15);\n",
                     "pipe_hist_use[hist_host_bank] & (hist_wait == 4'd14);\n"),
-    # the flight list takes a pass with seven already in flight
-    "flight_room_7": ("corr", "  assign flight_room = flight_count <= 4'(FlightDepth - 2);\n",
-                      "  assign flight_room = flight_count <= 4'(FlightDepth - 1);\n"),
+    # the flight list takes a pass with fifteen already in flight
+    "flight_room_full": ("corr", "  assign flight_room = flight_count <= (FlightBits+1)'(FlightDepth - 2);\n",
+                         "  assign flight_room = flight_count <= (FlightBits+1)'(FlightDepth - 1);\n"),
 }
 
 
