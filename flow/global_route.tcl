@@ -5,9 +5,10 @@
 # 12 of its tiles stayed one track over, and with the correlator's larger pass queue 0.1 left 62 Metal5
 # and 7 Metal3 overflows, although Metal4 and Metal5 carry under a quarter of their capacity over the
 # die. Metal3 at 0.45 routed, but the repair's buffers there then stopped the incremental route
-# (GRT-0232, which asked for 0.17).
+# (GRT-0232, which asked for 0.17). The flight list of 16 brings the history words into the channel's
+# mouth, where 0.2 left five tiles one track over on Metal5, so Metal3 keeps 0.15.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0
 
 # The SRAM abstracts carry no antenna values, so check_antennas can't see a long net into a macro
