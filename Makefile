@@ -13,6 +13,8 @@ help:
 	@echo "make early      signoff's early checks on the placed database"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make bench-lanes3, bench-lanes4, bench-lanes5  the bench's runs at one lane count with Verilator"
+	@echo "make queue-streams  random streams of the pass queue count through pimc_corr"
+	@echo "make formal     the proofs and bounded checks of tb/formal"
 	@echo "make place      flow through detailed placement (build/flow)"
 	@echo "make signoff    rebuild everything to GDS and run the whole sign-off"
 
@@ -121,7 +123,11 @@ check-views:
 # local facts of the pass queue's supply (tb/formal), each with the variant that must fail
 FORMAL_OUT ?= build/formal
 
-.PHONY: formal
+.PHONY: formal queue-streams
+
+# random streams of the pass queue count through pimc_corr, at its flight list and at one of 8
+queue-streams:
+	scripts/queue_streams.sh
 
 formal:
 	mkdir -p $(FORMAL_OUT)
@@ -134,3 +140,6 @@ formal:
 		sched_buffer_mutant sched_force_mutant corr_flight_mutant corr_ask_without_issue
 	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue_bound tb/formal/pass_queue_bound.sby count count_excess_low \
 		count_heavy count_free_lanes spacing spacing_20 rtl_heavy rtl_heavy_peak rtl_heavy_host rtl_flight_full rtl_induct
+	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue_corr_bound tb/formal/pass_queue_corr_bound.sby env heavy_47 heavy_48 \
+		alternating alternating_depth8 flight_induct
+	STREAMS_OUT=$(FORMAL_OUT)/streams scripts/queue_streams.sh

@@ -78,7 +78,7 @@ module pass_queue_bound_count (
 `endif
 
   // Passes not yet granted. The issue stage loads one unstalled cycle after the queue stops
-  // being empty, and asks from then on. The flight list's limit of 7 is left out here, so a
+  // being empty, and asks from then on. The flight list's limit of 15 is left out here, so a
   // correlator that stops asking with its flight list full is not covered.
   reg  [6:0] waiting = 7'd0;
   reg        loaded = 1'b0;

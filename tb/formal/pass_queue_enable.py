@@ -24,6 +24,8 @@ MUTANTS = {
     # a host history request is forced after 15 cycles of waiting
     "force_early": ("sched", "pipe_hist_use[hist_host_bank] & (hist_wait == 4'd15);\n",
                     "pipe_hist_use[hist_host_bank] & (hist_wait == 4'd14);\n"),
+    # the flight list of release 1.3 before the fix, seven passes in flight
+    "flight_depth_8": ("corr", "  localparam int FlightDepth = 16;\n", "  localparam int FlightDepth = 8;\n"),
     # the flight list takes a pass with fifteen already in flight
     "flight_room_full": ("corr", "  assign flight_room = flight_count <= (FlightBits+1)'(FlightDepth - 2);\n",
                          "  assign flight_room = flight_count <= (FlightBits+1)'(FlightDepth - 1);\n"),
