@@ -341,7 +341,10 @@ module pass_queue_bound (
   // With the stream let go after a deep fill, the free cycles come back to back and the flight
   // list fills while the queue still holds passes.
 `ifdef FLIGHT_FULL
-  always @* if (!first) assert (!(flight_count == 5'd15 && corr_hist_grant && queue_count >= 7'd20));
+`ifndef FLIGHT_WAITING
+  `define FLIGHT_WAITING 7'd20
+`endif
+  always @* if (!first) assert (!(flight_count == 5'd15 && corr_hist_grant && queue_count >= `FLIGHT_WAITING));
 `endif
 `endif
 
