@@ -1271,6 +1271,40 @@ def pass_queue_segment(case, begin):
     return rounds + 2
 
 
+# Partners of the flight segment. Branches 0 to 4 pair with branch 7, whose edge releases their
+# cross parts with its own part, and branch 5 pairs with branch 6, which pairs with itself, so
+# that branch 6's edge releases 8 lane cycles and closes the last free cycles before branch 7.
+FLIGHT_MAP = [7, 7, 7, 7, 7, 6, 6, 7]
+
+
+def flight_segment(case, begin, pairs=12, full_delay=30, short_delay=55, bank=1):
+    """Branches 5 to 7 miss every other round. A round of all eight ends with the 16 lane cycles
+    of branch 7's edge, which run on into the next round with that round's self parts, so the
+    lanes leave both history banks free in only 7 of the first 42 cycles of that short round and
+    then in 33 cycles in a row, up to the first part after the following branch-0 edge. The
+    passes of both rounds wait for that run: the items of the round of eight, ready at branch 7's
+    edge, get their receive samples full_delay cycles later, and the items of the short round,
+    which close at the next branch-0 edge, short_delay cycles after it. Host reads of one history
+    bank stall the pipeline whenever one has waited 16 cycles. Returns the rounds it takes."""
+    map_change(case, begin, FLIGHT_MAP)
+    rounds = 2 * pairs
+    case.traffic(begin, rounds, offsets=lambda r, s: 4, skip={(r, s) for r in range(1, rounds, 2) for s in (5, 6, 7)})
+    # Ranges as wide as the items that one edge makes ready, so that their samples find free cycles
+    for r in range(rounds + 1):
+        case.run_to(begin + ROUND * r)
+        case.rx_delay = (short_delay - 7, short_delay)
+        case.run_to(begin + ROUND * r + ROUND // 2)
+        case.rx_delay = (full_delay, full_delay + 7)
+    case.run_to(begin + ROUND * (rounds + 1))
+    case.rx_delay = (0, 6)
+    low = pm.HIST_BASE | (bank << 11)
+    case.mark(begin, f"RANDSTALL {begin} {begin + ROUND * (rounds + 1)} {low:04X} {low + (1 << 11) - 4:04X}")
+    case.comment(begin, f"branches 5 to 7 miss every other round for {rounds} rounds, so the lanes leave 33 free "
+                 f"cycles from the end of each short round with the passes of two rounds waiting, host reads "
+                 f"of history bank {bank}")
+    return rounds + 2
+
+
 # Receive rule segments. An item of every branch with partner 7 waits for branch 7, so with
 # branch 7 in every round all eight items get ready at its edge. When branch 7 misses a round,
 # the next branch-0 sample closes those items, and branch 7's edge of that round comes 56 cycles
@@ -1438,6 +1472,10 @@ def config(lanes):
     # index, so that its passes read one bank
     case.traffic(start, 2, offsets=lambda r, s: 4)
     start += ROUND * (3 + pass_queue_segment(case, start + 3 * ROUND))
+
+    # A run of free cycles at the end of every other round, with the passes of two rounds waiting
+    # for it, fills the correlator's flight list
+    start += ROUND * flight_segment(case, start)
     map_change(case, start, NEIGHBOUR)
     rounds = 34
     skip = {(14, s) for s in range(3, 8)} | {(19, s) for s in range(3, 8)} | {(20, s) for s in range(8)}
