@@ -413,10 +413,9 @@ window request at a time and a new one waits its own 16 cycles. n rounds
 thus hold at most floor(64n/17) + 1 stalls. The lanes may also begin the
 period with up to 12 lane cycles of work (a part waits at most six cycles,
 plus the stalls not yet made up). The correlator asks for a read in every
-cycle in which it holds a pass, except the cycle in which its issue stage
-loads a pass after standing empty. That costs one cycle at the start of the
-period, and otherwise only after seven reads in a row have filled the flight
-list, when the correlator is ahead of this count.
+cycle in which it holds a pass and its flight list has room, except the
+cycle in which its issue stage loads a pass after standing empty, which
+costs one cycle at the start of the period.
 
 Bank. A branch's 2L self passes in a row read one bank, and branches in
 step read the same one. The write buffer writes the cross word of sample n
@@ -450,18 +449,55 @@ counters (``tb/formal/pass_queue_bound_count.sv``), the same facts are
 proved by 1-induction never to exceed 57, with the invariant that the
 passes waiting or still to come, plus the lane and buffer budget carried
 into the next round, stay within 45. The queue of 64 has a margin of 7
-over that bound.
+over that bound, and the bench takes 57 as the deepest fill that it
+accepts.
 
-The counter model takes a read in every free cycle in which the correlator
-holds a pass. The RTL does not always ask: after seven reads in a row its
-flight list is full, and a bounded check of the scheduler and correlator
-together shows the list full with 22 passes waiting (``rtl_flight_full``).
-So the bound of 57 is a bound of the count, not of the RTL. A bounded check
-of the RTL with the heaviest stream of the count and the host's real stall
-rule reached 44 at cycle 212, above the 41 that the table gives. The
-cross-kind stall spacing of 17 cycles, which the count uses, is proved on
-the scheduler and correlator together (``spacing``, abc pdr). A proof of the
-queue bound on the RTL (pdr) gave no answer in 30 minutes.
+Flight list. The margin of reads over arrivals is small, about a quarter
+of a pass a round, so every free cycle counts. A granted pass waits in the
+flight list until its word is back and the update stage takes it, and the
+update stage takes a pass every other cycle, since each pass makes two
+read-modify-writes on the accumulators. In a run of free cycles the list
+therefore fills by one entry every two cycles. With the list of 8 of the
+first RTL of release 1.3 (7 passes in flight), a run of 16 free cycles
+gave 12 reads, the first cycle going to the issue stage's load. The lanes can leave such a run at the end of a round and
+take their carried 12 cycles in the next, and the write buffer can take
+its 8 writes in that next round, so rounds with a run of free cycles and
+rounds with none alternate. The correlator then read about 6 passes a
+round against 8 arrivals, and the queue rose by about 2 a round. Against the count's budgets and the scheduler's
+grant rule, that stream dropped a pass in cycle 916
+(``tb/formal/pass_queue_corr_bound.sby``, ``alternating_depth8``), and
+509 of 20,000 random streams of those facts dropped passes
+(``scripts/queue_streams.sh``).
+
+The flight list now has 16 entries (15 passes in flight). A run of 29 free
+cycles then gives 28 reads, which covers the 16 free cycles of a round and
+the 12 carried. The alternating stream stays at 48, the
+heaviest stream of the count reaches 48, and 20,000 random streams dropped
+nothing and filled the queue to 49 at most. These are checks of the count's
+facts on the correlator's RTL, bounded (1,000 cycles) or by simulation.
+The bound of 57 itself is proved on the counter model only, which takes a
+read in every free cycle in which the correlator holds a pass. On the RTL,
+pdr has not ended (``prove`` task), and the counter model's invariant does
+not hold as it stands: in random streams the passes waiting or to come and
+the carried budget reached 47 against 45, with 14 passes in flight and 23
+cycles of budget carried, and our first strengthening with a term for the
+flight list fails by induction.
+
+The count's facts are looser than the design here. While all eight branches
+send, each acceptance releases at least 4 lane cycles and the slots are
+accepted at most 12 cycles apart, so the lanes leave runs of at most 8 free
+cycles. A longer run needs branches that miss rounds, and those bring fewer
+passes. In a probe build of the bench, 24 rounds in which branches 5 to 7
+miss every other round left runs of 33 free cycles with passes waiting. At
+LANES 4 the list of 8 was full with passes waiting in 9 cycles, which lost
+those reads, but the queue emptied within each run and nothing was dropped
+(deepest fill 12 with either list). So no stream through the whole design
+is known to drop a pass with the list of 8, and the fix rests on the count.
+
+A bounded check of the joined scheduler and correlator with the heaviest
+stream of the count and the host's real stall rule reached 44 at cycle 212.
+The cross-kind stall spacing of 17 cycles, which the count uses, is proved
+on the scheduler and correlator together (``spacing``, abc pdr).
 
 No stream through the whole design has come near these figures. The deepest
 fill in 3,000 random streams of the rules (1,500 at each lane count) was 20
@@ -469,9 +505,7 @@ at LANES 4 and 15 at LANES 3, and the first segment of the ``config`` run,
 the worst of them made directed, reaches the figures in
 ``doc/verification.rst``. The bench reads ``PASS_PEAK`` and
 ``PASS_DROPPED`` at the end of every run and fails a run whose queue filled
-beyond 41 or dropped a pass. The bound of 41 is the table's, and a stream
-inside the rules may exceed it without a drop. The model never drops a
-pass.
+beyond 57 or dropped a pass. The model never drops a pass.
 
 With the queue of 16 of release 1.2 the same count allowed drops, and the
 directed segment dropped passes at LANES 4 (``doc/verification.rst``).
@@ -481,7 +515,9 @@ The facts of the RTL that the count uses are proved by 1-induction in
 the lanes and the write buffer leave free, one user for each bank port, the
 stall's sources and the 17 cycles between forced accesses of one kind, and
 the correlator's issue, queue count and flight list. ``tb/formal/pass_queue_bound.sby``
-holds the counter model, the cross-kind spacing and the bounded checks above.
+holds the counter model, the cross-kind spacing and the bounded checks of
+the joined RTL, and ``tb/formal/pass_queue_corr_bound.sby`` the
+correlator's RTL against the scheduler's grant rule and the count's budgets.
 
 Snapshot
 ~~~~~~~~

@@ -48,7 +48,8 @@ Release 1.3 sizes the correlator's pass queue from a count of the passes
 that a stream inside the rules can leave waiting (``doc/spec.rst``, Pass
 queue depth, design review R4-1). Every run now reads ``PASS_DROPPED`` and
 ``PASS_PEAK`` after its traffic, prints ``FIGURE pass_queue_peak`` and fails
-when a pass was dropped or the queue filled beyond the table's 41. A core
+when a pass was dropped or the queue filled beyond 57, the bound that the
+count's counter model is proved to keep (the table's 41 until 60eb8cf). A core
 reset clears ``PASS_PEAK``, so ``core_reset`` reports the fill since its
 last reset.
 
@@ -206,6 +207,66 @@ step 5 as it must, with a branch-7 output that the original does not make.
 Inside the rule the wrong count is never read: a new receive sample or an
 early estimate would need it, and neither comes while a raw sample waits
 for its estimate.
+
+Release 1.3: flight list
+------------------------
+
+The count's reads assume that the correlator takes every free cycle in
+which it holds a pass. The RTL of release 1.3 as first built did not: its
+flight list of 8 held 7 granted passes, the update stage takes one pass
+every other cycle, and a run of free cycles filled the list after 12 reads.
+``tb/formal/pass_queue_corr_bound.sby`` holds ``pimc_corr`` as it is
+against the scheduler's grant rule, as ``pass_queue.sby`` proves it, and
+against the count's budgets for arrivals, stalls, lanes and the write
+buffer. Its ``alternating`` stream takes the heaviest stream of the count
+for four rounds and then alternates a round in which the lanes stop at
+phase 48 and the buffer writes nothing with a round that the carried
+budget blocks. With the list of 8 (``alternating_depth8``, the RTL with
+``FlightDepth`` set back to 8 by ``pass_queue_enable.py``) the queue held
+37 after the first such round and 58 nine rounds later, and a pass was
+dropped::
+
+    summary: engine_0 (abc bmc3) returned FAIL
+    summary:   failed assertion ... pass_queue_corr_bound.sv:156.7-156.35 step 916
+    DONE (FAIL, rc=0)
+
+The assertion at line 156 is ``!pass_dropped_pulse``. The RTL of 60eb8cf
+has a flight list of 16, and the same stream stays within 57 for 1,000
+cycles. These results are from fa6ed4c:
+
+====================== ===================================================== =====================
+Task                   Property                                              Result
+====================== ===================================================== =====================
+``env``                the budgets' and the flight list's facts that the     proved, 1-induction,
+                       other tasks may take as constraints                   under 1 s
+``heavy_47``           heaviest stream of the count, fill at most 47         fails at 48, step 276
+``heavy_48``           the same at 48                                        holds 400 cycles
+``alternating``        alternating stream, fill at most 57, no drop          holds 1,000 cycles
+``alternating_depth8`` the same with the list of 8, no drop                  fails, step 916
+``flight_induct``      the counter model's invariant with room for a full    unknown: induction
+                       flight list                                           fails
+``prove`` (not in      fill at most 60, abc pdr, with the ``env`` facts      no answer in 2 hours
+make)
+====================== ===================================================== =====================
+
+``scripts/queue_streams.sh`` (``make queue-streams``, CI, about 80 s)
+drives 20,000 random streams of the same facts through a Verilator build
+of ``pimc_corr`` (``tb/formal/pass_queue_streams.sv``). Each round spends
+the budgets in one of four ways (the heaviest stream, a run of free cycles
+at the round's end, every free cycle blocked, or at random), and half the
+streams alternate the second and third. The script checks first that the
+heaviest stream reaches 48, as the formal task finds, and fails if a stream
+drops a pass at the RTL's list, or if none drops one with the list of 8:
+
+.. code-block:: text
+
+   rtl: STREAMS 20000 rounds 100: 0 with a dropped pass, deepest fill 49 (seed 83), flight list 15
+   depth8: STREAMS 20000 rounds 100: 509 with a dropped pass, deepest fill 64 (seed 29), flight list 7
+
+These are checks of the count's facts on the correlator alone. The lanes,
+the write buffer and the host are the count's budgets there, not the RTL,
+and no stream through the whole design has been shown to fill the flight
+list of 8.
 
 Stalls with host traffic
 ------------------------

@@ -216,12 +216,82 @@ the SRAM branch now leads the registers' mean by 0.51 ns against 0.78 ns.
 The tree stage's own report put the registers at 2.577 ns and the SRAM pins
 at 1.827 ns (slow, on placement parasitics), an advance of 0.75 ns, so the
 two branches moved apart by about 0.24 ns between the tree's estimate and
-the extracted layout. We have not traced that further. The host chain,
+the extracted layout (traced below, Insertion against release 1.2). The host chain,
 sized at the tree stage to the core registers' mean, holds 16 buffers (15)
 and now leaves the host registers 0.13 ns after the core registers' mean
 at slow (0.05 ns in release 1.2). The hold of the core-to-host paths at
 fast fell from 0.262 to 0.070 ns with it, which narrows the chip's window
 for ``host_clk`` coming late (``doc/integration.rst``, Clocks).
+
+Insertion against release 1.2
+-----------------------------
+
+Release 1.2 was rebuilt from a clean clone of d17a051 through the tree
+stage and global routing at four threads (23 minutes). The rebuild matches
+the records of runs H4 and J: 688 gates in 172 clusters, the registers at
+2.658 ns on the flow's line, 500 trim and 462 hold buffers, an ungated
+delay chain of eight buffers and a global route at -0.24 ns. The same
+OpenSTA queries then ran at the slow corner on both releases' ``4_cts.odb``
+(placement parasitics), ``5_1_grt.odb`` (global-route parasitics) and on run
+R3's final layout with sign-off's extraction, which gave the 2.166 ns
+again. Release 1.2 was not routed in detail here, so its sign-off figures
+are the records.
+
+The insertion still follows the latest clock-gate branch, and in release
+1.3 that branch is one stage shorter. In release 1.2 the latest gates were
+eleven at the east edge (x 1,570 to 2,032 um, four of them
+``u_corr.u_corr_gate`` regions), whose level-5 buffer sat at (1,260,
+792) um, west of its parent, with a repeater carrying a 593 by 291 um net
+back east. In release 1.3 the gates there hang on that buffer placed at
+(1,635, 818) um, with no repeater and one delay buffer, and the latest
+gates are ten at x 1,354 to 1,668 um, six buffers from the pin. Before
+delay buffers the latest gate subtree reads 2.533 ns against 2.610 ns, with
+the register tree unchanged (1.551 against 1.548 ns), so the balancer gives
+the ungated tree 7 delay buffers instead of 8 and most gates 4 instead of
+5. The ungated root arrives 0.087 ns earlier, and the register mean falls by
+0.080 ns at the tree stage and 0.065 ns at sign-off. The 666 queue flops sit
+in the south-west corner behind 67 gates of three or four delay buffers,
+not on the latest branch. Whether they or the 722 gates in 181 clusters
+(686 in 172) moved the level-5 buffer was not isolated.
+
+The SRAM branch's lead changes after the tree, at global routing. The flow
+taps the SRAM branch at the buffer whose arrival on placement parasitics
+comes nearest the wanted one, and both taps arrive at 1.02 ns there. In
+release 1.2 the tap was ``delaybuf_87`` on the gated tree's west chain,
+behind ``clkbuf_0_core_clk`` and about 950 um of wire from the pin. In
+release 1.3 it is ``delaybuf_100`` on the ungated chain, whose stages lie
+about 100 um apart. The placement estimate times clock wires at 2.67 ohm/um
+on every layer against about 0.44 ohm/um on the global route, so it
+overstates the long run to ``clkbuf_0_core_clk``. On the global route
+release 1.2's tap input falls from 1.019 to 0.857 ns, while release 1.3's
+stays at 1.028 ns. The registers' mean falls by 0.21 ns from placement to
+global route in both releases, which leaves the lead at 0.740 against
+0.523 ns on global-route parasitics. The SRAM branch has the same cells in
+both releases and wires within 10%.
+
+=========================================== ============== ==============
+Figure, slow corner                         release 1.2    release 1.3
+=========================================== ============== ==============
+clock gates on the core_clk tree, clusters  686, 172       722, 181
+ungated delay chain                         8 buffers      7 buffers
+latest gate branch, buffers from the pin    7 (repeater)   6
+latest gate subtree, before delay buffers   2.610 ns       2.533 ns
+register tree, before delay buffers         1.548 ns       1.551 ns
+register mean, midway, placement            2.488 ns       2.408 ns
+register mean, midway, global route         2.280 ns       2.199 ns
+register mean, midway, sign-off             2.231 ns       2.166 ns
+SRAM tap                                    gated chain    ungated chain
+SRAM tap input, placement, global route     1.019, 0.857   1.017, 1.028
+registers less SRAM pins, global route      0.740 ns       0.523 ns
+registers less SRAM pins, sign-off          0.78 ns        0.51 ns
+=========================================== ============== ==============
+
+Figures on placement and global-route parasitics are the flow's estimates.
+At sign-off release 1.2's SRAM pins lie 0.09 ns below its global-route
+estimate, against 0.02 ns in release 1.3, which was not traced, since no
+routed layout of release 1.2 exists on the machine. The four-thread
+rebuild of release 1.2 matched its recorded figures, but its databases were
+not compared with run J's. No change to the tap choice was tried.
 
 Clock port buffer and the models
 --------------------------------
