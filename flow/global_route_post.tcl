@@ -6,15 +6,10 @@
 # estimate, since an unplaced buffer stopped the hold repair in pin access (DRT-0073). Antenna
 # repair follows the timing repair: after its jumpers, the resizer refused the global-route
 # parasitics (EST-0104).
-# The incremental route can stop with GRT-0183 (heap underflow in the 3D maze router, a router fault)
-# where it finds no path for a changed net among the fixed ones. Every net is then routed again.
 proc legalize_and_reroute {} {
   global_route -start_incremental
   detailed_placement
-  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt} message]} {
-    puts "Incremental route stopped ($message), routing every net again"
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_full.rpt
-  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 }
 
 # Slew, capacitance and fanout first, with margin for the extracted wires
@@ -40,11 +35,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
 }
 legalize_and_reroute
 
-if {[catch {repair_antennas -iterations 5} message]} {
-  puts "Antenna repair stopped ($message), routing every net again and repeating it"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas_full.rpt
-  repair_antennas -iterations 5
-}
+repair_antennas -iterations 5
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
