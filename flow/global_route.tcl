@@ -11,6 +11,20 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0
 
+# The tree builder gives its nets double spacing. With the flight list of 16 the incremental route
+# after hold repair then stopped at GRT-0183 (heap underflow in the 3D maze router) on a net at the
+# coefficient channel's mouth, where the router had already dropped the rule on clock nets, and a
+# full route after that failure stopped at GRT-0172. The rule is taken off every net, so that the
+# clock nets keep their width and take the layer's own spacing.
+set spaced_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr spaced_nets
+  }
+}
+puts "Took the double-spacing rule off $spaced_nets nets"
+
 # The SRAM abstracts carry no antenna values, so check_antennas can't see a long net into a macro
 # input or from a macro output to a gate. Every such net gets a diode beside its macro pin or gate.
 set block [ord::get_db_block]
