@@ -200,10 +200,11 @@ passes since the fix named in the row.
 After release 1.2
 -----------------
 
-This finding came from a probe build of the bench that read the pass
-queue's count, and from random streams of the rules on the RTL of release
-1.2 (tag ``v1.2``). It failed there at LANES 4 and passes since the fix
-named in the row.
+R4-1 came from a probe build of the bench that read the pass queue's
+count, and from random streams of the rules on the RTL of release 1.2 (tag
+``v1.2``). It failed there at LANES 4 and passes since the fix named in the
+row. R4-3 came from a check of the count's facts on the correlator's RTL of
+release 1.3 (tag ``v1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -237,11 +238,10 @@ named in the row.
        registers do not change, since nothing in the pass's path to the
        queue or in the lanes changes.
      - ``config`` (first segment), the bench's pass-queue check in every
-       run (``PASS_DROPPED`` zero and ``PASS_PEAK`` at most 41), and the
+       run (``PASS_DROPPED`` zero and ``PASS_PEAK`` at most 57), and the
        local facts of ``tb/formal/pass_queue.sby`` and the counter model
        of ``tb/formal/pass_queue_bound.sby``. The bound is not proved on
-       the RTL, whose flight list can fill (``doc/spec.rst``, Pass queue
-       depth).
+       the RTL, whose flight list can fill (R4-3).
    * - R4-2
      - The requirements accept 3 to 5 lanes. At LANES 5 the RTL of release
        1.2 gives the scheduler the lane table of LANES 3 (its ``else``
@@ -256,3 +256,29 @@ named in the row.
        Parameters).
      - ``make bench-lanes5`` fails at its build, a miss listed in
        ``flow/pending``
+   * - R4-3
+     - The count of R4-1 assumes a read in every free cycle in which the
+       correlator holds a pass. The update stage takes a pass every other
+       cycle, so the flight list of 8 (7 passes in flight) filled after 12
+       reads of a run of free cycles. A stream of the count's facts that
+       alternates a round ending in 16 free cycles with a round blocked by
+       the carried lane and buffer budget reads about 6 passes a round
+       against 8 and drops a pass in cycle 916
+       (``tb/formal/pass_queue_corr_bound.sby``, ``alternating_depth8``),
+       and 509 of 20,000 random streams of those facts drop passes. No
+       stream through the whole design is known to do so: while all eight
+       branches send, the lanes leave runs of at most 8 free cycles, and a
+       probe build filled the list for 9 cycles with passes waiting but
+       dropped nothing.
+     - major
+     - A flight list of 16 (15 passes in flight), so that a run of 29 free
+       cycles gives 28 reads (``pimc_corr``, 60eb8cf). The cost is
+       FLIGHT_COST. Latency, throughput and the west-edge port registers
+       do not change, since the flight list lies behind the queue.
+     - ``alternating`` (within 57 for 1,000 cycles) and
+       ``alternating_depth8`` (drops) of
+       ``tb/formal/pass_queue_corr_bound.sby``, ``make queue-streams``
+       (20,000 streams, none drops, deepest fill 49, and 509 drop with the
+       list of 8), the flight segment of ``config`` and the bench's
+       pass-queue check in every run. The bound itself is proved on the
+       counter model only (``doc/spec.rst``, Pass queue depth).

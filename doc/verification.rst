@@ -128,7 +128,9 @@ listed in ``flow/pending``.
 that the count uses, each on its module with free inputs. The gated-clock
 registers are modelled as enable registers on the clock (written by
 ``tb/formal/pass_queue_enable.py``), the accumulator macros as free stubs,
-at LANES 3. These results are from bc1604c.
+at LANES 3. These results are from the RTL of 60eb8cf (flight list of 16),
+with the failing tasks' depth raised from 30 to 80 cycles, since the list of
+16 takes 32 cycles to overflow in ``corr_flight_mutant``.
 
 ========================== ==================================================== =====================
 Task                       Property                                             Result
@@ -140,13 +142,13 @@ Task                       Property                                             
                            accesses each at least 17 cycles apart
 ``corr``                   ``pimc_corr``: pops less grants is the pass in the   proved, 1-induction,
                            issue register, the queue count is pushes less       under 1 s
-                           pops, a drop only at 64, the flight list at most 7,
+                           pops, a drop only at 64, the flight list at most 15,
                            stall requests at least 17 cycles apart
-``corr_reach``             flight list of 7, a drop, a stall request 17 cycles  all reached, 10 s
+``corr_reach``             flight list of 15, a drop, a stall request 17 cycles all reached, 12 s
                            after the last
 ``sched_buffer_mutant``    the correlator's free-bank test ignores the buffer   fails, as it must
 ``sched_force_mutant``     a host access forced after 15 cycles                 fails, as it must
-``corr_flight_mutant``     flight room for 7 passes in flight                   fails, as it must
+``corr_flight_mutant``     the list takes a pass with 15 already in flight      fails, step 32
 ``corr_ask_without_issue`` the correlator asks in every cycle it holds a pass   fails: it loses the
                                                                                 cycle in which its
                                                                                 issue stage loads
@@ -157,8 +159,9 @@ Task                       Property                                             
 ``tb/formal/pass_queue_bound.sby`` (``make formal``, about 2 minutes)
 writes the specification's count cycle by cycle as counters
 (``pass_queue_bound_count.sv``) and joins the scheduler and the correlator
-under the rules (``pass_queue_bound.sv``). These results are from this
-release's RTL (7f98bb5):
+under the rules (``pass_queue_bound.sv``). These results are from the RTL
+of 60eb8cf, with the flight list of 16, and equal those of 7f98bb5 but for
+``rtl_flight_full``:
 
 ===================== ======================================================= ======================
 Task                  Property                                                Result
@@ -176,9 +179,11 @@ Task                  Property                                                Re
                       bound 46
 ``rtl_heavy_peak``    the same, bound 47                                      holds 300 cycles (bmc)
 ``rtl_heavy_host``    joined RTL with the host's stall rule, bound 43         fails at 44, step 212
-``rtl_flight_full``   flight list full while 20 or more passes wait           reached, step 142
-``rtl_induct``        the counter model's invariants on the joined RTL        unknown: fails where
-                                                                              the flight list fills
+``rtl_flight_full``   flight list full while 10 or more passes wait           reached, step 158 (20
+                                                                              or more at 7f98bb5:
+                                                                              step 142)
+``rtl_induct``        the counter model's invariants on the joined RTL        unknown: induction
+                                                                              fails
 ``rtl_prove`` (not    joined RTL, fill at most 57, abc pdr                    no answer in 30 min
 in make)
 ===================== ======================================================= ======================
@@ -264,9 +269,33 @@ drops a pass at the RTL's list, or if none drops one with the list of 8:
    depth8: STREAMS 20000 rounds 100: 509 with a dropped pass, deepest fill 64 (seed 29), flight list 7
 
 These are checks of the count's facts on the correlator alone. The lanes,
-the write buffer and the host are the count's budgets there, not the RTL,
-and no stream through the whole design has been shown to fill the flight
-list of 8.
+the write buffer and the host are the count's budgets there, not the RTL.
+
+Through the whole design, the flight segment of ``config`` follows its
+first segment for 24 rounds. Branches 5 to 7 miss every other round, the
+partners are 7, 7, 7, 7, 7, 6, 6 and 7, and host reads of history bank 1
+force stalls, so that after each short round the lanes leave 33 free
+cycles in a row with the passes of two rounds waiting. While all eight
+branches send, the lanes leave runs of at most 8 free cycles, which is why
+the segment drops branches. The bench sees only ``PASS_PEAK`` and
+``PASS_DROPPED``, which are the same on both lists (17 in ``config`` at
+LANES 4, 13 at LANES 3, no drop). A probe build of the bench that counted
+the flight list's fill (not committed) read in the segment:
+
+============================================ ======== ======== ======== ========
+Figure                                       16, L4   8, L4    16, L3   8, L3
+============================================ ======== ======== ======== ========
+longest run of free cycles on both banks     33       33       33       33
+deepest queue                                12       12       10       10
+deepest flight list                          8        7 (full) 5        5
+cycles with the list full and passes waiting 0        9        0        0
+stalled cycles                               13       13       9        9
+============================================ ======== ======== ======== ========
+
+So the list of 8 loses reads in the design, but the queue empties within
+each run, and no stream through the whole design is known to drop a pass
+with it. Why the list stays at 5 at LANES 3 in the same segment was not
+traced.
 
 Stalls with host traffic
 ------------------------
@@ -998,6 +1027,7 @@ copies and compares it. On the two-entry ``pimc_rx`` (commit e8875ed) the
 ``prove`` task of ``mutant4`` passes in 9 to 10 minutes, and
 ``offset_moves`` fails at step 10 as before. On the same ``pimc_rx``, in
 ``make formal`` at 0d792b4 and alone at two threads on an idle machine, the
-``prove`` task reached its timeout of 900 s twice without an answer, so
-``make formal`` now fails there and mutant 4's receive-side proof does not
-stand at this release.
+``prove`` task reached its timeout of 900 s twice without an answer. With
+the timeout at 2,700 s (60eb8cf) it passed in 928 s beside other runs and in
+632 and 607 s in two runs of ``make formal``, so mutant 4's receive-side
+proof stands again.
