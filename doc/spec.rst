@@ -452,36 +452,37 @@ into the next round, stay within 45. The queue of 64 has a margin of 7
 over that bound, and the bench takes 57 as the deepest fill that it
 accepts.
 
-Flight list. The margin of reads over arrivals is small, about a quarter
-of a pass a round, so every free cycle counts. A granted pass waits in the
+Flight list. The margin of reads over arrivals is small, about a quarter of
+a pass a round, so every free cycle counts. A granted pass waits in the
 flight list until its word is back and the update stage takes it, and the
 update stage takes a pass every other cycle, since each pass makes two
 read-modify-writes on the accumulators. In a run of free cycles the list
 therefore fills by one entry every two cycles. With the list of 8 of the
-first RTL of release 1.3 (7 passes in flight), a run of 16 free cycles
-gave 12 reads, the first cycle going to the issue stage's load. The lanes can leave such a run at the end of a round and
-take their carried 12 cycles in the next, and the write buffer can take
-its 8 writes in that next round, so rounds with a run of free cycles and
-rounds with none alternate. The correlator then read about 6 passes a
-round against 8 arrivals, and the queue rose by about 2 a round. Against the count's budgets and the scheduler's
-grant rule, that stream dropped a pass in cycle 916
-(``tb/formal/pass_queue_corr_bound.sby``, ``alternating_depth8``), and
-509 of 20,000 random streams of those facts dropped passes
+first RTL of release 1.3 (7 passes in flight), a run of 16 free cycles gave
+12 reads, the first cycle going to the issue stage's load. The lanes can
+leave such a run at the end of a round and take their carried 12 cycles in
+the next, and the write buffer can take its 8 writes in that next round, so
+rounds with a run of free cycles and rounds with none alternate. The
+correlator then read about 6 passes a round against 8 arrivals, and the
+queue rose by about 2 a round. Against the count's budgets and the
+scheduler's grant rule, that stream dropped a pass in cycle 916
+(``tb/formal/pass_queue_corr_bound.sby``, ``alternating_depth8``), and 509
+of 20,000 random streams of those facts dropped passes
 (``scripts/queue_streams.sh``).
 
 The flight list now has 16 entries (15 passes in flight). A run of 29 free
 cycles then gives 28 reads, which covers the 16 free cycles of a round and
-the 12 carried. The alternating stream stays at 48, the
-heaviest stream of the count reaches 48, and 20,000 random streams dropped
-nothing and filled the queue to 49 at most. These are checks of the count's
-facts on the correlator's RTL, bounded (1,000 cycles) or by simulation.
-The bound of 57 itself is proved on the counter model only, which takes a
-read in every free cycle in which the correlator holds a pass. On the RTL,
-pdr has not ended (``prove`` task), and the counter model's invariant does
-not hold as it stands: in random streams the passes waiting or to come and
-the carried budget reached 47 against 45, with 14 passes in flight and 23
-cycles of budget carried, and our first strengthening with a term for the
-flight list fails by induction.
+the 12 carried. The alternating stream stays at 48, the heaviest stream of
+the count reaches 48, and 20,000 random streams dropped nothing and filled
+the queue to 49 at most. These are checks of the count's facts on the
+correlator's RTL, bounded (1,000 cycles) or by simulation. The bound of 57
+itself is proved on the counter model only, which takes a read in every
+free cycle in which the correlator holds a pass. On the RTL, pdr gave no
+answer in 90 minutes (``prove`` task), and the counter model's invariant
+does not hold as it stands: in random streams the passes waiting or to come
+and the carried budget reached 47 against 45, with 14 passes in flight and
+23 cycles of budget carried, and our first strengthening with a term for
+the flight list fails by induction.
 
 The count's facts are looser than the design here. While all eight branches
 send, each acceptance releases at least 4 lane cycles and the slots are

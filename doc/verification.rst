@@ -250,7 +250,7 @@ Task                   Property                                              Res
 ``alternating_depth8`` the same with the list of 8, no drop                  fails, step 916
 ``flight_induct``      the counter model's invariant with room for a full    unknown: induction
                        flight list                                           fails
-``prove`` (not in      fill at most 60, abc pdr, with the ``env`` facts      no answer in 2 hours
+``prove`` (not in      fill at most 60, abc pdr, with the ``env`` facts      no answer in 90 min
 make)
 ====================== ===================================================== =====================
 
