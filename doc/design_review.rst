@@ -272,9 +272,13 @@ release 1.3 (tag ``v1.3``).
        dropped nothing.
      - major
      - A flight list of 16 (15 passes in flight), so that a run of 29 free
-       cycles gives 28 reads (``pimc_corr``, 60eb8cf). The cost is
-       FLIGHT_COST. Latency, throughput and the west-edge port registers
-       do not change, since the flight list lies behind the queue.
+       cycles gives 28 reads (``pimc_corr``, 60eb8cf). The cost is 469
+       flops (8,939 to 9,408), 3.6% of standard-cell area at the floorplan
+       and 1.3 points of utilization on the frozen outline (57.2% to
+       58.5%), and the list's words now cross the coefficient channel's
+       mouth, where run R4's layout failed sign-off (``runs/release13.rst``).
+       Latency, throughput and the west-edge port registers do not change
+       in the bench, since the flight list lies behind the queue.
      - ``alternating`` (within 57 for 1,000 cycles) and
        ``alternating_depth8`` (drops) of
        ``tb/formal/pass_queue_corr_bound.sby``, ``make queue-streams``

@@ -380,7 +380,9 @@ cycles. A first version read two words a pass. Its passes then needed both
 words of a free two-cycle window between lane parts, slot 7 of the
 neighbour map has no such window, and up to a third of the passes were
 lost to a full pass queue. A read waits while its word is still in the
-write buffer.
+write buffer. A granted pass waits in a flight list of 16 until its word is
+back and the update stage, which takes a pass every other cycle, loads it,
+so up to 15 reads can run ahead of the updates.
 
 Pass queue depth
 ~~~~~~~~~~~~~~~~
@@ -851,8 +853,11 @@ branch's holding entry taken left uncorrected (design review R3-1), and two
 smaller faults came up with it (R3-2, R3-3), frozen again at c2666e8.
 Release 1.3 reopened it for the correlator: a stream inside the rules
 filled the pass queue of 16 and dropped passes at LANES 4 (design review
-R4-1). The RTL is frozen at commit 7f98bb5, the last of that fix (the queue
-of 64 with its registered head, ``PASS_PEAK`` and the lane-count check).
+R4-1), frozen at 7f98bb5 (the queue of 64 with its registered head,
+``PASS_PEAK`` and the lane-count check). It was reopened once more for the
+correlator's flight list, which could fill in a run of free cycles and let
+the correlator fall behind the arrivals under the count's facts (R4-3). The
+RTL is frozen at commit 60eb8cf, the flight list of 16.
 The outline stays as it was fixed:
 
 ============================ ===================================

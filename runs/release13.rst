@@ -364,3 +364,76 @@ the stall group at setup +0.589 and +5.370 ns and hold +0.391 and
 +0.106 ns over 723 endpoints, and the models' largest core_clk offset of
 53 ps, within the listed bound of 54 ps.
 
+
+Flight list of 16: run R4
+-------------------------
+
+Design review R4-3 found that the flight list of 8 could let the
+correlator fall behind under the count's facts (``doc/spec.rst``, Pass
+queue depth), and 60eb8cf gives it 16 entries. Run R4 took that RTL through
+the flow of release 1.3 from a clean clone with an empty build folder
+(``make signoff NUM_CORES=8 SIGNOFF_JOBS=6``), with the outline, floorplan,
+pins and clock tree settings unchanged. After each change of the flow below
+it resumed at global routing in the same build folder.
+
+================================ ================ ================
+Figure                           release 1.3 (R3) run R4
+================================ ================ ================
+flops (scan chains)              8,939            9,408
+cells in the synthesized netlist 137,680          140,542
+standard-cell area, floorplan    1,147,252 um2    1,188,225 um2
+utilization at the floorplan     57.2%            58.5%
+================================ ================ ================
+
+The list adds 469 flops, 464 in its 8 new entries (48 word bits and 10
+pass bits each) and 5 in the wider pointers and counts.
+
+Global routing stopped three times, each a change of the flow:
+
+- With the Metal3 adjustment at 0.2, five tiles at the coefficient
+  channel's mouth (x 1,483 to 1,490 um, y 792 to 929 um) stayed one track
+  over on Metal5 (GRT-0116), among them nets of the new
+  ``u_corr.flight_word`` registers. 9f9d11a sets Metal3 to 0.15, and the
+  first route then ended with no overflow.
+- The incremental route after hold repair then stopped with GRT-0183, a
+  heap underflow of the 3D maze router on ``corr_rdata[15]``, after the
+  router had dropped the tree's double-spacing rule on six clock nets
+  there. bdc8718 routed every net again after such a failure, and that
+  route stopped with GRT-0172 (an invalid index), so 181ad41 reverts it.
+- 7c20176 takes the double-spacing rule off all 1,664 clock nets before
+  global routing, as the tree builder's rule only doubles the spacing. The
+  route and its repairs then ended with no overflow, setup -0.01 ns and
+  hold +0.05 ns on global-route parasitics (release 1.3: -0.02 ns), and
+  detailed routing ended with no violation.
+
+The base layout is further from closure than release 1.3's was, and the
+ECO did not close it. Sign-off of the base layout
+(``--only parasitics,slack,clocks,electrical``):
+
+.. code-block:: text
+
+   eco before: setup -0.187 ns (TNS -1.8 ns, func), hold 0.021 ns, slew 20, capacitance 17
+   fail capacitance/func/slow_1p08V_125C: 17 pins over; worst u_coef.coef_bank1.u_macro/A_DOUT[13] 103.6 fF (at most 64)
+   fail slew/func/slow_1p08V_125C: 20 pins over; worst u_coef.coef_bank1.u_macro/A_DIN[3] 0.8879 ns (at most 0.5952)
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_host_clk_regs/X 16 (at most 8)
+
+The ECO put 35 buffers at the drivers of nets over their limits, split two
+clock nets over a fanout of 8 and repaired setup, 66 cells new or resized
+and 640 nets routed again. On its own estimate it ended at setup +0.072 ns
+and hold +0.050 ns, but sign-off of the ECO's layout read:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_coef.coef_bank1.u_macro/A_DOUT[10] 126.4 fF (at most 64)
+   fail setup/func/slow_1p08V_125C: -0.096527 ns (at least 0), u_tx_in.queue_filled$_DFF_PN0_/Q to u_tx_in.front_head[9]$_DFF_P_/D; 1 of 20111 endpoints miss
+   eco compare: FAIL, 7 of 106 classes worse: capacitance worst excess (func and shift, three corners), clock skew
+   STEP eco failed after 6862 s
+
+``coef_bank1`` A_DOUT[10] was not among the nets the ECO buffered, so its
+load rose with the nets rerouted beside it. Both layouts fail sign-off, so
+the RTL of 60eb8cf has no signed-off layout, and the misses are listed in
+``signoff/pending``. Views, record, power, IR, the own checks and the
+insertion were not measured on run R4. The coefficient channel's mouth,
+which the flight list's words now cross, is the cause to work on next (the
+placement of ``u_corr.flight_word`` and the SRAM output buffers there), and
+``make signoff`` from a clean checkout must follow any fix.

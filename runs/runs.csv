@@ -52,3 +52,7 @@ r13-runR1-68d9d3f,run R1's base layout with the clock reach step,6_final after t
 r13-runR1-deb20af,run R1's base layout with the leaf-split ECO,6_final after the ECO (sign-off --record),+0.054 (func slow),0,2.023 (func fast),0.042 (fast),0,0 (router); DRC 0; SIGNOFF PASS (29 checks),1428283,57.2 (floorplan),release13.rst
 r13-runR1-5ebdeab,run R1's base layout with a core_clk port buffer in the ECO,6_final after the ECO (set aside; sign-off),+0.029 (func slow),0,,-0.015 (slow; one SRAM input),0,0 (router); hold worse in the comparison,,57.2 (floorplan),release13.rst
 r13-runR3,clean clone of dd95ac6 (release 1.3),6_final after the ECO (sign-off),+0.054 (func slow),0,2.023 (func fast),0.042 (fast),0,0 (router); DRC 0; SIGNOFF PASS (30 checks),1428283,57.2 (floorplan),release13.rst
+r13-runR4-60eb8cf,flight list of 16 (60eb8cf),5_1_grt,,,,,5 (Metal5; GRT-0116),,1188225 (floorplan),58.5 (floorplan),release13.rst
+r13-runR4-bdc8718,flight list of 16 with Metal3 at 0.15,5_1_grt repair,,,,,0 (first route); GRT-0183 then GRT-0172 in the incremental route,,,58.5 (floorplan),release13.rst
+r13-runR4-7c20176,flight list of 16 without the tree's spacing rule,6_final base (sign-off),-0.187 (func slow),-1.8,,0.021,0,0 (router); 17 cap 20 slew 1 fanout pins over,,58.5 (floorplan),release13.rst
+r13-runR4-7c20176-eco,flight list of 16 after the ECO,6_final after the ECO (set aside; sign-off),-0.097 (func slow),-0.097,,0.050,0,0 (router); coef_bank1 A_DOUT[10] 126.4 fF; clock skew class worse,,58.5 (floorplan),release13.rst

@@ -25,42 +25,47 @@ Release 1.3 is **signed off** and tagged `v1.3`. It enlarges the
 correlator's pass queue from 16 to 64 entries after a stream inside the
 rules dropped passes at LANES 4 on release 1.2 (design review R4-1), adds
 `PASS_PEAK` (0x0118), and stops elaboration at a lane count other than 3
-and 4, since the coefficient banks feed four lanes at most (R4-2). The RTL
-is frozen at 7f98bb5 for these findings. `make signoff NUM_CORES=8
-SIGNOFF_JOBS=6` from a clean checkout of dd95ac6 with an empty build folder
-(run R3) rebuilt the flow, the ECO and the views in 154 minutes, ended
-**SIGNOFF PASS** with 30 checks passing (`rebuilt` and `record` among
-them), and the project's own checks passed with two listed misses (below).
-`signoff run signoff/pimc.toml --release` on run R3's build also ended
-**SIGNOFF PASS** (`runs/signoff_release13.txt`). The layout is run R1's (`runs/release13.rst`): the
-flow of release 1.2 with two global-route adjustments and an ECO that
-splits far clock leaves, whose `signoff run --record` gave
-`runs/signoff.csv` and the views under `views/`.
+and 4, since the coefficient banks feed four lanes at most (R4-2).
+`make signoff NUM_CORES=8 SIGNOFF_JOBS=6` from a clean checkout of dd95ac6
+(run R3) ended **SIGNOFF PASS** with 30 checks, and `--release` on its
+build too (`runs/signoff_release13.txt`). The table below is that release's.
+
+**Main is past the release and not signed off.** A check of the count's
+facts on the correlator's RTL found that its flight list of 8 fills in a run
+of free cycles, and that a stream of those facts then drops a pass (R4-3,
+`tb/formal/pass_queue_corr_bound.sby`). The RTL is frozen again at 60eb8cf
+with a flight list of 16. Its layout (run R4, `runs/release13.rst`) needed
+three global-route changes of the flow (9f9d11a, 7c20176) and then failed
+sign-off: setup -0.097 ns at slow and one SRAM output at 126.4 fF after the
+ECO, setup -0.187 ns and 38 electrical pins over on the base layout. These
+misses stand in `signoff/pending`, and the committed views and
+`runs/signoff.csv` are still release 1.3's. On the RTL, `make test`,
+`make bench-lanes3`, `make bench-lanes4`, `make formal` and
+`make queue-streams` pass at 62a6eb6 and later.
 
 Open:
 
-- The pass queue's depth of 64 rests on the count of doc/spec.rst. On the
-  count's own facts at most 57 passes wait (proved on a counter model), but
-  the bound is not proved on the RTL, and the bench's bound of 41 is below
-  what those facts allow (Known weaknesses).
-- `check-views` lists the Liberty models' `core_clk` offset as a miss:
-  46 to 53 ps from flat timing at the slow corner against 50 ps (release
-  1.2: 48 to 49 ps), from the lumped load behind the `core_clk` pin
-  (`flow/pending`, doc/integration.rst, Model check).
-- `check-floorplan` lists the floorplan utilization as a miss (57.2%
-  against 53 +- 2%, `flow/pending`). The outline is frozen and the die is
-  at the specification's maximum.
-- LANES 5 cannot be built with these macros (`flow/pending`, R4-2), though
-  the requirements accept 3 to 5 lanes.
+- A signed-off layout for the flight list of 16. The coefficient channel's
+  mouth, which the list's words now cross, is where the base layout misses
+  (`runs/release13.rst`, run R4).
+- The pass queue's bound of 57 is proved on the count's counter model
+  only. On the correlator's RTL it holds in bounded checks (1,000 cycles)
+  and in 20,000 random streams of the count's facts (deepest fill 49), but
+  pdr gave no answer in 90 minutes and the counter model's invariant does
+  not hold as it stands there (doc/spec.rst, Pass queue depth).
+- `check-views` lists the Liberty models' `core_clk` offset as a miss
+  (53 ps against 50 ps at slow, release 1.3), `check-floorplan` the
+  floorplan utilization (58.5% at 60eb8cf, 57.2% at the release, against
+  53 +- 2%), and LANES 5 cannot be built with these macros (`flow/pending`).
 
 | Target | Specification | Measured (release 1.3, run R1's layout, rebuilt by run R3) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes4` |
-| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 41 (the table's figure; the count allows 57) asserted in every run; deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4` |
+| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 41 asserted in every run (57 on main); deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; with the release's flight list of 8 a stream of the count's facts drops a pass (R4-3, fixed on main, not signed off); LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 30, 95 answered by proofs; mutant 4's receive-side proof timed out at this release | sign-off `mutants`, `make formal` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs (mutant 4's receive-side proof passes with its timeout at 2,700 s on main, 607 to 928 s) | sign-off `mutants`, `make formal` |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
 | cells | planned 57,000 (ceiling 1.5 times) | 66,912 logic cells, 137,710 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
@@ -100,9 +105,11 @@ and the mean core_clk arrival at slow fell by 2.9%, with the SRAM branch
 now 0.51 ns ahead of the registers (0.78 ns) for a cause not traced. The
 commits after dd95ac6 change only documents, run records, the layout
 picture and the pass queue's proofs (with their `make formal` tasks). Open at this
-release: the pass queue's bound is not proved on the RTL, the models'
-core_clk offset and the floorplan utilization are listed misses, and LANES
-5 cannot be built.
+release: the pass queue's bound is not proved on the RTL, the flight list
+of 8 can let the correlator fall behind under the count's facts (R4-3,
+found after the tag), the models' core_clk offset and the floorplan
+utilization are listed misses, and LANES 5 cannot be built. The insertion
+change against release 1.2 is traced in `runs/release13.rst`.
 
 ## Release 1.2
 
@@ -152,15 +159,13 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   reset (doc/interface.rst).
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
-- Five drawn mutants survive on the RTL of 7f98bb5. Mutants 3 and 95 are
-  proved unobservable, 95 only within the arrival rule. Mutant 4's
-  receive-side proof (`tb/formal/mutant4.sby`), which passed in 9 to 10
-  minutes before, reached its 900 s timeout twice at this release, so
-  `make formal` fails there and that proof does not stand now. On the
-  transmit side mutant 4 is checked to 10 cycles and argued beyond. Mutants 1 and 30, a label bit of branch 0's second receive entry
-  and branch 7's count of taken entries, are proved unobservable within the
-  receive rule on `pimc_rx` alone (`tb/formal/mutant1.sby`,
-  `tb/formal/mutant30.sby`, doc/verification.rst).
+- Five drawn mutants survive on the RTL of 60eb8cf (1, 3, 4, 30, 95), as
+  on 7f98bb5. Mutants 3 and 95 are proved unobservable, 95 only within the
+  arrival rule. Mutant 4's receive-side proof (`tb/formal/mutant4.sby`)
+  passes in 607 to 928 s with its timeout at 2,700 s, and on the transmit
+  side it is checked to 10 cycles and argued beyond. Mutants 1 and 30 are
+  proved unobservable within the receive rule on `pimc_rx` alone
+  (doc/verification.rst).
 - The pass queue's head register rests on the bench, on a probe build that
   compared it with the queue's head entry in every cycle of three runs at
   LANES 4, and on 3,000 random streams that gave the same fills and results
@@ -170,21 +175,15 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   RTL rests on the bench and an argument (an item's fields never change
   while one of its entries waits), not on an equivalence proof.
 - The pass queue's depth of 64 rests on a count in the specification
-  (doc/spec.rst, Pass queue depth). Its table, taken at round ends, gives
-  41, but within a round the count's own facts allow 52 (a search of the
-  first six rounds, `tb/formal/pass_queue_search.py`), and a counter
-  model of those facts is proved by induction to stay at or below 57
-  (`tb/formal/pass_queue_bound.sby`). The bound is not proved on the RTL:
-  the counter model assumes a read in every free cycle, the RTL's flight
-  list can fill with 22 passes waiting, and pdr on the joined scheduler and
-  correlator gave no answer in 30 minutes. A bounded check of that joined
-  RTL with the count's heaviest stream and the host's stall rule reached
-  44. The deepest fill seen through the whole design is 20 (random streams
-  at LANES 4) and 17 in the bench (`config`).
-- The bench fails a run whose queue filled beyond 41, the table's figure.
-  A stream inside the rules may exceed 41 without losing a pass, so that
-  assertion can fail a legal stream. None of the bench's runs comes near
-  it.
+  (doc/spec.rst, Pass queue depth). A counter model of its facts is proved
+  to stay at or below 57, which the bench asserts on main. On the
+  correlator's RTL with the flight list of 16 the bound holds only in
+  bounded checks and random streams of those facts, and pdr gave no answer.
+  The count's facts are looser than the design: while all eight branches
+  send, the lanes leave runs of at most 8 free cycles, and no stream
+  through the whole design is known to drop a pass even with the list of 8
+  (the flight segment of `config` fills it for 9 cycles at LANES 4 in a
+  probe build, deepest fill 12).
 - At LANES 3 the directed stream fills the queue of release 1.2 to 13 of 16
   and drops nothing, and no stream that we drove dropped a pass there, so
   the failing case on release 1.2's RTL exists at LANES 4 only.
@@ -230,8 +229,10 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   registers 0.13 ns after the core registers' mean in the extracted layout
   (doc/integration.rst, Clocks).
 - The SRAM clock branch leads the registers' mean by 0.51 ns at slow
-  against the 0.75 ns that the tree stage set and 0.78 ns in release 1.2.
-  Sign-off holds every SRAM input path, but the cause is not traced.
+  against 0.78 ns in release 1.2. The tree taps the SRAM branch on the
+  placement estimate, which overstates long clock wires, and in release 1.3
+  it chose a tap on the ungated chain that does not speed up at routing
+  (`runs/release13.rst`, Insertion against release 1.2).
 - The chip's skew between the two clock pins must lie between 0.241 ns
   early and 0.262 ns late for `host_clk` (doc/integration.rst, Clocks).
 
@@ -250,7 +251,10 @@ build the bench with Verilator at either lane count and run its twelve runs
 (sign-off builds LANES 3 only), `make bench-lanes5` fails at its build
 as `flow/pending` lists, and `make formal` runs the proofs of `tb/formal`
 (the receive rule on `pimc_rx`, the surviving mutants, the pass queue's
-local facts and the counter model and bounded checks of its count).
+local facts, the counter model and bounded checks of its count, and the
+correlator's RTL against the count's budgets; about 40 minutes), and
+`make queue-streams` drives 20,000 random streams of the count through
+`pimc_corr` at its flight list and at one of 8, which must drop passes (CI).
 `check-floorplan` prints a failure that `flow/pending` lists as a listed
 miss, and fails on a listed item that passes.
 `make clock-figures` prints the clock figures of doc/integration.rst from
@@ -273,7 +277,7 @@ repeats exactly only at a fixed count.
 |---|---|
 | `signoff` | the project's sign-off; only SIGNOFF PASS is signed off |
 | OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang) | synthesis, layout, ECO, views |
-| Verilator | the bench (through `signoff`, and `make bench-lanes3`, `bench-lanes4`) |
+| Verilator | the bench (through `signoff`, and `make bench-lanes3`, `bench-lanes4`) and `make queue-streams` |
 | Icarus Verilog | the scan shift and gate-level runs (`scripts/scan_shift.py`, `scripts/gate_sim.py`) |
 | OpenSTA | the hand-off views and their check |
 | SymbiYosys with Yices and ABC | the receive-rule and mutant proofs (`make formal`) |
