@@ -340,6 +340,7 @@ foreach name [lsort -unique $violators] {
   }
 }
 set electrical 0
+set drive_buffers {}
 dict for {net_name net} $repair_nets {
   set db_net [sta::sta_to_db_net $net]
   if {[$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]]} {
@@ -359,6 +360,11 @@ dict for {net_name net} $repair_nets {
     -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
     -buffer_name "eco_drive_$electrical" -net_name "eco_drive_${electrical}_net"
   puts "eco: $net_name of [get_full_name $driver] now behind eco_drive_$electrical"
+  foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drive_buffers [$iterm getInst] [sta::sta_to_db_pin $driver]
+    }
+  }
 }
 puts "eco: $electrical buffers at drivers of nets over their slew or capacitance limit"
 
@@ -396,6 +402,20 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Drive buffers as legalized. On run R4 a crowded channel mouth put one 190 um from its SRAM pin,
+# so that the pin drove the long wire to it and its load rose.
+set farthest 0
+foreach {buffer driver_pin} $drive_buffers {
+  set box [$driver_pin getBBox]
+  set at [$buffer getLocation]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - [lindex $at 0]) + abs(([$box yMin] + [$box yMax]) / 2 - [lindex $at 1])) / double($dbu)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > 30} {
+    puts [format "eco: %s stands %.0f um from its driver" [$buffer getName] $distance]
+  }
+}
+puts [format "eco: drive buffers at most %.0f um from their drivers" $farthest]
 
 # Wires of every net on a new, resized or moved cell, or on a cell that touches one, are routed
 # again. Should the router find no access to a pin (DRT-1231), the wires of every net within 10 um

@@ -117,8 +117,27 @@ eco: final
 		--upstream $(RESULTS)/6_final.odb flow/eco.tcl scripts/eco_compare.py
 	if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then $(MAKE) -f $(FLOW_MK) eco-run; fi
 
+# A second round starts from the first one's extracted layout when sign-off's figures still miss. On
+# run R4 the first round's own estimate met setup by 0.072 ns, and its routed layout missed by 0.097.
+# The better round is then renamed eco, and a second round that makes any class worse is set aside.
+ECO_ROUNDS = $(WORK_HOME)/results/ihp-sg13g2/pimc $(WORK_HOME)/logs/ihp-sg13g2/pimc $(WORK_HOME)/reports/ihp-sg13g2/pimc
+eco_open = ! $(PYTHON_EXE) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+	sys.exit(0 if all(checks[name]["status"] == "pass" for name in "$(ECO_CHECKS)".split(",")) else 1)' $(1)
+
 eco-run:
 	$(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=base ECO_TO=eco
+	if $(call eco_open,$(ECO_SIGNOFF)/eco/report.json); then \
+		rm -rf $(addsuffix /eco_2,$(ECO_ROUNDS)) $(ECO_SIGNOFF)/eco_2 $(ECO_SIGNOFF)/eco_2.log; \
+		if $(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=eco ECO_TO=eco_2; then \
+			for folder in $(ECO_ROUNDS) $(ECO_SIGNOFF); do \
+				rm -rf $$folder/eco_1; mv $$folder/eco $$folder/eco_1; mv $$folder/eco_2 $$folder/eco; done; \
+			mv $(ECO_SIGNOFF)/eco.log $(ECO_SIGNOFF)/eco_1.log; mv $(ECO_SIGNOFF)/eco_2.log $(ECO_SIGNOFF)/eco.log; \
+			cp $(ECO_RESULTS)/../eco_1/.eco_inputs $(ECO_RESULTS)/.eco_inputs; \
+			echo "eco: the second round stands"; \
+		else \
+			echo "eco: the second round was set aside, the first stands"; \
+		fi; \
+	fi
 
 # Sign-off's figures of a layout, again when the layout or the constraints change. A partial run
 # exits 1 when a check fails, which the layout before the ECO may well do.

@@ -139,3 +139,19 @@ foreach {upper lower} [list $hist_upper $hist_lower $coef_upper $coef_lower $acc
     $channel_limit setMaxDensity 30
   }
 }
+
+# The mouth of each channel, its first 250 um, carries every net of the pair's pins out to the west.
+# With the flight list of 16 (run R4) the placer filled the coefficient mouth to 60 to 85% with
+# correlator registers (u_corr.flight_word, 95 of them inside it), whose nets only pass by there.
+# Global routing then overflowed on Metal5 at the coefficient pins, the buffers that the ECO put on
+# the coefficient outputs were legalized up to 190 um from their pins, and A_DOUT[10] of coef_bank1
+# rose to 126 fF. A limit of 45% keeps room there for the pair's own registers and buffers.
+foreach {upper lower} [list $hist_upper $hist_lower $coef_upper $coef_lower $acc_upper $acc_lower] {
+  set top [[$upper getBBox] yMin]
+  set bottom [[$lower getBBox] yMax]
+  set left [expr {max([[$lower getBBox] xMin], [[$upper getBBox] xMin])}]
+  if {$top > $bottom} {
+    set mouth_limit [odb::dbBlockage_create $block $left $bottom [expr {$left + round(250 * $dbu)}] $top]
+    $mouth_limit setMaxDensity 45
+  }
+}

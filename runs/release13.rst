@@ -429,8 +429,12 @@ and hold +0.050 ns, but sign-off of the ECO's layout read:
    eco compare: FAIL, 7 of 106 classes worse: capacitance worst excess (func and shift, three corners), clock skew
    STEP eco failed after 6862 s
 
-``coef_bank1`` A_DOUT[10] was not among the nets the ECO buffered, so its
-load rose with the nets rerouted beside it. Both layouts fail sign-off, so
+``coef_bank1`` A_DOUT[10] did get its buffer (``eco_drive_24``), but the
+channel's mouth had no free site near the pin, and legalization put the
+buffer 190 um away, at (1423, 627), so the pin drove the long wire to it.
+The other six buffers on coef_bank1's outputs stood 148 to 179 um from
+their pins, and those on coef_bank0's outputs were legalized at x 1,608 to
+1,632 um, east of the mouth, where the channel's 30% limit had left room. Both layouts fail sign-off, so
 the RTL of 60eb8cf has no signed-off layout, and the misses are listed in
 ``signoff/pending``. Views, record, power, IR, the own checks and the
 insertion were not measured on run R4. The coefficient channel's mouth,
