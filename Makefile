@@ -142,4 +142,5 @@ formal:
 		count_heavy count_free_lanes spacing spacing_20 rtl_heavy rtl_heavy_peak rtl_heavy_host rtl_flight_full rtl_induct
 	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue_corr_bound tb/formal/pass_queue_corr_bound.sby env heavy_47 heavy_48 \
 		alternating alternating_depth8 flight_induct
+	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue_corr_induct tb/formal/pass_queue_corr_induct.sby bound_stream drop_stream
 	STREAMS_OUT=$(FORMAL_OUT)/streams scripts/queue_streams.sh

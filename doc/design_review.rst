@@ -204,7 +204,8 @@ R4-1 came from a probe build of the bench that read the pass queue's
 count, and from random streams of the rules on the RTL of release 1.2 (tag
 ``v1.2``). It failed there at LANES 4 and passes since the fix named in the
 row. R4-3 came from a check of the count's facts on the correlator's RTL of
-release 1.3 (tag ``v1.3``).
+release 1.3 (tag ``v1.3``), and R4-4 from a search for an inductive proof of
+the bound on the RTL of 60eb8cf, which found a stream that breaks it.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +287,22 @@ release 1.3 (tag ``v1.3``).
        list of 8), the flight segment of ``config`` and the bench's
        pass-queue check in every run. The bound itself is proved on the
        counter model only (``doc/spec.rst``, Pass queue depth).
+   * - R4-4
+     - The flight list of 16 is not enough for the count's facts either.
+       Those facts let a run of free cycles span two rounds: the last 5
+       cycles of one and the first 26 of the next, with the rounds between
+       blocked by the lane and buffer budget down to 0 to 8 free cycles.
+       The list is full after 28 reads of such a run, so five rounds give
+       37 reads against 40 arrivals and 41 free cycles. On the
+       correlator's RTL the queue passes 57 in cycle 1428 and drops a pass
+       in cycle 2132 (``tb/formal/pass_queue_corr_induct.sby``). No stream
+       through the whole design is known to do so, for the reason given in
+       R4-3.
+     - major
+     - Open. A fix must either size the flight list for the longest run of
+       free cycles that the design allows while passes wait, with that
+       run proved on the design, or let the update stage take a pass in
+       every cycle.
+     - ``bound_stream`` and ``drop_stream`` of
+       ``tb/formal/pass_queue_corr_induct.sby`` (``make formal``), both
+       expected to fail, and listed in ``tb/pending``

@@ -477,14 +477,20 @@ cycles then gives 28 reads, which covers the 16 free cycles of a round and
 the 12 carried. The alternating stream stays at 48, the heaviest stream of
 the count reaches 48, and 20,000 random streams dropped nothing and filled
 the queue to 49 at most. These are checks of the count's facts on the
-correlator's RTL, bounded (1,000 cycles) or by simulation. The bound of 57
-itself is proved on the counter model only, which takes a read in every
-free cycle in which the correlator holds a pass. On the RTL, pdr gave no
-answer in 90 minutes (``prove`` task), and the counter model's invariant
-does not hold as it stands: in random streams the passes waiting or to come
-and the carried budget reached 47 against 45, with 14 passes in flight and
-23 cycles of budget carried, and our first strengthening with a term for
-the flight list fails by induction.
+correlator's RTL, bounded (1,000 cycles) or by simulation.
+
+The list of 16 is still not enough for the count's facts (design review
+R4-4). They also let a run of free cycles span two rounds, the last 5
+cycles of one and the first 26 of the next, while the budgets block the
+rounds between down to 0 to 8 free cycles. The list is full after 28 reads
+of that run, so five rounds give 37 reads against 40 arrivals. On the
+correlator's RTL the queue passes 57 in cycle 1428 and drops a pass in
+cycle 2132 (``tb/formal/pass_queue_corr_induct.sby``). The bound of 57 is
+therefore proved on the counter model only, which takes a read in every
+free cycle in which the correlator holds a pass, and it does not hold for
+the RTL under the same facts. Earlier attempts at a proof on the RTL (pdr,
+no answer in 90 minutes, and a strengthened invariant that fails by
+induction) could not have succeeded.
 
 The count's facts are looser than the design here. While all eight branches
 send, each acceptance releases at least 4 lane cycles and the slots are
@@ -495,7 +501,9 @@ miss every other round left runs of 33 free cycles with passes waiting. At
 LANES 4 the list of 8 was full with passes waiting in 9 cycles, which lost
 those reads, but the queue emptied within each run and nothing was dropped
 (deepest fill 12 with either list). So no stream through the whole design
-is known to drop a pass with the list of 8, and the fix rests on the count.
+is known to drop a pass with either list, but no check holds the design to
+the run of 8 free cycles, and with longer runs allowed the count's facts
+break the list of 16 as well.
 
 A bounded check of the joined scheduler and correlator with the heaviest
 stream of the count and the host's real stall rule reached 44 at cycle 212.

@@ -254,6 +254,37 @@ Task                   Property                                              Res
 make)
 ====================== ===================================================== =====================
 
+``tb/formal/pass_queue_corr_induct.sby`` (``make formal``) came from a
+search for the lemmas of an inductive proof on the RTL of 60eb8cf. It
+instantiates ``pass_queue_corr_bound.sv`` unchanged, so its assumptions and
+assertions are that file's, and only fixes one stream inside them round by
+round. Every pass comes as soon as its item allows and a stall whenever the
+spacing allows. From the fifth round a plan of five rounds repeats, with a
+run of 31 free cycles across a round boundary and the other rounds blocked
+down to 0 to 8 free cycles. The list of 16 fills after 28 reads of the run,
+and the queue rises by about 3 each five rounds (design review R4-4):
+
+====================== ===================================================== =====================
+Task                   Property                                              Result
+====================== ===================================================== =====================
+``bound_stream``       that stream, fill at most 57                          fails at 58, step 1428
+                                                                             (65 s)
+``drop_stream``        that stream, no dropped pass                          fails, step 2132
+                                                                             (192 s)
+====================== ===================================================== =====================
+
+.. code-block:: text
+
+   summary: engine_0 (abc bmc3) returned FAIL
+   summary:   failed assertion ... pass_queue_corr_bound.sv:156.7-156.35 step 2132
+   DONE (FAIL, rc=0)
+
+Both tasks expect their failure, so ``make formal`` stops once a change of
+the RTL makes them pass, and the rows above must then be replaced. The
+stream is deeper than the 1,000 cycles of ``alternating``, and the random
+streams below do not line their rounds up this way, which is why neither
+found it.
+
 ``scripts/queue_streams.sh`` (``make queue-streams``, CI, about 80 s)
 drives 20,000 random streams of the same facts through a Verilator build
 of ``pimc_corr`` (``tb/formal/pass_queue_streams.sv``). Each round spends

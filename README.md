@@ -49,10 +49,14 @@ Open:
   mouth, which the list's words now cross, is where the base layout misses
   (`runs/release13.rst`, run R4).
 - The pass queue's bound of 57 is proved on the count's counter model
-  only. On the correlator's RTL it holds in bounded checks (1,000 cycles)
-  and in 20,000 random streams of the count's facts (deepest fill 49), but
-  pdr gave no answer in 90 minutes and the counter model's invariant does
-  not hold as it stands there (doc/spec.rst, Pass queue depth).
+  only, and it does not hold for the correlator's RTL under the same
+  facts: a stream with a run of 31 free cycles across two rounds fills the
+  flight list of 16, and the queue passes 57 in cycle 1428 and drops a
+  pass in cycle 2132 (design review R4-4,
+  `tb/formal/pass_queue_corr_induct.sby`, listed in `flow/pending`). No
+  stream through the whole design is known to drop a pass, since the lanes
+  leave runs of at most 8 free cycles while all branches send, but no
+  check holds the design to that.
 - `check-views` lists the Liberty models' `core_clk` offset as a miss
   (53 ps against 50 ps at slow, release 1.3), `check-floorplan` the
   floorplan utilization (58.5% at 60eb8cf, 57.2% at the release, against
