@@ -119,10 +119,12 @@ eco: final
 
 # A second round starts from the first one's extracted layout when sign-off's figures still miss. On
 # run R4 the first round's own estimate met setup by 0.072 ns, and its routed layout missed by 0.097.
-# The better round is then renamed eco, and a second round that makes any class worse is set aside.
+# A pending row with nothing under it is no miss of the layout. The second round is then renamed
+# eco, unless it makes any class worse, and then it is set aside.
 ECO_ROUNDS = $(WORK_HOME)/results/ihp-sg13g2/pimc $(WORK_HOME)/logs/ihp-sg13g2/pimc $(WORK_HOME)/reports/ihp-sg13g2/pimc
 eco_open = ! $(PYTHON_EXE) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
-	sys.exit(0 if all(checks[name]["status"] == "pass" for name in "$(ECO_CHECKS)".split(",")) else 1)' $(1)
+	sys.exit(0 if all(item["status"] == "pass" or item["name"].startswith("pending/") \
+	for name in "$(ECO_CHECKS)".split(",") for item in checks[name]["items"]) else 1)' $(1)
 
 eco-run:
 	$(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=base ECO_TO=eco

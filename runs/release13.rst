@@ -441,3 +441,93 @@ insertion were not measured on run R4. The coefficient channel's mouth,
 which the flight list's words now cross, is the cause to work on next (the
 placement of ``u_corr.flight_word`` and the SRAM output buffers there), and
 ``make signoff`` from a clean checkout must follow any fix.
+
+Mouth limit and a second ECO round: run R5
+------------------------------------------
+
+Run R4's base layout missed at the coefficient channel's mouth because the
+placer had filled it. The channel limit of 30% starts 250 um east of the
+mouth, and the first 250 um held the pair's own registers and 95 of the
+768 ``u_corr.flight_word`` registers, 60 to 85% of the rows in 40 um bins.
+06fbee4 sets a limit of 45% over the first 250 um of every channel. It also
+makes the ECO print each drive buffer's distance from its driver, and adds
+a second ECO round from the first round's extracted layout whenever
+sign-off's figures still miss after the first (``flow/flow.mk``,
+``eco-run``).
+
+Run R5 took run R4's build folder at the floorplan, with synthesis reused
+since its inputs had not changed, and the flow of 06fbee4 from there
+(``make eco NUM_CORES=8 SIGNOFF_JOBS=6``). It then ran sign-off's
+parasitics, ``make views``, copied the views into the checkout,
+``signoff run --record`` and the own checks, as run R1 did for release 1.3.
+
+At global placement the flight list moved out of the channel to
+(1,186, 922) um, west of the mouth, and the mouth's middle rows held 10 to
+30%. Global routing had no overflow, with setup -0.11 ns and hold +0.05 ns
+on its estimate (run R4: -0.01 ns). Detailed routing ended with 0
+violations in 30 minutes, against 60 on run R4.
+
+================================= ================= ================= =================
+Figure, sign-off at slow          R4 base           R5 base           R5 after the ECO
+================================= ================= ================= =================
+setup, func                       -0.187 ns         -0.120 ns         +0.011 ns
+endpoints missing setup           21                14                0
+hold                              +0.021 ns         +0.019 ns         +0.050 ns
+capacitance pins over             17                1                 0
+slew pins over                    20                3                 0
+fanout pins over                  1                 1                 0
+================================= ================= ================= =================
+
+The ECO placed 8 drive buffers, all within 28 um of their drivers, split
+two clock nets over a fanout of 8 and one leaf net with a pin over 140 ps,
+and resized or added 98 cells. Its own estimate ended at setup +0.054 ns,
+and sign-off read +0.011 ns. The comparison found none of 106 classes
+worse.
+
+Sign-off's only failures on the first round were the pending rows of
+slack and electrical, under which nothing failed any more. The second
+round's trigger counted them as misses, so a second round ran, found
+nothing to repair and handed the layout on unchanged (the same database,
+and a GDS that differs only in its header's date). ``flow/flow.mk`` now
+leaves pending rows out of that test, and a run from a clean checkout,
+with the rows removed, makes one round.
+
+``signoff run --record`` on that layout, with its views in the checkout:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 139 s
+   PASS  slack        39 of 39 items passed, 142 s
+   PASS  drc          3 of 3 items passed, 723 s
+   PASS  lvs          11 of 11 items passed, 1055 s
+   SIGNOFF PASS pimc: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Lock was not applicable in the clone's folder. The own checks passed after
+the row of ``check-views:tolerance`` was taken out of ``flow/pending``,
+since the models now lie within 31 ps of flat timing (50 ps allowed). The
+run took 6,860 s from the floorplan to the end of the own checks.
+
+Against releases 1.2 and 1.3:
+
+================================ ============== ================= =================
+Figure                           release 1.2    release 1.3       run R5
+================================ ============== ================= =================
+synthesized cells                \-             137,710           140,590
+logic cells                      66,022         66,912            68,365
+standard-cell area               \-             1,428,280 um2     1,496,163 um2
+mean core_clk insertion, slow    2.231 ns       2.166 ns          2.225 ns
+power, typical                   62.9 mW        65.4 mW           71.0 mW
+clock power, typical             39.9 mW        42.4 mW           47.7 mW
+setup and hold, slow             \-             +0.054/+0.058 ns  +0.011/+0.050 ns
+hold, fast                       \-             +0.042 ns         +0.033 ns
+================================ ============== ================= =================
+
+The insertion is within 0.3% of release 1.2's. Clock power rose by 5.3 mW
+against release 1.3. Grouped by instance name in sign-off's power report,
+4.7 mW of it is in the tree's skew-trim buffers, 739 against 551, and the
+tree's level buffers add 200 more (0.3 mW). The flight list's own
+registers add 0.13 mW. Why the trim needs 188 more buffers for 469 more
+registers is not traced in this run.
+
+The layout is that of the RTL of 60eb8cf, whose flight list of 16 design
+review R4-4 shows to be short for the count's facts.

@@ -56,3 +56,6 @@ r13-runR4-60eb8cf,flight list of 16 (60eb8cf),5_1_grt,,,,,5 (Metal5; GRT-0116),,
 r13-runR4-bdc8718,flight list of 16 with Metal3 at 0.15,5_1_grt repair,,,,,0 (first route); GRT-0183 then GRT-0172 in the incremental route,,,58.5 (floorplan),release13.rst
 r13-runR4-7c20176,flight list of 16 without the tree's spacing rule,6_final base (sign-off),-0.187 (func slow),-1.8,,0.021,0,0 (router); 17 cap 20 slew 1 fanout pins over,,58.5 (floorplan),release13.rst
 r13-runR4-7c20176-eco,flight list of 16 after the ECO,6_final after the ECO (set aside; sign-off),-0.097 (func slow),-0.097,,0.050,0,0 (router); coef_bank1 A_DOUT[10] 126.4 fF; clock skew class worse,,58.5 (floorplan),release13.rst
+r13-runR5-06fbee4-grt,flight list of 16 with the 45% mouth limit,5_1_grt,-0.11 (global-route estimate),,,0.05,0,,,58.5 (floorplan),release13.rst
+r13-runR5-06fbee4,flight list of 16 with the 45% mouth limit,6_final base (sign-off),-0.120 (func slow),-0.913,,0.019,0,0 (router); 1 cap 3 slew 1 fanout pins over,,58.5 (floorplan),release13.rst
+r13-runR5-06fbee4-eco,flight list of 16 after the ECO,6_final after the ECO (sign-off PASS with views and record),+0.011 (func slow),0.0,2.047,0.033,0,0,1496163,58.5 (floorplan),release13.rst

@@ -21,83 +21,71 @@ in [runs/](runs/).
 
 ## Status
 
-Release 1.3 is **signed off** and tagged `v1.3`. It enlarges the
-correlator's pass queue from 16 to 64 entries after a stream inside the
-rules dropped passes at LANES 4 on release 1.2 (design review R4-1), adds
-`PASS_PEAK` (0x0118), and stops elaboration at a lane count other than 3
-and 4, since the coefficient banks feed four lanes at most (R4-2).
-`make signoff NUM_CORES=8 SIGNOFF_JOBS=6` from a clean checkout of dd95ac6
-(run R3) ended **SIGNOFF PASS** with 30 checks, and `--release` on its
-build too (`runs/signoff_release13.txt`). The table below is that release's.
+Main carries the RTL of 60eb8cf (flight list of 16) and **its layout passed
+sign-off** (run R5, `runs/release13.rst`): `signoff run --record` gave
+**SIGNOFF PASS** with 29 checks and the own checks passed, on the flow of
+06fbee4. That run was made in steps in a reused build folder, as run R1
+was for release 1.3, and the views and `runs/signoff.csv` of this commit
+are its own. `make signoff` from a clean checkout has not yet rebuilt it,
+so main is not released. Release 1.3 (tag `v1.3`, flight list of 8) stays
+the signed-off release.
 
-**Main is past the release and not signed off.** A check of the count's
-facts on the correlator's RTL found that its flight list of 8 fills in a run
-of free cycles, and that a stream of those facts then drops a pass (R4-3,
-`tb/formal/pass_queue_corr_bound.sby`). The RTL is frozen again at 60eb8cf
-with a flight list of 16. Its layout (run R4, `runs/release13.rst`) needed
-three global-route changes of the flow (9f9d11a, 7c20176) and then failed
-sign-off: setup -0.097 ns at slow and one SRAM output at 126.4 fF after the
-ECO, setup -0.187 ns and 38 electrical pins over on the base layout. These
-misses stand in `signoff/pending`, and the committed views and
-`runs/signoff.csv` are still release 1.3's. On the RTL, `make test`,
-`make bench-lanes3`, `make bench-lanes4`, `make formal` and
-`make queue-streams` pass at 62a6eb6 and later.
+The layout needed a density limit of 45% over the first 250 um of each SRAM
+channel, since run R4's placer had filled the coefficient channel's mouth
+with correlator registers, and the flow's ECO stage now makes a second round
+when the first leaves misses. The table below gives run R5's figures.
 
 Open:
 
-- A signed-off layout for the flight list of 16. The coefficient channel's
-  mouth, which the list's words now cross, is where the base layout misses
-  (`runs/release13.rst`, run R4).
-- The pass queue's bound of 57 is proved on the count's counter model
-  only, and it does not hold for the correlator's RTL under the same
-  facts: a stream with a run of 31 free cycles across two rounds fills the
-  flight list of 16, and the queue passes 57 in cycle 1428 and drops a
-  pass in cycle 2132 (design review R4-4,
-  `tb/formal/pass_queue_corr_induct.sby`, listed in `flow/pending`). No
-  stream through the whole design is known to drop a pass, since the lanes
-  leave runs of at most 8 free cycles while all branches send, but no
+- The flight list of 16 is short for the count's facts too (design review
+  R4-4): a stream with a run of 31 free cycles across two rounds fills the
+  list, and the correlator's RTL passes the bound of 57 in cycle 1428 and
+  drops a pass in cycle 2132 (`tb/formal/pass_queue_corr_induct.sby`,
+  listed in `flow/pending`). The bound is proved on the counter model only.
+  No stream through the whole design is known to drop a pass, since the
+  lanes leave runs of at most 8 free cycles while all branches send, but no
   check holds the design to that.
-- `check-views` lists the Liberty models' `core_clk` offset as a miss
-  (53 ps against 50 ps at slow, release 1.3), `check-floorplan` the
-  floorplan utilization (58.5% at 60eb8cf, 57.2% at the release, against
-  53 +- 2%), and LANES 5 cannot be built with these macros (`flow/pending`).
+- `make signoff` from a clean checkout of this layout's flow, then
+  `--release` and a tag.
+- `check-floorplan` lists the floorplan utilization (58.5% against 53 +-
+  2%), and LANES 5 cannot be built with these macros (`flow/pending`).
 
-| Target | Specification | Measured (release 1.3, run R1's layout, rebuilt by run R3) | Run |
+| Target | Specification | Measured (main, run R5) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes4` |
-| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 41 asserted in every run (57 on main); deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; with the release's flight list of 8 a stream of the count's facts drops a pass (R4-3, fixed on main, not signed off); LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
+| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; a stream of the count's facts drops a pass with the flight list of 8 (R4-3) and with main's list of 16 (R4-4, open); LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs (mutant 4's receive-side proof passes with its timeout at 2,700 s on main, 607 to 928 s) | sign-off `mutants`, `make formal` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs (mutant 4's receive-side proof passes with its timeout at 2,700 s, 607 to 928 s) | sign-off `mutants`, `make formal` |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
-| cells | planned 57,000 (ceiling 1.5 times) | 66,912 logic cells, 137,710 in the synthesized netlist | sign-off `size` |
+| cells | planned 57,000 (ceiling 1.5 times) | 68,365 logic cells, 140,590 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
-| starting utilization | about 53% | 57.2% at the frozen outline (listed miss) | `make check-floorplan` |
-| setup, func | met | +0.054 ns slow, +1.734 ns typical, +2.023 ns fast | sign-off `slack` |
-| setup, shift | met | +2.417 ns slow, +4.811 ns typical, +6.111 ns fast | sign-off `slack` |
-| hold, func and shift | met | +0.058 ns slow, +0.092 ns typical, +0.042 ns fast | sign-off `slack` |
-| stall path group | positive setup and hold, slow and fast | setup +0.589 ns slow, +5.370 ns fast; hold +0.391 ns slow, +0.106 ns fast; 723 endpoints | `make stall-group` |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst SRAM output load 60.0 fF of 64) | sign-off `electrical` |
-| clock slew, port skew | 150 ps, 500 ps | 50.6 ps; 0.216 ns core_clk, 0.070 ns host_clk (slow) | sign-off `clocks` |
-| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.166 ns, registers 1.92 to 2.62 ns (release 1.2: 2.231 ns) | sign-off `clocks`, `make clock-figures` |
+| starting utilization | about 53% | 58.5% at the frozen outline (listed miss) | `make check-floorplan` |
+| setup, func | met | +0.011 ns slow, +1.746 ns typical, +2.047 ns fast | sign-off `slack` |
+| setup, shift | met | +2.426 ns slow, +4.782 ns typical, +6.092 ns fast | sign-off `slack` |
+| hold, func and shift | met | +0.050 ns slow, +0.067 ns typical, +0.033 ns fast | sign-off `slack` |
+| stall path group | positive setup and hold, slow and fast | setup +0.242 ns slow, +5.136 ns fast; hold +0.556 ns slow, +0.180 ns fast; 778 endpoints | `make stall-group` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst SRAM output load 43.8 fF of 64 at typical) | sign-off `electrical` |
+| clock slew, port skew | 150 ps, 500 ps | 41.1 ps; 0.357 ns core_clk, 0.031 ns host_clk (slow) | sign-off `clocks` |
+| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.225 ns, registers 1.88 to 2.67 ns (release 1.2: 2.231 ns, release 1.3: 2.166 ns) | sign-off `clocks`, `make clock-figures` |
 | routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off |
 | DRC | clean | 0 markers, main rules | sign-off `drc` |
-| static IR drop | 2% per rail | VDD 0.093% (1.12 mV), VSS 0.086% (1.03 mV) | sign-off `ir` |
-| electromigration | the LEF's DC limits | 0 of 882,995 segments and vias over the limit | `make em-check` |
-| power | reported | 65.4 mW at typical on the bench workload (clock 42.4 mW, macros 1.2 mW, leakage 0.02 mW), glitches left out | sign-off `power` |
-| scan shift, eight chains | every chain shifts | pass, chains of 1,258 to 1,259 flops on core_clk and 130 on host_clk | `make scan-shift` |
+| static IR drop | 2% per rail | VDD 0.098% (1.18 mV), VSS 0.077% (0.92 mV) | sign-off `ir` |
+| electromigration | the LEF's DC limits | 0 of 909,848 segments and vias over the limit | `make em-check` |
+| power | reported | 71.0 mW at typical on the bench workload (clock 47.7 mW, macros 1.2 mW, leakage 0.02 mW), glitches left out; clock power +5.3 mW against release 1.3, 4.7 mW of it in 188 more skew-trim buffers (`runs/release13.rst`) | sign-off `power` |
+| scan shift, eight chains | every chain shifts | pass, chains of 1,325 to 1,326 flops on core_clk and 130 on host_clk | `make scan-shift` |
 | four-state after reset, host reset across the core edge (DR-6) | no unknown control output; old or new value | pass | `make gate-sim` |
-| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 53 ps at slow (listed miss) and 34 ps at fast without derates, every figure within 6 ps of its median | sign-off `rebuilt`, `make check-views` |
+| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 31 ps at slow and 23 ps at fast without derates, every figure within 2 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
 
-The figures come from run R3's sign-off and own checks, and run R1's are
-equal. Run R3 rebuilt run R1's layout byte for byte, whose `signoff run
---record` gave `runs/signoff.csv`.
+The figures come from run R5's `signoff run --record` (which wrote
+`runs/signoff.csv`) and own checks, on the RTL of 60eb8cf and the flow of
+06fbee4; release 1.3's are in `runs/release13.rst` and under the tag.
 
 ## Release 1.3
 
-Release 1.3 is tagged `v1.3` on the commit that carries this note. Its
+Release 1.3 is tagged `v1.3`. Its
 layout, views and figures are those of run R1 (`runs/release13.rst`): the
 RTL frozen at 7f98bb5, the flow of 1afdfec, the ECO of deb20af and the
 views and `runs/signoff.csv` committed at 2b5b015. `make signoff` from a
