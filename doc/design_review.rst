@@ -276,8 +276,10 @@ the bound on the RTL of 60eb8cf, which found a stream that breaks it.
        cycles gives 28 reads (``pimc_corr``, 60eb8cf). The cost is 469
        flops (8,939 to 9,408), 3.6% of standard-cell area at the floorplan
        and 1.3 points of utilization on the frozen outline (57.2% to
-       58.5%), and the list's words now cross the coefficient channel's
-       mouth, where run R4's layout failed sign-off (``runs/release13.rst``).
+       58.5%), and the list's words crowded the coefficient channel's
+       mouth, where run R4's layout failed sign-off. With a density limit
+       of 45% over each channel's mouth, run R5's layout passed
+       (``runs/release13.rst``).
        Latency, throughput and the west-edge port registers do not change
        in the bench, since the flight list lies behind the queue.
      - ``alternating`` (within 57 for 1,000 cycles) and

@@ -88,16 +88,16 @@ source, with every rising edge of ``host_clk`` at the pin aligned with a
 rising edge of ``core_clk``. The block uses rising edges only.
 
 Each clock has one tree, rooted at its pin on the south edge. The
-``core_clk`` tree reaches the core registers 1.92 to 2.62 ns after the pin
-at the slow corner (release 1.3). The SRAM clock pins hang on a branch
+``core_clk`` tree reaches the core registers 1.88 to 2.67 ns after the pin
+at the slow corner (run R5). The SRAM clock pins hang on a branch
 of their own, tapped from the tree ahead of the registers to meet the
-macros' input hold, and are reached 0.51 ns before the core registers' mean
-at the slow corner (release 1.3). ``host_clk`` has a smaller tree behind
+macros' input hold, and are reached 0.50 ns before the core registers' mean
+at the slow corner (run R5). ``host_clk`` has a smaller tree behind
 a short chain of tree buffers at its pin, which is meant to bring the host
 registers to the core registers' mean arrival. In the final layout the chain
-holds 16 buffers, which the clock leaves 1.60 ns after the pin, and the host
-registers' mean lies 0.13 ns after the core registers' mean at the slow
-corner and 0.06 ns after it at the fast corner (release 1.3).
+holds 16 buffers, which the clock leaves 1.62 ns after the pin, and the host
+registers' mean lies 0.17 ns after the core registers' mean at the slow
+corner and 0.11 ns after it at the fast corner (run R5).
 
 The port budgets count from the mean arrival of each clock at its registers,
 so the chip balances its own launch and capture flops against that arrival.
@@ -108,26 +108,26 @@ budgets take them, so the derates cancel.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the pin (release 1.3)
+   * - Arrival after the pin (run R5)
      - ``core_clk``
      - ``host_clk``
    * - registers, mean (budget reference), slow
-     - 2.17 ns
-     - 2.29 ns
+     - 2.23 ns
+     - 2.40 ns
    * - registers, mean (budget reference), fast
      - 0.96 ns
-     - 1.02 ns
+     - 1.07 ns
    * - registers, slow
-     - 1.92 to 2.62 ns
-     - 2.22 to 2.36 ns
+     - 1.88 to 2.67 ns
+     - 2.37 to 2.43 ns
    * - registers, fast
-     - 0.88 to 1.26 ns
-     - 0.99 to 1.05 ns
+     - 0.86 to 1.14 ns
+     - 1.05 to 1.08 ns
    * - SRAM clock pins, slow
-     - 1.63 to 1.69 ns
+     - 1.70 to 1.74 ns
      - none
    * - SRAM clock pins, fast
-     - 0.66 to 0.70 ns
+     - 0.69 to 0.72 ns
      - none
 
 The paths between the two clocks are timed, with no synchronizer on them,
@@ -139,21 +139,20 @@ late one takes from the other two.
 
 ======================== =============================== ==============================
 Paths                    Worst setup slack, slow         Worst hold slack, fast
-                         (release 1.3)                   (release 1.3)
+                         (run R5)                        (run R5)
 ======================== =============================== ==============================
-host_clk to core_clk     1.652 ns                        0.236 ns
-core_clk to host_clk     1.628 ns                        0.070 ns
+host_clk to core_clk     1.830 ns                        0.318 ns
+core_clk to host_clk     1.593 ns                        0.186 ns
 ======================== =============================== ==============================
 
 With the pins aligned, every path between the clocks meets setup and hold
-at every corner (release 1.3). The chip may bring ``host_clk`` to its pin
-at most 0.236 ns before ``core_clk`` (the hold of the host-to-core paths)
-and at most 0.070 ns after it (the hold of the core-to-host paths), and the
+at every corner (run R5). The chip may bring ``host_clk`` to its pin
+at most 0.318 ns before ``core_clk`` (the hold of the host-to-core paths)
+and at most 0.186 ns after it (the hold of the core-to-host paths), and the
 skew it leaves between the two pins must lie in that window. The late side
-was 0.262 ns in release 1.2. The host chain now leaves the host registers
-0.13 ns after the core registers' mean at the slow corner, against 0.05 ns,
-and the path from ``u_host.core_rdata[30]`` to ``s_axi_rdata[30]`` has that
-much less hold.
+was 0.070 ns in release 1.3 and 0.262 ns in release 1.2. The worst
+core-to-host hold path is now ``u_host.core_rdata[13]`` to
+``s_axi_rdata[13]``.
 
 Resets
 ------
@@ -359,28 +358,29 @@ its corner, clock, direction and kind. The second bound catches a single
 wrong arc that the lumped clock pin (below) would hide under the first.
 
 The difference is model minus flat, so a positive slack difference means
-that the model is optimistic. On the final layout and its models every
-figure lies within 6 ps of its median at both corners, but the core_clk
-figures at the slow corner lie 46 to 53 ps from the flat ones, over the
-50 ps bound, and stand as a listed miss in ``flow/pending`` (release 1.3).
-In release 1.2 they stood at 48 to 49 ps.
+that the model is optimistic. On the layout of run R5 (the views of
+c440359) every figure lies within 2 ps of its median at both corners, and
+the core_clk figures lie within 31 ps of the flat ones at the slow corner
+and 23 ps at the fast one. Release 1.3's views stood at 46 to 53 ps at
+slow, over the 50 ps bound, and release 1.2's at 48 to 49 ps. Why the
+offset fell in run R5 has not been traced.
 
 ======= ========= ====================== ===================== ==================
 Corner  Derates   Figure                 Largest difference    Port
-                                         (release 1.3)
+                                         (run R5)
 ======= ========= ====================== ===================== ==================
-slow    none      setup slack            +0.053 ns             ``rx_i[10]``
-slow    none      hold slack             -0.053 ns             ``scan_in[2]``
-slow    none      clock to output        +0.053 ns             ``rxc_i[12]``
-fast    none      setup slack            +0.034 ns             ``scan_in[2]``
-fast    none      hold slack             -0.034 ns             ``rx_branch[1]``
-fast    none      clock to output        +0.034 ns             ``rxc_q[12]``
-slow    5%        setup slack            +0.378 ns             ``s_axi_awaddr[14]``
-slow    5%        hold slack             +0.219 ns             ``s_axi_awaddr[0]``
-slow    5%        clock to output        +0.056 ns             ``rxc_i[6]``
-fast    5%        setup slack            +0.145 ns             ``s_axi_awaddr[14]``
-fast    5%        hold slack             +0.086 ns             ``s_axi_awaddr[0]``
-fast    5%        clock to output        +0.035 ns             ``rxc_i[14]``
+slow    none      setup slack            +0.031 ns             ``scan_in[1]``
+slow    none      hold slack             -0.031 ns             ``scan_in[1]``
+slow    none      clock to output        +0.030 ns             ``rxc_branch[0]``
+fast    none      setup slack            +0.023 ns             ``scan_in[0]``
+fast    none      hold slack             -0.022 ns             ``rx_branch[1]``
+fast    none      clock to output        +0.022 ns             ``rxc_branch[0]``
+slow    5%        setup slack            +0.349 ns             ``s_axi_awaddr[6]``
+slow    5%        hold slack             +0.188 ns             ``s_axi_awaddr[0]``
+slow    5%        clock to output        +0.032 ns             ``scan_out[5]``
+fast    5%        setup slack            +0.135 ns             ``s_axi_awaddr[6]``
+fast    5%        hold slack             +0.076 ns             ``s_axi_awaddr[0]``
+fast    5%        clock to output        +0.023 ns             ``rxc_branch[0]``
 ======= ========= ====================== ===================== ==================
 
 Without derates, nearly all of the difference comes from the clock pins.
@@ -389,10 +389,10 @@ The board's driver sees the model's clock pin as one lumped capacitance
 run sees the wire's resistance as well. The ``core_clk`` pin feeds the SRAM
 branch's first buffer beside it and the tree's root 760 um away, so most of
 that load sits behind the wire. The clock therefore reaches the model about
-52 ps later at the slow corner and 33 ps later at the fast one (the medians
-of the core_clk figures, release 1.3), which delays the outputs and relaxes
-setup at the inputs by that much. The chip must take 53 ps of that margin
-from its input budgets at the slow corner. The host_clk figures lie within
+30 ps later at the slow corner and 22 ps later at the fast one (the medians
+of the core_clk figures, run R5; 52 and 33 ps in release 1.3), which delays
+the outputs and relaxes setup at the inputs by that much. The chip must
+take 31 ps of that margin from its input budgets at the slow corner. The host_clk figures lie within
 1 ps of the flat ones, since ``host_clk`` feeds one buffer at its pin. A
 buffer at the ``core_clk`` pin, placed by the ECO, left one SRAM input
 15 ps short of hold and was set aside before its models were built

@@ -202,9 +202,9 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   (VDD lowest). The EM check leaves the cell-pin joins to the rails
   unjudged and reads only scalar current-density limits.
 - The Liberty models carry no on-chip variation. With the block's 5%
-  derates they are optimistic at the inputs by up to 0.332 ns of setup
-  and 0.177 ns of hold at the slow corner (`make check-views`), which the
-  chip must keep in its input budgets.
+  derates they are optimistic at the inputs by up to 0.349 ns of setup
+  and 0.188 ns of hold at the slow corner (`make check-views`, run R5),
+  which the chip must keep in its input budgets.
 - The ECO stage times new nets on their global routes, and a changed net
   that keeps its wires keeps its old extraction until sign-off extracts it
   again. It buffers nets within 5% of their slew limit for that reason, and
@@ -212,21 +212,19 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   capacitance to the limits as they are. A new clock net is timed the same
   way, which is why a buffer at the `core_clk` pin left an SRAM input
   15 ps short of hold and was set aside (`runs/release13.rst`).
-- The Liberty models put the `core_clk` edge 52 ps late at the slow corner
-  (33 ps at fast), since they lump the load behind the pin. The chip must
-  keep 53 ps of its input budgets at slow for it (listed miss of
-  `check-views`).
-- `host_clk` may reach its pin at most 0.070 ns after `core_clk` (0.262 ns
-  in release 1.2): the host chain, sized at the tree stage, leaves the host
-  registers 0.13 ns after the core registers' mean in the extracted layout
-  (doc/integration.rst, Clocks).
-- The SRAM clock branch leads the registers' mean by 0.51 ns at slow
-  against 0.78 ns in release 1.2. The tree taps the SRAM branch on the
+- The Liberty models put the `core_clk` edge 30 ps late at the slow corner
+  (22 ps at fast, run R5), since they lump the load behind the pin. The
+  chip must keep 31 ps of its input budgets at slow for it.
+- `host_clk` may reach its pin at most 0.186 ns after `core_clk` and
+  0.318 ns before it (run R5; 0.070 ns after in release 1.3): the host
+  chain, sized at the tree stage, leaves the host registers 0.17 ns after
+  the core registers' mean in the extracted layout (doc/integration.rst,
+  Clocks).
+- The SRAM clock branch leads the registers' mean by 0.50 ns at slow
+  (run R5) against 0.78 ns in release 1.2. The tree taps the SRAM branch on the
   placement estimate, which overstates long clock wires, and in release 1.3
   it chose a tap on the ungated chain that does not speed up at routing
   (`runs/release13.rst`, Insertion against release 1.2).
-- The chip's skew between the two clock pins must lie between 0.241 ns
-  early and 0.262 ns late for `host_clk` (doc/integration.rst, Clocks).
 
 ## Use
 
