@@ -531,3 +531,24 @@ registers is not traced in this run.
 
 The layout is that of the RTL of 60eb8cf, whose flight list of 16 design
 review R4-4 shows to be short for the count's facts.
+
+Clean rebuild: run R6
+---------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=6`` from a clean clone of c440359,
+with an empty build folder, rebuilt run R5's layout. The base layout's DEF
+and the ECO's database and DEF are byte for byte those of run R5, the ECO
+made one round, and the views equal the committed ones. The sign-off run
+(``runs/signoff_r6.txt``) ended:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 258 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimc: 30 passed; not applicable: lock, frozen, levels, faults
+
+The own checks then passed (``Own checks passed: check-place
+check-floorplan scan-shift gate-sim stall-group em-check check-views``), and
+``make signoff`` exited 0 after 8,686 s, beside a CI run for its first 15
+minutes. ``signoff run --release`` was not run on this build.

@@ -59,3 +59,4 @@ r13-runR4-7c20176-eco,flight list of 16 after the ECO,6_final after the ECO (set
 r13-runR5-06fbee4-grt,flight list of 16 with the 45% mouth limit,5_1_grt,-0.11 (global-route estimate),,,0.05,0,,,58.5 (floorplan),release13.rst
 r13-runR5-06fbee4,flight list of 16 with the 45% mouth limit,6_final base (sign-off),-0.120 (func slow),-0.913,,0.019,0,0 (router); 1 cap 3 slew 1 fanout pins over,,58.5 (floorplan),release13.rst
 r13-runR5-06fbee4-eco,flight list of 16 after the ECO,6_final after the ECO (sign-off PASS with views and record),+0.011 (func slow),0.0,2.047,0.033,0,0,1496163,58.5 (floorplan),release13.rst
+r13-runR6-c440359,flight list of 16 (clean make signoff),6_final after the ECO (SIGNOFF PASS; byte for byte run R5),+0.011 (func slow),0.0,2.047,0.033,0,0,1496163,58.5 (floorplan),release13.rst

@@ -25,10 +25,13 @@ Main carries the RTL of 60eb8cf (flight list of 16) and **its layout passed
 sign-off** (run R5, `runs/release13.rst`): `signoff run --record` gave
 **SIGNOFF PASS** with 29 checks and the own checks passed, on the flow of
 06fbee4. That run was made in steps in a reused build folder, as run R1
-was for release 1.3, and the views and `runs/signoff.csv` of this commit
-are its own. `make signoff` from a clean checkout has not yet rebuilt it,
-so main is not released. Release 1.3 (tag `v1.3`, flight list of 8) stays
-the signed-off release.
+was for release 1.3, and the views and `runs/signoff.csv` are its own.
+`make signoff NUM_CORES=8 SIGNOFF_JOBS=6` from a clean checkout of c440359
+(run R6) rebuilt that layout byte for byte and ended **SIGNOFF PASS** with
+30 checks (`runs/signoff_r6.txt`), and its own checks passed (8,686 s in
+all). Main is not released, since its flight
+list is short for the count's facts (below), and release 1.3 (tag `v1.3`,
+flight list of 8) stays the released block.
 
 The layout needed a density limit of 45% over the first 250 um of each SRAM
 channel, since run R4's placer had filled the coefficient channel's mouth
@@ -45,8 +48,7 @@ Open:
   No stream through the whole design is known to drop a pass, since the
   lanes leave runs of at most 8 free cycles while all branches send, but no
   check holds the design to that.
-- `make signoff` from a clean checkout of this layout's flow, then
-  `--release` and a tag.
+- `signoff run --release` and a tag, after the fix of R4-4.
 - `check-floorplan` lists the floorplan utilization (58.5% against 53 +-
   2%), and LANES 5 cannot be built with these macros (`flow/pending`).
 
