@@ -151,10 +151,13 @@ module pimc_corr #(
 
   // The issue stage asks for the word of its pass. A pass whose read is granted waits in a
   // list until its word is back and the update takes it, so the next pass can ask in the very
-  // next free cycle. The update takes a pass every other cycle, and the lanes can leave a run of
-  // about 24 free cycles at a round's end, so the list holds 15 passes: with 7 it filled in such
-  // a run and the correlator fell behind the arrivals.
-  localparam int FlightDepth = 16;
+  // next free cycle. The update takes a pass every other cycle, so in a run of free cycles the
+  // list gains one pass every two reads and is full after 2*FlightDepth - 4 reads. The lanes
+  // take at least 48 cycles of every round and carry at most 12 into the next, so a run of free
+  // cycles spans at most 44 cycles of two rounds (doc/spec.rst, Pass queue depth). The list of
+  // 32 is full after 60 reads; the list of 16 was full after 28 and let the correlator fall
+  // behind the arrivals.
+  localparam int FlightDepth = 32;
   localparam int FlightBits = $clog2(FlightDepth);
 
   typedef struct packed {
