@@ -179,7 +179,7 @@ module pimc_corr #(
   logic [7:0]                    front_addr;
   flight_t [FlightDepth-1:0]     flight;
   logic [FlightDepth-1:0][47:0]  flight_word;
-  logic [FlightBits-1:0]         flight_head;
+  logic [FlightDepth-1:0]        flight_head;
   logic [FlightBits-1:0]         flight_tail;
   logic [FlightBits-1:0]         flight_fill;
   logic [FlightBits:0]           flight_count;
@@ -237,7 +237,7 @@ module pimc_corr #(
     if (!rst_n) begin
       flight <= '0;
       flight_word <= '0;
-      flight_head <= '0;
+      flight_head <= FlightDepth'(1);
       flight_tail <= '0;
       flight_fill <= '0;
       flight_count <= '0;
@@ -252,10 +252,24 @@ module pimc_corr #(
         flight_fill <= flight_fill + 1'b1;
       end
       if (update_load) begin
-        flight_head <= flight_head + 1'b1;
+        flight_head <= {flight_head[FlightDepth-2:0], flight_head[FlightDepth-1]};
       end
       flight_count <= flight_count + (FlightBits+1)'(issue_finish) - (FlightBits+1)'(update_load);
       flight_ready <= flight_ready + (FlightBits+1)'(corr_hist_rvalid) - (FlightBits+1)'(update_load);
+    end
+  end
+
+  // The head pointer is one-hot and the head entry is picked by an AND-OR, since a binary
+  // select of 32 words fanned out over the whole list and its buffer chain took most of a cycle.
+  flight_t     head_pass;
+  logic [47:0] head_word;
+
+  always_comb begin
+    head_pass = '0;
+    head_word = '0;
+    for (int k = 0; k < FlightDepth; k++) begin
+      head_pass = flight_t'(head_pass | (flight[k] & {$bits(flight_t){flight_head[k]}}));
+      head_word = head_word | (flight_word[k] & {48{flight_head[k]}});
     end
   end
 
@@ -264,6 +278,7 @@ module pimc_corr #(
   logic [1:0][Branches-1:0][3*LANES-1:0] visited;
   logic        update_valid;
   logic        update_tap;
+  logic        update_high;
   logic [2:0]  update_branch;
   logic        update_set;
   logic [3:0]  update_step;
@@ -290,7 +305,9 @@ module pimc_corr #(
   assign cross_pair = 2'(update_step - CrossStep);
   assign update_term = update_cross ? 2'd2 : {1'b0, update_tap};
   assign update_lag = update_cross ? {cross_pair[1:0], update_tap} : update_step[2:0];
-  assign tap_basis = (update_cross ^ update_tap) ? update_word[47:24] : update_word[23:0];
+  // update_high is update_cross ^ update_tap in a register of its own, so that the select of
+  // the word's half, which fans out to the 24 basis bits, starts from a flop.
+  assign tap_basis = update_high ? update_word[47:24] : update_word[23:0];
   assign basis_i = tap_basis[11:0];
   assign basis_q = tap_basis[23:12];
 
@@ -302,6 +319,7 @@ module pimc_corr #(
     if (!rst_n) begin
       update_valid <= 1'b0;
       update_tap <= 1'b0;
+      update_high <= 1'b0;
       update_branch <= '0;
       update_set <= 1'b0;
       update_step <= '0;
@@ -313,16 +331,18 @@ module pimc_corr #(
       if (update_load) begin
         update_valid <= 1'b1;
         update_tap <= 1'b0;
-        update_branch <= flight[flight_head].branch;
-        update_set <= flight[flight_head].set;
-        update_step <= flight[flight_head].step;
-        update_fresh <= !visited[flight[flight_head].set][flight[flight_head].branch][flight[flight_head].step];
-        update_sign_i <= flight[flight_head].sign_i;
-        update_sign_q <= flight[flight_head].sign_q;
-        update_word <= flight_word[flight_head];
+        update_high <= head_pass.step >= CrossStep;
+        update_branch <= head_pass.branch;
+        update_set <= head_pass.set;
+        update_step <= head_pass.step;
+        update_fresh <= !visited[head_pass.set][head_pass.branch][head_pass.step];
+        update_sign_i <= head_pass.sign_i;
+        update_sign_q <= head_pass.sign_q;
+        update_word <= head_word;
       end else if (update_valid) begin
         update_valid <= !update_tap;
         update_tap <= 1'b1;
+        update_high <= !update_cross;
       end
     end
   end
