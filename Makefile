@@ -120,27 +120,32 @@ check-views:
 		--models $(VIEWS_MODELS) --out build/viewcheck
 
 # Formal miters of surviving mutants against the RTL, the receive-rule proof of pimc_rx and the
-# local facts of the pass queue's supply (tb/formal), each with the variant that must fail
+# local facts and the bound of the pass queue (tb/formal), each with the variant that must fail.
+# sby starts every task of a call at once whatever -j says, so each call runs its tasks in turn.
 FORMAL_OUT ?= build/formal
+SBY_RUN = sby -f --sequential -j 2
 
 .PHONY: formal queue-streams
 
-# random streams of the pass queue count through pimc_corr, at its flight list and at one of 8
+# random streams of the pass queue count through pimc_corr, at its flight list of 32, at the list
+# of 16 of 60eb8cf and at one of 8
 queue-streams:
 	scripts/queue_streams.sh
 
 formal:
 	mkdir -p $(FORMAL_OUT)
 	for proof in mutant3 mutant95 mutant4 rx_rule mutant1; do \
-	  sby -f -j 2 --prefix $(FORMAL_OUT)/$$proof tb/formal/$$proof.sby || exit 1; \
+	  $(SBY_RUN) --prefix $(FORMAL_OUT)/$$proof tb/formal/$$proof.sby || exit 1; \
 	done
-	sby -f -j 2 --prefix $(FORMAL_OUT)/mutant4_tx tb/formal/mutant4_tx.sby bounded labels_equal
-	sby -f -j 2 --prefix $(FORMAL_OUT)/mutant30 tb/formal/mutant30.sby prove reach stray_samples
-	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue tb/formal/pass_queue.sby sched corr corr_reach \
+	$(SBY_RUN) --prefix $(FORMAL_OUT)/mutant4_tx tb/formal/mutant4_tx.sby bounded labels_equal
+	$(SBY_RUN) --prefix $(FORMAL_OUT)/mutant30 tb/formal/mutant30.sby prove reach stray_samples
+	$(SBY_RUN) --prefix $(FORMAL_OUT)/pass_queue tb/formal/pass_queue.sby sched corr corr_reach \
 		sched_buffer_mutant sched_force_mutant corr_flight_mutant corr_ask_without_issue
-	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue_bound tb/formal/pass_queue_bound.sby count count_excess_low \
-		count_heavy count_free_lanes spacing spacing_20 rtl_heavy rtl_heavy_peak rtl_heavy_host rtl_flight_full rtl_induct
-	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue_corr_bound tb/formal/pass_queue_corr_bound.sby env heavy_47 heavy_48 \
-		alternating alternating_depth8 flight_induct
-	sby -f -j 2 --prefix $(FORMAL_OUT)/pass_queue_corr_induct tb/formal/pass_queue_corr_induct.sby bound_stream drop_stream
+	$(SBY_RUN) --prefix $(FORMAL_OUT)/pass_queue_bound tb/formal/pass_queue_bound.sby count count_excess_low \
+		count_heavy count_free_lanes spacing spacing_20 rtl_heavy rtl_heavy_peak rtl_heavy_host rtl_flight_full \
+		rtl_flight_full_depth16 rtl_induct
+	$(SBY_RUN) --prefix $(FORMAL_OUT)/pass_queue_corr_bound tb/formal/pass_queue_corr_bound.sby env heavy_47 heavy_48 \
+		alternating alternating_depth8 release_room release_room_depth16 run_induct env_lanes4 run_induct_lanes4 flight_induct
+	$(SBY_RUN) --prefix $(FORMAL_OUT)/pass_queue_corr_induct tb/formal/pass_queue_corr_induct.sby bound_stream \
+		drop_stream run_stream bound_stream_depth16 drop_stream_depth16 run_stream_depth16
 	STREAMS_OUT=$(FORMAL_OUT)/streams scripts/queue_streams.sh

@@ -296,15 +296,29 @@ the bound on the RTL of 60eb8cf, which found a stream that breaks it.
        blocked by the lane and buffer budget down to 0 to 8 free cycles.
        The list is full after 28 reads of such a run, so five rounds give
        37 reads against 40 arrivals and 41 free cycles. On the
-       correlator's RTL the queue passes 57 in cycle 1428 and drops a pass
-       in cycle 2132 (``tb/formal/pass_queue_corr_induct.sby``). No stream
+       correlator's RTL of 60eb8cf the queue passes 57 in cycle 1428 and
+       drops a pass in cycle 2132 (``tb/formal/pass_queue_corr_induct.sby``). No stream
        through the whole design is known to do so, for the reason given in
        R4-3.
      - major
-     - Open. A fix must either size the flight list for the longest run of
-       free cycles that the design allows while passes wait, with that
-       run proved on the design, or let the update stage take a pass in
-       every cycle.
-     - ``bound_stream`` and ``drop_stream`` of
-       ``tb/formal/pass_queue_corr_induct.sby`` (``make formal``), both
-       expected to fail, and listed in ``tb/pending``
+     - A flight list of 32 (31 passes in flight), sized from the lane
+       budget. A stretch of cycles over which the list never empties
+       holds at most 28 passes (``doc/spec.rst``, Pass queue depth), so the
+       correlator asks in every free cycle in which it holds a pass, as
+       the count assumes (``pimc_corr``, c1f3f2d, with a one-hot head at
+       a974855 for timing). The cost is 961 flops
+       (9,408 to 10,369), 4,000 cells of the synthesized netlist (140,590
+       to 144,590) and 2.2 points of utilization on the frozen outline
+       (58.5% to 60.7%, the listed miss of ``flow/pending``), at run R8's
+       synthesis and floorplan. Latency (20 and 22 cycles), throughput
+       (15.36 Msps) and the west-edge port registers do not change in the
+       bench, since the list lies behind the queue.
+     - ``run_induct`` and ``run_induct_lanes4`` of
+       ``tb/formal/pass_queue_corr_bound.sby`` prove by 4-induction on the
+       correlator's RTL at LANES 3 and 4, under the count's facts, that the
+       queue never passes 57 and never drops a pass. ``bound_stream``,
+       ``drop_stream`` and ``run_stream`` of
+       ``tb/formal/pass_queue_corr_induct.sby`` hold on the RTL and fail
+       on a copy with the list of 16 (``make formal``), and ``make
+       queue-streams`` drops nothing in 20,000 streams with the list of 32.
+       The bench's pass-queue check runs in every run.

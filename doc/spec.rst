@@ -380,9 +380,9 @@ cycles. A first version read two words a pass. Its passes then needed both
 words of a free two-cycle window between lane parts, slot 7 of the
 neighbour map has no such window, and up to a third of the passes were
 lost to a full pass queue. A read waits while its word is still in the
-write buffer. A granted pass waits in a flight list of 16 until its word is
+write buffer. A granted pass waits in a flight list of 32 until its word is
 back and the update stage, which takes a pass every other cycle, loads it,
-so up to 15 reads can run ahead of the updates.
+so up to 31 reads can run ahead of the updates.
 
 Pass queue depth
 ~~~~~~~~~~~~~~~~
@@ -472,38 +472,41 @@ scheduler's grant rule, that stream dropped a pass in cycle 916
 of 20,000 random streams of those facts dropped passes
 (``scripts/queue_streams.sh``).
 
-The flight list now has 16 entries (15 passes in flight). A run of 29 free
-cycles then gives 28 reads, which covers the 16 free cycles of a round and
-the 12 carried. The alternating stream stays at 48, the heaviest stream of
-the count reaches 48, and 20,000 random streams dropped nothing and filled
-the queue to 49 at most. These are checks of the count's facts on the
-correlator's RTL, bounded (1,000 cycles) or by simulation.
+The list of 16 of 60eb8cf (15 passes in flight) gave 28 reads in a run of
+29 free cycles, which covers the 16 free cycles of a round and the 12
+carried, and the alternating stream stayed at 48. The count's facts also
+let a run of free cycles span two rounds, the last 5 cycles of one and the
+first 26 of the next, while the budgets block the rounds between down to 0
+to 8 free cycles (design review R4-4). That list was full after 28 reads of
+such a run, so five rounds gave 37 reads against 40 arrivals. On a copy of
+the correlator's RTL with the list of 16, the queue passes 57 in cycle 1428
+and drops a pass in cycle 2132 (``tb/formal/pass_queue_corr_induct.sby``).
 
-The list of 16 is still not enough for the count's facts (design review
-R4-4). They also let a run of free cycles span two rounds, the last 5
-cycles of one and the first 26 of the next, while the budgets block the
-rounds between down to 0 to 8 free cycles. The list is full after 28 reads
-of that run, so five rounds give 37 reads against 40 arrivals. On the
-correlator's RTL the queue passes 57 in cycle 1428 and drops a pass in
-cycle 2132 (``tb/formal/pass_queue_corr_induct.sby``). The bound of 57 is
-therefore proved on the counter model only, which takes a read in every
-free cycle in which the correlator holds a pass, and it does not hold for
-the RTL under the same facts. Earlier attempts at a proof on the RTL (pdr,
-no answer in 90 minutes, and a strengthened invariant that fails by
-induction) could not have succeeded.
+The list now has 32 entries (31 passes in flight), the next power of two
+above the 28 reads of that run, so that the pointers wrap without a modulo.
+It is full only after 60 reads of a run of free cycles. The bound does not
+rest on the list never filling. The count's lane budget is a ceiling, so
+those facts can leave a whole round free, and in a simulation of them the
+heaviest stream, let go after about 300 cycles, filled the list to 30
+entries, one short of full. What matters is when the list fills. It fills
+only at the end of a long run of reads, and such a run has used nearly
+every pass that was waiting or still to come when it began, so the free
+cycles that a full list skips cannot lift the count's excess over 45.
+``run_induct`` in ``tb/formal/pass_queue_corr_bound.sby`` proves by
+4-induction on the correlator's RTL, under the count's facts, that the
+queue never holds more than 57 passes and never drops one. With the list
+of 16 the same induction does not close, and the stream of R4-4 breaks its
+assertions at step 600. ``doc/verification.rst`` gives its invariants and
+the bounded checks beside it.
 
-The count's facts are looser than the design here. While all eight branches
+The count's facts are looser than the design. While all eight branches
 send, each acceptance releases at least 4 lane cycles and the slots are
 accepted at most 12 cycles apart, so the lanes leave runs of at most 8 free
 cycles. A longer run needs branches that miss rounds, and those bring fewer
 passes. In a probe build of the bench, 24 rounds in which branches 5 to 7
-miss every other round left runs of 33 free cycles with passes waiting. At
-LANES 4 the list of 8 was full with passes waiting in 9 cycles, which lost
-those reads, but the queue emptied within each run and nothing was dropped
-(deepest fill 12 with either list). So no stream through the whole design
-is known to drop a pass with either list, but no check holds the design to
-the run of 8 free cycles, and with longer runs allowed the count's facts
-break the list of 16 as well.
+miss every other round left runs of 33 free cycles with passes waiting, and
+at LANES 4 the list of 8 was full with passes waiting in 9 cycles, but the
+queue emptied within each run and nothing was dropped.
 
 A bounded check of the joined scheduler and correlator with the heaviest
 stream of the count and the host's real stall rule reached 44 at cycle 212.
@@ -846,7 +849,11 @@ it answers at once), so host-to-core paths end there.
 The basis generator starts each square's partial-product sum with the
 rounding constant 2^15 and chooses the shared multiplier's operands a stage
 early. The receive side and the FIR capture stage hold branches one-hot, so
-an entry is picked by an AND-OR.
+an entry is picked by an AND-OR, and so does the correlator's flight list
+with its head. The update stage keeps the select of the word's half in a
+register of its own. With a binary head, run R7's layout missed setup by
+0.42 ns on the head's buffer chain to the update word and by 0.33 ns from
+the step through the half select to the delta.
 
 RTL freeze
 ----------
@@ -864,8 +871,10 @@ filled the pass queue of 16 and dropped passes at LANES 4 (design review
 R4-1), frozen at 7f98bb5 (the queue of 64 with its registered head,
 ``PASS_PEAK`` and the lane-count check). It was reopened once more for the
 correlator's flight list, which could fill in a run of free cycles and let
-the correlator fall behind the arrivals under the count's facts (R4-3). The
-RTL is frozen at commit 60eb8cf, the flight list of 16.
+the correlator fall behind the arrivals under the count's facts (R4-3, the
+list of 16 at 60eb8cf), and again when a run spanning two rounds filled
+that list too (R4-4). The RTL is frozen at commit a974855, the flight list
+of 32 (c1f3f2d) with its one-hot head.
 The outline stays as it was fixed:
 
 ============================ ===================================

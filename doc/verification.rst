@@ -128,72 +128,78 @@ listed in ``flow/pending``.
 that the count uses, each on its module with free inputs. The gated-clock
 registers are modelled as enable registers on the clock (written by
 ``tb/formal/pass_queue_enable.py``), the accumulator macros as free stubs,
-at LANES 3. These results are from the RTL of 60eb8cf (flight list of 16),
-with the failing tasks' depth raised from 30 to 80 cycles, since the list of
-16 takes 32 cycles to overflow in ``corr_flight_mutant``.
+at LANES 3. The script also writes the depths of the queue and the flight
+list of the copy it makes, and the harnesses take their limits from them,
+so one harness checks the RTL and its copies with a list of 8 or 16. These
+results are from the RTL of c1f3f2d (flight list of 32). The failing tasks
+run for 80 cycles, and the list of 32 overflows at step 64 in
+``corr_flight_mutant``.
 
-========================== ==================================================== =====================
+========================== ==================================================== ======================
 Task                       Property                                             Result
-========================== ==================================================== =====================
+========================== ==================================================== ======================
 ``sched``                  ``pimc_sched``: the correlator's grant in a cycle    proved, 1-induction,
                            that the lanes and the write buffer leave free, one  under 1 s
                            user a bank port, no grant in a stalled cycle, the
                            stall's four sources, forced host and coefficient
                            accesses each at least 17 cycles apart
 ``corr``                   ``pimc_corr``: pops less grants is the pass in the   proved, 1-induction,
-                           issue register, the queue count is pushes less       under 1 s
-                           pops, a drop only at 64, the flight list at most 15,
-                           stall requests at least 17 cycles apart
-``corr_reach``             flight list of 15, a drop, a stall request 17 cycles all reached, 12 s
+                           issue register, the queue count is pushes less pops, under 1 s
+                           a drop only at 64, the flight list at most 31, stall
+                           requests at least 17 cycles apart
+``corr_reach``             flight list of 31, a drop, a stall request 17 cycles all reached, 80 s
                            after the last
 ``sched_buffer_mutant``    the correlator's free-bank test ignores the buffer   fails, as it must
 ``sched_force_mutant``     a host access forced after 15 cycles                 fails, as it must
-``corr_flight_mutant``     the list takes a pass with 15 already in flight      fails, step 32
+``corr_flight_mutant``     the list takes a pass with 31 already in flight      fails, step 64
 ``corr_ask_without_issue`` the correlator asks in every cycle it holds a pass   fails: it loses the
                                                                                 cycle in which its
                                                                                 issue stage loads
-``global`` (not in make)   scheduler and correlator together under a loose      88 cycles of bmc in
-                           model of the rules, queue at most 31                 15 minutes, no proof
-========================== ==================================================== =====================
+``global``                 (not in make) scheduler and correlator together      88 cycles of bmc in 15
+                           under a loose model of the rules, queue at most 31   minutes at 60eb8cf, no
+                                                                                proof
+========================== ==================================================== ======================
 
-``tb/formal/pass_queue_bound.sby`` (``make formal``, about 2 minutes)
+``tb/formal/pass_queue_bound.sby`` (``make formal``, about 4 minutes)
 writes the specification's count cycle by cycle as counters
 (``pass_queue_bound_count.sv``) and joins the scheduler and the correlator
 under the rules (``pass_queue_bound.sv``). These results are from the RTL
-of 60eb8cf, with the flight list of 16, and equal those of 7f98bb5 but for
-``rtl_flight_full``:
+of c1f3f2d and equal those of 60eb8cf but for ``rtl_flight_full``. Its
+stream, the heaviest one let go after 130 cycles, fills the list of 16
+while 10 or more passes wait and leaves the list of 32 short of full, so
+``rtl_flight_full_depth16`` runs it on the list of 16 and must fail:
 
-===================== ======================================================= ======================
-Task                  Property                                                Result
-===================== ======================================================= ======================
-``count``             counter model: fill at most 57, with the invariant      proved, 1-induction,
-                      that waiting and coming passes plus the carried budget  5 s
-                      stay within 45
-``count_excess_low``  the same invariant at 44                                fails, step 6
-``count_heavy``       the heaviest stream of the count against 48             fails at 49, step 276
-``count_free_lanes``  that stream with the lane budget dropped                fails, step 334
-``spacing``           joined RTL: forced accesses of any kinds at least 17    proved, abc pdr, 3 s
-                      cycles apart
-``spacing_20``        the same at 20                                          fails, step 35 (19)
-``rtl_heavy``         joined RTL, stalls every 17 cycles, heaviest stream,    fails at 47, step 212
-                      bound 46
-``rtl_heavy_peak``    the same, bound 47                                      holds 300 cycles (bmc)
-``rtl_heavy_host``    joined RTL with the host's stall rule, bound 43         fails at 44, step 212
-``rtl_flight_full``   flight list full while 10 or more passes wait           reached, step 158 (20
-                                                                              or more at 7f98bb5:
-                                                                              step 142)
-``rtl_induct``        the counter model's invariants on the joined RTL        unknown: induction
-                                                                              fails
-``rtl_prove`` (not    joined RTL, fill at most 57, abc pdr                    no answer in 30 min
-in make)
-===================== ======================================================= ======================
+=========================== ==================================================== ========================
+Task                        Property                                             Result
+=========================== ==================================================== ========================
+``count``                   counter model: fill at most 57, with the invariant   proved, 1-induction, 6 s
+                            that waiting and coming passes plus the carried
+                            budget stay within 45
+``count_excess_low``        the same invariant at 44                             fails, step 6
+``count_heavy``             the heaviest stream of the count against 48          fails at 49, step 276
+``count_free_lanes``        that stream with the lane budget dropped             fails, step 334
+``spacing``                 joined RTL: forced accesses of any kinds at least 17 proved, abc pdr, 1 s
+                            cycles apart
+``spacing_20``              the same at 20                                       fails, step 35 (19)
+``rtl_heavy``               joined RTL, stalls every 17 cycles, heaviest stream, fails at 47, step 212
+                            bound 46
+``rtl_heavy_peak``          the same, bound 47                                   holds 300 cycles (bmc)
+``rtl_heavy_host``          joined RTL with the host's stall rule, bound 43      fails at 44, step 212
+``rtl_flight_full``         flight list full while 10 or more passes wait        holds 200 cycles (bmc),
+                                                                                 71 s
+``rtl_flight_full_depth16`` the same with the list of 16                         reached, step 158
+``rtl_induct``              the counter model's invariants on the joined RTL     unknown: induction fails
+``rtl_prove``               (not in make) joined RTL, fill at most 57, abc pdr   no answer in 30 min at
+                                                                                 60eb8cf
+=========================== ==================================================== ========================
 
-The count therefore holds 57 on its own facts and is not proved on the
-RTL, and the table's 41 is exceeded by one stream of those facts
-(``doc/spec.rst``, Pass queue depth). The heaviest stream takes the lanes
-whenever the correlator asks, within the lanes' budget, so it is a stream
-of the count's facts and not one that the design's fixed lane schedule is
-known to produce.
+The count holds 57 on its own facts. On the joined RTL neither
+``rtl_induct`` nor ``rtl_prove`` decides it, and ``run_induct`` below
+proves it on ``pimc_corr`` against the scheduler's proved grant rule. The
+table's 41 is exceeded by one stream of those facts (``doc/spec.rst``, Pass
+queue depth). The heaviest stream takes the lanes whenever the correlator
+asks, within the lanes' budget, so it is a stream of the count's facts and
+not one that the design's fixed lane schedule is known to produce.
 
 The mutants were drawn again on the RTL of 7f98bb5 (``signoff run
 signoff/pimc.toml --only lock,design,bench,mutants,coverage``): 26 of 30
@@ -232,27 +238,105 @@ budget blocks. With the list of 8 (``alternating_depth8``, the RTL with
 dropped::
 
     summary: engine_0 (abc bmc3) returned FAIL
-    summary:   failed assertion ... pass_queue_corr_bound.sv:156.7-156.35 step 916
+    summary:   failed assertion ... pass_queue_corr_bound.sv:153.7-153.35 step 916
     DONE (FAIL, rc=0)
 
-The assertion at line 156 is ``!pass_dropped_pulse``. The RTL of 60eb8cf
-has a flight list of 16, and the same stream stays within 57 for 1,000
-cycles. These results are from fa6ed4c:
+The assertion at line 153 is ``!pass_dropped_pulse``. The RTL of c1f3f2d
+has a flight list of 32, and the same stream stays within 57 for 1,000
+cycles. In ``release_room`` the heaviest stream is let go in a cycle
+between 280 and 340, after which the lanes and the buffer leave every
+cycle free, so the 48 passes of the queue and the next round's items are
+read back to back. That fills the list of 16 while passes wait, and the
+list of 32 keeps room. These results are from c1f3f2d:
 
-====================== ===================================================== =====================
-Task                   Property                                              Result
-====================== ===================================================== =====================
-``env``                the budgets' and the flight list's facts that the     proved, 1-induction,
-                       other tasks may take as constraints                   under 1 s
-``heavy_47``           heaviest stream of the count, fill at most 47         fails at 48, step 276
-``heavy_48``           the same at 48                                        holds 400 cycles
-``alternating``        alternating stream, fill at most 57, no drop          holds 1,000 cycles
-``alternating_depth8`` the same with the list of 8, no drop                  fails, step 916
-``flight_induct``      the counter model's invariant with room for a full    unknown: induction
-                       flight list                                           fails
-``prove`` (not in      fill at most 60, abc pdr, with the ``env`` facts      no answer in 90 min
-make)
-====================== ===================================================== =====================
+======================== ===================================================== ======================
+Task                     Property                                              Result
+======================== ===================================================== ======================
+``env``                  the budgets' and the flight list's facts that the     proved, 1-induction,
+                         other tasks may take as constraints                   under 1 s
+``heavy_47``             heaviest stream of the count, fill at most 47         fails at 48, step 276
+``heavy_48``             the same at 48                                        holds 400 cycles
+``alternating``          alternating stream, fill at most 57, no drop          holds 1,000 cycles
+``alternating_depth8``   the same with the list of 8, no drop                  fails, step 916
+``release_room``         heaviest stream let go between cycles 280 and 340,    holds 450 cycles
+                         the list has room whenever a pass waits               (bmc), 34 s
+``release_room_depth16`` the same with the list of 16                          fails, step 310
+``run_induct``           fill at most 57 and no drop, with the ``env`` facts,  proved, 4-induction,
+                         the counter model's strengthening and the run of      18 s
+                         reads
+``env_lanes4``           ``env`` on the correlator built at LANES 4            proved, 1-induction,
+                                                                               under 1 s
+``run_induct_lanes4``    ``run_induct`` on the correlator built at LANES 4     proved, 4-induction,
+                                                                               15 s
+``flight_induct``        the counter model's invariant with room for a full    unknown: induction
+                         flight list                                           fails
+``prove``                (not in make) fill at most 60, abc pdr, with the      no answer in 90 min
+                         ``env`` facts
+======================== ===================================================== ======================
+
+``run_induct`` proves by k-induction of depth 4 that, with the ``env``
+facts taken as constraints, the queue of ``pimc_corr`` at c1f3f2d never
+holds more than 57 passes and never drops one. ``run_induct_lanes4`` proves
+the same of the correlator built at LANES 4, whose count is the same
+(``doc/spec.rst``, Pass queue depth). LANES 5 cannot be built. The tasks of
+``pass_queue.sby``, ``pass_queue_corr_bound.sby`` and
+``pass_queue_corr_induct.sby`` were run again on a974855, whose flight list
+has a one-hot head, with the same results, and the two LANES 4 tasks were
+run on a974855 only. It takes the counter
+model's strengthening over to the RTL and adds what the counter model
+leaves out. A full flight list skips free cycles that the count takes as
+reads, and each skipped cycle can raise the count's excess by one. The list
+fills only at the end of a long run of reads, and such a run has used up
+nearly every pass that was waiting or still to come when it began, so when
+the list skips a cycle the excess is far below 45. A score that adds 2 for
+each read and takes 1 for each unstalled cycle marks the run: it starts
+where the score is 0, and the list holds at most half the score and one
+and a half passes more, since the update stage takes a pass every other
+cycle and a granted word needs three cycles to reach it. From the start of
+the run the harness counts its reads, cycles, stalls and rounds, and keeps
+the passes held or to come at that start. With the list of 32, 30 passes in
+flight need a score of 57, which leaves too few passes for the skipped
+cycles to matter. The assertions, all proved together
+(``RUN_INVARIANTS`` in ``pass_queue_corr_bound.sv``):
+
+====================================================== ==============================================
+Assertion                                              Meaning
+====================================================== ==============================================
+``count_excess <= 45``                                 the counter model's strengthening, with the
+                                                       queue and the issue register less a grant as
+                                                       the waiting passes
+an empty issue register only with at most one pass     the issue stage loads in the first unstalled
+waiting, two passes two cycles after a stall, or 30 or cycle with a pass, one cycle after the counter
+more passes in flight                                  model's
+no grant in a stalled cycle, and ``since_stall`` 1     the harness's registered stall and grant
+exactly in a stalled cycle
+``2 * flight_count`` plus one in the update's first    the list drains one pass every other unstalled
+tap at most ``run_score + 3``                          cycle, three cycles after the grant
+in a run, ``run_score == 2 * run_reads - run_cycles``  the score counts the run's reads and unstalled
+and ``run_reads <= run_cycles``                        cycles
+in a run,                                              passes held or to come fall with each read and
+``held <= run_held + 8 * run_rounds - run_reads``      rise by 8 a round
+in a run, ``run_held`` from 0 to 58                    the excess and the carried budget at the run's
+                                                       start
+in a run, ``64 * run_rounds + phase`` equal to         the run's rounds and stalls
+``run_phase + run_cycles + run_stalls``, and its
+stalls 17 cycles apart
+in a run, at most 4 rounds, 100 reads, 200 cycles and  the counters' widths
+20 stalls
+====================================================== ==============================================
+
+The proof rests on the ``env`` facts, proved above, on the scheduler's
+grant rule (``pass_queue.sby``, ``sched``) and the stall spacing
+(``pass_queue_bound.sby``, ``spacing``), and on the count's budgets for
+the lanes, the write buffer and the arrivals. Those budgets are the
+specification's rules, not the RTL of the lanes or the buffer. With the
+list of 16 the same induction does not close, and the assertions fail
+along a stream (``run_stream_depth16`` below). The proof does not show
+that the list of 32 never fills while passes wait, and it does not need
+to. A simulation of the release stream (not committed) filled the list to
+30, one short of full, and abc pdr of that property and the bound under
+the ``env`` facts (``LIST_ROOM``) ran 57 minutes without an answer before
+we stopped it.
 
 ``tb/formal/pass_queue_corr_induct.sby`` (``make formal``) came from a
 search for the lemmas of an inductive proof on the RTL of 60eb8cf. It
@@ -262,42 +346,49 @@ round. Every pass comes as soon as its item allows and a stall whenever the
 spacing allows. From the fifth round a plan of five rounds repeats, with a
 run of 31 free cycles across a round boundary and the other rounds blocked
 down to 0 to 8 free cycles. The list of 16 fills after 28 reads of the run,
-and the queue rises by about 3 each five rounds (design review R4-4):
+and the queue rises by about 3 each five rounds (design review R4-4). The
+tasks ending in ``_depth16`` run the copy with the list of 16 and must
+fail. The list of 32 of c1f3f2d holds the stream:
 
-====================== ===================================================== =====================
-Task                   Property                                              Result
-====================== ===================================================== =====================
-``bound_stream``       that stream, fill at most 57                          fails at 58, step 1428
-                                                                             (65 s)
-``drop_stream``        that stream, no dropped pass                          fails, step 2132
-                                                                             (192 s)
-====================== ===================================================== =====================
+======================== ============================================== =================================
+Task                     Property                                       Result
+======================== ============================================== =================================
+``bound_stream``         that stream, fill at most 57                   holds 1,500 cycles (62 s)
+``drop_stream``          that stream, no dropped pass                   holds 2,200 cycles (193 s)
+``run_stream``           that stream, the assertions of ``run_induct``  hold 640 cycles (406 s)
+``bound_stream_depth16`` list of 16, fill at most 57                    fails at 58, step 1428 (49 s)
+``drop_stream_depth16``  list of 16, no dropped pass                    fails, step 2132 (177 s)
+``run_stream_depth16``   list of 16, the assertions of ``run_induct``   excess past 45, step 600 (356 s)
+======================== ============================================== =================================
 
 .. code-block:: text
 
    summary: engine_0 (abc bmc3) returned FAIL
-   summary:   failed assertion ... pass_queue_corr_bound.sv:156.7-156.35 step 2132
+   summary:   failed assertion ... pass_queue_corr_bound.sv:153.7-153.35 step 2132
    DONE (FAIL, rc=0)
 
-Both tasks expect their failure, so ``make formal`` stops once a change of
-the RTL makes them pass, and the rows above must then be replaced. The
-stream is deeper than the 1,000 cycles of ``alternating``, and the random
-streams below do not line their rounds up this way, which is why neither
-found it.
+The stream is deeper than the 1,000 cycles of ``alternating``, and the
+random streams below do not line their rounds up this way, which is why
+neither found it.
 
-``scripts/queue_streams.sh`` (``make queue-streams``, CI, about 80 s)
+``scripts/queue_streams.sh`` (``make queue-streams``, CI, about 140 s)
 drives 20,000 random streams of the same facts through a Verilator build
-of ``pimc_corr`` (``tb/formal/pass_queue_streams.sv``). Each round spends
-the budgets in one of four ways (the heaviest stream, a run of free cycles
-at the round's end, every free cycle blocked, or at random), and half the
+of ``pimc_corr`` (``tb/formal/pass_queue_streams.sv``), at the list of 32,
+at the list of 16 of 60eb8cf and at the list of 8. Each round spends the
+budgets in one of four ways (the heaviest stream, a run of free cycles at
+the round's end, every free cycle blocked, or at random), and half the
 streams alternate the second and third. The script checks first that the
 heaviest stream reaches 48, as the formal task finds, and fails if a stream
-drops a pass at the RTL's list, or if none drops one with the list of 8:
+drops a pass at the RTL's list, or if none drops one with the list of 8.
+It also counts the cycles in which the list is full while passes wait. The
+list of 16 drops nothing in these streams though it is often full, so they
+do not tell it from the list of 32. The stream above does. At c1f3f2d:
 
 .. code-block:: text
 
-   rtl: STREAMS 20000 rounds 100: 0 with a dropped pass, deepest fill 49 (seed 83), flight list 15
-   depth8: STREAMS 20000 rounds 100: 509 with a dropped pass, deepest fill 64 (seed 29), flight list 7
+   rtl: STREAMS 20000 rounds 100: 0 with a dropped pass, deepest fill 49 (seed 83), flight list 28, 0 cycles full with passes waiting
+   depth16: STREAMS 20000 rounds 100: 0 with a dropped pass, deepest fill 49 (seed 83), flight list 15, 117819 cycles full with passes waiting
+   depth8: STREAMS 20000 rounds 100: 509 with a dropped pass, deepest fill 64 (seed 29), flight list 7, 3449724 cycles full with passes waiting
 
 These are checks of the count's facts on the correlator alone. The lanes,
 the write buffer and the host are the count's budgets there, not the RTL.
@@ -326,7 +417,8 @@ stalled cycles                               13       13       9        9
 So the list of 8 loses reads in the design, but the queue empties within
 each run, and no stream through the whole design is known to drop a pass
 with it. Why the list stays at 5 at LANES 3 in the same segment was not
-traced.
+traced. These probe figures are from 60eb8cf and were not taken again with
+the list of 32.
 
 Stalls with host traffic
 ------------------------

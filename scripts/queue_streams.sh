@@ -1,20 +1,22 @@
 #!/bin/bash
 # Random streams of the pass queue count's facts through pimc_corr (tb/formal/pass_queue_streams.sv),
-# at the RTL's flight list and at release 1.3's list of 8, which must drop passes
+# at the RTL's flight list of 32, at 60eb8cf's list of 16 and at release 1.3's list of 8. The list of
+# 32 must drop no pass and the list of 8 must drop some.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 seeds=${STREAMS_SEEDS:-20000}
 rounds=${STREAMS_ROUNDS:-100}
 out=${STREAMS_OUT:-build/streams}
+jobs=${STREAMS_JOBS:-4}
 mkdir -p "$out"
 status=0
 
-for variant in rtl depth8; do
+for variant in rtl depth16 depth8; do
   mutant=""
-  [ "$variant" = depth8 ] && mutant="--mutant flight_depth_8"
+  [ "$variant" != rtl ] && mutant="--mutant flight_${variant/depth/depth_}"
   python3 tb/formal/pass_queue_enable.py corr $mutant --out "$out/corr_$variant.sv" || exit 1
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module pass_queue_streams \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --top-module pass_queue_streams \
     -Mdir "$out/obj_$variant" -o streams "$out/corr_$variant.sv" tb/formal/pass_queue_sram.sv \
     tb/formal/pass_queue_streams.sv > "$out/build_$variant.log" 2>&1 \
     || { tail -n 20 "$out/build_$variant.log"; echo "STREAMS BUILD FAILED ($variant)"; exit 1; }

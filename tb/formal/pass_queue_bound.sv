@@ -114,8 +114,8 @@ module pass_queue_bound (
   wire       host_rvalid_q;
   wire       corr_grant_next;
   wire       issue_valid;
-  wire [4:0] flight_count;
-  wire [4:0] flight_ready;
+  wire [`FLIGHT_BITS:0] flight_count;
+  wire [`FLIGHT_BITS:0] flight_ready;
 
   // round count
   reg  [5:0] phase = 6'd0;
@@ -306,7 +306,7 @@ module pass_queue_bound (
       assert (excess <= 10'sd45);
       if (!issue_valid) assert (waiting <= 7'd1 || (waiting == 7'd2 && since_stall == 5'd1));
       if (corr_hist_grant) assert (issue_valid);
-      assert (flight_count <= 5'd15);
+      assert (flight_count <= `FLIGHT_DEPTH - 1);
       assert ({1'b0, flight_count} == {1'b0, flight_ready} + sent + landed);
     end
   end
@@ -344,7 +344,7 @@ module pass_queue_bound (
 `ifndef FLIGHT_WAITING
   `define FLIGHT_WAITING 7'd20
 `endif
-  always @* if (!first) assert (!(flight_count == 5'd15 && corr_hist_grant && queue_count >= `FLIGHT_WAITING));
+  always @* if (!first) assert (!(flight_count == `FLIGHT_DEPTH - 1 && corr_hist_grant && queue_count >= `FLIGHT_WAITING));
 `endif
 `endif
 

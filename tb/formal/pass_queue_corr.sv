@@ -71,8 +71,8 @@ module pass_queue_corr (
   wire       queue_drop;
   wire       issue_valid;
   wire       issue_finish;
-  wire [4:0] flight_count;
-  wire [4:0] flight_ready;
+  wire [`FLIGHT_BITS:0] flight_count;
+  wire [`FLIGHT_BITS:0] flight_ready;
   wire       update_load;
   wire       update_valid;
   wire       update_tap;
@@ -119,9 +119,9 @@ module pass_queue_corr (
 
       // issue
 `ifdef ASK_WITHOUT_ISSUE
-      if (queue_count != 0 && run && flight_count <= 5'd14) assert (asked);
+      if (queue_count != 0 && run && flight_count <= `FLIGHT_DEPTH - 2) assert (asked);
 `else
-      if (queue_count != 0 && run && flight_count <= 5'd14) assert (asked || !issue_valid && queue_pop);
+      if (queue_count != 0 && run && flight_count <= `FLIGHT_DEPTH - 2) assert (asked || !issue_valid && queue_pop);
       if (issue_valid && run) assert (corr_hist_req);
 `endif
       if (corr_hist_grant) assert (issue_valid && issue_finish);
@@ -134,11 +134,11 @@ module pass_queue_corr (
       assert (queue_drop == (pass_valid && queue_count == `PASS_QUEUE_DEPTH));
 
       // flight list
-      assert (flight_count <= 5'd15);
+      assert (flight_count <= `FLIGHT_DEPTH - 1);
       assert ({1'b0, flight_count} == {1'b0, flight_ready} + sent + landed);
       if (run && flight_ready != 0 && !update_load) assert (update_valid && !update_tap);
       if (update_load) assert (run && !(update_valid && !update_tap));
-      if (flight_count + issue_valid >= 6'd16) assert (flight_ready != 0 && !(update_valid && !update_tap));
+      if (flight_count + issue_valid >= `FLIGHT_DEPTH) assert (flight_ready != 0 && !(update_valid && !update_tap));
 
       // stall requests at least 17 cycles apart
       if (corr_stall_request) assert (since_request >= 5'd17);
@@ -147,8 +147,8 @@ module pass_queue_corr (
       if (since_request >= 5'd2 && since_request <= 5'd17) assert (host_wait <= since_request - 5'd2);
 
       // reach
-      cover (flight_count == 5'd15);
-      cover (flight_count + issue_valid == 6'd16);
+      cover (flight_count == `FLIGHT_DEPTH - 1);
+      cover (flight_count + issue_valid == `FLIGHT_DEPTH);
       cover (queue_drop);
       cover (corr_stall_request && since_request == 5'd17);
     end

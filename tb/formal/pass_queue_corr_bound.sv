@@ -74,9 +74,6 @@ module pass_queue_corr_bound (
   // correlator state, connected by the script after flatten
   wire [`PASS_QUEUE_BITS-1:0] queue_count;
   wire       issue_valid;
-`ifndef FLIGHT_BITS
-  `define FLIGHT_BITS 4
-`endif
   wire [`FLIGHT_BITS:0] flight_count;
   wire [`FLIGHT_BITS:0] flight_ready;
   wire       update_valid;
@@ -176,9 +173,9 @@ module pass_queue_corr_bound (
                 && since_stall != 5'd0;
 
   // and of the correlator's flight list, as pass_queue.sby's corr task proves them
-  wire flight_facts = {1'b0, flight_count} == {1'b0, flight_ready} + sent + landed && flight_count <= 5'd15
+  wire flight_facts = {1'b0, flight_count} == {1'b0, flight_ready} + sent + landed && flight_count <= `FLIGHT_DEPTH - 1
                    && (!corr_hist_grant || issue_valid)
-                   && (flight_count + issue_valid < 6'd16 || (flight_ready != 0 && !(update_valid && !update_tap)));
+                   && (flight_count + issue_valid < `FLIGHT_DEPTH || (flight_ready != 0 && !(update_valid && !update_tap)));
 
 `ifdef ENV_PROVE
   always @* if (!first) assert (env_facts && flight_facts);
@@ -229,7 +226,7 @@ module pass_queue_corr_bound (
   `define EXCESS_SLACK 12
 `endif
 `ifndef FLIGHT_REACH
-  `define FLIGHT_REACH 28
+  `define FLIGHT_REACH (2 * `FLIGHT_DEPTH - 4)
 `endif
   wire [6:0] waiting = queue_count + issue_valid - corr_hist_grant;
   wire [6:0] left = 7'd64 - phase;
@@ -254,7 +251,113 @@ module pass_queue_corr_bound (
   end
 `endif
 
+`ifdef LIST_ROOM
+  // the flight list has room whenever a pass waits
+  always @* if (!first && queue_count != 0) assert (flight_count <= `FLIGHT_DEPTH - 2);
+`endif
+
+`ifdef RUN_INVARIANTS
+  // The counter model's strengthening on pimc_corr, and the run of reads behind the flight list.
+  // A full list skips free cycles that the count's reads take. The list fills only at the end of
+  // a run of reads that used up nearly all the passes waiting and to come, so the cycles it skips
+  // cannot lift the excess past 45.
+  wire [6:0] count_waiting = queue_count + issue_valid - corr_hist_grant;
+  wire [6:0] count_left = 7'd64 - phase;
+  wire [4:0] count_delay = since_stall >= 5'd17 ? 5'd0 : 5'd17 - since_stall;
+  wire [6:0] count_room = count_left - 7'd1 - {2'd0, count_delay};
+  wire [2:0] count_stalls = (count_left <= {2'd0, count_delay}) ? 3'd0
+                          : 3'd1 + (count_room >= 7'd17) + (count_room >= 7'd34) + (count_room >= 7'd51);
+  wire [3:0] count_older = (older_items < 4'd11 - phase[3:0]) ? older_items : 4'd11 - phase[3:0];
+  wire [5:0] count_arrivals = phase <= 6'd10 ? count_older + newer_items + 6'd8 : older_items + newer_items;
+  wire signed [9:0] count_reach = $signed({3'd0, lane_budget}) + $signed({4'd0, buffer_budget})
+                                + $signed({6'd0, count_stalls}) - $signed({2'd0, count_left});
+  wire signed [9:0] count_carry = count_reach > 10'sd24 ? 10'sd24 : count_reach;
+  wire signed [9:0] count_excess = $signed({2'd0, count_waiting}) + $signed({3'd0, count_arrivals}) + count_carry;
+
+  // Run of reads. The score adds 2 for a read and takes 1 for an unstalled cycle, and a run
+  // starts where it is 0. The run counters hold the reads, unstalled and stalled cycles and
+  // rounds since then, and the passes held or to come at its start.
+  wire signed [11:0] held = $signed({5'd0, queue_count}) + $signed({11'd0, issue_valid})
+                          + $signed({6'd0, count_arrivals});
+  reg  [7:0] run_score = 8'd0;
+  reg  [7:0] run_reads = 8'd0;
+  reg  [7:0] run_cycles = 8'd0;
+  reg  [7:0] run_stalls = 8'd0;
+  reg  [2:0] run_rounds = 3'd0;
+  reg  [5:0] run_phase = 6'd0;
+  reg  signed [11:0] run_held = 12'sd0;
+
+  always @(posedge clk) begin
+    if (first) run_score <= 8'd0;
+    else if (run_score + {corr_hist_grant, 1'b0} > {7'd0, !stall_corr}) run_score <= run_score + {corr_hist_grant, 1'b0} - !stall_corr;
+    else run_score <= 8'd0;
+    if (first || run_score == 0) begin
+      run_reads <= {7'd0, corr_hist_grant};
+      run_cycles <= {7'd0, !stall_corr};
+      run_stalls <= {7'd0, stall_corr};
+      run_rounds <= {2'd0, round_start};
+      run_phase <= phase;
+      run_held <= held;
+    end else begin
+      run_reads <= run_reads + corr_hist_grant;
+      run_cycles <= run_cycles + !stall_corr;
+      run_stalls <= run_stalls + stall_corr;
+      run_rounds <= run_rounds + round_start;
+    end
+  end
+
+  wire signed [11:0] score = $signed({4'd0, run_score});
+  wire signed [11:0] reads = $signed({4'd0, run_reads});
+  wire signed [11:0] cycles = $signed({4'd0, run_cycles});
+  wire signed [11:0] stalls = $signed({4'd0, run_stalls});
+  wire signed [11:0] rounds = $signed({9'd0, run_rounds});
+  wire signed [11:0] span = cycles + stalls;
+  wire signed [11:0] flight_twice = $signed({5'd0, flight_count, 1'b0}) + $signed({11'd0, update_valid && !update_tap});
+
+  always @* begin
+    if (!first) begin
+      // counter model
+      assert (count_excess <= 10'sd45);
+      assert (!(corr_hist_grant && stall_corr));
+      assert (stall_corr == (since_stall == 5'd1));
+
+      // The issue stage loads in the first unstalled cycle with a pass, one cycle after the
+      // counter model's stage, so a stall two cycles back leaves it empty with two waiting.
+      if (!issue_valid) assert (count_waiting <= 7'd1 || (count_waiting == 7'd2 && since_stall == 5'd2)
+                                || flight_count >= `FLIGHT_DEPTH - 2);
+
+      // run of reads
+      assert (flight_twice <= score + 12'sd3);
+      if (run_score != 0) begin
+        assert (score == 12'sd2 * reads - cycles);
+        assert (reads <= cycles);
+        assert (held <= run_held + 12'sd8 * rounds - reads);
+        assert (run_held >= 12'sd0 && run_held <= 12'sd58);
+        assert (run_rounds <= 3'd4 && run_reads <= 8'd100 && run_cycles <= 8'd200 && run_stalls <= 8'd20);
+        assert (12'sd64 * rounds + $signed({6'd0, phase}) == $signed({6'd0, run_phase}) + span);
+        if (run_stalls != 0) assert ($signed({7'd0, since_stall}) <= span + 12'sd1
+                                     && span + 12'sd1 - $signed({7'd0, since_stall}) >= 12'sd17 * (stalls - 12'sd1));
+      end
+    end
+  end
+`endif
+
 `ifdef HEAVY_STREAM
+`ifdef HEAVY_RELEASE
+  // From a cycle between 280 and 340 the lanes and the buffer leave every cycle free, so the
+  // queue's 48 passes and the next round's items are read back to back. No other stream we
+  // found fills the flight list deeper.
+  (* anyconst *) reg [9:0] release_cycle;
+  reg  [9:0] cycle = 10'd0;
+  wire       released = cycle >= release_cycle;
+
+  always @(posedge clk) if (cycle != 10'd1023) cycle <= cycle + 10'd1;
+
+  always @* assume (release_cycle >= 10'd280 && release_cycle <= 10'd340);
+`else
+  wire released = 1'b0;
+`endif
+
   // The count's heavy stream: every pass as soon as its item allows, a stall whenever the
   // spacing allows, and each read that the correlator asks for taken by the buffer while its
   // budget holds more than 5, or else by the lanes.
@@ -262,8 +365,8 @@ module pass_queue_corr_bound (
     if (!first) begin
       assume (pass_valid == (older_items != 0 || newer_items != 0));
       assume (stall == (since_stall >= `STALL_SPACING));
-      assume (buffer_write == (asked && (buffer_budget > 5'd5 || (lane_budget == 0 && buffer_budget != 0))));
-      assume (lane_busy == (asked && !stall_next && buffer_budget <= 5'd5 && lane_budget != 0));
+      assume (buffer_write == (!released && asked && (buffer_budget > 5'd5 || (lane_budget == 0 && buffer_budget != 0))));
+      assume (lane_busy == (!released && asked && !stall_next && buffer_budget <= 5'd5 && lane_budget != 0));
     end
   end
 `endif

@@ -25,8 +25,10 @@ MUTANTS = {
     "force_early": ("sched", "pipe_hist_use[hist_host_bank] & (hist_wait == 4'd15);\n",
                     "pipe_hist_use[hist_host_bank] & (hist_wait == 4'd14);\n"),
     # the flight list of release 1.3 before the fix, seven passes in flight
-    "flight_depth_8": ("corr", "  localparam int FlightDepth = 16;\n", "  localparam int FlightDepth = 8;\n"),
-    # the flight list takes a pass with fifteen already in flight
+    "flight_depth_8": ("corr", "  localparam int FlightDepth = 32;\n", "  localparam int FlightDepth = 8;\n"),
+    # the flight list of 60eb8cf, fifteen passes in flight
+    "flight_depth_16": ("corr", "  localparam int FlightDepth = 32;\n", "  localparam int FlightDepth = 16;\n"),
+    # the flight list takes a pass with all but one of its entries in flight
     "flight_room_full": ("corr", "  assign flight_room = flight_count <= (FlightBits+1)'(FlightDepth - 2);\n",
                          "  assign flight_room = flight_count <= (FlightBits+1)'(FlightDepth - 1);\n"),
 }
@@ -85,14 +87,18 @@ def main():
     out = pathlib.Path(args.out)
     out.write_text(f"// {spec['file']} with enable registers{label}\n" + text)
 
-    # the wrappers take the queue depth of the RTL as it is
+    # the wrappers take the queue and flight list depths of the copy, mutant included
     if args.module == "corr":
-        depth = re.search(r"localparam int QueueDepth = (\d+);", text)
-        if depth is None:
-            sys.exit(f"pass_queue_enable: {spec['file']}: no QueueDepth")
-        depth = int(depth.group(1))
+        depths = {}
+        for name in ("QueueDepth", "FlightDepth"):
+            found = re.search(rf"localparam int {name} = (\d+);", text)
+            if found is None:
+                sys.exit(f"pass_queue_enable: {spec['file']}: no {name}")
+            depths[name] = int(found.group(1))
+        queue, flight = depths["QueueDepth"], depths["FlightDepth"]
         (out.parent / "pass_queue_depth.vh").write_text(
-            f"`define PASS_QUEUE_DEPTH {depth}\n`define PASS_QUEUE_BITS {depth.bit_length()}\n")
+            f"`define PASS_QUEUE_DEPTH {queue}\n`define PASS_QUEUE_BITS {queue.bit_length()}\n"
+            f"`define FLIGHT_DEPTH {flight}\n`define FLIGHT_BITS {(flight - 1).bit_length()}\n")
 
 
 if __name__ == "__main__":

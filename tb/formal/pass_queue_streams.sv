@@ -16,6 +16,7 @@ module pass_queue_streams;
   int drops;
   int streams_dropped;
   int flight_worst;
+  int full_waiting;
   bit heavy;
 
   logic clk = 1'b0;
@@ -170,6 +171,7 @@ module pass_queue_streams;
     phase = (phase + 1) % 64;
     #1 clk = 1'b0;
     if (int'(dut.flight_count) > flight_worst) flight_worst = int'(dut.flight_count);
+    if (!dut.flight_room && dut.queue_count != 0) full_waiting++;
     if (int'(dut.queue_count) > fill_worst) begin
       fill_worst = int'(dut.queue_count);
       seed_worst = seed;
@@ -182,6 +184,7 @@ module pass_queue_streams;
     void'($value$plusargs("rounds=%d", rounds));
     heavy = $test$plusargs("heavy");
     flight_worst = 0;
+    full_waiting = 0;
     fill_worst = 0;
     seed_worst = -1;
     streams_dropped = 0;
@@ -195,8 +198,8 @@ module pass_queue_streams;
       end
       if (drops != 0) streams_dropped++;
     end
-    $display("STREAMS %0d rounds %0d: %0d with a dropped pass, deepest fill %0d (seed %0d), flight list %0d",
-             seeds, rounds, streams_dropped, fill_worst, seed_worst, flight_worst);
+    $display("STREAMS %0d rounds %0d: %0d with a dropped pass, deepest fill %0d (seed %0d), flight list %0d, %0d cycles full with passes waiting",
+             seeds, rounds, streams_dropped, fill_worst, seed_worst, flight_worst, full_waiting);
     $finish;
   end
 
