@@ -102,39 +102,6 @@ change_status PLACED LOCKED
 detailed_placement
 change_status LOCKED PLACED
 
-# Clock nets over the kit's fanout limit of 8, which also binds clocks: the tree builder gave the
-# host tree's root 16 loads. Every load of such a net moves behind one of a few new buffers, so all
-# of them keep the same delay.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set loads [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]] -filter "direction == input"]
-  if {[llength $loads] <= 8} continue
-  set groups [expr {([llength $loads] + 7) / 8}]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  set placed_loads {}
-  foreach load $loads {
-    lappend placed_loads [list $load {*}[[[sta::sta_to_db_pin $load] getInst] getLocation]]
-  }
-  set placed_loads [lsort -integer -index 1 $placed_loads]
-  for {set first 0} {$first < [llength $placed_loads]} {incr first $size} {
-    set group [lrange $placed_loads $first [expr {$first + $size - 1}]]
-    set x 0
-    set y 0
-    foreach entry $group {
-      incr x [lindex $entry 1]
-      incr y [lindex $entry 2]
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    incr split
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap entry $group {lindex $entry 0}] \
-      -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]] \
-      -buffer_name "clock_fanout_$split" -net_name "clock_fanout_${split}_net"
-    [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
-  }
-}
-puts "eco: $split buffers split clock nets over a fanout of 8"
-
 # Clock leaves that reach too far. Sign-off holds register clock pins to 150 ps of slew at the
 # typical corner. On run R1 the tree builder and the skew trim left leaf nets whose loads lie in two
 # places: the trim buffer at (1793, 1236) drove hist_rdata[2], [6] and [19] beside it and
@@ -142,10 +109,12 @@ puts "eco: $split buffers split clock nets over a fanout of 8"
 # buffer drove a clock gate 300 um off. A buffer halfway along such a wire fixed the slew but put a
 # stage more on that register's clock, which widened sign-off's clock skew from 0.833 to 1.043 ns.
 # Here each net with a register or gate clock pin over 140 ps (its worst corner) is split at its
-# loads instead: loads are grouped by 100 um of distance, the group at the driver stays, and every
-# other group gets a copy of the driving buffer beside it, fed from that buffer's input. Each
-# register keeps the same number of stages, and the long wire moves to the copy's input, which is
-# no register clock pin.
+# loads instead: loads are grouped by 100 um of distance, the group at the driver stays, and the
+# other groups move to one copy of the driving buffer, fed from that buffer's input. Each register
+# keeps the same number of stages. On run R1 the copies stood beside their groups, so the long wire
+# moved to the copy's input. On run R8 ten such copies, 321 to 828 um out, made their registers up
+# to 0.34 ns later, widened the clock skew from 0.49 to 0.64 ns and gave their feed 9 loads. The
+# copy now stands beside the driver and drives the far loads alone, which keeps their arrival.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_reach [expr {100 * $dbu}]
 set split_nets [dict create]
@@ -193,6 +162,9 @@ dict for {net_name net} $split_nets {
     }
     set groups [linsert $rest end [linsert $joined end $load]]
   }
+  set pins {}
+  set x 0
+  set y 0
   foreach group $groups {
     set home 0
     foreach load $group {
@@ -201,39 +173,72 @@ dict for {net_name net} $split_nets {
       }
     }
     if {$home} continue
-    set x 0
-    set y 0
-    set pins {}
     foreach load $group {
       incr x [lindex $load 1 0]
       incr y [lindex $load 1 1]
       lappend pins [lindex $load 0]
     }
-    incr copies
-    set name "clock_leaf_$copies"
-    insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins $pins \
-      -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]] \
-      -buffer_name $name -net_name "${name}_net"
-    # the router may number the names it is given, so the copy is found from its loads
-    set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    $leaf_net setSigType CLOCK
-    set copy ""
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set copy [$iterm getInst]
-      }
-    }
-    if {$copy eq "" || [$copy getName] eq [$driver_inst getName]} {
-      stop "no new buffer drives the loads taken from $net_name"
-    }
-    set input [$copy findITerm A]
-    $input disconnect
-    $input connect $feed
-    puts [format "eco: %s, a copy of %s, takes %d of its loads from %.0f um away" [$copy getName] [$driver_inst getName] \
-      [llength $group] [expr {(abs($x / [llength $group] - [lindex $origin 0]) + abs($y / [llength $group] - [lindex $origin 1])) / double($dbu)}]]
   }
+  if {[llength $pins] == 0} continue
+  incr copies
+  set name "clock_leaf_$copies"
+  insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins $pins \
+    -location [list [expr {[lindex $origin 0] / double($dbu)}] [expr {[lindex $origin 1] / double($dbu)}]] \
+    -buffer_name $name -net_name "${name}_net"
+  # the router may number the names it is given, so the copy is found from its loads
+  set leaf_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  $leaf_net setSigType CLOCK
+  set copy ""
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set copy [$iterm getInst]
+    }
+  }
+  if {$copy eq "" || [$copy getName] eq [$driver_inst getName]} {
+    stop "no new buffer drives the loads taken from $net_name"
+  }
+  set input [$copy findITerm A]
+  $input disconnect
+  $input connect $feed
+  puts [format "eco: %s, a copy of %s beside it, takes %d of its loads, centred %.0f um away" [$copy getName] \
+    [$driver_inst getName] [llength $pins] \
+    [expr {(abs($x / [llength $pins] - [lindex $origin 0]) + abs($y / [llength $pins] - [lindex $origin 1])) / double($dbu)}]]
 }
 puts "eco: $copies copies of leaf buffers split [dict size $split_nets] clock nets with a pin over 140 ps of slew"
+
+# Clock nets over the kit's fanout limit of 8, which also binds clocks: the tree builder gave the
+# host tree's root 16 loads. Every load of such a net moves behind one of a few new buffers, so all
+# of them keep the same delay. This runs after the leaf copies, since each copy is a new load of its
+# driver's feed.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]] -filter "direction == input"]
+  if {[llength $loads] <= 8} continue
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set placed_loads {}
+  foreach load $loads {
+    lappend placed_loads [list $load {*}[[[sta::sta_to_db_pin $load] getInst] getLocation]]
+  }
+  set placed_loads [lsort -integer -index 1 $placed_loads]
+  for {set first 0} {$first < [llength $placed_loads]} {incr first $size} {
+    set group [lrange $placed_loads $first [expr {$first + $size - 1}]]
+    set x 0
+    set y 0
+    foreach entry $group {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    incr split
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap entry $group {lindex $entry 0}] \
+      -location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]] \
+      -buffer_name "clock_fanout_$split" -net_name "clock_fanout_${split}_net"
+    [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
+  }
+}
+puts "eco: $split buffers split clock nets over a fanout of 8"
 
 # Slew and capacitance misses on signal nets
 # Sign-off's extraction gave the history read data nets (a22oi_1 drivers, 360 um in a parallel bus)
