@@ -109,12 +109,14 @@ change_status LOCKED PLACED
 # buffer drove a clock gate 300 um off. A buffer halfway along such a wire fixed the slew but put a
 # stage more on that register's clock, which widened sign-off's clock skew from 0.833 to 1.043 ns.
 # Here each net with a register or gate clock pin over 140 ps (its worst corner) is split at its
-# loads instead: loads are grouped by 100 um of distance, the group at the driver stays, and the
-# other groups move to one copy of the driving buffer, fed from that buffer's input. Each register
-# keeps the same number of stages. On run R1 the copies stood beside their groups, so the long wire
-# moved to the copy's input. On run R8 ten such copies, 321 to 828 um out, made their registers up
-# to 0.34 ns later, widened the clock skew from 0.49 to 0.64 ns and gave their feed 9 loads. The
-# copy now stands beside the driver and drives the far loads alone, which keeps their arrival.
+# loads instead: loads are grouped by 100 um of distance, and the group at the driver stays. On run
+# R1 every other group got a copy of the driving buffer beside it, fed from that buffer's input, so
+# the long wire moved to the feed. On run R8 ten such copies, 321 to 828 um out, slowed the feed
+# and made their registers up to 0.34 ns later, which widened the clock skew from 0.49 to 0.64 ns
+# and gave the feed 9 loads, and one copy beside the driver for all far loads left a clock pin at
+# 252 ps. So one copy beside the driver, fed from the driver's input, now drives the long wires,
+# and a buffer beside each far group drives its loads. Those registers get one stage more, which
+# on run R8 kept them inside the spread of the tree.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_reach [expr {100 * $dbu}]
 set split_nets [dict create]
@@ -203,6 +205,28 @@ dict for {net_name net} $split_nets {
   puts [format "eco: %s, a copy of %s beside it, takes %d of its loads, centred %.0f um away" [$copy getName] \
     [$driver_inst getName] [llength $pins] \
     [expr {(abs($x / [llength $pins] - [lindex $origin 0]) + abs($y / [llength $pins] - [lindex $origin 1])) / double($dbu)}]]
+
+  # a buffer beside each far group
+  set part 0
+  foreach group $groups {
+    set group_pins [lmap load $group {lindex $load 0}]
+    if {[lsearch -exact $pins [lindex $group_pins 0]] < 0} continue
+    set gx 0
+    set gy 0
+    foreach load $group {
+      incr gx [lindex $load 1 0]
+      incr gy [lindex $load 1 1]
+    }
+    incr part
+    set group_name "${name}_group_$part"
+    insert_buffer -buffer_cell [[$driver_inst getMaster] getName] -load_pins $group_pins \
+      -location [list [expr {$gx / [llength $group] / double($dbu)}] [expr {$gy / [llength $group] / double($dbu)}]] \
+      -buffer_name $group_name -net_name "${group_name}_net"
+    [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
+    puts [format "eco: %s drives %d loads %.0f um from %s" $group_name [llength $group] \
+      [expr {(abs($gx / [llength $group] - [lindex $origin 0]) + abs($gy / [llength $group] - [lindex $origin 1])) / double($dbu)}] \
+      [$copy getName]]
+  }
 }
 puts "eco: $copies copies of leaf buffers split [dict size $split_nets] clock nets with a pin over 140 ps of slew"
 
