@@ -60,3 +60,10 @@ r13-runR5-06fbee4-grt,flight list of 16 with the 45% mouth limit,5_1_grt,-0.11 (
 r13-runR5-06fbee4,flight list of 16 with the 45% mouth limit,6_final base (sign-off),-0.120 (func slow),-0.913,,0.019,0,0 (router); 1 cap 3 slew 1 fanout pins over,,58.5 (floorplan),release13.rst
 r13-runR5-06fbee4-eco,flight list of 16 after the ECO,6_final after the ECO (sign-off PASS with views and record),+0.011 (func slow),0.0,2.047,0.033,0,0,1496163,58.5 (floorplan),release13.rst
 r13-runR6-c440359,flight list of 16 (clean make signoff),6_final after the ECO (SIGNOFF PASS; byte for byte run R5),+0.011 (func slow),0.0,2.047,0.033,0,0,1496163,58.5 (floorplan),release13.rst
+r14-runR7-c1f3f2d-grt,flight list of 32 with a binary head (c1f3f2d),5_1_grt,-0.21 (global-route estimate),-0.43,,,0,,,61.0 (floorplan),release14.rst
+r14-runR7-c1f3f2d,flight list of 32 with a binary head (c1f3f2d),6_final base (sign-off); stopped in the ECO,-0.422 (func slow),-3.97,2.065,0.006,0,0 (router); 3 slew 1 fanout pins over,,61.0 (floorplan),release14.rst
+r14-runR8-a974855-grt,one-hot head (a974855),5_1_grt,0.00 (global-route estimate),0.0,,,0,,,60.7 (floorplan),release14.rst
+r14-runR8-a974855,one-hot head (a974855),6_final base (sign-off),-0.082 (func slow),-0.573,,-0.005,0,0 (router); 5 slew 1 fanout pins over; 5 clock pins over 150 ps,,60.7 (floorplan),release14.rst
+r14-runR8-a974855-eco,one-hot head; ECO of 06fbee4,6_final after the ECO (set aside: clock skew 0.490 to 0.639 ns),+0.014 (func slow),0.0,,0.015,0,0 (router); 1 fanout pin over,,60.7 (floorplan),release14.rst
+r14-runR9-201fd17-eco,one-hot head; leaf copy beside the driver,6_final after the ECO (set aside: clock pin slew 251.9 ps),+0.043 (func slow),0.0,,0.050,0,0 (router),,60.7 (floorplan),release14.rst
+r14-runR11-7725305-eco,one-hot head; copy beside the driver and a buffer per far group,6_final after the ECO (set aside: clock skew 0.490 to 0.716 ns),+0.004 (func slow),0.0,,0.023,0,0 (router),,60.7 (floorplan),release14.rst

@@ -1,0 +1,152 @@
+Release 1.4 runs
+================
+
+Release 1.4 changes the correlator's flight list from 16 to 32 entries
+(design review R4-4) and gives it a one-hot head. The outline, floorplan,
+pins, clock tree settings, flow and ECO stage are those of run R5
+(``runs/release13.rst``). Figures are sign-off's at the slow corner in
+functional mode unless a line says otherwise.
+
+Flight list of 32: run R7
+-------------------------
+
+Run R7 was ``make signoff NUM_CORES=8 SIGNOFF_JOBS=6`` from a clean clone
+of c1f3f2d, the list of 32 with a binary head. Synthesis gave 146,630
+cells with 10,341 flops (run R5: 140,590 and 9,408), and the floorplan
+61.0% utilization. Global routing had no overflow, but its estimate was
+setup -0.21 ns (run R5: -0.11 ns). The base layout missed setup by
+0.422 ns at 29 endpoints (TNS -3.97 ns), nearly all in the correlator's
+update stage:
+
+.. code-block:: text
+
+   -0.4223  u_corr.flight_head[2]$_DFFE_PN0P_/Q  to  u_corr.update_word[22]$_DFFE_PN0P_/D
+   -0.3277  u_corr.update_step[3]$_DFFE_PN0P_/Q  to  u_corr.modify_delta_q[26]$_DFF_PN0_/D
+   -0.1397  u_rx.rx_take_bits[3]$_DFF_PN0_/Q     to  u_rx.hold_data[451]$_DFFE_PN0P_/D
+   -0.1358  u_tx_in.queue_filled$_DFF_PN0_/Q     to  u_tx_in.front_head[11]$_DFF_P_/D
+   -0.0476  u_sched.stall_corr_copy$_DFF_PN0_/Q  to  _271071__region_7/GATE (stall group)
+
+The head pointer's bit 2 selected among the 32 words of the list, whose
+registers are spread over the correlator's region, and placement had
+buffered that net as a chain of eight ``sg13g2_buf_1`` cells that took
+5.4 ns of the cycle. The second path ran from the update step through the
+compare that picks the word's half to the 24 basis bits and the two
+14-bit adds of the delta, and reached the half select only at 6.0 ns. The
+ECO's own estimate recovered to +0.051 ns with 110 cells, but such a
+margin rests on the ECO's timing of new nets on global routes, and the
+cause lay in the RTL. The run was stopped in the ECO's routing.
+
+a974855 makes the head pointer one-hot, so that each of its bits selects
+the 57 bits of one entry through an AND-OR, and keeps the half select in
+a register (``update_high``, equal to ``update_cross ^ update_tap`` in
+every cycle). The bench's twelve runs at LANES 3 and 4 and the mutants
+gave the same results as on c1f3f2d.
+
+One-hot head: run R8
+--------------------
+
+Run R8 was ``make signoff NUM_CORES=6 SIGNOFF_JOBS=6`` from a clean clone
+of a974855. Synthesis gave 144,590 cells with 10,369 flops, 2,040 fewer
+cells than c1f3f2d, since the head's decode and its buffer tree are gone,
+and the floorplan 60.7% utilization. The tree's skew trim added 569
+buffers (run R7: 675). Global routing had no overflow and met setup on
+its estimate (run R7: -0.21 ns), and detailed routing ended with 0
+violations in 27 minutes.
+
+================================= ================= =================
+Figure, sign-off at slow          R7 base           R8 base
+================================= ================= =================
+setup, func                       -0.422 ns         -0.082 ns
+endpoints missing setup           29                16
+hold                              +0.006 ns (fast)  -0.005 ns
+slew pins over                    3                 5
+fanout pins over                  1                 1
+clock pins over 150 ps, typical   0                 5 (208.6 ps)
+================================= ================= =================
+
+The update stage no longer appears among the misses. The worst path now
+runs from ``u_rx.est_take_bits[1]`` to ``u_rx.hold_data[24]``, as it did
+on run R5's base layout, and the hold misses are three SRAM data inputs of
+``u_corr.acc_bank_i`` by 5 ps.
+
+The ECO's first round repaired setup, hold, slew and the clock pins
+(setup +0.014 ns and hold +0.015 ns in sign-off, clock pin slew 83.9 ps),
+but its comparison with the base layout found the clock skew class worse,
+0.490 to 0.639 ns, and ``clkbuf_4_10_0_core_clk_regs`` drove 9 loads, so
+the stage set the round aside:
+
+.. code-block:: text
+
+   eco: clock_leaf_534202, a copy of clkbuf_6_42__f_core_clk_regs, takes 3 of its loads from 828 um away
+   clock skew                                             0.4897       0.6394      0.005  WORSE
+   eco compare: FAIL, 1 of 106 classes worse: clock skew
+
+The ECO had made ten copies of four leaf buffers whose loads lay 321 to
+828 um apart, each copy beside its group of loads and fed from the
+driver's input. The long wire then sat on the copies' feed, and
+``u_coef.pipe_address[4]`` and ``[5]`` went from 2.16 to 2.50 ns, the
+latest arrivals of the layout. Five of the copies hung on one feed, which
+made its 9 loads. 201fd17 places one copy per leaf net beside its driver,
+where it drives every far load of that net on a wire of its own, and
+splits clock nets over a fanout of 8 after the copies.
+
+The ECO stage was run again in run R8's build with the flow of 201fd17
+(run R9). It made four copies, one per leaf net, and its layout passed
+``slack`` and ``electrical`` with setup +0.043 ns and hold +0.050 ns, but
+the far loads now hung on one long wire from the copy, and a clock pin got
+worse than on the base layout:
+
+.. code-block:: text
+
+   fail slew/func/typ_1p20V_25C: 251.9 ps (at most 150), u_coef.coef_bank0.host_landed$_DFF_PN0_/CLK; 5 of 10369 pins over
+   eco compare: FAIL, 2 of 106 classes worse: clock slew func typ_1p20V_25C, clock slew shift typ_1p20V_25C
+
+7725305 keeps the copy beside the driver, fed from the driver's input, and
+gives each far group a buffer of its own beside its loads, fed by the
+copy. In run R8's build again (run R11) the layout met every bar of the
+four checks, but the far registers came later still, and the comparison
+set this round aside too:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 140 s
+   PASS  slack        39 of 39 items passed, 141 s
+   PASS  clocks       16 of 16 items passed, 277 s
+   figures: period_ns=8.138 setup_slack_ns=0.004319 hold_slack_ns=0.023466
+   clock skew                                             0.4897       0.7159      0.005  WORSE
+   eco compare: FAIL, 1 of 106 classes worse: clock skew
+
+``u_coef.pipe_address[4]`` and ``[5]`` arrive at 2.57 and 2.58 ns at slow
+(2.16 ns on the base layout, 2.50 ns in the first round), the latest
+arrivals of the layout. The long wire from the copy and the added stage
+cost more than the 0.19 ns between these registers and the latest one.
+
+Where this leaves the layout
+----------------------------
+
+No ECO round of run R8's base layout has been kept, so ``make signoff``
+on main stops at the ECO stage and no full sign-off run exists for the
+RTL of a974855. The three rounds show the cause. The base layout's clock
+tree has four leaf nets whose loads lie 321 to 828 um from their driver
+(``clkbuf_6_40__f``, ``clkbuf_6_42__f``, ``clkbuf_6_15__f`` and one
+skew-trim buffer), and every way of meeting the 150 ps clock pin slew on
+those wires after routing either slows their registers beyond the tree's
+spread or leaves the slew over. The fix belongs to the tree stage, which
+should not let a leaf net span such distances, and it needs a full run
+from the clock tree. The comparison's rule that clock skew must not grow
+was kept as it is.
+
+Runs R7, R8, R9 and R11 were not run to the end of ``make signoff``.
+``make formal``, ``make queue-streams``, ``make test`` and the bench at
+LANES 3 and 4 were run on a974855 (``doc/verification.rst``).
+
+================================= ============ ============ ============ ============
+Sign-off at slow                  R8 base      R8 ECO       R9 ECO       R11 ECO
+================================= ============ ============ ============ ============
+setup, func                       -0.082 ns    +0.014 ns    +0.043 ns    +0.004 ns
+hold                              -0.005 ns    +0.015 ns    +0.050 ns    +0.023 ns
+slew, fanout pins over            5, 1         0, 1         0, 0         0, 0
+clock pins over 150 ps, typical   5 (208.6)    0 (83.9)     5 (251.9)    0
+clock skew                        0.490 ns     0.639 ns     0.490 ns     0.716 ns
+kept by the comparison            \-           no           no           no
+================================= ============ ============ ============ ============

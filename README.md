@@ -21,49 +21,49 @@ in [runs/](runs/).
 
 ## Status
 
-Main carries the RTL of 60eb8cf (flight list of 16) and **its layout passed
-sign-off** (run R5, `runs/release13.rst`): `signoff run --record` gave
-**SIGNOFF PASS** with 29 checks and the own checks passed, on the flow of
-06fbee4. That run was made in steps in a reused build folder, as run R1
-was for release 1.3, and the views and `runs/signoff.csv` are its own.
-`make signoff NUM_CORES=8 SIGNOFF_JOBS=6` from a clean checkout of c440359
-(run R6) rebuilt that layout byte for byte and ended **SIGNOFF PASS** with
-30 checks (`runs/signoff_r6.txt`), and its own checks passed (8,686 s in
-all). Main is not released, since its flight
-list is short for the count's facts (below), and release 1.3 (tag `v1.3`,
-flight list of 8) stays the released block.
+Main carries the RTL of a974855: the correlator's flight list of 32 with a
+one-hot head (design review R4-4). On that RTL the pass queue's bound of 57
+and the absence of drops are **proved** by 4-induction under the count's
+facts at LANES 3 and 4 (`run_induct`, `run_induct_lanes4` in
+`tb/formal/pass_queue_corr_bound.sby`), and `make test`, the bench at
+LANES 3 and 4, `make formal` and `make queue-streams` pass.
 
-The layout needed a density limit of 45% over the first 250 um of each SRAM
-channel, since run R4's placer had filled the coefficient channel's mouth
-with correlator registers, and the flow's ECO stage now makes a second round
-when the first leaves misses. The table below gives run R5's figures.
+Its layout is **not signed off**, and main is not released. `make
+signoff` from a clean checkout of a974855 (run R8) built a base layout at
+setup -0.082 ns and 5 clock pins over 150 ps, and three ECO rounds met
+every bar of sign-off's timing, clock and electrical checks (the last at
+setup +0.004 ns and hold +0.023 ns), but each widened the clock skew or a
+clock pin's slew, and the ECO stage's comparison set each one aside
+(`runs/release14.rst`). `make signoff` on main therefore stops at the ECO
+stage. The cause is four leaf nets of the clock tree that reach 321 to
+828 um, which the tree stage must fix in a new run.
+
+Release 1.3 (tag `v1.3`, flight list of 8) stays the released block. Its
+list is short for the count's facts (R4-3), as was the list of 16 of
+60eb8cf, whose layout passed sign-off in run R5 (`runs/release13.rst`).
 
 Open:
 
-- The flight list of 16 is short for the count's facts too (design review
-  R4-4): a stream with a run of 31 free cycles across two rounds fills the
-  list, and the correlator's RTL passes the bound of 57 in cycle 1428 and
-  drops a pass in cycle 2132 (`tb/formal/pass_queue_corr_induct.sby`,
-  listed in `flow/pending`). The bound is proved on the counter model only.
-  No stream through the whole design is known to drop a pass, since the
-  lanes leave runs of at most 8 free cycles while all branches send, but no
-  check holds the design to that.
-- `signoff run --release` and a tag, after the fix of R4-4.
-- `check-floorplan` lists the floorplan utilization (58.5% against 53 +-
+- The layout of a974855: the clock tree's long leaf nets, then a full
+  `make signoff` from a clean checkout, `signoff run --release` and a tag.
+- `check-floorplan` lists the floorplan utilization (60.7% against 53 +-
   2%), and LANES 5 cannot be built with these macros (`flow/pending`).
+
+The table below gives run R5's figures, for the RTL of 60eb8cf, except
+where a row names main.
 
 | Target | Specification | Measured (main, run R5) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes4` |
-| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; deepest fill 13 (LANES 3) and 17 (LANES 4) in `config`; a stream of the count's facts drops a pass with the flight list of 8 (R4-3) and with main's list of 16 (R4-4, open); LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
+| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | main: bound of 57 and no drop proved by 4-induction on `pimc_corr` at LANES 3 and 4 under the count's facts; `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; the streams that drop a pass with the lists of 8 (R4-3) and 16 (R4-4) hold with 32; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs (mutant 4's receive-side proof passes with its timeout at 2,700 s, 607 to 928 s) | sign-off `mutants`, `make formal` |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
-| cells | planned 57,000 (ceiling 1.5 times) | 68,365 logic cells, 140,590 in the synthesized netlist | sign-off `size` |
+| cells | planned 57,000 (ceiling 1.5 times) | 68,365 logic cells, 140,590 in the synthesized netlist; main: 144,590 in the synthesized netlist (run R8), logic cells not counted by sign-off | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
-| starting utilization | about 53% | 58.5% at the frozen outline (listed miss) | `make check-floorplan` |
+| starting utilization | about 53% | main: 60.7% at the frozen outline (run R8, listed miss); 58.5% in run R5 | `make check-floorplan` |
 | setup, func | met | +0.011 ns slow, +1.746 ns typical, +2.047 ns fast | sign-off `slack` |
 | setup, shift | met | +2.426 ns slow, +4.782 ns typical, +6.092 ns fast | sign-off `slack` |
 | hold, func and shift | met | +0.050 ns slow, +0.067 ns typical, +0.033 ns fast | sign-off `slack` |
@@ -153,7 +153,7 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   reset (doc/interface.rst).
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
-- Five drawn mutants survive on the RTL of 60eb8cf (1, 3, 4, 30, 95), as
+- Five drawn mutants survive on the RTL of a974855 (1, 3, 4, 30, 95), as
   on 7f98bb5. Mutants 3 and 95 are proved unobservable, 95 only within the
   arrival rule. Mutant 4's receive-side proof (`tb/formal/mutant4.sby`)
   passes in 607 to 928 s with its timeout at 2,700 s, and on the transmit
@@ -168,16 +168,18 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
 - That the work queue's registered head equals the head of the earlier
   RTL rests on the bench and an argument (an item's fields never change
   while one of its entries waits), not on an equivalence proof.
-- The pass queue's depth of 64 rests on a count in the specification
-  (doc/spec.rst, Pass queue depth). A counter model of its facts is proved
-  to stay at or below 57, which the bench asserts on main. On the
-  correlator's RTL with the flight list of 16 the bound holds only in
-  bounded checks and random streams of those facts, and pdr gave no answer.
-  The count's facts are looser than the design: while all eight branches
-  send, the lanes leave runs of at most 8 free cycles, and no stream
-  through the whole design is known to drop a pass even with the list of 8
-  (the flight segment of `config` fills it for 9 cycles at LANES 4 in a
-  probe build, deepest fill 12).
+- The pass queue's bound of 57 is proved by 4-induction on `pimc_corr`
+  at LANES 3 and 4 under the count's facts, which are the specification's
+  rules written as budgets for the lanes, the write buffer and the
+  arrivals. It is not proved on the whole design, whose lanes and buffer
+  are only assumed to keep those budgets, and the joined scheduler and
+  correlator have bounded checks only (doc/verification.rst).
+- The comment over the flight list in `rtl/pimc_corr.sv` and the module's
+  header give the list's sizing from the lanes' budget of 48 cycles a
+  round and speak of fifteen passes in flight. The count's facts allow a
+  whole free round, and the list holds 31. The specification gives the
+  basis (doc/spec.rst, Pass queue depth); the comments were left as they
+  are since the RTL is frozen at a974855.
 - At LANES 3 the directed stream fills the queue of release 1.2 to 13 of 16
   and drops nothing, and no stream that we drove dropped a pass there, so
   the failing case on release 1.2's RTL exists at LANES 4 only.
@@ -244,9 +246,10 @@ build the bench with Verilator at either lane count and run its twelve runs
 as `flow/pending` lists, and `make formal` runs the proofs of `tb/formal`
 (the receive rule on `pimc_rx`, the surviving mutants, the pass queue's
 local facts, the counter model and bounded checks of its count, and the
-correlator's RTL against the count's budgets; about 40 minutes), and
-`make queue-streams` drives 20,000 random streams of the count through
-`pimc_corr` at its flight list and at one of 8, which must drop passes (CI).
+proof of the queue's bound on the correlator's RTL at LANES 3 and 4; about
+80 minutes), and `make queue-streams` drives 20,000 random streams of the
+count through `pimc_corr` at its flight list of 32, at one of 16 and at
+one of 8, which must drop passes (CI).
 `check-floorplan` prints a failure that `flow/pending` lists as a listed
 miss, and fails on a listed item that passes.
 `make clock-figures` prints the clock figures of doc/integration.rst from
@@ -272,7 +275,7 @@ repeats exactly only at a fixed count.
 | Verilator | the bench (through `signoff`, and `make bench-lanes3`, `bench-lanes4`) and `make queue-streams` |
 | Icarus Verilog | the scan shift and gate-level runs (`scripts/scan_shift.py`, `scripts/gate_sim.py`) |
 | OpenSTA | the hand-off views and their check |
-| SymbiYosys with Yices and ABC | the receive-rule and mutant proofs (`make formal`) |
+| SymbiYosys with Yices and ABC | the receive-rule, mutant and pass-queue proofs (`make formal`) |
 | OpenROAD's Python and KLayout (Python module) | the layout picture (`scripts/layout_image.py`) |
 | Python 3 with docutils | the reference model, case generator and document check |
 | IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) | cells and SRAM macros |
