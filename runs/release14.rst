@@ -1,8 +1,8 @@
-Release 1.4 runs
-================
+Runs of the flight list of 32
+============================
 
-Release 1.4 changes the correlator's flight list from 16 to 32 entries
-(design review R4-4) and gives it a one-hot head. The outline, floorplan,
+These runs take the correlator's flight list from 16 to 32 entries
+(design review R4-4) and give it a one-hot head. The outline, floorplan,
 pins, clock tree settings, flow and ECO stage are those of run R5
 (``runs/release13.rst``). Figures are sign-off's at the slow corner in
 functional mode unless a line says otherwise.
