@@ -67,11 +67,126 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# Far clock sinks and wide clock nets
+# The tree builder hangs a few registers straight on a branch net or a leaf whose other loads lie
+# hundreds of um away: on run R8 four such nets reached registers 613 to 826 um from their driver,
+# whose clock pins then saw 209 ps of slew at the typical corner against the limit of 150. Each
+# register or clock gate more than 250 um from the driver of its clock net gets a buffer at the
+# centroid of its far neighbours (those within 100 um of it), fed by the same net, so that the long
+# wire ends on one buffer input. The skew trim below then sees the new leaves as any other. The
+# host_clk root drove 16 loads on R8 against Liberty's fanout limit of 8, so a clock net with more
+# than 8 loads is split next, each group of at most 8 loads along the net's longer side getting a
+# buffer at its centroid; the host_clk balance below counts the added stage.
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set far_reach [expr {250 * $dbu}]
+set far_group_reach [expr {100 * $dbu}]
+set far_sinks [dict create]
+set sink_pins [concat \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "direction == input && name == CLK"] \
+  [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*" *] -filter "direction == input && name == CLK"]]
+foreach pin $sink_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set driver [clock_net_driver $net]
+  if {$driver eq ""} continue
+  lassign [iterm_center $driver] driver_x driver_y
+  lassign [iterm_center $iterm] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_reach} continue
+  dict lappend far_sinks [$net getName] [list $pin $x $y]
+}
+set far_count 0
+set far_buffers 0
+dict for {net_name sinks} $far_sinks {
+  set sinks [lsort -integer -index 1 $sinks]
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $sinks {
+      lassign $sink pin x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_group_reach && [llength $group] < 8} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set sinks $rest
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set pins [lmap sink $group {lindex $sink 0}]
+    incr far_buffers
+    incr far_count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]] \
+      -buffer_name "far_clock_$far_buffers" -net_name "far_clock_${far_buffers}_net"
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  }
+}
+puts "Far clock sinks: $far_count registers and clock gates over 250 um from their clock driver, $far_buffers buffers"
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [clock_net_driver $net]
+  if {$driver eq ""} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat [list $iterm] [iterm_center $iterm]]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  puts "Clock net [$net getName]: [llength $loads] loads split into $groups groups"
+  for {set start 0} {$start < [llength $loads]} {incr start $size} {
+    set group [lrange $loads $start [expr {$start + $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load iterm x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    incr split_buffers
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]] \
+      -buffer_name "clock_split_$split_buffers" -net_name "clock_split_${split_buffers}_net"
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  }
+}
+puts "Wide clock nets: $split_buffers buffers"
+detailed_placement
+estimate_parasitics -placement
+
 # Skew trim
 # The tree builder leaves the core_clk registers spread over 0.43 ns at the slow corner, and the
 # paths between early and late leaves lose that spread as setup or as hold. Each leaf net whose
 # registers arrive more than 0.08 ns before the mean gets a chain of tree buffers in front of those
-# registers, towards the mean. Two passes, since each buffer's delay depends on its load.
+# registers, towards the mean, at the centroid of those registers: at the first register's place,
+# run R12's chain for u_coef.pipe_address ended 296 um from three of its registers. Two passes,
+# since each buffer's delay depends on its load.
 proc leaf_arrivals {clock_name} {
   set leaves [dict create]
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *] -filter "direction == input && name == CLK"] {
@@ -105,7 +220,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
     if {$mean > $target - 0.08} continue
     set stages [expr {int(($target - $mean) / $trim_step + 0.3)}]
     if {$stages < 1} continue
-    set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation]
+    set location {0 0}
+    foreach pin $pins {
+      lassign [iterm_center [sta::sta_to_db_pin $pin]] x y
+      set location [list [expr {[lindex $location 0] + $x / double([llength $pins])}] [expr {[lindex $location 1] + $y / double([llength $pins])}]]
+    }
     for {set stage 0} {$stage < $stages} {incr stage} {
       incr trim_count
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \

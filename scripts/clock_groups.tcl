@@ -150,7 +150,7 @@ set counts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   foreach {kind pattern} {tree_buffers clkbuf* balance_buffers delaybuf* hold_buffers hold* host_chain host_clock_delay_*
-      skew_trim skew_trim_* clock_fanout clock_fanout_* clock_gates *} {
+      skew_trim skew_trim_* far_clock far_clock_* clock_split clock_split_* clock_fanout clock_fanout_* clock_gates *} {
     if {$kind eq "clock_gates"} {
       if {[string match *lgcp* [[$inst getMaster] getName]]} {
         dict incr counts $kind
@@ -160,7 +160,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach kind {clock_gates tree_buffers balance_buffers host_chain skew_trim clock_fanout hold_buffers} {
+foreach kind {clock_gates tree_buffers balance_buffers host_chain skew_trim far_clock clock_split clock_fanout hold_buffers} {
   if {![dict exists $counts $kind]} {
     dict set counts $kind 0
   }
