@@ -1,11 +1,13 @@
-Runs of the flight list of 32
-============================
+Release 1.4 runs
+================
 
 These runs take the correlator's flight list from 16 to 32 entries
 (design review R4-4) and give it a one-hot head. The outline, floorplan,
-pins, clock tree settings, flow and ECO stage are those of run R5
-(``runs/release13.rst``). Figures are sign-off's at the slow corner in
-functional mode unless a line says otherwise.
+pins, clock tree settings (cluster size, buffer distance, skew trim
+target), flow and ECO stage are those of run R5 (``runs/release13.rst``),
+but for one repair step that 214f3bd adds to the tree stage (runs R12 and
+R13, below). Figures are sign-off's at the slow corner in functional mode
+unless a line says otherwise.
 
 Flight list of 32: run R7
 -------------------------
@@ -150,3 +152,70 @@ clock pins over 150 ps, typical   5 (208.6)    0 (83.9)     5 (251.9)    0
 clock skew                        0.490 ns     0.639 ns     0.490 ns     0.716 ns
 kept by the comparison            \-           no           no           no
 ================================= ============ ============ ============ ============
+
+Far clock sinks: runs R12 and R13
+---------------------------------
+
+The long leaf nets of run R8 came from the tree builder itself. In R8's
+``4_1_cts.odb`` the level-6 net of ``clkbuf_6_42__f_core_clk_regs`` drove
+three leaf buffers and three registers, ``coef_req_write`` 667 um and
+``u_coef.coef_bank0.host_landed`` 826 um from the driver, and the skew
+trim chain of ``u_coef.pipe_address`` stood at the first of its four
+registers, which lie 540 um apart. 23 register and clock-gate clock pins
+lay more than 300 um from the driver of their clock net, and the host_clk
+root drove 16 loads.
+
+214f3bd adds a step to the tree stage (``flow/cts.tcl``, Far clock sinks
+and wide clock nets) ahead of the skew trim. A register or clock gate more
+than 250 um from its clock driver gets an ``sg13g2_buf_8`` at the centroid
+of the far loads within 100 um of it, fed by the same net, and a clock net
+with more than 8 loads is split into groups of at most 8 along its longer
+side, each behind an ``sg13g2_buf_16``. The skew trim's chains now sit at
+the centroid of their registers. The skew trim and the host_clk balance
+then run as before and count the new stages.
+
+Run R12 took run R8's placement (a974855, the flow of 7725305) through the
+tree stage with that step and then ran ``make signoff NUM_CORES=6
+SIGNOFF_JOBS=6`` in the same build folder. Run R13 was ``make signoff
+NUM_CORES=6 SIGNOFF_JOBS=6`` from a clean clone of 214f3bd with an empty
+build folder, started at the same time. The tree stages of both printed:
+
+.. code-block:: text
+
+   Far clock sinks: 30 registers and clock gates over 250 um from their clock driver, 24 buffers
+   Clock net clknet_0_host_clk_regs: 16 loads split into 2 groups
+   Wide clock nets: 2 buffers
+   Skew trim: 562 tree buffers added, core_clk registers now 2.423 to 2.822 ns
+   SRAM clock branch: 6 leaves, tap delaybuf_96_core_clk, registers at 2.531 ns, SRAM clock pins at 1.778 ns (slow), advance 0.753 ns
+   host_clk balance, pass 2: core_clk registers at 2.482 ns, host_clk at 2.463 ns, 15 stages, 0 more
+
+After the tree no register or gate lies more than 250 um from its clock
+driver (the farthest, a ``u_fir`` lane register, at 248 um, read from
+``4_1_cts.odb``); in R8 the registers spread 2.414 to 2.836 ns at this
+point. Global routing ended without overflow (Metal2 at
+64% of its capacity), with the flow's estimate at setup 0.00 ns and hold
++0.04 ns. Detailed routing ended with no violation.
+
+R13's base and final ``6_final.def`` and its three committed views are
+byte for byte R12's, so R12's layout is the layout of a clean checkout.
+
+=================================== ============ ============ ============
+Sign-off at slow                    R8 base      R12 base     R12 ECO
+=================================== ============ ============ ============
+setup, func                         -0.082 ns    -0.033 ns    +0.039 ns
+hold                                -0.005 ns    -0.044 ns    +0.029 ns
+slew, capacitance, fanout over      5, 0, 1      4, 1, 0      0, 0, 0
+worst register clock pin, typical   208.6 ps     44.3 ps      44.3 ps
+clock skew (comparison's figure)    0.490 ns     0.503 ns     0.507 ns
+=================================== ============ ============ ============
+
+The ECO made no leaf copy and no fanout split. It put drive buffers on
+the six history-bank input nets over or within 5% of their slew limit and
+on ``u_coef.pipe_address[4]``, whose 324.6 fF lay over the flop's 300 fF,
+changed 40 cells and routed 409 nets again. Its own estimate read setup
++0.054 ns and hold +0.051 ns, and the comparison passed:
+
+.. code-block:: text
+
+   clock skew                                             0.5027       0.5071      0.005  ok
+   eco compare: PASS, none of 106 classes worse
