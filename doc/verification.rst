@@ -26,6 +26,20 @@ those runs, so they pass on the RTL and on the final netlist. ``make
 bench-lanes4`` passes the twelve runs at LANES 4 (CI). The sections below
 record each piece at the commit on which it was made.
 
+Release 1.4
+-----------
+
+In sign-off's run on the release layout (run R12, ``signoff run
+--record``, ``runs/release14.rst``), on the RTL of a974855 with the
+flight list of 32, ``bench`` passed all twelve runs on the RTL,
+``gatesim`` passed all twelve on the synthesized and the final netlist
+(24 of 24 items), ``mutants`` caught 26 of 30 (one more proved equivalent)
+and 19 of 20, with the survivors 1, 3, 4, 30 and 95 of earlier releases,
+and ``coverage`` reached 99.8% of lines and 99.0% of branches. The
+pass-queue check runs in every run, so the directed segments and the
+assertion pass on the RTL and on the final netlist. The release run (run
+R13, ``runs/release14.rst``) gave the same results.
+
 Release 1.3
 -----------
 

@@ -219,3 +219,115 @@ changed 40 cells and routed 409 nets again. Its own estimate read setup
 
    clock skew                                             0.5027       0.5071      0.005  ok
    eco compare: PASS, none of 106 classes worse
+
+Sign-off of run R12
+-------------------
+
+``signoff run --only parasitics`` and ``make views`` on run R12's layout
+gave the views, which were copied to ``views/``, and ``signoff run
+signoff/pimc.toml --record -j 6`` in the project's home, with ``build/``
+linked to run R12's build folder, wrote ``runs/signoff.csv`` (acb66d9):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        39 of 39 items passed, 269 s
+   PASS  clocks       16 of 16 items passed, 486 s
+   PASS  power        4 of 4 items passed, 721 s
+   PASS  gatesim      24 of 24 items passed, 1154 s
+   PASS  lvs          11 of 11 items passed, 1195 s
+   PASS  drc          3 of 3 items passed, 1264 s
+   PASS  ir           2 of 2 items passed, 1312 s
+   PASS  mutants      2 of 2 items passed, 1348 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=1.4467e+05 cell_area_um2=1.5649e+06 power_mw=65.61 period_ns=8.138
+     setup_slack_ns=0.03943 hold_slack_ns=0.029444 timed_endpoints=56036 ...
+   SIGNOFF PASS pimc: 30 passed; not applicable: frozen, levels, faults, record
+
+The run took 1,412 s. Setup in functional mode is +0.039 ns at slow
+(``form_request[1]`` to ``u_tx_in.cross_parity[5]``), +1.762 ns at typical
+and +2.046 ns at fast, and in shift mode +2.786, +4.968 and +6.182 ns.
+Hold is +0.029 ns at slow (``u_corr.acc_bank_q.write_data[16]`` to its
+SRAM input), +0.055 ns at typical and +0.051 ns at fast. No pin is over its
+slew, capacitance or fanout limit (worst SRAM output load 40.7 fF of 64 at
+typical), the worst register clock pin is at 44.3 ps at typical, and the
+port registers lie within 0.114 ns (``core_clk``) and 0.069 ns
+(``host_clk``) of their clock's mean at slow. IR drop is 0.087% on VDD and
+0.093% on VSS. ``size`` counts 70,420 logic cells (buffers and ties aside,
+at most 85,500), and the gate-level runs pass on the synthesized and the
+final netlist (24 of 24).
+
+``make check-views`` on the same layout and views passed: every figure of
+the plain models lies within 30 ps of flat timing at slow and 22 ps at
+fast, and within 2 ps of its median.
+
+Against release 1.2
+-------------------
+
+================================ ============== ============== ==============
+Figure                           release 1.2    run R5         release 1.4
+================================ ============== ============== ==============
+flops (scan chains)              8,435          9,408          10,369
+synthesized cells (sign-off)     135,898        140,590        144,670
+logic cells (sign-off ``size``)  66,022         68,365         70,420
+standard-cell area               1,387,963 um2  1,496,163 um2  1,564,900 um2
+utilization at the floorplan     56.0%          58.5%          60.7%
+mean core_clk insertion, slow    2.231 ns       2.225 ns       2.072 ns
+power, typical                   62.9 mW        71.0 mW        65.6 mW
+clock power, typical             39.9 mW        47.7 mW        42.1 mW
+================================ ============== ============== ==============
+
+Every figure but the insertion and the power follows the flops. The
+flight list of 32 and its one-hot head add 961 flops to run R5's RTL, and
+release 1.3's list and head 504 to release 1.2's. The utilization stays the
+listed miss of ``flow/pending``.
+
+The mean ``core_clk`` insertion (midway between early and late arrival,
+the port budgets' reference, ``make clock-figures``) fell by 0.159 ns
+(7.1%) against release 1.2. Two steps make it, each measured on sign-off's
+slow extraction with ``scripts/clock_groups.tcl``:
+
+=========================================== ============ ============
+Figure, slow                                run R8 base  run R12
+=========================================== ============ ============
+registers, tree stage (flow's estimate)     2.532 ns     2.531 ns
+registers, midway mean, sign-off            2.119 ns     2.072 ns
+registers, midway, sign-off                 1.858-2.347  1.795-2.302
+SRAM clock pins, midway mean, sign-off      1.644 ns     1.605 ns
+host_clk registers, midway mean, sign-off   2.246 ns     2.263 ns
+=========================================== ============ ============
+
+From run R5 to run R8 (the RTL of a974855, its placement and tree, no far
+sink step) the mean fell from 2.225 to 2.119 ns; that step was not traced
+further, since run R5's build is not on this machine. From run R8 to run
+R12 the tree stage's own estimate is unchanged, and the extracted mean fell
+by another 0.047 ns. The far-sink step took the long wires to 30 far registers
+and gates off their tree nets, whose drivers then see less wire; that the whole
+0.047 ns comes from those nets was not isolated. The insertion stays
+inside the specification's 2.5 ns (latest register 2.417 ns), and the
+SRAM branch now leads the registers' mean by 0.47 ns (0.78 ns in release
+1.2).
+
+Clock power rose by 2.1 mW (5.3%) against release 1.2, less than the
+flops (22.9%), since most new flops sit behind clock gates, and fell by
+5.6 mW against run R5. Summed by instance name over the clock group of
+sign-off's power report (``power/instances.tsv`` and ``clocks.log``):
+
+======================================= ======= ==========
+Part of the clock network (release 1.4) cells   typical
+======================================= ======= ==========
+tree level buffers (``clkbuf*``)         3,426  26.71 mW
+skew trim buffers                          562   8.76 mW
+balancing delay buffers                     98   2.69 mW
+clock gates                                811   1.96 mW
+tree load cells (``clkload*``)             538   1.29 mW
+far-sink and split buffers (214f3bd)        26   0.27 mW
+SRAM branch and host chain                  23   0.37 mW
+======================================= ======= ==========
+
+Run R5 had 739 skew trim buffers and release 1.3 551 (``runs/release13.rst``),
+so the fall against run R5 is mostly the trim: this layout's registers
+left the tree stage at 2.423 to 2.822 ns before the trim's target of
+2.506 ns, and the trim added 562 buffers. Release 1.2's power report is not
+on this machine, so its clock power is not split by kind here.
