@@ -331,3 +331,53 @@ so the fall against run R5 is mostly the trim: this layout's registers
 left the tree stage at 2.423 to 2.822 ns before the trim's target of
 2.506 ns, and the trim added 562 buffers. Release 1.2's power report is not
 on this machine, so its clock power is not split by kind here.
+
+Release run R13
+---------------
+
+Run R13's first ``make signoff`` (clean clone of 214f3bd, empty build
+folder, ``NUM_CORES=6 SIGNOFF_JOBS=6``) built run R12's layout byte for
+byte, and its sign-off step failed only ``rebuilt`` and ``record``, since
+that checkout still held release 1.3's views and record (28 checks
+passed). It was stopped in its own checks. Its checkout was then moved to
+acb66d9, which adds only the views, ``runs/signoff.csv`` and documents to
+214f3bd, and ``make signoff`` ran again in the same build folder. The
+stamps saw no changed flow input, so no flow or ECO stage ran; the
+parasitics, the views, the sign-off run and the own checks ran anew, and
+``make signoff`` exited 0 after 2,874 s:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimc: 30 passed; not applicable: lock, frozen, levels, faults
+   Floorplan checks passed but for the listed misses: utilization
+   slow       0.100     0.294        810      43  pass
+   fast       5.160     0.091        810      46  pass
+   stall group: pass
+   EM PASS: 926097 segments and vias judged, 143113 pin joins counted, 0 over limit, 0 errors
+   RESULT PASS
+   Own checks passed: check-place check-floorplan scan-shift gate-sim stall-group em-check check-views
+
+``lock`` is not applicable in a clone outside the project's home; it
+passed in run R12's record run and in the release run, which ran in the
+project's home. The first ``make signoff`` of run R13 reached the end of its
+sign-off step about 2 h 20 min after it started, beside run R12 at 6
+threads each (times read from the machine's clock, not logged).
+
+``signoff run signoff/pimc.toml --release -j 6`` on run R13's build, from
+the project's home at 92f59e9, passed every release bar in 1,319 s
+(``runs/signoff_release14.txt``):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  gatesim      24 of 24 items passed, 1100 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS pimc: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.4 is that layout. Run R14, ``make signoff NUM_CORES=6
+SIGNOFF_JOBS=6`` from a clean clone of acb66d9 with an empty build folder,
+was started at the same time as run R13's second ``make signoff`` to check
+that a clean checkout of the views' commit rebuilds the release end to end.

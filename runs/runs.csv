@@ -69,3 +69,5 @@ r14-runR9-201fd17-eco,one-hot head; leaf copy beside the driver,6_final after th
 r14-runR11-7725305-eco,one-hot head; copy beside the driver and a buffer per far group,6_final after the ECO (set aside: clock skew 0.490 to 0.716 ns),+0.004 (func slow),0.0,,0.023,0,0 (router),,60.7 (floorplan),release14.rst
 r14-runR12-214f3bd-grt,one-hot head (a974855); far clock sinks buffered at the tree (214f3bd),5_1_grt,0.00 (global-route estimate),0.0,,0.04,0,,,60.7 (floorplan),release14.rst
 r14-runR12-214f3bd,one-hot head; far clock sinks buffered at the tree,6_final base (sign-off),-0.033 (func slow),-0.097,,-0.044,0,0 (router); 4 slew 1 cap pins over,,60.7 (floorplan),release14.rst
+r14-runR12-214f3bd-eco,one-hot head; far clock sinks buffered at the tree,6_final after the ECO (SIGNOFF PASS with views and record),+0.039 (func slow),0.0,2.046,0.029,0,0,1564900,60.7 (floorplan),release14.rst
+r14-runR13-214f3bd,one-hot head (clean make signoff; checkout moved to acb66d9 for its sign-off step),6_final after the ECO (SIGNOFF PASS; byte for byte run R12),+0.039 (func slow),0.0,2.046,0.029,0,0,1564900,60.7 (floorplan),release14.rst

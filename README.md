@@ -21,69 +21,87 @@ in [runs/](runs/).
 
 ## Status
 
-Main carries the RTL of a974855: the correlator's flight list of 32 with a
-one-hot head (design review R4-4). On that RTL the pass queue's bound of 57
-and the absence of drops are **proved** by 4-induction under the count's
-facts at LANES 3 and 4 (`run_induct`, `run_induct_lanes4` in
+Release 1.4 is main's block: the RTL of a974855, with the correlator's
+flight list of 32 and its one-hot head (design review R4-4), on the flow of
+214f3bd. Its layout is **signed off**. On that RTL the pass queue's bound
+of 57 and the absence of drops are **proved** by 4-induction under the
+count's facts at LANES 3 and 4 (`run_induct`, `run_induct_lanes4` in
 `tb/formal/pass_queue_corr_bound.sby`), and `make test`, the bench at
 LANES 3 and 4, `make formal` and `make queue-streams` pass.
 
-Its layout is **not signed off**, and main is not released. `make
-signoff` from a clean checkout of a974855 (run R8) built a base layout at
-setup -0.082 ns and 5 clock pins over 150 ps, and three ECO rounds met
-every bar of sign-off's timing, clock and electrical checks (the last at
-setup +0.004 ns and hold +0.023 ns), but each widened the clock skew or a
-clock pin's slew, and the ECO stage's comparison set each one aside
-(`runs/release14.rst`). `make signoff` on main therefore stops at the ECO
-stage. The cause is four leaf nets of the clock tree that reach 321 to
-828 um, which the tree stage must fix in a new run.
+The layout is run R12's, whose views and `runs/signoff.csv` were committed
+at acb66d9 after `signoff run --record` ended SIGNOFF PASS
+(`runs/release14.rst`). `make signoff` from a clean clone of 214f3bd with
+an empty build folder (run R13) built the same layout byte for byte (base
+and final DEF, views), and with its checkout moved to acb66d9, which adds
+only the views, the record and documents, `make signoff` in that build
+reran no flow stage and ended SIGNOFF PASS with the own checks passed
+(2,874 s). `signoff run --release` on that build, from the project's home
+at 92f59e9, ended SIGNOFF PASS with 31 checks passed, `lock` among them
+(`runs/signoff_release14.txt`). The release note is under Release 1.4
+below. A second `make signoff` from a clean clone of acb66d9 (run R14) was
+started as a check of the release's rebuild; its result is recorded in
+`runs/release14.rst` only if it ended before these records were landed.
 
-Release 1.3 (tag `v1.3`, flight list of 8) stays the released block. Its
-list is short for the count's facts (R4-3), as was the list of 16 of
-60eb8cf, whose layout passed sign-off in run R5 (`runs/release13.rst`).
+214f3bd adds one step to the tree stage: a register or clock gate over
+250 um from its clock driver gets a buffer among its far neighbours, and a
+clock net over 8 loads is split. The tree builder had left five register
+clock pins at 208.6 ps against 150 ps on run R8's layout, and no ECO round
+could mend them without widening the clock skew. The cluster size, buffer
+distance and skew trim target are those of release 1.2.
 
 Open:
 
-- The layout of a974855: the clock tree's long leaf nets, then a full
-  `make signoff` from a clean checkout, `signoff run --release` and a tag.
 - `check-floorplan` lists the floorplan utilization (60.7% against 53 +-
   2%), and LANES 5 cannot be built with these macros (`flow/pending`).
 
-The table below gives run R5's figures, for the RTL of 60eb8cf, except
-where a row names main.
+The table below gives release 1.4's figures: run R12's `signoff run
+--record` and run R13's own checks, on the same layout.
 
-| Target | Specification | Measured (main, run R5) | Run |
+| Target | Specification | Measured (release 1.4) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
-| bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes4` |
-| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | main: bound of 57 and no drop proved by 4-induction on `pimc_corr` at LANES 3 and 4 under the count's facts; `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; the streams that drop a pass with the lists of 8 (R4-3) and 16 (R4-4) hold with 32; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
+| bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 3 and at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes3`, `make bench-lanes4` |
+| no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | bound of 57 and no drop proved by 4-induction on `pimc_corr` at LANES 3 and 4 under the count's facts; `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; the streams that drop a pass with the lists of 8 (R4-3) and 16 (R4-4) hold with 32; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs (mutant 4's receive-side proof passes with its timeout at 2,700 s, 607 to 928 s) | sign-off `mutants`, `make formal` |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
-| cells | planned 57,000 (ceiling 1.5 times) | 68,365 logic cells, 140,590 in the synthesized netlist; main: 144,590 in the synthesized netlist (run R8), logic cells not counted by sign-off | sign-off `size` |
+| cells | planned 57,000 (ceiling 1.5 times) | 70,420 logic cells, 144,670 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
-| starting utilization | about 53% | main: 60.7% at the frozen outline (run R8, listed miss); 58.5% in run R5 | `make check-floorplan` |
-| setup, func | met | +0.011 ns slow, +1.746 ns typical, +2.047 ns fast | sign-off `slack` |
-| setup, shift | met | +2.426 ns slow, +4.782 ns typical, +6.092 ns fast | sign-off `slack` |
-| hold, func and shift | met | +0.050 ns slow, +0.067 ns typical, +0.033 ns fast | sign-off `slack` |
-| stall path group | positive setup and hold, slow and fast | setup +0.242 ns slow, +5.136 ns fast; hold +0.556 ns slow, +0.180 ns fast; 778 endpoints | `make stall-group` |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst SRAM output load 43.8 fF of 64 at typical) | sign-off `electrical` |
-| clock slew, port skew | 150 ps, 500 ps | 41.1 ps; 0.357 ns core_clk, 0.031 ns host_clk (slow) | sign-off `clocks` |
-| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.225 ns, registers 1.88 to 2.67 ns (release 1.2: 2.231 ns, release 1.3: 2.166 ns) | sign-off `clocks`, `make clock-figures` |
+| starting utilization | about 53% | 60.7% at the frozen outline (listed miss) | `make check-floorplan` |
+| setup, func | met | +0.039 ns slow, +1.762 ns typical, +2.046 ns fast | sign-off `slack` |
+| setup, shift | met | +2.786 ns slow, +4.968 ns typical, +6.182 ns fast | sign-off `slack` |
+| hold, func and shift | met | +0.029 ns slow, +0.055 ns typical, +0.051 ns fast | sign-off `slack` |
+| stall path group | positive setup and hold, slow and fast | setup +0.100 ns slow, +5.160 ns fast; hold +0.294 ns slow, +0.091 ns fast; 810 endpoints | `make stall-group` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst SRAM output load 40.7 fF of 64 at typical) | sign-off `electrical` |
+| clock slew, port skew | 150 ps, 500 ps | 44.3 ps; 0.114 ns core_clk, 0.069 ns host_clk (slow) | sign-off `clocks` |
+| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.072 ns, registers 1.80 to 2.30 ns, midway (release 1.2: 2.231 ns, release 1.3: 2.166 ns; traced in `runs/release14.rst`) | sign-off `clocks`, `make clock-figures` |
 | routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off |
 | DRC | clean | 0 markers, main rules | sign-off `drc` |
-| static IR drop | 2% per rail | VDD 0.098% (1.18 mV), VSS 0.077% (0.92 mV) | sign-off `ir` |
-| electromigration | the LEF's DC limits | 0 of 909,848 segments and vias over the limit | `make em-check` |
-| power | reported | 71.0 mW at typical on the bench workload (clock 47.7 mW, macros 1.2 mW, leakage 0.02 mW), glitches left out; clock power +5.3 mW against release 1.3, 4.7 mW of it in 188 more skew-trim buffers (`runs/release13.rst`) | sign-off `power` |
-| scan shift, eight chains | every chain shifts | pass, chains of 1,325 to 1,326 flops on core_clk and 130 on host_clk | `make scan-shift` |
+| static IR drop | 2% per rail | VDD 0.087% (1.05 mV), VSS 0.093% (1.12 mV) | sign-off `ir` |
+| electromigration | the LEF's DC limits | 0 of 926,097 segments and vias over the limit | `make em-check` |
+| power | reported | 65.6 mW at typical on the bench workload (clock network 42.1 mW), glitches left out; clock power +2.1 mW (5.3%) against release 1.2 with 22.9% more flops (`runs/release14.rst`) | sign-off `power` |
+| scan shift, eight chains | every chain shifts | pass, chains of 1,462 to 1,463 flops on core_clk and 130 on host_clk | `make scan-shift` |
 | four-state after reset, host reset across the core edge (DR-6) | no unknown control output; old or new value | pass | `make gate-sim` |
-| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 31 ps at slow and 23 ps at fast without derates, every figure within 2 ps of its median | sign-off `rebuilt`, `make check-views` |
+| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 30 ps at slow and 22 ps at fast without derates, every figure within 2 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
 
-The figures come from run R5's `signoff run --record` (which wrote
-`runs/signoff.csv`) and own checks, on the RTL of 60eb8cf and the flow of
-06fbee4; release 1.3's are in `runs/release13.rst` and under the tag.
+## Release 1.4
+
+Release 1.4 is tagged `v1.4`. It closes the pass queue's weakness of
+release 1.2: the correlator's flight list of 32 (a974855, the RTL freeze)
+makes a drop impossible inside the rules at LANES 3 and 4, by the proof
+above. Its layout, views and figures are those of run R12
+(`runs/release14.rst`): the RTL of a974855, the flow of 214f3bd, and the
+views and `runs/signoff.csv` committed at acb66d9. `make signoff` from a
+clean clone of 214f3bd (run R13) built the same layout byte for byte, and
+its build passed `make signoff` and `--release` at the commits above.
+Setup +0.039 ns and hold +0.029 ns at slow, hold +0.051 ns at fast, 70,420
+logic cells, 65.6 mW at typical. Against release 1.2, 1,934 more flops
+(+22.9%) raise the standard-cell area by 12.7% and the clock power by
+5.3%, and the mean core_clk arrival at slow fell by 7.1%. Open at this
+release: the floorplan utilization and LANES 5 (listed misses).
 
 ## Release 1.3
 
@@ -206,8 +224,8 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   (VDD lowest). The EM check leaves the cell-pin joins to the rails
   unjudged and reads only scalar current-density limits.
 - The Liberty models carry no on-chip variation. With the block's 5%
-  derates they are optimistic at the inputs by up to 0.349 ns of setup
-  and 0.188 ns of hold at the slow corner (`make check-views`, run R5),
+  derates they are optimistic at the inputs by up to 0.388 ns of setup
+  and 0.190 ns of hold at the slow corner (`make check-views`, release 1.4),
   which the chip must keep in its input budgets.
 - The ECO stage times new nets on their global routes, and a changed net
   that keeps its wires keeps its old extraction until sign-off extracts it
@@ -216,16 +234,25 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   capacitance to the limits as they are. A new clock net is timed the same
   way, which is why a buffer at the `core_clk` pin left an SRAM input
   15 ps short of hold and was set aside (`runs/release13.rst`).
-- The Liberty models put the `core_clk` edge 30 ps late at the slow corner
-  (22 ps at fast, run R5), since they lump the load behind the pin. The
-  chip must keep 31 ps of its input budgets at slow for it.
-- `host_clk` may reach its pin at most 0.186 ns after `core_clk` and
-  0.318 ns before it (run R5; 0.070 ns after in release 1.3): the host
-  chain, sized at the tree stage, leaves the host registers 0.17 ns after
-  the core registers' mean in the extracted layout (doc/integration.rst,
-  Clocks).
-- The SRAM clock branch leads the registers' mean by 0.50 ns at slow
-  (run R5) against 0.78 ns in release 1.2. The tree taps the SRAM branch on the
+- The Liberty models put the `core_clk` edge 29 ps late at the slow corner
+  (21 ps at fast, release 1.4), since they lump the load behind the pin.
+  The chip must keep 30 ps of its input budgets at slow for it.
+- `host_clk` may reach its pin at most 0.123 ns after `core_clk` and
+  0.264 ns before it (release 1.4; 0.186 ns after in run R5, 0.070 ns in
+  release 1.3): the host chain, sized at the tree stage, leaves the host
+  registers 0.19 ns after the core registers' mean in the extracted layout
+  (doc/integration.rst, Clocks).
+- The tree stage's far-sink step (214f3bd) buffers a register or clock
+  gate only beyond 250 um from its clock driver, distances chosen from run
+  R8's layout, where the pins over the slew limit lay 613 to 826 um out.
+  Registers up to 248 um out stay on the long wire (44.3 ps at worst in
+  release 1.4).
+- The mean `core_clk` insertion fell by 0.159 ns against release 1.2. The
+  0.047 ns of it between runs R8 and R12 is put down to the far-sink step,
+  without isolating its nets, and the 0.106 ns between runs R5 and R8 was
+  not traced (`runs/release14.rst`).
+- The SRAM clock branch leads the registers' mean by 0.47 ns at slow
+  (release 1.4) against 0.78 ns in release 1.2. The tree taps the SRAM branch on the
   placement estimate, which overstates long clock wires, and in release 1.3
   it chose a tap on the ungated chain that does not speed up at routing
   (`runs/release13.rst`, Insertion against release 1.2).
