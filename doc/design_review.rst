@@ -312,7 +312,9 @@ the bound on the RTL of 60eb8cf, which found a stream that breaks it.
        (58.5% to 60.7%, the listed miss of ``flow/pending``), at run R8's
        synthesis and floorplan. Latency (20 and 22 cycles), throughput
        (15.36 Msps) and the west-edge port registers do not change in the
-       bench, since the list lies behind the queue.
+       bench, since the list lies behind the queue. Its layout passes
+       sign-off as release 1.4 (setup +0.039 ns, hold +0.029 ns at slow,
+       ``runs/release14.rst``).
      - ``run_induct`` and ``run_induct_lanes4`` of
        ``tb/formal/pass_queue_corr_bound.sby`` prove by 4-induction on the
        correlator's RTL at LANES 3 and 4, under the count's facts, that the
