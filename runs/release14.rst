@@ -302,9 +302,30 @@ From run R5 to run R8 (the RTL of a974855, its placement and tree, no far
 sink step) the mean fell from 2.225 to 2.119 ns; that step was not traced
 further, since run R5's build is not on this machine. From run R8 to run
 R12 the tree stage's own estimate is unchanged, and the extracted mean fell
-by another 0.047 ns. The far-sink step took the long wires to 30 far registers
-and gates off their tree nets, whose drivers then see less wire; that the whole
-0.047 ns comes from those nets was not isolated. The insertion stays
+by another 0.047 ns. OpenSTA's slow arrivals at the inputs of the 4,237
+tree buffers and gate outputs that both layouts share (``clkbuf*`` and
+clock gates, sign-off's slow SPEF of each layout) place that step at the
+root, not at the far sinks:
+
+=========================================== ============ ============
+Arrival at slow, extracted                  run R8 base  run R12
+=========================================== ============ ============
+``clkbuf_0_core_clk/A`` (the root)          0.268 ns     0.237 ns
+``clkbuf_1_0_0_core_clk/A``                 0.542 ns     0.495 ns
+``clkbuf_0_core_clk_regs/A``                1.138 ns     1.099 ns
+``clkbuf_6_40__f_core_clk_regs/A``          1.849 ns     1.784 ns
+port net ``core_clk``, total capacitance    143.7 fF     122.1 fF
+net ``clknet_0_core_clk``, capacitance      79.8 fF      75.6 fF
+=========================================== ============ ============
+
+Grouped by the level in their names, the buffers arrive 0.038 to
+0.055 ns earlier on average (those named at level 4, 0.012 ns), and the
+leaf buffers 0.053 ns. The port net has two loads: the root buffer, which
+stands where it stood (``clkbuf_0_core_clk`` at (1,048.8, 759.8) um in
+both), and the first delay buffer beside the pin, which moved 11 um
+(``delaybuf_91_core_clk``, y 109.6 to 98.3 um). The port net's 21.6 fF less
+therefore comes mostly from its detailed route. Why the router took another path for it
+was not traced. The insertion stays
 inside the specification's 2.5 ns (latest register 2.417 ns), and the
 SRAM branch now leads the registers' mean by 0.47 ns (0.78 ns in release
 1.2).

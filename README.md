@@ -248,9 +248,11 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   Registers up to 248 um out stay on the long wire (44.3 ps at worst in
   release 1.4).
 - The mean `core_clk` insertion fell by 0.159 ns against release 1.2. The
-  0.047 ns of it between runs R8 and R12 is put down to the far-sink step,
-  without isolating its nets, and the 0.106 ns between runs R5 and R8 was
-  not traced (`runs/release14.rst`).
+  0.047 ns of it between runs R8 and R12 arises at the tree's root, whose
+  port net was routed with 21.6 fF less though its pins stand where they
+  stood, and the 0.106 ns between runs R5 and R8 was not traced
+  (`runs/release14.rst`). The insertion thus moves with the detailed route
+  of one net by tens of picoseconds.
 - The SRAM clock branch leads the registers' mean by 0.47 ns at slow
   (release 1.4) against 0.78 ns in release 1.2. The tree taps the SRAM branch on the
   placement estimate, which overstates long clock wires, and in release 1.3
