@@ -398,7 +398,25 @@ the project's home at 92f59e9, passed every release bar in 1,319 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS pimc: 31 passed; not applicable: frozen, levels, faults
 
-Release 1.4 is that layout. Run R14, ``make signoff NUM_CORES=6
-SIGNOFF_JOBS=6`` from a clean clone of acb66d9 with an empty build folder,
-was started at the same time as run R13's second ``make signoff`` to check
-that a clean checkout of the views' commit rebuilds the release end to end.
+Release 1.4 is that layout.
+
+Clean rebuild: run R14
+----------------------
+
+``make signoff NUM_CORES=6 SIGNOFF_JOBS=6`` from a clean clone of acb66d9
+with an empty build folder exited 0 after 9,194 s, beside run R13's second
+``make signoff``, the release run and a CI run for parts of its time. Its
+base and final ``6_final.def`` are byte for byte run R12's, the ECO made one
+round, and the views equal the committed ones:
+
+.. code-block:: text
+
+   eco compare: PASS, none of 106 classes worse
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   SIGNOFF PASS pimc: 30 passed; not applicable: lock, frozen, levels, faults
+   stall group: pass
+   EM PASS: 926097 segments and vias judged, 143113 pin joins counted, 0 over limit, 0 errors
+   Own checks passed: check-place check-floorplan scan-shift gate-sim stall-group em-check check-views
+
+``lock`` is not applicable in a clone outside the project's home.
+``signoff run --release`` was not run on this build.

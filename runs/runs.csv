@@ -71,3 +71,4 @@ r14-runR12-214f3bd-grt,one-hot head (a974855); far clock sinks buffered at the t
 r14-runR12-214f3bd,one-hot head; far clock sinks buffered at the tree,6_final base (sign-off),-0.033 (func slow),-0.097,,-0.044,0,0 (router); 4 slew 1 cap pins over,,60.7 (floorplan),release14.rst
 r14-runR12-214f3bd-eco,one-hot head; far clock sinks buffered at the tree,6_final after the ECO (SIGNOFF PASS with views and record),+0.039 (func slow),0.0,2.046,0.029,0,0,1564900,60.7 (floorplan),release14.rst
 r14-runR13-214f3bd,one-hot head (clean make signoff; checkout moved to acb66d9 for its sign-off step),6_final after the ECO (SIGNOFF PASS; byte for byte run R12),+0.039 (func slow),0.0,2.046,0.029,0,0,1564900,60.7 (floorplan),release14.rst
+r14-runR14-acb66d9,one-hot head (clean make signoff of acb66d9),6_final after the ECO (SIGNOFF PASS; byte for byte run R12; exit 0 after 9194 s),+0.039 (func slow),0.0,2.046,0.029,0,0,1564900,60.7 (floorplan),release14.rst
