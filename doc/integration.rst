@@ -162,10 +162,8 @@ Each domain has its own active-low reset, which is asserted asynchronously
 and released through two flops of its own clock in ``pimc_reset_sync``.
 The release needs no timing from the chip. The registers that the other
 domain samples are cleared through a second synchronizer without an
-asynchronous clear, so they need clock edges to see the reset. Each reset
-must therefore be held low with its clock running until they have cleared,
-which takes up to four rising edges of that clock (``interface.rst``,
-Collisions).
+asynchronous clear, so they see the reset only at clock edges. Each reset
+must stay low across at least one rising edge of its own clock.
 
 The sequence at power-up is as follows.
 

@@ -112,9 +112,10 @@ path runs from an input to an output inside one host cycle.
 - Otherwise, in an idle cycle with ``s_axi_arvalid`` high, it raises
   ``s_axi_arready`` for the next cycle. A write that arrives with a read
   goes first.
-- A write to a host-domain register raises ``s_axi_bvalid`` one host cycle
-  after the handshake, and a read returns ``s_axi_rvalid`` one host cycle
-  after its handshake.
+- A write to a host-domain register raises ``s_axi_bvalid`` at the
+  handshake edge, so it is high in the host cycle after the handshake, and a
+  read raises ``s_axi_rvalid`` likewise. Accesses that the address decode
+  refuses with SLVERR are answered the same way.
 - A core-domain access is passed to the core as a held request and answered
   when the core acknowledges it. A core-domain register write takes effect
   at the core edge that follows the host edge of the handshake (half a host
@@ -123,10 +124,11 @@ path runs from an input to an output inside one host cycle.
   answered one core cycle after its bank read, from a register beside the
   history banks.
 - ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their ready.
-- Unmapped addresses, writes to the history and correlation windows, and
-  coefficient or correlation addresses with term 3 or lag 2L or above end
-  with SLVERR. Reads of them return 0. Writes to read-only registers are
-  ignored and end with OKAY.
+- Unmapped addresses, register addresses whose bits [1:0] are not zero,
+  writes to the history and correlation windows, and coefficient or
+  correlation addresses with term 3 or lag 2L or above end with SLVERR.
+  Reads of them return 0. The windows ignore address bits [1:0]. Writes to
+  read-only registers are ignored and end with OKAY.
 
 Register map
 ------------
@@ -169,7 +171,8 @@ Address  Name             Type Reset      Fields
 ======== ================ ==== ========== ===================================================
 
 Every counter is 16 bits wide in [15:0], saturates at 0xFFFF and clears
-only with core reset. Write-only registers read as 0.
+only with core reset. Write-only registers read as 0. Bits outside the
+listed fields are ignored when written and read as 0.
 
 Windows:
 
@@ -185,9 +188,9 @@ Address          Access      Decoding
 ================ =========== =============================================================
 
 Terms are 0 (third order), 1 (fifth order) and 2 (cross). A correlation tap
-that no pass has visited since its set was last made active reads as zero.
-Coefficients and history words that were never written read as whatever the
-macro holds.
+that no pass has visited since its set was last made active, or since core
+reset, reads as zero. Coefficients and history words that were never written
+read as whatever the macro holds.
 
 Collisions
 ----------
@@ -208,14 +211,18 @@ coefficient write into the active set   SLVERR, nothing written.
 coefficient write into the inactive set Held (no response) until every item of that branch
 while an item still reads it            that latched the set has passed its last lane cycle
                                         or close marker, then written.
-commit and an item already accepted     The item keeps the set it latched. Samples with an
-                                        acceptance edge at or after the commit edge take the
-                                        new set.
+commit and an item already accepted     The item keeps the set it latched.
 two commits of one branch               Each toggles the active set, so two commits before
                                         the next sample leave the set unchanged.
 snapshot and a pass in flight           The pass goes to the set its item latched. The
                                         flipped set is frozen once ``snap_busy`` falls.
-snapshot while ``snap_busy`` is high    Held (no response) until ``snap_busy`` falls.
+snapshot while ``snap_busy`` is high    Held (no response) until ``snap_busy`` falls. The
+                                        core has not taken it, so a host reset drops it and
+                                        no flip follows. Only if ``snap_busy`` falls before
+                                        the third ``host_clk`` edge after ``host_rst_n``
+                                        falls can the core still take it. A write with bit 0
+                                        clear is not held. It does nothing and is answered
+                                        at once.
 register write and a transmit sample    The sample takes the old value if its acceptance
 in one cycle                            edge comes before the core edge of the write, the
                                         new one otherwise.
@@ -229,7 +236,9 @@ core reset and a core-domain access     Not accepted while the core is in reset 
                                         in the few cycles before the host side sees the reset
                                         can end either way.
 host reset and an access                Every ready and valid goes low, and a transfer in
-                                        flight is lost. The core finishes a request it has
+                                        flight is lost. A core-domain write whose readies
+                                        were already high when the host reset came can still
+                                        take effect. The core finishes a request it has
                                         already taken, so a register holds exactly its old
                                         or its new value. The next core-domain access is
                                         accepted once that request is finished (a held
@@ -240,7 +249,7 @@ core reset during traffic               Items, history fill, pairing and counter
 second receive sample in an item window Leaves uncorrected, ``RX_OVERRUN`` counts it.
 transmit samples faster than the        A sample is ignored and counted in ``TX_IGNORED``
 arrival rule                            when the work queue (16 entries) lacks room for
-                                        its item, when it follows another sample in the
+                                        its item, when it follows an accepted sample in the
                                         next cycle, when it would overwrite a tap-0 value
                                         or stored sample that queued work still needs,
                                         when its branch already has two unfinished items,
@@ -264,8 +273,9 @@ Using the block
 
 After both resets, the host writes ``PARTNER`` and ``SHIFT``, writes the
 inactive coefficient set of each branch (set 1, since set 0 is active after
-reset but not committed) and commits it. Estimates start with the first
-sample of each branch accepted after the commit. To read the correlation,
-the host writes ``SNAPSHOT``, polls ``STATUS`` until ``snap_busy`` is low,
-and reads the correlation window. To update coefficients, it writes the
-inactive set and commits again.
+reset but not committed) and commits it. Until its first commit, a
+branch's items use zero coefficients, so their estimates are zero. They
+still pair and make passes. Samples accepted from the commit edge on use the
+committed set. To read the correlation, the host writes ``SNAPSHOT``, polls
+``STATUS`` until ``snap_busy`` is low, and reads the correlation window. To
+update coefficients, it writes the inactive set and commits again.

@@ -544,8 +544,8 @@ stays high until the last of them has retired (its pass written, or the item
 ended without a pass). The frozen set then holds exactly the passes of the
 items accepted before the flip, whatever stalls came in between. The host
 reads it through the correlation window. A tap that no pass visited since
-its set was made active reads as zero. A snapshot written while
-``snap_busy`` is high is held until it falls.
+its set was last made active, or since core reset, reads as zero. A
+snapshot written while ``snap_busy`` is high is held until it falls.
 
 Receive side
 ------------
@@ -687,8 +687,9 @@ Reset               Effect
 after core reset    The transmit input ignores samples until the first sample of
                     branch 0, so every branch starts in the same round.
                     ``TX_IGNORED`` counts the ignored samples.
-``host_rst_n`` low  Every AXI ready and valid is low. The core keeps running with
-                    its last configuration, which lives in the core domain.
+``host_rst_n`` low  Every AXI ready and valid is low. ``SCRATCH`` returns to 0. The
+                    core keeps running with its last configuration, which lives in
+                    the core domain.
 =================== ==============================================================
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
