@@ -553,10 +553,22 @@ Receive side
 An item becomes ready at the acceptance edge of its later transmit sample.
 An item closed without a cross part becomes ready at the acceptance edge of
 the sample that closed it, or at its own acceptance edge plus 64 for a
-time-out. A receive sample
-of branch b accepted at edge t pairs with b's ready item whose ready edge
-T satisfies 0 <= t - T <= 55. With the arrival rule, a branch's ready
-edges lie at least 56 cycles apart, so at most one item matches.
+time-out. A receive sample of branch b accepted at edge t can pair with a
+ready item of b whose ready edge T satisfies 0 <= t - T <= 55, its window.
+
+A branch keeps its two newest ready items. A branch's ready edges usually
+lie a round apart, but a missing transmit sample or a change of
+``PARTNER`` can bring two of them within a few cycles, and the windows of
+both then hold a sample. Such a sample pairs with the older item while
+that item is unpaired, and with the newer one otherwise. For example, with
+the pairwise map and branch 3's round-1 sample missing, branch 2's round-1
+item is closed at the round-2 start (edge 128) and its round-2 item gets
+ready at branch 3's next sample (edge 152). A sample at edge 158 is then
+corrected with the round-1 estimate, and one at edge 164 with the round-2
+estimate. Under the arrival rule an item is ready no later than the next
+sample of its branch, whose samples lie at least 60 cycles apart, so three
+consecutive ready edges of a branch span at least 60 cycles and no sample
+falls in three windows.
 
 Receive rule
 ~~~~~~~~~~~~
@@ -566,16 +578,17 @@ per branch per round, for the item of that round, 0 to 55 cycles after the
 item's ready edge, and the port takes at most one sample per cycle over all
 branches. The first sample of a branch can come late in its window and the
 next one at the following ready edge, so two samples of one branch may come
-in consecutive cycles. Any 57 consecutive cycles hold at most two of them,
-since ready edges lie at least 56 cycles apart.
+in consecutive cycles. While the branch's ready edges lie at least 56 cycles
+apart, any 57 consecutive cycles hold at most two of them.
 
 Each branch has two entries, kept in receive order. An entry holds an
 estimate that waits for its sample, a sample that waits for its estimate, or
 a finished sample that waits for the output register. The output register
 takes the older entry of the lowest branch whose older entry is finished.
 
-Two entries are enough for any stream inside the rule. Take item k of a
-branch with ready edge T(k), sample edge s(k) and estimate edge e(k):
+Two entries are enough for any stream inside the rule whose ready edges of
+one branch lie at least 56 cycles apart. Take item k of a branch with ready
+edge T(k), sample edge s(k) and estimate edge e(k):
 
 - The estimate is at the subtractor 11 to 23 cycles after T(k) when nothing
   stalls (the latency cap of 24 less the output register), and each stalled
@@ -590,7 +603,12 @@ branch with ready edge T(k), sample edge s(k) and estimate edge e(k):
   70 stalled cycles inside one item's path.
 
 At any edge a branch thus holds at most the previous item's sample and the
-current item's estimate or sample. Eight branches take 16 entries of 36 bits
+current item's estimate or sample. Where a missing transmit sample or a
+``PARTNER`` change brings ready edges closer, T(k + 2) >= T(k) + 60 still
+holds, but sample k can then still wait for the output when item k + 2
+needs an entry, if it came in the last 10 cycles of its window and lower
+branches hold the output register. That sample or estimate is discarded as
+the table below states. Eight branches take 16 entries of 36 bits
 (kind, label and both halves of the sample). Outside the rule a sample or
 an estimate can find both entries of its branch taken. It is then
 discarded and counted, as the table below states, and the entries already
@@ -604,8 +622,9 @@ receive sample matches an item                 corrected with its estimate, as s
 receive sample matches no item                 leaves uncorrected at once, ``RX_UNMATCHED``
 second receive sample in one item's window     leaves uncorrected, ``RX_OVERRUN``
 item window passes without a receive sample    estimate discarded, ``EST_EXPIRED``
-item becomes ready while an older one of the   older one discarded, ``EST_EXPIRED``
-same branch is still unpaired
+item becomes ready while the item two before   that item discarded, ``EST_EXPIRED``
+it is still unpaired (outside the arrival
+rule)
 receive sample finds both entries of its       discarded, no corrected sample, ``RX_OVERFLOW``;
 branch taken (outside the receive rule)        the item can still pair with a later sample
 estimate finds both entries of its branch      discarded, ``RX_OVERFLOW``; its sample leaves
@@ -617,8 +636,8 @@ sample, and the corrected samples of one branch leave in receive order.
 Corrected samples of different branches can leave in any order. When
 several are ready in one cycle, the lowest branch goes first and the others
 wait. Each corrected sample that matched an item hands one pass to the
-correlator, which carries the item's index, fill and correlation set as
-they were when the sample was corrected.
+correlator, which carries the index, fill and correlation set of the item
+whose estimate corrected it.
 
 This rule pairs by time, not by count. A lost receive sample costs one
 expired estimate and nothing else, and a core reset or a receive stream

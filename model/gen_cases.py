@@ -957,6 +957,67 @@ def close_pairs(case, begin, rounds=4):
     return rounds + 1
 
 
+def overlap_segment(case, begin):
+    """Pairwise map with branch 3's round-1 sample missing. Branch 2's round-1 item is closed at
+    the round-2 start (begin + 128) and its round-2 item gets ready at branch 3's next sample
+    (begin + 152), so the windows of both hold the receive sample at begin + 158, which belongs
+    to the older item. The newer one takes the sample at begin + 164. Every other receive sample
+    comes 4 cycles after its ready edge, or 5 for odd branches, whose partners get ready at the
+    same edge."""
+    map_change(case, begin, PAIRWISE)
+    rounds = 4
+    case.run_to(begin)
+    first = list(case.model.n)
+    skip = {(1, 3)}
+    for b in range(8):
+        n = first[b]
+        for r in range(rounds):
+            if (r, b) in skip:
+                continue
+            case.rx_special[case.epoch, b, n] = {"delay": 4 + b % 2}
+            n += 1
+    case.rx_special[case.epoch, 2, first[2] + 1] = {"delay": 30}
+    case.rx_special[case.epoch, 2, first[2] + 2] = {"delay": 12}
+    case.traffic(begin, rounds, offsets=[[0] * 8], skip=skip)
+    case.comment(begin, "branch 3 misses round 1: a receive sample of branch 2 inside two item windows")
+    return rounds
+
+
+def late_item_segment(case, begin, repeats=9):
+    """Branches 6 and 7 partner each other, and every other branch itself. In each repeat of
+    three rounds branch 6 misses round 0 and branch 0 misses round 1, where branch 6 comes at
+    offset 0 and branch 7 at offset 2. Branch 6's sample makes branch 7's round-0 item ready,
+    and branch 7's sample makes its round-1 item ready 10 cycles later, before the estimate of
+    the round-0 item meets its receive sample (4 cycles after its ready edge). That pass must
+    carry the round-0 item's ring index, fill and correlation set. Every other receive sample
+    comes 22 cycles after its ready edge, or 23 for odd branches."""
+    mapping = list(range(8))
+    mapping[6], mapping[7] = 7, 6
+    map_change(case, begin, mapping)
+    case.run_to(begin)
+    first = list(case.model.n)
+    count = list(first)
+    skip = set()
+    for k in range(repeats):
+        skip |= {(3 * k, 6), (3 * k + 1, 0)}
+    for r in range(3 * repeats):
+        for b in range(8):
+            if (r, b) in skip:
+                continue
+            delay = 4 if (b == 7 and r % 3 == 0) else 22 + b % 2
+            case.rx_special[case.epoch, b, count[b]] = {"delay": delay}
+            count[b] += 1
+
+    def offsets(r, s):
+        if r % 3 == 1 and s == 7:
+            return 2
+        return 0
+
+    case.traffic(begin, 3 * repeats, offsets=offsets, skip=skip)
+    case.comment(begin, "branch 7's round-1 item gets ready before the round-0 item's estimate meets its sample")
+    return 3 * repeats
+
+
 def rx_faults(lanes):
     case = Case("rx_faults", lanes)
     configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {2, 4, 5, 6})
@@ -993,7 +1054,20 @@ def rx_faults(lanes):
 
     closing = align(case.axi_free) + ROUND
     last = closing + ROUND * close_pairs(case, closing)
+
+    # Two item windows hold one receive sample
+    overlap = align(last) + 2 * ROUND
+    last = overlap + ROUND * overlap_segment(case, overlap)
     case.counters(align(last) + 2 * ROUND)
+
+    # A raw sample completed after its branch's next item got ready, read back in the frozen set
+    late = align(case.axi_free) + 2 * ROUND
+    last = late + ROUND * late_item_segment(case, late)
+    snap = case.wr_at(align(last) + ROUND, pm.SNAPSHOT, 1)
+    case.poll_snapshot(snap + EFFECT)
+    frozen_taps(case, case.axi_free, [(b, term, lag) for b in range(8) for term in range(3)
+                                      for lag in range(case.taps)])
+    case.counters(align(case.axi_free) + ROUND)
     case.finish()
     return [case]
 

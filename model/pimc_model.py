@@ -530,16 +530,16 @@ class Model:
     # Receive side
 
     def make_ready(self, cycle, item):
-        # The newest ready item of a branch replaces the older one, paired or
-        # not. An unpaired older item counts in EST_EXPIRED whether its window
-        # had passed or the new item cut it short, also when both become
-        # ready on one edge.
+        # A branch keeps its two newest ready items. A new one ends the item
+        # two before it, which counts in EST_EXPIRED if it is still unpaired
+        # inside its window.
         b = item.branch
-        older = self.current[b]
-        if older is not None and not older.paired and older.retired is None:
+        oldest = self.previous[b]
+        if oldest is not None and not oldest.paired and oldest.retired is None:
             self.bump("est_expired")
-            older.retired = min(cycle, older.ready + WINDOW + 1)
-            self.hold_estimate(older, older.retired, alone=True)
+            oldest.retired = min(cycle, oldest.ready + WINDOW + 1)
+            self.hold_estimate(oldest, oldest.retired, alone=True)
+        older = self.current[b]
         if older is not None and older.ready == cycle:
             self.note(f"branch {b}: two items ready at {cycle}")
         self.previous[b] = older
@@ -547,7 +547,7 @@ class Model:
 
     def expire(self, cycle):
         """Count estimates whose window passed without a receive sample."""
-        for item in self.current:
+        for item in self.previous + self.current:
             if item is not None and not item.paired and item.retired is None:
                 if cycle - item.ready > WINDOW:
                     item.retired = item.ready + WINDOW + 1
@@ -555,13 +555,24 @@ class Model:
                     self.hold_estimate(item, item.retired, alone=True)
         self.check_estimates(cycle)
 
+    def in_window(self, item, cycle):
+        return item is not None and 0 <= cycle - item.ready <= WINDOW
+
     def rx(self, cycle, b, i, q):
         if cycle < self.active_from:
             return None
         self.expire(cycle)
         r = (to_signed(i, 16), to_signed(q, 16))
-        item = self.current[b]
-        matched = item is not None and 0 <= cycle - item.ready <= WINDOW
+        # The older of the branch's two items takes the sample while it is
+        # unpaired inside its window, and the newer one otherwise.
+        older, newer = self.previous[b], self.current[b]
+        if self.in_window(older, cycle) and not older.paired:
+            item = older
+        elif self.in_window(newer, cycle):
+            item = newer
+        else:
+            item = older if self.in_window(older, cycle) else None
+        matched = item is not None
         own = item if matched and not item.paired else None
         if own is not None:
             self.hold_estimate(own, cycle, alone=False)
@@ -571,11 +582,6 @@ class Model:
             self.bump("rx_overflow")
             return None
         if matched:
-            older = self.previous[b]
-            if older is not None and older.paired and cycle - older.ready <= WINDOW and not item.paired:
-                # The newest ready item takes the sample; the older paired
-                # one would call it an overrun. Cases keep clear of this.
-                self.note(f"branch {b}: receive at {cycle} in two item windows")
             if not item.paired:
                 item.paired = True
                 y = (sat_s(r[0] - item.estimate[0], 16), sat_s(r[1] - item.estimate[1], 16))
@@ -585,7 +591,7 @@ class Model:
                 ready = (max(cycle, item.ready + EST_EARLY), max(cycle, item.ready + EST_LATE))
                 enter = (min(cycle, item.ready + EST_EARLY), min(cycle, item.ready + EST_LATE))
             else:
-                # A second sample in a paired item's window leaves
+                # A sample in the windows of paired items only leaves
                 # uncorrected, counts once and queues no pass.
                 self.bump("rx_overrun")
                 out = (b, r[0], r[1], "U", -1, cycle)

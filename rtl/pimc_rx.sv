@@ -120,16 +120,20 @@ module pimc_rx (
 
   // Per-branch state
 
-  logic [Branches-1:0]            item_valid;
-  logic [Branches-1:0]            item_paired;
-  logic [Branches-1:0]            item_est_seen;
-  logic [Branches-1:0][1:0]       item_seq;
-  logic [Branches-1:0][3:0]       item_index;
-  logic [Branches-1:0][3:0]       item_fill;
-  logic [Branches-1:0]            item_set;
-  logic [Branches-1:0][5:0]       item_age;
+  // Two item slots per branch, picked by bit 0 of the item's sequence number. A branch's items
+  // become ready in sequence order, so the slot that the newest item did not take holds the one
+  // before it, whose window can still be open when a transmit sample was missing.
+  logic [Branches-1:0][1:0]       item_valid;
+  logic [Branches-1:0][1:0]       item_paired;
+  logic [Branches-1:0][1:0]       item_est_seen;
+  logic [Branches-1:0][1:0][1:0]  item_seq;
+  logic [Branches-1:0][1:0][3:0]  item_index;
+  logic [Branches-1:0][1:0][3:0]  item_fill;
+  logic [Branches-1:0][1:0]       item_set;
+  logic [Branches-1:0][1:0][5:0]  item_age;
   // an item's last window cycle, flagged a cycle ahead to keep the age compare off the output path
-  logic [Branches-1:0]            item_last;
+  logic [Branches-1:0][1:0]       item_last;
+  logic [Branches-1:0]            item_newest;
 
   // entry 0 is the older one, and entry 1 is taken only while entry 0 is
   logic [Branches-1:0][1:0][1:0]  hold_kind;
@@ -142,15 +146,17 @@ module pimc_rx (
   logic [Branches-1:0][3:0]       pass_pending_fill;
   logic [Branches-1:0]            pass_pending_set;
 
-  // An estimate is always the younger entry, since the next sample of its branch takes it.
+  // Estimates wait in item order, so the first waiting estimate is the only one a sample can use.
   logic [Branches-1:0]            has_estimate;
   logic [Branches-1:0]            estimate_second;
+  logic [Branches-1:0][1:0]       estimate_seq;
   logic [Branches-1:0][1:0]       taken;
 
   always_comb begin
     for (int b = 0; b < Branches; b++) begin
-      estimate_second[b] = hold_kind[b][1] == HoldEstimate;
-      has_estimate[b] = hold_kind[b][0] == HoldEstimate || estimate_second[b];
+      estimate_second[b] = hold_kind[b][0] != HoldEstimate;
+      has_estimate[b] = hold_kind[b][0] == HoldEstimate || hold_kind[b][1] == HoldEstimate;
+      estimate_seq[b] = hold_seq[b][estimate_second[b]];
       taken[b] = {1'b0, hold_kind[b][0] != HoldEmpty} + {1'b0, hold_kind[b][1] != HoldEmpty};
     end
   end
@@ -160,7 +166,7 @@ module pimc_rx (
   // A sample meets the estimate waiting in its branch's entries, or one in the transfer register.
   // The branch comes decoded from the transfer register, so the entry's data is picked by an
   // AND-OR in front of the subtractors.
-  logic [Branches-1:0] rx_hold_estimates;
+  logic [Branches-1:0] rx_convert;
   logic                rx_hold_estimate;
   logic [31:0]         rx_hold_data;
   logic [31:0]         rx_est_data;
@@ -169,12 +175,11 @@ module pimc_rx (
   always_comb begin
     rx_hold_data = '0;
     for (int b = 0; b < Branches; b++) begin
-      rx_hold_estimates[b] = rx_take_bits[b] && has_estimate[b] && !ready_valid[b];
       rx_hold_data = rx_hold_data | ({32{rx_take_bits[b]}} & hold_data[b][estimate_second[b]]);
     end
   end
 
-  assign rx_hold_estimate = rx_hold_estimates != '0;
+  assign rx_hold_estimate = rx_convert != '0;
   assign rx_est_data = rx_hold_estimate ? rx_hold_data : est_take_data;
   assign rx_corrected = {subtract_saturate(rx_take_data[31:16], rx_est_data[31:16]),
                          subtract_saturate(rx_take_data[15:0], rx_est_data[15:0])};
@@ -212,95 +217,158 @@ module pimc_rx (
 
   // Per-branch step
 
-  logic [Branches-1:0]            next_item_valid;
-  logic [Branches-1:0]            next_item_paired;
-  logic [Branches-1:0]            next_item_est_seen;
-  logic [Branches-1:0][1:0]       next_item_seq;
-  logic [Branches-1:0]            next_item_set;
-  logic [Branches-1:0][5:0]       next_item_age;
+  logic [Branches-1:0][1:0]       next_item_valid;
+  logic [Branches-1:0][1:0]       next_item_paired;
+  logic [Branches-1:0][1:0]       next_item_est_seen;
+  logic [Branches-1:0][1:0][5:0]  next_item_age;
+  logic [Branches-1:0][1:0]       item_overwrite;
   logic [Branches-1:0][1:0][1:0]  step_kind;
   logic [Branches-1:0][1:0][1:0]  step_seq;
   logic [Branches-1:0][1:0][31:0] step_data;
   logic [Branches-1:0][1:0]       step_write;
   logic [Branches-1:0]            step_expired;
+  logic [Branches-1:0]            step_expired_set;
   logic [Branches-1:0]            step_lost;
+  logic [Branches-1:0]            step_lost_set;
   logic [Branches-1:0]            step_unmatched;
   logic [Branches-1:0]            step_overrun;
   logic [Branches-1:0]            step_rx_overflow;
   logic [Branches-1:0]            step_est_overflow;
   logic [Branches-1:0]            step_pass;
   logic [Branches-1:0][1:0]       step_pass_sign;
+  logic [Branches-1:0][3:0]       step_pass_index;
+  logic [Branches-1:0][3:0]       step_pass_fill;
+  logic [Branches-1:0]            step_pass_set;
   logic [Branches-1:0]            hold_ready;
   logic [Branches-1:0]            take_corrected;
   logic [Branches-1:0]            take_raw;
   logic [Branches-1:0]            take_est_corrected;
+  logic [Branches-1:0]            take_moved;
 
   for (genvar b = 0; b < Branches; b++) begin : g_branch
     logic       ready_hit;
+    logic       ready_slot;
+    logic       older;
+    logic       newer;
+    logic [1:0] live;
+    logic [1:0] open;
+    logic [1:0] ending;
+    logic       older_open;
+    logic       newer_open;
+    logic       candidate;
+    logic       match_new;
+    logic       match_slot;
+    logic [1:0] match_seq;
+    logic       any_live;
+    logic       convertible;
+    logic [1:0] leaving;
+    logic [1:0] leave;
+    logic [1:0] room;
+    logic [1:0] count;
+    logic       moved;
     logic       rx_arrival;
     logic       rx_hit;
-    logic       est_hit;
-    logic       old_unpaired;
     logic       matched;
-    logic       expiring;
-    logic       estimate_leaves;
-    logic [1:0] rx_place;
-    logic       rx_convertible;
-    logic       rx_convert;
+    logic       matched_slot;
+    logic       est_hit;
+    logic       est_slot;
+    logic       est_item;
     logic       est_now;
     logic       est_missed;
     logic       est_convert;
+    logic       est_convert_entry;
     logic       est_wanted;
     logic       est_store;
+    logic [1:0] est_place;
     logic       rx_store;
     logic [1:0] rx_kind;
+    logic [1:0] base_kind0;
+    logic [1:0] base_kind1;
+    logic [1:0] base_seq0;
+    logic       pass_slot;
+    logic [1:0] discard;
 
     assign ready_hit = ready_valid[b];
+    assign ready_slot = ready_seq[2*b];
     assign rx_arrival = rx_take_valid && rx_take_bits[b];
     assign est_hit = est_take_valid && est_take_bits[b];
-    assign old_unpaired = item_valid[b] && !item_paired[b];
-    assign expiring = !ready_hit && item_valid[b] && item_last[b];
 
-    // A waiting estimate belongs to the current item, so it takes the sample unless a new item
-    // comes in the same cycle, and it leaves when the item ends unpaired. A sample that finds
-    // both entries taken otherwise is dropped before it touches the item.
-    assign rx_convertible = has_estimate[b] && !ready_hit;
-    assign estimate_leaves = has_estimate[b] && (ready_hit || expiring);
-    assign rx_place = taken[b] - {1'b0, estimate_leaves};
-    assign step_rx_overflow[b] = rx_arrival && !rx_convertible && rx_place[1];
+    // slot roles, with a new item taking the slot of the item two before it
+    assign older = ready_hit ? !ready_slot : !item_newest[b];
+    assign newer = !older;
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      assign item_overwrite[b][s] = ready_hit && ready_slot == 1'(s);
+      assign live[s] = item_valid[b][s] && !item_overwrite[b][s];
+      assign open[s] = live[s] && !item_paired[b][s];
+      // an unpaired item that ends at this edge unless this cycle's sample takes it
+      assign ending[s] = open[s] && item_last[b][s];
+    end
+
+    // A sample takes the older open item first, then the newer one, a new item included.
+    assign older_open = open[older];
+    assign newer_open = ready_hit || open[newer];
+    assign candidate = older_open || newer_open;
+    assign match_new = !older_open && ready_hit;
+    assign match_slot = older_open ? older : newer;
+    assign match_seq = match_new ? ready_seq[2*b+:2] : item_seq[b][match_slot];
+    assign any_live = ready_hit || live[0] || live[1];
+    assign convertible = candidate && !match_new && has_estimate[b] && estimate_seq[b] == match_seq;
+
+    // Estimates of items that end unpaired or are overwritten leave their entries, and the
+    // younger entry moves up into a gap.
+    for (genvar e = 0; e < 2; e++) begin : g_leave
+      logic slot;
+      assign slot = hold_seq[b][e][0];
+      assign leaving[e] = hold_kind[b][e] == HoldEstimate
+                          && ((item_overwrite[b][slot] && item_valid[b][slot] && !item_paired[b][slot])
+                              || ending[slot]);
+    end
+    assign room = taken[b] - {1'b0, leaving[0]} - {1'b0, leaving[1]};
+    assign step_rx_overflow[b] = rx_arrival && !convertible && room[1];
     assign rx_hit = rx_arrival && !step_rx_overflow[b];
+    assign matched = rx_hit && candidate;
+    assign matched_slot = matched && !match_new;
+    assign step_unmatched[b] = rx_hit && !any_live;
+    assign step_overrun[b] = rx_hit && !candidate && any_live;
+    assign rx_convert[b] = matched && convertible;
 
-    // the ready item, replaced by a new one
-    assign next_item_seq[b] = ready_hit ? ready_seq[2*b+:2] : item_seq[b];
-    assign next_item_set[b] = ready_hit ? ready_corr_set[b] : item_set[b];
-    assign next_item_age[b] = ready_hit ? 6'd1 : item_age[b] + 6'd1;
+    // An estimate converted in its item's last cycle stays.
+    assign leave[0] = leaving[0] && !(rx_convert[b] && !estimate_second[b]);
+    assign leave[1] = leaving[1] && !(rx_convert[b] && estimate_second[b]);
+    assign moved = leave[0] && !leave[1] && hold_kind[b][1] != HoldEmpty;
+    assign count = taken[b] - {1'b0, leave[0]} - {1'b0, leave[1]};
 
-    // receive sample against the new or the current item
-    assign matched = rx_hit && (ready_hit || old_unpaired);
-    assign step_unmatched[b] = rx_hit && !ready_hit && !item_valid[b];
-    assign step_overrun[b] = rx_hit && !ready_hit && item_valid[b] && item_paired[b];
-    assign next_item_paired[b] = ready_hit ? matched : item_paired[b] || matched;
+    for (genvar s = 0; s < 2; s++) begin : g_discard
+      assign discard[s] = (item_overwrite[b][s] && item_valid[b][s] && !item_paired[b][s])
+                          || (ending[s] && !(matched_slot && match_slot == 1'(s)));
+    end
+    assign step_expired[b] = discard != 2'b00;
+    assign step_expired_set[b] = discard[1] ? item_set[b][1] : item_set[b][0];
 
-    // the window closes after a difference of 55 cycles
-    assign next_item_valid[b] = ready_hit || (item_valid[b] && !expiring);
-    assign step_expired[b] = old_unpaired && (ready_hit || (expiring && !matched));
-
-    // A new item never meets its estimate in its ready cycle, so an estimate here is the current item's.
-    assign next_item_est_seen[b] = !ready_hit && (item_est_seen[b] || (est_hit && est_take_seq == item_seq[b]));
-
-    assign rx_convert = matched && rx_convertible;
-    assign est_now = matched && !rx_convert && est_hit && est_take_seq == next_item_seq[b];
-    assign est_missed = matched && !ready_hit && !rx_convert && !est_now && item_est_seen[b];
+    // estimate against its item
+    assign est_slot = est_take_seq[0];
+    assign est_item = live[est_slot] && item_seq[b][est_slot] == est_take_seq;
     assign est_convert = est_hit && est_raws[b] != '0;
-    assign est_wanted = est_hit && !est_convert && !est_now && next_item_valid[b] && !next_item_paired[b]
-                        && !expiring && est_take_seq == next_item_seq[b];
-    assign step_est_overflow[b] = est_wanted && taken[b][1];
-    assign est_store = est_wanted && !taken[b][1];
-    assign rx_store = rx_hit && !rx_convert;
+    assign est_now = matched_slot && !rx_convert[b] && est_hit && est_take_seq == match_seq;
+    assign est_missed = matched_slot && !rx_convert[b] && !est_now && item_est_seen[b][match_slot];
+    assign est_wanted = est_hit && !est_convert && !est_now && est_item && !item_paired[b][est_slot]
+                        && !ending[est_slot];
+    assign rx_store = rx_hit && !rx_convert[b];
+    assign est_place = count + {1'b0, rx_store};
+    assign step_est_overflow[b] = est_wanted && est_place[1];
+    assign est_store = est_wanted && !est_place[1];
     assign step_lost[b] = est_missed;
+    assign step_lost_set[b] = item_set[b][match_slot];
 
     assign rx_kind = (matched && !est_now && !est_missed) ? HoldRaw : HoldFinal;
-    assign rx_writes_corrected[b] = rx_convert || est_now;
+    assign rx_writes_corrected[b] = rx_convert[b] || est_now;
+
+    // entries after the leaving estimates, before this cycle's writes
+    assign base_kind0 = leave[0] ? (moved ? hold_kind[b][1] : HoldEmpty) : hold_kind[b][0];
+    assign base_seq0 = moved ? hold_seq[b][1] : hold_seq[b][0];
+    assign base_kind1 = (leave[0] || leave[1]) ? HoldEmpty : hold_kind[b][1];
+    assign est_convert_entry = est_raw_second[b] && !moved;
 
     // step_data is the word written into an entry, and an entry keeps its word unless written
     for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -309,41 +377,60 @@ module pimc_rx (
       logic write_est_corrected;
       logic write_est;
 
-      assign write_rx_corrected = rx_convert && hold_kind[b][e] == HoldEstimate;
-      assign write_rx = !write_rx_corrected && rx_store && rx_place == 2'(e);
-      assign write_est_corrected = est_convert && est_raws[b][e] && (e == 0 || est_raw_second[b]);
-      assign write_est = est_store && taken[b] == 2'(e);
-      assign step_write[b][e] = write_rx_corrected || write_rx || write_est_corrected || write_est;
+      assign write_rx_corrected = rx_convert[b] && estimate_second[b] == 1'(e);
+      assign write_rx = rx_store && count == 2'(e);
+      assign write_est_corrected = est_convert && est_convert_entry == 1'(e);
+      assign write_est = est_store && est_place == 2'(e);
+      assign step_write[b][e] = write_rx_corrected || write_rx || write_est_corrected || write_est
+                                || (e == 0 && moved);
 
       always_comb begin
-        step_kind[b][e] = hold_kind[b][e];
-        step_seq[b][e] = hold_seq[b][e];
-        if (hold_kind[b][e] == HoldEstimate && step_expired[b]) begin
-          step_kind[b][e] = HoldEmpty;
-        end
+        step_kind[b][e] = (e == 0) ? base_kind0 : base_kind1;
+        step_seq[b][e] = (e == 0) ? base_seq0 : hold_seq[b][1];
         if (write_rx_corrected || write_est_corrected) begin
           step_kind[b][e] = HoldFinal;
         end else if (write_rx) begin
           step_kind[b][e] = rx_kind;
-          step_seq[b][e] = next_item_seq[b];
+          step_seq[b][e] = match_seq;
         end else if (write_est) begin
           step_kind[b][e] = HoldEstimate;
           step_seq[b][e] = est_take_seq;
         end
       end
 
-      assign step_data[b][e] = (write_rx_corrected || write_rx) ? rx_write_data : est_write_data;
+      if (e == 0) begin : g_first
+        assign step_data[b][e] = (write_rx_corrected || write_rx) ? rx_write_data
+                               : (write_est_corrected || write_est) ? est_write_data : hold_data[b][1];
+      end else begin : g_second
+        assign step_data[b][e] = (write_rx_corrected || write_rx) ? rx_write_data : est_write_data;
+      end
     end
 
-    assign step_pass[b] = rx_convert || (est_now && rx_store) || est_convert;
+    // The pass takes the fields of the item whose estimate corrected the sample.
+    assign pass_slot = est_convert ? est_slot : match_slot;
+    assign step_pass[b] = rx_convert[b] || (est_now && rx_store) || est_convert;
     assign step_pass_sign[b] = est_convert ? {est_corrected[31], est_corrected[15]}
                                            : {rx_corrected[31], rx_corrected[15]};
+    assign step_pass_index[b] = item_index[b][pass_slot];
+    assign step_pass_fill[b] = item_fill[b][pass_slot];
+    assign step_pass_set[b] = item_set[b][pass_slot];
     assign hold_ready[b] = step_kind[b][0] == HoldFinal;
 
     // source of the older entry's step data, in the order of the step above
-    assign take_corrected[b] = (rx_convert && hold_kind[b][0] == HoldEstimate) || (rx_store && est_now && rx_place == 2'd0);
-    assign take_raw[b] = !take_corrected[b] && rx_store && rx_place == 2'd0;
-    assign take_est_corrected[b] = !take_corrected[b] && !take_raw[b] && est_convert && est_raws[b][0];
+    assign take_corrected[b] = (rx_convert[b] && !estimate_second[b]) || (rx_store && rx_writes_corrected[b] && count == 2'd0);
+    assign take_raw[b] = !take_corrected[b] && rx_store && count == 2'd0;
+    assign take_est_corrected[b] = !take_corrected[b] && !take_raw[b] && est_convert && !est_convert_entry;
+    assign take_moved[b] = !take_corrected[b] && !take_raw[b] && !take_est_corrected[b] && moved;
+
+    // slot update
+    for (genvar s = 0; s < 2; s++) begin : g_next
+      assign next_item_valid[b][s] = item_overwrite[b][s] || (item_valid[b][s] && !item_last[b][s]);
+      assign next_item_paired[b][s] = item_overwrite[b][s] ? (matched && match_new)
+                                      : item_paired[b][s] || (matched_slot && match_slot == 1'(s));
+      assign next_item_est_seen[b][s] = !item_overwrite[b][s]
+                                        && (item_est_seen[b][s] || (est_hit && est_item && est_slot == 1'(s)));
+      assign next_item_age[b][s] = item_overwrite[b][s] ? 6'd1 : item_age[b][s] + 6'd1;
+    end
   end
 
   // Output arbitration, lowest branch first
@@ -374,6 +461,8 @@ module pimc_rx (
       winner_data = rx_take_data;
     end else if (take_est_corrected[winner_branch]) begin
       winner_data = est_corrected;
+    end else if (take_moved[winner_branch]) begin
+      winner_data = hold_data[winner_branch][1];
     end else begin
       winner_data = hold_data[winner_branch][0];
     end
@@ -417,6 +506,7 @@ module pimc_rx (
       item_set <= '0;
       item_age <= '0;
       item_last <= '0;
+      item_newest <= '0;
       hold_kind <= '0;
       hold_seq <= '0;
       hold_data <= '0;
@@ -424,17 +514,22 @@ module pimc_rx (
       item_valid <= next_item_valid;
       item_paired <= next_item_paired;
       item_est_seen <= next_item_est_seen;
-      item_seq <= next_item_seq;
-      item_set <= next_item_set;
       for (int b = 0; b < Branches; b++) begin
         if (ready_valid[b]) begin
-          item_index[b] <= ready_index[4*b+:4];
-          item_fill[b] <= ready_fill[4*b+:4];
+          item_newest[b] <= ready_seq[2*b];
         end
-        if (next_item_valid[b]) begin
-          item_age[b] <= next_item_age[b];
+        for (int s = 0; s < 2; s++) begin
+          if (item_overwrite[b][s]) begin
+            item_seq[b][s] <= ready_seq[2*b+:2];
+            item_index[b][s] <= ready_index[4*b+:4];
+            item_fill[b][s] <= ready_fill[4*b+:4];
+            item_set[b][s] <= ready_corr_set[b];
+          end
+          if (next_item_valid[b][s]) begin
+            item_age[b][s] <= next_item_age[b][s];
+          end
+          item_last[b][s] <= next_item_valid[b][s] && next_item_age[b][s] == WindowLast;
         end
-        item_last[b] <= next_item_valid[b] && next_item_age[b] == WindowLast;
         if (winner[b]) begin
           hold_kind[b][0] <= step_kind[b][1];
           hold_kind[b][1] <= HoldEmpty;
@@ -491,9 +586,9 @@ module pimc_rx (
       for (int b = 0; b < Branches; b++) begin
         if (step_pass[b]) begin
           pass_pending_sign[b] <= step_pass_sign[b];
-          pass_pending_index[b] <= item_index[b];
-          pass_pending_fill[b] <= item_fill[b];
-          pass_pending_set[b] <= item_set[b];
+          pass_pending_index[b] <= step_pass_index[b];
+          pass_pending_fill[b] <= step_pass_fill[b];
+          pass_pending_set[b] <= step_pass_set[b];
         end
       end
       pass_valid <= pass_pending != '0;
@@ -520,8 +615,8 @@ module pimc_rx (
       rx_overrun_pulse <= step_overrun != '0;
       rx_overflow_count <= {1'b0, step_rx_overflow != '0} + {1'b0, step_est_overflow != '0};
       est_expired_count <= count_ones(step_expired);
-      item_end_count0 <= count_ones(step_expired & ~item_set) + count_ones(step_lost & ~next_item_set);
-      item_end_count1 <= count_ones(step_expired & item_set) + count_ones(step_lost & next_item_set);
+      item_end_count0 <= count_ones(step_expired & ~step_expired_set) + count_ones(step_lost & ~step_lost_set);
+      item_end_count1 <= count_ones(step_expired & step_expired_set) + count_ones(step_lost & step_lost_set);
     end
   end
 
