@@ -32,7 +32,12 @@ early:
 	test -f $(PLACED)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-test: model-test bench
+test: model-test reset-tests bench
+
+# Reset release and reset assertion tests of the top level, built with Verilator
+.PHONY: reset-tests
+reset-tests:
+	tb/unit/reset_tests.sh
 
 # The bench's runs at each lane count, built with Verilator from a copy of the top whose LANES
 # default is changed under build/bench, since sign-off builds LANES 3 only. LANES 5 stops at

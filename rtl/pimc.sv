@@ -1,6 +1,7 @@
 // Vieques-PIMC top level
 
-// Each reset port feeds an asynchronous-assert and a fully synchronous synchronizer.
+// Each reset port feeds one synchronizer, which gives an asynchronously and a synchronously
+// asserted reset that are released at the same edge.
 /* verilator lint_off SYNCASYNCNET */
 module pimc #(
     parameter int LANES = 3
@@ -72,40 +73,20 @@ module pimc #(
   logic host_rst_n_sync;
   logic host_srst_n;
 
-  pimc_reset_sync #(
-      .SYNC_ASSERT(1'b0)
-  ) u_core_reset (
-      .clk      (core_clk),
-      .rst_n_in (core_rst_n),
-      .test_mode(test_mode),
-      .rst_n_out(core_rst_n_sync)
+  pimc_reset_sync u_core_reset (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (core_rst_n_sync),
+      .srst_n_out(core_srst_n)
   );
 
-  pimc_reset_sync #(
-      .SYNC_ASSERT(1'b1)
-  ) u_core_sync_reset (
-      .clk      (core_clk),
-      .rst_n_in (core_rst_n),
-      .test_mode(test_mode),
-      .rst_n_out(core_srst_n)
-  );
-
-  pimc_reset_sync #(
-      .SYNC_ASSERT(1'b0)
-  ) u_host_reset (
-      .clk      (host_clk),
-      .rst_n_in (host_rst_n),
-      .test_mode(test_mode),
-      .rst_n_out(host_rst_n_sync)
-  );
-
-  pimc_reset_sync #(
-      .SYNC_ASSERT(1'b1)
-  ) u_host_sync_reset (
-      .clk      (host_clk),
-      .rst_n_in (host_rst_n),
-      .test_mode(test_mode),
-      .rst_n_out(host_srst_n)
+  pimc_reset_sync u_host_reset (
+      .clk       (host_clk),
+      .rst_n_in  (host_rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (host_rst_n_sync),
+      .srst_n_out(host_srst_n)
   );
 
   // configuration
@@ -407,6 +388,7 @@ module pimc #(
   ) u_sched (
       .clk               (core_clk),
       .rst_n             (core_rst_n_sync),
+      .srst_n            (core_srst_n),
       .scan_en           (scan_en),
       .queue_head        (queue_head),
       .queue_ready       (queue_ready),
@@ -475,6 +457,7 @@ module pimc #(
   pimc_hist u_hist (
       .clk              (core_clk),
       .rst_n            (core_rst_n_sync),
+      .srst_n           (core_srst_n),
       .scan_en          (scan_en),
       .stall_hist       (stall_hist),
       .next_access      (hist_next_access),
@@ -525,6 +508,7 @@ module pimc #(
   ) u_coef (
       .clk              (core_clk),
       .rst_n            (core_rst_n_sync),
+      .srst_n           (core_srst_n),
       .scan_en          (scan_en),
       .stall_coef       (stall_coef),
       .next_access      (coef_next_access),
@@ -638,6 +622,7 @@ module pimc #(
   ) u_corr (
       .clk               (core_clk),
       .rst_n             (core_rst_n_sync),
+      .srst_n            (core_srst_n),
       .scan_en           (scan_en),
       .stall_corr        (stall_corr),
       .accept_valid      (accept_valid),

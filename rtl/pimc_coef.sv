@@ -10,6 +10,7 @@ module pimc_coef #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        srst_n,
     input  logic        scan_en,
     input  logic        stall_coef,
 
@@ -47,12 +48,13 @@ module pimc_coef #(
       .gated_clk(coef_clk)
   );
 
-  // pipeline address register
+  // Pipeline address register. Like every register that reaches a bank pin, pipe_access clears
+  // on srst_n, so a core reset changes the pins only at a clock edge.
   logic       pipe_access;
   logic [7:0] pipe_address;
 
-  always_ff @(posedge coef_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge coef_clk or negedge srst_n) begin
+    if (!srst_n) begin
       pipe_access <= 1'b0;
     end else begin
       pipe_access <= next_access;

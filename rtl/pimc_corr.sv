@@ -1,5 +1,5 @@
 // Sign-error correlator. Passes from the receive side wait in a 64-entry queue, then fetch
-// one history word through the scheduler, with up to fifteen passes in flight, and update the two
+// one history word through the scheduler, with up to 31 passes in flight, and update the two
 // taps that the word holds with one read-modify-write each on the accumulator banks. The branch's
 // rotation step picks the word: a self word at lag r, or for the last L steps a cross word that
 // holds two neighbouring cross lags. The pipeline holds still in a stalled cycle, and the host
@@ -11,6 +11,7 @@ module pimc_corr #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        srst_n,
     input  logic        scan_en,
     input  logic        stall_corr,
 
@@ -74,6 +75,8 @@ module pimc_corr #(
   } pass_t;
 
   // The issue, flight, update and read-modify-write registers hold still in a stalled cycle.
+  // Registers that reach an SRAM pin (the issue address, the update and write stages, the host read
+  // and the set select) clear on srst_n, so a core reset changes those pins only at a clock edge.
   logic run;
   logic corr_clk;
 
@@ -152,11 +155,9 @@ module pimc_corr #(
   // The issue stage asks for the word of its pass. A pass whose read is granted waits in a
   // list until its word is back and the update takes it, so the next pass can ask in the very
   // next free cycle. The update takes a pass every other cycle, so in a run of free cycles the
-  // list gains one pass every two reads and is full after 2*FlightDepth - 4 reads. The lanes
-  // take at least 48 cycles of every round and carry at most 12 into the next, so a run of free
-  // cycles spans at most 44 cycles of two rounds (doc/spec.rst, Pass queue depth). The list of
-  // 32 is full after 60 reads; the list of 16 was full after 28 and let the correlator fall
-  // behind the arrivals.
+  // list gains one pass every two reads and is full after 2*FlightDepth - 4 reads, 60 for the
+  // list of 32. A run of free cycles can last a whole round, and a list of 16, full after 28
+  // reads, let the correlator fall behind the arrivals.
   localparam int FlightDepth = 32;
   localparam int FlightBits = $clog2(FlightDepth);
 
@@ -212,8 +213,8 @@ module pimc_corr #(
   assign corr_follow_addr = front_addr;
 
   // issue
-  always_ff @(posedge corr_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge corr_clk or negedge srst_n) begin
+    if (!srst_n) begin
       rotation <= '0;
       issue_valid <= 1'b0;
       issue_pass <= '0;
@@ -315,8 +316,8 @@ module pimc_corr #(
   assign delta_i = (update_sign_i ? -14'(basis_i) : 14'(basis_i)) + (update_sign_q ? -14'(basis_q) : 14'(basis_q));
   assign delta_q = (update_sign_q ? -14'(basis_i) : 14'(basis_i)) + (update_sign_i ? 14'(basis_q) : -14'(basis_q));
 
-  always_ff @(posedge corr_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge corr_clk or negedge srst_n) begin
+    if (!srst_n) begin
       update_valid <= 1'b0;
       update_tap <= 1'b0;
       update_high <= 1'b0;
@@ -428,8 +429,8 @@ module pimc_corr #(
     return {upper[15:0], low[15:0]};
   endfunction
 
-  always_ff @(posedge corr_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge corr_clk or negedge srst_n) begin
+    if (!srst_n) begin
       low_valid <= 1'b0;
       low_address <= '0;
       low_last <= 1'b0;
@@ -505,8 +506,8 @@ module pimc_corr #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       host_pending <= 1'b0;
       host_zero <= 1'b0;
       host_q <= 1'b0;
@@ -568,8 +569,8 @@ module pimc_corr #(
   // Sets and snapshot
 
   // A set made active starts over, so its first pass over each tap overwrites.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       corr_active_set <= 1'b0;
       visited <= '0;
     end else begin

@@ -8,6 +8,7 @@
 module pimc_hist (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         srst_n,
     input  logic         scan_en,
     input  logic         stall_hist,
 
@@ -74,14 +75,15 @@ module pimc_hist (
       .gated_clk(hist_clk)
   );
 
-  // pipeline address registers
+  // Pipeline address registers. pipe_access and the buffer pointers reach the bank pins, so they
+  // clear on srst_n and a core reset changes those pins only at a clock edge.
   logic [1:0] pipe_access;
   logic [1:0] pipe_write;
   logic [7:0] pipe_address[2];
   logic [2:0] pipe_branch;
 
-  always_ff @(posedge hist_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge hist_clk or negedge srst_n) begin
+    if (!srst_n) begin
       pipe_access <= 2'b00;
     end else begin
       pipe_access <= next_access;
@@ -119,8 +121,8 @@ module pimc_hist (
   assign buffer_pop = buffer_grant;
   assign buffer_push = push_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       buffer_read <= 4'd0;
       buffer_write <= 4'd0;
       buffer_fill <= 4'd0;

@@ -12,6 +12,7 @@ module pimc_sched #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  srst_n,
     input  logic                  scan_en,
 
     // work queue
@@ -101,7 +102,9 @@ module pimc_sched #(
   localparam logic [2:0] SOURCE_CROSS = 3'd6;
   localparam logic [2:0] SOURCE_ZERO = 3'd7;
 
-  // stall register and its copies
+  // Stall register and its copies. These and the grants below reach the SRAM enables and address
+  // selects, so they clear on srst_n, which falls only at a clock edge. A clear from rst_n would
+  // move those pins inside the macros' setup window and could write an unaddressed word.
   logic stall_next;
   (* keep *) logic stall_sequencer;
   (* keep *) logic stall_hist_copy;
@@ -110,8 +113,8 @@ module pimc_sched #(
   (* keep *) logic stall_corr_copy;
   (* keep *) logic stall_count_copy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       stall_sequencer <= 1'b0;
       stall_hist_copy <= 1'b0;
       stall_coef_copy <= 1'b0;
@@ -591,16 +594,16 @@ module pimc_sched #(
                    & ~(buffer_grant_next & (buffer_bank == hist_host_bank));
   assign hist_grant_next = hist_force | hist_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       corr_read <= 2'b00;
     end else begin
       corr_read <= corr_read_next;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge srst_n) begin
+    if (!srst_n) begin
       buffer_grant <= 1'b0;
       hist_host_grant <= 1'b0;
       corr_hist_grant <= 1'b0;

@@ -66,7 +66,7 @@ module coef_miter (
   wire [63:0] gold_word1, gate_word1;
 
   pimc_coef gold (
-      .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .stall_coef(stall_coef),
+      .clk(clk), .rst_n(rst_n), .srst_n(rst_n), .scan_en(1'b0), .stall_coef(stall_coef),
       .next_access(next_access), .next_address(next_address),
       .coef_req(coef_req), .coef_req_write(coef_req_write), .coef_req_branch(coef_req_branch),
       .coef_req_set(coef_req_set), .coef_req_term(coef_req_term), .coef_req_lag(coef_req_lag),
@@ -76,7 +76,7 @@ module coef_miter (
   );
 
   pimc_coef_mutant gate (
-      .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .stall_coef(stall_coef),
+      .clk(clk), .rst_n(rst_n), .srst_n(rst_n), .scan_en(1'b0), .stall_coef(stall_coef),
       .next_access(next_access), .next_address(next_address),
       .coef_req(coef_req), .coef_req_write(coef_req_write), .coef_req_branch(coef_req_branch),
       .coef_req_set(coef_req_set), .coef_req_term(coef_req_term), .coef_req_lag(coef_req_lag),

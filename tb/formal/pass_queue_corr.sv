@@ -50,7 +50,7 @@ module pass_queue_corr (
   end
 
   pimc_corr dut (
-      .clk(clk), .rst_n(!first), .scan_en(1'b0), .stall_corr(stall_corr),
+      .clk(clk), .rst_n(!first), .srst_n(!first), .scan_en(1'b0), .stall_corr(stall_corr),
       .pass_valid(pass_valid), .pass_branch(pass_branch), .pass_index(pass_index), .pass_fill(pass_fill),
       .pass_set(pass_set), .pass_sign_i(pass_sign_i), .pass_sign_q(pass_sign_q),
       .item_end_count0(item_end_count0), .item_end_count1(item_end_count1),

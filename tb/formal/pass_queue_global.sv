@@ -69,7 +69,7 @@ module pass_queue_global (
 
   // The sequencer gets no work: the lanes' bank use is cut below and set by the lane rule.
   pimc_sched sched (
-      .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
+      .clk(clk), .rst_n(rst_n), .srst_n(rst_n), .scan_en(1'b0),
       .queue_head(22'd0), .queue_ready(1'b0), .older_word_waiting(1'b0), .form_waiting(8'd0),
       .queue_read_pointer(), .queue_pop(), .head_branch(), .head_index(),
       .accept_valid(1'b0), .accept_branch(3'd0), .accept_set(1'b0), .coef_set_busy(), .branch_full(),
@@ -89,7 +89,7 @@ module pass_queue_global (
   );
 
   pimc_corr corr (
-      .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .stall_corr(stall_corr),
+      .clk(clk), .rst_n(rst_n), .srst_n(rst_n), .scan_en(1'b0), .stall_corr(stall_corr),
       .pass_valid(pass_valid), .pass_branch(pass_branch), .pass_index(pass_index), .pass_fill(pass_fill),
       .pass_set(1'b0), .pass_sign_i(1'b0), .pass_sign_q(1'b0),
       .item_end_count0(4'd0), .item_end_count1(4'd0), .accept_valid(1'b0), .accept_corr_set(1'b0),

@@ -54,7 +54,7 @@ module pass_queue_streams;
   logic       corr_follow_req;
 
   pimc_corr #(.LANES(3)) dut (
-      .clk(clk), .rst_n(rst_n), .scan_en(1'b0), .stall_corr(stall_corr),
+      .clk(clk), .rst_n(rst_n), .srst_n(rst_n), .scan_en(1'b0), .stall_corr(stall_corr),
       .pass_valid(pass_valid), .pass_branch(3'd0), .pass_index(4'd0), .pass_fill(4'd0),
       .pass_set(1'b0), .pass_sign_i(1'b0), .pass_sign_q(1'b0),
       .item_end_count0(4'd0), .item_end_count1(4'd0), .accept_valid(1'b0), .accept_corr_set(1'b0),

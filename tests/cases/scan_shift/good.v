@@ -24,12 +24,12 @@ module pimc (core_clk,
  wire tie_hi;
  wire \u_core_reset.stage[0] ;
  wire \u_core_reset.stage[1] ;
- wire \u_core_sync_reset.stage[0] ;
- wire \u_core_sync_reset.stage[1] ;
+ wire \core_register ;
+ wire \u_core_reset.stage_held ;
  wire \u_host_reset.stage[0] ;
  wire \u_host_reset.stage[1] ;
- wire \u_host_sync_reset.stage[0] ;
- wire \u_host_sync_reset.stage[1] ;
+ wire \host_register ;
+ wire \u_host_reset.stage_held ;
  wire chain1_q;
  wire chain2_q;
  wire chain3_q;
@@ -62,16 +62,16 @@ module pimc (core_clk,
     .SCD(\u_core_reset.stage[0] ),
     .D(tie_lo),
     .SCE(scan_en));
- sg13g2_sdfrbpq_1 \u_core_sync_reset.stage[0]$_DFF_P_   (.Q(\u_core_sync_reset.stage[0] ),
+ sg13g2_sdfrbpq_1 \core_register$_DFF_P_   (.Q(\core_register ),
     .CLK(core_tree),
     .RESET_B(tie_hi),
     .SCD(\u_core_reset.stage[1] ),
     .D(tie_lo),
     .SCE(scan_en));
- sg13g2_sdfrbpq_1 \u_core_sync_reset.stage[1]$_DFF_P_   (.Q(\u_core_sync_reset.stage[1] ),
+ sg13g2_sdfrbpq_1 \u_core_reset.stage_held$_DFF_P_   (.Q(\u_core_reset.stage_held ),
     .CLK(core_tree),
     .RESET_B(tie_hi),
-    .SCD(\u_core_sync_reset.stage[0] ),
+    .SCD(\core_register ),
     .D(tie_lo),
     .SCE(scan_en));
  sg13g2_sdfrbpq_1 \u_host_reset.stage[0]$_DFF_PN0_   (.Q(\u_host_reset.stage[0] ),
@@ -86,16 +86,16 @@ module pimc (core_clk,
     .SCD(\u_host_reset.stage[0] ),
     .D(tie_lo),
     .SCE(scan_en));
- sg13g2_sdfrbpq_1 \u_host_sync_reset.stage[0]$_DFF_P_   (.Q(\u_host_sync_reset.stage[0] ),
+ sg13g2_sdfrbpq_1 \host_register$_DFF_P_   (.Q(\host_register ),
     .CLK(host_tree),
     .RESET_B(tie_hi),
     .SCD(\u_host_reset.stage[1] ),
     .D(tie_lo),
     .SCE(scan_en));
- sg13g2_sdfrbpq_1 \u_host_sync_reset.stage[1]$_DFF_P_   (.Q(\u_host_sync_reset.stage[1] ),
+ sg13g2_sdfrbpq_1 \u_host_reset.stage_held$_DFF_P_   (.Q(\u_host_reset.stage_held ),
     .CLK(host_tree),
     .RESET_B(tie_hi),
-    .SCD(\u_host_sync_reset.stage[0] ),
+    .SCD(\host_register ),
     .D(tie_lo),
     .SCE(scan_en));
  sg13g2_sdfrbpq_1 \u_region.chain1_reg$_DFF_PN0_   (.Q(chain1_q),
@@ -134,7 +134,7 @@ module pimc (core_clk,
     .SCD(scan_in[6]),
     .D(tie_lo),
     .SCE(scan_en));
- sg13g2_dlygate4sd3_1 hold_buffer (.A(\u_core_sync_reset.stage[1] ),
+ sg13g2_dlygate4sd3_1 hold_buffer (.A(\u_core_reset.stage_held ),
     .X(hold_net));
  sg13g2_buf_1 output0 (.A(hold_net),
     .X(scan_out[0]));
@@ -150,6 +150,6 @@ module pimc (core_clk,
     .X(scan_out[5]));
  sg13g2_buf_1 output6 (.A(chain6_q),
     .X(scan_out[6]));
- sg13g2_buf_1 output7 (.A(\u_host_sync_reset.stage[1] ),
+ sg13g2_buf_1 output7 (.A(\u_host_reset.stage_held ),
     .X(scan_out[7]));
 endmodule
