@@ -161,8 +161,9 @@ Resets
 Each domain has its own active-low reset, which is asserted asynchronously
 and released through two flops of its own clock in ``pimc_reset_sync``.
 The release needs no timing from the chip. The registers that the other
-domain samples are cleared through a second synchronizer without an
-asynchronous clear, so they see the reset only at clock edges. Each reset
+domain samples and those that drive the SRAM macro pins take a copy of the
+reset that falls only at a clock edge. Both copies are released by the same
+flop, so every register of a domain leaves reset at one edge. Each reset
 must stay low across at least one rising edge of its own clock.
 
 The sequence at power-up is as follows.
@@ -430,9 +431,6 @@ found by reasoning, by the mutants or by probe runs, and are not fixed.
   lanes and write buffer are only assumed to keep those budgets.
   ``PASS_PEAK`` gives the deepest fill since core reset, and
   ``PASS_DROPPED`` counts a pass lost beyond the rules.
-- A partner map that sends several branches to one partner can make the
-  design ignore transmit samples inside the arrival rule (``TX_IGNORED``),
-  which the model does not predict (``verification.rst``, Release 1.3).
 - The lane count is 3 or 4. The requirements' range of 3 to 5 is not met,
   since the coefficient banks feed four lanes at most (``spec.rst``,
   Parameters).

@@ -63,11 +63,9 @@ seen and not counted.
 Each reset must stay low across at least one rising edge of its own clock,
 so ``host_rst_n`` must be held for at least one ``host_clk`` cycle. The
 registers that cross between the domains take a reset that is synchronous
-in assertion too (design review R2-1), and a shorter pulse between two
-``host_clk`` edges reaches only the asynchronous part. In a LANES 4 probe
-such a pulse of one core cycle cleared the AXI outputs but left a held
-coefficient write open, and the next read was not answered until the
-following host reset.
+in assertion too (design review R2-1). It is derived from the same
+synchronizer, so a shorter pulse between two ``host_clk`` edges still
+clears both parts.
 
 A transmit sample is taken at every rising ``core_clk`` edge at which
 ``tx_valid`` is high, and likewise a receive sample with ``rx_valid``. The
@@ -250,11 +248,15 @@ second receive sample in an item window Leaves uncorrected, ``RX_OVERRUN`` count
 transmit samples faster than the        A sample is ignored and counted in ``TX_IGNORED``
 arrival rule                            when the work queue (16 entries) lacks room for
                                         its item, when it follows an accepted sample in the
-                                        next cycle, when it would overwrite a tap-0 value
-                                        or stored sample that queued work still needs,
+                                        next cycle, when it would overwrite the self tap-0
+                                        values that a queued self part still needs, when
+                                        its branch, or a branch pairing with it, still
+                                        holds back a cross value, when its branch has one
+                                        unloaded while the rescue register is taken,
                                         when its branch already has two unfinished items,
                                         or when it would close an item whose last cross
-                                        word is still being formed.
+                                        word is still being formed. Samples inside the
+                                        rule are never ignored.
 receive samples of several branches     The lowest branch leaves first. The others wait in
 ready in one cycle                      their branch's entries (two per branch).
 receive sample or estimate with both    Discarded, ``RX_OVERFLOW`` counts it. Only a stream

@@ -148,6 +148,23 @@ change of ``PARTNER`` never moves an item that is already accepted.
   then gets a close marker, its cross value is zero, and ``CROSS_MISSED``
   counts it.
 
+Cross values are formed one at a time, two cycles each, in ascending branch
+order, so a value can wait behind others while its partner's next sample
+arrives. Each branch takes the partner power it needs when its own
+acceptance or its partner's acceptance is registered, and a value whose own
+branch sends its next sample before the value is loaded moves, with its
+operands, into a rescue register that is loaded ahead of every other value.
+The tap-0 cross value is kept once per branch. When a sample of b, or of
+b's partner, releases b's cross part while an older cross part of b has
+still to read that register (its partner came late, after a missing sample
+or a change of ``PARTNER``), the value is formed only once the older part
+has left the lanes, and the new cross part waits at the front of the work
+queue until then. The value still takes the power of the releasing sample.
+This delays that item by a few cycles. It cannot occur while the map
+stays fixed and every sample is present, because a pending part waits for a
+partner later in the round and a value formed at once has its partner
+earlier in the round.
+
 Partner map rule
 ~~~~~~~~~~~~~~~~
 
@@ -163,8 +180,10 @@ Arrival rule
 
 The transmit chain delivers branches in slot order. The sample of slot s
 comes between cycle 8s and 8s + 4 of its round, so samples are at least four
-cycles apart and every round holds at most one sample per branch. The design
-stays correct for any order, but the latency bound assumes this rule.
+cycles apart and every round holds at most one sample per branch. A round
+may miss samples. Every sample inside this rule is accepted, and faster
+samples can be ignored (``interface.rst``, Collisions). The design stays
+correct for any order, but the latency bound assumes this rule.
 
 Latency
 ~~~~~~~
@@ -560,7 +579,10 @@ A branch keeps its two newest ready items. A branch's ready edges usually
 lie a round apart, but a missing transmit sample or a change of
 ``PARTNER`` can bring two of them within a few cycles, and the windows of
 both then hold a sample. Such a sample pairs with the older item while
-that item is unpaired, and with the newer one otherwise. For example, with
+that item is unpaired, and with the newer one otherwise. When one
+acceptance closes a branch's pending item and makes the branch's new item
+ready at once, both become ready at that edge and the closed item is the
+older one. For example, with
 the pairwise map and branch 3's round-1 sample missing, branch 2's round-1
 item is closed at the round-2 start (edge 128) and its round-2 item gets
 ready at branch 3's next sample (edge 152). A sample at edge 158 is then
@@ -687,14 +709,16 @@ once on a core edge, then answers on its own registers, which the host side
 samples. Both directions use a four-phase handshake, so a request is taken
 exactly once whichever edge it lands on.
 
-Each domain has its own reset, asserted low at its port. Most registers are
-cleared asynchronously and released through ``pimc_reset_sync`` (two stages,
-asynchronous assertion, synchronous release). Registers that the other
-domain samples, and the logic that feeds them, use a reset that is
-synchronous in assertion as well as release: a two-stage synchronizer in the
-launching domain with no asynchronous clear. Such a register therefore only
-changes on an edge of its own clock, and an asynchronous reset can never
-clear half of a request while the other domain samples it.
+Each domain has its own reset, asserted low at its port, and one
+``pimc_reset_sync`` (two stages, asynchronous assertion, synchronous
+release). Most registers are cleared asynchronously by its first output.
+Registers that the other domain samples, the logic that feeds them, and every
+register that reaches an SRAM macro pin take its second output, which falls
+at the first clock edge after the port falls. Such a register therefore only
+changes on an edge of its own clock, so an asynchronous reset can never clear
+half of a request while the other domain samples it, nor move a macro pin
+inside its setup window. Both outputs rise with the second stage, so every
+register of a domain leaves reset at the same edge.
 
 =================== ==============================================================
 Reset               Effect

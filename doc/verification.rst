@@ -120,13 +120,10 @@ slot offsets of 0 or 4, receive samples late and early in turn or anywhere
 in their windows, host reads of one bank or both, 20 to 40 rounds). The
 deepest fill was 20 at LANES 4 and 15 at LANES 3, the same on the queues of
 32 and 64 entries and with the registered head, and the forced stalls came
-at least 30 cycles apart. Eight of the streams, all with a map that sends
-several branches to one partner, failed on every RTL, that of release 1.2
-included: the design ignored transmit samples (``TX_IGNORED`` 3 in one of
-them) by a rule that the model leaves out, and the corrected samples that
-followed differed. That is a weakness of the model and the specification's
-claim for such maps, listed in the README. These streams are not in
-``tests/cases``.
+at least 30 cycles apart. Streams with a map that sends several branches to
+one partner must not make the design ignore a transmit sample, and the
+directed segments of Transmit acceptance cover them. These streams are not
+in ``tests/cases``.
 
 ``make bench-lanes5`` fails at its build, since the top stops elaboration::
 
@@ -778,6 +775,43 @@ PARTIAL``). The segment adds 562 cycles to ``rx_faults`` at each lane
 count. ``mutants``, ``coverage`` and ``gatesim`` were not run on these
 cases.
 
+Transmit acceptance
+-------------------
+
+Every transmit sample inside the arrival rule must be accepted, also when
+its branch or its partner still has older cross work waiting. The segments
+below run in ``config`` at both lane counts. After them the run reads
+``TX_IGNORED``, which must still be 0, takes a snapshot and reads every tap
+of branches 0, 6 and 7 in the frozen set.
+
+========================= ==========================================================
+Segment                   Transmit samples
+========================= ==========================================================
+missing sample            Branches 6 and 7 pair with each other. Branch 6 misses a
+                          round and branch 0 the next, so branch 6 at offset 4
+                          releases branch 7's waiting cross part 4 cycles before
+                          branch 7's next sample forms its value at once.
+partner change            Under the reverse map, ``PARTNER`` turns to every branch
+                          pairing with itself between branches 6 and 7, so branch
+                          7 releases branch 0's waiting part 4 cycles before branch
+                          0's next sample forms its value at once.
+late partner              Branches 1 to 7 pair with branch 6, which misses a round
+                          while branch 0 misses the next. Branch 6 then releases
+                          six cross values, and branch 7's is still unloaded when
+                          branch 7's next sample replaces its stored sample.
+partner release           Branch 0 pairs with branch 7 and branches 1 to 6 with
+                          branch 6, whose release of 16 lane cycles keeps branch
+                          0's older cross part queued. ``PARTNER`` turns to the
+                          neighbour map between branches 7 and 0, so branch 1
+                          releases branch 0's next part while the older one is
+                          still in the queue, and its request is held.
+shared partner            The map 1, 6, 7, 7, 0, 7, 6, 0 for 30 full rounds with
+                          random offsets, so branch 7's own value, formed fourth,
+                          waits while branch 0's next sample replaces its power.
+========================= ==========================================================
+
+The RTL of release 1.4 ignores 18 samples of these segments at LANES 3 and
+14 at LANES 4, and its outputs and frozen taps differ from the model.
 
 Both lane counts
 ----------------

@@ -1018,6 +1018,33 @@ def late_item_segment(case, begin, repeats=9):
     return 3 * repeats
 
 
+def double_ready_segment(case, begin):
+    """Two items of one branch get ready at one edge. Under the neighbour map branch 5 comes
+    late in round 0 and waits for branch 6, which misses it. PARTNER then makes branch 5 its own
+    partner, and round 1 has no branch-0 sample, so branch 5's next sample closes the waiting
+    item and makes its own new item ready at the same edge. In round 2 branch 0 comes late and
+    waits for branch 1, which misses it, PARTNER makes branch 0 its own partner, and the round-3
+    start closes the waiting item as it makes the new one ready. The receive samples of each
+    pair come 6 and 14 cycles after that edge."""
+    map_change(case, begin, NEIGHBOUR)
+    case.run_to(begin)
+    first = list(case.model.n)
+    for b, n in ((5, first[5]), (0, first[0] + 1)):
+        case.rx_special[case.epoch, b, n] = {"delay": 6}
+        case.rx_special[case.epoch, b, n + 1] = {"delay": 14}
+    late = {(0, 5), (2, 0)}
+    skip = {(0, 6), (1, 0), (2, 1), (2, 3)}
+    case.traffic(begin, 6, offsets=lambda r, s: 4 if (r, s) in late else 0, skip=skip)
+    branch5_self = list(NEIGHBOUR)
+    branch5_self[5] = 5
+    case.wr_at(begin + ROUND, pm.PARTNER, partner_word(branch5_self))
+    both_self = list(branch5_self)
+    both_self[0] = 0
+    case.wr_at(begin + 2 * ROUND + 3 * 8, pm.PARTNER, partner_word(both_self))
+    case.comment(begin, "a closed and a new item of branch 5, then of branch 0, ready at one edge")
+    return 6
+
+
 def rx_faults(lanes):
     case = Case("rx_faults", lanes)
     configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {2, 4, 5, 6})
@@ -1058,6 +1085,8 @@ def rx_faults(lanes):
     # Two item windows hold one receive sample
     overlap = align(last) + 2 * ROUND
     last = overlap + ROUND * overlap_segment(case, overlap)
+    double = align(max(last, case.axi_free)) + 2 * ROUND
+    last = double + ROUND * double_ready_segment(case, double)
     case.counters(align(last) + 2 * ROUND)
 
     # A raw sample completed after its branch's next item got ready, read back in the frozen set
@@ -1537,6 +1566,110 @@ def stall_traffic(case, first, stop, branch, picks):
     return last
 
 
+def missing_sample_segment(case, begin, repeats=3):
+    """Branches 6 and 7 partner each other, and every other branch itself. In each repeat of
+    three rounds branch 6 misses round 0, so branch 7's cross part waits, and branch 0 misses
+    round 1, so no round starts. There branch 6 comes at offset 4 and releases branch 7's waiting
+    part, and branch 7 follows 4 cycles later with a cross value formed at once. The receive
+    sample of branch 7's older item is left out, since its ready edge lies 4 cycles before the
+    newer one's. Returns the rounds it takes."""
+    mapping = list(SELF)
+    mapping[6], mapping[7] = 7, 6
+    map_change(case, begin, mapping)
+    case.run_to(begin)
+    first = case.model.n[7]
+    skip = set()
+    for k in range(repeats):
+        skip |= {(3 * k, 6), (3 * k + 1, 0)}
+        case.rx_special[case.epoch, 7, first + 3 * k] = {"drop": True}
+
+    def offsets(r, s):
+        if r % 3 == 1 and s in (6, 7):
+            return 4 if s == 6 else 0
+        return case.rng.randint(0, 4)
+
+    case.traffic(begin, 3 * repeats, offsets=offsets, skip=skip)
+    case.comment(begin, "branch 6 misses round 0 and branch 0 round 1, where branch 7 comes 4 cycles after branch 6")
+    return 3 * repeats
+
+
+def partner_change_segment(case, begin, repeats=3):
+    """Every sample present. Branch 0 pairs with branch 7 under the reverse map, and PARTNER turns
+    to every branch pairing with itself between branch 6 and branch 7 (offsets 0 and 4), so
+    branch 7's sample releases branch 0's waiting cross part 4 cycles before branch 0's next
+    sample forms its own at once. The receive sample of branch 0's older item is left out, since
+    its ready edge lies 4 cycles before the newer one's. Returns the rounds it takes."""
+    start = begin
+    for k in range(repeats):
+        map_change(case, start, REVERSE)
+        case.run_to(start)
+        case.rx_special[case.epoch, 0, case.model.n[0]] = {"drop": True}
+        effects = case.traffic(start, 2, offsets=lambda r, s: 0 if (r, s) == (1, 0) else case.rng.randint(0, 4),
+                               gaps=[(0, 6)])
+        case.wr(effects[0] - EFFECT, pm.PARTNER, partner_word(SELF), strict=True)
+        start += 3 * ROUND
+    case.comment(begin, "PARTNER turns from the reverse map to every branch itself between branches 6 and 7")
+    return 3 * repeats - 1
+
+
+def late_partner_segment(case, begin, repeats=3):
+    """Every branch but 0 pairs with branch 6. In each repeat of three rounds branch 6 misses
+    round 0 and branch 0 round 1, where branch 6 releases the cross parts of branches 1 to 5 and
+    branch 7's part of round 0 at once. Branch 7's value is formed last, after branch 7's next
+    sample (offset 0) has replaced its stored sample. The receive sample of branch 7's older
+    item is left out, since its ready edge lies 4 cycles before the newer one's. Returns the
+    rounds it takes."""
+    map_change(case, begin, [0] + [6] * 7)
+    case.run_to(begin)
+    first = case.model.n[7]
+    skip = set()
+    for k in range(repeats):
+        skip |= {(3 * k, 6), (3 * k + 1, 0)}
+        case.rx_special[case.epoch, 7, first + 3 * k] = {"drop": True}
+    case.traffic(begin, 3 * repeats, offsets=lambda r, s: 4 if s == 6 else 0, skip=skip)
+    case.comment(begin, "branch 6 releases six cross parts at once, branch 7's next sample 4 cycles later")
+    return 3 * repeats
+
+
+# Branch 0 waits for branch 7 and branches 1 to 5 for branch 6, which releases twelve lane cycles
+# of cross parts ahead of branch 0's
+LATE_RELEASE = [7, 6, 6, 6, 6, 6, 6, 0]
+
+
+def partner_release_segment(case, begin, repeats=3):
+    """Every sample present. Under LATE_RELEASE branch 6 (offset 4) releases the cross parts of
+    branches 1 to 5, and branch 7 releases branch 0's behind them. PARTNER turns to the neighbour
+    map between branch 7 and branch 0, so branch 0's next sample waits for branch 1, whose sample
+    16 cycles after branch 7's releases it while the older part is still in the queue. The
+    receive sample of branch 0's newer item is left out, since its ready edge lies 16 cycles
+    after the older one's. Returns the rounds it takes."""
+    start = begin
+    for k in range(repeats):
+        map_change(case, start, LATE_RELEASE)
+        case.run_to(start)
+        case.rx_special[case.epoch, 0, case.model.n[0] + 1] = {"drop": True}
+        effects = case.traffic(start, 2, offsets=lambda r, s: 4 if (r, s) == (0, 6) else 0 if (r, s) == (1, 1)
+                               else case.rng.randint(0, 4), gaps=[(0, 7)])
+        case.wr(effects[0] - EFFECT, pm.PARTNER, partner_word(NEIGHBOUR), strict=True)
+        start += 3 * ROUND
+    case.comment(begin, "branch 1 releases branch 0's cross part while branch 0's older one waits behind branch 6's")
+    return 3 * repeats - 1
+
+
+# Branches 2, 3 and 5 wait for branch 7, whose own cross value reads branch 0's power and is
+# formed fourth
+SHARED = [1, 6, 7, 7, 0, 7, 6, 0]
+
+
+def shared_partner_segment(case, begin, rounds=30):
+    """Full rounds with random offsets under a map that sends several branches to one partner.
+    Returns the rounds it takes."""
+    map_change(case, begin, SHARED)
+    case.traffic(begin, rounds)
+    case.comment(begin, "branches 2, 3 and 5 pair with branch 7, branch 7 with branch 0")
+    return rounds
+
+
 def config(lanes):
     case = Case("config", lanes)
     configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {0, 2, 7})
@@ -1550,6 +1683,20 @@ def config(lanes):
     # A run of free cycles at the end of every other round, with the passes of two rounds waiting
     # for it, fills the correlator's flight list
     start += ROUND * flight_segment(case, start)
+
+    # Samples inside the arrival rule that meet an older part of their branch or partner, then
+    # TX_IGNORED and the frozen set of the branches involved
+    start += ROUND * (1 + missing_sample_segment(case, start))
+    start += ROUND * (1 + partner_change_segment(case, start))
+    start += ROUND * (1 + late_partner_segment(case, start))
+    start += ROUND * (1 + partner_release_segment(case, start))
+    start += ROUND * (1 + shared_partner_segment(case, start))
+    case.rd(start, pm.TX_IGNORED)
+    snap = case.wr_at(start, pm.SNAPSHOT, 1)
+    case.poll_snapshot(snap + EFFECT)
+    frozen_taps(case, case.axi_free, [(b, term, lag) for b in (0, 6, 7) for term in range(3)
+                                      for lag in range(case.taps)])
+    start = align(case.axi_free) + ROUND
     map_change(case, start, NEIGHBOUR)
     rounds = 34
     skip = {(14, s) for s in range(3, 8)} | {(19, s) for s in range(3, 8)} | {(20, s) for s in range(8)}

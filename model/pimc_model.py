@@ -539,10 +539,7 @@ class Model:
             self.bump("est_expired")
             oldest.retired = min(cycle, oldest.ready + WINDOW + 1)
             self.hold_estimate(oldest, oldest.retired, alone=True)
-        older = self.current[b]
-        if older is not None and older.ready == cycle:
-            self.note(f"branch {b}: two items ready at {cycle}")
-        self.previous[b] = older
+        self.previous[b] = self.current[b]
         self.current[b] = item
 
     def expire(self, cycle):

@@ -243,6 +243,11 @@ module pimc #(
   logic [          31:0] ready_index;
   logic [          31:0] ready_fill;
   logic [           7:0] ready_corr_set;
+  logic [           7:0] ready_closed_valid;
+  logic [           1:0] ready_closed_seq;
+  logic [           3:0] ready_closed_index;
+  logic [           3:0] ready_closed_fill;
+  logic                  ready_closed_corr_set;
 
   pimc_tx_in #(
       .ENTRY_BITS(ENTRY_BITS)
@@ -288,6 +293,11 @@ module pimc #(
       .ready_index       (ready_index),
       .ready_fill        (ready_fill),
       .ready_corr_set    (ready_corr_set),
+      .ready_closed_valid   (ready_closed_valid),
+      .ready_closed_seq     (ready_closed_seq),
+      .ready_closed_index   (ready_closed_index),
+      .ready_closed_fill    (ready_closed_fill),
+      .ready_closed_corr_set(ready_closed_corr_set),
       .coef_active_set   (coef_active_set),
       .coef_committed    (coef_committed),
       .tx_ignored_pulse  (tx_ignored_pulse)
@@ -596,6 +606,11 @@ module pimc #(
       .ready_index       (ready_index),
       .ready_fill        (ready_fill),
       .ready_corr_set    (ready_corr_set),
+      .ready_closed_valid   (ready_closed_valid),
+      .ready_closed_seq     (ready_closed_seq),
+      .ready_closed_index   (ready_closed_index),
+      .ready_closed_fill    (ready_closed_fill),
+      .ready_closed_corr_set(ready_closed_corr_set),
       .est_valid         (est_valid),
       .est_branch        (est_branch),
       .est_seq           (est_seq),

@@ -3,9 +3,9 @@
 // Each accepted sample runs through a five-stage pipeline (squares, power, power squared and
 // x * p, third order and x * q, fifth order) whose results land in per-branch registers that
 // feed tap 0 of the lanes and the self word. Cross values are formed from the stored sample of
-// a branch and the stored power of its partner, in ascending branch order, I then Q through
-// one multiplier, and each formed or closed cross value pushes the branch's cross word into the
-// write buffer.
+// a branch and its partner's power, which the branch takes when its cross part is released, in
+// ascending branch order, I then Q through one multiplier, and each formed or closed cross value
+// pushes the branch's cross word into the write buffer.
 
 module pimc_basis (
     input  logic         clk,
@@ -223,16 +223,38 @@ module pimc_basis (
     end
   end
 
+  // Partner powers. Several cross values can wait for the one multiplier while the partner's next
+  // sample replaces its stored power, so each branch takes the power it needs one edge after its
+  // acceptance (its partner's stored power, or its own from the pipeline) and again at a release
+  // by its partner's sample (the power leaving the pipeline). A branch still awaiting its request
+  // takes that power too, since the release may be held back. A request sent without an
+  // acceptance was held back and keeps the power taken at its release.
+  logic [ 2:0] own_partner;
+  logic [15:0] own_power;
+  logic [15:0] form_power[8];
+  logic [ 7:0] awaiting;
+
+  assign own_partner = item_partner[3*accept_branch+:3];
+  assign own_power = (stage1_valid && stage1_branch == own_partner) ? power_next : stored_power[own_partner];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (accept_valid && accept_branch == 3'(b)) begin
+        form_power[b] <= own_power;
+      end else if (accept_valid
+                   && (form_request[b] || (awaiting[b] && item_partner[3*b+:3] == accept_branch))) begin
+        form_power[b] <= power_next;
+      end
+    end
+  end
+
   // Cross values are formed with one multiplier, I in one cycle and Q in the next, from operands
-  // chosen a cycle ahead. A request counts from the cycle it is registered, and the power of a
-  // sample accepted with it is taken from the pipeline in the cycle it is stored.
+  // chosen a cycle ahead. A request counts from the cycle it is registered.
   logic [ 7:0] form_pending;
   logic [ 7:0] form_candidates;
   logic [ 7:0] form_select;
   logic [ 2:0] form_lowest;
   logic        form_load;
-  logic [ 2:0] lowest_partner;
-  logic [15:0] lowest_power;
 
   assign form_candidates = form_pending | form_request;
 
@@ -247,10 +269,6 @@ module pimc_basis (
     end
   end
 
-  assign lowest_partner = item_partner[3*form_lowest+:3];
-  assign lowest_power = (stage1_valid && stage1_branch == lowest_partner) ? power_next
-                                                                         : stored_power[lowest_partner];
-
   // operands
   logic        operand_valid;
   logic        operand_second;
@@ -261,8 +279,54 @@ module pimc_basis (
   logic [ 3:0] operand_index;
   logic [ 4:0] operand_shift;
 
-  assign form_load = (form_candidates != 8'd0) & (~operand_valid | operand_second);
-  assign form_waiting = form_candidates;
+  // a request loaded in the cycle it is registered takes the power that is being stored
+  logic [15:0] lowest_power;
+
+  assign lowest_power = !(accept_valid && form_request[form_lowest]) ? form_power[form_lowest]
+                      : (form_lowest == accept_branch) ? own_power : power_next;
+
+  // Rescue register. A sample whose branch's own cross value is still unloaded replaces the
+  // stored sample and latched fields that value reads, so the value moves here with its operands
+  // at the acceptance edge and is loaded next, ahead of every request. It is free again within
+  // two cycles, before the next sample the arrival rule allows.
+  logic        rescue_valid;
+  logic [ 2:0] rescue_branch;
+  logic [31:0] rescue_sample;
+  logic [15:0] rescue_power;
+  logic [ 3:0] rescue_index;
+  logic [ 4:0] rescue_shift;
+  logic [ 7:0] rescue_take;
+  logic [ 7:0] rescue_bit;
+  logic [15:0] accepted_power;
+  logic [ 7:0] form_unread;
+
+  assign form_unread = form_candidates & ~((form_load && !rescue_valid) ? form_select : 8'd0);
+
+  assign rescue_take = sample_accept ? (form_unread & (8'd1 << sample_branch)) : 8'd0;
+  assign rescue_bit = rescue_valid ? (8'd1 << rescue_branch) : 8'd0;
+  assign accepted_power = !(accept_valid && form_request[sample_branch]) ? form_power[sample_branch]
+                        : (sample_branch == accept_branch) ? own_power : power_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rescue_valid <= 1'b0;
+    end else begin
+      rescue_valid <= (rescue_take != 8'd0) | (rescue_valid & ~form_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rescue_take != 8'd0) begin
+      rescue_branch <= sample_branch;
+      rescue_sample <= stored_sample[sample_branch];
+      rescue_power <= accepted_power;
+      rescue_index <= item_index[4*sample_branch+:4];
+      rescue_shift <= item_shift_cross[5*sample_branch+:5];
+    end
+  end
+
+  assign form_load = ((form_candidates != 8'd0) | rescue_valid) & (~operand_valid | operand_second);
+  assign form_waiting = form_candidates | rescue_bit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -270,14 +334,20 @@ module pimc_basis (
       operand_valid <= 1'b0;
       operand_second <= 1'b0;
     end else begin
-      form_pending <= form_candidates & ~(form_load ? form_select : 8'd0);
+      form_pending <= form_candidates & ~((form_load && !rescue_valid) ? form_select : 8'd0) & ~rescue_take;
       operand_valid <= form_load | (operand_valid & ~operand_second);
       operand_second <= operand_valid & ~operand_second & ~form_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (form_load) begin
+    if (form_load && rescue_valid) begin
+      operand_branch <= rescue_branch;
+      operand_q <= rescue_sample[31:16];
+      operand_power <= rescue_power;
+      operand_index <= rescue_index;
+      operand_shift <= rescue_shift;
+    end else if (form_load) begin
       operand_branch <= form_lowest;
       operand_q <= stored_sample[form_lowest][31:16];
       operand_power <= lowest_power;
@@ -290,27 +360,21 @@ module pimc_basis (
   // the value being loaded. In any other cycle the product is not used.
   always_ff @(posedge clk) begin
     operand_factor <= (operand_valid & ~operand_second & ~form_load) ? operand_q
-                                                                      : stored_sample[form_lowest][15:0];
+                    : rescue_valid ? rescue_sample[15:0] : stored_sample[form_lowest][15:0];
   end
 
-  // A new sample replaces its stored sample one edge after acceptance and its power two edges
-  // after, so one waiting cross value is always read in time, and only a second one makes
-  // the sample wait.
-  logic [7:0] form_unread;
-  logic [3:0] form_count;
+  // a second value to rescue makes the sample wait
+  assign stored_in_use = rescue_valid ? form_unread : 8'd0;
 
-  assign form_unread = form_candidates & ~(form_load ? form_select : 8'd0);
+  // Branches whose newest item has a cross part but no request yet. Such a part is kept at the
+  // queue front as if an older word were on its way, so that it cannot pass its request.
 
-  always_comb begin
-    form_count = {3'd0, operand_valid};
-    for (int b = 0; b < 8; b++) begin
-      form_count = form_count + {3'd0, form_candidates[b]};
-    end
-    stored_in_use = form_unread;
-    for (int b = 0; b < 8; b++) begin
-      if (form_candidates[b] && form_count >= 4'd2) begin
-        stored_in_use[item_partner[3*b+:3]] = 1'b1;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awaiting <= 8'd0;
+    end else begin
+      awaiting <= (awaiting & ~form_request)
+                | ((accept_valid && !form_request[accept_branch]) ? (8'd1 << accept_branch) : 8'd0);
     end
   end
 
@@ -425,10 +489,13 @@ module pimc_basis (
   end
 
   // branches whose last cross word is still on its way to the write buffer
-  assign forming = form_candidates | (operand_valid ? (8'd1 << operand_branch) : 8'd0)
+  assign forming = form_candidates | rescue_bit | (operand_valid ? (8'd1 << operand_branch) : 8'd0)
                  | (cross_valid ? (8'd1 << cross_branch) : 8'd0) | close_pending | close_request;
 
   assign query_pending = close_pending[query_branch]
+                       | (rescue_valid & (rescue_branch == query_branch) & (rescue_index != query_index))
+                       | (awaiting[query_branch] & ~form_request[query_branch]
+                          & (item_index[4*query_branch+:4] == query_index))
                        | (cross_valid & (cross_branch == query_branch) & (cross_index != query_index))
                        | (operand_valid & (operand_branch == query_branch) & (operand_index != query_index))
                        | (push_valid & (push_branch == query_branch) & (push_index != query_index));

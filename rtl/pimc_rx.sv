@@ -22,6 +22,11 @@ module pimc_rx (
     input  logic [31:0] ready_index,
     input  logic [31:0] ready_fill,
     input  logic [ 7:0] ready_corr_set,
+    input  logic [ 7:0] ready_closed_valid,
+    input  logic [ 1:0] ready_closed_seq,
+    input  logic [ 3:0] ready_closed_index,
+    input  logic [ 3:0] ready_closed_fill,
+    input  logic        ready_closed_corr_set,
 
     input  logic        est_valid,
     input  logic [ 2:0] est_branch,
@@ -165,11 +170,13 @@ module pimc_rx (
 
   // A sample meets the estimate waiting in its branch's entries, or one in the transfer register.
   // The branch comes decoded from the transfer register, so the entry's data is picked by an
-  // AND-OR in front of the subtractors.
+  // AND-OR in front of the subtractors. Both differences are formed, because the choice between
+  // them waits for the pairing.
   logic [Branches-1:0] rx_convert;
   logic                rx_hold_estimate;
   logic [31:0]         rx_hold_data;
-  logic [31:0]         rx_est_data;
+  logic [31:0]         rx_hold_corrected;
+  logic [31:0]         rx_now_corrected;
   logic [31:0]         rx_corrected;
 
   always_comb begin
@@ -180,9 +187,11 @@ module pimc_rx (
   end
 
   assign rx_hold_estimate = rx_convert != '0;
-  assign rx_est_data = rx_hold_estimate ? rx_hold_data : est_take_data;
-  assign rx_corrected = {subtract_saturate(rx_take_data[31:16], rx_est_data[31:16]),
-                         subtract_saturate(rx_take_data[15:0], rx_est_data[15:0])};
+  assign rx_hold_corrected = {subtract_saturate(rx_take_data[31:16], rx_hold_data[31:16]),
+                              subtract_saturate(rx_take_data[15:0], rx_hold_data[15:0])};
+  assign rx_now_corrected = {subtract_saturate(rx_take_data[31:16], est_take_data[31:16]),
+                             subtract_saturate(rx_take_data[15:0], est_take_data[15:0])};
+  assign rx_corrected = rx_hold_estimate ? rx_hold_corrected : rx_now_corrected;
 
   // An estimate completes the raw sample of its item, in either entry.
   logic [Branches-1:0][1:0] est_raws;
@@ -226,8 +235,7 @@ module pimc_rx (
   logic [Branches-1:0][1:0][1:0]  step_seq;
   logic [Branches-1:0][1:0][31:0] step_data;
   logic [Branches-1:0][1:0]       step_write;
-  logic [Branches-1:0]            step_expired;
-  logic [Branches-1:0]            step_expired_set;
+  logic [Branches-1:0][1:0]       step_expired;
   logic [Branches-1:0]            step_lost;
   logic [Branches-1:0]            step_lost_set;
   logic [Branches-1:0]            step_unmatched;
@@ -248,12 +256,15 @@ module pimc_rx (
   for (genvar b = 0; b < Branches; b++) begin : g_branch
     logic       ready_hit;
     logic       ready_slot;
+    logic       closed_hit;
+    logic       older_open;
+    logic [1:0] older_seq;
+    logic [1:0] newer_seq;
     logic       older;
     logic       newer;
     logic [1:0] live;
     logic [1:0] open;
     logic [1:0] ending;
-    logic       older_open;
     logic       newer_open;
     logic       candidate;
     logic       match_new;
@@ -290,6 +301,9 @@ module pimc_rx (
 
     assign ready_hit = ready_valid[b];
     assign ready_slot = ready_seq[2*b];
+    // An acceptance that closes the branch's pending item and makes its new item ready at once
+    // gives two items in one cycle, the closed one in the other slot.
+    assign closed_hit = ready_closed_valid[b];
     assign rx_arrival = rx_take_valid && rx_take_bits[b];
     assign est_hit = est_take_valid && est_take_bits[b];
 
@@ -298,20 +312,22 @@ module pimc_rx (
     assign newer = !older;
 
     for (genvar s = 0; s < 2; s++) begin : g_slot
-      assign item_overwrite[b][s] = ready_hit && ready_slot == 1'(s);
+      assign item_overwrite[b][s] = (ready_hit && ready_slot == 1'(s)) || (closed_hit && ready_slot != 1'(s));
       assign live[s] = item_valid[b][s] && !item_overwrite[b][s];
       assign open[s] = live[s] && !item_paired[b][s];
       // an unpaired item that ends at this edge unless this cycle's sample takes it
       assign ending[s] = open[s] && item_last[b][s];
     end
 
-    // A sample takes the older open item first, then the newer one, a new item included.
-    assign older_open = open[older];
+    // A sample takes the older open item first, then the newer one, new items included.
+    assign older_open = closed_hit || open[older];
+    assign older_seq = closed_hit ? ready_closed_seq : item_seq[b][older];
     assign newer_open = ready_hit || open[newer];
+    assign newer_seq = ready_hit ? ready_seq[2*b+:2] : item_seq[b][newer];
     assign candidate = older_open || newer_open;
-    assign match_new = !older_open && ready_hit;
+    assign match_new = older_open ? closed_hit : ready_hit;
     assign match_slot = older_open ? older : newer;
-    assign match_seq = match_new ? ready_seq[2*b+:2] : item_seq[b][match_slot];
+    assign match_seq = older_open ? older_seq : newer_seq;
     assign any_live = ready_hit || live[0] || live[1];
     assign convertible = candidate && !match_new && has_estimate[b] && estimate_seq[b] == match_seq;
 
@@ -343,8 +359,7 @@ module pimc_rx (
       assign discard[s] = (item_overwrite[b][s] && item_valid[b][s] && !item_paired[b][s])
                           || (ending[s] && !(matched_slot && match_slot == 1'(s)));
     end
-    assign step_expired[b] = discard != 2'b00;
-    assign step_expired_set[b] = discard[1] ? item_set[b][1] : item_set[b][0];
+    assign step_expired[b] = discard;
 
     // estimate against its item
     assign est_slot = est_take_seq[0];
@@ -425,7 +440,7 @@ module pimc_rx (
     // slot update
     for (genvar s = 0; s < 2; s++) begin : g_next
       assign next_item_valid[b][s] = item_overwrite[b][s] || (item_valid[b][s] && !item_last[b][s]);
-      assign next_item_paired[b][s] = item_overwrite[b][s] ? (matched && match_new)
+      assign next_item_paired[b][s] = item_overwrite[b][s] ? (matched && match_new && match_slot == 1'(s))
                                       : item_paired[b][s] || (matched_slot && match_slot == 1'(s));
       assign next_item_est_seen[b][s] = !item_overwrite[b][s]
                                         && (item_est_seen[b][s] || (est_hit && est_item && est_slot == 1'(s)));
@@ -519,11 +534,16 @@ module pimc_rx (
           item_newest[b] <= ready_seq[2*b];
         end
         for (int s = 0; s < 2; s++) begin
-          if (item_overwrite[b][s]) begin
+          if (ready_valid[b] && ready_seq[2*b] == 1'(s)) begin
             item_seq[b][s] <= ready_seq[2*b+:2];
             item_index[b][s] <= ready_index[4*b+:4];
             item_fill[b][s] <= ready_fill[4*b+:4];
             item_set[b][s] <= ready_corr_set[b];
+          end else if (item_overwrite[b][s]) begin
+            item_seq[b][s] <= ready_closed_seq;
+            item_index[b][s] <= ready_closed_index;
+            item_fill[b][s] <= ready_closed_fill;
+            item_set[b][s] <= ready_closed_corr_set;
           end
           if (next_item_valid[b][s]) begin
             item_age[b][s] <= next_item_age[b][s];
@@ -601,6 +621,28 @@ module pimc_rx (
     end
   end
 
+  // Two items of one branch end in one cycle only when a closed and a new item overwrite both
+  // slots, and only the accepting branch has that.
+  logic [Branches-1:0] expired_any;
+  logic [Branches-1:0] expired_both;
+  logic [Branches-1:0] expired_set0;
+  logic [Branches-1:0] expired_set1;
+  logic [Branches-1:0] expired_both_set0;
+  logic [Branches-1:0] expired_both_set1;
+
+  always_comb begin
+    for (int b = 0; b < Branches; b++) begin
+      logic first;
+      first = step_expired[b][0] ? item_set[b][0] : item_set[b][1];
+      expired_any[b] = step_expired[b] != 2'b00;
+      expired_both[b] = step_expired[b] == 2'b11;
+      expired_set0[b] = expired_any[b] && !first;
+      expired_set1[b] = expired_any[b] && first;
+      expired_both_set0[b] = expired_both[b] && !item_set[b][1];
+      expired_both_set1[b] = expired_both[b] && item_set[b][1];
+    end
+  end
+
   // counter events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -614,9 +656,9 @@ module pimc_rx (
       rx_unmatched_pulse <= step_unmatched != '0;
       rx_overrun_pulse <= step_overrun != '0;
       rx_overflow_count <= {1'b0, step_rx_overflow != '0} + {1'b0, step_est_overflow != '0};
-      est_expired_count <= count_ones(step_expired);
-      item_end_count0 <= count_ones(step_expired & ~step_expired_set) + count_ones(step_lost & ~step_lost_set);
-      item_end_count1 <= count_ones(step_expired & step_expired_set) + count_ones(step_lost & step_lost_set);
+      est_expired_count <= count_ones(expired_any) + count_ones(expired_both);
+      item_end_count0 <= count_ones(expired_set0) + count_ones(expired_both_set0) + count_ones(step_lost & ~step_lost_set);
+      item_end_count1 <= count_ones(expired_set1) + count_ones(expired_both_set1) + count_ones(step_lost & step_lost_set);
     end
   end
 

@@ -615,14 +615,17 @@ module pimc_sched #(
       hist_host_grant <= hist_grant_next;
       corr_hist_grant <= corr_grant_next;
       coef_host_grant <= coef_force | (coef_eligible & ~coef_use);
-      if (!hist_eligible || hist_grant_next) begin
+      // The wait counts clear one edge after the grant, when the request is no longer eligible.
+      // Only a force reads them, and a force needs an eligible request, so this keeps the grant
+      // decision out of their clock-gate enables.
+      if (!hist_eligible) begin
         hist_wait <= 4'd0;
       end else if (hist_wait != 4'd15) begin
         hist_wait <= hist_wait + 4'd1;
       end
-      if (!coef_eligible || coef_force || !coef_use) begin
+      if (!coef_eligible) begin
         coef_wait <= 4'd0;
-      end else begin
+      end else if (coef_wait != 4'd15) begin
         coef_wait <= coef_wait + 4'd1;
       end
     end

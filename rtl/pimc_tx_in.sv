@@ -7,7 +7,9 @@
 // markers, cross parts in ascending branch order and the self part into the work queue, all
 // at the next edge. Time-outs close a pending cross part 64 cycles after its acceptance edge.
 // A queue entry names its branch and the item's parity, and the latched fields of a branch's
-// two newest items sit in per-branch registers, so an entry is six bits wide.
+// two newest items sit in per-branch registers, so an entry is six bits wide. A cross value
+// released while an older cross part of its branch still waits to read tap 0 is asked of the
+// basis generator only once that part has left the lanes.
 
 module pimc_tx_in #(
     parameter int ENTRY_BITS = 22
@@ -67,6 +69,13 @@ module pimc_tx_in #(
     output logic [          31:0] ready_index,
     output logic [          31:0] ready_fill,
     output logic [           7:0] ready_corr_set,
+
+    // item closed by the acceptance that makes its branch's next item ready, at the same edge
+    output logic [           7:0] ready_closed_valid,
+    output logic [           1:0] ready_closed_seq,
+    output logic [           3:0] ready_closed_index,
+    output logic [           3:0] ready_closed_fill,
+    output logic                  ready_closed_corr_set,
 
     // status and counting
     output logic [           7:0] coef_active_set,
@@ -163,16 +172,21 @@ module pimc_tx_in #(
 
   // Samples faster than the arrival rule are ignored and counted when they come right behind an
   // accepted sample, since the basis stages share their multipliers. They are also ignored while
-  // a part of the branch waits for a tap-0 value the sample would replace, while a cross value
-  // waits for the stored sample or power it would replace, while the branch's two newest items
-  // are both unfinished, and when the sample would close a pending item whose branch still has
-  // its last cross word on the way, since the closed word takes that value as its low half.
+  // a self part of the branch waits for a tap-0 value the sample would replace, while the
+  // branch's own cross value or the rescue register of the basis generator is still unread,
+  // while the branch or a branch pairing with it still holds back a cross request, while its
+  // two newest items are both unfinished, and when the sample would close a pending item whose
+  // branch still has its last cross word on the way, since the closed word takes that value as
+  // its low half.
   logic [7:0] self_waiting;
   logic [7:0] cross_waiting;
   logic [7:0] self_queued;
   logic [7:0] cross_queued;
   logic [7:0] self_queued_before;
   logic [7:0] cross_queued_before;
+  logic [7:0] cross_request;
+  logic [7:0] held;
+  logic [7:0] held_partner;
 
   always_comb begin
     self_queued = 8'd0;
@@ -204,7 +218,7 @@ module pimc_tx_in #(
       self_queued_before <= self_queued;
       cross_queued_before <= cross_queued;
       self_released_before <= accept_valid ? (8'd1 << accept_branch) : 8'd0;
-      cross_released_before <= form_request;
+      cross_released_before <= cross_request;
     end
   end
 
@@ -212,11 +226,10 @@ module pimc_tx_in #(
                       | ((issue_part && !issue_cross) ? (8'd1 << issue_branch) : 8'd0)
                       | (accept_valid ? (8'd1 << accept_branch) : 8'd0);
   assign cross_waiting = cross_queued_before | cross_released_before | tap_cross_reader
-                       | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0) | form_request;
+                       | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0) | cross_request;
 
   assign accept = port_valid & ~accept_valid & (started | (branch == 3'd0)) & ~branch_full[branch]
-                & ~self_waiting[branch]
-                & ~(cross_waiting[branch] & partner_now) & ~stored_in_use[branch]
+                & ~self_waiting[branch] & ~held[branch] & ~held_partner[branch] & ~stored_in_use[branch]
                 & ((((branch == 3'd0) ? pending : (pending & branch_bit)) & forming) == 8'd0)
                 & (reserved <= 5'd14);
   assign round_start = accept & (branch == 3'd0);
@@ -235,6 +248,38 @@ module pimc_tx_in #(
 
   assign cross_release = deferred | (own_ready ? branch_bit : 8'd0);
 
+  // Held cross requests. The basis generator has one tap-0 cross register per branch, so a value
+  // released must not land while an older cross part of the branch still reads it. The request
+  // waits until the new part is at the queue front, which the basis generator keeps there, and
+  // no cross part of the branch is left in the lanes. It is sent in a cycle without acceptance,
+  // which tells the basis generator to keep the partner power taken at the release. A held
+  // request's partner is ignored until it is sent, so that power stays the one it needs.
+  logic [7:0] hold_now;
+  logic [7:0] send_held;
+  logic [7:0] lanes_cross;
+  logic [7:0] front_cross;
+
+  assign hold_now = cross_release & cross_waiting;
+  assign lanes_cross = tap_cross_reader | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0);
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      front_cross[c] = queue_ready & (queue_head[1:0] == KIND_CROSS) & (queue_head[4:2] == 3'(c))
+                     & (queue_head[ENTRY_BITS-1-:2] == latched_seq[c]);
+    end
+  end
+
+  assign send_held = accept ? 8'd0 : (held & front_cross & ~lanes_cross);
+
+  always_comb begin
+    held_partner = 8'd0;
+    for (int c = 0; c < 8; c++) begin
+      if (held[c]) begin
+        held_partner[latched_partner[c]] = 1'b1;
+      end
+    end
+  end
+
   // fields of the accepted sample's item
   logic [3:0] new_index;
   logic [3:0] new_fill;
@@ -251,7 +296,7 @@ module pimc_tx_in #(
   assign new_corr_set = corr_active_set;
 
   // Entries released at one edge wait a cycle in the release registers (close_request,
-  // form_request and accept_valid with their item parities) and then enter the queue in order:
+  // cross_request and accept_valid with their item parities) and then enter the queue in order:
   // close markers, cross parts, then the self part. While the queue is empty the sequencer takes
   // the first of them straight from the release registers.
   logic [7:0] close_parity;
@@ -275,7 +320,7 @@ module pimc_tx_in #(
     for (int c = 0; c < 8; c++) begin
       source_valid[c] = close_request[c];
       source_entry[c] = {close_parity[c], 3'(c), KIND_CLOSE};
-      source_valid[8+c] = form_request[c];
+      source_valid[8+c] = cross_request[c];
       source_entry[8+c] = {cross_parity[c], 3'(c), KIND_CROSS};
     end
     source_valid[16] = accept_valid;
@@ -295,7 +340,7 @@ module pimc_tx_in #(
       close_place[c] = close_total;
       cross_place[c] = cross_total;
       close_total = close_total + {3'd0, close_request[c]};
-      cross_total = cross_total + {3'd0, form_request[c]};
+      cross_total = cross_total + {3'd0, cross_request[c]};
     end
     for (int c = 0; c < 8; c++) begin
       source_position[c] = {1'b0, close_place[c]};
@@ -534,15 +579,21 @@ module pimc_tx_in #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_valid <= 1'b0;
+      cross_request <= 8'd0;
       form_request <= 8'd0;
+      held <= 8'd0;
       close_request <= 8'd0;
       ready_valid <= 8'd0;
+      ready_closed_valid <= 8'd0;
       tx_ignored_pulse <= 1'b0;
     end else begin
       accept_valid <= accept;
-      form_request <= cross_release;
+      cross_request <= cross_release;
+      form_request <= (cross_release & ~hold_now) | send_held;
+      held <= (held & ~send_held) | hold_now;
       close_request <= close;
       ready_valid <= close | cross_release;
+      ready_closed_valid <= close & cross_release;
       tx_ignored_pulse <= port_valid & ~accept;
     end
   end
@@ -564,6 +615,15 @@ module pimc_tx_in #(
         ready_corr_set[c] <= latched_corr_set[c];
       end
     end
+  end
+
+  // A deferred release needs a pending item that this acceptance leaves open, so only the
+  // accepting branch can both close an item and release a cross part.
+  always_ff @(posedge clk) begin
+    ready_closed_seq <= latched_seq[branch];
+    ready_closed_index <= latched_index[branch];
+    ready_closed_fill <= latched_fill[branch];
+    ready_closed_corr_set <= latched_corr_set[branch];
   end
 
   // outputs

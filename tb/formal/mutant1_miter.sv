@@ -58,7 +58,9 @@ module mutant1_miter (
   rx_rule rule (
       .clk(clk), .rst_n(rst_n), .rx_valid(rx_valid), .rx_branch(in_rx_branch), .rx_i(in_rx_i), .rx_q(in_rx_q),
       .ready_valid(in_ready_valid), .ready_seq(ready_seq), .ready_index(in_ready_index), .ready_fill(in_ready_fill),
-      .ready_corr_set(in_ready_corr_set), .est_valid(est_valid), .est_branch(in_est_branch), .est_seq(est_seq),
+      .ready_corr_set(in_ready_corr_set), .ready_closed_valid(8'd0), .ready_closed_seq(2'd0),
+      .ready_closed_index(4'd0), .ready_closed_fill(4'd0), .ready_closed_corr_set(1'b0),
+      .est_valid(est_valid), .est_branch(in_est_branch), .est_seq(est_seq),
       .est_i(in_est_i), .est_q(in_est_q), .pick_item(in_pick_item), .pick_sample(in_pick_sample)
   );
 
@@ -84,7 +86,9 @@ module mutant1_miter (
       .clk(clk), .rst_n(rst_n), .rx_valid(rx_valid), .rx_branch(in_rx_branch), .rx_i(in_rx_i), .rx_q(in_rx_q),
       .rxc_valid(gate_rxc_valid), .rxc_branch(gate_rxc_branch), .rxc_i(gate_rxc_i), .rxc_q(gate_rxc_q),
       .ready_valid(in_ready_valid), .ready_seq(ready_seq), .ready_index(in_ready_index), .ready_fill(in_ready_fill),
-      .ready_corr_set(in_ready_corr_set), .est_valid(est_valid), .est_branch(in_est_branch), .est_seq(est_seq),
+      .ready_corr_set(in_ready_corr_set), .ready_closed_valid(8'd0), .ready_closed_seq(2'd0),
+      .ready_closed_index(4'd0), .ready_closed_fill(4'd0), .ready_closed_corr_set(1'b0),
+      .est_valid(est_valid), .est_branch(in_est_branch), .est_seq(est_seq),
       .est_i(in_est_i), .est_q(in_est_q), .pass_valid(gate_pass_valid), .pass_branch(gate_pass_branch),
       .pass_index(gate_pass_index), .pass_fill(gate_pass_fill), .pass_set(gate_pass_set),
       .pass_sign_i(gate_sign_i), .pass_sign_q(gate_sign_q), .item_end_count0(gate_end0),
@@ -134,24 +138,26 @@ module mutant1_miter (
   wire [1:0] gate_est_take_seq;
   wire [31:0] gold_est_take_data;
   wire [31:0] gate_est_take_data;
-  wire [7:0] gold_item_valid;
-  wire [7:0] gate_item_valid;
-  wire [7:0] gold_item_paired;
-  wire [7:0] gate_item_paired;
-  wire [7:0] gold_item_est_seen;
-  wire [7:0] gate_item_est_seen;
-  wire [15:0] gold_item_seq;
-  wire [15:0] gate_item_seq;
-  wire [31:0] gold_item_index;
-  wire [31:0] gate_item_index;
-  wire [31:0] gold_item_fill;
-  wire [31:0] gate_item_fill;
-  wire [7:0] gold_item_set;
-  wire [7:0] gate_item_set;
-  wire [47:0] gold_item_age;
-  wire [47:0] gate_item_age;
-  wire [7:0] gold_item_last;
-  wire [7:0] gate_item_last;
+  wire [15:0] gold_item_valid;
+  wire [15:0] gate_item_valid;
+  wire [15:0] gold_item_paired;
+  wire [15:0] gate_item_paired;
+  wire [15:0] gold_item_est_seen;
+  wire [15:0] gate_item_est_seen;
+  wire [31:0] gold_item_seq;
+  wire [31:0] gate_item_seq;
+  wire [63:0] gold_item_index;
+  wire [63:0] gate_item_index;
+  wire [63:0] gold_item_fill;
+  wire [63:0] gate_item_fill;
+  wire [15:0] gold_item_set;
+  wire [15:0] gate_item_set;
+  wire [95:0] gold_item_age;
+  wire [95:0] gate_item_age;
+  wire [15:0] gold_item_last;
+  wire [15:0] gate_item_last;
+  wire [7:0] gold_item_newest;
+  wire [7:0] gate_item_newest;
   wire [31:0] gold_hold_kind;
   wire [31:0] gate_hold_kind;
   wire [31:0] gold_hold_seq;
@@ -221,6 +227,7 @@ module mutant1_miter (
       assert (gate_item_set == gold_item_set);
       assert (gate_item_age == gold_item_age);
       assert (gate_item_last == gold_item_last);
+      assert (gate_item_newest == gold_item_newest);
       assert (gate_hold_kind == gold_hold_kind);
       assert (gate_hold_seq == gold_hold_seq);
       assert (gate_hold_data == gold_hold_data);

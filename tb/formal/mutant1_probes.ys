@@ -56,6 +56,8 @@ connect -nounset -set gold_item_age rule.dut.item_age
 connect -nounset -set gate_item_age gate.item_age
 connect -nounset -set gold_item_last rule.dut.item_last
 connect -nounset -set gate_item_last gate.item_last
+connect -nounset -set gold_item_newest rule.dut.item_newest
+connect -nounset -set gate_item_newest gate.item_newest
 connect -nounset -set gold_hold_kind rule.dut.hold_kind
 connect -nounset -set gate_hold_kind gate.hold_kind
 connect -nounset -set gold_hold_seq rule.dut.hold_seq

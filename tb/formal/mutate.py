@@ -51,7 +51,7 @@ MUTANTS = {
     },
     4: {
         "file": "rtl/pimc_tx_in.sv",
-        "line": 486,
+        "line": 512,
         "find": "  always_ff @(posedge clk or negedge rst_n) begin\n"
                 "    if (!rst_n) begin\n"
                 "      started <= 1'b0;\n"

@@ -124,9 +124,9 @@ module pass_queue_sched (
 
       // lemmas
       assert (since_hist != 0 && since_coef != 0);
-      if (since_hist == 5'd1) assert (hist_host_grant && hist_wait == 4'd0);
+      if (since_hist == 5'd1) assert (hist_host_grant);
       if (since_hist >= 5'd2 && since_hist <= 5'd17) assert (hist_wait <= since_hist - 5'd2);
-      if (since_coef == 5'd1) assert (coef_host_grant && coef_wait == 4'd0);
+      if (since_coef == 5'd1) assert (coef_host_grant);
       if (since_coef >= 5'd2 && since_coef <= 5'd17) assert (coef_wait <= since_coef - 5'd2);
     end
   end

@@ -51,7 +51,9 @@ module rx_rule (
       .clk(clk), .rst_n(rst_n), .rx_valid(rx_valid), .rx_branch(rx_branch), .rx_i(rx_i), .rx_q(rx_q),
       .rxc_valid(rxc_valid), .rxc_branch(rxc_branch), .rxc_i(rxc_i), .rxc_q(rxc_q),
       .ready_valid(ready_valid), .ready_seq(ready_seq), .ready_index(ready_index), .ready_fill(ready_fill),
-      .ready_corr_set(ready_corr_set), .est_valid(est_valid), .est_branch(est_branch), .est_seq(est_seq),
+      .ready_corr_set(ready_corr_set), .ready_closed_valid(8'd0), .ready_closed_seq(2'd0),
+      .ready_closed_index(4'd0), .ready_closed_fill(4'd0), .ready_closed_corr_set(1'b0),
+      .est_valid(est_valid), .est_branch(est_branch), .est_seq(est_seq),
       .est_i(est_i), .est_q(est_q), .pass_valid(pass_valid), .pass_branch(pass_branch),
       .pass_index(), .pass_fill(), .pass_set(), .pass_sign_i(pass_sign_i), .pass_sign_q(pass_sign_q),
       .item_end_count0(), .item_end_count1(), .rx_unmatched_pulse(), .rx_overrun_pulse(),
@@ -123,12 +125,13 @@ module rx_rule (
   wire [  7:0] probe_est_take_bits;
   wire [  1:0] probe_est_take_seq;
   wire [ 31:0] probe_est_take_data;
-  wire [  7:0] probe_item_valid;
-  wire [  7:0] probe_item_last;
-  wire [  7:0] probe_item_paired;
-  wire [  7:0] probe_item_est_seen;
-  wire [ 15:0] probe_item_seq;
-  wire [ 47:0] probe_item_age;
+  wire [ 15:0] probe_item_valid;
+  wire [ 15:0] probe_item_last;
+  wire [ 15:0] probe_item_paired;
+  wire [ 15:0] probe_item_est_seen;
+  wire [ 31:0] probe_item_seq;
+  wire [ 95:0] probe_item_age;
+  wire [  7:0] probe_item_newest;
   wire [ 31:0] probe_hold_kind;
   wire [ 31:0] probe_hold_seq;
   wire [511:0] probe_hold_data;
@@ -228,6 +231,9 @@ module rx_rule (
     wire [1:0] seq0 = probe_hold_seq[4*b+:2];
     wire [1:0] seq1 = probe_hold_seq[4*b+2+:2];
     wire       pending = probe_pass_pending[b];
+    // the item's slot, and the one that held the item before it
+    wire [3:0] slot = 2 * b + label[0];
+    wire [3:0] other = 2 * b + !label[0];
     wire [7:0] lower = (8'd1 << b) - 8'd1;
 
     // Lower branches keep the output (or the pass port) busy only with what they corrected
@@ -308,12 +314,13 @@ module rx_rule (
         if (estimate_take) assert (started && !estimate_owed);
         if (estimate_take) assert (probe_est_take_seq == label && age >= EstimateFirst + 1 && age <= EstimateLast + 1);
 
-        assert (probe_item_valid[b] == item_valid);
-        if (item_valid) assert (probe_item_age[6*b+:6] == age);
-        assert (probe_item_last[b] == (item_valid && age == WindowLast));
-        assert (probe_item_seq[2*b+:2] == label);
-        if (item_valid) assert (probe_item_paired[b] == !sample_owed);
-        assert (probe_item_est_seen[b] == estimate_seen);
+        assert (probe_item_newest[b] == label[0]);
+        assert (probe_item_valid[slot] == item_valid && !probe_item_valid[other]);
+        if (item_valid) assert (probe_item_age[6*slot+:6] == age);
+        assert (probe_item_last[slot] == (item_valid && age == WindowLast) && !probe_item_last[other]);
+        assert (probe_item_seq[2*slot+:2] == label);
+        if (item_valid) assert (probe_item_paired[slot] == !sample_owed);
+        assert (probe_item_est_seen[slot] == estimate_seen);
 
         assert (held >= sample_leaves && passes >= pass_leaves);
         assert (held <= 3 && passes <= 3);

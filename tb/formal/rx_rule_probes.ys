@@ -16,6 +16,7 @@ connect -nounset -set probe_item_paired dut.item_paired
 connect -nounset -set probe_item_est_seen dut.item_est_seen
 connect -nounset -set probe_item_seq dut.item_seq
 connect -nounset -set probe_item_age dut.item_age
+connect -nounset -set probe_item_newest dut.item_newest
 connect -nounset -set probe_hold_kind dut.hold_kind
 connect -nounset -set probe_hold_seq dut.hold_seq
 connect -nounset -set probe_hold_data dut.hold_data

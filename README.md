@@ -202,11 +202,6 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
 - At LANES 3 the directed stream fills the queue of release 1.2 to 13 of 16
   and drops nothing, and no stream that we drove dropped a pass there, so
   the failing case on release 1.2's RTL exists at LANES 4 only.
-- A partner map that sends several branches to one partner can make the
-  design ignore transmit samples that keep the arrival rule (`TX_IGNORED`),
-  which the model does not predict. Eight of 3,000 random streams with such
-  maps failed this way, on release 1.2's RTL as well
-  (doc/verification.rst, Release 1.3).
 - The lane count is 3 or 4. The requirements accept 3 to 5, but two
   coefficient banks feed four lanes at most, so LANES 5 stops at
   elaboration and `make bench-lanes5` fails (listed in `flow/pending`).
