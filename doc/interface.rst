@@ -217,7 +217,7 @@ snapshot and a pass in flight           The pass goes to the set its item latche
 snapshot while ``snap_busy`` is high    Held (no response) until ``snap_busy`` falls. The
                                         core has not taken it, so a host reset drops it and
                                         no flip follows. Only if ``snap_busy`` falls before
-                                        the third ``host_clk`` edge after ``host_rst_n``
+                                        the second ``host_clk`` edge after ``host_rst_n``
                                         falls can the core still take it. A write with bit 0
                                         clear is not held. It does nothing and is answered
                                         at once.
@@ -227,7 +227,7 @@ in one cycle                            edge comes before the core edge of the w
 core reset and a core-domain access     Not accepted while the core is in reset (the readies
                                         stay low). One already accepted ends with SLVERR and
                                         may or may not have taken effect. The host side sees
-                                        a core reset two to four core cycles after
+                                        a core reset one to three core cycles after
                                         ``core_rst_n`` falls and until four core cycles after
                                         the core leaves it, so even a one-cycle reset ends an
                                         accepted access with SLVERR. An access that arrives

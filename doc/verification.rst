@@ -949,13 +949,13 @@ LANES 3, cycle 5393).
 The host resets of these segments last 2 or 3 cycles so that a rising
 ``host_clk`` edge falls inside them. A first version used a 1-cycle reset
 where that was enough to reach an even release, and at LANES 4 it fell
-between two host edges (cycle 5479). The synchronous host reset
-(``u_host_sync_reset``) never saw it, while the AXI outputs cleared, so the
-host side kept the held write, answered it after the pulse, and the read
-started at 5484 was never answered (the bench reported it lost to the next
-host reset at 5799). The specification gives no shortest host reset after
-power-up, so this is left open for the specification and the cases keep to
-resets that a host edge sees.
+between two host edges (cycle 5479). On that RTL the synchronously asserted
+host reset came from a synchronizer of its own, which never saw the pulse,
+while the AXI outputs cleared, so the held write was answered after the
+pulse and the next read was lost. Both copies now come from one
+synchronizer whose release flop the pulse clears, so the held request
+clears at the second host edge as well. No case has such a pulse, since the
+interface asks for a reset across at least one rising edge of its clock.
 
 Mutant 1 survives the bench. It needs a raw sample of branch 0 in the second entry
 with an even label, so branch 0's estimate for item k must come after the

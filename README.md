@@ -166,10 +166,27 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   branch taken. The sample or estimate is then discarded and counted in
   `RX_OVERFLOW`, so such a stream loses samples (doc/spec.rst, Receive
   rule).
-- `host_rst_n` must be held across a rising `host_clk` edge. A pulse of one
-  core cycle between two host edges left a held coefficient write open in a
-  LANES 4 probe run, and the next read was not answered until the next host
-  reset (doc/interface.rst).
+- Where a missing transmit sample or a `PARTNER` change brings a branch's
+  ready edges within 56 cycles, two entries hold only if the sample of the
+  item two before has left. A sample in the last 10 cycles of its window
+  with lower branches holding the output register can then cost a sample
+  or an estimate (`RX_OVERFLOW`). No case reaches it, and the receive-side
+  proof (`tb/formal/rx_rule.sby`) keeps ready edges 56 cycles apart, so the
+  pairing with the older of two open items rests on the bench alone.
+- A branch-0 sample that would close a pending item whose branch is still
+  forming a cross value is ignored. Inside the arrival rule this needs
+  branch 0 to miss a round, a `PARTNER` write and a burst of cross values
+  within about two cycles, and no case reaches it.
+- A sample is ignored while a held cross request names its branch as
+  partner. Inside the arrival rule the partner's next sample comes at least
+  56 cycles later, when no request is held, but no proof covers it.
+- The hold of a cross request released by the partner's sample, while an
+  older cross part of the branch still waits (pimc_tx_in), is reached by
+  the `config` case, but no stream was found on which the RTL without it
+  fails, so that route is not seen failing.
+- `host_rst_n` must be held across a rising `host_clk` edge. A shorter
+  pulse clears both copies of the host reset by construction of
+  `pimc_reset_sync`, but no run applies one (doc/verification.rst).
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
 - Five drawn mutants survive on the RTL of a974855 (1, 3, 4, 30, 95), as
@@ -193,12 +210,6 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   arrivals. It is not proved on the whole design, whose lanes and buffer
   are only assumed to keep those budgets, and the joined scheduler and
   correlator have bounded checks only (doc/verification.rst).
-- The comment over the flight list in `rtl/pimc_corr.sv` and the module's
-  header give the list's sizing from the lanes' budget of 48 cycles a
-  round and speak of fifteen passes in flight. The count's facts allow a
-  whole free round, and the list holds 31. The specification gives the
-  basis (doc/spec.rst, Pass queue depth); the comments were left as they
-  are since the RTL is frozen at a974855.
 - At LANES 3 the directed stream fills the queue of release 1.2 to 13 of 16
   and drops nothing, and no stream that we drove dropped a pass there, so
   the failing case on release 1.2's RTL exists at LANES 4 only.
