@@ -1045,6 +1045,35 @@ def double_ready_segment(case, begin):
     return 6
 
 
+def open_pair_segment(case, begin, blocks=4):
+    """Two open items of a branch with both estimates waiting. Under the pairwise map each block
+    of three rounds drops one branch of the pairs (2, 3) and (4, 5) in its middle round, the odd
+    one in even blocks and the even one in odd blocks, and branch 1 in every block. The partner
+    of the dropped branch then gets an item closed at the next round start and the next item at
+    the partner's sample, 8 to 40 cycles later. Its receive sample comes late in the older item's
+    window, after the newer item's estimate, and the newer item's 30 cycles after its ready
+    edge. Three items a block give the older item both slot parities."""
+    map_change(case, begin, PAIRWISE)
+    case.run_to(begin)
+    count = list(case.model.n)
+    skip = set()
+    late = {0: 40, 2: 50, 3: 51, 4: 55, 5: 54}
+    for k in range(blocks):
+        dropped = {1, 3, 5} if k % 2 == 0 else {1, 2, 4}
+        skip |= {(3 * k + 1, b) for b in dropped}
+        for r in range(3):
+            for b in range(8):
+                if r == 1 and b in dropped:
+                    continue
+                if r == 1 and b in late and b ^ 1 in dropped:
+                    case.rx_special[case.epoch, b, count[b]] = {"delay": late[b]}
+                    case.rx_special[case.epoch, b, count[b] + 1] = {"delay": 30 + b}
+                count[b] += 1
+    case.traffic(begin, 3 * blocks, offsets=[[0] * 8], skip=skip)
+    case.comment(begin, "older and newer items of branches 0, 2, 3, 4 and 5 open with both estimates waiting")
+    return 3 * blocks
+
+
 def rx_faults(lanes):
     case = Case("rx_faults", lanes)
     configure(case, NEIGHBOUR, shift_word(14, 10, 14, 12), {2, 4, 5, 6})
@@ -1087,6 +1116,8 @@ def rx_faults(lanes):
     last = overlap + ROUND * overlap_segment(case, overlap)
     double = align(max(last, case.axi_free)) + 2 * ROUND
     last = double + ROUND * double_ready_segment(case, double)
+    pairs = align(max(last, case.axi_free)) + 2 * ROUND
+    last = pairs + ROUND * open_pair_segment(case, pairs)
     case.counters(align(last) + 2 * ROUND)
 
     # A raw sample completed after its branch's next item got ready, read back in the frozen set
