@@ -813,6 +813,59 @@ shared partner            The map 1, 6, 7, 7, 0, 7, 6, 0 for 30 full rounds with
 The RTL of release 1.4 ignores 18 samples of these segments at LANES 3 and
 14 at LANES 4, and its outputs and frozen taps differ from the model.
 
+Receive pairing
+---------------
+
+A branch keeps two ready items, and a receive sample pairs with the older
+one while it is open. The segments below run at the end of ``rx_faults`` at
+both lane counts, followed by a snapshot, a read of every tap of the frozen
+set and a read of every counter.
+
+========================= ==========================================================
+Segment                   Stream
+========================= ==========================================================
+overlap                   Pairwise map, branch 3 misses round 1. Branch 2's round-1
+                          item is closed at edge 128 and its round-2 item gets
+                          ready at 152. Its samples at 158 and 164 take the round-1
+                          and the round-2 estimate.
+late item                 Branches 6 and 7 pair with each other, nine blocks of
+                          three rounds in which branch 6 misses the first and
+                          branch 0 the second. Branch 7's round-1 item gets ready
+                          10 cycles after its round-0 item, whose estimate meets
+                          its sample after that edge, so its pass must carry the
+                          round-0 item's index, fill and set.
+double ready              Branch 5 and then branch 0 wait for a partner that
+                          misses the round, ``PARTNER`` makes them their own
+                          partners, and their next samples close the waiting item
+                          and make the new one ready at the same edge.
+open pair                 Pairwise map, four blocks of three rounds. One branch
+                          of each of the pairs (0, 1), (2, 3) and (4, 5) misses
+                          the middle round, so its partner has an older and a
+                          newer item open with both estimates waiting, in both
+                          slot parities.
+========================= ==========================================================
+
+On the ``pimc_rx`` of release 1.4 the overlap segment fails at cycle 6884
+(LANES 3) and 7524 (LANES 4), and the late-item segment alone fails 12
+(LANES 3) and 16 (LANES 4) reads of branch 7's frozen taps. With the single
+ready pulse of release 1.4's ``pimc_tx_in`` the double-ready segment fails at
+branch 5's output of cycle 7293 (LANES 3) and 7933 (LANES 4). The open-pair
+segment was added for sign-off's mutants 15 and 20, which it catches.
+
+Resets
+------
+
+``make reset-tests`` (``tb/unit``, part of ``make test``) builds the whole
+top with Verilator. ``host_release`` holds the release flop of the host
+synchronizer for one edge while a write of ``COMMIT`` is offered from the
+first host edge, and checks that ``s_axi_bvalid`` never comes before an AW
+and W handshake and that the write is taken and committed once.
+``core_assert`` lowers ``core_rst_n`` 2.5 ns into a granted coefficient
+write, a history window read and a correlator read, and samples every pin
+of the six macros every 0.25 ns between core edges. On the RTL of release
+1.4 the first gives two B handshakes and two commits for one write, and the
+second sees macro pins change between edges in all three accesses.
+
 Both lane counts
 ----------------
 
