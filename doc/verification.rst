@@ -142,7 +142,7 @@ registers are modelled as enable registers on the clock (written by
 at LANES 3. The script also writes the depths of the queue and the flight
 list of the copy it makes, and the harnesses take their limits from them,
 so one harness checks the RTL and its copies with a list of 8 or 16. These
-results are from the RTL of c1f3f2d (flight list of 32). The failing tasks
+results are from the RTL of 6aa5338 (flight list of 32). The failing tasks
 run for 80 cycles, and the list of 32 overflows at step 64 in
 ``corr_flight_mutant``.
 
@@ -166,16 +166,17 @@ Task                       Property                                             
 ``corr_ask_without_issue`` the correlator asks in every cycle it holds a pass   fails: it loses the
                                                                                 cycle in which its
                                                                                 issue stage loads
-``global``                 (not in make) scheduler and correlator together      88 cycles of bmc in 15
-                           under a loose model of the rules, queue at most 31   minutes at 60eb8cf, no
+``global``                 (not in make) scheduler and correlator together      bmc to frame 89 in 20
+                           under a loose model of the rules, queue at most 31   minutes at 6aa5338, no
                                                                                 proof
 ========================== ==================================================== ======================
 
-``tb/formal/pass_queue_bound.sby`` (``make formal``, about 4 minutes)
+``tb/formal/pass_queue_bound.sby`` (``make formal``, about 3.5 minutes)
 writes the specification's count cycle by cycle as counters
 (``pass_queue_bound_count.sv``) and joins the scheduler and the correlator
 under the rules (``pass_queue_bound.sv``). These results are from the RTL
-of c1f3f2d and equal those of 60eb8cf but for ``rtl_flight_full``. Its
+of 6aa5338 and equal those of c1f3f2d, which equal those of 60eb8cf but for
+``rtl_flight_full``. Its
 stream, the heaviest one let go after 130 cycles, fills the list of 16
 while 10 or more passes wait and leaves the list of 32 short of full, so
 ``rtl_flight_full_depth16`` runs it on the list of 16 and must fail:
@@ -189,7 +190,7 @@ Task                        Property                                            
 ``count_excess_low``        the same invariant at 44                             fails, step 6
 ``count_heavy``             the heaviest stream of the count against 48          fails at 49, step 276
 ``count_free_lanes``        that stream with the lane budget dropped             fails, step 334
-``spacing``                 joined RTL: forced accesses of any kinds at least 17 proved, abc pdr, 1 s
+``spacing``                 joined RTL: forced accesses of any kinds at least 17 proved, abc pdr, 3 s
                             cycles apart
 ``spacing_20``              the same at 20                                       fails, step 35 (19)
 ``rtl_heavy``               joined RTL, stalls every 17 cycles, heaviest stream, fails at 47, step 212
@@ -197,11 +198,11 @@ Task                        Property                                            
 ``rtl_heavy_peak``          the same, bound 47                                   holds 300 cycles (bmc)
 ``rtl_heavy_host``          joined RTL with the host's stall rule, bound 43      fails at 44, step 212
 ``rtl_flight_full``         flight list full while 10 or more passes wait        holds 200 cycles (bmc),
-                                                                                 71 s
+                                                                                 44 s
 ``rtl_flight_full_depth16`` the same with the list of 16                         reached, step 158
 ``rtl_induct``              the counter model's invariants on the joined RTL     unknown: induction fails
 ``rtl_prove``               (not in make) joined RTL, fill at most 57, abc pdr   no answer in 30 min at
-                                                                                 60eb8cf
+                                                                                 6aa5338
 =========================== ==================================================== ========================
 
 The count holds 57 on its own facts. On the joined RTL neither
@@ -258,7 +259,7 @@ cycles. In ``release_room`` the heaviest stream is let go in a cycle
 between 280 and 340, after which the lanes and the buffer leave every
 cycle free, so the 48 passes of the queue and the next round's items are
 read back to back. That fills the list of 16 while passes wait, and the
-list of 32 keeps room. These results are from c1f3f2d:
+list of 32 keeps room. These results are from 6aa5338:
 
 ======================== ===================================================== ======================
 Task                     Property                                              Result
@@ -270,7 +271,7 @@ Task                     Property                                              R
 ``alternating``          alternating stream, fill at most 57, no drop          holds 1,000 cycles
 ``alternating_depth8``   the same with the list of 8, no drop                  fails, step 916
 ``release_room``         heaviest stream let go between cycles 280 and 340,    holds 450 cycles
-                         the list has room whenever a pass waits               (bmc), 34 s
+                         the list has room whenever a pass waits               (bmc), 38 s
 ``release_room_depth16`` the same with the list of 16                          fails, step 310
 ``run_induct``           fill at most 57 and no drop, with the ``env`` facts,  proved, 4-induction,
                          the counter model's strengthening and the run of      18 s
@@ -278,22 +279,23 @@ Task                     Property                                              R
 ``env_lanes4``           ``env`` on the correlator built at LANES 4            proved, 1-induction,
                                                                                under 1 s
 ``run_induct_lanes4``    ``run_induct`` on the correlator built at LANES 4     proved, 4-induction,
-                                                                               15 s
+                                                                               16 s
 ``flight_induct``        the counter model's invariant with room for a full    unknown: induction
                          flight list                                           fails
-``prove``                (not in make) fill at most 60, abc pdr, with the      no answer in 90 min
-                         ``env`` facts
+``prove``                (not in make) fill at most 60, abc pdr, with the      no answer in 45 min,
+                         ``env`` facts                                         stopped (90 min on an
+                                                                               earlier RTL)
 ======================== ===================================================== ======================
 
 ``run_induct`` proves by k-induction of depth 4 that, with the ``env``
-facts taken as constraints, the queue of ``pimc_corr`` at c1f3f2d never
+facts taken as constraints, the queue of ``pimc_corr`` at 6aa5338 never
 holds more than 57 passes and never drops one. ``run_induct_lanes4`` proves
 the same of the correlator built at LANES 4, whose count is the same
 (``doc/spec.rst``, Pass queue depth). LANES 5 cannot be built. The tasks of
 ``pass_queue.sby``, ``pass_queue_corr_bound.sby`` and
 ``pass_queue_corr_induct.sby`` were run again on a974855, whose flight list
 has a one-hot head, with the same results, and the two LANES 4 tasks were
-run on a974855 only. It takes the counter
+first run on a974855. It takes the counter
 model's strengthening over to the RTL and adds what the counter model
 leaves out. A full flight list skips free cycles that the count takes as
 reads, and each skipped cycle can raise the count's excess by one. The list
@@ -359,17 +361,17 @@ run of 31 free cycles across a round boundary and the other rounds blocked
 down to 0 to 8 free cycles. The list of 16 fills after 28 reads of the run,
 and the queue rises by about 3 each five rounds (design review R4-4). The
 tasks ending in ``_depth16`` run the copy with the list of 16 and must
-fail. The list of 32 of c1f3f2d holds the stream:
+fail. The list of 32 of 6aa5338 holds the stream:
 
 ======================== ============================================== =================================
 Task                     Property                                       Result
 ======================== ============================================== =================================
-``bound_stream``         that stream, fill at most 57                   holds 1,500 cycles (62 s)
-``drop_stream``          that stream, no dropped pass                   holds 2,200 cycles (193 s)
-``run_stream``           that stream, the assertions of ``run_induct``  hold 640 cycles (406 s)
-``bound_stream_depth16`` list of 16, fill at most 57                    fails at 58, step 1428 (49 s)
-``drop_stream_depth16``  list of 16, no dropped pass                    fails, step 2132 (177 s)
-``run_stream_depth16``   list of 16, the assertions of ``run_induct``   excess past 45, step 600 (356 s)
+``bound_stream``         that stream, fill at most 57                   holds 1,500 cycles (46 s)
+``drop_stream``          that stream, no dropped pass                   holds 2,200 cycles (179 s)
+``run_stream``           that stream, the assertions of ``run_induct``  hold 640 cycles (428 s)
+``bound_stream_depth16`` list of 16, fill at most 57                    fails at 58, step 1428 (60 s)
+``drop_stream_depth16``  list of 16, no dropped pass                    fails, step 2132 (180 s)
+``run_stream_depth16``   list of 16, the assertions of ``run_induct``   excess past 45, step 600 (370 s)
 ======================== ============================================== =================================
 
 .. code-block:: text
@@ -382,7 +384,7 @@ The stream is deeper than the 1,000 cycles of ``alternating``, and the
 random streams below do not line their rounds up this way, which is why
 neither found it.
 
-``scripts/queue_streams.sh`` (``make queue-streams``, CI, about 140 s)
+``scripts/queue_streams.sh`` (``make queue-streams``, CI, about 145 s)
 drives 20,000 random streams of the same facts through a Verilator build
 of ``pimc_corr`` (``tb/formal/pass_queue_streams.sv``), at the list of 32,
 at the list of 16 of 60eb8cf and at the list of 8. Each round spends the
@@ -393,7 +395,8 @@ heaviest stream reaches 48, as the formal task finds, and fails if a stream
 drops a pass at the RTL's list, or if none drops one with the list of 8.
 It also counts the cycles in which the list is full while passes wait. The
 list of 16 drops nothing in these streams though it is often full, so they
-do not tell it from the list of 32. The stream above does. At c1f3f2d:
+do not tell it from the list of 32. The stream above does. At 6aa5338, as
+at c1f3f2d:
 
 .. code-block:: text
 

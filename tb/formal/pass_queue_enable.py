@@ -44,14 +44,15 @@ def convert(text, clock, enable, gate, blocks, where):
     found = 0
 
     # registers with an asynchronous reset: the first else at the block's own indent loads
-    reset_head = f"  always_ff @(posedge {clock} or negedge rst_n) begin\n    if (!rst_n) begin\n"
-    while reset_head in text:
-        start = text.index(reset_head)
-        branch = text.index("\n    end else begin\n", start)
-        text = (text[:start] + f"  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n"
-                + text[start + len(reset_head):branch]
-                + f"\n    end else if ({enable}) begin\n" + text[branch + len("\n    end else begin\n"):])
-        found += 1
+    for reset in ("rst_n", "srst_n"):
+        reset_head = f"  always_ff @(posedge {clock} or negedge {reset}) begin\n    if (!{reset}) begin\n"
+        while reset_head in text:
+            start = text.index(reset_head)
+            branch = text.index("\n    end else begin\n", start)
+            text = (text[:start] + f"  always_ff @(posedge clk or negedge {reset}) begin\n    if (!{reset}) begin\n"
+                    + text[start + len(reset_head):branch]
+                    + f"\n    end else if ({enable}) begin\n" + text[branch + len("\n    end else begin\n"):])
+            found += 1
 
     plain_head = f"  always_ff @(posedge {clock}) begin\n"
     while plain_head in text:
