@@ -139,11 +139,10 @@ queue-streams:
 
 formal:
 	mkdir -p $(FORMAL_OUT)
-	for proof in mutant3 mutant95 mutant4 rx_rule mutant1; do \
+	for proof in mutant95 rx_rule; do \
 	  $(SBY_RUN) --prefix $(FORMAL_OUT)/$$proof tb/formal/$$proof.sby || exit 1; \
 	done
-	$(SBY_RUN) --prefix $(FORMAL_OUT)/mutant4_tx tb/formal/mutant4_tx.sby bounded labels_equal
-	$(SBY_RUN) --prefix $(FORMAL_OUT)/mutant30 tb/formal/mutant30.sby prove reach stray_samples
+	$(SBY_RUN) --prefix $(FORMAL_OUT)/mutant3_tx tb/formal/mutant3_tx.sby bounded labels_equal
 	$(SBY_RUN) --prefix $(FORMAL_OUT)/pass_queue tb/formal/pass_queue.sby sched corr corr_reach \
 		sched_buffer_mutant sched_force_mutant corr_flight_mutant corr_ask_without_issue
 	$(SBY_RUN) --prefix $(FORMAL_OUT)/pass_queue_bound tb/formal/pass_queue_bound.sby count count_excess_low \

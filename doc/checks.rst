@@ -82,10 +82,10 @@ a bad input and failed, as listed in the last column.
        lowered to 52 ps on run R1's layout
    * - ``formal``
      - ``tb/formal/``
-     - The miters of mutants 3, 4 and 94 (``doc/verification.rst``),
-       proved at every depth by ``abc pdr``, each with a task that drops one
-       rule and must fail.
-     - the task without its rule, in each of the three
+     - The bounded check of the surviving mutant 3 on ``pimc_tx_in``, the
+       proofs of mutant 95 and the receive rule (``doc/verification.rst``),
+       each with a task that drops one rule and must fail.
+     - the task without its rule, in each of them
    * - feed points
      - ``scripts/power_sources.py``
      - Writes ``signoff/pimc.power.toml``, the IR run's sources at every

@@ -217,19 +217,10 @@ The mutants were drawn again on the RTL of 7f98bb5 (``signoff run
 signoff/pimc.toml --only lock,design,bench,mutants,coverage``): 26 of 30
 caught over all modules, one more proved equivalent by sign-off, and 19 of
 20 in control logic. Coverage reached 99.8% of lines and 99.0% of branches.
-Mutants 1, 3, 4 and 95 survive as before and keep their proofs. The new
-survivor, mutant 30, reads bit 1 of the kind of branch 7's first receive
-entry as 0 where the branch's taken entries are counted, so the branch
-counts one entry too few while that entry holds a raw sample.
-``tb/formal/mutant30.sby`` proves by 1-induction, inside the receive rule
-of ``rx_rule.sv``, that every output and register of the mutated
-``pimc_rx`` equals the original's in every cycle (245 s). Its ``reach``
-task shows that the rule allows the raw sample in branch 7's first entry,
-and ``stray_samples``, with a second receive sample in one window, fails at
-step 5 as it must, with a branch-7 output that the original does not make.
-Inside the rule the wrong count is never read: a new receive sample or an
-early estimate would need it, and neither comes while a raw sample waits
-for its estimate.
+Mutants 1, 3, 4 and 95 survived as before, and the new survivor, mutant
+30, read bit 1 of the kind of branch 7's first receive entry as 0 where the
+branch's taken entries are counted. Its proof inside the receive rule was
+removed with that draw (see Mutants).
 
 Release 1.3: flight list
 ------------------------
@@ -936,35 +927,43 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic.
-On the RTL of 31f15ef (the pimc_host fix for the held write across a host
-reset) the draw held three survivors that earlier draws did not have:
-mutants 1, 30 and 102. Two of them are now killed by segments at the end of
-existing runs, and the RTL is unchanged. With the cases of this section,
-``signoff run signoff/pimc.toml --only lock,design,bench,mutants,coverage
--j 4`` catches 27 of 30 (85% needed) and 19 of 20 (70% needed), with mutants
-0 and 98 proved equivalent by sign-off. The draw is the same as on the cases
-of 31f15ef, since only cases changed. The twelve runs take 0.53 s of
-simulation in that run, line coverage is 99.6% and branch coverage 98.8%.
+Its draw on the RTL of 6aa5338 holds mutants 0 to 30 over all modules, of
+which sign-off proves mutant 1 equivalent, and mutants 90 to 109 in control
+logic (``signoff/bench/mutants/mutants.csv`` in sign-off's build folder).
+With the cases at the head of ``main`` the bench catches 27 of 30 (85%
+needed) and 17 of 20 (70% needed). Mutants 15 and 20 are caught by the
+open-pair segment of ``rx_faults``. Six survive. A proof answers mutant 95,
+and mutant 3 is checked in part.
 
 ======= ================================================ ======================== ===========================================
 Mutant  Change                                           Status                   Evidence
 ======= ================================================ ======================== ===========================================
-1       bit 0 of the label of branch 0's second receive  proved unobservable      ``tb/formal/mutant1.sby``
-        entry stuck at 1                                 within the receive rule
-3       ``u_coef.pipe_access`` loses its reset           proved unobservable      ``tb/formal/mutant3.sby``
-4       ``u_tx_in.sequence_number`` loses its reset      proved in part           ``mutant4.sby`` (receive side),
-                                                                                  ``mutant4_tx.sby`` to 10 cycles
-30      label bit 0 of branch 4's close marker stuck at  killed by ``rx_faults``  wrong branch-4 outputs after the closing
-        1 when it is the second entry of a release                                segment, ``RX_OVERFLOW`` reads 3
+3       ``u_tx_in.sequence_number`` loses its reset      checked in part          ``mutant3_tx.sby`` to 10 cycles,
+                                                                                  ``mutant3.sby`` (receive side) undecided
+26      ``!convertible`` stuck at 1 in                   no proof
+        ``step_rx_overflow``: a receive sample that
+        its estimate could correct overflows a branch
+        whose two entries are taken
+30      ``u_basis.rescue_valid`` read as 0 in            no proof
+        ``stored_in_use``
+94      ``write_rx_corrected || write_est_corrected``    no proof
+        stuck at 0 where ``step_seq`` is set, so a
+        corrected entry takes the label of an
+        uncorrected one
 95      ``hist_bank0.pipe_landed`` set after idle        proved unobservable      ``tb/formal/mutant95.sby``
         cycles                                           within the arrival rule
-102     ``read_accept`` without ``!core_busy``           killed by ``host_reset`` the read after the short host reset
-                                                                                  returns ``d1af159d`` for ``00053977``
+107     as 26, for branch 6 only                         no proof
 ======= ================================================ ======================== ===========================================
 
-Mutant 30 changes the label of a close marker only when it is the second
-entry of one release and the sequencer takes the first entry from the
-release registers, because the queue is empty. The closing segment of
+Mutant 3 is the change that the draw on a974855 numbered 4, and its proofs
+are those of that mutant. The other proofs of that draw were removed with
+it.
+
+The segments below were built for mutants of the draw on 31f15ef (the
+``pimc_host`` fix for the held write across a host reset) and keep that
+draw's numbers. Mutant 30 changes the label of a close marker only when it
+is the second entry of one release and the sequencer takes the first entry
+from the release registers, because the queue is empty. The closing segment of
 ``rx_faults`` (``close_pairs`` in ``gen_cases.py``) gives exactly that. Under
 the neighbour map branches 2, 5, 6 and 7 miss four rounds, so branch 1 and
 branch 4 wait for their partners until the next branch-0 sample closes
@@ -1013,48 +1012,26 @@ synchronizer whose release flop the pulse clears, so the held request
 clears at the second host edge as well. No case has such a pulse, since the
 interface asks for a reset across at least one rising edge of its clock.
 
-Mutant 1 survives the bench. It needs a raw sample of branch 0 in the second entry
-with an even label, so branch 0's estimate for item k must come after the
-receive sample of item k + 1. Inside the arrival rule an estimate comes 11
-to 23 cycles after its ready edge plus stalled cycles, and ready edges lie
-at least 56 cycles apart, so no case of the rules reaches it. Outside the
-rule there are two ways, and the model decides neither. With ready edges of
-branch 0 closer than 56 cycles, the sample of item k + 1 also falls in item
-k's window. The specification does not say which item takes it, and the
-model notes such a case (``receive at ... in two item windows``), so the
-generator refuses it. With edges 56 or more apart, the work queue must delay
-the estimate by more than 56 cycles. The queue reserves two entries per
-item, so at most eight items wait ahead of branch 0's cross part, about 46
-lane cycles at LANES 3 by our count. Whether that reaches 56 then depends on
-which transmit samples the design ignores for lack of room, which the model
-leaves out, and the specification bounds the estimate only within the
-arrival rule. No segment was built. Within the receive rule
-``tb/formal/mutant1.sby`` proves instead that the mutant changes no output
-of ``pimc_rx`` (see Receive-rule proof below).
-
-``make formal`` runs the miters and the receive-rule proof below with
-SymbiYosys (12 minutes at two threads on commit e8875ed, 10 of them for
-``mutant4``). Each miter holds the original module against the mutated one,
-written from the RTL by ``tb/formal/mutate.py`` with the exact change of the
-draw, with the inputs free except for stated rules. ``abc pdr`` proves the
-assertions at every depth, ``rx_rule`` and ``mutant1`` are proved by
-1-induction with lemmas, and ``mutant4_tx`` is checked to a depth of 10
-cycles only. Each has a second task with one rule removed, and that task
-must fail. ``mutant1`` adds about 14 minutes at two threads, the time of its
-failing task, which runs beside its proof.
+``make formal`` runs the mutant checks and the receive-rule proof below
+with SymbiYosys, then the pass-queue proofs. It leaves out ``mutant3``,
+which does not decide. The miters of ``mutant3_tx`` and
+``mutant95`` hold the original module against the mutated one, written from
+the RTL by ``tb/formal/mutate.py`` with the exact change of the draw, and
+``mutant3`` holds two copies of ``pimc_rx`` whose labels differ by a
+per-branch offset. Their inputs are free except for stated rules. ``abc
+pdr`` proves ``mutant95`` at every depth, ``rx_rule`` is proved by
+1-induction with lemmas, and ``mutant3_tx`` is checked to a depth of 10
+cycles only. Each has a second task with one rule removed, and that
+task must fail.
 
 ========== ====================== ================================================= =================================
 Proof      Module                 Rules assumed                                     Task that must fail
 ========== ====================== ================================================= =================================
-mutant3    ``pimc_coef``, both    no pipeline read and no stall while the core      ``stall_in_reset``
-           banks                  reset is asserted, and the response select
-                                  registers, which have no reset, power up alike
-                                  in both copies
 mutant95   ``pimc_sram_1p``       a stalled cycle has no read but the host's, and   ``long_stalls`` (a real trace:
                                   no three cycles in a row are stalled              a host read in the first of three
                                                                                     stalled cycles)
-mutant4    ``pimc_rx``            each branch's label offset changes only in reset  ``offset_moves``
-mutant4_tx ``pimc_tx_in``, to 10  the sequencer pops only a ready queue and its     ``labels_equal`` (labels equal
+mutant3    ``pimc_rx``            each branch's label offset changes only in reset  ``offset_moves``
+mutant3_tx ``pimc_tx_in``, to 10  the sequencer pops only a ready queue and its     ``labels_equal`` (labels equal
            cycles from a start    read pointer steps with each pop                  without the offset, fails at
            of zeros                                                                 step 6)
 rx_rule    ``pimc_rx``, proved    the receive rule: a branch's ready pulses at      ``stray_samples`` (the other
@@ -1062,16 +1039,32 @@ rx_rule    ``pimc_rx``, proved    the receive rule: a branch's ready pulses at  
            one job, commit        each item's estimate once, 10 to 40 cycles after  their windows, fails at step 22)
            d3b0e4a)               its ready pulse, and exactly one receive sample
                                   per item, 0 to 55 cycles after it
-mutant1    ``pimc_rx``, proved    the receive rule of ``rx_rule``, whose lemmas     ``late_estimates`` (estimates up
-           (1-induction, 285 s    hold for the original copy                        to 80 cycles after the ready
-           at two jobs, commit                                                      pulse, fails at step 69)
-           be011c0)
 ========== ====================== ================================================= =================================
 
-For mutant 4 the transmit side is still argued. ``pimc_sched`` and
+Each task ran alone at one job on the RTL of 6aa5338, three tasks side by
+side:
+
+============================ ====================== ========================
+Task                         Result                 Run time
+============================ ====================== ========================
+``mutant3 prove``            undecided              timeout at 2,700 s
+``mutant3 offset_moves``     fails, as it must      12 s, at step 3
+``mutant3_tx bounded``       passes to 10 cycles    84 s
+``mutant3_tx labels_equal``  fails, as it must      24 s, at step 6
+``mutant95 prove``           proved at every depth  15 s
+``mutant95 long_stalls``     fails, as it must      6 s, at step 15
+``rx_rule prove``            proved at every depth  59 s
+``rx_rule stray_samples``    fails, as it must      94 s, at step 22
+``rx_rule reach``            covered                13 s, steps 13 and 14
+============================ ====================== ========================
+
+For mutant 3 the receive side is argued: ``pimc_rx`` is the one module that
+compares sequence numbers, and a label offset that changes only in reset
+changes none of its outputs. ``mutant3`` states this, and ``abc pdr`` gives
+no answer on it within 2,700 s. The transmit side is argued as well. ``pimc_sched`` and
 ``pimc_fir`` only copy the sequence number, and ``pimc_tx_in`` picks its
 per-branch field registers by the label's low bit on write and read alike,
-also for the registered queue head. ``mutant4_tx`` states this for
+also for the registered queue head. ``mutant3_tx`` states this for
 ``pimc_tx_in``. Every output but the labels is unchanged (the ready fields
 are compared with their ready flag, as the receive side takes them), and
 each label, in ``ready_seq`` and in bits [21:20] of the queue head, is the
@@ -1082,8 +1075,8 @@ the whole miter nor after a sound reduction. The reduction gives each of the
 inputs of its twin in the original copy (``tb/formal/share_cone.py``), which
 they compute anyway from the same start, and leaves 435 in the label cone.
 ``make formal`` therefore runs it bounded. For mutant 95, that the lanes use
-a pipeline word in no other cycle is argued from the lane tables. The proofs
-of mutants 3 and 95 take the scheduler's grants as rules.
+a pipeline word in no other cycle is argued from the lane tables. The proof
+of mutant 95 takes the scheduler's grants as rules.
 
 Draw on release 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -1095,11 +1088,8 @@ and 107 are not the mutants of those numbers above. The bench caught 28 of
 ======= ============================================== ========================= ==========================================
 Mutant  Change                                         Status                    Evidence
 ======= ============================================== ========================= ==========================================
-3       ``u_coef.pipe_access`` loses its reset         proved unobservable       ``tb/formal/mutant3.sby``
-4       ``u_tx_in.sequence_number`` loses its reset    proved in part            ``tb/formal/mutant4.sby`` proves the
-                                                                                 receive side, ``mutant4_tx.sby`` checks
-                                                                                 ``pimc_tx_in`` to 10 cycles, the rest is
-                                                                                 argued
+3       ``u_coef.pipe_access`` loses its reset         proved unobservable       a miter since removed
+4       ``u_tx_in.sequence_number`` loses its reset    proved in part            the proofs of mutant 3 above
 20      ``u_tx_in.queue_hit`` of slot 15 misses        killed by ``config``      a stale cross part is read back
 24      ``u_tx_in.self_queued[0]`` misses slot 10      killed by ``config``      a second branch-0 sample is accepted
 94      ``u_host.snapshot_request`` stuck at 1         killed by ``axi``         ``STATUS`` right after a snapshot reads
@@ -1200,61 +1190,3 @@ name registers of the two-entry ``pimc_rx`` and do not apply to release 1.1.
 
 The proof leaves out resets after the first cycle and estimates later than
 40 cycles after their ready pulse.
-
-Mutant 1 inside the rule
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-``tb/formal/mutant1_miter.sv`` holds ``rx_rule``, with its rule, its lemmas
-and the original ``pimc_rx``, next to the copy of mutant 1 that
-``mutate.py`` writes. That copy keeps the labels in ``hold_seq_stored`` and
-reads them through ``hold_seq`` with bit 0 of branch 0's second entry set,
-as the draw holds the flip-flop's output net at 1. Both copies see the same
-inputs, and every output is compared in every cycle, the pass fields too.
-
-The second entry's label is read only when an estimate looks for a raw
-sample there, or when the entry moves up as the first one leaves. Within the
-rule, branch 0's second entry is never taken. The output register takes
-branch 0 first, so its corrected sample never waits in the first entry, and
-the lemmas of ``rx_rule`` allow a second entry only behind such a waiting
-sample. The miter asserts this, and that every register of the two copies
-is equal, and with these lemmas a 1-induction proves the comparison at
-every depth. The ``late_estimates`` task lets an item's estimate come up to
-80 cycles after its ready pulse, after the next item's ready pulse too. It
-removes the assertions of ``rx_rule``, keeps branches 1 to 7 idle and sets
-every data word to zero, which only narrows it. It fails as it must.
-
-================== ================== ==============================================
-Task               Result             Run time (two jobs) and trace
-================== ================== ==============================================
-``prove``          proved at every    285 s
-                   depth
-``late_estimates`` fails, as it must  841 s. Branch 0's item with label 3 is ready
-                                      at step 1 and its sample waits raw from step
-                                      15. The next item (label 0) is ready at step
-                                      57, and its sample takes the second entry at
-                                      step 60. The estimate of label 3 comes at
-                                      step 63, 62 cycles after its ready pulse, so
-                                      the first entry leaves at 65 and the second
-                                      moves up with label 1 in the mutant. The
-                                      estimate of label 0 (step 67)
-                                      then finds no raw sample there, and the
-                                      original's corrected sample at step 69 has
-                                      no twin (``rxc_valid``).
-================== ================== ==============================================
-
-The results are from ``sby -f -j 2 tb/formal/mutant1.sby`` on commit
-be011c0, where both tasks ran side by side. The ``prove`` task took 242 s
-alone before the failing task's narrowing was added, which it does not
-see. With the probe list moved to ``tb/formal/rx_rule_probes.ys``,
-``rx_rule`` still proves in 27 s, ``stray_samples`` fails at step 22 and
-``reach`` covers at step 13.
-
-``tb/formal/rx_miter.sv`` connects the new ``rx_overflow_count`` of both
-copies and compares it. On the two-entry ``pimc_rx`` (commit e8875ed) the
-``prove`` task of ``mutant4`` passes in 9 to 10 minutes, and
-``offset_moves`` fails at step 10 as before. On the same ``pimc_rx``, in
-``make formal`` at 0d792b4 and alone at two threads on an idle machine, the
-``prove`` task reached its timeout of 900 s twice without an answer. With
-the timeout at 2,700 s (60eb8cf) it passed in 928 s beside other runs and in
-632 and 607 s in two runs of ``make formal``, so mutant 4's receive-side
-proof stands again.

@@ -20,7 +20,7 @@ module rx_miter (
     input         clk
 );
 
-  // Mutant 4 keeps each branch's counter through a core reset, so every label of that branch
+  // Mutant 3 keeps each branch's counter through a core reset, so every label of that branch
   // is the original one plus the count it had when the reset came.
   reg [15:0] offset_before;
 

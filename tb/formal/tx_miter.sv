@@ -1,4 +1,4 @@
-// Miter of pimc_tx_in against its mutant 4, whose sequence numbers keep counting through a reset
+// Miter of pimc_tx_in against its mutant 3, whose sequence numbers keep counting through a reset
 
 module tx_miter (
     input         clk,

@@ -66,7 +66,7 @@ The table below gives release 1.4's figures: run R12's `signoff run
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 3 and at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes3`, `make bench-lanes4` |
 | no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | bound of 57 and no drop proved by 4-induction on `pimc_corr` at LANES 3 and 4 under the count's facts; `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; the streams that drop a pass with the lists of 8 (R4-3) and 16 (R4-4) hold with 32; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 1, 3, 4, 30, 95 answered by proofs (mutant 4's receive-side proof passes with its timeout at 2,700 s, 607 to 928 s) | sign-off `mutants`, `make formal` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 3, 26, 30, 94, 95, 107; 95 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 26, 30, 94 and 107 not | sign-off `mutants`, `make formal` |
 | coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
 | cells | planned 57,000 (ceiling 1.5 times) | 70,420 logic cells, 144,670 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
@@ -189,13 +189,12 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   `pimc_reset_sync`, but no run applies one (doc/verification.rst).
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
-- Five drawn mutants survive on the RTL of a974855 (1, 3, 4, 30, 95), as
-  on 7f98bb5. Mutants 3 and 95 are proved unobservable, 95 only within the
-  arrival rule. Mutant 4's receive-side proof (`tb/formal/mutant4.sby`)
-  passes in 607 to 928 s with its timeout at 2,700 s, and on the transmit
-  side it is checked to 10 cycles and argued beyond. Mutants 1 and 30 are
-  proved unobservable within the receive rule on `pimc_rx` alone
-  (doc/verification.rst).
+- Six drawn mutants survive on the RTL of 6aa5338: 3, 26 and 30 over all
+  modules and 94, 95 and 107 in control logic. Mutant 95 is proved
+  unobservable within the arrival rule. Mutant 3 is checked on the transmit
+  side to 10 cycles and argued beyond, and its receive-side proof
+  (`tb/formal/mutant3.sby`) is undecided at its timeout of 2,700 s, so
+  `make formal` leaves it out. Mutants 26, 30, 94 and 107 have no proof (doc/verification.rst).
 - The pass queue's head register rests on the bench, on a probe build that
   compared it with the queue's head entry in every cycle of three runs at
   LANES 4, and on 3,000 random streams that gave the same fills and results
