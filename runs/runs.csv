@@ -72,3 +72,7 @@ r14-runR12-214f3bd,one-hot head; far clock sinks buffered at the tree,6_final ba
 r14-runR12-214f3bd-eco,one-hot head; far clock sinks buffered at the tree,6_final after the ECO (SIGNOFF PASS with views and record),+0.039 (func slow),0.0,2.046,0.029,0,0,1564900,60.7 (floorplan),release14.rst
 r14-runR13-214f3bd,one-hot head (clean make signoff; checkout moved to acb66d9 for its sign-off step),6_final after the ECO (SIGNOFF PASS; byte for byte run R12),+0.039 (func slow),0.0,2.046,0.029,0,0,1564900,60.7 (floorplan),release14.rst
 r14-runR14-acb66d9,one-hot head (clean make signoff of acb66d9),6_final after the ECO (SIGNOFF PASS; byte for byte run R12; exit 0 after 9194 s),+0.039 (func slow),0.0,2.046,0.029,0,0,1564900,60.7 (floorplan),release14.rst
+r15-runR15a-4e7b725-grt,receive change alone (4e7b725; probe),5_1_grt,-0.629 (flow estimate),,,,0,,,,release15.rst
+r15-runR15-6aa5338,release 1.5 RTL (clean make signoff of 6aa5338),6_final base (sign-off),-0.921 (func slow),-48.41,2.016,0.026,0,0 (router); 4 slew checks over,,62.0 (floorplan),release15.rst
+r15-runR15-6aa5338-eco,release 1.5 RTL; ECO round 1,6_final after the ECO (SIGNOFF FAIL on slack; rebuilt and record before the views and record were committed),-0.827 (func slow),-35.98,2.017,0.045,0,0,1658654,62.0 (floorplan),release15.rst
+r15-runR15-6aa5338-eco2,release 1.5 RTL; ECO round 2,6_final after the ECO (set aside by the stage),-0.770 (func slow),,,0.046,0,,,62.0 (floorplan),release15.rst

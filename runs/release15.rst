@@ -1,0 +1,118 @@
+Release 1.5 runs
+================
+
+These runs lay out the RTL of 6aa5338, which mends the receive pairing
+(two ready items per branch, the pass fields of the corrected item, two
+items ready at one edge), transmit acceptance inside the arrival rule and
+the two reset hazards. The outline, floorplan, pins, clock tree settings,
+flow and ECO stage are those of release 1.4. Figures are sign-off's at the
+slow corner in functional mode unless a line says otherwise.
+
+Probe of the receive change: run R15a
+-------------------------------------
+
+Run R15a took 4e7b725 (the receive change alone, before the transmit and
+reset changes) through global routing with ``make grt NUM_CORES=4``. The
+tree stage's repair ended at -0.409 ns and global routing's at -0.629 ns
+on the flow's estimate (run R12 of release 1.4: 0.00 ns). The worst
+endpoints were the enable of the clock gate of ``u_sched.hist_wait``, fed
+from ``u_tx_in.queue_filled`` through the work queue's head and the
+scheduler's port decision, and the receive side's entries
+(``u_rx.hold_data``, about 280 endpoints near -0.35 ns on our estimate),
+where the choice between a waiting and an arriving estimate now waits for
+the pairing. 6aa5338 forms both differences and picks after the pairing,
+and clears the host wait counts one edge after the grant, so that the
+grant no longer reaches their clock-gate enables.
+
+Release run: run R15
+--------------------
+
+Run R15 was ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` from a clean clone
+of 6aa5338, with its checkout moved to 6178451 (tests and documents only)
+before the sign-off step. Synthesis gave 150,434 cells with 10,739 flops
+(release 1.4: 144,670 and 10,369), and the floorplan 62.0% utilization
+(release 1.4: 60.7%). The tree stage's repair ended at -0.199 ns, global
+routing had no overflow but ended its repair at -0.851 ns on the flow's
+estimate, and detailed routing ended with 0 violations.
+
+============================== =========== =========== ===========
+Figure, sign-off at slow       R15 base    R15 ECO 1   R15 ECO 2
+============================== =========== =========== ===========
+setup, func                    -0.921 ns   -0.827 ns   -0.770 ns
+endpoints missing setup        351         250
+setup TNS                      -48.41 ns   -35.98 ns
+hold, func (fast)              +0.026 ns   +0.045 ns   +0.046 ns
+slew pins over                 4 checks    0           0
+kept                                       yes         set aside
+============================== =========== =========== ===========
+
+The second ECO round made a class of figures worse and was set aside by
+the stage, so the first stands. The ECO sizes and swaps cells only, which
+recovers about 0.1 ns.
+
+The worst paths of the ECO's layout:
+
+.. code-block:: text
+
+   -0.8267  u_tx_in.queue_filled$_DFF_PN0_/Q  to  u_hist.pipe_access[1]$_DFF_PN0_/D
+   -0.8224  u_tx_in.queue_filled$_DFF_PN0_/Q  to  u_sched.current_hist_access[1]$_DFF_PN0_/D
+   -0.6126  ready_seq[0]$_DFF_P_/Q            to  rxc_i[12]$_DFF_PN0_/D
+   -0.5719  u_tx_in.queue_filled$_DFF_PN0_/Q  to  hist_host_grant$_DFF_PN0_/D
+   -0.4797  ready_valid[7]$_DFF_PN0_/Q        to  rxc_i[1]$_DFF_PN0_/D
+
+The first three families share one cause. The work queue's head comes
+from the queue or, when it is empty, straight from the release registers
+(``queue_head``). Its branch and index go through the basis generator's
+and the history buffer's queries for an older cross word
+(``older_word_waiting``, two 4-bit compares and an OR of six terms, two of
+which 6aa5338 adds for the held requests and the rescue register), then
+through the sequencer's pop decision to the history ports, the host and
+correlator grants and the stall copies. On the base layout that path spent
+2.1 ns in the query and 2.1 ns in a string of 16 ``rebuffer`` cells that
+the repair at global routing put in front of ``u_hist.pipe_access[1]``
+(``sg13g2_buf_1``, 4 to 11 fF each). Removing the strings of four or more
+such cells (11 strings, 112 cells) in a timing session of the base layout
+leaves ``hist_host_grant`` at -0.70 ns, ``corr_hist_grant`` at -0.56 ns and
+the stall copies at -0.44 ns with sign-off's parasitics, so the strings
+alone do not explain the miss. The receive output path runs from the ready
+pulse through the pairing of the older or newer item, the entries' step and
+the output arbitration to ``rxc_*``.
+
+The miss needs RTL work on the query and on the receive output path. We
+would keep the query's terms per branch in registers a cycle ahead of the
+head, and register the receive side's pairing decision behind its port
+stage. Neither was done in this release, and neither has been tried.
+
+Sign-off and own checks of run R15
+----------------------------------
+
+``make signoff`` ended with sign-off failing ``slack``, ``rebuilt`` and
+``record`` and passing 27 checks, ``crossings`` among them with one
+synchronizer per reset. ``rebuilt`` and ``record`` compared against release
+1.4's views and record, which the checkout still held. The own checks
+passed but ``check-views``, which compared the flat layout against release
+1.4's models. With run R15's views committed (be46b4d), ``make
+check-views`` in the same build passed (models within 33 ps at slow and
+26 ps at fast without derates).
+
+================================ =============================== ======================
+Figure                           Run R15                         Release 1.4 (run R12)
+================================ =============================== ======================
+logic cells, synthesized         73,091, 150,514                 70,420, 144,670
+registers                        10,739                          10,369
+standard-cell area               1,658,654 um2                   1,564,900 um2
+hold, slow / fast                +0.097 / +0.045 ns              +0.029 / +0.051 ns
+stall group setup, slow / fast   +0.090 / +5.124 ns              +0.100 / +5.160 ns
+clock slew                       43.9 ps                         44.3 ps
+core_clk registers, midway slow  2.23 to 2.91 ns, mean 2.448 ns  1.80 to 2.30, 2.072 ns
+power at typical                 70.2 mW (clock 46.4 mW)         65.6 mW (42.1 mW)
+IR drop, worse rail              0.093%                          0.093%
+EM                               0 of 966,609 over               0 of 926,097 over
+scan chains                      1,515 to 1,516 and 129 flops    1,462 to 1,463 and 130
+================================ =============================== ======================
+
+The core_clk tree of run R15 starts the register tree behind nine
+``delaybuf`` cells (0.9 ns at slow), and the registers sit later and
+spread wider than the clocking plan's 2.5 ns and 0.3 ns. Why the tree
+builder added them, and whether release 1.4's tree had them, was not
+traced.

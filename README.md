@@ -21,72 +21,84 @@ in [runs/](runs/).
 
 ## Status
 
-Release 1.4 is main's block: the RTL of a974855, with the correlator's
-flight list of 32 and its one-hot head (design review R4-4), on the flow of
-214f3bd. Its layout is **signed off**. On that RTL the pass queue's bound
-of 57 and the absence of drops are **proved** by 4-induction under the
-count's facts at LANES 3 and 4 (`run_induct`, `run_induct_lanes4` in
-`tb/formal/pass_queue_corr_bound.sby`), and `make test`, the bench at
-LANES 3 and 4, `make formal` and `make queue-streams` pass.
+Main's RTL is that of 6aa5338, release 1.5. It mends the receive pairing
+(each branch keeps its two newest ready items, a sample in two windows
+pairs with the older open one, a pass carries the fields of the item that
+corrected it, and two items of one branch can get ready at one edge),
+transmit acceptance (every sample inside the arrival rule is taken, also
+after a missing sample, a `PARTNER` change or under shared partners) and
+the two reset hazards (one release point per reset, and SRAM macro pins
+that change only at a clock edge when the core reset asserts). `make
+test`, the bench at LANES 3 and 4, `make reset-tests`, `make formal` and
+`make queue-streams` pass on it, and the pass queue's bound of 57 is
+proved again by 4-induction at LANES 3 and 4.
 
-The layout is run R12's, whose views and `runs/signoff.csv` were committed
-at acb66d9 after `signoff run --record` ended SIGNOFF PASS
-(`runs/release14.rst`). `make signoff` from a clean clone of 214f3bd with
-an empty build folder (run R13) built the same layout byte for byte (base
-and final DEF, views), and with its checkout moved to acb66d9, which adds
-only the views, the record and documents, `make signoff` in that build
-reran no flow stage and ended SIGNOFF PASS with the own checks passed
-(2,874 s). `signoff run --release` on that build, from the project's home
-at 92f59e9, ended SIGNOFF PASS with 31 checks passed, `lock` among them
-(`runs/signoff_release14.txt`). The release note is under Release 1.4
-below. `make signoff` from a clean clone of acb66d9 with an empty build
-folder (run R14) rebuilt the same layout byte for byte and exited 0 after
-9,194 s: SIGNOFF PASS with 30 checks (`lock` not applicable in a clone)
-and every own check passed.
+Its layout, run R15, is **not signed off**: setup at the slow corner in
+functional mode misses by 0.827 ns at 250 endpoints
+(`runs/release15.rst`). `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` from a
+clean clone of 6aa5338 built it, its ECO stage kept the first of two
+rounds, and sign-off failed only `slack`, `rebuilt` and `record`, the
+last two because that checkout held release 1.4's views and record. Every
+other check passed, the stall group, scan shift, gate-level runs and EM
+check passed, and `check-views` failed on the old models. The views,
+the record and the pending row for the setup miss were then committed.
+The figures below are run R15's sign-off and own checks.
 
-214f3bd adds one step to the tree stage: a register or clock gate over
-250 um from its clock driver gets a buffer among its far neighbours, and a
-clock net over 8 loads is split. The tree builder had left five register
-clock pins at 208.6 ps against 150 ps on run R8's layout, and no ECO round
-could mend them without widening the clock skew. The cluster size, buffer
-distance and skew trim target are those of release 1.2.
+Release 1.4 (tag `v1.4`) stays the last signed-off block, on the RTL of
+a974855, which has the defects mended above.
 
 Open:
 
-- `check-floorplan` lists the floorplan utilization (60.7% against 53 +-
+- Setup at the slow corner, -0.827 ns (`signoff/pending`). The paths run
+  from the work queue's head through the older-cross-word queries and the
+  sequencer to the history ports and grants, and from the receive side's
+  pairing to `rxc_*`. The ECO stage sizes cells only and cannot close it,
+  so the RTL must shorten those paths.
+- `check-floorplan` lists the floorplan utilization (62.0% against 53 +-
   2%), and LANES 5 cannot be built with these macros (`flow/pending`).
+- The core_clk tree of run R15 puts the registers 2.23 to 2.91 ns after
+  the pin at slow (mean 2.448 ns), against the plan's 2.5 ns and 0.3 ns of
+  spread in doc/spec.rst, Clocking plan. Its register tree starts behind
+  nine delay buffers (0.9 ns). Why the tree builder added them was not
+  traced.
 
-The table below gives release 1.4's figures: run R12's `signoff run
---record` and run R13's own checks, on the same layout.
-
-| Target | Specification | Measured (release 1.4) | Run |
+| Target | Specification | Measured (run R15, 6aa5338) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 3 and at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes3`, `make bench-lanes4` |
 | no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | bound of 57 and no drop proved by 4-induction on `pimc_corr` at LANES 3 and 4 under the count's facts; `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; the streams that drop a pass with the lists of 8 (R4-3) and 16 (R4-4) hold with 32; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
-| every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run; `tb/formal/rx_rule.sby` proved on `pimc_rx` | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 (one more equivalent), 19 of 20; survivors 3, 26, 30, 94, 95, 107; 95 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 26, 30, 94 and 107 not | sign-off `mutants`, `make formal` |
-| coverage | 90% of lines and branches | lines 99.8%, branches 99.0% | sign-off `coverage` |
-| cells | planned 57,000 (ceiling 1.5 times) | 70,420 logic cells, 144,670 in the synthesized netlist | sign-off `size` |
+| every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run, with the two-item pairing in `rx_faults`; `tb/formal/rx_rule.sby` proved on `pimc_rx` for ready edges at least 56 cycles apart | sign-off `bench`, `make formal` |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (one of them equivalent), 17 of 20; survivors 3, 26, 30, 94, 95, 107; 95 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 26, 30, 94 and 107 not | sign-off `mutants`, `make formal` |
+| coverage | 90% of lines and branches | lines 99.7%, branches 98.4% | sign-off `coverage` |
+| cells | planned 57,000 (ceiling 1.5 times) | 73,091 logic cells, 150,514 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
-| starting utilization | about 53% | 60.7% at the frozen outline (listed miss) | `make check-floorplan` |
-| setup, func | met | +0.039 ns slow, +1.762 ns typical, +2.046 ns fast | sign-off `slack` |
-| setup, shift | met | +2.786 ns slow, +4.968 ns typical, +6.182 ns fast | sign-off `slack` |
-| hold, func and shift | met | +0.029 ns slow, +0.055 ns typical, +0.051 ns fast | sign-off `slack` |
-| stall path group | positive setup and hold, slow and fast | setup +0.100 ns slow, +5.160 ns fast; hold +0.294 ns slow, +0.091 ns fast; 810 endpoints | `make stall-group` |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over (worst SRAM output load 40.7 fF of 64 at typical) | sign-off `electrical` |
-| clock slew, port skew | 150 ps, 500 ps | 44.3 ps; 0.114 ns core_clk, 0.069 ns host_clk (slow) | sign-off `clocks` |
-| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.072 ns, registers 1.80 to 2.30 ns, midway (release 1.2: 2.231 ns, release 1.3: 2.166 ns; traced in `runs/release14.rst`) | sign-off `clocks`, `make clock-figures` |
+| starting utilization | about 53% | 62.0% at the frozen outline (listed miss) | `make check-floorplan` |
+| setup, func | met | **-0.827 ns slow** (250 endpoints, listed miss), +1.716 ns typical, +2.017 ns fast | sign-off `slack` |
+| setup, shift | met | +1.995 ns slow, +4.526 ns typical, +5.943 ns fast | sign-off `slack` |
+| hold, func and shift | met | +0.097 ns slow, +0.095 ns typical, +0.045 ns fast | sign-off `slack` |
+| stall path group | positive setup and hold, slow and fast | setup +0.090 ns slow, +5.124 ns fast; hold +0.548 ns slow, +0.167 ns fast; 826 endpoints | `make stall-group` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
+| clock slew, port skew | 150 ps, 500 ps | 43.9 ps; 0.166 ns at worst (slow) | sign-off `clocks` |
+| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.448 ns, registers 2.23 to 2.91 ns, midway, so the latest registers are over the plan (release 1.4: mean 2.072 ns, 1.80 to 2.30 ns); the register tree starts behind nine delay buffers of 0.9 ns at its root, not traced | sign-off `clocks`, `make clock-figures` |
 | routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off |
 | DRC | clean | 0 markers, main rules | sign-off `drc` |
-| static IR drop | 2% per rail | VDD 0.087% (1.05 mV), VSS 0.093% (1.12 mV) | sign-off `ir` |
-| electromigration | the LEF's DC limits | 0 of 926,097 segments and vias over the limit | `make em-check` |
-| power | reported | 65.6 mW at typical on the bench workload (clock network 42.1 mW), glitches left out; clock power +2.1 mW (5.3%) against release 1.2 with 22.9% more flops (`runs/release14.rst`) | sign-off `power` |
-| scan shift, eight chains | every chain shifts | pass, chains of 1,462 to 1,463 flops on core_clk and 130 on host_clk | `make scan-shift` |
+| static IR drop | 2% per rail | 0.093% (1.11 mV) at the worse rail | sign-off `ir` |
+| electromigration | the LEF's DC limits | 0 of 966,609 segments and vias over the limit | `make em-check` |
+| power | reported | 70.2 mW at typical on the bench workload (clock network 46.4 mW), glitches left out (release 1.4: 65.6 and 42.1 mW) | sign-off `power` |
+| scan shift, eight chains | every chain shifts | pass, chains of 1,515 to 1,516 flops on core_clk and 129 on host_clk | `make scan-shift` |
 | four-state after reset, host reset across the core edge (DR-6) | no unknown control output; old or new value | pass | `make gate-sim` |
-| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal; models within 30 ps at slow and 22 ps at fast without derates, every figure within 2 ps of its median | sign-off `rebuilt`, `make check-views` |
+| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal after the views of run R15 were committed; models within 33 ps at slow and 26 ps at fast without derates, every figure within 3 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
+
+## Release 1.5
+
+Release 1.5 is the RTL of 6aa5338 with the tests, proofs and documents of
+the commits after it. It is not tagged, since its layout (run R15) misses
+setup at the slow corner by 0.827 ns and is not signed off
+(`runs/release15.rst`). Against release 1.4 it has 370 more flops
+(10,739), 2,671 more logic cells (73,091) and 6.0% more standard-cell area
+(1,658,654 um2), and draws 70.2 mW at typical (release 1.4: 65.6 mW).
 
 ## Release 1.4
 
@@ -230,8 +242,8 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   (VDD lowest). The EM check leaves the cell-pin joins to the rails
   unjudged and reads only scalar current-density limits.
 - The Liberty models carry no on-chip variation. With the block's 5%
-  derates they are optimistic at the inputs by up to 0.388 ns of setup
-  and 0.190 ns of hold at the slow corner (`make check-views`, release 1.4),
+  derates they are optimistic at the inputs by up to 0.437 ns of setup
+  and 0.215 ns of hold at the slow corner (`make check-views`, run R15),
   which the chip must keep in its input budgets.
 - The ECO stage times new nets on their global routes, and a changed net
   that keeps its wires keeps its old extraction until sign-off extracts it
@@ -271,7 +283,8 @@ The test command is
 
     make test
 
-It runs the model's unit tests, then `signoff run signoff/pimc.toml --only
+It runs the model's unit tests, the reset unit tests of `tb/unit` (`make
+reset-tests`), then `signoff run signoff/pimc.toml --only
 lock,design,bench,mutants,coverage`. `make place` takes the design through
 detailed placement in `build/flow`, `make early` runs sign-off's early checks
 on the placed database, `make cases` regenerates the bench's stimulus and
