@@ -7,11 +7,12 @@ clock trees and scan chains. This page lists what the chip around it has to
 provide and what it can rely on. Port timing and registers are in
 ``interface.rst``.
 
-Figures marked (release 1.4) come from the final layout of release 1.4,
-with its sign-off parasitics and report: run R12 in ``runs/release14.rst``
-(the RTL of a974855 and the flow of 214f3bd), whose views were committed
-at acb66d9, and which ``make signoff`` from a clean clone of 214f3bd (run
-R13) built byte for byte. Figures marked (release 1.3) come from the final
+Figures marked (run R15) come from the final layout of run R15 in
+``runs/release15.rst`` (the RTL of 6aa5338), with its sign-off parasitics
+and report, whose views were committed at be46b4d. That layout is not
+signed off, since setup at the slow corner misses by 0.827 ns. Release
+1.4 (run R12 in ``runs/release14.rst``) stays the last signed-off layout.
+Figures marked (release 1.3) come from the final
 layout of release 1.3 (run R1 in ``runs/release13.rst``). Figures marked (release 1.2) come from
 release 1.2's final layout (run H4 in ``runs/release12.rst``). Clock arrivals and the
 paths between the clocks were read with OpenSTA on the layout's slow and fast
@@ -89,16 +90,16 @@ source, with every rising edge of ``host_clk`` at the pin aligned with a
 rising edge of ``core_clk``. The block uses rising edges only.
 
 Each clock has one tree, rooted at its pin on the south edge. The
-``core_clk`` tree reaches the core registers 1.80 to 2.30 ns after the pin
-at the slow corner (release 1.4). The SRAM clock pins hang on a branch
+``core_clk`` tree reaches the core registers 2.23 to 2.91 ns after the pin
+at the slow corner (run R15). The SRAM clock pins hang on a branch
 of their own, tapped from the tree ahead of the registers to meet the
-macros' input hold, and are reached 0.47 ns before the core registers' mean
-at the slow corner (release 1.4). ``host_clk`` has a smaller tree behind
+macros' input hold, and are reached 0.64 ns before the core registers' mean
+at the slow corner (run R15). ``host_clk`` has a smaller tree behind
 a short chain of tree buffers at its pin, which is meant to bring the host
 registers to the core registers' mean arrival. In the final layout the chain
-holds 15 buffers, which the clock leaves 1.51 ns after the pin, and the host
+holds 18 buffers, which the clock leaves 1.88 ns after the pin, and the host
 registers' mean lies 0.19 ns after the core registers' mean at the slow
-corner and 0.12 ns after it at the fast corner (release 1.4).
+corner and 0.12 ns after it at the fast corner (run R15).
 
 The port budgets count from the mean arrival of each clock at its registers,
 so the chip balances its own launch and capture flops against that arrival.
@@ -109,26 +110,26 @@ budgets take them, so the derates cancel.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Arrival after the pin (release 1.4)
+   * - Arrival after the pin (run R15)
      - ``core_clk``
      - ``host_clk``
    * - registers, mean (budget reference), slow
-     - 2.07 ns
-     - 2.26 ns
+     - 2.45 ns
+     - 2.64 ns
    * - registers, mean (budget reference), fast
-     - 0.89 ns
-     - 1.01 ns
+     - 1.05 ns
+     - 1.17 ns
    * - registers, slow
-     - 1.80 to 2.30 ns
-     - 2.20 to 2.32 ns
+     - 2.23 to 2.91 ns
+     - 2.57 to 2.74 ns
    * - registers, fast
-     - 0.78 to 0.99 ns
-     - 0.97 to 1.03 ns
+     - 0.95 to 1.20 ns
+     - 1.14 to 1.21 ns
    * - SRAM clock pins, slow
-     - 1.57 to 1.63 ns
+     - 1.78 to 1.83 ns
      - none
    * - SRAM clock pins, fast
-     - 0.63 to 0.68 ns
+     - 0.73 to 0.76 ns
      - none
 
 The paths between the two clocks are timed, with no synchronizer on them,
@@ -140,20 +141,20 @@ late one takes from the other two.
 
 ======================== =============================== ==============================
 Paths                    Worst setup slack, slow         Worst hold slack, fast
-                         (release 1.4)                   (release 1.4)
+                         (run R15)                       (run R15)
 ======================== =============================== ==============================
-host_clk to core_clk     1.754 ns                        0.264 ns
-core_clk to host_clk     0.713 ns                        0.123 ns
+host_clk to core_clk     0.861 ns                        0.266 ns
+core_clk to host_clk     1.495 ns                        0.094 ns
 ======================== =============================== ==============================
 
 With the pins aligned, every path between the clocks meets setup and hold
-at every corner (release 1.4). The chip may bring ``host_clk`` to its pin
-at most 0.264 ns before ``core_clk`` (the hold of the host-to-core paths)
-and at most 0.123 ns after it (the hold of the core-to-host paths), and the
+at every corner (run R15). The chip may bring ``host_clk`` to its pin
+at most 0.266 ns before ``core_clk`` (the hold of the host-to-core paths)
+and at most 0.094 ns after it (the hold of the core-to-host paths), and the
 skew it leaves between the two pins must lie in that window. The late side
-was 0.186 ns in run R5, 0.070 ns in release 1.3 and 0.262 ns in release
-1.2. The worst core-to-host hold path is now ``u_host.core_rdata[9]`` to
-``s_axi_rdata[9]``.
+was 0.123 ns in release 1.4, 0.186 ns in run R5, 0.070 ns in release 1.3
+and 0.262 ns in release 1.2. The worst core-to-host hold path is now
+``u_host.core_err`` to ``s_axi_bresp[1]``.
 
 Resets
 ------
@@ -191,21 +192,21 @@ Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. The flow replaces
 the flops with scan flops and stitches the chains by location after global
 placement, one clock per chain, and records the lengths in
 ``scan_chains.txt``. Together the chains hold every flop of the netlist,
-10,369 (release 1.4). In shift, ``test_mode`` and ``scan_en`` are 1, every
+10,739 (run R15). In shift, ``test_mode`` and ``scan_en`` are 1, every
 clock gate (``sg13g2_slgcp_1``) is open through its ``SCE`` pin, and both
 clocks run at 40 ns (25 MHz) with their rising edges aligned.
 
 ===== =============== ================ ========== =====================
-Chain Input           Output           Clock      Length (release 1.4)
+Chain Input           Output           Clock      Length (run R15)
 ===== =============== ================ ========== =====================
-0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,463
-1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,463
-2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,463
-3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,462
-4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,463
-5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,463
-6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,462
-7     ``scan_in[7]``  ``scan_out[7]``  host_clk   130
+0     ``scan_in[0]``  ``scan_out[0]``  core_clk   1,516
+1     ``scan_in[1]``  ``scan_out[1]``  core_clk   1,516
+2     ``scan_in[2]``  ``scan_out[2]``  core_clk   1,516
+3     ``scan_in[3]``  ``scan_out[3]``  core_clk   1,515
+4     ``scan_in[4]``  ``scan_out[4]``  core_clk   1,516
+5     ``scan_in[5]``  ``scan_out[5]``  core_clk   1,516
+6     ``scan_in[6]``  ``scan_out[6]``  core_clk   1,515
+7     ``scan_in[7]``  ``scan_out[7]``  host_clk   129
 ===== =============== ================ ========== =====================
 
 Only the shift mode is constrained and signed off. Capture with
@@ -226,12 +227,12 @@ chip, and the grid assumes the chip's straps there as follows.
 
 The static IR-drop analysis feeds the grid at exactly those crossings. The
 block's budget is 2% of the supply per rail, from the crossings down to the
-cell rails, and it uses 0.087% (1.05 mV) on ``VDD`` and 0.093% (1.12 mV)
-on ``VSS`` (release 1.4). The chip's own drop down to TopMetal2 adds to these.
+cell rails, and it uses 0.093% (1.11 mV) on ``VDD`` and 0.083% (1.00 mV)
+on ``VSS`` (run R15). The chip's own drop down to TopMetal2 adds to these.
 The figures hold for ``VDD`` lowest. With ``VSS`` lowest every feed point
 moves 50 um along its strap, and the analysis has to be repeated. The power
-at the typical corner is 65.6 mW on the bench workload, glitches left out,
-of which 42.1 mW is in the clock network (release 1.4).
+at the typical corner is 70.2 mW on the bench workload, glitches left out,
+of which 46.4 mW is in the clock network (run R15).
 
 SRAM test pins
 --------------
@@ -323,10 +324,10 @@ pin gives the latency of its tree.
 
 =========== ======================= =======================
 Clock pin   Slow, ns (min to max)   Fast, ns (min to max)
-            (release 1.4)           (release 1.4)
+            (run R15)               (run R15)
 =========== ======================= =======================
-core_clk    1.379 to 2.157          0.580 to 0.955
-host_clk    2.169 to 2.384          0.963 to 1.055
+core_clk    1.545 to 2.706          0.660 to 1.166
+host_clk    2.542 to 2.871          1.126 to 1.267
 =========== ======================= =======================
 
 Note the following about the models.
@@ -358,29 +359,30 @@ its corner, clock, direction and kind. The second bound catches a single
 wrong arc that the lumped clock pin (below) would hide under the first.
 
 The difference is model minus flat, so a positive slack difference means
-that the model is optimistic. On the layout of release 1.4 (the views of
-acb66d9) every figure lies within 2 ps of its median at both corners, and
-the core_clk figures lie within 30 ps of the flat ones at the slow corner
-and 22 ps at the fast one (31 and 23 ps in run R5). Release 1.3's views
-stood at 46 to 53 ps at slow, over the 50 ps bound, and release 1.2's at
-48 to 49 ps. Why the offset fell in run R5 has not been traced.
+that the model is optimistic. On the layout of run R15 (the views of
+be46b4d) every figure lies within 3 ps of its median at both corners,
+except the setup of ``scan_in[7]`` at the slow corner (9 ps, see below).
+The core_clk figures lie within 33 ps of the flat ones at the slow corner
+and 26 ps at the fast one (30 and 22 ps in release 1.4, 31 and 23 ps in
+run R5). Release 1.3's views stood at 46 to 53 ps at slow, over the 50 ps
+bound, and release 1.2's at 48 to 49 ps. Why the offset fell in run R5 has not been traced.
 
 ======= ========= ====================== ===================== ==================
 Corner  Derates   Figure                 Largest difference    Port
-                                         (release 1.4)
+                                         (run R15)
 ======= ========= ====================== ===================== ==================
-slow    none      setup slack            +0.030 ns             ``scan_in[2]``
-slow    none      hold slack             +0.030 ns             ``scan_out[3]``
-slow    none      clock to output        +0.030 ns             ``scan_out[0]``
-fast    none      setup slack            +0.022 ns             ``rx_i[14]``
-fast    none      hold slack             -0.021 ns             ``rx_i[2]``
-fast    none      clock to output        +0.022 ns             ``rxc_i[11]``
-slow    5%        setup slack            +0.388 ns             ``s_axi_awaddr[0]``
-slow    5%        hold slack             +0.190 ns             ``s_axi_awaddr[12]``
-slow    5%        clock to output        +0.032 ns             ``scan_out[3]``
-fast    5%        setup slack            +0.147 ns             ``s_axi_awaddr[1]``
-fast    5%        hold slack             +0.076 ns             ``s_axi_awaddr[12]``
-fast    5%        clock to output        +0.023 ns             ``rxc_i[6]``
+slow    none      setup slack            +0.033 ns             ``scan_in[2]``
+slow    none      hold slack             -0.033 ns             ``scan_in[0]``
+slow    none      clock to output        +0.032 ns             ``scan_out[6]``
+fast    none      setup slack            +0.025 ns             ``rx_branch[0]``
+fast    none      hold slack             -0.025 ns             ``rx_i[11]``
+fast    none      clock to output        +0.026 ns             ``rxc_branch[2]``
+slow    5%        setup slack            +0.437 ns             ``s_axi_awaddr[10]``
+slow    5%        hold slack             +0.215 ns             ``s_axi_awaddr[0]``
+slow    5%        clock to output        +0.034 ns             ``scan_out[1]``
+fast    5%        setup slack            +0.164 ns             ``s_axi_awaddr[10]``
+fast    5%        hold slack             +0.086 ns             ``s_axi_awaddr[0]``
+fast    5%        clock to output        +0.027 ns             ``rxc_branch[1]``
 ======= ========= ====================== ===================== ==================
 
 Without derates, nearly all of the difference comes from the clock pins.
@@ -389,26 +391,31 @@ The board's driver sees the model's clock pin as one lumped capacitance
 run sees the wire's resistance as well. The ``core_clk`` pin feeds the SRAM
 branch's first buffer beside it and the tree's root 760 um away, so most of
 that load sits behind the wire. The clock therefore reaches the model about
-29 ps later at the slow corner and 21 ps later at the fast one (the medians
-of the core_clk figures, release 1.4; 30 and 22 ps in run R5, 52 and 33 ps
-in release 1.3), which delays the outputs and relaxes setup at the inputs
-by that much. The chip must take 30 ps of that margin from its input
-budgets at the slow corner. The host_clk figures lie within
-1 ps of the flat ones, since ``host_clk`` feeds one buffer at its pin. A
-buffer at the ``core_clk`` pin, placed by the ECO, left one SRAM input
+32 ps later at the slow corner and 25 ps later at the fast one (the medians
+of the core_clk figures, run R15; 29 and 21 ps in release 1.4, 30 and 22 ps
+in run R5, 52 and 33 ps in release 1.3), which delays the outputs and
+relaxes setup at the inputs by that much. The chip must take 33 ps of that
+margin from its input budgets at the slow corner. The host_clk figures lie
+within 2 ps of the flat ones, since ``host_clk`` feeds one buffer at its
+pin. The one exception is the setup slack of ``scan_in[7]`` at the slow
+corner: at 13 ns it is read to 10 ps only, and the two readings differ by
+that one step. A buffer at the ``core_clk`` pin, placed by the ECO, left one SRAM input
 15 ps short of hold and was set aside before its models were built
 (``runs/release13.rst``).
 
 Status and known weaknesses
 ---------------------------
 
-Sign-off of the final layout with these views ended SIGNOFF PASS, in
-``make signoff`` and with the release bars (release 1.4,
-``runs/release14.rst``). Setup in functional mode is met at every corner
-(worst +0.039 ns at slow), hold at every corner and mode (worst +0.029 ns
-at slow), no pin is over its slew, capacitance or fanout limit, every port
-register lies within 0.114 ns of its clock's mean arrival (limit 0.5 ns),
-and the worst clock slew is 44.3 ps (limit 150 ps) (release 1.4). The weaknesses below are
+The final layout with these views is not signed off (run R15,
+``runs/release15.rst``). Setup in functional mode misses at the slow corner
+by 0.827 ns at 250 endpoints and is met at the typical and fast corners.
+Hold is met at every corner and mode (worst +0.045 ns at fast), no pin is
+over its slew, capacitance or fanout limit, every port register lies within
+0.166 ns of its clock's mean arrival (limit 0.5 ns), and the worst clock
+slew is 43.9 ps (limit 150 ps) (run R15). Every other check of ``make
+signoff`` passed, apart from ``rebuilt`` and ``record``, which failed only
+because the checkout still held release 1.4's views and record. The
+weaknesses below are
 found by reasoning, by the mutants or by probe runs, and are not fixed.
 
 - A receive stream outside the receive rule (``spec.rst``, Receive rule)
@@ -422,8 +429,11 @@ found by reasoning, by the mutants or by probe runs, and are not fixed.
   rule, mutant 4 is proved on its receive side and argued on its transmit
   side, and mutants 1 and 30 are proved unobservable on ``pimc_rx`` alone
   within the receive rule.
-- Mean ``core_clk`` insertion (midway, slow) is 2.07 ns, 0.04 ns later than
-  release 1.1's 2.04 ns and 0.16 ns earlier than release 1.2's 2.23 ns
+- Mean ``core_clk`` insertion (midway, slow) is 2.45 ns in run R15, 0.38 ns
+  later than release 1.4's 2.07 ns. Its register tree starts behind nine
+  delay buffers (0.9 ns at slow), and why the tree builder added them has
+  not been traced (``runs/release15.rst``). Release 1.4's was 0.04 ns later than release
+  1.1's 2.04 ns and 0.16 ns earlier than release 1.2's 2.23 ns
   (``runs/release14.rst``, Against release 1.2).
 - The pass queue's bound of 57 and the absence of drops are proved by
   4-induction on the correlator's RTL at LANES 3 and 4 under the count's

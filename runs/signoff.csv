@@ -2,17 +2,17 @@ name,figure,value
 pimc,bench_latency_cycles,20
 pimc,bench_pass_queue_peak,4
 pimc,bench_throughput_msps,15.36
-pimc,cell_area_um2,1.56491e+06
+pimc,cell_area_um2,1.65865e+06
 pimc,core_area_um2,3.18464e+06
 pimc,die_area_um2,3.26633e+06
 pimc,die_aspect,1.39369
-pimc,excepted_endpoints,12512
+pimc,excepted_endpoints,12826
 pimc,exceptions,6
-pimc,hold_slack_ns,0.029444
+pimc,hold_slack_ns,0.045133
 pimc,max_delays_ns,8.138
 pimc,period_ns,8.138
-pimc,power_mw,65.6097
-pimc,setup_slack_ns,0.03943
-pimc,synth_cells,144670
-pimc,timed_endpoints,56036
-pimc,wire_length_um,4.49194e+06
+pimc,power_mw,70.2056
+pimc,setup_slack_ns,-0.826741
+pimc,synth_cells,150514
+pimc,timed_endpoints,57951
+pimc,wire_length_um,4.73809e+06
