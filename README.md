@@ -40,9 +40,12 @@ clean clone of 6aa5338 built it, its ECO stage kept the first of two
 rounds, and sign-off failed only `slack`, `rebuilt` and `record`, the
 last two because that checkout held release 1.4's views and record. Every
 other check passed, the stall group, scan shift, gate-level runs and EM
-check passed, and `check-views` failed on the old models. The views,
-the record and the pending row for the setup miss were then committed.
-The figures below are run R15's sign-off and own checks.
+check passed, and `check-views` failed on the old models. With the views
+(be46b4d) and the pending row for the setup miss (4673a8c) committed,
+`make check-views` passed in that build and `signoff run --record` ended
+SIGNOFF OPEN with 28 checks passed and only the listed `slack` open
+(`runs/signoff_release15.txt`). The figures below are run R15's sign-off
+and own checks.
 
 Release 1.4 (tag `v1.4`) stays the last signed-off block, on the RTL of
 a974855, which has the defects mended above.
