@@ -917,8 +917,10 @@ R4-1), frozen at 7f98bb5 (the queue of 64 with its registered head,
 correlator's flight list, which could fill in a run of free cycles and let
 the correlator fall behind the arrivals under the count's facts (R4-3, the
 list of 16 at 60eb8cf), and again when a run spanning two rounds filled
-that list too (R4-4). The RTL is frozen at commit a974855, the flight list
-of 32 (c1f3f2d) with its one-hot head.
+that list too (R4-4), frozen at a974855, the flight list of 32 (c1f3f2d)
+with its one-hot head. Release 1.5 reopened it for failing tests of the
+receive pairing, transmit acceptance and the two resets, and it is frozen
+at commit 6aa5338.
 The outline stays as it was fixed:
 
 ============================ ===================================
