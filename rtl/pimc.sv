@@ -216,6 +216,9 @@ module pimc #(
   logic [          15:0] sample_q;
   logic [ENTRY_BITS-1:0] queue_head;
   logic                  queue_ready;
+  logic [ENTRY_BITS-1:0] queue_front;
+  logic [ENTRY_BITS-1:0] queue_release;
+  logic                  queue_from_front;
   logic [           4:0] queue_read_pointer;
   logic                  queue_pop;
   logic [           7:0] branch_full;
@@ -279,6 +282,9 @@ module pimc #(
       .tap_cross_reader  (tap_cross_reader),
       .queue_head        (queue_head),
       .queue_ready       (queue_ready),
+      .queue_front       (queue_front),
+      .queue_release     (queue_release),
+      .queue_from_front  (queue_from_front),
       .accept_valid      (accept_valid),
       .accept_branch     (accept_branch),
       .accept_set        (accept_set),
@@ -304,9 +310,12 @@ module pimc #(
   );
 
   // basis generator
-  logic [  2:0] head_branch;
-  logic [  3:0] head_index;
-  logic         older_word_pending;
+  // The older-word queries run for both candidates of the work queue's head, the front entry
+  // and the first released one, and the head's own select picks the answer, so that the queries
+  // do not wait for the head.
+  logic [  1:0][2:0] query_branch;
+  logic [  1:0][3:0] query_index;
+  logic [  1:0]      older_word_pending;
   logic [191:0] third_values;
   logic [191:0] fifth_values;
   logic [191:0] cross_values;
@@ -339,8 +348,8 @@ module pimc #(
       .push_index        (push_index),
       .push_data         (push_data),
       .cross_missed_pulse(cross_missed_pulse),
-      .query_branch      (head_branch),
-      .query_index       (head_index),
+      .query_branch      (query_branch),
+      .query_index       (query_index),
       .stored_in_use     (stored_in_use),
       .forming           (forming),
       .form_waiting      (form_waiting),
@@ -348,7 +357,16 @@ module pimc #(
   );
 
   // scheduler and sequencer
-  logic                  older_word_buffered;
+  logic [           1:0] older_word_buffered;
+  logic                  older_word_waiting;
+
+  // entry fields, as the sequencer unpacks them: {seq, shift, committed, set, fill, index, branch, kind}
+  assign query_branch[0] = queue_front[4:2];
+  assign query_index[0] = queue_front[8:5];
+  assign query_branch[1] = queue_release[4:2];
+  assign query_index[1] = queue_release[8:5];
+  assign older_word_waiting = queue_from_front ? (older_word_pending[0] | older_word_buffered[0])
+                                               : (older_word_pending[1] | older_word_buffered[1]);
   logic                  corr_word_buffered;
   logic                  corr_next_bank;
   logic [           7:0] corr_next_addr;
@@ -402,12 +420,10 @@ module pimc #(
       .scan_en           (scan_en),
       .queue_head        (queue_head),
       .queue_ready       (queue_ready),
-      .older_word_waiting(older_word_pending | older_word_buffered),
+      .older_word_waiting(older_word_waiting),
       .form_waiting      (form_waiting),
       .queue_read_pointer(queue_read_pointer),
       .queue_pop         (queue_pop),
-      .head_branch       (head_branch),
-      .head_index        (head_index),
       .accept_valid      (accept_valid),
       .accept_branch     (accept_branch),
       .accept_set        (accept_set),
@@ -490,8 +506,8 @@ module pimc #(
       .buffer_push      (buffer_push),
       .hist_host_pending(hist_host_pending),
       .hist_host_bank   (hist_host_bank),
-      .query_branch     (head_branch),
-      .query_index      (head_index),
+      .query_branch     (query_branch),
+      .query_index      (query_index),
       .query_buffered   (older_word_buffered),
       .corr_next_bank   (corr_next_bank),
       .corr_next_addr   (corr_next_addr),

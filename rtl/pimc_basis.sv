@@ -46,10 +46,11 @@ module pimc_basis (
     output logic [  7:0] forming,
     output logic [  7:0] form_waiting,
 
-    // older cross words of a branch not yet in the write buffer
-    input  logic [  2:0] query_branch,
-    input  logic [  3:0] query_index,
-    output logic         query_pending
+    // older cross words of a branch not yet in the write buffer, for both candidates of the
+    // work queue's head
+    input  logic [  1:0][2:0] query_branch,
+    input  logic [  1:0][3:0] query_index,
+    output logic [  1:0]      query_pending
 );
 
   // rshift(v, s) then sat_s(., 12), with the range check on the shifted value beside the
@@ -492,13 +493,19 @@ module pimc_basis (
   assign forming = form_candidates | rescue_bit | (operand_valid ? (8'd1 << operand_branch) : 8'd0)
                  | (cross_valid ? (8'd1 << cross_branch) : 8'd0) | close_pending | close_request;
 
-  assign query_pending = close_pending[query_branch]
-                       | (rescue_valid & (rescue_branch == query_branch) & (rescue_index != query_index))
-                       | (awaiting[query_branch] & ~form_request[query_branch]
-                          & (item_index[4*query_branch+:4] == query_index))
-                       | (cross_valid & (cross_branch == query_branch) & (cross_index != query_index))
-                       | (operand_valid & (operand_branch == query_branch) & (operand_index != query_index))
-                       | (push_valid & (push_branch == query_branch) & (push_index != query_index));
+  for (genvar q = 0; q < 2; q++) begin : g_query
+    logic [2:0] branch;
+    logic [3:0] index;
+
+    assign branch = query_branch[q];
+    assign index = query_index[q];
+    assign query_pending[q] = close_pending[branch]
+                            | (rescue_valid & (rescue_branch == branch) & (rescue_index != index))
+                            | (awaiting[branch] & ~form_request[branch] & (item_index[4*branch+:4] == index))
+                            | (cross_valid & (cross_branch == branch) & (cross_index != index))
+                            | (operand_valid & (operand_branch == branch) & (operand_index != index))
+                            | (push_valid & (push_branch == branch) & (push_index != index));
+  end
 
   // outputs
   always_comb begin

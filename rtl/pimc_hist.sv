@@ -41,9 +41,9 @@ module pimc_hist (
     output logic         buffer_push,
     output logic         hist_host_pending,
     output logic         hist_host_bank,
-    input  logic [  2:0] query_branch,
-    input  logic [  3:0] query_index,
-    output logic         query_buffered,
+    input  logic [  1:0][2:0] query_branch,
+    input  logic [  1:0][3:0] query_index,
+    output logic [  1:0]      query_buffered,
     input  logic         corr_next_bank,
     input  logic [  7:0] corr_next_addr,
     output logic         corr_word_buffered,
@@ -165,14 +165,16 @@ module pimc_hist (
   end
 
   always_comb begin
-    query_buffered = 1'b0;
+    query_buffered = 2'b00;
     corr_word_buffered = push_valid & (corr_next_bank == push_index[1])
                        & (corr_next_addr == {2'b01, push_branch, push_index[3:2], push_index[0]});
     for (int e = 0; e < BUFFER_WORDS; e++) begin
       logic [3:0] index;
       index = {buffer_word[e][2:1], buffer_bank[e], buffer_word[e][0]};
-      if (buffer_valid[e] && buffer_word[e][5:3] == query_branch && index != query_index) begin
-        query_buffered = 1'b1;
+      for (int q = 0; q < 2; q++) begin
+        if (buffer_valid[e] && buffer_word[e][5:3] == query_branch[q] && index != query_index[q]) begin
+          query_buffered[q] = 1'b1;
+        end
       end
       if (buffer_valid[e] && buffer_bank[e] == corr_next_bank && {2'b01, buffer_word[e]} == corr_next_addr) begin
         corr_word_buffered = 1'b1;

@@ -49,6 +49,9 @@ module pimc_tx_in #(
     input  logic [           7:0] tap_cross_reader,
     output logic [ENTRY_BITS-1:0] queue_head,
     output logic                  queue_ready,
+    output logic [ENTRY_BITS-1:0] queue_front,
+    output logic [ENTRY_BITS-1:0] queue_release,
+    output logic                  queue_from_front,
 
     // acceptance
     output logic                  accept_valid,
@@ -517,6 +520,9 @@ module pimc_tx_in #(
   assign queue_count = write_pointer - queue_read_pointer;
   assign queue_ready = queue_filled | release_any;
   assign queue_head = queue_filled ? front_head : release_head;
+  assign queue_front = front_head;
+  assign queue_release = release_head;
+  assign queue_from_front = queue_filled;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin

@@ -67,7 +67,7 @@ module pass_queue_bound (
   pimc_sched sched (
       .clk(clk), .rst_n(rst_n), .srst_n(rst_n), .scan_en(1'b0),
       .queue_head(22'd0), .queue_ready(1'b0), .older_word_waiting(1'b0), .form_waiting(8'd0),
-      .queue_read_pointer(), .queue_pop(), .head_branch(), .head_index(),
+      .queue_read_pointer(), .queue_pop(),
       .accept_valid(1'b0), .accept_branch(3'd0), .accept_set(1'b0), .coef_set_busy(), .branch_full(),
       .buffer_count(buffer_count), .buffer_head_bank(buffer_head_bank), .buffer_next_bank(buffer_next_bank),
       .buffer_push(buffer_push), .hist_host_pending(hist_host_pending), .hist_host_bank(hist_host_bank),

@@ -19,8 +19,8 @@ MODULES = {
 # Mutants for the failing tasks: the exact text and what replaces it.
 MUTANTS = {
     # the correlator's free bank check forgets the write buffer
-    "corr_ignores_buffer": ("sched", "                   & ~(buffer_grant_next & (buffer_bank == k[0]));\n",
-                            "                   ;\n"),
+    "corr_ignores_buffer": ("sched", "                           & ~(way_buffer_grant & (buffer_bank == k[0]));\n",
+                            "                           ;\n"),
     # a host history request is forced after 15 cycles of waiting
     "force_early": ("sched", "pipe_hist_use[hist_host_bank] & (hist_wait == 4'd15);\n",
                     "pipe_hist_use[hist_host_bank] & (hist_wait == 4'd14);\n"),

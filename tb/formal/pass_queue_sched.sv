@@ -40,7 +40,7 @@ module pass_queue_sched (
   pimc_sched dut (
       .clk(clk), .rst_n(!first), .srst_n(!first), .scan_en(1'b0),
       .queue_head(queue_head), .queue_ready(queue_ready), .older_word_waiting(older_word_waiting),
-      .form_waiting(form_waiting), .queue_read_pointer(), .queue_pop(), .head_branch(), .head_index(),
+      .form_waiting(form_waiting), .queue_read_pointer(), .queue_pop(),
       .accept_valid(accept_valid), .accept_branch(accept_branch), .accept_set(accept_set),
       .coef_set_busy(), .branch_full(),
       .buffer_count(buffer_count), .buffer_head_bank(buffer_head_bank), .buffer_next_bank(buffer_next_bank),
