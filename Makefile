@@ -139,7 +139,7 @@ queue-streams:
 
 formal:
 	mkdir -p $(FORMAL_OUT)
-	for proof in mutant95 rx_rule; do \
+	for proof in mutant96 rx_rule; do \
 	  $(SBY_RUN) --prefix $(FORMAL_OUT)/$$proof tb/formal/$$proof.sby || exit 1; \
 	done
 	$(SBY_RUN) --prefix $(FORMAL_OUT)/mutant3_tx tb/formal/mutant3_tx.sby bounded labels_equal

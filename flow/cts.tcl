@@ -243,6 +243,49 @@ dict for {net entries} [leaf_arrivals core_clk] {
 set all [lsort -real $all]
 puts [format "Skew trim: %d tree buffers added, core_clk registers now %.3f to %.3f ns" $trim_count [lindex $all 0] [lindex $all end]]
 
+# Late clock for the corrected receive outputs
+# The output registers rxc_* take their word through the receive pairing, the entries' step and
+# the output arbitration, the deepest logic of the block (-0.61 ns at slow on run R15), while
+# their port paths had 1.8 ns to spare against the west-edge budget. Their clock is set
+# late_offset after the trim's target with a chain of tree buffers at each of their leaf nets,
+# which moves that time from the port paths to the paths into them. Nothing on the die reads them.
+set late_offset 0.5
+set late_leaves [dict create]
+foreach pin [get_pins -of_objects [get_cells {rxc_*}] -filter "direction == input && name == CLK"] {
+  dict lappend late_leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [get_property $pin arrival_max_rise]]
+}
+if {[dict size $late_leaves] == 0} {
+  error "No rxc_* registers found for the late clock"
+}
+set late_count 0
+dict for {net entries} $late_leaves {
+  set pins [lmap entry $entries {lindex $entry 0}]
+  set values [lmap entry $entries {lindex $entry 1}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set stages [expr {int(($target + $late_offset - $mean) / $trim_step + 0.5)}]
+  set location {0 0}
+  foreach pin $pins {
+    lassign [iterm_center [sta::sta_to_db_pin $pin]] x y
+    set location [list [expr {[lindex $location 0] + $x / double([llength $pins])}] [expr {[lindex $location 1] + $y / double([llength $pins])}]]
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr late_count
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name "late_clock_$late_count" -net_name "late_clock_${late_count}_net"
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set late {}
+foreach pin [get_pins -of_objects [get_cells {rxc_*}] -filter "direction == input && name == CLK"] {
+  lappend late [get_property $pin arrival_max_rise]
+}
+set late [lsort -real $late]
+puts [format "Late clock: %d tree buffers added, %d rxc_* registers at %.3f to %.3f ns, target %.3f ns" \
+  $late_count [llength $late] [lindex $late 0] [lindex $late end] [expr {$target + $late_offset}]]
+
 # Mean arrival at the core_clk registers, slow corner
 set total 0.0
 set count 0

@@ -466,38 +466,20 @@ module pimc_rx (
   end
 
   // The output word comes from the winner's step sources and not from its step data, so the
-  // subtractors see one small select instead of the step and the branch mux behind it. Each
-  // branch qualifies its own sources with its one-hot win, and the words are an AND-OR of those,
-  // so no source waits for the winner's number. Only the receive sample's branch can take a
-  // corrected sample, and for it the choice between the waiting and the arriving estimate is its
-  // own conversion. With no branch ready, branch 0's sources fill the idle word.
-  logic [Branches-1:0] picked;
-  logic [Branches-1:0] pick_hold_corrected;
-  logic [Branches-1:0] pick_now_corrected;
-  logic [Branches-1:0] pick_raw;
-  logic [Branches-1:0] pick_est_corrected;
-  logic [Branches-1:0] pick_moved;
-  logic [Branches-1:0] pick_first;
-  logic [31:0]         winner_data;
+  // subtractors see one small select instead of the step and the branch mux behind it.
+  logic [31:0] winner_data;
 
   always_comb begin
-    picked = winner;
-    picked[0] = winner[0] || hold_ready == '0;
-    for (int b = 0; b < Branches; b++) begin
-      pick_hold_corrected[b] = picked[b] && take_corrected[b] && rx_convert[b];
-      pick_now_corrected[b] = picked[b] && take_corrected[b] && !rx_convert[b];
-      pick_raw[b] = picked[b] && take_raw[b];
-      pick_est_corrected[b] = picked[b] && take_est_corrected[b];
-      pick_moved[b] = picked[b] && take_moved[b];
-      pick_first[b] = picked[b] && !take_corrected[b] && !take_raw[b] && !take_est_corrected[b]
-                      && !take_moved[b];
-    end
-    winner_data = ({32{pick_hold_corrected != '0}} & rx_hold_corrected)
-                | ({32{pick_now_corrected != '0}} & rx_now_corrected)
-                | ({32{pick_raw != '0}} & rx_take_data)
-                | ({32{pick_est_corrected != '0}} & est_corrected);
-    for (int b = 0; b < Branches; b++) begin
-      winner_data = winner_data | ({32{pick_moved[b]}} & hold_data[b][1]) | ({32{pick_first[b]}} & hold_data[b][0]);
+    if (take_corrected[winner_branch]) begin
+      winner_data = rx_corrected;
+    end else if (take_raw[winner_branch]) begin
+      winner_data = rx_take_data;
+    end else if (take_est_corrected[winner_branch]) begin
+      winner_data = est_corrected;
+    end else if (take_moved[winner_branch]) begin
+      winner_data = hold_data[winner_branch][1];
+    end else begin
+      winner_data = hold_data[winner_branch][0];
     end
   end
 

@@ -10,7 +10,7 @@ import sys
 MUTANTS = {
     3: {
         "file": "rtl/pimc_tx_in.sv",
-        "line": 531,
+        "line": 537,
         "find": "  always_ff @(posedge clk or negedge rst_n) begin\n"
                 "    if (!rst_n) begin\n"
                 "      started <= 1'b0;\n"
@@ -38,7 +38,7 @@ MUTANTS = {
                    "        count[c] <= 4'd0;\n",
         "renames": [("module pimc_tx_in ", "module pimc_tx_in_mutant ")],
     },
-    95: {
+    96: {
         "file": "rtl/pimc_sram_1p.sv",
         "line": 57,
         "find": "      pipe_landed <= access & ~write & ~host;\n",

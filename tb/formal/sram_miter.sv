@@ -1,4 +1,4 @@
-// Miter of the history bank wrapper pimc_sram_1p against its mutant 95, from the core reset port
+// Miter of the history bank wrapper pimc_sram_1p against its mutant 96, from the core reset port
 
 module sram_miter (
     input         core_rst_n,
