@@ -193,27 +193,37 @@ module pimc_rx (
                              subtract_saturate(rx_take_data[15:0], est_take_data[15:0])};
   assign rx_corrected = rx_hold_estimate ? rx_hold_corrected : rx_now_corrected;
 
-  // An estimate completes the raw sample of its item, in either entry.
+  // An estimate completes the raw sample of its item, in either entry. Both entries of the
+  // estimate's branch are corrected, since the branch comes decoded from the transfer register,
+  // and the match against the entries' labels picks a difference after the subtractors.
   logic [Branches-1:0][1:0] est_raws;
   logic [Branches-1:0]      est_raw_second;
   logic                     est_raw;
-  logic [31:0]              est_hold_data;
+  logic [31:0]              est_first_data;
+  logic [31:0]              est_second_data;
+  logic [31:0]              est_first_corrected;
+  logic [31:0]              est_second_corrected;
   logic [31:0]              est_corrected;
 
   always_comb begin
-    est_hold_data = '0;
+    est_first_data = '0;
+    est_second_data = '0;
     for (int b = 0; b < Branches; b++) begin
       for (int e = 0; e < 2; e++) begin
         est_raws[b][e] = est_take_bits[b] && hold_kind[b][e] == HoldRaw && hold_seq[b][e] == est_take_seq;
       end
       est_raw_second[b] = !est_raws[b][0];
-      est_hold_data = est_hold_data | ({32{est_take_bits[b]}} & hold_data[b][est_raw_second[b]]);
+      est_first_data = est_first_data | ({32{est_take_bits[b]}} & hold_data[b][0]);
+      est_second_data = est_second_data | ({32{est_take_bits[b]}} & hold_data[b][1]);
     end
   end
 
   assign est_raw = est_raws != '0;
-  assign est_corrected = {subtract_saturate(est_hold_data[31:16], est_take_data[31:16]),
-                          subtract_saturate(est_hold_data[15:0], est_take_data[15:0])};
+  assign est_first_corrected = {subtract_saturate(est_first_data[31:16], est_take_data[31:16]),
+                                subtract_saturate(est_first_data[15:0], est_take_data[15:0])};
+  assign est_second_corrected = {subtract_saturate(est_second_data[31:16], est_take_data[31:16]),
+                                 subtract_saturate(est_second_data[15:0], est_take_data[15:0])};
+  assign est_corrected = (est_take_bits & est_raw_second) != '0 ? est_second_corrected : est_first_corrected;
 
   // One receive sample and one estimate come per cycle, so every entry is written from one of
   // two shared words.
