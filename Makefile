@@ -15,6 +15,7 @@ help:
 	@echo "make bench-lanes3, bench-lanes4, bench-lanes5  the bench's runs at one lane count with Verilator"
 	@echo "make queue-streams  random streams of the pass queue count through pimc_corr"
 	@echo "make formal     the proofs and bounded checks of tb/formal"
+	@echo "make rtl-equiv BASE=commit  the top's RTL proved equal to another commit's (LANES 3 and 4)"
 	@echo "make place      flow through detailed placement (build/flow)"
 	@echo "make signoff    rebuild everything to GDS and run the whole sign-off"
 
@@ -130,7 +131,13 @@ check-views:
 FORMAL_OUT ?= build/formal
 SBY_RUN = sby -f --sequential -j 2
 
-.PHONY: formal queue-streams
+.PHONY: formal queue-streams rtl-equiv
+
+# sequential equivalence of the RTL against the RTL of BASE, at both lane counts
+BASE ?= 6aa5338
+rtl-equiv:
+	scripts/rtl_equiv.sh $(BASE) 3
+	scripts/rtl_equiv.sh $(BASE) 4
 
 # random streams of the pass queue count through pimc_corr, at its flight list of 32, at the list
 # of 16 of 60eb8cf and at one of 8

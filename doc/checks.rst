@@ -83,7 +83,7 @@ a bad input and failed, as listed in the last column.
    * - ``formal``
      - ``tb/formal/``
      - The bounded check of the surviving mutant 3 on ``pimc_tx_in``, the
-       proofs of mutant 95 and the receive rule (``doc/verification.rst``),
+       proofs of mutant 96 and the receive rule (``doc/verification.rst``),
        each with a task that drops one rule and must fail.
      - the task without its rule, in each of them
    * - feed points

@@ -837,6 +837,13 @@ open pair                 Pairwise map, four blocks of three rounds. One branch
                           the middle round, so its partner has an older and a
                           newer item open with both estimates waiting, in both
                           slot parities.
+time-out then cross       Neighbour map, branch 6 misses round 0, ``PARTNER`` makes
+                          branch 5 its own partner, and round 1 has no branch-0
+                          sample. Branch 5's waiting item times out one cycle
+                          before its next sample, whose cross part is then the
+                          first entry of an empty queue while the closed item's
+                          word waits for its push slot. It runs last in
+                          ``rx_faults``.
 ========================= ==========================================================
 
 On the ``pimc_rx`` of release 1.4 the overlap segment fails at cycle 6884
@@ -844,7 +851,12 @@ On the ``pimc_rx`` of release 1.4 the overlap segment fails at cycle 6884
 (LANES 3) and 16 (LANES 4) reads of branch 7's frozen taps. With the single
 ready pulse of release 1.4's ``pimc_tx_in`` the double-ready segment fails at
 branch 5's output of cycle 7293 (LANES 3) and 7933 (LANES 4). The open-pair
-segment was added for sign-off's mutants 15 and 20, which it catches.
+segment was added for sign-off's mutants 15 and 20, which it catches. The
+time-out-then-cross segment was added for mutant 94 of the draw on ab1b301
+(see Mutants), which fails it at cycle 19705 (LANES 3, sign-off's mutated
+netlist) and 23033 (LANES 4, the same change made in a copy of the RTL),
+with a wrong output of branch 5. The RTL of ab1b301 passes it at both lane
+counts.
 
 Resets
 ------
@@ -859,6 +871,39 @@ write, a history window read and a correlator read, and samples every pin
 of the six macros every 0.25 ns between core edges. On the RTL of release
 1.4 the first gives two B handshakes and two commits for one write, and the
 second sees macro pins change between edges in all three accesses.
+
+Timing restructure
+------------------
+
+The RTL of ab1b301 reshapes three cones of 6aa5338 for setup at the slow
+corner and keeps its behaviour:
+
+- ``pimc_basis`` and ``pimc_hist`` answer the older-cross-word query for
+  both candidates of the work queue's head, the front entry and the first
+  released entry, and the head's own select picks the answer.
+- ``pimc_sched`` builds its step and port schedule once for each answer of
+  that query (``g_way``) and picks at its registers.
+- ``pimc_rx`` corrects both entries of the estimate's branch and picks the
+  difference after the subtractors.
+
+``scripts/rtl_equiv.sh COMMIT [LANES]`` (``make rtl-equiv``) elaborates the
+top of the checkout and of ``COMMIT`` flat with Yosys, cuts the six SRAM
+macros out so that the nets at their pins become ports of both sides, and
+must prove every register, port and net of the same name equal with
+``equiv_simple -seq 2`` and ``equiv_induct -seq 2``. It was run as below on
+ab1b301. The run against 431a7c2, whose transmit and receive sides predate
+the mends of 6aa5338, is the bad input that the check must fail on.
+
+============ ====== ======================================== ========
+Against      LANES  Result                                   Time
+============ ====== ======================================== ========
+6aa5338      3      28,362 equivalences proved, 0 unproved   277 s
+6aa5338      4      30,688 equivalences proved, 0 unproved   304 s
+431a7c2      3      161 unproved, fails as it must           638 s
+============ ====== ======================================== ========
+
+Per module, ``pimc_sched`` at LANES 3 and 4 and ``pimc_rx`` were also
+proved equal to 6aa5338's in the same way before the whole top was.
 
 Both lane counts
 ----------------
@@ -927,32 +972,36 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic.
-Its draw on the RTL of 6aa5338 holds mutants 0 to 30 over all modules, of
-which sign-off proves mutant 1 equivalent, and mutants 90 to 109 in control
-logic (``signoff/bench/mutants/mutants.csv`` in sign-off's build folder).
-With the cases at the head of ``main`` the bench catches 27 of 30 (85%
-needed) and 17 of 20 (70% needed). Mutants 15 and 20 are caught by the
-open-pair segment of ``rx_faults``. Six survive. A proof answers mutant 95,
-and mutant 3 is checked in part.
+Its draw on the RTL of ab1b301 holds mutants 0 to 30 over all modules and
+90 to 110 in control logic, and sign-off proves mutant 1 and one mutant of
+the control draw equivalent (``signoff/bench/mutants/mutants.csv`` in
+sign-off's build folder). With the cases at the head of ``main`` the bench
+catches 28 of 30 (85% needed) and 18 of 20 (70% needed): ``signoff run
+signoff/pimc.toml --only lock,design,bench,mutants,coverage`` on ab1b301 with
+these cases passed, with 99.7% of lines and 98.5% of branches covered. Four
+survive. A proof answers mutant 96, and mutant 3 is checked in part. The
+draw on 6aa5338 held the same survivors as 3, 26, 95 and 107, and two more,
+30 and 94, which this draw does not hold.
+
+Mutant 94 of this draw holds the older-word query of the released entry
+(the head while the work queue is empty) at 0 but for its push-register
+term, so a cross part that is the first entry of a release can start while
+its branch's closed word waits for its push slot. It survived the cases of
+6aa5338, and the time-out-then-cross segment of ``rx_faults`` (see Receive
+pairing) was added for it and catches it.
 
 ======= ================================================ ======================== ===========================================
 Mutant  Change                                           Status                   Evidence
 ======= ================================================ ======================== ===========================================
 3       ``u_tx_in.sequence_number`` loses its reset      checked in part          ``mutant3_tx.sby`` to 10 cycles,
                                                                                   ``mutant3.sby`` (receive side) undecided
-26      ``!convertible`` stuck at 1 in                   no proof
+27      ``!convertible`` stuck at 1 in                   no proof
         ``step_rx_overflow``: a receive sample that
         its estimate could correct overflows a branch
         whose two entries are taken
-30      ``u_basis.rescue_valid`` read as 0 in            no proof
-        ``stored_in_use``
-94      ``write_rx_corrected || write_est_corrected``    no proof
-        stuck at 0 where ``step_seq`` is set, so a
-        corrected entry takes the label of an
-        uncorrected one
-95      ``hist_bank0.pipe_landed`` set after idle        proved unobservable      ``tb/formal/mutant95.sby``
+96      ``hist_bank0.pipe_landed`` set after idle        proved unobservable      ``tb/formal/mutant96.sby``
         cycles                                           within the arrival rule
-107     as 26, for branch 6 only                         no proof
+105     as 27, for branch 6 only                         no proof
 ======= ================================================ ======================== ===========================================
 
 Mutant 3 is the change that the draw on a974855 numbered 4, and its proofs
@@ -1015,11 +1064,11 @@ interface asks for a reset across at least one rising edge of its clock.
 ``make formal`` runs the mutant checks and the receive-rule proof below
 with SymbiYosys, then the pass-queue proofs. It leaves out ``mutant3``,
 which does not decide. The miters of ``mutant3_tx`` and
-``mutant95`` hold the original module against the mutated one, written from
+``mutant96`` hold the original module against the mutated one, written from
 the RTL by ``tb/formal/mutate.py`` with the exact change of the draw, and
 ``mutant3`` holds two copies of ``pimc_rx`` whose labels differ by a
 per-branch offset. Their inputs are free except for stated rules. ``abc
-pdr`` proves ``mutant95`` at every depth, ``rx_rule`` is proved by
+pdr`` proves ``mutant96`` at every depth, ``rx_rule`` is proved by
 1-induction with lemmas, and ``mutant3_tx`` is checked to a depth of 10
 cycles only. Each has a second task with one rule removed, and that
 task must fail.
@@ -1027,7 +1076,7 @@ task must fail.
 ========== ====================== ================================================= =================================
 Proof      Module                 Rules assumed                                     Task that must fail
 ========== ====================== ================================================= =================================
-mutant95   ``pimc_sram_1p``       a stalled cycle has no read but the host's, and   ``long_stalls`` (a real trace:
+mutant96   ``pimc_sram_1p``       a stalled cycle has no read but the host's, and   ``long_stalls`` (a real trace:
                                   no three cycles in a row are stalled              a host read in the first of three
                                                                                     stalled cycles)
 mutant3    ``pimc_rx``            each branch's label offset changes only in reset  ``offset_moves``
@@ -1074,9 +1123,9 @@ the whole miter nor after a sound reduction. The reduction gives each of the
 368 flip-flops of the mutant copy that ``sequence_number`` does not reach the
 inputs of its twin in the original copy (``tb/formal/share_cone.py``), which
 they compute anyway from the same start, and leaves 435 in the label cone.
-``make formal`` therefore runs it bounded. For mutant 95, that the lanes use
+``make formal`` therefore runs it bounded. For mutant 96, that the lanes use
 a pipeline word in no other cycle is argued from the lane tables. The proof
-of mutant 95 takes the scheduler's grants as rules.
+of mutant 96 takes the scheduler's grants as rules.
 
 Draw on release 1.1
 ~~~~~~~~~~~~~~~~~~~
@@ -1094,8 +1143,9 @@ Mutant  Change                                         Status                   
 24      ``u_tx_in.self_queued[0]`` misses slot 10      killed by ``config``      a second branch-0 sample is accepted
 94      ``u_host.snapshot_request`` stuck at 1         killed by ``axi``         ``STATUS`` right after a snapshot reads
                                                                                  ``snap_busy`` low, 47 cycles late
-95      ``hist_bank0.pipe_landed`` set after idle      proved unobservable       ``tb/formal/mutant95.sby``
-        cycles                                         within the arrival rule
+95      ``hist_bank0.pipe_landed`` set after idle      proved unobservable       ``tb/formal/mutant96.sby`` (the same
+        cycles                                         within the arrival rule   change, numbered 96 by the draw on
+                                                                                 ab1b301)
 102     the spill step of branch 3 hands over no pass  killed by ``config``      ``PASS_COUNT`` reads one short
 107     a branch-3 close marker ORed into slot 11      killed by ``config``      wrong branch-3 outputs and counters
 ======= ============================================== ========================= ==========================================

@@ -1045,6 +1045,28 @@ def double_ready_segment(case, begin):
     return 6
 
 
+def close_and_cross_segment(case, begin):
+    """A close marker and, one edge later, the cross part of its branch's new item as the first
+    entry of an empty queue. Under the neighbour map branch 5 waits in round 0 for branch 6, which
+    misses it. PARTNER then makes branch 5 its own partner, and round 1 has no branch-0 sample, so
+    branch 5's waiting item times out 64 cycles after its acceptance, and branch 5's next sample,
+    one cycle later in its slot than in round 0, releases its new cross part at the next edge.
+    The part's second lane cycle reads the closed item's word, so the part must wait while that
+    word is on its way to the write buffer. The receive samples of the two items come 6 and 14
+    cycles after their ready edges. Returns the rounds it takes."""
+    map_change(case, begin, NEIGHBOUR)
+    case.run_to(begin)
+    first = case.model.n[5]
+    case.rx_special[case.epoch, 5, first] = {"delay": 6}
+    case.rx_special[case.epoch, 5, first + 1] = {"delay": 14}
+    case.traffic(begin, 3, offsets=lambda r, s: 1 if (r, s) == (1, 5) else 0, skip={(0, 6), (1, 0)})
+    branch5_self = list(NEIGHBOUR)
+    branch5_self[5] = 5
+    case.wr_at(begin + ROUND, pm.PARTNER, partner_word(branch5_self))
+    case.comment(begin, "branch 5's waiting item times out one cycle before its next sample releases a cross part")
+    return 3
+
+
 def open_pair_segment(case, begin, blocks=4):
     """Two open items of a branch with both estimates waiting. Under the pairwise map each block
     of three rounds drops one branch of the pairs (2, 3) and (4, 5) in its middle round, the odd
@@ -1128,6 +1150,11 @@ def rx_faults(lanes):
     frozen_taps(case, case.axi_free, [(b, term, lag) for b in range(8) for term in range(3)
                                       for lag in range(case.taps)])
     case.counters(align(case.axi_free) + ROUND)
+
+    # A time-out's close marker and, one edge later, its branch's new cross part into an empty queue
+    idle = align(case.axi_free) + 2 * ROUND
+    last = idle + ROUND * close_and_cross_segment(case, idle)
+    case.counters(align(last) + 2 * ROUND)
     case.finish()
     return [case]
 
