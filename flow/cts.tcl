@@ -249,7 +249,9 @@ puts [format "Skew trim: %d tree buffers added, core_clk registers now %.3f to %
 # their port paths had 1.8 ns to spare against the west-edge budget. Their clock is set
 # late_offset after the trim's target with a chain of tree buffers at each of their leaf nets,
 # which moves that time from the port paths to the paths into them. Nothing on the die reads them.
-set late_offset 0.5
+# Sign-off holds port registers within 0.5 ns of the mean arrival: 0.5 ns here put them 0.58 ns
+# after it at slow on run R17, so 0.3 ns leaves about 0.1 ns of that limit.
+set late_offset 0.3
 set late_leaves [dict create]
 foreach pin [get_pins -of_objects [get_cells {rxc_*}] -filter "direction == input && name == CLK"] {
   dict lappend late_leaves [get_full_name [get_nets -of_objects $pin]] [list $pin [get_property $pin arrival_max_rise]]
