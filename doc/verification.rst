@@ -1107,6 +1107,14 @@ Task                         Result                 Run time
 ``rx_rule reach``            covered                13 s, steps 13 and 14
 ============================ ====================== ========================
 
+``make formal`` passed again on 9935f1c (the RTL of ab1b301, and mutant 95
+renamed ``mutant96`` after the draw): ``mutant96 prove`` proved in 14 s and
+``long_stalls`` failed as it must (4 s), ``rx_rule prove`` proved in 61 s,
+``stray_samples`` failed as it must and ``reach`` was covered, ``mutant3_tx
+bounded`` passed to 10 cycles (112 s) and ``labels_equal`` failed as it must
+(31 s), and every pass-queue task ended as its ``expect`` states, with the
+random streams of ``make queue-streams`` passing.
+
 For mutant 3 the receive side is argued: ``pimc_rx`` is the one module that
 compares sequence numbers, and a label offset that changes only in reset
 changes none of its outputs. ``mutant3`` states this, and ``abc pdr`` gives

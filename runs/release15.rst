@@ -116,3 +116,47 @@ The core_clk tree of run R15 starts the register tree behind nine
 spread wider than the clocking plan's 2.5 ns and 0.3 ns. Why the tree
 builder added them, and whether release 1.4's tree had them, was not
 traced.
+
+Setup closure: runs R16 to R19
+------------------------------
+
+Reading run R15's paths in a timing session of its sign-off layout (its
+SPEF and constraints) found three causes. The transmit paths spent about
+2.1 ns in the older-word query in front of the sequencer's step. The
+receive paths into ``u_rx.hold_data`` (143 endpoints below zero, worst
+-0.29 ns) started at ``u_rx.est_take_seq``, whose label match picked the
+entry in front of the estimate's subtractor, and lost 0.95 ns in a string
+of rebuffer cells and 0.38 ns between a launch on the register tree and a
+capture on a gated branch that leaves the tree at its root, where the 5%
+derates of the two branches do not cancel. The paths into ``rxc_*`` ran
+through the pairing, the entries' step and the output arbitration. The
+changes below are behaviour-neutral (``make rtl-equiv``, see
+``doc/verification.rst``, Timing restructure) or in the flow.
+
+Run R16 (712d152) took the two-candidate query, the sequencer step built
+for both answers and a receive output word as an AND-OR over one-hot wins.
+It was stopped in global routing. In a timing session of its tree database
+no transmit endpoint was below zero, but the receive output was slower than
+6aa5338's select: -1.06 ns at ``rxc_q[5]`` at placement with ideal clocks
+and -0.85 ns after the tree's repair, against run R15's -0.77 and -0.20 ns.
+The output word went back to 6aa5338's select.
+
+Run R17 (14adf1e) added two flow steps: strings of four or more rebuffer
+cells go after the setup repair at global routing (8 strings, 73 cells),
+and the ``rxc_*`` registers' clock comes 0.5 ns after the skew trim's
+target (103 tree buffers, 36 registers). Its tree stage ended its repair
+at +0.001 ns. Sign-off of its base layout read -0.481 ns of setup at slow,
+268 endpoints below zero in ``u_rx.hold_data`` from ``u_rx.est_take_seq``
+and ``rxc_i[5]`` at -0.152 ns, and failed ``clocks``: ``rxc_i[0]``'s clock
+came 0.582 ns after the port registers' mean arrival at slow (2.705 against
+2.123 ns), over the 0.5 ns that sign-off allows registers on port paths. It
+was stopped in its ECO stage.
+
+Run R18 (ab1b301, ``NUM_CORES=4``) adds the estimate side's subtraction of
+both entries, with the match picking after the subtractors. Its global
+routing ended on the flow's estimate at -0.21 ns (run R15: -0.96 ns) with
+no rebuffer strings to remove, the worst endpoint in ``u_basis.square_q``.
+It keeps the late clock of 0.5 ns.
+
+Run R19 (ac2f21d, ``NUM_CORES=8 SIGNOFF_JOBS=8``) is run R18's RTL with the
+late clock at 0.3 ns.

@@ -72,8 +72,8 @@ Open:
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 3 and at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes3`, `make bench-lanes4` |
 | no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | bound of 57 and no drop proved by 4-induction on `pimc_corr` at LANES 3 and 4 under the count's facts; `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; the streams that drop a pass with the lists of 8 (R4-3) and 16 (R4-4) hold with 32; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run, with the two-item pairing in `rx_faults`; `tb/formal/rx_rule.sby` proved on `pimc_rx` for ready edges at least 56 cycles apart | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (one of them equivalent), 17 of 20; survivors 3, 26, 30, 94, 95, 107; 95 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 26, 30, 94 and 107 not | sign-off `mutants`, `make formal` |
-| coverage | 90% of lines and branches | lines 99.7%, branches 98.4% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (one of them equivalent), 18 of 20 (ab1b301); survivors 3, 27, 96, 105; 96 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 27 and 105 not | sign-off `mutants`, `make formal` |
+| coverage | 90% of lines and branches | lines 99.7%, branches 98.5% (ab1b301) | sign-off `coverage` |
 | cells | planned 57,000 (ceiling 1.5 times) | 73,091 logic cells, 150,514 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
 | starting utilization | about 53% | 62.0% at the frozen outline (listed miss) | `make check-floorplan` |
@@ -204,12 +204,12 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   `pimc_reset_sync`, but no run applies one (doc/verification.rst).
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
-- Six drawn mutants survive on the RTL of 6aa5338: 3, 26 and 30 over all
-  modules and 94, 95 and 107 in control logic. Mutant 95 is proved
+- Four drawn mutants survive on the RTL of ab1b301: 3 and 27 over all
+  modules and 96 and 105 in control logic. Mutant 96 is proved
   unobservable within the arrival rule. Mutant 3 is checked on the transmit
   side to 10 cycles and argued beyond, and its receive-side proof
   (`tb/formal/mutant3.sby`) is undecided at its timeout of 2,700 s, so
-  `make formal` leaves it out. Mutants 26, 30, 94 and 107 have no proof (doc/verification.rst).
+  `make formal` leaves it out. Mutants 27 and 105 have no proof (doc/verification.rst).
 - The pass queue's head register rests on the bench, on a probe build that
   compared it with the queue's head entry in every cycle of three runs at
   LANES 4, and on 3,000 random streams that gave the same fills and results
