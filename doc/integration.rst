@@ -101,6 +101,15 @@ holds 18 buffers, which the clock leaves 1.88 ns after the pin, and the host
 registers' mean lies 0.19 ns after the core registers' mean at the slow
 corner and 0.12 ns after it at the fast corner (run R15).
 
+The 36 registers that drive ``rxc_*`` take ``core_clk`` later than the other
+core registers, through a chain of tree buffers at each of their leaf nets
+that the flow sets 0.3 ns after the skew trim's target (``flow/cts.tcl``).
+Their data come through the receive pairing and the output arbitration,
+the deepest logic of the block, while their port paths have time to spare
+against the 5.3 ns output budget. The corrected outputs therefore change
+that much later after the budget's reference than the other outputs do,
+inside the budget.
+
 The port budgets count from the mean arrival of each clock at its registers,
 so the chip balances its own launch and capture flops against that arrival.
 The arrivals below lie midway between the early and the late arrival, as the

@@ -152,11 +152,33 @@ came 0.582 ns after the port registers' mean arrival at slow (2.705 against
 2.123 ns), over the 0.5 ns that sign-off allows registers on port paths. It
 was stopped in its ECO stage.
 
-Run R18 (ab1b301, ``NUM_CORES=4``) adds the estimate side's subtraction of
-both entries, with the match picking after the subtractors. Its global
-routing ended on the flow's estimate at -0.21 ns (run R15: -0.96 ns) with
-no rebuffer strings to remove, the worst endpoint in ``u_basis.square_q``.
-It keeps the late clock of 0.5 ns.
+Run R18 (ab1b301, ``make signoff NUM_CORES=4 SIGNOFF_JOBS=4``) adds the
+estimate side's subtraction of both entries, with the match picking after
+the subtractors, and keeps the late clock of 0.5 ns. Its global routing
+ended on the flow's estimate at -0.21 ns (run R15: -0.96 ns) with no
+rebuffer strings to remove. The ECO stage's sign-off runs read:
+
+============================== =========== =========== ===========
+Figure, sign-off at slow       R18 base    R18 ECO 1   R18 ECO 2
+============================== =========== =========== ===========
+setup, func                    -0.452 ns   -0.214 ns   -0.135 ns
+endpoints missing setup        70          32          24
+setup TNS                      -8.06 ns    -2.46 ns    -1.32 ns
+hold, func                     -0.016 ns   +0.025 ns   +0.048 ns
+slew / capacitance pins over   23 / 3      0 / 0       0 / 0
+port skew, core_clk            0.622 ns    0.623 ns    0.621 ns
+kept                                                   yes
+============================== =========== =========== ===========
+
+The base layout's worst paths were the clock-gate enables of the transmit
+side's item fields from ``sample_branch`` (-0.45 ns) and the front entry
+``queue_front`` from ``latched_seq`` (-0.30 ns); only 8 endpoints of
+``u_rx.hold_data`` were left below zero. After the ECO every endpoint that
+misses is an ``rxc_*`` register, from ``ready_valid`` or ``ready_seq``
+through the receive pairing, the entries' step and the output
+arbitration. ``clocks`` fails on every layout of the run: ``rxc_i[9]``'s
+clock lies 2.894 ns after the pin against a mean of 2.273 ns over the port
+registers, 0.621 ns, over the 0.5 ns that sign-off allows.
 
 Run R19 (ac2f21d, ``NUM_CORES=8 SIGNOFF_JOBS=8``) is run R18's RTL with the
 late clock at 0.3 ns.

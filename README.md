@@ -21,42 +21,58 @@ in [runs/](runs/).
 
 ## Status
 
-Main's RTL is that of 6aa5338, release 1.5. It mends the receive pairing
-(each branch keeps its two newest ready items, a sample in two windows
-pairs with the older open one, a pass carries the fields of the item that
-corrected it, and two items of one branch can get ready at one edge),
-transmit acceptance (every sample inside the arrival rule is taken, also
-after a missing sample, a `PARTNER` change or under shared partners) and
-the two reset hazards (one release point per reset, and SRAM macro pins
-that change only at a clock edge when the core reset asserts). `make
-test`, the bench at LANES 3 and 4, `make reset-tests`, `make formal` and
-`make queue-streams` pass on it, and the pass queue's bound of 57 is
-proved again by 4-induction at LANES 3 and 4.
+Main's RTL is that of ab1b301, release 1.5. Its behaviour is that of
+6aa5338, which mends the receive pairing (each branch keeps its two newest
+ready items, a sample in two windows pairs with the older open one, a pass
+carries the fields of the item that corrected it, and two items of one
+branch can get ready at one edge), transmit acceptance (every sample inside
+the arrival rule is taken, also after a missing sample, a `PARTNER` change
+or under shared partners) and the two reset hazards (one release point per
+reset, and SRAM macro pins that change only at a clock edge when the core
+reset asserts). ab1b301 reshapes three cones for setup: the older-word
+queries answer for both candidates of the work queue's head, the sequencer
+builds its step for both answers, and the receive side subtracts the
+estimate from both entries of its branch before the label match picks one.
+`make rtl-equiv` proves it equal to 6aa5338 at LANES 3 and 4
+(doc/verification.rst, Timing restructure). `make test`, the bench at
+LANES 3 and 4, `make reset-tests`, `make formal` and `make queue-streams`
+pass on it, and `rx_faults` gained a segment that catches a surviving
+mutant of the new query. A CI dry run (clean clone of 929a3b6, empty HOME)
+passed `.ci/run` in 1,930 s.
 
-Its layout, run R15, is **not signed off**: setup at the slow corner in
-functional mode misses by 0.827 ns at 250 endpoints
-(`runs/release15.rst`). `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` from a
-clean clone of 6aa5338 built it, its ECO stage kept the first of two
-rounds, and sign-off failed only `slack`, `rebuilt` and `record`, the
-last two because that checkout held release 1.4's views and record. Every
-other check passed, the stall group, scan shift, gate-level runs and EM
-check passed, and `check-views` failed on the old models. With the views
-(be46b4d) and the pending row for the setup miss (4673a8c) committed,
-`make check-views` passed in that build and `signoff run --record` ended
-SIGNOFF OPEN with 28 checks passed and only the listed `slack` open
-(`runs/signoff_release15.txt`). The figures below are run R15's sign-off
-and own checks.
+The flow of ac2f21d removes strings of four or more rebuffer cells after
+the setup repair at global routing and gives the `rxc_*` output registers
+a clock 0.3 ns after the skew trim's target (`flow/cts.tcl`).
+
+**No layout of this RTL is signed off.** The committed views and
+`runs/signoff.csv` are still those of run R15 (6aa5338, setup -0.827 ns at
+250 endpoints, `runs/signoff_release15.txt`). Run R18 (ab1b301 with the
+late clock at 0.5 ns, `make signoff NUM_CORES=4 SIGNOFF_JOBS=4`) ended its
+ECO stage, by the stage's own sign-off runs, at **-0.135 ns** of setup at
+slow at 24 endpoints (TNS -1.32 ns), all of them paths from the transmit
+side's ready pulse through the receive pairing and output arbitration into
+`rxc_*`, with hold +0.048 ns and no slew or capacitance over, and it fails
+`clocks`: the `rxc_*` registers' clock lies 0.621 ns after the port
+registers' mean arrival at slow, over the 0.5 ns allowed. Run R19 (ac2f21d,
+the same RTL with the late clock at 0.3 ns, `NUM_CORES=8 SIGNOFF_JOBS=8`)
+was still running at this commit (`runs/release15.rst`).
 
 Release 1.4 (tag `v1.4`) stays the last signed-off block, on the RTL of
 a974855, which has the defects mended above.
 
 Open:
 
-- Setup at the slow corner, -0.827 ns (`signoff/pending`). The paths run
-  from the work queue's head through the older-cross-word queries and the
-  sequencer to the history ports and grants, and from the receive side's
-  pairing to `rxc_*`. The ECO stage sizes cells only and cannot close it,
-  so the RTL must shorten those paths.
+- Setup at the slow corner (`signoff/pending`, run R15's figure). On the
+  layouts of ab1b301 the transmit paths and the estimate side's paths into
+  `u_rx.hold_data` no longer miss. What remains runs from `ready_valid`
+  and `ready_seq` through the receive pairing, the entries' step and the
+  output arbitration to `rxc_*`: -0.135 ns with the output registers'
+  clock 0.5 ns late, which breaks the port-register skew limit, and more
+  with it 0.3 ns late. Closing it needs the receive step's depth cut in the
+  RTL; an AND-OR of the output word over one-hot wins (run R16) was slower.
+- The gated branches of the core_clk tree leave it at its root, and paths
+  from the register tree into them lose about 0.3 ns at slow to the 5%
+  derates of the two branches (run R15, `u_rx.hold_data`).
 - `check-floorplan` lists the floorplan utilization (62.0% against 53 +-
   2%), and LANES 5 cannot be built with these macros (`flow/pending`).
 - The core_clk tree of run R15 puts the registers 2.23 to 2.91 ns after
@@ -64,6 +80,9 @@ Open:
   spread in doc/spec.rst, Clocking plan. Its register tree starts behind
   nine delay buffers (0.9 ns). Why the tree builder added them was not
   traced.
+
+The table gives run R15's sign-off and own checks on 6aa5338, except the
+rows marked ab1b301.
 
 | Target | Specification | Measured (run R15, 6aa5338) | Run |
 |---|---|---|---|
