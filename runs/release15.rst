@@ -180,5 +180,22 @@ arbitration. ``clocks`` fails on every layout of the run: ``rxc_i[9]``'s
 clock lies 2.894 ns after the pin against a mean of 2.273 ns over the port
 registers, 0.621 ns, over the 0.5 ns that sign-off allows.
 
+``make signoff`` of run R18 took 17,551 s at four threads and ended with
+sign-off passing 26 checks and failing ``clocks`` (the port skew above),
+``rebuilt`` and ``record``; ``slack`` stayed open on its listed row with
+-0.135 ns at 24 endpoints. ``rebuilt`` and ``record`` compared against run
+R15's views and record, which the checkout still held (its power, 74.6 mW
+at typical, and wire length, 4.97 m, are over run R15's recorded 70.2 mW
+and 4.74 m by more than the record allows). Of the own checks,
+``check-place``, ``check-floorplan`` (utilization 62.1%, listed), scan
+shift (eight chains of 1,515 to 1,516 flops and one of 129), the gate-level
+runs, the stall group (setup +0.213 ns at slow and +5.203 ns at fast, hold
++0.401 and +0.121 ns, 821 endpoints) and the EM check (0 of 968,966 over)
+passed, and ``check-views`` failed against run R15's models. Its views
+were not committed, since the layout fails ``clocks``.
+
 Run R19 (ac2f21d, ``NUM_CORES=8 SIGNOFF_JOBS=8``) is run R18's RTL with the
-late clock at 0.3 ns.
+late clock at 0.3 ns. Its ECO stage read -0.407 ns of setup at slow on the
+base layout and -0.058 ns after its first repair on global-route
+parasitics. The session ended before its detailed routing and sign-off, so
+it has no sign-off figures.

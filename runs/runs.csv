@@ -76,3 +76,7 @@ r15-runR15a-4e7b725-grt,receive change alone (4e7b725; probe),5_1_grt,-0.629 (fl
 r15-runR15-6aa5338,release 1.5 RTL (clean make signoff of 6aa5338),6_final base (sign-off),-0.921 (func slow),-48.41,2.016,0.026,0,0 (router); 4 slew checks over,,62.0 (floorplan),release15.rst
 r15-runR15-6aa5338-eco,release 1.5 RTL; ECO round 1,6_final after the ECO (SIGNOFF FAIL on slack; rebuilt and record before the views and record were committed),-0.827 (func slow),-35.98,2.017,0.045,0,0,1658654,62.0 (floorplan),release15.rst
 r15-runR15-6aa5338-eco2,release 1.5 RTL; ECO round 2,6_final after the ECO (set aside by the stage),-0.770 (func slow),,,0.046,0,,,62.0 (floorplan),release15.rst
+r15-runR16-712d152-cts,two-candidate query; sequencer step for both answers; receive output AND-OR (probe; stopped in global routing),4_cts,-0.845 (flow repair),,,,,,,,release15.rst
+r15-runR17-14adf1e-base,R16 with 6aa5338's output select; rebuffer strings removed at global routing; rxc_* clock 0.5 ns late (stopped in ECO),6_final base (sign-off),-0.481 (func slow),,,0.042,0,,,,release15.rst
+r15-runR18-ab1b301-base,R17 with the estimate side's two subtractors (NUM_CORES=4),6_final base (sign-off),-0.452 (func slow),-8.06,,-0.016,0,,,,release15.rst
+r15-runR18-ab1b301-eco2,R18 after ECO round 2 (kept); clocks fails: rxc_* port skew 0.621 ns,6_final after the ECO (sign-off: 26 passed; clocks rebuilt record failed; slack open),-0.135 (func slow),-1.32,,0.048,0,0,1664700,62.1 (floorplan),release15.rst

@@ -53,9 +53,12 @@ slow at 24 endpoints (TNS -1.32 ns), all of them paths from the transmit
 side's ready pulse through the receive pairing and output arbitration into
 `rxc_*`, with hold +0.048 ns and no slew or capacitance over, and it fails
 `clocks`: the `rxc_*` registers' clock lies 0.621 ns after the port
-registers' mean arrival at slow, over the 0.5 ns allowed. Run R19 (ac2f21d,
-the same RTL with the late clock at 0.3 ns, `NUM_CORES=8 SIGNOFF_JOBS=8`)
-was still running at this commit (`runs/release15.rst`).
+registers' mean arrival at slow, over the 0.5 ns allowed. Its full
+`make signoff` passed 26 sign-off checks, with `rebuilt` and `record`
+failing against run R15's views and record, and every own check but
+`check-views` (run R15's models). Run R19 (ac2f21d, the same RTL with the
+late clock at 0.3 ns, `NUM_CORES=8 SIGNOFF_JOBS=8`) read -0.407 ns on its
+base layout and did not reach sign-off (`runs/release15.rst`).
 
 Release 1.4 (tag `v1.4`) stays the last signed-off block, on the RTL of
 a974855, which has the defects mended above.
