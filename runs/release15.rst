@@ -197,5 +197,5 @@ were not committed, since the layout fails ``clocks``.
 Run R19 (ac2f21d, ``NUM_CORES=8 SIGNOFF_JOBS=8``) is run R18's RTL with the
 late clock at 0.3 ns. Its ECO stage read -0.407 ns of setup at slow on the
 base layout and -0.058 ns after its first repair on global-route
-parasitics. The session ended before its detailed routing and sign-off, so
+parasitics. It was stopped in its ECO stage, before sign-off, so
 it has no sign-off figures.
