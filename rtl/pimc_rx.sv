@@ -241,6 +241,7 @@ module pimc_rx (
   logic [Branches-1:0][1:0]       next_item_est_seen;
   logic [Branches-1:0][1:0][5:0]  next_item_age;
   logic [Branches-1:0][1:0]       item_overwrite;
+  logic [Branches-1:0][1:0]       entry_leaving;
   logic [Branches-1:0][1:0][1:0]  step_kind;
   logic [Branches-1:0][1:0][1:0]  step_seq;
   logic [Branches-1:0][1:0][31:0] step_data;
@@ -281,6 +282,7 @@ module pimc_rx (
     logic       match_slot;
     logic [1:0] match_seq;
     logic       any_live;
+    logic [1:0] label_match;
     logic       convertible;
     logic [1:0] leaving;
     logic [1:0] leave;
@@ -339,7 +341,13 @@ module pimc_rx (
     assign match_slot = older_open ? older : newer;
     assign match_seq = older_open ? older_seq : newer_seq;
     assign any_live = ready_hit || live[0] || live[1];
-    assign convertible = candidate && !match_new && has_estimate[b] && estimate_seq[b] == match_seq;
+    // A new item has no estimate yet, so only a sample that takes an existing item converts. The
+    // labels are compared with the slots' own sequence numbers, ahead of the pairing.
+    for (genvar s = 0; s < 2; s++) begin : g_label
+      assign label_match[s] = item_seq[b][s] == estimate_seq[b];
+    end
+    assign convertible = has_estimate[b] && !closed_hit
+                         && (open[older] ? label_match[older] : !ready_hit && open[newer] && label_match[newer]);
 
     // Estimates of items that end unpaired or are overwritten leave their entries, and the
     // younger entry moves up into a gap.
@@ -350,6 +358,7 @@ module pimc_rx (
                           && ((item_overwrite[b][slot] && item_valid[b][slot] && !item_paired[b][slot])
                               || ending[slot]);
     end
+    assign entry_leaving[b] = leaving;
     assign room = taken[b] - {1'b0, leaving[0]} - {1'b0, leaving[1]};
     assign step_rx_overflow[b] = rx_arrival && !convertible && room[1];
     assign rx_hit = rx_arrival && !step_rx_overflow[b];
@@ -357,7 +366,8 @@ module pimc_rx (
     assign matched_slot = matched && !match_new;
     assign step_unmatched[b] = rx_hit && !any_live;
     assign step_overrun[b] = rx_hit && !candidate && any_live;
-    assign rx_convert[b] = matched && convertible;
+    // a convertible sample never overflows and always has its item
+    assign rx_convert[b] = rx_arrival && convertible;
 
     // An estimate converted in its item's last cycle stays.
     assign leave[0] = leaving[0] && !(rx_convert[b] && !estimate_second[b]);
@@ -439,7 +449,14 @@ module pimc_rx (
     assign step_pass_index[b] = item_index[b][pass_slot];
     assign step_pass_fill[b] = item_fill[b][pass_slot];
     assign step_pass_set[b] = item_set[b][pass_slot];
-    assign hold_ready[b] = step_kind[b][0] == HoldFinal;
+    // The older entry ends the step final when it already was, when a final younger entry moves
+    // up, when this cycle's sample or estimate completes it, or when a final sample is stored
+    // into an empty branch: step_kind[b][0] == HoldFinal, written as one sum of its cases.
+    assign hold_ready[b] = hold_kind[b][0] == HoldFinal
+                           || (hold_kind[b][0] == HoldEstimate && hold_kind[b][1] == HoldFinal && leaving[0])
+                           || (rx_convert[b] && !estimate_second[b])
+                           || (est_convert && !est_convert_entry)
+                           || (rx_store && count == 2'd0 && rx_kind == HoldFinal);
 
     // source of the older entry's step data, in the order of the step above
     assign take_corrected[b] = (rx_convert[b] && !estimate_second[b]) || (rx_store && rx_writes_corrected[b] && count == 2'd0);
@@ -475,22 +492,65 @@ module pimc_rx (
     end
   end
 
-  // The output word comes from the winner's step sources and not from its step data, so the
-  // subtractors see one small select instead of the step and the branch mux behind it.
-  logic [31:0] winner_data;
+  // The output word comes from the winner's step sources and not from its step data. An entry that
+  // was already final is the oldest such entry of the lowest branch holding one, and an entry that
+  // moves up is the younger entry of the lowest branch whose older estimate leaves. Both words are
+  // picked from the entries' registers alone, so the arbitration only chooses among five words.
+  // With no winner the word follows branch 0's sources.
+  logic [Branches-1:0] static_ready;
+  logic [Branches-1:0] move_ready;
+  logic [Branches-1:0] first_static;
+  logic [Branches-1:0] first_move;
+  logic [Branches-1:0] out_pick;
+  logic [31:0]         static_data;
+  logic [31:0]         move_data_out;
+  logic                pick_corrected;
+  logic                pick_raw;
+  logic                pick_est_corrected;
+  logic                pick_moved;
+  logic                pick_static;
+  logic [31:0]         winner_data;
 
   always_comb begin
-    if (take_corrected[winner_branch]) begin
-      winner_data = rx_corrected;
-    end else if (take_raw[winner_branch]) begin
-      winner_data = rx_take_data;
-    end else if (take_est_corrected[winner_branch]) begin
-      winner_data = est_corrected;
-    end else if (take_moved[winner_branch]) begin
-      winner_data = hold_data[winner_branch][1];
-    end else begin
-      winner_data = hold_data[winner_branch][0];
+    for (int b = 0; b < Branches; b++) begin
+      static_ready[b] = hold_kind[b][0] == HoldFinal;
+      move_ready[b] = hold_kind[b][0] == HoldEstimate && hold_kind[b][1] == HoldFinal && entry_leaving[b][0];
     end
+    first_static = '0;
+    first_move = '0;
+    for (int b = Branches - 1; b >= 0; b--) begin
+      if (static_ready[b]) begin
+        first_static = '0;
+        first_static[b] = 1'b1;
+      end
+      if (move_ready[b]) begin
+        first_move = '0;
+        first_move[b] = 1'b1;
+      end
+    end
+    if (static_ready == '0) begin
+      first_static[0] = 1'b1;
+    end
+    if (move_ready == '0) begin
+      first_move[0] = 1'b1;
+    end
+    static_data = '0;
+    move_data_out = '0;
+    for (int b = 0; b < Branches; b++) begin
+      static_data = static_data | ({32{first_static[b]}} & hold_data[b][0]);
+      move_data_out = move_data_out | ({32{first_move[b]}} & hold_data[b][1]);
+    end
+    out_pick = winner | {{(Branches-1){1'b0}}, hold_ready == '0};
+    pick_corrected = (out_pick & take_corrected) != '0;
+    pick_raw = (out_pick & take_raw) != '0;
+    pick_est_corrected = (out_pick & take_est_corrected) != '0;
+    pick_moved = (out_pick & take_moved) != '0;
+    pick_static = !pick_corrected && !pick_raw && !pick_est_corrected && !pick_moved;
+    winner_data = ({32{pick_corrected}} & rx_corrected)
+                | ({32{pick_raw}} & rx_take_data)
+                | ({32{pick_est_corrected}} & est_corrected)
+                | ({32{pick_moved}} & move_data_out)
+                | ({32{pick_static}} & static_data);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
