@@ -905,6 +905,38 @@ Against      LANES  Result                                   Time
 Per module, ``pimc_sched`` at LANES 3 and 4 and ``pimc_rx`` were also
 proved equal to 6aa5338's in the same way before the whole top was.
 
+The RTL of aa49785 reshapes the receive side's output cone once more, again
+without a change of behaviour:
+
+- The output word is one of five words: the sample's corrected or raw word,
+  the estimate's corrected word, the younger entry of the lowest branch
+  whose older estimate leaves, or the older entry of the lowest branch whose
+  older entry is already final. The last two are picked from the entries'
+  registers alone. The winner's step only chooses among the five.
+- ``hold_ready`` is written as the sum of the cases that make the older
+  entry final, instead of being decoded from the step's entry kind.
+- A sample's estimate label is compared with both slots' sequence numbers
+  ahead of the pairing, and the pairing picks a comparison.
+
+``scripts/rx_cone.sh [COMMIT]`` synthesises ``pimc_rx`` alone as the flow
+does (ABC's area script, 8.138 ns) and reports with OpenSTA the worst slack
+from each family of start points into ``rxc_*`` and the entries. It has no
+placement, wires or clock tree, so its figures are unplaced estimates for
+comparing two versions of the RTL:
+
+======================== ============== ==============
+Start to ``rxc_*``       ab1b301 (ns)   aa49785 (ns)
+======================== ============== ==============
+``ready_valid``          1.809          2.754
+``ready_seq``            1.780          2.759
+``ready_closed_valid``   1.869          2.829
+``est_take_*``           2.088          2.707
+``rx_take_*``            2.219          3.242
+======================== ============== ==============
+
+The script fails when a start family is missing, as it did on the RTL of
+431a7c2, which has no ``ready_closed_valid``.
+
 Both lane counts
 ----------------
 
@@ -972,18 +1004,27 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic.
-Its draw on the RTL of ab1b301 holds mutants 0 to 30 over all modules and
-90 to 110 in control logic, and sign-off proves mutant 1 and one mutant of
+Its draw on the RTL of aa49785 holds mutants 0 to 30 over all modules and
+90 to 110 in control logic, and sign-off proves mutant 1 and mutant 95 of
 the control draw equivalent (``signoff/bench/mutants/mutants.csv`` in
 sign-off's build folder). With the cases at the head of ``main`` the bench
 catches 28 of 30 (85% needed) and 18 of 20 (70% needed): ``signoff run
-signoff/pimc.toml --only lock,design,bench,mutants,coverage`` on ab1b301 with
-these cases passed, with 99.7% of lines and 98.5% of branches covered. Four
-survive. A proof answers mutant 96, and mutant 3 is checked in part. The
-draw on 6aa5338 held the same survivors as 3, 26, 95 and 107, and two more,
-30 and 94, which this draw does not hold.
+signoff/pimc.toml --only lock,design,bench,mutants,coverage`` on aa49785
+with these cases passed, with 99.7% of lines (1,799 of 1,805) and 98.3% of
+branches (639 of 650) covered. Four survive. A proof answers mutant 96, and
+mutant 3 is checked in part. The draw on ab1b301 held the same survivors,
+with mutant 28 numbered 27, and 99.7% of lines and 98.5% of branches were
+covered there. The draw on 6aa5338 held the same survivors as 3, 26, 95 and
+107, and two more, 30 and 94.
 
-Mutant 94 of this draw holds the older-word query of the released entry
+The bench never moves a final younger entry up past a leaving estimate:
+the branch conditions of ``base_kind0`` and ``base_seq0`` for a move, and
+the pick of the moved word in the output arbitration (``move_ready``), are
+the uncovered points of ``pimc_rx``. ``make rtl-equiv`` covers the moved
+word's pick against the RTL of ab1b301, but no case shows the move itself
+against the model.
+
+Mutant 94 of the draw on ab1b301 holds the older-word query of the released entry
 (the head while the work queue is empty) at 0 but for its push-register
 term, so a cross part that is the first entry of a release can start while
 its branch's closed word waits for its push slot. It survived the cases of
@@ -995,13 +1036,13 @@ Mutant  Change                                           Status                 
 ======= ================================================ ======================== ===========================================
 3       ``u_tx_in.sequence_number`` loses its reset      checked in part          ``mutant3_tx.sby`` to 10 cycles,
                                                                                   ``mutant3.sby`` (receive side) undecided
-27      ``!convertible`` stuck at 1 in                   no proof
+28      ``!convertible`` stuck at 1 in                   no proof
         ``step_rx_overflow``: a receive sample that
         its estimate could correct overflows a branch
         whose two entries are taken
 96      ``hist_bank0.pipe_landed`` set after idle        proved unobservable      ``tb/formal/mutant96.sby``
         cycles                                           within the arrival rule
-105     as 27, for branch 6 only                         no proof
+105     as 28, for branch 6 only                         no proof
 ======= ================================================ ======================== ===========================================
 
 Mutant 3 is the change that the draw on a974855 numbered 4, and its proofs

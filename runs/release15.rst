@@ -195,7 +195,21 @@ passed, and ``check-views`` failed against run R15's models. Its views
 were not committed, since the layout fails ``clocks``.
 
 Run R19 (ac2f21d, ``NUM_CORES=8 SIGNOFF_JOBS=8``) is run R18's RTL with the
-late clock at 0.3 ns. Its ECO stage read -0.407 ns of setup at slow on the
-base layout and -0.058 ns after its first repair on global-route
-parasitics. It was stopped in its ECO stage, before sign-off, so
-it has no sign-off figures.
+late clock at 0.3 ns. Its ECO stage ran both rounds, and the stage's own
+sign-off runs read:
+
+============================== =========== =========== ===========
+Figure, sign-off at slow       R19 base    R19 ECO 1   R19 ECO 2
+============================== =========== =========== ===========
+setup, func                    -0.407 ns   -0.272 ns   -0.239 ns
+setup TNS                      -8.53 ns    -1.98 ns    -1.77 ns
+hold, func                     -0.027 ns   +0.056 ns   +0.056 ns
+slew / capacitance pins over   13 / 2      0 / 0       0 / 0
+port skew, core_clk            0.409 ns    0.410 ns    0.410 ns
+kept                                                   yes
+============================== =========== =========== ===========
+
+The port skew now lies inside sign-off's 0.5 ns, but the ``rxc_*`` paths
+keep 0.1 ns more of their miss than in run R18. The run was stopped while
+it wrote its hand-off views, before ``make signoff`` reached sign-off, so
+it has no sign-off verdict.
