@@ -397,6 +397,50 @@ dict for {net_name net} $repair_nets {
 }
 puts "eco: $electrical buffers at drivers of nets over their slew or capacitance limit"
 
+# Weak gates on long wires of the paths that miss setup. The sizing below cannot help a gate that
+# has no larger size: on run R20 the last gate of the rxc_* output word, an sg13g2_nand4_1 in the
+# receive logic, drove 67 to 88 fF of wire to the west edge's registers at 1.2 to 1.6 ns of slew,
+# 1.0 to 1.3 ns of its path. Each such net on a path below zero at the slow corner, with its driver
+# over 0.5 ns of slew there, gets a buffer beside the driver for all its loads.
+set weak_slew 0.5
+set weak_nets [dict create]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $weak_slew} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict set weak_nets [get_full_name $net] [list $net $pin]
+  }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set weak 0
+dict for {net_name entry} $weak_nets {
+  lassign $entry net driver
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]]} {
+    puts "eco: $net_name left as it is (clock or port net)"
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {![llength $loads]} {
+    stop "net $net_name has no loads"
+  }
+  set box [[sta::sta_to_db_pin $driver] getBBox]
+  incr weak
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name "eco_weak_$weak" -net_name "eco_weak_${weak}_net"
+  puts "eco: $net_name of [get_full_name $driver] now behind eco_weak_$weak"
+  foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drive_buffers [$iterm getInst] [sta::sta_to_db_pin $driver]
+    }
+  }
+}
+puts "eco: $weak buffers at weak drivers of long wires on paths that miss setup"
+
 # No repair_design: in this mode it builds each buffer tree from the net's global route, which a net
 # with wires lacks, and it stopped on the first one (RSZ-0074). Run with wire-load models it had put
 # an sg13g2_buf_1 on a long net (fanout34776, 169 fF at 1.07 ns) on the worst path of a layout whose

@@ -77,6 +77,18 @@ Setup is repaired by sizing and pin swaps only (``repair_timing -sequence
 sizeup,swap``), so the setup repair adds no net. Hold repair inserts delay
 buffers next to their loads, on nets timed on their global routes.
 
+Sizing cannot help a gate that has no larger size. Ahead of the setup
+repair, every net on a path below zero at the slow corner whose driver
+shows more than 0.5 ns of slew gets an ``sg13g2_buf_8`` beside the driver
+for all its loads (``eco_weak_*``), and its new net is timed on its global
+route. Run R20 showed the case: its CTS-stage layout had the last gate of
+the ``rxc_*`` output word, an ``sg13g2_nand4_1``, drive 67 to 88 fF of
+wire at 1.2 to 1.6 ns of slew, 1.0 to 1.3 ns of the path. On run R19's
+base layout, in trials of the stage that stopped before the sizing, the
+electrical drive buffers left the stage's own estimate at -0.407 ns (TNS
+-8.5 ns), and 29 such buffers after them took it to -0.311 ns (TNS
+-2.9 ns). These are estimates on global routes, not layouts.
+
 Comparison
 ----------
 
