@@ -1154,7 +1154,9 @@ renamed ``mutant96`` after the draw): ``mutant96 prove`` proved in 14 s and
 ``stray_samples`` failed as it must and ``reach`` was covered, ``mutant3_tx
 bounded`` passed to 10 cycles (112 s) and ``labels_equal`` failed as it must
 (31 s), and every pass-queue task ended as its ``expect`` states, with the
-random streams of ``make queue-streams`` passing.
+random streams of ``make queue-streams`` passing. On the RTL of aa49785 it
+passed again, every task ending as its ``expect`` states, in 2,411 s
+(``rx_rule prove`` proved in 73 s).
 
 For mutant 3 the receive side is argued: ``pimc_rx`` is the one module that
 compares sequence numbers, and a label offset that changes only in reset
