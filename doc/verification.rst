@@ -890,17 +890,21 @@ corner and keeps its behaviour:
 top of the checkout and of ``COMMIT`` flat with Yosys, cuts the six SRAM
 macros out so that the nets at their pins become ports of both sides, and
 must prove every register, port and net of the same name equal with
-``equiv_simple -seq 2`` and ``equiv_induct -seq 2``. It was run as below on
-ab1b301. The run against 431a7c2, whose transmit and receive sides predate
-the mends of 6aa5338, is the bad input that the check must fail on.
+``equiv_simple -seq 2`` and ``equiv_induct -seq 2``. It was run as below.
+The run against 431a7c2, whose transmit and receive sides predate the
+mends of 6aa5338, is the bad input that the check must fail on.
 
-============ ====== ======================================== ========
-Against      LANES  Result                                   Time
-============ ====== ======================================== ========
-6aa5338      3      28,362 equivalences proved, 0 unproved   277 s
-6aa5338      4      30,688 equivalences proved, 0 unproved   304 s
-431a7c2      3      161 unproved, fails as it must           638 s
-============ ====== ======================================== ========
+========= ============ ====== ======================================== ========
+Checkout  Against      LANES  Result                                   Time
+========= ============ ====== ======================================== ========
+ab1b301   6aa5338      3      28,362 equivalences proved, 0 unproved   277 s
+ab1b301   6aa5338      4      30,688 equivalences proved, 0 unproved   304 s
+ab1b301   431a7c2      3      161 unproved, fails as it must           638 s
+aa49785   ab1b301      3      29,165 equivalences proved, 0 unproved   271 s
+aa49785   ab1b301      4      31,538 equivalences proved, 0 unproved   286 s
+aa49785   6aa5338      3      28,362 equivalences proved, 0 unproved   269 s
+aa49785   6aa5338      4      30,688 equivalences proved, 0 unproved   273 s
+========= ============ ====== ======================================== ========
 
 Per module, ``pimc_sched`` at LANES 3 and 4 and ``pimc_rx`` were also
 proved equal to 6aa5338's in the same way before the whole top was.
