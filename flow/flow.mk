@@ -29,7 +29,7 @@ CTS_HOOKS = flow/cts_pre.tcl flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/global_route_post.tcl
 FINAL_HOOKS =
 
-.PHONY: FORCE sdc synth floorplan place cts grt route final eco eco-run eco-round eco-compare-cases ci-place check-place check-floorplan image flow-clean
+.PHONY: FORCE sdc synth floorplan place cts grt route final eco eco-run eco-round eco-clock eco-compare-cases ci-place check-place check-floorplan image flow-clean
 
 FORCE:
 
@@ -141,6 +141,35 @@ eco-run:
 		fi; \
 	fi
 
+# A third round when sign-off's figures still miss after the first two: flow/eco_clock.tcl, the ECO
+# with the gated clock branches of failing captures delayed. It starts from the stage's result and
+# stands, renamed eco, unless a class of figures gets worse. Its mark, 6_eco_clock.txt in the
+# stage's results, holds the digest of its inputs; the ECO stage's own stamp clears it with the
+# stage's results. With the mark and other inputs, the stage's result may be the round's own, so
+# the target fails and asks for the stage to be run again.
+ECO_CLOCK_MARK = $(ECO_RESULTS)/6_eco_clock.txt
+eco-clock: eco
+	digest=$$(cat $(ECO_RESULTS)/.eco_inputs flow/eco_clock.tcl flow/eco.tcl scripts/eco_compare.py | sha256sum | cut -c1-64); \
+	if [ -f $(ECO_CLOCK_MARK) ]; then \
+		if [ "$$(head -n 1 $(ECO_CLOCK_MARK))" = "$$digest" ]; then echo "eco: third round up to date"; exit 0; fi; \
+		echo "eco: the third round's inputs changed since its mark; remove $(ECO_RESULTS) and run the stage again"; exit 1; \
+	fi; \
+	if ! $(call eco_open,$(ECO_SIGNOFF)/eco/report.json); then \
+		printf '%s\nno third round: the figures are met\n' "$$digest" > $(ECO_CLOCK_MARK); exit 0; \
+	fi; \
+	rm -rf $(addsuffix /eco_3,$(ECO_ROUNDS)) $(ECO_SIGNOFF)/eco_3 $(ECO_SIGNOFF)/eco_3.log; \
+	if $(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=eco ECO_TO=eco_3 ECO_SCRIPT=flow/eco_clock.tcl; then \
+		for folder in $(ECO_ROUNDS) $(ECO_SIGNOFF); do \
+			rm -rf $$folder/eco_2; mv $$folder/eco $$folder/eco_2; mv $$folder/eco_3 $$folder/eco; done; \
+		mv $(ECO_SIGNOFF)/eco.log $(ECO_SIGNOFF)/eco_2.log; mv $(ECO_SIGNOFF)/eco_3.log $(ECO_SIGNOFF)/eco.log; \
+		cp $(ECO_RESULTS)/../eco_2/.eco_inputs $(ECO_RESULTS)/.eco_inputs; \
+		printf '%s\nthe third round stands\n' "$$digest" > $(ECO_CLOCK_MARK); \
+		echo "eco: the third round stands"; \
+	else \
+		printf '%s\nthe third round was set aside\n' "$$digest" > $(ECO_CLOCK_MARK); \
+		echo "eco: the third round was set aside, the earlier result stands"; \
+	fi
+
 # Sign-off's figures of a layout, again when the layout or the constraints change. A partial run
 # exits 1 when a check fails, which the layout before the ECO may well do.
 $(ECO_SIGNOFF)/%/report.json: $(WORK_HOME)/results/ihp-sg13g2/pimc/%/6_final.odb \
@@ -150,6 +179,7 @@ $(ECO_SIGNOFF)/%/report.json: $(WORK_HOME)/results/ihp-sg13g2/pimc/%/6_final.odb
 		-j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)/$* > $(ECO_SIGNOFF)/$*.log 2>&1 || test $$? -eq 1
 	test -s $@
 
+ECO_SCRIPT ?= flow/eco.tcl
 ECO_OUT = $(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_TO)
 ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pimc/$(ECO_TO)
 ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pimc/$(ECO_TO)
@@ -163,7 +193,7 @@ eco-round:
 	cd $(PROJECT_ROOT) && ECO_BASE=$(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_FROM) ECO_OUT=$(ECO_OUT) \
 		ECO_SPEF=$(ECO_SIGNOFF)/$(ECO_FROM)/parasitics ECO_REPORTS=$(ECO_REPORTS) \
 		FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" NUM_CORES=$(NUM_CORES) \
-		openroad -no_splash -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
+		openroad -no_splash -exit $(ECO_SCRIPT) 2>&1 | tee $(ECO_LOGS)/6_0_eco.log
 	test -s $(ECO_OUT)/6_1_fill.odb
 	cp $(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_FROM)/6_final.sdc $(ECO_OUT)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds

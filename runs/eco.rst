@@ -89,6 +89,24 @@ electrical drive buffers left the stage's own estimate at -0.407 ns (TNS
 -8.5 ns), and 29 such buffers after them took it to -0.311 ns (TNS
 -2.9 ns). These are estimates on global routes, not layouts.
 
+A third round (``flow/eco_clock.tcl``, target ``eco-clock``, which
+``make signoff`` runs after ``eco``) starts from the stage's result when
+sign-off's figures still miss. It runs ``flow/eco.tcl`` with one step
+spliced in ahead of the sizing: the clock gates' branches leave the
+``core_clk`` tree at its root, apart from the register tree's trunk, so a
+gated register that captures from the register tree can see its clock
+0.4 ns early with no common path for pessimism removal to give back. Each
+clock gate above the capturing register of a path below zero at slow gets
+up to three ``sg13g2_buf_16`` at its clock input, 0.11 ns each, as many as
+the setup slack of its own registers as launchers allows less 0.1 ns; the
+hold repair of ``eco.tcl`` follows. On run R20's first-round layout, in a
+trial that stopped after the step, 131 buffers ahead of 45 gates took the
+estimate from -0.281 ns (TNS -8.7 ns) to -0.171 ns (TNS -0.3 ns), with
+hold at -0.061 ns before its repair (an estimate, not a layout). The
+round stands only if no class of figures gets worse, and a mark in the
+stage's results (``6_eco_clock.txt``) keeps it from running twice on one
+result.
+
 Comparison
 ----------
 
