@@ -143,7 +143,8 @@ eco-run:
 
 # A third round when sign-off's figures still miss after the first two: flow/eco_clock.tcl, the ECO
 # with the gated clock branches of failing captures delayed. It starts from the stage's result and
-# stands, renamed eco, unless a class of figures gets worse. Its mark, 6_eco_clock.txt in the
+# stands, renamed eco, unless a class of figures gets worse; the result it replaces is kept as
+# eco_12. Its mark, 6_eco_clock.txt in the
 # stage's results, holds the digest of its inputs; the ECO stage's own stamp clears it with the
 # stage's results. With the mark and other inputs, the stage's result may be the round's own, so
 # the target fails and asks for the stage to be run again.
@@ -160,9 +161,9 @@ eco-clock: eco
 	rm -rf $(addsuffix /eco_3,$(ECO_ROUNDS)) $(ECO_SIGNOFF)/eco_3 $(ECO_SIGNOFF)/eco_3.log; \
 	if $(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=eco ECO_TO=eco_3 ECO_SCRIPT=flow/eco_clock.tcl; then \
 		for folder in $(ECO_ROUNDS) $(ECO_SIGNOFF); do \
-			rm -rf $$folder/eco_2; mv $$folder/eco $$folder/eco_2; mv $$folder/eco_3 $$folder/eco; done; \
-		mv $(ECO_SIGNOFF)/eco.log $(ECO_SIGNOFF)/eco_2.log; mv $(ECO_SIGNOFF)/eco_3.log $(ECO_SIGNOFF)/eco.log; \
-		cp $(ECO_RESULTS)/../eco_2/.eco_inputs $(ECO_RESULTS)/.eco_inputs; \
+			rm -rf $$folder/eco_12; mv $$folder/eco $$folder/eco_12; mv $$folder/eco_3 $$folder/eco; done; \
+		mv $(ECO_SIGNOFF)/eco.log $(ECO_SIGNOFF)/eco_12.log; mv $(ECO_SIGNOFF)/eco_3.log $(ECO_SIGNOFF)/eco.log; \
+		cp $(ECO_RESULTS)/../eco_12/.eco_inputs $(ECO_RESULTS)/.eco_inputs; \
 		printf '%s\nthe third round stands\n' "$$digest" > $(ECO_CLOCK_MARK); \
 		echo "eco: the third round stands"; \
 	else \
