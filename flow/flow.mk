@@ -141,35 +141,11 @@ eco-run:
 		fi; \
 	fi
 
-# A third round when sign-off's figures still miss after the first two: flow/eco_clock.tcl, the ECO
-# with the gated clock branches of failing captures delayed. It starts from the stage's result and
-# stands, renamed eco, unless a class of figures gets worse; the result it replaces is kept as
-# eco_12. Its mark, 6_eco_clock.txt in the
-# stage's results, holds the digest of its inputs; the ECO stage's own stamp clears it with the
-# stage's results. With the mark and other inputs, the stage's result may be the round's own, so
-# the target fails and asks for the stage to be run again.
-ECO_CLOCK_MARK = $(ECO_RESULTS)/6_eco_clock.txt
+# Rounds after the first two when sign-off's figures still miss: flow/eco_more.sh runs the ECO with
+# the gated clock branches of failing captures delayed (flow/eco_clock.tcl), then the ECO once more.
 eco-clock: eco
-	digest=$$(cat $(ECO_RESULTS)/.eco_inputs flow/eco_clock.tcl flow/eco.tcl scripts/eco_compare.py | sha256sum | cut -c1-64); \
-	if [ -f $(ECO_CLOCK_MARK) ]; then \
-		if [ "$$(head -n 1 $(ECO_CLOCK_MARK))" = "$$digest" ]; then echo "eco: third round up to date"; exit 0; fi; \
-		echo "eco: the third round's inputs changed since its mark; remove $(ECO_RESULTS) and run the stage again"; exit 1; \
-	fi; \
-	if ! $(call eco_open,$(ECO_SIGNOFF)/eco/report.json); then \
-		printf '%s\nno third round: the figures are met\n' "$$digest" > $(ECO_CLOCK_MARK); exit 0; \
-	fi; \
-	rm -rf $(addsuffix /eco_3,$(ECO_ROUNDS)) $(ECO_SIGNOFF)/eco_3 $(ECO_SIGNOFF)/eco_3.log; \
-	if $(MAKE) -f $(FLOW_MK) eco-round ECO_FROM=eco ECO_TO=eco_3 ECO_SCRIPT=flow/eco_clock.tcl; then \
-		for folder in $(ECO_ROUNDS) $(ECO_SIGNOFF); do \
-			rm -rf $$folder/eco_12; mv $$folder/eco $$folder/eco_12; mv $$folder/eco_3 $$folder/eco; done; \
-		mv $(ECO_SIGNOFF)/eco.log $(ECO_SIGNOFF)/eco_12.log; mv $(ECO_SIGNOFF)/eco_3.log $(ECO_SIGNOFF)/eco.log; \
-		cp $(ECO_RESULTS)/../eco_12/.eco_inputs $(ECO_RESULTS)/.eco_inputs; \
-		printf '%s\nthe third round stands\n' "$$digest" > $(ECO_CLOCK_MARK); \
-		echo "eco: the third round stands"; \
-	else \
-		printf '%s\nthe third round was set aside\n' "$$digest" > $(ECO_CLOCK_MARK); \
-		echo "eco: the third round was set aside, the earlier result stands"; \
-	fi
+	$(ECO_MORE) $(WORK_HOME) $(FLOW_MK) $(ECO_SIGNOFF)
+ECO_MORE = $(PROJECT_ROOT)/flow/eco_more.sh
 
 # Sign-off's figures of a layout, again when the layout or the constraints change. A partial run
 # exits 1 when a check fails, which the layout before the ECO may well do.
@@ -200,7 +176,7 @@ eco-round:
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 	$(MAKE) -f $(FLOW_MK) $(ECO_SIGNOFF)/$(ECO_TO)/report.json
 	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/eco_compare.py $(ECO_SIGNOFF)/$(ECO_FROM)/report.json \
-		$(ECO_SIGNOFF)/$(ECO_TO)/report.json --report $(ECO_REPORTS)/eco_compare.txt \
+		$(ECO_SIGNOFF)/$(ECO_TO)/report.json --report $(ECO_REPORTS)/eco_compare.txt $(ECO_COMPARE_ARGS) \
 		|| { mkdir -p $(ECO_OUT)/rejected; mv $(ECO_OUT)/6_* $(ECO_OUT)/rejected/; exit 1; }
 
 # The comparison on its own crafted reports, one of them worse

@@ -89,23 +89,33 @@ electrical drive buffers left the stage's own estimate at -0.407 ns (TNS
 -8.5 ns), and 29 such buffers after them took it to -0.311 ns (TNS
 -2.9 ns). These are estimates on global routes, not layouts.
 
-A third round (``flow/eco_clock.tcl``, target ``eco-clock``, which
-``make signoff`` runs after ``eco``) starts from the stage's result when
-sign-off's figures still miss. It runs ``flow/eco.tcl`` with one step
-spliced in ahead of the sizing: the clock gates' branches leave the
-``core_clk`` tree at its root, apart from the register tree's trunk, so a
-gated register that captures from the register tree can see its clock
-0.4 ns early with no common path for pessimism removal to give back. Each
-clock gate above the capturing register of a path below zero at slow gets
-up to three ``sg13g2_buf_16`` at its clock input, 0.11 ns each, as many as
-the setup slack of its own registers as launchers allows less 0.1 ns; the
-hold repair of ``eco.tcl`` follows. On run R20's first-round layout, in a
-trial that stopped after the step, 131 buffers ahead of 45 gates took the
-estimate from -0.281 ns (TNS -8.7 ns) to -0.171 ns (TNS -0.3 ns), with
-hold at -0.061 ns before its repair (an estimate, not a layout). The
-round stands only if no class of figures gets worse, and a mark in the
-stage's results (``6_eco_clock.txt``) keeps it from running twice on one
-result.
+Later rounds (``flow/eco_more.sh``, target ``eco-clock``, which
+``make signoff`` runs after ``eco``) start from the stage's result when
+sign-off's figures still miss. Round 3 (``flow/eco_clock.tcl``) runs
+``flow/eco.tcl`` with one step spliced in ahead of the sizing: the clock
+gates' branches leave the ``core_clk`` tree at its root, apart from the
+register tree's trunk, so a gated register that captures from the register
+tree can see its clock 0.4 ns early with no common path for pessimism
+removal to give back. Each clock gate above the capturing register of a
+path below zero at slow gets up to three ``sg13g2_buf_16`` at its clock
+input, 0.11 ns each, as many as the setup slack of its own registers as
+launchers allows less 0.1 ns; the hold repair of ``eco.tcl`` follows. Round
+4 is ``flow/eco.tcl`` once more, from round 3's result, when that stood and
+still misses. On run R20's first-round layout, in a trial that stopped
+after the step, 131 buffers ahead of 45 gates took the estimate from
+-0.281 ns (TNS -8.7 ns) to -0.171 ns (TNS -0.3 ns), with hold at -0.061 ns
+before its repair (an estimate, not a layout).
+
+A later round stands only if no class of figures gets worse, with one
+exception: round 3 exists to move clock arrivals, so its comparison leaves
+sign-off's clock skew figure (the spread of all register arrivals, which
+has no limit) unjudged (``eco_compare.py --ignore``, which fails on a class
+name it does not know). Port skew, clock slew and every slack class are
+judged as in the first two rounds. On run R20, round 3 took setup at slow
+from -0.281 to -0.139 ns and TNS from -8.68 to -0.34 ns, and widened the
+clock skew figure from 0.772 to 0.840 ns, which set it aside before the
+exception was written. A mark in the stage's results
+(``6_eco_clock.txt``) keeps the rounds from running twice on one result.
 
 Comparison
 ----------

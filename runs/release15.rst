@@ -213,3 +213,37 @@ The port skew now lies inside sign-off's 0.5 ns, but the ``rxc_*`` paths
 keep 0.1 ns more of their miss than in run R18. The run was stopped while
 it wrote its hand-off views, before ``make signoff`` reached sign-off, so
 it has no sign-off verdict.
+
+Run R20 (aa49785, ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8``) is the RTL
+whose receive output word is picked from five words (doc/verification.rst,
+Timing restructure), with the flow of ac2f21d. Its ECO stage ran with the
+weak-driver buffers of 419ae4d (the stages before it are those of
+ac2f21d). After the tree, a timing session on placement parasitics read
+-0.44 ns at one ``rxc_q`` endpoint (run R19: -0.45 ns at 32), TNS -16.9 ns
+against run R19's -29.7 ns. Global routing removed 4 strings of rebuffer
+cells (47 cells) and ended on the flow's estimate at -1.01 ns. The last
+gate of the output word, an ``sg13g2_nand4_1``, drove 65 to 88 fF of wire
+to the west edge's ``rxc_*`` registers at up to 1.6 ns of slew in every
+one of these layouts, 1.0 to 1.3 ns of the path.
+
+============================== =========== =========== ===========
+Figure, sign-off at slow       R20 base    R20 ECO 1   R20 ECO 2
+============================== =========== =========== ===========
+setup, func                    -0.594 ns   -0.281 ns   -0.277 ns
+endpoints missing setup        273         100         103
+setup TNS                      -32.42 ns   -8.68 ns    -9.14 ns
+hold, func                     -0.009 ns   +0.000 ns   +0.050 ns
+slew / capacitance pins over   5 / 3       0 / 1       0 / 1
+port skew, core_clk            0.500 ns    0.498 ns    0.498 ns
+kept                                       yes         no (TNS)
+============================== =========== =========== ===========
+
+The first round added 48 weak-driver buffers and changed 135 cells. After
+it the misses were ``u_rx.hold_data`` from ``u_rx.hold_kind`` (94
+endpoints, -0.281 ns), two ``rxc_i`` endpoints whose output-word gate had
+not missed on the base layout (-0.258 ns) and the receive counters
+``item_end_count*`` (-0.171 ns). ``u_rx.hold_data`` is clocked behind a
+clock gate whose branch leaves the tree at its root and reached the
+registers at 2.012 ns, while ``u_rx.hold_kind`` on the register tree was
+clocked at 2.438 ns. The second round made TNS worse and was set aside.
+

@@ -21,7 +21,7 @@ in [runs/](runs/).
 
 ## Status
 
-Main's RTL is that of ab1b301, release 1.5. Its behaviour is that of
+Main's RTL is that of aa49785, release 1.5. Its behaviour is that of
 6aa5338, which mends the receive pairing (each branch keeps its two newest
 ready items, a sample in two windows pairs with the older open one, a pass
 carries the fields of the item that corrected it, and two items of one
@@ -29,16 +29,17 @@ branch can get ready at one edge), transmit acceptance (every sample inside
 the arrival rule is taken, also after a missing sample, a `PARTNER` change
 or under shared partners) and the two reset hazards (one release point per
 reset, and SRAM macro pins that change only at a clock edge when the core
-reset asserts). ab1b301 reshapes three cones for setup: the older-word
+reset asserts). ab1b301 and aa49785 reshape cones for setup: the older-word
 queries answer for both candidates of the work queue's head, the sequencer
-builds its step for both answers, and the receive side subtracts the
-estimate from both entries of its branch before the label match picks one.
-`make rtl-equiv` proves it equal to 6aa5338 at LANES 3 and 4
-(doc/verification.rst, Timing restructure). `make test`, the bench at
-LANES 3 and 4, `make reset-tests`, `make formal` and `make queue-streams`
-pass on it, and `rx_faults` gained a segment that catches a surviving
-mutant of the new query. A CI dry run (clean clone of 929a3b6, empty HOME)
-passed `.ci/run` in 1,930 s.
+builds its step for both answers, the receive side subtracts the estimate
+from both entries of its branch before the label match picks one, and the
+receive output word is one of five words, two of them picked from the
+entries' registers alone. `make rtl-equiv` proves aa49785 equal to 6aa5338
+and to ab1b301 at LANES 3 and 4 (doc/verification.rst, Timing
+restructure). `make test`, the bench at LANES 3 and 4, `make reset-tests`,
+`make formal` and `make queue-streams` pass on it. A CI dry run (clean clone of 71f564f, empty
+HOME) passed `.ci/run` in 1,432 s; the later commits change the ECO stage,
+documents and run records.
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
@@ -94,8 +95,8 @@ rows marked ab1b301.
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 3 and at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes3`, `make bench-lanes4` |
 | no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | bound of 57 and no drop proved by 4-induction on `pimc_corr` at LANES 3 and 4 under the count's facts; `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; the streams that drop a pass with the lists of 8 (R4-3) and 16 (R4-4) hold with 32; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run, with the two-item pairing in `rx_faults`; `tb/formal/rx_rule.sby` proved on `pimc_rx` for ready edges at least 56 cycles apart | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (one of them equivalent), 18 of 20 (ab1b301); survivors 3, 27, 96, 105; 96 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 27 and 105 not | sign-off `mutants`, `make formal` |
-| coverage | 90% of lines and branches | lines 99.7%, branches 98.5% (ab1b301) | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (one of them equivalent), 18 of 20 (aa49785); survivors 3, 28, 96, 105; 96 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 28 and 105 not | sign-off `mutants`, `make formal` |
+| coverage | 90% of lines and branches | lines 99.7%, branches 98.3% (aa49785); the bench never moves a final entry up past a leaving estimate | sign-off `coverage` |
 | cells | planned 57,000 (ceiling 1.5 times) | 73,091 logic cells, 150,514 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
 | starting utilization | about 53% | 62.0% at the frozen outline (listed miss) | `make check-floorplan` |
@@ -226,12 +227,16 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   `pimc_reset_sync`, but no run applies one (doc/verification.rst).
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
-- Four drawn mutants survive on the RTL of ab1b301: 3 and 27 over all
+- Four drawn mutants survive on the RTL of aa49785: 3 and 28 over all
   modules and 96 and 105 in control logic. Mutant 96 is proved
   unobservable within the arrival rule. Mutant 3 is checked on the transmit
   side to 10 cycles and argued beyond, and its receive-side proof
   (`tb/formal/mutant3.sby`) is undecided at its timeout of 2,700 s, so
-  `make formal` leaves it out. Mutants 27 and 105 have no proof (doc/verification.rst).
+  `make formal` leaves it out. Mutants 28 and 105 have no proof (doc/verification.rst).
+- No bench case moves a final younger entry of `pimc_rx` up past an older
+  estimate that leaves: that step and the output arbitration's pick of the
+  moved word are uncovered, and rest on the equivalence proof against the
+  RTL of ab1b301, not on a comparison with the model.
 - The pass queue's head register rests on the bench, on a probe build that
   compared it with the queue's head entry in every cycle of three runs at
   LANES 4, and on 3,000 random streams that gave the same fills and results
