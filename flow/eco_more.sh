@@ -2,8 +2,9 @@
 # Rounds after the ECO stage's two, run by 'make eco-clock' from the stage's result when sign-off's
 # figures still miss:
 #   round 3: flow/eco_clock.tcl, the ECO with the gated clock branches of failing captures delayed.
-#            Its purpose is to move clock arrivals, so the comparison leaves the clock skew figure
-#            unjudged; port skew, clock slew and every slack class still may not get worse.
+#            Its purpose is to move clock arrivals, so its comparison (scripts/eco_compare_skew.py)
+#            leaves the clock skew figure unjudged; port skew, clock slew and every slack class still
+#            may not get worse.
 #   round 4: flow/eco.tcl again, from round 3's result, when that stood and still misses.
 # A round that stands is renamed eco, and the result it replaces is kept as eco_before_N. The mark
 # (first line: digest of the inputs; second line: what happened) keeps the rounds from running twice
@@ -18,7 +19,7 @@ rounds="$results $work/logs/ihp-sg13g2/pimc $work/reports/ihp-sg13g2/pimc"
 mark=$results/eco/6_eco_clock.txt
 python=${PYTHON_EXE:-python3}
 
-digest=$(cat "$results/eco/.eco_inputs" flow/eco_clock.tcl flow/eco.tcl flow/eco_more.sh scripts/eco_compare.py | sha256sum | cut -c1-64)
+digest=$(cat "$results/eco/.eco_inputs" flow/eco_clock.tcl flow/eco.tcl flow/eco_more.sh scripts/eco_compare.py scripts/eco_compare_skew.py | sha256sum | cut -c1-64)
 if [ -f "$mark" ]; then
   if [ "$(head -n 1 "$mark")" = "$digest" ]; then
     echo "eco: later rounds up to date ($(tail -n 1 "$mark"))"
@@ -37,11 +38,11 @@ is_open() {  # sign-off's figures of a result still miss
 }
 
 note=""
-round() {  # round N SCRIPT [COMPARE_ARGS]
-  local n=$1 script=$2 compare=${3:-}
+round() {  # round N SCRIPT [COMPARISON]
+  local n=$1 script=$2 compare=${3:-scripts/eco_compare.py}
   for folder in $rounds "$signoff_dir"; do rm -rf "$folder/eco_$n"; done
   rm -f "$signoff_dir/eco_$n.log"
-  if make -f "$flow_mk" eco-round ECO_FROM=eco ECO_TO=eco_$n ECO_SCRIPT="$script" ECO_COMPARE_ARGS="$compare"; then
+  if make -f "$flow_mk" eco-round ECO_FROM=eco ECO_TO=eco_$n ECO_SCRIPT="$script" ECO_COMPARE="$compare"; then
     for folder in $rounds "$signoff_dir"; do
       rm -rf "$folder/eco_before_$n"; mv "$folder/eco" "$folder/eco_before_$n"; mv "$folder/eco_$n" "$folder/eco"
     done
@@ -58,7 +59,7 @@ round() {  # round N SCRIPT [COMPARE_ARGS]
 
 if ! is_open "$signoff_dir/eco/report.json"; then
   note="no later round: the figures are met"
-elif round 3 flow/eco_clock.tcl "--ignore 'clock skew'" && is_open "$signoff_dir/eco/report.json"; then
+elif round 3 flow/eco_clock.tcl scripts/eco_compare_skew.py && is_open "$signoff_dir/eco/report.json"; then
   round 4 flow/eco.tcl
 fi
 printf '%s\n%s\n' "$digest" "${note# }" > "$mark"

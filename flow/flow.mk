@@ -157,6 +157,7 @@ $(ECO_SIGNOFF)/%/report.json: $(WORK_HOME)/results/ihp-sg13g2/pimc/%/6_final.odb
 	test -s $@
 
 ECO_SCRIPT ?= flow/eco.tcl
+ECO_COMPARE ?= scripts/eco_compare.py
 ECO_OUT = $(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_TO)
 ECO_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/pimc/$(ECO_TO)
 ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/pimc/$(ECO_TO)
@@ -175,8 +176,8 @@ eco-round:
 	cp $(WORK_HOME)/results/ihp-sg13g2/pimc/$(ECO_FROM)/6_final.sdc $(ECO_OUT)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 	$(MAKE) -f $(FLOW_MK) $(ECO_SIGNOFF)/$(ECO_TO)/report.json
-	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/eco_compare.py $(ECO_SIGNOFF)/$(ECO_FROM)/report.json \
-		$(ECO_SIGNOFF)/$(ECO_TO)/report.json --report $(ECO_REPORTS)/eco_compare.txt $(ECO_COMPARE_ARGS) \
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) $(ECO_COMPARE) $(ECO_SIGNOFF)/$(ECO_FROM)/report.json \
+		$(ECO_SIGNOFF)/$(ECO_TO)/report.json --report $(ECO_REPORTS)/eco_compare.txt \
 		|| { mkdir -p $(ECO_OUT)/rejected; mv $(ECO_OUT)/6_* $(ECO_OUT)/rejected/; exit 1; }
 
 # The comparison on its own crafted reports, one of them worse

@@ -109,8 +109,8 @@ before its repair (an estimate, not a layout).
 A later round stands only if no class of figures gets worse, with one
 exception: round 3 exists to move clock arrivals, so its comparison leaves
 sign-off's clock skew figure (the spread of all register arrivals, which
-has no limit) unjudged (``eco_compare.py --ignore``, which fails on a class
-name it does not know). Port skew, clock slew and every slack class are
+has no limit) unjudged (``scripts/eco_compare_skew.py``, which cannot
+judge a report without that figure). Port skew, clock slew and every slack class are
 judged as in the first two rounds. On run R20, round 3 took setup at slow
 from -0.281 to -0.139 ns and TNS from -8.68 to -0.34 ns, and widened the
 clock skew figure from 0.772 to 0.840 ns, which set it aside before the

@@ -183,8 +183,6 @@ def main():
     parser.add_argument("before", help="report.json of sign-off's run on the layout before the ECO")
     parser.add_argument("after", help="report.json of sign-off's run on the ECO's layout")
     parser.add_argument("--report", help="table of every class, written here too")
-    parser.add_argument("--ignore", action="append", default=[],
-                        help="a class left unjudged (listed, never counted as worse)")
     arguments = parser.parse_args()
 
     try:
@@ -193,12 +191,6 @@ def main():
         with open(arguments.after, encoding="utf-8") as handle:
             after = json.load(handle)
         rows, worse = compare(before, after)
-        names = {row[0] for row in rows}
-        for name in arguments.ignore:
-            if name not in names:
-                raise Unreadable(f"no class {name} to leave unjudged")
-        rows = [row[:4] + ("left unjudged",) if row[0] in arguments.ignore else row for row in rows]
-        worse = [name for name in worse if name not in arguments.ignore]
     except (OSError, ValueError, KeyError, TypeError, AttributeError, Unreadable) as error:
         print(f"eco compare: cannot judge ({type(error).__name__}: {error})")
         sys.exit(2)
