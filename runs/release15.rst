@@ -247,3 +247,56 @@ clock gate whose branch leaves the tree at its root and reached the
 registers at 2.012 ns, while ``u_rx.hold_kind`` on the register tree was
 clocked at 2.438 ns. The second round made TNS worse and was set aside.
 
+The later ECO rounds (``flow/eco_more.sh``) came after the first two
+rounds had run; they ran as ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` at
+09325e4 on a copy of run R20's build, whose stamps kept every stage and
+the first two rounds (synthesis ran again, since its file list names the
+checkout's folder, and gave the same netlist). A first try of round 3,
+judged by ``eco_compare.py`` alone, was set aside on the clock skew figure;
+with ``scripts/eco_compare_skew.py`` it ran again from the same result and
+gave the same figures:
+
+============================== =========== =========== ===========
+Figure, sign-off at slow       R20 ECO 1   R20 ECO 3   R20 ECO 4
+============================== =========== =========== ===========
+setup, func                    -0.281 ns   -0.139 ns   -0.152 ns
+endpoints missing setup        100         7           9
+setup TNS                      -8.68 ns    -0.34 ns    -0.37 ns
+hold, func, fast               +0.000 ns   +0.005 ns
+capacitance pins over          1           1           1
+port skew, core_clk            0.498 ns    0.488 ns
+clock skew (all registers)     0.772 ns    0.840 ns
+kept                                       yes         no (setup)
+============================== =========== =========== ===========
+
+Round 3 put 131 ``sg13g2_buf_16`` ahead of 45 clock gates, changed 195
+cells and routed 2,593 nets again. What misses after it: the receive
+counter ``item_end_count1`` from ``ready_closed_valid`` (-0.139 ns), a
+transmit clock-gate enable from ``close_request`` (-0.061 ns),
+``u_rx.hold_data`` from ``rx_take_bits`` and ``ready_seq`` (-0.058 ns)
+and ``rxc_q[11]`` from ``hold_kind`` (-0.052 ns). The one capacitance pin,
+``place27504/X`` (an ``sg13g2_buf_1`` of placement repair, 300.6 fF against
+300 fF with an antenna diode on its wire), is under its limit in the ECO's
+own view and was not taken by its drive buffers. Round 4 made setup worse
+and was set aside.
+
+``make signoff`` then wrote the views and ran sign-off and the own checks
+on the round-3 layout: sign-off passed 26 checks and failed
+``electrical`` (the capacitance pin above), ``rebuilt`` and ``record``
+(against run R15's views and record, which the checkout held), with
+``slack`` open. Hold +0.053 ns at slow and +0.005 ns at fast; port skew
+0.488 ns; IR drop 0.095%; power 70.2 mW at typical (clock network
+46.5 mW); 72,851 logic cells and 1,636,382 um2 of standard cells. The
+views were committed at 3b6ff68 with the pending rows for the slack and
+capacitance misses, and ``signoff run signoff/pimc.toml --record`` on the
+same build, with the checkout at 3b6ff68, ended SIGNOFF OPEN: 27 checks
+passed, ``rebuilt`` among them, ``slack`` and ``electrical`` stayed open on
+their listed rows, and the record went to ``runs/signoff.csv``
+(``runs/signoff_release15.txt``). The own checks of ``make signoff`` all
+passed; ``check-views`` ran after the checkout had moved to 3b6ff68, so it
+judged the committed views: models within 41 ps of the flat timing at slow
+and 32 ps at fast without derates. Scan shift passed on eight chains of
+1,515 to 1,516 flops and one of 129, the stall group met setup by
++1.158 ns at slow and hold by +0.156 ns at fast (824 endpoints), and no
+segment or via of 955,121 is over its EM limit.
+

@@ -81,3 +81,6 @@ r15-runR17-14adf1e-base,R16 with 6aa5338's output select; rebuffer strings remov
 r15-runR18-ab1b301-base,R17 with the estimate side's two subtractors (NUM_CORES=4),6_final base (sign-off),-0.452 (func slow),-8.06,,-0.016,0,,,,release15.rst
 r15-runR18-ab1b301-eco2,R18 after ECO round 2 (kept); clocks fails: rxc_* port skew 0.621 ns,6_final after the ECO (sign-off: 26 passed; clocks rebuilt record failed; slack open),-0.135 (func slow),-1.32,,0.048,0,0,1664700,62.1 (floorplan),release15.rst
 r15-runR19-ac2f21d-eco2,R18 with the rxc_* clock 0.3 ns late (NUM_CORES=8; stopped while writing views),6_final after the ECO (ECO stage sign-off; round 2 kept),-0.239 (func slow),-1.77,,0.056,0,,,,release15.rst
+r15-runR20-aa49785-base,receive output word from five words (aa49785; ECO with weak-driver buffers of 419ae4d),6_final base (sign-off),-0.594 (func slow),-32.42,,-0.009,0,,,,release15.rst
+r15-runR20-aa49785-eco1,R20 after ECO round 1 (second round set aside on TNS),6_final after the ECO (sign-off: 26 passed; electrical rebuilt record failed; slack open),-0.281 (func slow),-8.68,,0.000,0,0,,,release15.rst
+r15-runR20-aa49785-eco3,R20 after ECO round 3 (gated clock branches delayed; 09325e4; round 4 set aside),6_final after the ECO (sign-off: 26 passed; electrical rebuilt record failed; slack open),-0.139 (func slow),-0.34,1.921,0.005,0,0,1636382,72.5 (final),release15.rst

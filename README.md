@@ -43,52 +43,56 @@ documents and run records.
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
-a clock 0.3 ns after the skew trim's target (`flow/cts.tcl`).
+a clock 0.3 ns after the skew trim's target (`flow/cts.tcl`). The ECO stage
+of 419ae4d buffers weak gates that drive long wires on failing paths, and
+09325e4 adds later rounds (`flow/eco_more.sh`), the first of which delays
+the gated clock branches of failing captures (`runs/eco.rst`).
 
-**No layout of this RTL is signed off.** The committed views and
-`runs/signoff.csv` are still those of run R15 (6aa5338, setup -0.827 ns at
-250 endpoints, `runs/signoff_release15.txt`). Run R18 (ab1b301 with the
-late clock at 0.5 ns, `make signoff NUM_CORES=4 SIGNOFF_JOBS=4`) ended its
-ECO stage, by the stage's own sign-off runs, at **-0.135 ns** of setup at
-slow at 24 endpoints (TNS -1.32 ns), all of them paths from the transmit
-side's ready pulse through the receive pairing and output arbitration into
-`rxc_*`, with hold +0.048 ns and no slew or capacitance over, and it fails
-`clocks`: the `rxc_*` registers' clock lies 0.621 ns after the port
-registers' mean arrival at slow, over the 0.5 ns allowed. Its full
-`make signoff` passed 26 sign-off checks, with `rebuilt` and `record`
-failing against run R15's views and record, and every own check but
-`check-views` (run R15's models). Run R19 (ac2f21d, the same RTL with the
-late clock at 0.3 ns, `NUM_CORES=8 SIGNOFF_JOBS=8`) read -0.407 ns on its
-base layout and did not reach sign-off (`runs/release15.rst`).
+**The layout of this RTL is not signed off.** The layout of record is run
+R20 (`runs/release15.rst`): the RTL of aa49785, the flow of ac2f21d, the
+ECO's first round of 419ae4d and its third round of 09325e4, with the views
+committed at 3b6ff68 and `runs/signoff.csv` from `signoff run
+signoff/pimc.toml --record` on its build (`runs/signoff_release15.txt`).
+The record run ends **SIGNOFF OPEN**: 27 checks pass, and `slack` and
+`electrical` stay open on their listed rows (`signoff/pending`), with
+**-0.139 ns** of setup at slow at 7 endpoints (TNS -0.34 ns, against run
+R15's -0.827 ns at 250) and one capacitance pin at 300.6 fF against
+300 fF. `make signoff` on the same build (before the views were
+committed) failed `rebuilt` and `record` against run R15's, and its own
+checks all passed, `check-views` on the committed views of 3b6ff68. Hold is +0.053 ns at slow and
++0.005 ns at fast, port skew 0.488 ns, IR drop 0.095%, power 70.2 mW at
+typical.
 
 Release 1.4 (tag `v1.4`) stays the last signed-off block, on the RTL of
 a974855, which has the defects mended above.
 
 Open:
 
-- Setup at the slow corner (`signoff/pending`, run R15's figure). On the
-  layouts of ab1b301 the transmit paths and the estimate side's paths into
-  `u_rx.hold_data` no longer miss. What remains runs from `ready_valid`
-  and `ready_seq` through the receive pairing, the entries' step and the
-  output arbitration to `rxc_*`: -0.135 ns with the output registers'
-  clock 0.5 ns late, which breaks the port-register skew limit, and more
-  with it 0.3 ns late. Closing it needs the receive step's depth cut in the
-  RTL; an AND-OR of the output word over one-hot wins (run R16) was slower.
-- The gated branches of the core_clk tree leave it at its root, and paths
-  from the register tree into them lose about 0.3 ns at slow to the 5%
-  derates of the two branches (run R15, `u_rx.hold_data`).
+- Setup at the slow corner, -0.139 ns at 7 endpoints (`signoff/pending`):
+  the receive counter `item_end_count1` from `ready_closed_valid`
+  (-0.139 ns), a transmit clock-gate enable from `close_request`,
+  `u_rx.hold_data` from `rx_take_bits` and `ready_seq`, and `rxc_q[11]`
+  from `hold_kind` (-0.052 ns). A fourth ECO round of sizing made it worse.
+- One capacitance pin over its limit by 0.6 fF (`place27504/X`, a buffer
+  of placement repair whose wire carries an antenna diode), which the ECO's
+  own view, on global routes, sees under the limit (`signoff/pending`).
+- The gated branches of the core_clk tree leave it at its root, so paths
+  from the register tree into gated registers lose up to 0.43 ns at slow
+  (run R20, `u_rx.hold_data`). The third ECO round delays such branches
+  after the fact; the tree stage does not balance them.
+- The last gate of the receive output word drives a long wire to the west
+  edge's `rxc_*` registers (1.0 to 1.3 ns on run R20's layouts before the
+  ECO), which only the ECO's weak-driver buffers mend.
 - `check-floorplan` lists the floorplan utilization (62.0% against 53 +-
   2%), and LANES 5 cannot be built with these macros (`flow/pending`).
-- The core_clk tree of run R15 puts the registers 2.23 to 2.91 ns after
-  the pin at slow (mean 2.448 ns), against the plan's 2.5 ns and 0.3 ns of
-  spread in doc/spec.rst, Clocking plan. Its register tree starts behind
-  nine delay buffers (0.9 ns). Why the tree builder added them was not
-  traced.
+- The core_clk register tree starts behind a string of delay buffers at its
+  root (seven on run R20, nine on run R15). Why the tree builder added them
+  was not traced.
 
-The table gives run R15's sign-off and own checks on 6aa5338, except the
-rows marked ab1b301.
+The table gives run R20's sign-off (the record run on its build) and own
+checks on aa49785, with the views of 3b6ff68.
 
-| Target | Specification | Measured (run R15, 6aa5338) | Run |
+| Target | Specification | Measured (run R20, aa49785) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
@@ -97,34 +101,35 @@ rows marked ab1b301.
 | every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run, with the two-item pairing in `rx_faults`; `tb/formal/rx_rule.sby` proved on `pimc_rx` for ready edges at least 56 cycles apart | sign-off `bench`, `make formal` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (one of them equivalent), 18 of 20 (aa49785); survivors 3, 28, 96, 105; 96 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 28 and 105 not | sign-off `mutants`, `make formal` |
 | coverage | 90% of lines and branches | lines 99.7%, branches 98.3% (aa49785); the bench never moves a final entry up past a leaving estimate | sign-off `coverage` |
-| cells | planned 57,000 (ceiling 1.5 times) | 73,091 logic cells, 150,514 in the synthesized netlist | sign-off `size` |
+| cells | planned 57,000 (ceiling 1.5 times) | 72,851 logic cells, 150,034 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
 | starting utilization | about 53% | 62.0% at the frozen outline (listed miss) | `make check-floorplan` |
-| setup, func | met | **-0.827 ns slow** (250 endpoints, listed miss), +1.716 ns typical, +2.017 ns fast | sign-off `slack` |
-| setup, shift | met | +1.995 ns slow, +4.526 ns typical, +5.943 ns fast | sign-off `slack` |
-| hold, func and shift | met | +0.097 ns slow, +0.095 ns typical, +0.045 ns fast | sign-off `slack` |
-| stall path group | positive setup and hold, slow and fast | setup +0.090 ns slow, +5.124 ns fast; hold +0.548 ns slow, +0.167 ns fast; 826 endpoints | `make stall-group` |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | sign-off `electrical` |
-| clock slew, port skew | 150 ps, 500 ps | 43.9 ps; 0.166 ns at worst (slow) | sign-off `clocks` |
-| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.448 ns, registers 2.23 to 2.91 ns, midway, so the latest registers are over the plan (release 1.4: mean 2.072 ns, 1.80 to 2.30 ns); the register tree starts behind nine delay buffers of 0.9 ns at its root, not traced | sign-off `clocks`, `make clock-figures` |
+| setup, func | met | **-0.139 ns slow** (7 endpoints, listed miss), +1.514 ns typical, +1.921 ns fast | sign-off `slack` |
+| setup, shift | met | +1.871 ns slow, +4.406 ns typical, +5.866 ns fast | sign-off `slack` |
+| hold, func and shift | met | +0.053 ns slow, +0.079 ns typical, +0.005 ns fast | sign-off `slack` |
+| stall path group | positive setup and hold, slow and fast | setup +1.158 ns slow, +5.514 ns fast; hold +0.499 ns slow, +0.156 ns fast; 824 endpoints | `make stall-group` |
+| slew, capacitance, fanout | Liberty and SDC limits | **1 capacitance pin over** (`place27504/X`, 300.6 fF against 300 fF, listed miss); no slew or fanout pin over | sign-off `electrical` |
+| clock slew, port skew | 150 ps, 500 ps | 41.8 ps; 0.488 ns at worst (slow, `rxc_i[9]` on the late clock) | sign-off `clocks` |
+| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | port registers' mean 2.171 ns at slow; the register tree's spread was not read on run R20 (run R15: mean 2.448 ns, 2.23 to 2.91 ns) | sign-off `clocks` |
 | routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off |
 | DRC | clean | 0 markers, main rules | sign-off `drc` |
-| static IR drop | 2% per rail | 0.093% (1.11 mV) at the worse rail | sign-off `ir` |
-| electromigration | the LEF's DC limits | 0 of 966,609 segments and vias over the limit | `make em-check` |
-| power | reported | 70.2 mW at typical on the bench workload (clock network 46.4 mW), glitches left out (release 1.4: 65.6 and 42.1 mW) | sign-off `power` |
+| static IR drop | 2% per rail | 0.095% (1.14 mV) at the worse rail | sign-off `ir` |
+| electromigration | the LEF's DC limits | 0 of 955,121 segments and vias over the limit | `make em-check` |
+| power | reported | 70.2 mW at typical on the bench workload (clock network 46.5 mW), glitches left out (release 1.4: 65.6 and 42.1 mW) | sign-off `power` |
 | scan shift, eight chains | every chain shifts | pass, chains of 1,515 to 1,516 flops on core_clk and 129 on host_clk | `make scan-shift` |
 | four-state after reset, host reset across the core edge (DR-6) | no unknown control output; old or new value | pass | `make gate-sim` |
-| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal after the views of run R15 were committed; models within 33 ps at slow and 26 ps at fast without derates, every figure within 3 ps of its median | sign-off `rebuilt`, `make check-views` |
+| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal (record run); models within 41 ps at slow and 32 ps at fast without derates, every figure within 5 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
 
 ## Release 1.5
 
-Release 1.5 is the RTL of 6aa5338 with the tests, proofs and documents of
-the commits after it. It is not tagged, since its layout (run R15) misses
-setup at the slow corner by 0.827 ns and is not signed off
+Release 1.5 is the RTL of aa49785 (the behaviour of 6aa5338) with the
+tests, proofs and documents of the commits after it. It is not tagged,
+since its layout (run R20) misses setup at the slow corner by 0.139 ns and
+one capacitance limit by 0.6 fF, and is not signed off
 (`runs/release15.rst`). Against release 1.4 it has 370 more flops
-(10,739), 2,671 more logic cells (73,091) and 6.0% more standard-cell area
-(1,658,654 um2), and draws 70.2 mW at typical (release 1.4: 65.6 mW).
+(10,739), 2,431 more logic cells (72,851) and 4.6% more standard-cell area
+(1,636,382 um2), and draws 70.2 mW at typical (release 1.4: 65.6 mW).
 
 ## Release 1.4
 
@@ -272,8 +277,8 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   (VDD lowest). The EM check leaves the cell-pin joins to the rails
   unjudged and reads only scalar current-density limits.
 - The Liberty models carry no on-chip variation. With the block's 5%
-  derates they are optimistic at the inputs by up to 0.437 ns of setup
-  and 0.215 ns of hold at the slow corner (`make check-views`, run R15),
+  derates they are optimistic at the inputs by up to 0.378 ns of setup
+  and 0.205 ns of hold at the slow corner (`make check-views`, run R20),
   which the chip must keep in its input budgets.
 - The ECO stage times new nets on their global routes, and a changed net
   that keeps its wires keeps its old extraction until sign-off extracts it
