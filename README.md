@@ -48,7 +48,10 @@ of 419ae4d buffers weak gates that drive long wires on failing paths, and
 09325e4 adds later rounds (`flow/eco_more.sh`), the first of which delays
 the gated clock branches of failing captures (`runs/eco.rst`).
 
-**The layout of this RTL is not signed off.** The layout of record is run
+**The layout of this RTL is not signed off.** `make signoff` at this
+commit runs the same stages and rounds in the same order as run R20 did in
+two parts, but no second run from a clean build has confirmed that it
+gives the same layout. The layout of record is run
 R20 (`runs/release15.rst`): the RTL of aa49785, the flow of ac2f21d, the
 ECO's first round of 419ae4d and its third round of 09325e4, with the views
 committed at 3b6ff68 and `runs/signoff.csv` from `signoff run
@@ -340,7 +343,8 @@ the final layout and sign-off's extraction. CI runs `.ci/run`.
 
 `make signoff` rebuilds everything that is missing or whose inputs changed:
 the flow to GDS (`build/flow/results/ihp-sg13g2/pimc/base`), the ECO stage
-(variant `eco`, which sign-off reads), the hand-off views (`make views`,
+(variant `eco`, which sign-off reads) and its later rounds (`make
+eco-clock`, `flow/eco_more.sh`), the hand-off views (`make views`,
 into `build/views`), then `signoff run signoff/pimc.toml` and the project's
 own checks. It fails if any of them fails, and runs outside CI. The
 project's stamps clear a stage's results when the content of its inputs
