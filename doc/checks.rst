@@ -86,6 +86,25 @@ a bad input and failed, as listed in the last column.
        proofs of mutant 96 and the receive rule (``doc/verification.rst``),
        each with a task that drops one rule and must fail.
      - the task without its rule, in each of them
+   * - ``eco``, ``eco-clock``
+     - ``scripts/eco_compare.py``, ``scripts/eco_compare_skew.py``
+     - Each ECO round stands only if no class of sign-off's figures gets
+       worse than on the layout it started from (``runs/eco.rst``). The
+       gated-branch round leaves the clock skew figure unjudged, and cannot
+       judge a report that lacks it.
+     - ``make eco-compare-cases`` (a worse and a truncated report), and a
+       copy of run R20's first-round report without its clock skew figure
+       (exit 2)
+   * - ``rtl-equiv``
+     - ``scripts/rtl_equiv.sh``
+     - The RTL proved equal to another commit's, every same-named register,
+       port and SRAM-pin net, at LANES 3 and 4 (``doc/verification.rst``).
+     - the RTL of 431a7c2 (161 unproved)
+   * - receive cone estimate
+     - ``scripts/rx_cone.sh``
+     - Unplaced slack of ``pimc_rx``'s cones, for comparing RTL versions.
+       Not a check; it fails when a start family is missing.
+     - the RTL of 431a7c2, which has no ``ready_closed_valid``
    * - feed points
      - ``scripts/power_sources.py``
      - Writes ``signoff/pimc.power.toml``, the IR run's sources at every
