@@ -440,7 +440,8 @@ found by reasoning, by the mutants or by probe runs, and are not fixed.
   rule, mutant 4 is proved on its receive side and argued on its transmit
   side, and mutants 1 and 30 are proved unobservable on ``pimc_rx`` alone
   within the receive rule.
-- Mean ``core_clk`` insertion (midway, slow) is 2.45 ns in run R15, 0.38 ns
+- Mean ``core_clk`` insertion (midway, slow) is 2.17 ns in run R20, with
+  registers from 1.89 to 2.73 ns (``make clock-figures``). It was 2.45 ns in run R15, 0.38 ns
   later than release 1.4's 2.07 ns. Its register tree starts behind nine
   delay buffers (0.9 ns at slow), and why the tree builder added them has
   not been traced (``runs/release15.rst``). Release 1.4's was 0.04 ns later than release

@@ -113,7 +113,7 @@ checks on aa49785, with the views of 3b6ff68.
 | stall path group | positive setup and hold, slow and fast | setup +1.158 ns slow, +5.514 ns fast; hold +0.499 ns slow, +0.156 ns fast; 824 endpoints | `make stall-group` |
 | slew, capacitance, fanout | Liberty and SDC limits | **1 capacitance pin over** (`place27504/X`, 300.6 fF against 300 fF, listed miss); no slew or fanout pin over | sign-off `electrical` |
 | clock slew, port skew | 150 ps, 500 ps | 41.8 ps; 0.488 ns at worst (slow, `rxc_i[9]` on the late clock) | sign-off `clocks` |
-| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | port registers' mean 2.171 ns at slow; the register tree's spread was not read on run R20 (run R15: mean 2.448 ns, 2.23 to 2.91 ns) | sign-off `clocks` |
+| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.171 ns, registers 1.89 to 2.73 ns at slow (midway), so the latest registers are over the plan; the gated branches' delays of the third ECO round widen the spread (run R15: mean 2.448 ns, 2.23 to 2.91 ns) | sign-off `clocks`, `make clock-figures` |
 | routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off |
 | DRC | clean | 0 markers, main rules | sign-off `drc` |
 | static IR drop | 2% per rail | 0.095% (1.14 mV) at the worse rail | sign-off `ir` |
