@@ -37,9 +37,9 @@ receive output word is one of five words, two of them picked from the
 entries' registers alone. `make rtl-equiv` proves aa49785 equal to 6aa5338
 and to ab1b301 at LANES 3 and 4 (doc/verification.rst, Timing
 restructure). `make test`, the bench at LANES 3 and 4, `make reset-tests`,
-`make formal` and `make queue-streams` pass on it. A CI dry run (clean clone of 71f564f, empty
-HOME) passed `.ci/run` in 1,432 s; the later commits change the ECO stage,
-documents and run records.
+`make formal` and `make queue-streams` pass on it. A CI dry run (clean clone of f8205d0, empty
+HOME) passed `.ci/run` in 1,463 s; the later commits change documents
+only.
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
