@@ -59,7 +59,7 @@ VIEW_PARASITICS := build/signoff/views
 OWN_CHECKS := check-place check-floorplan scan-shift gate-sim stall-group em-check check-views
 
 signoff:
-	$(MAKE) eco-clock NUM_CORES=$(NUM_CORES)
+	$(MAKE) eco-skew NUM_CORES=$(NUM_CORES)
 	$(SIGNOFF) run $(CONFIG) --only parasitics -j $(SIGNOFF_JOBS) --out $(VIEW_PARASITICS)
 	$(MAKE) views VIEWS_SPEF=$(VIEW_PARASITICS)/parasitics VIEWS_SPEF_DB=$(VIEW_PARASITICS)/layout/final.odb
 	status=0; \

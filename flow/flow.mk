@@ -29,7 +29,7 @@ CTS_HOOKS = flow/cts_pre.tcl flow/cts.tcl
 ROUTE_HOOKS = flow/global_route.tcl flow/global_route_post.tcl
 FINAL_HOOKS =
 
-.PHONY: FORCE sdc synth floorplan place cts grt route final eco eco-run eco-round eco-clock eco-compare-cases ci-place check-place check-floorplan image flow-clean
+.PHONY: FORCE sdc synth floorplan place cts grt route final eco eco-run eco-round eco-clock eco-skew eco-compare-cases ci-place check-place check-floorplan image flow-clean
 
 FORCE:
 
@@ -146,6 +146,12 @@ eco-run:
 eco-clock: eco
 	$(ECO_MORE) $(WORK_HOME) $(FLOW_MK) $(ECO_SIGNOFF)
 ECO_MORE = $(PROJECT_ROOT)/flow/eco_more.sh
+
+# Rounds after those when sign-off's figures still miss: flow/eco_skew.sh runs the ECO with the
+# clock pins of failing captures delayed one by one (flow/eco_skew.tcl), twice at most.
+eco-skew: eco-clock
+	$(ECO_SKEW) $(WORK_HOME) $(FLOW_MK) $(ECO_SIGNOFF)
+ECO_SKEW = $(PROJECT_ROOT)/flow/eco_skew.sh
 
 # Sign-off's figures of a layout, again when the layout or the constraints change. A partial run
 # exits 1 when a check fails, which the layout before the ECO may well do.
