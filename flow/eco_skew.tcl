@@ -283,7 +283,7 @@ for {set pass 1} {$pass <= $skew_most} {incr pass} {
     incr taken
     puts "eco: $note, $name at its clock"
   }
-  puts "eco: capture delay pass $pass, $taken buffers"
+  puts "eco: capture delay pass $pass, $taken clock pins delayed or advanced"
   if {!$taken} break
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
