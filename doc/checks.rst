@@ -86,12 +86,12 @@ a bad input and failed, as listed in the last column.
        proofs of mutant 96 and the receive rule (``doc/verification.rst``),
        each with a task that drops one rule and must fail.
      - the task without its rule, in each of them
-   * - ``eco``, ``eco-clock``
+   * - ``eco``, ``eco-clock``, ``eco-skew``
      - ``scripts/eco_compare.py``, ``scripts/eco_compare_skew.py``
      - Each ECO round stands only if no class of sign-off's figures gets
        worse than on the layout it started from (``runs/eco.rst``). The
-       gated-branch round leaves the clock skew figure unjudged, and cannot
-       judge a report that lacks it.
+       gated-branch round and the capture delay rounds leave the clock skew
+       figure unjudged, and cannot judge a report that lacks it.
      - ``make eco-compare-cases`` (a worse and a truncated report), and a
        copy of run R20's first-round report without its clock skew figure
        (exit 2)

@@ -117,6 +117,36 @@ clock skew figure from 0.772 to 0.840 ns, which set it aside before the
 exception was written. A mark in the stage's results
 (``6_eco_clock.txt``) keeps the rounds from running twice on one result.
 
+Rounds 5 and 6 (``flow/eco_skew.sh``, target ``eco-skew``, which
+``make signoff`` runs after ``eco-clock``) start from the result of the
+earlier rounds when sign-off's figures still miss. Each runs
+``flow/eco_skew.tcl``: ``flow/eco.tcl`` with two steps spliced in ahead of
+the sizing.
+
+- Capture delays. Each register that captures a path below 0.05 ns at slow
+  gets an ``sg13g2_buf_2`` at its own clock pin, one a pass and four at
+  most, while the paths it launches keep 0.1 ns of setup and its functional
+  data input keeps 0.05 ns of hold at every corner after a step of 0.15 ns
+  (a buffer gives about 0.1 ns). A clock gate whose enable misses is
+  delayed at its clock input within the same limits for its registers. A
+  register on a port path is delayed only while its clock stays no later
+  than the latest port register's, so that port skew cannot widen.
+- Launch advances. Where the capture may not move and the path misses, the
+  launching register's clock pin moves from its clock buffer's output to
+  that buffer's input (an ``sg13g2_buf_*``, so a gated register stays
+  behind its gate), twice at most, while the net there keeps to the fanout
+  of 8, the register's own captures keep 0.1 ns of setup and its launches
+  0.05 ns of hold. Both clock nets lose their wires and are routed again.
+- Capacitance margin. Each driver of a signal net within 2% of its cell's
+  capacitance limit at slow (from the slow Liberty file) is resized to the
+  next size of its kind with a larger limit. On run R20 sign-off read
+  300.6 fF on ``place27504/X`` (an ``sg13g2_buf_1``, limit 300 fF), while
+  ``flow/eco.tcl``'s own timing of the same SPEF found no pin over, so
+  its drive buffer step passed it over.
+
+They are judged like round 3 (``scripts/eco_compare_skew.py``), and a mark
+(``6_eco_skew.txt``) keeps them from running twice on one result.
+
 Comparison
 ----------
 
