@@ -300,3 +300,70 @@ and 32 ps at fast without derates. Scan shift passed on eight chains of
 +1.158 ns at slow and hold by +0.156 ns at fast (824 endpoints), and no
 segment or via of 955,121 is over its EM limit.
 
+
+Closure of run R20's layout: run R21
+------------------------------------
+
+Run R21 is run R20's layout after two more ECO rounds (``flow/eco_skew.sh``,
+``make eco-skew``, ``runs/eco.rst``). It ran as ``make signoff
+NUM_CORES=8 SIGNOFF_JOBS=8`` at 638f443 on a copy of run R20's build
+after round 3, in the checkout folder of run R20's second part, so that
+the stamps kept every stage and the rounds before (synthesis was not run
+again). A first try of round 5, a manual ``eco-round`` with the script as
+it stood before its launch advance step was written, gave the same figures
+as round 5 below; in round 5 that step found nothing to do.
+
+============================== =========== =========== ===========
+Figure, sign-off at slow       R20 ECO 3   R21 ECO 5   R21 ECO 6
+============================== =========== =========== ===========
+setup, func                    -0.139 ns   -0.067 ns   +0.002 ns
+endpoints missing setup        7           5           0
+setup TNS                      -0.34 ns    -0.19 ns    0
+hold, func, fast               +0.005 ns   +0.048 ns   +0.050 ns
+capacitance pins over          1           0           0
+port skew, core_clk            0.488 ns    0.488 ns    0.488 ns
+clock skew (all registers)     0.840 ns    0.839 ns    0.839 ns
+kept                                       yes         yes
+============================== =========== =========== ===========
+
+Round 5 put 10 ``sg13g2_buf_2`` at the clock pins of 8 captures: two on
+``item_end_count1[3]`` (its launches had 5.6 ns to spare) and on the clock
+input of the transmit clock gate whose enable missed, one on
+``item_end_count1[2]``, ``est_expired_count[3]`` and four
+``u_rx.hold_data`` registers. It resized ``place27504`` and ``place27708``
+from ``sg13g2_buf_1`` to ``sg13g2_buf_2`` (300.6 and 296.3 fF against
+300 fF), and with the weak-driver buffers and sizing of ``flow/eco.tcl``
+changed 41 cells and routed 560 nets again. What missed after it were five
+``rxc_q`` registers from ``ready_seq[4]`` and ``u_rx.hold_kind[9]``
+(-0.067 ns), whose clocks stood within 0.05 ns of the latest port
+register's, so their captures were not delayed. Round 6 clocked both
+launchers one clock buffer earlier (0.107 and 0.104 ns at slow, with
+1.254 and 0.483 ns of setup left into them), added one capture delay and
+one weak-driver buffer, changed 3 cells and routed 38 nets again. The
+worst path after it is ``u_corr.flight_head[3]`` to
+``u_corr.update_word[42]`` (+0.002 ns), whose capture was not delayed
+because its hold (0.138 ns) was under the step of 0.15 ns and the margin.
+
+``make signoff`` then wrote the views and ran sign-off and the own checks.
+Sign-off passed 27 checks and failed ``slack`` and ``electrical`` only on
+the listed rows that nothing failed under any more, and ``rebuilt`` against
+run R20's views, which the checkout held. The views were committed at
+9128d05 with ``signoff/pending`` emptied, and ``signoff run
+signoff/pimc.toml --record --out build/signoff/record`` on the same build,
+from the main checkout at 9128d05, ended SIGNOFF PASS: 30 checks passed,
+``lock`` and ``rebuilt`` among them, with nothing pending
+(``runs/signoff.csv``, ``runs/signoff_release15.txt``). Setup +0.002 ns at
+slow, +1.520 ns at typical and +1.924 ns at fast; hold +0.053 ns at slow
+and +0.050 ns at fast; worst capacitance 286.1 fF against 300 fF; port
+skew 0.488 ns; IR drop 0.095%; power 70.2 mW at typical (clock network
+46.5 mW); 72,851 logic cells and 1,637,062 um2 of standard cells
+(utilization 72.6% of the core). The own checks of ``make signoff``
+passed; ``check-views`` ran after the checkout had moved to 9128d05, so it
+judged the committed views: models within 42 ps of the flat timing at
+slow and 32 ps at fast without derates, every figure within 5 ps of its
+median. Scan shift passed on eight chains of 1,515 to 1,516 flops and one
+of 129, the stall group met setup by +1.158 ns at slow and hold by
++0.156 ns at fast (824 endpoints), and no segment or via of 955,402 is
+over its EM limit. ``make clock-figures`` on the layout gave core_clk
+registers from 1.888 to 2.727 ns at slow (midway, mean 2.171 ns), as on
+run R20.

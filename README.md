@@ -37,48 +37,52 @@ receive output word is one of five words, two of them picked from the
 entries' registers alone. `make rtl-equiv` proves aa49785 equal to 6aa5338
 and to ab1b301 at LANES 3 and 4 (doc/verification.rst, Timing
 restructure). `make test`, the bench at LANES 3 and 4, `make reset-tests`,
-`make formal` and `make queue-streams` pass on it. A CI dry run (clean clone of f8205d0, empty
-HOME) passed `.ci/run` in 1,463 s; the later commits change documents
-only.
+`make formal` and `make queue-streams` pass on it. CI_DRY_RUN
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
 a clock 0.3 ns after the skew trim's target (`flow/cts.tcl`). The ECO stage
 of 419ae4d buffers weak gates that drive long wires on failing paths, and
 09325e4 adds later rounds (`flow/eco_more.sh`), the first of which delays
-the gated clock branches of failing captures (`runs/eco.rst`).
+the gated clock branches of failing captures. 638f443 adds two more rounds
+(`flow/eco_skew.sh`, `flow/eco_skew.tcl`): they delay the clock pins of
+failing captures one buffer at a time, clock a path's launcher one clock
+buffer earlier where its capture may not move, and resize drivers within
+2% of their capacitance limit (`runs/eco.rst`).
 
-**The layout of this RTL is not signed off.** `make signoff` at this
-commit runs the same stages and rounds in the same order as run R20 did in
-two parts, but no second run from a clean build has confirmed that it
-gives the same layout. The layout of record is run
-R20 (`runs/release15.rst`): the RTL of aa49785, the flow of ac2f21d, the
-ECO's first round of 419ae4d and its third round of 09325e4, with the views
-committed at 3b6ff68 and `runs/signoff.csv` from `signoff run
-signoff/pimc.toml --record` on its build (`runs/signoff_release15.txt`).
-The record run ends **SIGNOFF OPEN**: 27 checks pass, and `slack` and
-`electrical` stay open on their listed rows (`signoff/pending`), with
-**-0.139 ns** of setup at slow at 7 endpoints (TNS -0.34 ns, against run
-R15's -0.827 ns at 250) and one capacitance pin at 300.6 fF against
-300 fF. `make signoff` on the same build (before the views were
-committed) failed `rebuilt` and `record` against run R15's, and its own
-checks all passed, `check-views` on the committed views of 3b6ff68. Hold is +0.053 ns at slow and
-+0.005 ns at fast, port skew 0.488 ns, IR drop 0.095%, power 70.2 mW at
-typical.
+**The layout of this RTL is signed off.** The layout of record is run R21
+(`runs/release15.rst`): the RTL of aa49785, the flow of ac2f21d, the ECO's
+first round of 419ae4d, its third round of 09325e4 and its fifth and sixth
+rounds of 638f443, with the views committed at 9128d05 and
+`runs/signoff.csv` from `signoff run signoff/pimc.toml --record` on its
+build (`runs/signoff_release15.txt`). The record run ends **SIGNOFF
+PASS** with 30 checks passed and nothing pending, and `signoff run
+--release` on the same build RELEASE_RESULT. Setup is +0.002 ns at slow, hold
++0.053 ns at slow and +0.050 ns at fast, no slew, capacitance or fanout
+pin over its limit, port skew 0.488 ns, IR drop 0.095%, power 70.2 mW at
+typical. `make signoff` on the same build (before the views were
+committed) ran every own check and passed them, `check-views` on the
+committed views of 9128d05. The layout was built in three parts (run R20's
+stages and ECO rounds 1 and 2; rounds 3 and 4 at 09325e4; rounds 5 and 6
+at 638f443), each on a copy of the build before it, and has not been
+rebuilt from a clean build; `make signoff` at this commit runs the same
+stages and rounds in the same order.
 
-Release 1.4 (tag `v1.4`) stays the last signed-off block, on the RTL of
-a974855, which has the defects mended above.
+Release 1.4 (tag `v1.4`) is the signed-off block before it, on the RTL
+of a974855, which has the defects mended above.
 
 Open:
 
-- Setup at the slow corner, -0.139 ns at 7 endpoints (`signoff/pending`):
-  the receive counter `item_end_count1` from `ready_closed_valid`
-  (-0.139 ns), a transmit clock-gate enable from `close_request`,
-  `u_rx.hold_data` from `rx_take_bits` and `ready_seq`, and `rxc_q[11]`
-  from `hold_kind` (-0.052 ns). A fourth ECO round of sizing made it worse.
-- One capacitance pin over its limit by 0.6 fF (`place27504/X`, a buffer
-  of placement repair whose wire carries an antenna diode), which the ECO's
-  own view, on global routes, sees under the limit (`signoff/pending`).
+- Setup at the slow corner is met by 2 ps (`u_corr.flight_head[3]` to
+  `u_corr.update_word[42]`), and the last ECO rounds reached it by moving
+  clock arrivals by script: 9 delay buffers at the clock pins of 8
+  capturing registers, 2 at a transmit clock gate's clock input, and two launchers (`u_rx.hold_kind[9]`,
+  `ready_seq[4]`) moved one clock buffer up the tree. The five `rxc_q`
+  registers they serve sit within 0.05 ns of the latest port register's
+  clock, with port skew at 0.488 ns against 0.5 ns.
+- The ECO's own capacitance check misses pins within about 1 fF of their
+  limit (run R20: 300.6 fF against 300 fF read by sign-off), so the later
+  rounds resize drivers within 2% of it.
 - The gated branches of the core_clk tree leave it at its root, so paths
   from the register tree into gated registers lose up to 0.43 ns at slow
   (run R20, `u_rx.hold_data`). The third ECO round delays such branches
@@ -92,10 +96,10 @@ Open:
   root (seven on run R20, nine on run R15). Why the tree builder added them
   was not traced.
 
-The table gives run R20's sign-off (the record run on its build) and own
-checks on aa49785, with the views of 3b6ff68.
+The table gives run R21's sign-off (the record run on its build) and own
+checks on aa49785, with the views of 9128d05.
 
-| Target | Specification | Measured (run R20, aa49785) | Run |
+| Target | Specification | Measured (run R21, aa49785) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
@@ -107,32 +111,33 @@ checks on aa49785, with the views of 3b6ff68.
 | cells | planned 57,000 (ceiling 1.5 times) | 72,851 logic cells, 150,034 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
 | starting utilization | about 53% | 62.0% at the frozen outline (listed miss) | `make check-floorplan` |
-| setup, func | met | **-0.139 ns slow** (7 endpoints, listed miss), +1.514 ns typical, +1.921 ns fast | sign-off `slack` |
+| setup, func | met | +0.002 ns slow, +1.520 ns typical, +1.924 ns fast | sign-off `slack` |
 | setup, shift | met | +1.871 ns slow, +4.406 ns typical, +5.866 ns fast | sign-off `slack` |
-| hold, func and shift | met | +0.053 ns slow, +0.079 ns typical, +0.005 ns fast | sign-off `slack` |
+| hold, func and shift | met | +0.053 ns slow, +0.079 ns typical, +0.050 ns fast | sign-off `slack` |
 | stall path group | positive setup and hold, slow and fast | setup +1.158 ns slow, +5.514 ns fast; hold +0.499 ns slow, +0.156 ns fast; 824 endpoints | `make stall-group` |
-| slew, capacitance, fanout | Liberty and SDC limits | **1 capacitance pin over** (`place27504/X`, 300.6 fF against 300 fF, listed miss); no slew or fanout pin over | sign-off `electrical` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst capacitance 286.1 fF against 300 fF | sign-off `electrical` |
 | clock slew, port skew | 150 ps, 500 ps | 41.8 ps; 0.488 ns at worst (slow, `rxc_i[9]` on the late clock) | sign-off `clocks` |
 | core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.171 ns, registers 1.89 to 2.73 ns at slow (midway), so the latest registers are over the plan; the gated branches' delays of the third ECO round widen the spread (run R15: mean 2.448 ns, 2.23 to 2.91 ns) | sign-off `clocks`, `make clock-figures` |
 | routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off |
 | DRC | clean | 0 markers, main rules | sign-off `drc` |
 | static IR drop | 2% per rail | 0.095% (1.14 mV) at the worse rail | sign-off `ir` |
-| electromigration | the LEF's DC limits | 0 of 955,121 segments and vias over the limit | `make em-check` |
+| electromigration | the LEF's DC limits | 0 of 955,402 segments and vias over the limit | `make em-check` |
 | power | reported | 70.2 mW at typical on the bench workload (clock network 46.5 mW), glitches left out (release 1.4: 65.6 and 42.1 mW) | sign-off `power` |
 | scan shift, eight chains | every chain shifts | pass, chains of 1,515 to 1,516 flops on core_clk and 129 on host_clk | `make scan-shift` |
 | four-state after reset, host reset across the core edge (DR-6) | no unknown control output; old or new value | pass | `make gate-sim` |
-| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal (record run); models within 41 ps at slow and 32 ps at fast without derates, every figure within 5 ps of its median | sign-off `rebuilt`, `make check-views` |
+| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal (record run); models within 42 ps at slow and 32 ps at fast without derates, every figure within 5 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
 
 ## Release 1.5
 
 Release 1.5 is the RTL of aa49785 (the behaviour of 6aa5338) with the
-tests, proofs and documents of the commits after it. It is not tagged,
-since its layout (run R20) misses setup at the slow corner by 0.139 ns and
-one capacitance limit by 0.6 fF, and is not signed off
-(`runs/release15.rst`). Against release 1.4 it has 370 more flops
-(10,739), 2,431 more logic cells (72,851) and 4.6% more standard-cell area
-(1,636,382 um2), and draws 70.2 mW at typical (release 1.4: 65.6 mW).
+tests, proofs and documents of the commits after it, and the layout of run
+R21 (`runs/release15.rst`), signed off by the record run above. TAG_LINE
+Against release 1.4 it has 370 more flops (10,739), 2,431 more logic cells
+(72,851) and 4.6% more standard-cell area (1,637,062 um2), and draws
+70.2 mW at typical (release 1.4: 65.6 mW). Open at this release: the
+floorplan utilization and LANES 5 (listed misses), the thin setup margin
+at slow and the open items above.
 
 ## Release 1.4
 
@@ -281,7 +286,7 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   unjudged and reads only scalar current-density limits.
 - The Liberty models carry no on-chip variation. With the block's 5%
   derates they are optimistic at the inputs by up to 0.378 ns of setup
-  and 0.205 ns of hold at the slow corner (`make check-views`, run R20),
+  and 0.205 ns of hold at the slow corner (`make check-views`, run R21),
   which the chip must keep in its input budgets.
 - The ECO stage times new nets on their global routes, and a changed net
   that keeps its wires keeps its old extraction until sign-off extracts it
@@ -290,6 +295,10 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   capacitance to the limits as they are. A new clock net is timed the same
   way, which is why a buffer at the `core_clk` pin left an SRAM input
   15 ps short of hold and was set aside (`runs/release13.rst`).
+- The capture delay rounds judge a step by a fixed bound of 0.15 ns, not
+  by the buffer's own delay (about 0.1 ns at slow), and a launcher they
+  move up the tree is not counted among the ECO's changed cells in its
+  summary, though both of its clock nets are routed again.
 - The Liberty models put the `core_clk` edge 29 ps late at the slow corner
   (21 ps at fast, release 1.4), since they lump the load behind the pin.
   The chip must keep 30 ps of its input budgets at slow for it.
@@ -344,7 +353,7 @@ the final layout and sign-off's extraction. CI runs `.ci/run`.
 `make signoff` rebuilds everything that is missing or whose inputs changed:
 the flow to GDS (`build/flow/results/ihp-sg13g2/pimc/base`), the ECO stage
 (variant `eco`, which sign-off reads) and its later rounds (`make
-eco-clock`, `flow/eco_more.sh`), the hand-off views (`make views`,
+eco-clock`, `flow/eco_more.sh`; `make eco-skew`, `flow/eco_skew.sh`), the hand-off views (`make views`,
 into `build/views`), then `signoff run signoff/pimc.toml` and the project's
 own checks. It fails if any of them fails, and runs outside CI. The
 project's stamps clear a stage's results when the content of its inputs
