@@ -366,4 +366,8 @@ of 129, the stall group met setup by +1.158 ns at slow and hold by
 +0.156 ns at fast (824 endpoints), and no segment or via of 955,402 is
 over its EM limit. ``make clock-figures`` on the layout gave core_clk
 registers from 1.888 to 2.727 ns at slow (midway, mean 2.171 ns), as on
-run R20.
+run R20. ``signoff run signoff/pimc.toml --release --out build/signoff/release``
+on the same build, from the main checkout at 9128d05 with the record run's
+``runs/signoff.csv`` (committed unchanged at f9bcee9), ended SIGNOFF PASS
+with 31 checks passed, ``record`` (19 of 19 figures against that record)
+among them (``runs/signoff_release15_release.txt``).

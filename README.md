@@ -37,7 +37,9 @@ receive output word is one of five words, two of them picked from the
 entries' registers alone. `make rtl-equiv` proves aa49785 equal to 6aa5338
 and to ab1b301 at LANES 3 and 4 (doc/verification.rst, Timing
 restructure). `make test`, the bench at LANES 3 and 4, `make reset-tests`,
-`make formal` and `make queue-streams` pass on it. CI_DRY_RUN
+`make formal` and `make queue-streams` pass on it. A CI dry run (clean
+clone of 9128d05, empty HOME) passed `.ci/run` in 1,413 s; the later
+commits change documents and run records only.
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
@@ -57,7 +59,8 @@ rounds of 638f443, with the views committed at 9128d05 and
 `runs/signoff.csv` from `signoff run signoff/pimc.toml --record` on its
 build (`runs/signoff_release15.txt`). The record run ends **SIGNOFF
 PASS** with 30 checks passed and nothing pending, and `signoff run
---release` on the same build RELEASE_RESULT. Setup is +0.002 ns at slow, hold
+--release` on the same build ends SIGNOFF PASS too (31 checks, `record`
+among them). Setup is +0.002 ns at slow, hold
 +0.053 ns at slow and +0.050 ns at fast, no slew, capacitance or fanout
 pin over its limit, port skew 0.488 ns, IR drop 0.095%, power 70.2 mW at
 typical. `make signoff` on the same build (before the views were
@@ -132,7 +135,8 @@ checks on aa49785, with the views of 9128d05.
 
 Release 1.5 is the RTL of aa49785 (the behaviour of 6aa5338) with the
 tests, proofs and documents of the commits after it, and the layout of run
-R21 (`runs/release15.rst`), signed off by the record run above. TAG_LINE
+R21 (`runs/release15.rst`), signed off by the record and release runs
+above, and is tagged `v1.5`.
 Against release 1.4 it has 370 more flops (10,739), 2,431 more logic cells
 (72,851) and 4.6% more standard-cell area (1,637,062 um2), and draws
 70.2 mW at typical (release 1.4: 65.6 mW). Open at this release: the
