@@ -64,8 +64,10 @@ among them). Setup is +0.002 ns at slow, hold
 +0.053 ns at slow and +0.050 ns at fast, no slew, capacitance or fanout
 pin over its limit, port skew 0.488 ns, IR drop 0.095%, power 70.2 mW at
 typical. `make signoff` on the same build (before the views were
-committed) ran every own check and passed them, `check-views` on the
-committed views of 9128d05. The layout was built in three parts (run R20's
+committed) passed every own check, `check-views` on the committed views of
+9128d05; its sign-off run failed only on the listed rows that nothing
+failed under any more and on `rebuilt` against run R20's views, which the
+checkout then held. The layout was built in three parts (run R20's
 stages and ECO rounds 1 and 2; rounds 3 and 4 at 09325e4; rounds 5 and 6
 at 638f443), each on a copy of the build before it, and has not been
 rebuilt from a clean build; `make signoff` at this commit runs the same
