@@ -38,8 +38,8 @@ entries' registers alone. `make rtl-equiv` proves aa49785 equal to 6aa5338
 and to ab1b301 at LANES 3 and 4 (doc/verification.rst, Timing
 restructure). `make test`, the bench at LANES 3 and 4, `make reset-tests`,
 `make formal` and `make queue-streams` pass on it. A CI dry run (clean
-clone of 9128d05, empty HOME) passed `.ci/run` in 1,413 s; the later
-commits change documents and run records only.
+clone of 48f8940, empty HOME) passed `.ci/run` in 1,348 s; the later
+commits change the README only.
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
