@@ -433,14 +433,6 @@ mutants or by probe runs, and are not fixed.
 - A receive stream outside the receive rule (``spec.rst``, Receive rule)
   can find both entries of a branch taken. The sample or estimate is then
   discarded and counted in ``RX_OVERFLOW``, so such a stream loses samples.
-- ``host_rst_n`` must be held across a rising ``host_clk`` edge
-  (``interface.rst``). A shorter pulse left a held coefficient write open
-  in a probe run.
-- Five drawn mutants survive on the RTL of a974855 (``verification.rst``).
-  Mutants 3 and 95 are proved unobservable, 95 only within the arrival
-  rule, mutant 4 is proved on its receive side and argued on its transmit
-  side, and mutants 1 and 30 are proved unobservable on ``pimc_rx`` alone
-  within the receive rule.
 - Mean ``core_clk`` insertion (midway, slow) is 2.17 ns in run R21, with
   registers from 1.89 to 2.73 ns (``make clock-figures``), as in run R20. It was 2.45 ns in run R15, 0.38 ns
   later than release 1.4's 2.07 ns. Its register tree starts behind nine

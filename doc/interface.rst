@@ -91,10 +91,9 @@ without a cross part). Receive samples that match no item leave unchanged.
 
 The receive stream must keep the radio's round: one sample per branch per
 round, for that round's item, inside its 0 to 55 cycle window. Two samples
-of one branch may then come in consecutive cycles, and at most two come in
-any 57 cycles. Inside this rule every matching sample leaves corrected, in
-receive order per branch, because each branch has two entries for waiting
-samples and estimates (``spec.rst``, Receive rule). A sample or estimate
+of one branch may then come in consecutive cycles. Inside this rule every
+matching sample leaves corrected, in receive order per branch, because each
+branch has two entries for waiting samples and estimates (``spec.rst``, Receive rule). A sample or estimate
 that finds both entries of its branch taken is discarded and counted in
 ``RX_OVERFLOW``, which stays at zero while the stream keeps the rule.
 

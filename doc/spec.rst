@@ -662,9 +662,10 @@ correlator, which carries the index, fill and correlation set of the item
 whose estimate corrected it.
 
 This rule pairs by time, not by count. A lost receive sample costs one
-expired estimate and nothing else, and a core reset or a receive stream
-that starts early leaves the first samples uncorrected instead of shifting
-the pairing by a round.
+expired estimate. Where the windows of two items of the branch overlap, the
+next sample pairs with the older item instead, and the newer item's
+estimate expires. A core reset or a receive stream that starts early leaves
+the first samples uncorrected instead of shifting the pairing by a round.
 
 Stall
 -----

@@ -241,9 +241,9 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   older cross part of the branch still waits (pimc_tx_in), is reached by
   the `config` case, but no stream was found on which the RTL without it
   fails, so that route is not seen failing.
-- `host_rst_n` must be held across a rising `host_clk` edge. A shorter
-  pulse clears both copies of the host reset by construction of
-  `pimc_reset_sync`, but no run applies one (doc/verification.rst).
+- No run applies a `host_rst_n` pulse shorter than a `host_clk` cycle, so
+  what doc/interface.rst says of such a pulse rests on the construction of
+  `pimc_reset_sync` alone.
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
 - Four drawn mutants survive on the RTL of aa49785: 3 and 28 over all
