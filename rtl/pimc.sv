@@ -236,6 +236,7 @@ module pimc #(
   logic [           2:0] accept_branch;
   logic                  accept_set;
   logic                  accept_corr_set;
+  logic [           7:0] cross_request;
   logic [           7:0] form_request;
   logic [           7:0] close_request;
   logic [          31:0] item_index;
@@ -289,6 +290,7 @@ module pimc #(
       .accept_branch     (accept_branch),
       .accept_set        (accept_set),
       .accept_corr_set   (accept_corr_set),
+      .cross_request     (cross_request),
       .form_request      (form_request),
       .close_request     (close_request),
       .item_index        (item_index),
@@ -333,6 +335,7 @@ module pimc #(
       .sample_q          (sample_q),
       .shift3            (cfg_shift3),
       .shift5            (cfg_shift5),
+      .cross_request     (cross_request),
       .form_request      (form_request),
       .close_request     (close_request),
       .accept_valid      (accept_valid),

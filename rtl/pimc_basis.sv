@@ -20,6 +20,7 @@ module pimc_basis (
     input  logic [  4:0] shift5,
 
     // cross requests, one edge after acceptance
+    input  logic [  7:0] cross_request,
     input  logic [  7:0] form_request,
     input  logic [  7:0] close_request,
     input  logic         accept_valid,
@@ -227,9 +228,8 @@ module pimc_basis (
   // Partner powers. Several cross values can wait for the one multiplier while the partner's next
   // sample replaces its stored power, so each branch takes the power it needs one edge after its
   // acceptance (its partner's stored power, or its own from the pipeline) and again at a release
-  // by its partner's sample (the power leaving the pipeline). A branch still awaiting its request
-  // takes that power too, since the release may be held back. A request sent without an
-  // acceptance was held back and keeps the power taken at its release.
+  // by its partner's sample (the power leaving the pipeline), held back or not. A held request
+  // keeps that power until it is sent, also when the partner's next sample comes first.
   logic [ 2:0] own_partner;
   logic [15:0] own_power;
   logic [15:0] form_power[8];
@@ -242,8 +242,7 @@ module pimc_basis (
     for (int b = 0; b < 8; b++) begin
       if (accept_valid && accept_branch == 3'(b)) begin
         form_power[b] <= own_power;
-      end else if (accept_valid
-                   && (form_request[b] || (awaiting[b] && item_partner[3*b+:3] == accept_branch))) begin
+      end else if (accept_valid && cross_request[b]) begin
         form_power[b] <= power_next;
       end
     end

@@ -2,7 +2,7 @@
 // sample comes 0 to 55 cycles after the item's ready edge. Two entries per branch, in receive
 // order, hold whatever waits: an estimate for its sample, a sample for its estimate, or a corrected
 // sample for the output register, which takes the oldest entry of the lowest branch that has one
-// ready. Each corrected sample hands a pass to the correlator.
+// ready. Each corrected sample hands a pass to the correlator through a queue of 16.
 
 module pimc_rx (
     input  logic        clk,
@@ -145,12 +145,6 @@ module pimc_rx (
   logic [Branches-1:0][1:0][1:0]  hold_seq;
   logic [Branches-1:0][1:0][31:0] hold_data;
 
-  logic [Branches-1:0]            pass_pending;
-  logic [Branches-1:0][1:0]       pass_pending_sign;
-  logic [Branches-1:0][3:0]       pass_pending_index;
-  logic [Branches-1:0][3:0]       pass_pending_fill;
-  logic [Branches-1:0]            pass_pending_set;
-
   // Estimates wait in item order, so the first waiting estimate is the only one a sample can use.
   logic [Branches-1:0]            has_estimate;
   logic [Branches-1:0]            estimate_second;
@@ -253,11 +247,9 @@ module pimc_rx (
   logic [Branches-1:0]            step_overrun;
   logic [Branches-1:0]            step_rx_overflow;
   logic [Branches-1:0]            step_est_overflow;
-  logic [Branches-1:0]            step_pass;
-  logic [Branches-1:0][1:0]       step_pass_sign;
-  logic [Branches-1:0][3:0]       step_pass_index;
-  logic [Branches-1:0][3:0]       step_pass_fill;
-  logic [Branches-1:0]            step_pass_set;
+  logic [Branches-1:0]            sample_pass;
+  logic [Branches-1:0][8:0]       sample_pass_item;
+  logic [Branches-1:0][8:0]       estimate_pass_item;
   logic [Branches-1:0]            hold_ready;
   logic [Branches-1:0]            take_corrected;
   logic [Branches-1:0]            take_raw;
@@ -308,7 +300,6 @@ module pimc_rx (
     logic [1:0] base_kind0;
     logic [1:0] base_kind1;
     logic [1:0] base_seq0;
-    logic       pass_slot;
     logic [1:0] discard;
 
     assign ready_hit = ready_valid[b];
@@ -441,14 +432,10 @@ module pimc_rx (
       end
     end
 
-    // The pass takes the fields of the item whose estimate corrected the sample.
-    assign pass_slot = est_convert ? est_slot : match_slot;
-    assign step_pass[b] = rx_convert[b] || (est_now && rx_store) || est_convert;
-    assign step_pass_sign[b] = est_convert ? {est_corrected[31], est_corrected[15]}
-                                           : {rx_corrected[31], rx_corrected[15]};
-    assign step_pass_index[b] = item_index[b][pass_slot];
-    assign step_pass_fill[b] = item_fill[b][pass_slot];
-    assign step_pass_set[b] = item_set[b][pass_slot];
+    // A pass carries the set, fill and index of the item whose estimate corrected the sample.
+    assign sample_pass[b] = rx_convert[b] || (est_now && rx_store);
+    assign sample_pass_item[b] = {item_set[b][match_slot], item_fill[b][match_slot], item_index[b][match_slot]};
+    assign estimate_pass_item[b] = {item_set[b][est_slot], item_fill[b][est_slot], item_index[b][est_slot]};
     // The older entry ends the step final when it already was, when a final younger entry moves
     // up, when this cycle's sample or estimate completes it, or when a final sample is stored
     // into an empty branch: step_kind[b][0] == HoldFinal, written as one sum of its cases.
@@ -641,29 +628,50 @@ module pimc_rx (
 
   // Passes and item ends
 
-  // A corrected sample leaves its pass here, one per cycle, lowest branch first.
-  logic [Branches-1:0] pass_grant;
-  logic [2:0]          pass_grant_branch;
+  // A cycle makes at most two passes, one for the receive sample and one for an estimate that
+  // completes a waiting sample. A branch's estimates come in item order, so the two never belong
+  // to one branch. Each pass adds one to the queue, and the sample it started from either made
+  // the pass at once or waits raw in an entry until its estimate makes it. A cycle adds at most
+  // one to the count of queued passes and raw samples, and only while the queue is empty, when
+  // the count is the raw samples alone. A sample then stored or completed needs an entry, so at
+  // least one of the 16 entries is not raw, and the count never passes 16.
+  logic        sample_pass_valid;
+  logic        estimate_pass_valid;
+  logic [13:0] sample_pass_word;
+  logic [13:0] estimate_pass_word;
+  logic [13:0] pass_queue[16];
+  logic [ 4:0] pass_write;
+  logic [ 4:0] pass_read;
+  logic [ 4:0] pass_second;
+  logic        pass_queued;
 
   always_comb begin
-    pass_grant = '0;
-    pass_grant_branch = '0;
-    for (int b = Branches - 1; b >= 0; b--) begin
-      if (pass_pending[b]) begin
-        pass_grant = '0;
-        pass_grant[b] = 1'b1;
-        pass_grant_branch = 3'(b);
-      end
+    sample_pass_valid = (rx_take_bits & sample_pass) != '0;
+    estimate_pass_valid = est_take_valid && est_raw;
+    sample_pass_word = {9'd0, rx_corrected[31], rx_corrected[15], rx_take_branch};
+    estimate_pass_word = {9'd0, est_corrected[31], est_corrected[15], 3'd0};
+    for (int b = 0; b < Branches; b++) begin
+      sample_pass_word = sample_pass_word | {{9{rx_take_bits[b]}} & sample_pass_item[b], 5'd0};
+      estimate_pass_word = estimate_pass_word | {{9{est_take_bits[b]}} & estimate_pass_item[b], 2'd0, 3'(b) & {3{est_take_bits[b]}}};
+    end
+  end
+
+  assign pass_second = pass_write + {4'd0, sample_pass_valid};
+  assign pass_queued = pass_write != pass_read;
+
+  always_ff @(posedge clk) begin
+    if (sample_pass_valid) begin
+      pass_queue[pass_write[3:0]] <= sample_pass_word;
+    end
+    if (estimate_pass_valid) begin
+      pass_queue[pass_second[3:0]] <= estimate_pass_word;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_pending <= '0;
-      pass_pending_sign <= '0;
-      pass_pending_index <= '0;
-      pass_pending_fill <= '0;
-      pass_pending_set <= '0;
+      pass_write <= '0;
+      pass_read <= '0;
       pass_valid <= 1'b0;
       pass_branch <= '0;
       pass_index <= '0;
@@ -672,22 +680,12 @@ module pimc_rx (
       pass_sign_i <= 1'b0;
       pass_sign_q <= 1'b0;
     end else begin
-      pass_pending <= (pass_pending & ~pass_grant) | step_pass;
-      for (int b = 0; b < Branches; b++) begin
-        if (step_pass[b]) begin
-          pass_pending_sign[b] <= step_pass_sign[b];
-          pass_pending_index[b] <= step_pass_index[b];
-          pass_pending_fill[b] <= step_pass_fill[b];
-          pass_pending_set[b] <= step_pass_set[b];
-        end
+      pass_write <= pass_second + {4'd0, estimate_pass_valid};
+      pass_read <= pass_read + {4'd0, pass_queued};
+      pass_valid <= pass_queued;
+      if (pass_queued) begin
+        {pass_set, pass_fill, pass_index, pass_sign_q, pass_sign_i, pass_branch} <= pass_queue[pass_read[3:0]];
       end
-      pass_valid <= pass_pending != '0;
-      pass_branch <= pass_grant_branch;
-      pass_index <= pass_pending_index[pass_grant_branch];
-      pass_fill <= pass_pending_fill[pass_grant_branch];
-      pass_set <= pass_pending_set[pass_grant_branch];
-      pass_sign_i <= pass_pending_sign[pass_grant_branch][0];
-      pass_sign_q <= pass_pending_sign[pass_grant_branch][1];
     end
   end
 

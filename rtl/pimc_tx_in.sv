@@ -60,6 +60,7 @@ module pimc_tx_in #(
     output logic                  accept_corr_set,
 
     // cross requests and latched item fields
+    output logic [           7:0] cross_request,
     output logic [           7:0] form_request,
     output logic [           7:0] close_request,
     output logic [          31:0] item_index,
@@ -177,19 +178,16 @@ module pimc_tx_in #(
   // accepted sample, since the basis stages share their multipliers. They are also ignored while
   // a self part of the branch waits for a tap-0 value the sample would replace, while the
   // branch's own cross value or the rescue register of the basis generator is still unread,
-  // while the branch or a branch pairing with it still holds back a cross request, while its
-  // two newest items are both unfinished, and when the sample would close a pending item whose
-  // branch still has its last cross word on the way, since the closed word takes that value as
-  // its low half.
+  // while the branch still holds back a cross request, while its two newest items are both
+  // unfinished, and when the sample would close a pending item whose branch still has its last
+  // cross word on the way, since the closed word takes that value as its low half.
   logic [7:0] self_waiting;
   logic [7:0] cross_waiting;
   logic [7:0] self_queued;
   logic [7:0] cross_queued;
   logic [7:0] self_queued_before;
   logic [7:0] cross_queued_before;
-  logic [7:0] cross_request;
   logic [7:0] held;
-  logic [7:0] held_partner;
 
   always_comb begin
     self_queued = 8'd0;
@@ -232,7 +230,7 @@ module pimc_tx_in #(
                        | ((issue_part && issue_cross) ? (8'd1 << issue_branch) : 8'd0) | cross_request;
 
   assign accept = port_valid & ~accept_valid & (started | (branch == 3'd0)) & ~branch_full[branch]
-                & ~self_waiting[branch] & ~held[branch] & ~held_partner[branch] & ~stored_in_use[branch]
+                & ~self_waiting[branch] & ~held[branch] & ~stored_in_use[branch]
                 & ((((branch == 3'd0) ? pending : (pending & branch_bit)) & forming) == 8'd0)
                 & (reserved <= 5'd14);
   assign round_start = accept & (branch == 3'd0);
@@ -255,8 +253,8 @@ module pimc_tx_in #(
   // released must not land while an older cross part of the branch still reads it. The request
   // waits until the new part is at the queue front, which the basis generator keeps there, and
   // no cross part of the branch is left in the lanes. It is sent in a cycle without acceptance,
-  // which tells the basis generator to keep the partner power taken at the release. A held
-  // request's partner is ignored until it is sent, so that power stays the one it needs.
+  // and the basis generator keeps the partner power taken at the release, whatever the partner
+  // sends meanwhile.
   logic [7:0] hold_now;
   logic [7:0] send_held;
   logic [7:0] lanes_cross;
@@ -273,15 +271,6 @@ module pimc_tx_in #(
   end
 
   assign send_held = accept ? 8'd0 : (held & front_cross & ~lanes_cross);
-
-  always_comb begin
-    held_partner = 8'd0;
-    for (int c = 0; c < 8; c++) begin
-      if (held[c]) begin
-        held_partner[latched_partner[c]] = 1'b1;
-      end
-    end
-  end
 
   // fields of the accepted sample's item
   logic [3:0] new_index;
