@@ -223,7 +223,7 @@ module pimc #(
   logic                  queue_pop;
   logic [           7:0] branch_full;
   logic [           7:0] stored_in_use;
-  logic [           7:0] forming;
+  logic [           7:0] closing;
   logic [           7:0] form_waiting;
   logic                  issue_part;
   logic [           7:0] tap_self_reader;
@@ -277,7 +277,7 @@ module pimc #(
       .issue_part        (issue_part),
       .issue_cross       (issue_cross),
       .stored_in_use     (stored_in_use),
-      .forming           (forming),
+      .closing           (closing),
       .issue_branch      (issue_branch),
       .tap_self_reader   (tap_self_reader),
       .tap_cross_reader  (tap_cross_reader),
@@ -354,7 +354,7 @@ module pimc #(
       .query_branch      (query_branch),
       .query_index       (query_index),
       .stored_in_use     (stored_in_use),
-      .forming           (forming),
+      .closing           (closing),
       .form_waiting      (form_waiting),
       .query_pending     (older_word_pending)
   );

@@ -42,9 +42,9 @@ module pimc_basis (
     output logic         cross_missed_pulse,
 
     // stored samples and powers that a waiting cross value still reads, and branches whose
-    // cross value is still being formed
+    // closed word is still on its way
     output logic [  7:0] stored_in_use,
-    output logic [  7:0] forming,
+    output logic [  7:0] closing,
     output logic [  7:0] form_waiting,
 
     // older cross words of a branch not yet in the write buffer, for both candidates of the
@@ -421,13 +421,31 @@ module pimc_basis (
 
   // Closing marks the branch's last cross value as zero and keeps the closed word's low half
   // until a push slot, and leaves the tap-0 register alone for any cross part still reading it.
+  // The low half is the value of the item before, which can still be on its way through the
+  // multiplier when a new round or the branch's own sample closes the item. The close then
+  // waits for that value, recognised by its index, and takes it as it lands.
   logic [23:0] cross_tap[8];
   logic [ 7:0] closed_last;
   logic [ 7:0] close_pending;
+  logic [ 7:0] close_deferred;
+  logic [ 7:0] close_now;
+  logic [ 7:0] close_landed;
+  logic [ 7:0] value_in_flight;
   logic [23:0] close_previous[8];
   logic [ 3:0] close_index[8];
   logic [ 7:0] close_select;
   logic [ 2:0] close_branch;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      value_in_flight[b] = form_pending[b] | rescue_bit[b] | (operand_valid && operand_branch == 3'(b))
+                         | (cross_valid && !cross_second && cross_branch == 3'(b));
+      close_landed[b] = close_deferred[b] && cross_done && cross_branch == 3'(b)
+                      && cross_index == close_index[b] - 4'd1;
+    end
+  end
+
+  assign close_now = (close_request & ~value_in_flight) | close_landed;
 
   always_comb begin
     close_select = 8'd0;
@@ -443,23 +461,30 @@ module pimc_basis (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_pending <= 8'd0;
+      close_deferred <= 8'd0;
       closed_last <= 8'd0;
       for (int b = 0; b < 8; b++) begin
         cross_tap[b] <= 24'd0;
       end
     end else begin
-      close_pending <= (close_pending & ~(cross_done ? 8'd0 : close_select)) | close_request;
+      close_pending <= (close_pending & ~(cross_done ? 8'd0 : close_select)) | close_now;
+      close_deferred <= (close_deferred & ~close_landed) | (close_request & value_in_flight);
       if (cross_done) begin
         cross_tap[cross_branch] <= cross_value;
       end
-      closed_last <= (closed_last & ~(cross_done ? (8'd1 << cross_branch) : 8'd0)) | close_request;
+      closed_last <= (closed_last & ~(cross_done ? (8'd1 << cross_branch) : 8'd0)) | close_now;
     end
   end
 
+  // a value landing at the close's own edge is taken as it lands
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      if (close_request[b]) begin
+      if (close_landed[b] || (close_request[b] && cross_done && cross_branch == 3'(b))) begin
+        close_previous[b] <= cross_value;
+      end else if (close_request[b]) begin
         close_previous[b] <= closed_last[b] ? 24'd0 : cross_tap[b];
+      end
+      if (close_request[b]) begin
         close_index[b] <= item_index[4*b+:4] - {3'd0, accept_valid && accept_branch == 3'(b)};
       end
     end
@@ -488,9 +513,7 @@ module pimc_basis (
     end
   end
 
-  // branches whose last cross word is still on its way to the write buffer
-  assign forming = form_candidates | rescue_bit | (operand_valid ? (8'd1 << operand_branch) : 8'd0)
-                 | (cross_valid ? (8'd1 << cross_branch) : 8'd0) | close_pending | close_request;
+  assign closing = close_pending | close_deferred | close_request;
 
   for (genvar q = 0; q < 2; q++) begin : g_query
     logic [2:0] branch;
@@ -498,7 +521,7 @@ module pimc_basis (
 
     assign branch = query_branch[q];
     assign index = query_index[q];
-    assign query_pending[q] = close_pending[branch]
+    assign query_pending[q] = close_pending[branch] | close_deferred[branch]
                             | (rescue_valid & (rescue_branch == branch) & (rescue_index != index))
                             | (awaiting[branch] & ~form_request[branch] & (item_index[4*branch+:4] == index))
                             | (cross_valid & (cross_branch == branch) & (cross_index != index))

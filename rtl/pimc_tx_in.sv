@@ -43,7 +43,7 @@ module pimc_tx_in #(
     input  logic                  issue_part,
     input  logic                  issue_cross,
     input  logic [           7:0] stored_in_use,
-    input  logic [           7:0] forming,
+    input  logic [           7:0] closing,
     input  logic [           2:0] issue_branch,
     input  logic [           7:0] tap_self_reader,
     input  logic [           7:0] tap_cross_reader,
@@ -179,8 +179,8 @@ module pimc_tx_in #(
   // a self part of the branch waits for a tap-0 value the sample would replace, while the
   // branch's own cross value or the rescue register of the basis generator is still unread,
   // while the branch still holds back a cross request, while its two newest items are both
-  // unfinished, and when the sample would close a pending item whose branch still has its last
-  // cross word on the way, since the closed word takes that value as its low half.
+  // unfinished, and when the sample would close a pending item whose branch still has an
+  // earlier closed word on the way.
   logic [7:0] self_waiting;
   logic [7:0] cross_waiting;
   logic [7:0] self_queued;
@@ -231,7 +231,7 @@ module pimc_tx_in #(
 
   assign accept = port_valid & ~accept_valid & (started | (branch == 3'd0)) & ~branch_full[branch]
                 & ~self_waiting[branch] & ~held[branch] & ~stored_in_use[branch]
-                & ((((branch == 3'd0) ? pending : (pending & branch_bit)) & forming) == 8'd0)
+                & ((((branch == 3'd0) ? pending : (pending & branch_bit)) & closing) == 8'd0)
                 & (reserved <= 5'd14);
   assign round_start = accept & (branch == 3'd0);
   assign close = timeout | (round_start ? pending : 8'd0) | (accept ? (pending & branch_bit) : 8'd0);
