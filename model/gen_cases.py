@@ -2,6 +2,7 @@
 """Stimulus and expected files of the bench runs, from the reference model."""
 
 import argparse
+import copy
 import heapq
 import itertools
 import os
@@ -1943,7 +1944,217 @@ def status_while_draining(case):
     case.rd(case.axi_free, pm.STATUS)
 
 
-RUNS = [workload, latency, stalls, stall_offsets, core_reset, host_reset, rx_faults, commit, saturation, config, axi]
+# Branches 5 and 6 pair, every other branch pairs with itself
+FIVE_SIX = [0, 1, 2, 3, 4, 6, 5, 7]
+# Branches 1 to 5 and 7 pair with branch 6, and branch 6 with branch 7
+TO_SIX = [0, 6, 6, 6, 6, 6, 7, 6]
+# Branches 0 and 7 pair, branch 6 with itself, branches 1 to 5 still with branch 6
+SEVEN_ZERO = [7, 6, 6, 6, 6, 6, 6, 0]
+
+
+def pass_pair_segment(case, begin, warm=2):
+    """Two passes of branch 5 in consecutive cycles. Under FIVE_SIX branch 6 misses round
+    warm + 1 and branch 0 round warm + 2, so no round starts there. Branch 5's sample of that
+    round, edge T, closes its waiting item, ready at T, and its new item gets ready at branch 6's
+    sample, T + 8. The waiting item reaches its time-out on edge T as well, 64 cycles after its
+    acceptance, so either rule closes it there. In the next round branch 0's receive sample
+    comes one cycle after its ready edge, ahead of its estimate, and branch 5's two samples come
+    at T + 38 and T + 39 with both estimates waiting, so branch 0's corrected sample and branch
+    5's first pass fall in one cycle and the second pass follows in the next. Every other
+    receive sample comes at the case's rx_delay. Returns the rounds it takes."""
+    map_change(case, begin, FIVE_SIX)
+    case.run_to(begin)
+    first = list(case.model.n)
+    closing = begin + ROUND * (warm + 2) + 8 * 5
+    following = begin + ROUND * (warm + 3)
+    plan = [(5, first[5] + warm + 1, closing, following + 14),
+            (5, first[5] + warm + 2, closing + 8, following + 15),
+            (0, first[0] + warm + 2, following, following + 1)]
+    for b, n, ready, received in plan:
+        case.rx_special[case.epoch, b, n] = {"delay": received - ready}
+    rounds = warm + 4
+    case.traffic(begin, rounds, offsets=[[0] * 8], skip={(warm + 1, 6), (warm + 2, 0)})
+    case.run_to(begin + ROUND * (rounds + 1))
+
+    # Ready edges and receive cycles
+    found = {(item.branch, item.n): item for item in case.model.items if item.accept >= begin}
+    for b, n, ready, received in plan:
+        item = found.get((b, n))
+        if item is None or item.ready != ready or not item.paired or item.rx_time != received:
+            raise CaseError(f"{case.name}: branch {b}'s item {n} is not ready at {ready} "
+                            f"with its receive sample at {received}")
+    case.comment(begin, f"branch 5's closed and new items ready at {closing} and {closing + 8}, their "
+                 f"receive samples at {following + 14} and {following + 15}, branch 0's at {following + 1}")
+    return rounds
+
+
+def held_cross_segment(case, begin, warm=1):
+    """A held cross value and its partner's next sample. Under TO_SIX branch 6 misses round
+    warm, so branches 1 to 5 and 7 wait for it, and branch 0 misses round warm + 1, which merges
+    with round warm. Branches 1 to 5 close their waiting items and wait again, and branch 6 at
+    offset 4 releases their cross parts, branch 7's part of round warm and its own at once, with
+    branch 7's value formed last. PARTNER turns to SEVEN_ZERO in cycle 14 of round warm + 1, so
+    branch 7's next sample, 4 cycles after branch 6's, pairs at once with branch 0's sample of
+    round warm while the older value still waits, and branch 0's sample 8 cycles later waits
+    for branch 7. The receive samples of the items that branch 6's edge makes ready come 2 to 8
+    cycles after it, branch 7's first, and every other one at the case's rx_delay. Returns the
+    rounds it takes."""
+    map_change(case, begin, TO_SIX)
+    case.run_to(begin)
+    first = list(case.model.n)
+    release = begin + ROUND * (warm + 1) + 8 * 6 + 4
+    case.rx_special[case.epoch, 7, first[7] + warm] = {"delay": 2}
+    for b in range(1, 6):
+        case.rx_special[case.epoch, b, first[b] + warm + 1] = {"delay": 2 + b}
+    case.rx_special[case.epoch, 6, first[6] + warm] = {"delay": 8}
+    case.rx_special[case.epoch, 7, first[7] + warm + 1] = {"delay": 5}
+    rounds = warm + 4
+    case.traffic(begin, rounds, offsets=lambda r, s: 4 if (r, s) == (warm + 1, 6) else 0,
+                 skip={(warm, 6), (warm + 1, 0)})
+    case.wr(begin + ROUND * (warm + 1) + 14 - EFFECT, pm.PARTNER, partner_word(SEVEN_ZERO), strict=True)
+
+    # TX_IGNORED just after branch 0's sample
+    case.rd(release + 16, pm.TX_IGNORED, strict=True)
+    case.run_to(begin + ROUND * (rounds + 1))
+
+    # Branch 7's two items and branch 0's sample after them
+    readies = sorted(item.ready for item in case.model.items
+                     if item.branch == 7 and item.accept >= begin and item.n - first[7] in (warm, warm + 1))
+    zero = [item for item in case.model.items if item.branch == 0 and item.accept == release + 12]
+    if readies != [release, release + 4] or len(zero) != 1 or zero[0].partner != 7:
+        raise CaseError(f"{case.name}: branch 7 is not ready at {release} and {release + 4}, "
+                        f"or branch 0's sample at {release + 12} does not wait for it")
+    case.comment(begin, f"branch 6 at {release} releases seven cross parts, branch 7 pairs with branch 0 "
+                 f"at {release + 4}, branch 0 follows at {release + 12}")
+    return rounds
+
+
+# A receive sample whose item's next ready edge comes less than a window later keeps out of the
+# last cycles of its window, where it could still wait for the output register when the item
+# after next needs its entry.
+CLOSE_LATE = 45
+
+
+def random_segment(case, begin, rounds=24, writes=3, missing=0.12):
+    """Random rounds inside the arrival rule: missing samples, offsets 0 to 4 and PARTNER writes
+    between two slots, to a permutation or to a map with shared partners. Missing samples and
+    the writes bring ready edges of one branch close together, so each receive sample is placed
+    only once all of its branch's ready edges are known: a dry run on a copy of the case, without
+    receive samples, gives them, since the transmit side does not depend on the receive side.
+    Each item then gets one receive sample inside its window, after its branch's previous sample
+    and before the ready edge of the item after next, with at most one sample a cycle. Returns
+    the rounds it takes."""
+    case.run_to(begin)
+    skip = {(r, s) for r in range(rounds) for s in range(8) if case.rng.random() < missing}
+    gaps = [(r, case.rng.randrange(7)) for r in sorted(case.rng.sample(range(1, rounds - 1), writes))]
+    effects = case.traffic(begin, rounds, skip=skip, gaps=gaps)
+    # Permutations more often than shared partners
+    maps = []
+    for _ in effects:
+        if case.rng.random() < 0.6:
+            mapping = list(range(8))
+            case.rng.shuffle(mapping)
+        else:
+            mapping = [case.rng.randrange(8) for _ in range(8)]
+        maps.append(mapping)
+    end = begin + ROUND * (rounds + 2)
+
+    # Ready edges from a dry run
+    dry = copy.deepcopy(case)
+    dry.rx_enabled = False
+    for effect, mapping in zip(effects, maps):
+        dry.wr(effect - EFFECT, pm.PARTNER, partner_word(mapping), strict=True)
+    dry.run_to(end)
+    edges = {b: [] for b in range(8)}
+    for item in dry.model.items:
+        if item.accept >= begin:
+            if item.ready is None:
+                raise CaseError(f"{case.name}: {item} is not ready by {end}")
+            edges[item.branch].append((item.ready, item.n))
+    for entries in edges.values():
+        entries.sort()
+
+    # Receive plan in the order of the ready edges
+    taken = set(case.rx_at)
+    previous = {}
+    plan = {}
+    order = sorted((ready, b, k) for b, entries in edges.items() for k, (ready, _n) in enumerate(entries))
+    for ready, b, k in order:
+        entries = edges[b]
+        high = ready + WINDOW
+        if k + 2 < len(entries):
+            high = min(high, entries[k + 2][0] - 1)
+        if k + 1 < len(entries) and entries[k + 1][0] - ready <= WINDOW:
+            high = min(high, ready + CLOSE_LATE)
+        low = max(ready, previous.get(b, ready - 1) + 1)
+        choices = [c for c in range(low, high + 1) if c not in taken]
+        if not choices:
+            raise CaseError(f"{case.name}: no receive cycle for branch {b}'s item ready at {ready}")
+        cycle = case.rng.choice(choices)
+        taken.add(cycle)
+        previous[b] = cycle
+        plan[b, entries[k][1]] = (ready, cycle)
+    for (b, n), (ready, cycle) in plan.items():
+        case.rx_special[case.epoch, b, n] = {"delay": cycle - ready}
+
+    for effect, mapping in zip(effects, maps):
+        case.wr(effect - EFFECT, pm.PARTNER, partner_word(mapping), strict=True)
+    case.run_to(end)
+
+    # Same ready edges as the dry run, and every estimate inside the modelled span
+    for item in case.model.items:
+        if item.accept < begin:
+            continue
+        planned = plan.get((item.branch, item.n))
+        if planned is None or planned[0] != item.ready or not item.paired:
+            raise CaseError(f"{case.name}: {item} differs from the dry run or has no receive sample")
+        if max(item.self_end, item.cross_end) + ESTIMATE_AFTER_LANES > item.ready + pm.EST_LATE:
+            raise CaseError(f"{case.name}: the estimate of {item} may come after {pm.EST_LATE} cycles")
+    case.comment(begin, f"random rounds: {len(skip)} samples missing, PARTNER written at "
+                 + ", ".join(str(effect) for effect in effects))
+    return rounds
+
+
+def bursts(lanes):
+    case = Case("bursts", lanes)
+    configure(case, SELF, shift_word(14, 10, 14, 12), ALL_BRANCHES)
+    case.rx_delay = (2, 2)
+
+    # Two passes of one branch in consecutive cycles
+    begin = align(case.axi_free + ROUND)
+    last = begin + ROUND * pass_pair_segment(case, begin)
+    snap = case.wr_at(last + ROUND, pm.SNAPSHOT, 1)
+    case.poll_snapshot(snap + EFFECT)
+    case.rd(case.axi_free, pm.PASS_COUNT)
+    picks = [(b, term, lag) for b in (0, 5) for term in range(3) for lag in range(case.taps)]
+    picks += [(b, b % 3, b % case.taps) for b in (1, 2, 3, 4, 6, 7)]
+    frozen_taps(case, case.axi_free, picks)
+    case.counters(case.axi_free)
+
+    # A held cross value and its partner's next sample
+    begin = align(case.axi_free) + 2 * ROUND
+    last = begin + ROUND * held_cross_segment(case, begin)
+    case.counters(last + ROUND)
+    snap = case.wr_at(case.axi_free + EFFECT, pm.SNAPSHOT, 1)
+    case.poll_snapshot(snap + EFFECT)
+    frozen_taps(case, case.axi_free, [(b, term, lag) for b in (0, 6, 7) for term in range(3)
+                                      for lag in range(case.taps)])
+    case.counters(case.axi_free)
+
+    # Random rounds inside the rules
+    begin = align(case.axi_free) + 2 * ROUND
+    last = begin + ROUND * random_segment(case, begin)
+    snap = case.wr_at(last + ROUND, pm.SNAPSHOT, 1)
+    case.poll_snapshot(snap + EFFECT)
+    frozen_taps(case, case.axi_free, [(b, case.rng.randrange(3), case.rng.randrange(case.taps))
+                                      for b in range(8) for _ in range(3)])
+    case.counters(case.axi_free)
+    case.finish()
+    return [case]
+
+
+RUNS = [workload, latency, stalls, stall_offsets, core_reset, host_reset, rx_faults, commit, saturation, config, axi,
+        bursts]
 
 
 # Buffer sweep
