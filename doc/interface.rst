@@ -249,13 +249,13 @@ arrival rule                            when the work queue (16 entries) lacks r
                                         its item, when it follows an accepted sample in the
                                         next cycle, when it would overwrite the self tap-0
                                         values that a queued self part still needs, when
-                                        its branch, or a branch pairing with it, still
-                                        holds back a cross value, when its branch has one
-                                        unloaded while the rescue register is taken,
-                                        when its branch already has two unfinished items,
-                                        or when it would close an item whose last cross
-                                        word is still being formed. Samples inside the
-                                        rule are never ignored.
+                                        its branch still holds back a cross value, when
+                                        its branch has one unloaded while the rescue
+                                        register is taken, when its branch already has
+                                        two unfinished items, or when it would close an
+                                        item of a branch whose previous closed word is
+                                        still on its way. Samples inside the rule are
+                                        never ignored.
 receive samples of several branches     The lowest branch leaves first. The others wait in
 ready in one cycle                      their branch's entries (two per branch).
 receive sample or estimate with both    Discarded, ``RX_OVERFLOW`` counts it. Only a stream

@@ -317,7 +317,9 @@ parity). The cross word ``w_c[n]`` is pushed into a twelve-entry write
 buffer when the cross value of n is formed, or when its item is closed (with
 a zero cross value), and the buffer writes its oldest entry into any cycle in
 which that bank is free. The previous cross value of each branch is kept in
-a register to fill the low half. A lane part of sample n + 1 reads
+a register to fill the low half. When an item is closed while the value of
+the item before is still being formed, the close waits for that value and
+its word is pushed after the value's own. A lane part of sample n + 1 reads
 ``w_c[n]`` no sooner than 56 cycles after it is pushed, and the buffer
 drains at least 8 words per round, so the lanes never read a word that
 is still in the buffer.
@@ -413,11 +415,12 @@ the passes that can arrive against the reads that the correlator is sure to
 get. The count is the same at both lane counts, because LANES 3 only adds
 free cycles.
 
-Arrivals. A pass comes when its sample is corrected, 11 to 70 cycles after
+Arrivals. A pass comes when its sample is corrected, 11 to 71 cycles after
 its item's ready edge (the estimate needs 11, the sample may come 55 cycles
-late and then wait up to 14 for the output register). A branch's ready edge
-of round k lies in cycles 64k to 64k + 68 of the round count, so n rounds
-take the passes of at most n + 2 items of each branch, 8(n + 2) in all.
+late, and its pass then waits up to 15 cycles behind others in the receive
+side's queue of 16). A branch's ready edge of round k lies in cycles 64k to
+64k + 68 of the round count, so n rounds take the passes of at most n + 2
+items of each branch, 8(n + 2) in all.
 Stalls only delay estimates, so they add no passes to a period.
 
 Reads. With eight branches the lanes use both history banks in 48 cycles of
@@ -600,38 +603,45 @@ per branch per round, for the item of that round, 0 to 55 cycles after the
 item's ready edge, and the port takes at most one sample per cycle over all
 branches. The first sample of a branch can come late in its window and the
 next one at the following ready edge, so two samples of one branch may come
-in consecutive cycles. While the branch's ready edges lie at least 56 cycles
-apart, any 57 consecutive cycles hold at most two of them.
+in consecutive cycles.
 
-Each branch has two entries, kept in receive order. An entry holds an
-estimate that waits for its sample, a sample that waits for its estimate, or
-a finished sample that waits for the output register. The output register
-takes the older entry of the lowest branch whose older entry is finished.
+Each branch has two entries, kept in receive order, and a final register
+ahead of them. An entry holds an estimate that waits for its sample, a
+sample that waits for its estimate, or a finished sample. The older entry
+leaves at the edge at which its sample is finished, for the output register
+or, when another branch gets that, for the final register, provided the
+final register is empty or its own sample leaves at that edge. Otherwise it
+leaves with the final register's sample. The output register takes the
+oldest finished sample of the lowest branch that has one, the final
+register's first.
 
-Two entries are enough for any stream inside the rule whose ready edges of
-one branch lie at least 56 cycles apart. Take item k of a branch with ready
-edge T(k), sample edge s(k) and estimate edge e(k):
+These three places are enough for every stream inside the arrival and
+receive rules. Take item k of a branch with ready edge T(k), sample edge
+s(k) and estimate edge e(k):
 
+- A branch's transmit samples lie at least 60 cycles apart, and an item is
+  ready between its own sample and the branch's next one. Hence
+  T(k + 2) >= T(k) + 60 and T(k + 3) >= T(k) + 120, and the samples of
+  items k and k + 3 lie at least 65 cycles apart.
 - The estimate is at the subtractor 11 to 23 cycles after T(k) when nothing
   stalls (the latency cap of 24 less the output register), and each stalled
-  cycle adds one.
-- A finished sample of branch b waits at most 2b cycles for the output,
-  14 for branch 7, because every lower branch has at most two entries to
-  send and its next sample is at least 57 cycles away.
-- Sample k is therefore gone by max(s(k), e(k)) + 15. Item k + 1 needs an
-  entry from T(k + 1) >= T(k) + 56, and item k + 2 from
-  T(k + 2) >= T(k) + 112. With s(k) <= T(k) + 55, sample k has left before
-  item k + 2 needs room whenever e(k) <= T(k) + 97, which allows more than
-  70 stalled cycles inside one item's path.
+  cycle adds one. Inside the rules only a forced host access stalls, at
+  most once in 17 cycles, so e(k) < T(k) + 30.
+- While the output register takes only samples of branches 0 to b, every
+  sample it takes was finished in that period, so it came at most 30 cycles
+  before the period began. A window shorter than 65 cycles holds at most
+  three samples of a branch, 24 of eight branches, so such a period ends
+  within 24 cycles, and a finished sample waits at most 24 cycles for the
+  output register.
+- Item k is therefore held from T(k) at the earliest until at most
+  T(k) + 55 + 24, before T(k + 3), and a branch holds at most three items
+  at a time. When item k + 2 needs room, from T(k + 2) >= T(k) + 60, item
+  k's estimate has expired or been paired and its sample is finished, so it
+  sits in the final register or has left, because item k - 1 left before
+  T(k + 2). Items k + 1 and k + 2 take the two entries.
 
-At any edge a branch thus holds at most the previous item's sample and the
-current item's estimate or sample. Where a missing transmit sample or a
-``PARTNER`` change brings ready edges closer, T(k + 2) >= T(k) + 60 still
-holds, but sample k can then still wait for the output when item k + 2
-needs an entry, if it came in the last 10 cycles of its window and lower
-branches hold the output register. That sample or estimate is discarded as
-the table below states. Eight branches take 16 entries of 36 bits
-(kind, label and both halves of the sample). Outside the rule a sample or
+Eight branches take 16 entries of 36 bits (kind, label and both halves of
+the sample) and 8 final registers of 33 bits. Outside the rules a sample or
 an estimate can find both entries of its branch taken. It is then
 discarded and counted, as the table below states, and the entries already
 held keep their order.
@@ -660,6 +670,17 @@ several are ready in one cycle, the lowest branch goes first and the others
 wait. Each corrected sample that matched an item hands one pass to the
 correlator, which carries the index, fill and correlation set of the item
 whose estimate corrected it.
+
+Passes leave the receive side through a queue of 16, one per cycle, in the
+order in which they were made. A cycle can make two, one for a receive
+sample that meets its waiting estimate and one for an estimate that
+completes a waiting sample of another branch (a branch's estimates come in
+item order, so the two never belong to one branch). A pass either comes
+from the cycle's receive sample or from a raw sample that waits in an entry,
+so the queued passes and the raw entries together grow by at most one a
+cycle, and only while the queue is empty. A sample that is then stored or
+completed needs an entry that is not raw, so the two together never pass
+16 and the queue never overflows, for any stream.
 
 This rule pairs by time, not by count. A lost receive sample costs one
 expired estimate. Where the windows of two items of the branch overlap, the

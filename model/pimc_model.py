@@ -213,8 +213,9 @@ class Item:
 
 
 class Held:
-    """One receive entry of a branch, from the cycle it is taken to the
-    cycle the output register takes its sample, or its estimate ends.
+    """One receive sample or estimate of a branch, from the cycle it takes
+    an entry to the cycle the output register takes its sample, or its
+    estimate ends.
     Times are (earliest, latest) bounds: the model knows neither the exact
     estimate arrival nor the output register's choice in every cycle."""
 
@@ -632,7 +633,7 @@ class Model:
                 pending.append((last, item, first))
                 continue
             taken = [held for held in self.held[item.branch] if held.item is not item
-                     and held.enter[0] <= last and self.leave_latest(held, now, now) >= first - ENTRY_SLACK]
+                     and held.enter[0] <= last and self.release_latest(held, now, now) >= first - ENTRY_SLACK]
             if len(taken) >= ENTRIES:
                 self.note(f"branch {item.branch}: estimate of the item ready at {item.ready} "
                           f"may find both entries taken; cases keep clear of this")
@@ -646,10 +647,10 @@ class Model:
             return True
         maybe, surely = 0, 0
         for held in self.held[b]:
-            if held.enter[0] > cycle or self.leave_latest(held, cycle + ENTRY_SLACK, cycle) < cycle - ENTRY_SLACK:
+            if held.enter[0] > cycle or self.release_latest(held, cycle + ENTRY_SLACK, cycle) < cycle - ENTRY_SLACK:
                 continue
             maybe += 1
-            if held.enter[1] < cycle and self.leave_earliest(held, cycle) > cycle:
+            if held.enter[1] < cycle and self.release_earliest(held, cycle) > cycle:
                 surely += 1
         if maybe < ENTRIES:
             return True
@@ -657,6 +658,27 @@ class Model:
             return False
         self.note(f"branch {b}: receive sample at {cycle} may find both entries taken; cases keep clear of this")
         return True
+
+    def release_latest(self, held, horizon, now):
+        """Latest cycle at which the entry is given up. A finished sample
+        leaves its entry for the output register or for its branch's final
+        register once the branch's previous finished sample leaves the final
+        register, whatever the lower branches hold."""
+        if held.end is not None:
+            return held.end[1]
+        start = held.ready[1]
+        if held.previous is not None:
+            start = max(start, self.leave_latest(held.previous, horizon, now) + 1)
+        return min(start, horizon)
+
+    def release_earliest(self, held, now):
+        """Earliest cycle at which the entry can be given up."""
+        if held.end is not None:
+            return held.end[0]
+        cycle = held.first
+        if held.previous is not None:
+            cycle = max(cycle, self.leave_earliest(held.previous, now))
+        return cycle
 
     def leave_latest(self, held, horizon, now):
         """Latest cycle at which the entry is given up, or horizon if that

@@ -183,31 +183,32 @@ class ReceiveEntries(unittest.TestCase):
 
     def test_starved_branch_overflows(self):
         # Branch 1 takes the output register in every cycle, so branch 3's
-        # samples certainly wait. The model takes two samples in one cycle,
-        # which the port never does, to make that certain.
+        # samples certainly wait, the first in the final register and two
+        # in the entries. The model takes two samples in one cycle, which
+        # the port never does, to make that certain.
         model = pm.Model(3)
         self.unmatched_stream(model, range(96, 100))
         for cycle in range(100, 120):
             model.rx(cycle, 1, 7, 7)
-            if cycle in (100, 102, 104):
-                self.assertEqual(model.rx(cycle, 3, 1, 1) is None, cycle == 104)
+            if cycle in (100, 102, 104, 106):
+                self.assertEqual(model.rx(cycle, 3, 1, 1) is None, cycle == 106)
         self.assertEqual(model.count["rx_overflow"], 1)
-        self.assertEqual(model.count["rx_unmatched"], 26)
-        self.assertEqual(len(model.outputs[3]), 2)
+        self.assertEqual(model.count["rx_unmatched"], 27)
+        self.assertEqual(len(model.outputs[3]), 3)
         self.assertEqual(model.notes, [])
 
     def test_undecided_is_noted(self):
         model = pm.Model(3)
         self.unmatched_stream(model, range(96, 100))
-        # A gap at 102 lets branch 3's first sample leave there or not
+        # A gap at 103 lets branch 3's first sample leave there or not
         for cycle in range(100, 120):
-            if cycle != 102:
+            if cycle != 103:
                 model.rx(cycle, 1, 7, 7)
-            if cycle in (100, 101, 102):
+            if cycle in (100, 101, 102, 103):
                 model.rx(cycle, 3, 1, 1)
         self.assertEqual(model.count["rx_overflow"], 0)
         self.assertEqual(len(model.notes), 1)
-        self.assertIn("branch 3: receive sample at 102", model.notes[0])
+        self.assertIn("branch 3: receive sample at 103", model.notes[0])
 
 
 class Datapath(unittest.TestCase):

@@ -1,8 +1,10 @@
 // Receive side. Each branch keeps its ready item and pairs a receive sample with it when the
 // sample comes 0 to 55 cycles after the item's ready edge. Two entries per branch, in receive
 // order, hold whatever waits: an estimate for its sample, a sample for its estimate, or a corrected
-// sample for the output register, which takes the oldest entry of the lowest branch that has one
-// ready. Each corrected sample hands a pass to the correlator through a queue of 16.
+// sample for the output register. A finished sample that does not get the output register moves
+// into its branch's final register, ahead of the entries, and the output register takes the oldest
+// finished sample of the lowest branch that has one. Each corrected sample hands a pass to the
+// correlator through a queue of 16.
 
 module pimc_rx (
     input  logic        clk,
@@ -464,14 +466,26 @@ module pimc_rx (
 
   // Output arbitration, lowest branch first
 
-  logic [Branches-1:0] winner;
-  logic [2:0]          winner_branch;
+  // A branch's final register holds a finished sample older than its entries. The older entry
+  // leaves whenever it ends the step finished while that register is empty or leaving, to the
+  // output register or into the final register.
+  logic [Branches-1:0]       final_valid;
+  logic [Branches-1:0][31:0] final_data;
+  logic [Branches-1:0]       eligible;
+  logic [Branches-1:0]       shift;
+  logic [Branches-1:0]       load_final;
+  logic [Branches-1:0]       winner;
+  logic [2:0]                winner_branch;
+
+  assign eligible = final_valid | hold_ready;
+  assign shift = hold_ready & (~final_valid | winner);
+  assign load_final = shift & (final_valid | ~winner);
 
   always_comb begin
     winner = '0;
     winner_branch = '0;
     for (int b = Branches - 1; b >= 0; b--) begin
-      if (hold_ready[b]) begin
+      if (eligible[b]) begin
         winner = '0;
         winner[b] = 1'b1;
         winner_branch = 3'(b);
@@ -482,12 +496,16 @@ module pimc_rx (
   // The output word comes from the winner's step sources and not from its step data. An entry that
   // was already final is the oldest such entry of the lowest branch holding one, and an entry that
   // moves up is the younger entry of the lowest branch whose older estimate leaves. Both words are
-  // picked from the entries' registers alone, so the arbitration only chooses among five words.
-  // With no winner the word follows branch 0's sources.
+  // picked from the entries' registers alone, so the arbitration only chooses among five words, and
+  // a final register's word, taken from the lowest branch holding one. With no winner the word
+  // follows branch 0's sources.
   logic [Branches-1:0] static_ready;
   logic [Branches-1:0] move_ready;
   logic [Branches-1:0] first_static;
   logic [Branches-1:0] first_move;
+  logic [Branches-1:0] first_final;
+  logic [31:0]         final_out;
+  logic                pick_final;
   logic [Branches-1:0] out_pick;
   logic [31:0]         static_data;
   logic [31:0]         move_data_out;
@@ -505,7 +523,12 @@ module pimc_rx (
     end
     first_static = '0;
     first_move = '0;
+    first_final = '0;
     for (int b = Branches - 1; b >= 0; b--) begin
+      if (final_valid[b]) begin
+        first_final = '0;
+        first_final[b] = 1'b1;
+      end
       if (static_ready[b]) begin
         first_static = '0;
         first_static[b] = 1'b1;
@@ -523,20 +546,24 @@ module pimc_rx (
     end
     static_data = '0;
     move_data_out = '0;
+    final_out = '0;
     for (int b = 0; b < Branches; b++) begin
       static_data = static_data | ({32{first_static[b]}} & hold_data[b][0]);
       move_data_out = move_data_out | ({32{first_move[b]}} & hold_data[b][1]);
+      final_out = final_out | ({32{first_final[b]}} & final_data[b]);
     end
-    out_pick = winner | {{(Branches-1){1'b0}}, hold_ready == '0};
+    pick_final = (winner & final_valid) != '0;
+    out_pick = (winner & ~final_valid) | {{(Branches-1){1'b0}}, eligible == '0};
     pick_corrected = (out_pick & take_corrected) != '0;
     pick_raw = (out_pick & take_raw) != '0;
     pick_est_corrected = (out_pick & take_est_corrected) != '0;
     pick_moved = (out_pick & take_moved) != '0;
-    pick_static = !pick_corrected && !pick_raw && !pick_est_corrected && !pick_moved;
+    pick_static = !pick_corrected && !pick_raw && !pick_est_corrected && !pick_moved && !pick_final;
     winner_data = ({32{pick_corrected}} & rx_corrected)
                 | ({32{pick_raw}} & rx_take_data)
                 | ({32{pick_est_corrected}} & est_corrected)
                 | ({32{pick_moved}} & move_data_out)
+                | ({32{pick_final}} & final_out)
                 | ({32{pick_static}} & static_data);
   end
 
@@ -547,7 +574,7 @@ module pimc_rx (
       rxc_i <= '0;
       rxc_q <= '0;
     end else begin
-      rxc_valid <= hold_ready != '0;
+      rxc_valid <= eligible != '0;
       rxc_branch <= winner_branch;
       rxc_i <= winner_data[15:0];
       rxc_q <= winner_data[31:16];
@@ -607,21 +634,38 @@ module pimc_rx (
           end
           item_last[b][s] <= next_item_valid[b][s] && next_item_age[b][s] == WindowLast;
         end
-        if (winner[b]) begin
+        if (shift[b]) begin
           hold_kind[b][0] <= step_kind[b][1];
           hold_kind[b][1] <= HoldEmpty;
         end else begin
           hold_kind[b][0] <= step_kind[b][0];
           hold_kind[b][1] <= step_kind[b][1];
         end
-        if (winner[b] ? step_kind[b][1] != HoldEmpty : step_write[b][0]) begin
-          hold_seq[b][0] <= winner[b] ? step_seq[b][1] : step_seq[b][0];
-          hold_data[b][0] <= winner[b] ? move_data[b] : step_data[b][0];
+        if (shift[b] ? step_kind[b][1] != HoldEmpty : step_write[b][0]) begin
+          hold_seq[b][0] <= shift[b] ? step_seq[b][1] : step_seq[b][0];
+          hold_data[b][0] <= shift[b] ? move_data[b] : step_data[b][0];
         end
         if (step_write[b][1]) begin
           hold_seq[b][1] <= step_seq[b][1];
           hold_data[b][1] <= step_data[b][1];
         end
+      end
+    end
+  end
+
+  // final registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_valid <= '0;
+    end else begin
+      final_valid <= (final_valid & ~winner) | load_final;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < Branches; b++) begin
+      if (load_final[b]) begin
+        final_data[b] <= step_write[b][0] ? step_data[b][0] : hold_data[b][0];
       end
     end
   end

@@ -223,20 +223,14 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   branch taken. The sample or estimate is then discarded and counted in
   `RX_OVERFLOW`, so such a stream loses samples (doc/spec.rst, Receive
   rule).
-- Where a missing transmit sample or a `PARTNER` change brings a branch's
-  ready edges within 56 cycles, two entries hold only if the sample of the
-  item two before has left. A sample in the last 10 cycles of its window
-  with lower branches holding the output register can then cost a sample
-  or an estimate (`RX_OVERFLOW`). No case reaches it, and the receive-side
-  proof (`tb/formal/rx_rule.sby`) keeps ready edges 56 cycles apart, so the
-  pairing with the older of two open items rests on the bench alone.
-- A branch-0 sample that would close a pending item whose branch is still
-  forming a cross value is ignored. Inside the arrival rule this needs
-  branch 0 to miss a round, a `PARTNER` write and a burst of cross values
-  within about two cycles, and no case reaches it.
-- A sample is ignored while a held cross request names its branch as
-  partner. Inside the arrival rule the partner's next sample comes at least
-  56 cycles later, when no request is held, but no proof covers it.
+- The storage argument for the receive side under the arrival rule's
+  closest ready edges (doc/spec.rst, Receive rule) rests on reasoning and
+  on the bench. The receive-side proof (`tb/formal/rx_rule.sby`) keeps
+  ready edges 56 cycles apart.
+- A transmit sample is still ignored while its own branch holds back a
+  cross request. Inside the arrival rule a held request is sent within
+  the work queue's drain time, well before the branch's next sample 60
+  cycles on, but no proof covers it.
 - The hold of a cross request released by the partner's sample, while an
   older cross part of the branch still waits (pimc_tx_in), is reached by
   the `config` case, but no stream was found on which the RTL without it
