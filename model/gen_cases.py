@@ -1836,6 +1836,83 @@ def config(lanes):
     return [case]
 
 
+# Branches 1 to 4 and 7 pair with branch 6, which pairs with itself, as do branches 0 and 5
+BURST = [0, 6, 6, 6, 6, 5, 6, 6]
+
+
+def close_burst_segment(case, begin, offset, after=9):
+    """A round start that closes branch 7's item while the cross value of its item before is
+    still in the multiplier. In round 0 only branches 0 and 7 send, so branch 7 waits for
+    branch 6. Round 1 has no branch-0 sample, and branch 6, at the given offset, releases the
+    cross values of branches 1 to 4, its own and branch 7's round-0 value at one edge.
+    PARTNER then makes branch 5, missing since round 0, the partner of branch 7, whose sample
+    at offset 4 finds its round-0 value still unloaded and waits for branch 5. Branch 0 at
+    offset 0 of round 2 closes that item four cycles later, and the closed word takes the
+    round-0 value as its low half. All branches send in the rounds after. Returns the rounds
+    it takes and the closed item."""
+    map_change(case, begin, BURST)
+    case.run_to(begin)
+    first = case.model.n[7]
+    skip = {(0, s) for s in range(1, 7)} | {(1, 0), (1, 5)}
+    fixed = {(1, 6): offset, (1, 7): 4, (2, 0): 0}
+    case.traffic(begin, 2 + after, offsets=lambda r, s: fixed.get((r, s), case.rng.randint(0, 4)), skip=skip)
+
+    # PARTNER between branches 6 and 7
+    mapping = list(BURST)
+    mapping[7] = 5
+    case.wr(begin + ROUND + 8 * 6 + 5 - EFFECT, pm.PARTNER, partner_word(mapping), strict=True)
+    case.run_to(begin + 3 * ROUND)
+
+    # Branch 7's items of rounds 0, 1 and 2
+    older, closed, newer = case.model.terms[7][first:first + 3]
+    release = begin + ROUND + 8 * 6 + offset
+    close = begin + 2 * ROUND
+    if (older.cross_state, older.ready, closed.cross_state, closed.ready, newer.cross_state) != \
+            ("formed", release, "closed", close, "formed"):
+        raise CaseError(f"{case.name}: branch 7's items at {begin} are not formed at {release}, "
+                        f"closed at {close} and formed after")
+    case.comment(begin, f"branch 6 at offset {offset} releases six cross values, branch 7 then waits for "
+                 f"branch 5 and branch 0 closes it four cycles later")
+    return 2 + after, closed
+
+
+def close_burst(lanes):
+    case = Case("close_burst", lanes)
+    configure(case, BURST, shift_word(14, 10, 14, 12), ALL_BRANCHES)
+    start = align(case.axi_free + 32)
+    warm = 8
+    case.traffic(start, warm)
+    start += ROUND * warm
+
+    # At offset 3 the close is registered while branch 7's value is in the multiplier's last
+    # stage, so the closed word must take the value as it lands, and the two runs of it close
+    # items of both index parities. At offsets 4 and 2 the value lands at the edge that
+    # registers the close.
+    closed = []
+    for offset in (4, 2, 3, 3):
+        begin = start + ROUND
+        taken, item = close_burst_segment(case, begin, offset)
+        closed.append(item)
+        case.rd(begin + 2 * ROUND + 16, pm.TX_IGNORED, strict=True)
+        start = begin + ROUND * taken
+
+    # The last closed word is still in the ring, and the frozen set holds every pass of the run
+    end = start + 2 * ROUND
+    bank, word = pm.cross_word_location(7, closed[-1].n)
+    for half in (0, 1):
+        case.rd(end, pm.hist_address(bank, word, half))
+    snap = case.wr_at(case.axi_free, pm.SNAPSHOT, 1)
+    case.poll_snapshot(snap + EFFECT)
+    picks = [(b, term, lag) for b in (6, 7) for term in range(3) for lag in range(case.taps)]
+    picks += [(b, pm.CROSS, lag) for b in range(1, 5) for lag in range(case.taps)]
+    frozen_taps(case, case.axi_free, picks)
+    case.counters(case.axi_free)
+    for addr in (pm.PARTNER, pm.STATUS):
+        case.rd(case.axi_free, addr)
+    case.finish()
+    return [case]
+
+
 UNMAPPED = [0x0010, 0x00FC, 0x011C, 0x0140, 0x0FFC, 0x1800, 0x1FFC, 0x3000, 0x2800, 0x5000, 0x8000, 0xFFFC]
 # Registers decode the whole byte address, so these are unmapped too
 UNALIGNED = [0x0001, 0x0002, 0x0003, 0x0006, 0x000A, 0x000F, 0x0101, 0x0106, 0x0109, 0x010E, 0x0112, 0x013B]
@@ -2153,8 +2230,8 @@ def bursts(lanes):
     return [case]
 
 
-RUNS = [workload, latency, stalls, stall_offsets, core_reset, host_reset, rx_faults, commit, saturation, config, axi,
-        bursts]
+RUNS = [workload, latency, stalls, stall_offsets, core_reset, host_reset, rx_faults, commit, saturation, config,
+        close_burst, axi, bursts]
 
 
 # Buffer sweep
