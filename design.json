@@ -34,8 +34,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=stalls_a +seed=1", "+test=stalls_b +seed=2",
                  "+test=stall_offsets", "+test=core_reset", "+test=host_reset", "+test=rx_faults",
-                 "+test=commit", "+test=saturation", "+test=config", "+test=close_burst", "+test=axi",
-                 "+test=bursts"]
+                 "+test=commit", "+test=saturation", "+test=config", "+test=axi"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pimc_model.py",

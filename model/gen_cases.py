@@ -12,6 +12,10 @@ import time
 import zlib
 from multiprocessing import Pool
 
+# Dry runs deep-copy a whole case, whose receive records chain back through every output of a
+# branch
+sys.setrecursionlimit(200000)
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import pimc_model as pm  # noqa: E402
@@ -1156,6 +1160,10 @@ def rx_faults(lanes):
     idle = align(case.axi_free) + 2 * ROUND
     last = idle + ROUND * close_and_cross_segment(case, idle)
     case.counters(align(last) + 2 * ROUND)
+
+    # Two passes of one branch in consecutive cycles, and three items of a branch held at once
+    pass_pair_tail(case)
+    storage_tail(case)
     case.finish()
     return [case]
 
@@ -1832,6 +1840,11 @@ def config(lanes):
     for addr in (pm.PARTNER, pm.SHIFT, pm.STATUS):
         case.rd(end, addr)
     history_reads(case, end, [1, 2])
+
+    # Round starts that close an item while its branch's value is in the multiplier, a held
+    # cross value and its partner's next sample, and random rounds
+    close_burst_tail(case)
+    held_random_tail(case)
     case.finish()
     return [case]
 
@@ -1876,10 +1889,12 @@ def close_burst_segment(case, begin, offset, after=9):
     return 2 + after, closed
 
 
-def close_burst(lanes):
-    case = Case("close_burst", lanes)
-    configure(case, BURST, shift_word(14, 10, 14, 12), ALL_BRANCHES)
-    start = align(case.axi_free + 32)
+def close_burst_tail(case):
+    """Round starts that close branch 7's item while the cross value of its item before is
+    still in the multiplier, at branch-6 offsets 4, 2, 3 and 3, then the last closed word, the
+    frozen taps of the branches involved and the counters."""
+    start = align(case.axi_free) + 2 * ROUND
+    map_change(case, start, BURST)
     warm = 8
     case.traffic(start, warm)
     start += ROUND * warm
@@ -1909,8 +1924,6 @@ def close_burst(lanes):
     case.counters(case.axi_free)
     for addr in (pm.PARTNER, pm.STATUS):
         case.rd(case.axi_free, addr)
-    case.finish()
-    return [case]
 
 
 UNMAPPED = [0x0010, 0x00FC, 0x011C, 0x0140, 0x0FFC, 0x1800, 0x1FFC, 0x3000, 0x2800, 0x5000, 0x8000, 0xFFFC]
@@ -2192,13 +2205,11 @@ def random_segment(case, begin, rounds=24, writes=3, missing=0.12):
     return rounds
 
 
-def bursts(lanes):
-    case = Case("bursts", lanes)
-    configure(case, SELF, shift_word(14, 10, 14, 12), ALL_BRANCHES)
+def pass_pair_tail(case):
+    """Two passes of one branch in consecutive cycles, then PASS_COUNT, the frozen taps and
+    the counters."""
     case.rx_delay = (2, 2)
-
-    # Two passes of one branch in consecutive cycles
-    begin = align(case.axi_free + ROUND)
+    begin = align(case.axi_free) + 2 * ROUND
     last = begin + ROUND * pass_pair_segment(case, begin)
     snap = case.wr_at(last + ROUND, pm.SNAPSHOT, 1)
     case.poll_snapshot(snap + EFFECT)
@@ -2208,7 +2219,11 @@ def bursts(lanes):
     frozen_taps(case, case.axi_free, picks)
     case.counters(case.axi_free)
 
-    # A held cross value and its partner's next sample
+
+def held_random_tail(case):
+    """A held cross value and its partner's next sample, then random rounds inside the
+    rules, each followed by a snapshot, the frozen taps and the counters."""
+    case.rx_delay = (2, 2)
     begin = align(case.axi_free) + 2 * ROUND
     last = begin + ROUND * held_cross_segment(case, begin)
     case.counters(last + ROUND)
@@ -2226,12 +2241,132 @@ def bursts(lanes):
     frozen_taps(case, case.axi_free, [(b, case.rng.randrange(3), case.rng.randrange(case.taps))
                                       for b in range(8) for _ in range(3)])
     case.counters(case.axi_free)
-    case.finish()
-    return [case]
 
 
-RUNS = [workload, latency, stalls, stall_offsets, core_reset, host_reset, rx_faults, commit, saturation, config,
-        close_burst, axi, bursts]
+# Every branch pairs with branch 5, so branch 5's edge releases the cross parts of the branches
+# ahead of it in its round at once, and their estimates come two cycles apart.
+TO_FIVE = [5] * 8
+# Receive cycles of the storage segment, counted from branch 7's closing edge T
+STARVED_RECEIVE = (55, 56, 60)
+RAW_RECEIVE = {0: 44, 1: 45, 2: 46}
+FILL_RECEIVE = {3: 54, 4: 57, 6: 59}
+
+
+def storage_segment(case, begin, warm=2):
+    """Three items of branch 7 held at once. Under TO_FIVE branch 5 misses rounds warm and
+    warm + 1 and branch 0 misses round warm + 1, so both rounds are one round of the count and
+    branch 7's samples of both, at offset 4, wait for branch 5. The second of them closes the
+    first at edge T, which is also the first one's time-out, branch 0 at offset 0 of round
+    warm + 2 closes the second at T + 4, and branch 7's next sample at offset 0 pairs at once
+    and is ready at T + 60, the closest the arrival rule allows. Branch 7's receive samples
+    come at T + 55 and T + 56, late in the first two windows, and at T + 60.
+
+    Branch 5 at offset 0 (T + 44) releases the cross parts of branches 0 to 4, whose estimates
+    reach the receive side at T + 54, T + 56 and so on and complete the raw samples that
+    branches 0, 1 and 2 sent at T + 44 to T + 46. Branches 3, 4 and 6, whose round-(warm + 1)
+    items were closed at T + 4, send at T + 54, T + 57 and T + 59 and meet their waiting
+    estimates. A lower branch thus has a finished sample in every cycle from T + 54 to T + 59,
+    and branch 7's corrected sample of T + 55 still waits for the output register when the
+    sample of T + 60 needs an entry. Every other item gets one receive sample in its window.
+    Returns the rounds it takes."""
+    map_change(case, begin, TO_FIVE)
+    case.run_to(begin)
+    short = warm + 2
+    rounds = short + 3
+    late = {(warm, 7), (warm + 1, 7)}
+    early = {(short, 0), (short, 5), (short, 7)}
+    case.traffic(begin, rounds, offsets=lambda r, s: 4 if (r, s) in late else 0 if (r, s) in early else 2,
+                 skip={(warm, 5), (warm + 1, 5), (warm + 1, 0)})
+    closing = begin + ROUND * (warm + 1) + 8 * 7 + 4
+    end = begin + ROUND * (rounds + 2)
+
+    # Items by branch and round, from a dry run without receive samples
+    dry = copy.deepcopy(case)
+    dry.rx_enabled = False
+    dry.run_to(end)
+    latched = {}
+    for item in dry.model.items:
+        if item.accept >= begin:
+            latched[item.branch, (item.accept - begin) // ROUND] = item
+    found = {(item.branch, item.n): item for item in latched.values()}
+    starved = [latched[7, r] for r in (warm, warm + 1, short)]
+    if [item.ready - closing for item in starved] != [0, 4, 60]:
+        raise CaseError(f"{case.name}: branch 7 is ready at {[item.ready for item in starved]}, "
+                        f"not at {closing}, {closing + 4} and {closing + 60}")
+
+    # Placed samples
+    plan = {}
+    for item, cycle in zip(starved, STARVED_RECEIVE):
+        plan[7, item.n] = closing + cycle
+    for b, cycle in RAW_RECEIVE.items():
+        plan[b, latched[b, short].n] = closing + cycle
+    for b, cycle in FILL_RECEIVE.items():
+        plan[b, latched[b, warm + 1].n] = closing + cycle
+
+    # The output register takes one finished sample a cycle, lowest branch first, so branch 7's
+    # first one leaves in the first cycle from its receive cycle on with no lower one waiting.
+    finished = {}
+    for (b, n), cycle in plan.items():
+        if b != 7:
+            item = found[b, n]
+            done = max(cycle, max(item.self_end, item.cross_end) + ESTIMATE_AFTER_LANES)
+            finished[done] = finished.get(done, 0) + 1
+    waiting = 0
+    for cycle in range(closing, closing + STARVED_RECEIVE[2]):
+        waiting += finished.get(cycle, 0)
+        if cycle >= closing + STARVED_RECEIVE[0] and waiting == 0:
+            raise CaseError(f"{case.name}: no lower branch has a finished sample at {cycle}, "
+                            f"so branch 7's sample of {closing + STARVED_RECEIVE[0]} can leave")
+        waiting = max(waiting - 1, 0)
+
+    # Every other item one sample, after its branch's previous one and before the ready edge of
+    # the item after next, as near as it can be to the cycle by which its estimate surely waits
+    taken = set(case.rx_at) | set(plan.values())
+    for b in range(8):
+        items = sorted((item for item in latched.values() if item.branch == b), key=lambda item: item.n)
+        previous = None
+        for k, item in enumerate(items):
+            if (b, item.n) in plan:
+                previous = plan[b, item.n]
+                continue
+            low = item.ready if previous is None else max(item.ready, previous + 1)
+            high = item.ready + WINDOW
+            if k + 2 < len(items):
+                high = min(high, items[k + 2].ready - 1)
+            later = [plan[b, other.n] for other in items[k + 1:] if (b, other.n) in plan]
+            if later:
+                high = min(high, min(later) - 1)
+            choices = [c for c in range(low, high + 1) if c not in taken]
+            if not choices:
+                raise CaseError(f"{case.name}: no receive cycle for {item}")
+            previous = min(choices, key=lambda c: abs(c - item.ready - pm.EST_LATE))
+            plan[b, item.n] = previous
+            taken.add(previous)
+    for (b, n), cycle in plan.items():
+        case.rx_special[case.epoch, b, n] = {"delay": cycle - found[b, n].ready}
+    case.run_to(end)
+
+    for item in case.model.items:
+        if item.accept >= begin and (not item.paired or item.rx_time != plan[item.branch, item.n]):
+            raise CaseError(f"{case.name}: {item} is not paired with its sample of {plan[item.branch, item.n]}")
+    case.comment(begin, f"branch 7 ready at {closing}, {closing + 4} and {closing + 60}, lower branches hold "
+                 f"the output register from {closing + 54} to {closing + 59}, branch 7's samples at "
+                 + ", ".join(str(closing + cycle) for cycle in STARVED_RECEIVE))
+    return rounds + 1
+
+
+def storage_tail(case):
+    """Three items of branch 7 held at once, then the frozen taps and the counters."""
+    begin = align(case.axi_free) + 2 * ROUND
+    last = begin + ROUND * storage_segment(case, begin)
+    snap = case.wr_at(last + ROUND, pm.SNAPSHOT, 1)
+    case.poll_snapshot(snap + EFFECT)
+    picks = [(7, term, lag) for term in range(3) for lag in range(case.taps)]
+    picks += [(b, b % 3, b % case.taps) for b in range(7)]
+    frozen_taps(case, case.axi_free, picks)
+    case.counters(case.axi_free)
+
+RUNS = [workload, latency, stalls, stall_offsets, core_reset, host_reset, rx_faults, commit, saturation, config, axi]
 
 
 # Buffer sweep
