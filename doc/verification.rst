@@ -575,8 +575,9 @@ of twelve runs).
 Receive rule
 ------------
 
-Each branch has two receive entries, and within the receive rule every
-receive sample that matches an item leaves corrected with its pass. The
+Each branch has two receive entries and a final register, and within the
+receive rule every receive sample that matches an item leaves corrected
+with its pass. The
 segments below test that rule at its edges. They are generated at both lane
 counts and run under a stall window, which carries a coefficient write, a
 snapshot and reads of the frozen set as every stall window does. Samples
@@ -629,8 +630,9 @@ segment. At LANES 4 the figures are 5 and 8 cycles.
 ``RX_OVERFLOW`` (0x0114) is read with the other counters in every run, and
 once more at the end of each run against the case's last read of it. The
 model keeps both entries of each branch as bounds, with the estimate
-arriving 10 to 40 cycles after its ready edge and the output register taking
-the lowest branch first. It counts a dropped sample only where both entries
+arriving 10 to 40 cycles after its ready edge, the output register taking
+the lowest branch first, and a finished sample giving up its entry once the
+branch's previous finished sample leaves the final register. It counts a dropped sample only where both entries
 are certainly taken, and it notes every sample or estimate that might find
 them taken. A case with a note, or with a dropped sample that the bench could
 not pair, is refused, so ``RX_OVERFLOW`` reads 0 in every run. The unit
@@ -857,6 +859,83 @@ time-out-then-cross segment was added for mutant 94 of the draw on ab1b301
 netlist) and 23033 (LANES 4, the same change made in a copy of the RTL),
 with a wrong output of branch 5. The RTL of ab1b301 passes it at both lane
 counts.
+
+Passes, acceptance and the final register
+-----------------------------------------
+
+Four streams inside the rules used to lose data, and each runs as a segment
+at the end of ``rx_faults`` or ``config`` at both lane counts, followed by a
+snapshot, the frozen taps of the branches involved and every counter. The
+bench allows twelve runs, so they extend existing runs instead of adding
+new ones.
+
+============= ================= ================================================================
+Run           Segment           Stream
+============= ================= ================================================================
+``rx_faults`` pass pair         Branches 5 and 6 pair, branch 6 misses a round and branch 0
+                                the next. Branch 5's sample at edge T closes its waiting item,
+                                and its new item gets ready at T + 8. In the next round its two
+                                receive samples come at T + 38 and T + 39 with both estimates
+                                waiting, in the cycle in which branch 0's estimate completes a
+                                waiting sample and the next, so two passes of branch 5 follow
+                                each other behind one of branch 0. ``PASS_COUNT`` and
+                                ``STATUS.snap_busy`` are read after the snapshot.
+``rx_faults`` storage           Every branch pairs with branch 5, which misses two rounds while
+                                branch 0 misses the second, so branch 7 is ready at T, T + 4
+                                and T + 60. Its receive samples come at T + 55, T + 56 and
+                                T + 60, while completed samples of branches 0 to 4 and 6 hold
+                                the output register from T + 54 to T + 59.
+``config``    close bursts      Branches 1 to 4 and 7 pair with branch 6, which releases six
+                                cross values at once with branch 0 missing. ``PARTNER`` turns
+                                branch 7 to the missing branch 5, branch 7's next sample comes
+                                at offset 4 and branch 0's four cycles later closes its item,
+                                at branch-6 offsets 4, 2, 3 and 3. At offset 3 branch 7's value
+                                of the item before lands at the edge that registers the close.
+``config``    held cross        Branches 1 to 5 and 7 pair with branch 6, which misses a round
+                                while branch 0 misses the next. Branch 6 at offset 4 releases
+                                seven cross parts, ``PARTNER`` then pairs branches 7 and 0, and
+                                branch 7's next sample pairs at once with a held request, 8
+                                cycles before branch 0's sample.
+``config``    random rounds     24 seeded rounds with about 12% of transmit samples missing,
+                                offsets 0 to 4, three ``PARTNER`` writes (permutations and
+                                shared partners) and one receive sample per item anywhere in
+                                its window.
+============= ================= ================================================================
+
+Each segment checks its own timing in the generator (ready edges, receive
+cycles and, for the storage segment, a finished lower-branch sample in every
+cycle from T + 55 to T + 59 with the estimates timed by the model's
+sequencer), and raises an error when a change of the model or the stimulus
+moves it. The runs were repeated on older RTL with the cases of 26908d3
+(``scripts/bench_lanes.sh`` at each lane count, Verilator):
+
+=========================================== ===================================================
+RTL                                         Result
+=========================================== ===================================================
+884db26 (before the mends)                  ``rx_faults`` fails at the pass pair: ``snap_busy``
+                                            still high after 24 polls and ``PASS_COUNT`` 0x305
+                                            for 0x306. ``config`` fails at the first close
+                                            burst (``TX_IGNORED`` 9 for 8).
+937e922 (pass queue, no partner refusal)    ``rx_faults`` passes the pass pair and fails at the
+                                            storage segment, where branch 7's sample of T + 60
+                                            is discarded. ``config`` fails as on 884db26.
+e14dfff (close deferral, two entries)       ``config`` passes. ``rx_faults`` fails at the
+                                            storage segment.
+e14dfff with the partner refusal put back   ``config`` fails at the held-cross read
+                                            (``TX_IGNORED`` 9 for 8, cycle 32459 at LANES 3).
+e14dfff with the close taking the stale     ``config`` fails at branch 7's outputs after the
+tap-0 value                                 offset-3 closes (cycle 26961 at LANES 3).
+c9c6441 (final register)                    All twelve runs pass.
+=========================================== ===================================================
+
+The random rounds alone passed on the RTL of 884db26, as did 40 further
+seeds of them at each lane count, so they add breadth but catch none of the
+four defects. No case reaches the close's wait for a value still in the
+multiplier (``close_deferred`` in ``pimc_basis``). Inside the arrival rule
+the value lands by the close's edge at the latest, which the offset-3 closes
+reach. The storage segment depends on the estimates arriving exactly as the
+model's sequencer and ``ESTIMATE_AFTER_LANES`` time them, so a pipeline
+change by a cycle would leave it passing without starving the branch.
 
 Resets
 ------
