@@ -1114,6 +1114,62 @@ its branch's closed word waits for its push slot. It survived the cases of
 6aa5338, and the time-out-then-cross segment of ``rx_faults`` (see Receive
 pairing) was added for it and catches it.
 
+Sign-off's control draw on the RTL of c9c6441 left two mutants of
+``pimc_rx`` alive, 103 and 109, and each now has a segment that fails on a
+build-folder copy of the RTL with the same change:
+
+- Mutant 103 holds branch 6's ``convertible`` at 1 in ``step_rx_overflow``,
+  so a sample of branch 6 that finds both entries taken and meets no waiting
+  estimate is taken instead of discarded. The last segment of
+  ``core_reset`` (``overflow_segment``) pairs every branch with itself for a
+  round and sends branch 6 at its ready edge T, at T + 1 and at T + 2. The
+  first sample waits raw for its estimate, the second overruns and waits
+  behind it, and the third is discarded. ``RX_OVERFLOW`` and ``RX_OVERRUN``
+  are read, then an 8-cycle core reset follows within 256 cycles and the
+  counters are read again. The bench lists every receive sample it drives
+  until a corrected sample or a core reset takes it off, so a discarded
+  sample needs the reset, and the segment is not in ``rx_faults``
+  because the reset would clear ``STALL_COUNT``, which a run with stall
+  windows must end above zero. The discarded sample is at cycle 8946 at
+  LANES 3 and 9266 at LANES 4. The copy fails at both lane counts::
+
+    ERROR core_reset: cycle 9033: stim.txt line 1650 (AXI_READ 0114, started at
+      cycle 9024) expected 00000001 under mask ffffffff, got 00000000
+    ERROR core_reset: cycle 9055: stim.txt line 1651 (AXI_READ 0130, started at
+      cycle 9048) expected 00000001 under mask ffffffff, got 00000002
+
+- Mutant 109 holds branch 7's ``estimate_second`` at 1 in ``leave[1]``, so
+  a sample that takes the estimate in entry 0 keeps a leaving estimate in
+  entry 1. This needs two waiting estimates whose items both end at the
+  sample's edge, which means one ready edge for both, and items of one
+  branch share a ready edge only when an acceptance closes the branch's
+  waiting item and makes its new one ready. An item overwritten by a new
+  one is the older of the two, whose estimate came first and sits in entry
+  0, and when a closed and a new item overwrite both slots no sample takes
+  an estimate in that cycle. The last segment
+  of ``rx_faults`` (``closed_last_segment``) pairs branch 7 with branch 6,
+  which misses two rounds, with branch 0 missing the second and
+  ``PARTNER`` then making branch 7 its own partner. Branch 7's next sample
+  closes the waiting item and makes its new item ready at the same edge T,
+  and the receive sample at T + 55 takes the closed item's estimate as the
+  new item ends unpaired. T is 26168 at LANES 3 and 30520 at LANES 4. The
+  kept estimate blocks branch 7's later samples, and the copy fails at both
+  lane counts, first with::
+
+    ERROR rx_faults: cycle 26376 branch 7: output 104 expected C I 684 Q -1764
+      (expect.txt line 870, ready 26296, receive cycle 26298), got I 155 Q -1758
+
+  and then with ``RX_OVERFLOW`` 2 for 0, ``EST_EXPIRED`` one high and a
+  receive sample of branch 7 with no corrected sample.
+
+The generator raises an error when either segment moves: when branch 7's two
+items are not ready at one edge with the older one closed, when the sample
+of T + 55 does not pair with it, when ``PARTNER`` takes effect after T, when
+branch 6's sample of T + 2 is not the only one discarded, or when the reset
+comes too late for the bench. All twelve runs pass at LANES 3 and 4 on the
+RTL of c9c6441 with these cases, and each copy fails only the run that holds
+its segment.
+
 ======= ================================================ ======================== ===========================================
 Mutant  Change                                           Status                   Evidence
 ======= ================================================ ======================== ===========================================

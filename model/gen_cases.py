@@ -703,6 +703,49 @@ def core_reset_take_edge(case, cycles):
     case.rd(end, pm.STATUS)
 
 
+# The bench reports a receive sample that has no corrected sample after this many cycles
+BENCH_RECEIVE_LIMIT = 256
+OVERFLOW_RESET = 8
+
+
+def overflow_segment(case, begin):
+    """A receive sample of branch 6 that finds both entries taken, then a core reset. All branches
+    pair with themselves for one round. Branch 6 sends at its ready edge T, where the sample waits
+    raw for its estimate, at T + 1, where it only overruns and waits behind the first, and at
+    T + 2, where it is discarded. RX_OVERFLOW and RX_OVERRUN are read, and the core reset follows
+    within the bench's receive limit, because the bench keeps the discarded sample in its list of
+    samples awaiting a corrected sample until a core reset clears that list. Returns the cycle of
+    the reset."""
+    map_change(case, begin, SELF)
+    case.run_to(begin)
+    n = case.model.n[6]
+    ready = begin + 8 * 6
+    case.rx_special[case.epoch, 6, n] = {"delay": 0, "extra": 1}
+    case.rx(ready + 2, 6, *case.random_x(8000))
+    case.traffic(begin, 1, offsets=[[0] * 8])
+    case.run_to(begin + 2 * ROUND)
+
+    item = next((item for item in case.model.items if item.branch == 6 and item.n == n), None)
+    if item is None or item.ready != ready or item.rx_time != ready or case.model.count["rx_overflow"] != 1:
+        raise CaseError(f"{case.name}: branch 6's sample of {ready + 2} is not the only one discarded")
+    case.rd(begin + 2 * ROUND, pm.RX_OVERFLOW)
+    case.rd(case.axi_free, pm.RX_OVERRUN)
+
+    reset = case.axi_free + MARGIN
+    if reset - (ready + 2) >= BENCH_RECEIVE_LIMIT:
+        raise CaseError(f"{case.name}: core reset at {reset} comes too late for the sample of {ready + 2}")
+    case.comment(begin, f"branch 6's entries taken at {ready + 2}: the sample is discarded, core reset at {reset}")
+    case.crst(reset, OVERFLOW_RESET)
+    return reset
+
+
+def overflow_tail(case):
+    """A discarded receive sample, the core reset that clears it, then the counters."""
+    begin = align(case.axi_free) + 2 * ROUND
+    reset = overflow_segment(case, begin)
+    case.counters(core_take_edge(reset, OVERFLOW_RESET) + ROUND)
+
+
 def core_reset(lanes):
     case = Case("core_reset", lanes)
     case.wr(0, pm.PARTNER, partner_word(NEIGHBOUR))
@@ -815,6 +858,9 @@ def core_reset(lanes):
 
     for cycles in (1, 4):
         core_reset_take_edge(case, cycles)
+
+    # A receive sample discarded with both entries of its branch taken, cleared by a core reset
+    overflow_tail(case)
     case.finish()
     return [case]
 
@@ -1164,6 +1210,9 @@ def rx_faults(lanes):
     # Two passes of one branch in consecutive cycles, and three items of a branch held at once
     pass_pair_tail(case)
     storage_tail(case)
+
+    # A closed item paired in the last cycle of its window as its new item ends
+    closed_last_tail(case)
     case.finish()
     return [case]
 
@@ -2365,6 +2414,51 @@ def storage_tail(case):
     picks += [(b, b % 3, b % case.taps) for b in range(7)]
     frozen_taps(case, case.axi_free, picks)
     case.counters(case.axi_free)
+
+
+def closed_last_segment(case, begin, rounds=5):
+    """A closed and a new item of branch 7 ready at one edge T, the closed one paired in the last
+    cycle of its window. Every other branch pairs with itself, and branch 7 with branch 6, which
+    misses rounds 0 and 1. Branch 7 comes late in round 0 and its item waits, and branch 0 misses
+    round 1, so no round start closes it. PARTNER then makes branch 7 its own partner, and its
+    round-1 sample, 60 cycles after the round-0 one, closes the waiting item and makes its own new
+    item ready at the same edge. Both estimates wait in branch 7's entries, the closed item's first.
+    The receive sample at T + 55 meets the first estimate as the new item ends unpaired, so the
+    second estimate leaves in that cycle. Had it stayed, it would block branch 7's later
+    samples. Returns the rounds it takes."""
+    waiting = list(SELF)
+    waiting[7] = 6
+    map_change(case, begin, waiting)
+    case.run_to(begin)
+    first = case.model.n[7]
+    edge = begin + ROUND + 8 * 7
+    case.rx_special[case.epoch, 7, first] = {"delay": WINDOW}
+    case.rx_special[case.epoch, 7, first + 1] = {"drop": True}
+    case.traffic(begin, rounds, offsets=lambda r, s: 4 if (r, s) == (0, 7) else 0, skip={(0, 6), (1, 6), (1, 0)})
+    effect = case.wr_at(begin + ROUND, pm.PARTNER, partner_word(SELF)) + EFFECT
+    if effect > edge - MARGIN:
+        raise CaseError(f"{case.name}: PARTNER for branch 7 takes effect at {effect}, after its sample at {edge}")
+    case.run_to(begin + ROUND * (rounds + 1))
+
+    items = {item.n: item for item in case.model.items if item.branch == 7}
+    closed, opened = items.get(first), items.get(first + 1)
+    if closed is None or opened is None or closed.ready != edge or opened.ready != edge \
+            or closed.cross_state != "closed":
+        raise CaseError(f"{case.name}: branch 7's items {closed} and {opened} are not a closed and a new "
+                        f"item ready at {edge}")
+    if not closed.paired or closed.rx_time != edge + WINDOW or opened.paired:
+        raise CaseError(f"{case.name}: branch 7's sample of {edge + WINDOW} does not pair with the closed item")
+    case.comment(begin, f"a closed and a new item of branch 7 ready at {edge}, the closed one paired at "
+                 f"{edge + WINDOW} as the new one ends unpaired")
+    return rounds
+
+
+def closed_last_tail(case):
+    """A closed item paired in the cycle in which its new item ends, then the counters."""
+    begin = align(case.axi_free) + 2 * ROUND
+    last = begin + ROUND * closed_last_segment(case, begin)
+    case.counters(align(last) + ROUND)
+
 
 RUNS = [workload, latency, stalls, stall_offsets, core_reset, host_reset, rx_faults, commit, saturation, config, axi]
 
