@@ -21,25 +21,29 @@ in [runs/](runs/).
 
 ## Status
 
-Main's RTL is that of aa49785, release 1.5. Its behaviour is that of
-6aa5338, which mends the receive pairing (each branch keeps its two newest
-ready items, a sample in two windows pairs with the older open one, a pass
-carries the fields of the item that corrected it, and two items of one
-branch can get ready at one edge), transmit acceptance (every sample inside
-the arrival rule is taken, also after a missing sample, a `PARTNER` change
-or under shared partners) and the two reset hazards (one release point per
-reset, and SRAM macro pins that change only at a clock edge when the core
-reset asserts). ab1b301 and aa49785 reshape cones for setup: the older-word
-queries answer for both candidates of the work queue's head, the sequencer
-builds its step for both answers, the receive side subtracts the estimate
-from both entries of its branch before the label match picks one, and the
-receive output word is one of five words, two of them picked from the
-entries' registers alone. `make rtl-equiv` proves aa49785 equal to 6aa5338
-and to ab1b301 at LANES 3 and 4 (doc/verification.rst, Timing
-restructure). `make test`, the bench at LANES 3 and 4, `make reset-tests`,
-`make formal` and `make queue-streams` pass on it. A CI dry run (clean
-clone of 48f8940, empty HOME) passed `.ci/run` in 1,348 s; the later
-commits change the README only.
+Main's RTL is that of c9c6441. It mends four losses that streams inside
+the rules met on release 1.5's RTL (aa49785):
+
+- Two passes of one branch in consecutive cycles overwrote one pending
+  register. `pimc_rx` now queues passes in a queue of 16, written up to
+  twice a cycle, which cannot overflow for any stream (doc/spec.rst,
+  Receive rule).
+- A transmit sample was ignored while a held cross request named its
+  branch as partner. `pimc_basis` now takes a partner power only at the
+  release, so the held request keeps its own.
+- A round start was ignored while a branch it closes still had a cross
+  value in the multiplier. The close now takes that value as it lands.
+- Where the arrival rule brings a branch's ready edges 4 cycles apart, a
+  third item could find both receive entries holding finished samples.
+  Each branch now has a final register ahead of its entries.
+
+The streams that showed each loss run as segments of `rx_faults` and
+`config` (doc/verification.rst, Passes, acceptance and the final
+register). The bench passes at LANES 3 and 4, and `make bench` (lock,
+design, bench, mutants and coverage) passes on it. **No layout of this RTL
+is signed off yet**; run R22 (`make signoff` from a clean build of
+c9c6441) is its first. The layout of record below, run R21, is release
+1.5's, on the RTL of aa49785.
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
@@ -52,7 +56,7 @@ failing captures one buffer at a time, clock a path's launcher one clock
 buffer earlier where its capture may not move, and resize drivers within
 2% of their capacitance limit (`runs/eco.rst`).
 
-**The layout of this RTL is signed off.** The layout of record is run R21
+**Release 1.5's layout is signed off.** The layout of record is run R21
 (`runs/release15.rst`): the RTL of aa49785, the flow of ac2f21d, the ECO's
 first round of 419ae4d, its third round of 09325e4 and its fifth and sixth
 rounds of 638f443, with the views committed at 9128d05 and
