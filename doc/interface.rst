@@ -91,11 +91,13 @@ without a cross part). Receive samples that match no item leave unchanged.
 
 The receive stream must keep the radio's round: one sample per branch per
 round, for that round's item, inside its 0 to 55 cycle window. Two samples
-of one branch may then come in consecutive cycles. Inside this rule every
-matching sample leaves corrected, in receive order per branch, because each
-branch has two entries for waiting samples and estimates (``spec.rst``, Receive rule). A sample or estimate
-that finds both entries of its branch taken is discarded and counted in
-``RX_OVERFLOW``, which stays at zero while the stream keeps the rule.
+of one branch may then come in consecutive cycles. Inside this rule and the
+arrival rule every matching sample leaves corrected, in receive order per
+branch, because each branch has two entries for waiting samples and
+estimates and a final register for a finished sample (``spec.rst``, Receive
+rule). A sample or estimate that finds both entries of its branch taken is
+discarded and counted in ``RX_OVERFLOW``, which stays at zero while the
+stream keeps the rules.
 
 AXI4-Lite
 ---------
@@ -257,7 +259,7 @@ arrival rule                            when the work queue (16 entries) lacks r
                                         still on its way. Samples inside the rule are
                                         never ignored.
 receive samples of several branches     The lowest branch leaves first. The others wait in
-ready in one cycle                      their branch's entries (two per branch).
+ready in one cycle                      their branch's final register and entries.
 receive sample or estimate with both    Discarded, ``RX_OVERFLOW`` counts it. Only a stream
 entries of its branch taken             outside the receive rule gets here.
 history write buffer at 11 entries      One stall cycle, so the buffer drains.
