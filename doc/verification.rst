@@ -1241,17 +1241,21 @@ synchronizer whose release flop the pulse clears, so the held request
 clears at the second host edge as well. No case has such a pulse, since the
 interface asks for a reset across at least one rising edge of its clock.
 
-``make formal`` runs the mutant checks and the receive-rule proof below
-with SymbiYosys, then the pass-queue proofs. It leaves out ``mutant3``,
-which does not decide. The miters of ``mutant3_tx`` and
-``mutant96`` hold the original module against the mutated one, written from
-the RTL by ``tb/formal/mutate.py`` with the exact change of the draw, and
-``mutant3`` holds two copies of ``pimc_rx`` whose labels differ by a
-per-branch offset. Their inputs are free except for stated rules. ``abc
-pdr`` proves ``mutant96`` at every depth, ``rx_rule`` is proved by
-1-induction with lemmas, and ``mutant3_tx`` is checked to a depth of 10
-cycles only. Each has a second task with one rule removed, and that
-task must fail.
+``make formal`` runs the mutant checks, the receive-rule proof and the
+bound of the pass queue of ``pimc_rx`` below with SymbiYosys, then the
+pass-queue proofs. It leaves out ``mutant3``, which does not decide. The
+miters of ``mutant3_tx`` and ``mutant96`` hold the original module against
+the mutated one, written from the RTL by ``tb/formal/mutate.py`` with the
+exact change of the draw, and ``mutant3`` holds two copies of ``pimc_rx``
+whose labels differ by a per-branch offset. Their inputs are free except for
+stated rules. ``abc pdr`` proves ``mutant96`` at every depth, ``rx_rule`` is
+proved by 1-induction with lemmas, and ``mutant3_tx`` is checked to a depth
+of 10 cycles only. Each has a second task with one rule removed, and that
+task must fail. The script of ``mutant3`` maps the pass queues of
+``pimc_rx`` to flops. Without that, a ``pdr`` trace names memory words that
+the SMT model keeps whole, and ``offset_moves`` ends in an error where its
+trace should be replayed. With it, ``offset_moves`` fails as it must at
+step 3 on the RTL of 937e922 (16 s).
 
 ========== ====================== ================================================= =================================
 Proof      Module                 Rules assumed                                     Task that must fail
@@ -1264,9 +1268,9 @@ mutant3_tx ``pimc_tx_in``, to 10  the sequencer pops only a ready queue and its 
            cycles from a start    read pointer steps with each pop                  without the offset, fails at
            of zeros                                                                 step 6)
 rx_rule    ``pimc_rx``, proved    the receive rule: a branch's ready pulses at      ``stray_samples`` (the other
-           (1-induction, 25 s at  least 56 cycles apart with labels rising by one,  branches take samples outside
-           one job, commit        each item's estimate once, 10 to 40 cycles after  their windows, fails at step 22)
-           d3b0e4a)               its ready pulse, and exactly one receive sample
+           (1-induction, 260 s,   least 56 cycles apart with labels rising by one,  branches take samples outside
+           RTL of 937e922)        each item's estimate once, 10 to 40 cycles after  their windows, fails at step 22)
+                                  its ready pulse, and exactly one receive sample
                                   per item, 0 to 55 cycles after it
 ========== ====================== ================================================= =================================
 
@@ -1381,42 +1385,65 @@ of that branch at its ready pulse and the item's sample at the pins, and the
 sample and its estimate carry free 32-bit constants. The assertions are that
 the sample leaves on ``rxc`` exactly once, with ``sat(r - e)`` in I and Q,
 at most 9 cycles after the cycle in which both the sample and its estimate
-are in, that the branch's pass count rises by one for it within 9 cycles of
-the same cycle, with the signs of the corrected sample, and that no
-corrected sample or pass of the branch leaves without a receive sample
-behind it. Since the branch, the item and the data are free, this holds for
-every receive sample.
+are in, that its pass leaves the pass queue on the pass port, once, with
+its branch and the signs of the corrected sample, at most 6 cycles after the
+same cycle, and that no corrected sample or pass of the branch leaves
+without a receive sample behind it. Since the branch, the item and the data
+are free, this holds for every receive sample.
 
 To make the assertions inductive, the harness also asserts lemmas on the
 state of ``pimc_rx``, which it reads through probe wires that the script
 connects after flatten. They give each item and both entries of every
 branch as the rule predicts them, and where the tracked sample and its
-estimate wait. Two of them give the bound. Two corrections of one branch lie
-at least 12 cycles apart, so a run of cycles in which lower branches keep
-the output register busy lasts at most one cycle per lower branch, and the
-same holds for the pass port. With the lemmas a k-induction of depth 1 proves
-everything. ``abc pdr`` did not finish on the same model in 25 minutes. The
-results are from ``sby -f -j 1 tb/formal/rx_rule.sby TASK`` on commit
-d3b0e4a.
+estimate wait. Two of them give the output bound. Two corrections of one
+branch lie at least 12 cycles apart, so a run of cycles in which lower
+branches keep the output register busy lasts at most one cycle per lower
+branch.
+
+The pass leaves through the queue of 16, so the script maps the queue to
+flops and the harness reads its words. For each branch it keeps whether the
+branch's pass is queued and at which pointer. The queue lemmas say that
+every queued pass belongs to one branch and carries that branch, and that
+every place up to the count holds one. If the queue has been read in each of
+the last ``r`` cycles, it holds what was written since it was last empty
+less ``r``. No branch writes twice in that time, so the count plus ``r`` is
+the number of branches that passed within ``r`` cycles, and at most two
+writes a cycle keep the count within ``r + 2``. Together these give every
+queued pass at most 4 cycles of waiting and passes ahead of it. A pass
+therefore leaves at most 6 cycles after its sample and estimate are both
+in: one cycle more when the estimate makes the pass, and one for the output
+register. With the lemmas a k-induction of depth 1 proves everything. ``abc
+pdr`` did not finish in 25 minutes on the model of d3b0e4a, and it was not
+tried on this one. The results are from ``sby -f --sequential -j 2 --prefix
+build/formal/rx_rule tb/formal/rx_rule.sby`` on the RTL of 937e922.
 
 ================= ================== ==============================================
-Task              Result             Run time (one job) and trace
+Task              Result             Run time and trace
 ================= ================== ==============================================
-``prove``         proved at every    25 s
+``prove``         proved at every    260 s
                   depth
-``stray_samples`` fails, as it must  42 s. At step 22 stray samples of lower
-                                     branches have kept branch 5's corrected sample
+``stray_samples`` fails, as it must  192 s. At step 22 stray samples of lower
+                                     branches have kept branch 7's corrected sample
                                      from the output for more than 9 cycles. The
                                      task fixes every data word, which only
                                      narrows it.
-``reach``         covered            5 s. The tracked sample leaves at step 13 and
+``reach``         covered            15 s. The tracked sample leaves at step 13 and
                                      its pass at step 14.
 ================= ================== ==============================================
 
-Cover runs on a copy of the harness at d3b0e4a show how close the bounds
-are. A pass leaves exactly 9 cycles late at step 22, and a corrected sample
-leaves 8 cycles late at step 21. A sample 9 cycles late was not reached
-within 32 cycles.
+The proof takes three and a half times as long as before the queue. With one
+pending register per branch, ``sby -f -j 2`` proved the earlier harness on
+the RTL of 884db26 in 73 s. Nearly all of the time goes to the induction
+step.
+
+A cover run on a copy of the harness at the RTL of 937e922 reaches a pass 4
+cycles late at step 19, one 5 cycles late at step 22, and one 6 cycles late,
+the bound, at step 25 (16 minutes). There branch 1's pass leaves behind the
+passes of the seven other branches, which left in the 7 cycles before it.
+
+Cover runs on a copy of the harness at d3b0e4a, with the pending registers,
+put a pass exactly 9 cycles late at step 22 and a corrected sample 8 cycles
+late at step 21. A sample 9 cycles late was not reached within 32 cycles.
 
 On release 1.1's ``pimc_rx`` the first form of the harness, without the
 lemmas (commit 515bfb9), fails as it must. ``abc pdr`` gave no answer in 20
@@ -1430,3 +1457,34 @@ name registers of the two-entry ``pimc_rx`` and do not apply to release 1.1.
 
 The proof leaves out resets after the first cycle and estimates later than
 40 cycles after their ready pulse.
+
+The pass queue of ``pimc_rx`` is proved against any input stream by
+``tb/formal/rx_pass_queue.sby`` (``make formal``). Every input of ``pimc_rx``
+is free, the closed items and resets after the first cycle included, and no
+receive rule is assumed. The harness asserts that ``pass_write - pass_read``
+(5 bits) never exceeds 16, that neither write of a cycle lands on a word
+still unread after that cycle's read, and that a pass picked freely as it is
+written leaves on the pass port with the word it was written with. The lemma
+is the count in the RTL's comment: the queued passes plus the entries with
+``hold_kind == HoldRaw`` never exceed 16. Beyond it the induction needs only
+that ``rx_take_bits`` and ``est_take_bits`` have at most one bit set, and
+that the picked pass's word stays in its slot until it is read. A
+k-induction of depth 1 proves all of them in 4 s.
+
+The task ``shrunk`` must fail. It runs the checks without the lemmas on a
+copy of ``pimc_rx`` that ``sed`` makes in the script, whose queue has 4
+words indexed by pointer bits [1:0]. It ties the data words to zero and
+leaves out closed items and later resets, which only narrows it. It fails as
+it must in 47 s. The receive samples of steps 3 to 6 wait in their entries,
+and from step 7 each cycle writes two passes against one read, so the count
+reaches 5 at step 11. Branch 7's pass, written at step 8, leaves at step 12
+as branch 1's, whose pass was written over it at step 10. A copy with 8
+words indexed by bits [2:0] needs at least 16 receive samples to fill, and
+``abc bmc3`` checked 16 steps of it without a failure before it was
+stopped.
+
+The proof does not show that the queue can hold 16 passes at once, and
+outside the receive rule it does not show that each corrected sample hands
+exactly one pass. Outside the rule the two passes of one cycle can also
+belong to one branch, when a branch's estimates come out of item order (a
+cover run reaches it at step 4). The count does not depend on it.

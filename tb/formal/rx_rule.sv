@@ -30,7 +30,12 @@ module rx_rule (
 
   // bounds, in cycles from the cycle in which both the sample and its estimate are in
   localparam [4:0] OutputWait = 5'd9;
-  localparam [4:0] PassWait = 5'd9;
+  localparam [4:0] PassWait = 5'd6;
+
+  // Under the rule no queued pass has more than this many cycles of waiting and entries ahead
+  // of it together, so PassWait is one more for a pass made by its estimate and one for the
+  // output register.
+  localparam [5:0] QueueAhead = 6'd4;
 
   // what an entry of pimc_rx keeps
   localparam [1:0] HoldEmpty = 2'd0;
@@ -137,10 +142,29 @@ module rx_rule (
   wire [511:0] probe_hold_data;
   wire [  7:0] probe_hold_ready;
   wire [  7:0] probe_winner;
-  wire [  7:0] probe_step_pass;
-  wire [  7:0] probe_pass_pending;
-  wire [ 15:0] probe_pass_pending_sign;
-  wire [  7:0] probe_pass_grant;
+  wire [  7:0] probe_sample_pass;
+  wire [ 15:0] probe_est_raws;
+  wire         probe_sample_pass_valid;
+  wire         probe_estimate_pass_valid;
+  wire [  4:0] probe_pass_write;
+  wire [  4:0] probe_pass_read;
+  wire         probe_pass_queued;
+  wire [223:0] probe_pass_queue;
+
+  // the pass queue as the lemmas count it, and the branch and signs of each word
+  wire [4:0] queue_count = probe_pass_write - probe_pass_read;
+  wire [47:0] queue_branch;
+  wire [31:0] queue_signs;
+  wire [4:0] pass_second = probe_pass_write + probe_sample_pass_valid;
+  reg  [3:0] queue_run = 4'd0;
+
+  genvar w;
+  for (w = 0; w < 16; w = w + 1) begin : g_word
+    assign queue_branch[3*w+:3] = probe_pass_queue[14*w+:3];
+    assign queue_signs[2*w+:2] = probe_pass_queue[14*w+3+:2];
+  end
+
+  always @(posedge clk) queue_run <= (!first && probe_pass_queued) ? queue_run + 4'd1 : 4'd0;
 
   // per-branch state gathered for the tracked branch
   wire [23:0] held_all;
@@ -149,7 +173,8 @@ module rx_rule (
   wire [ 7:0] estimate_owed_all;
   wire [47:0] since_all;
   wire [31:0] output_busy_all;
-  wire [31:0] pass_hold_all;
+  wire [ 7:0] queued_all;
+  wire [39:0] place_all;
 
   genvar b;
   for (b = 0; b < 8; b = b + 1) begin : g_rule
@@ -164,8 +189,8 @@ module rx_rule (
     reg [5:0] since = 6'd63;
     reg [3:0] final_wait = 4'd0;
     reg [3:0] output_busy = 4'd0;
-    reg [3:0] pass_hold = 4'd0;
-    reg [3:0] pass_busy = 4'd0;
+    reg       queued = 1'b0;
+    reg [4:0] place = 5'd0;
 
     wire sample_now = rx_take_valid && rx_take_branch == b;
     wire estimate_now = est_valid && est_branch == b;
@@ -230,31 +255,30 @@ module rx_rule (
     wire [1:0] kind1 = probe_hold_kind[4*b+2+:2];
     wire [1:0] seq0 = probe_hold_seq[4*b+:2];
     wire [1:0] seq1 = probe_hold_seq[4*b+2+:2];
-    wire       pending = probe_pass_pending[b];
+    // the branch's pass in the queue, at pointer place
+    wire         step_pass = probe_sample_pass[b] || (probe_est_take_valid && probe_est_raws[2*b+:2] != 0);
+    wire         estimate_pass = probe_estimate_pass_valid && probe_est_take_bits[b];
+    wire         read_here = probe_pass_queued && probe_pass_read == place;
+    wire [  4:0] distance = place - probe_pass_read;
+    wire [ 47:0] branch_shifted = queue_branch >> 3 * place[3:0];
     // the item's slot, and the one that held the item before it
     wire [3:0] slot = 2 * b + label[0];
     wire [3:0] other = 2 * b + !label[0];
     wire [7:0] lower = (8'd1 << b) - 8'd1;
 
-    // Lower branches keep the output (or the pass port) busy only with what they corrected
-    // since the busy run began, and two corrections of one branch lie at least 12 cycles
-    // apart, so a run lasts at most one cycle per lower branch.
+    // Lower branches keep the output busy only with what they corrected since the busy run
+    // began, and two corrections of one branch lie at least 12 cycles apart, so a run lasts at
+    // most one cycle per lower branch.
     integer i;
     reg [3:0] lower_finals;
     reg [3:0] lower_corrected;
-    reg [3:0] lower_pending;
-    reg [3:0] lower_passed;
 
     always @* begin
       lower_finals = 4'd0;
       lower_corrected = 4'd0;
-      lower_pending = 4'd0;
-      lower_passed = 4'd0;
       for (i = 0; i < b; i = i + 1) begin
         lower_finals = lower_finals + (probe_hold_kind[4*i+:2] == HoldFinal) + (probe_hold_kind[4*i+2+:2] == HoldFinal);
         lower_corrected = lower_corrected + (since_all[6*i+:6] < output_busy);
-        lower_pending = lower_pending + probe_pass_pending[i];
-        lower_passed = lower_passed + (since_all[6*i+:6] <= pass_busy);
       end
     end
 
@@ -271,8 +295,8 @@ module rx_rule (
         since <= 6'd63;
         final_wait <= 4'd0;
         output_busy <= 4'd0;
-        pass_hold <= 4'd0;
-        pass_busy <= 4'd0;
+        queued <= 1'b0;
+        place <= 5'd0;
       end else begin
         if (ready_valid[b]) begin
           age <= 6'd1;
@@ -287,11 +311,11 @@ module rx_rule (
         passes <= passes + sample_now - pass_leaves;
         if (ready_valid[b]) older <= in_entries[1:0];
         else if (sample_leaves && older != 0) older <= older - 2'd1;
-        since <= probe_step_pass[b] ? 6'd0 : since + (since != 6'd63);
+        since <= step_pass ? 6'd0 : since + (since != 6'd63);
         final_wait <= (kind0 == HoldFinal && !probe_winner[b]) ? final_wait + 4'd1 : 4'd0;
         output_busy <= (probe_hold_ready & lower) != 0 ? output_busy + 4'd1 : 4'd0;
-        pass_hold <= (pending && !probe_pass_grant[b]) ? pass_hold + 4'd1 : 4'd0;
-        pass_busy <= (probe_pass_pending & lower) != 0 ? pass_busy + 4'd1 : 4'd0;
+        queued <= step_pass || (queued && !read_here);
+        if (step_pass) place <= estimate_pass ? pass_second : probe_pass_write;
       end
     end
 
@@ -301,7 +325,8 @@ module rx_rule (
     assign estimate_owed_all[b] = estimate_owed;
     assign since_all[6*b+:6] = since;
     assign output_busy_all[4*b+:4] = output_busy;
-    assign pass_hold_all[4*b+:4] = pass_hold;
+    assign queued_all[b] = queued;
+    assign place_all[5*b+:5] = place;
 
 `ifndef STRAY_SAMPLES
     // lemmas of the branch
@@ -335,16 +360,15 @@ module rx_rule (
         if (kind1 == HoldRaw || kind1 == HoldEstimate) assert (seq1 == label);
 
         if (uncorrected) assert (since >= age);
-        if (probe_step_pass[b]) assert (uncorrected && age >= EstimateFirst + 1);
-        assert (passes == raw + pending + pass_leaves);
-        assert (pass_hold == (pending ? since : 6'd0));
-        if (pass_leaves) assert (!pending);
+        if (step_pass) assert (uncorrected && age >= EstimateFirst + 1);
+        assert (passes == raw + queued + pass_leaves);
+        if (queued) assert (since <= queue_run && since + distance <= QueueAhead && branch_shifted[2:0] == b);
+        if (pass_leaves) assert (!queued && since != 0 && since <= QueueAhead + 1);
 
         if (previous != 0) assert (kind0 == HoldFinal && final_wait >= age);
         if (final_wait != 0) assert (kind0 == HoldFinal);
         assert (output_busy + lower_finals <= lower_corrected && output_busy <= b);
-        assert (pass_busy + lower_pending <= lower_passed && pass_busy <= b);
-        assert (final_wait <= output_busy && pass_hold <= pass_busy);
+        assert (final_wait <= output_busy);
       end
     end
 `endif
@@ -464,6 +488,49 @@ module rx_rule (
   end
 
 `ifndef STRAY_SAMPLES
+  // Lemmas of the pass queue. Each queued pass is one branch's, at a place of its own. The queue
+  // was read in each of the last queue_run cycles and empty before them, so it holds what the
+  // branches wrote since then less one a cycle, and at most two writes a cycle against one read
+  // keep it within queue_run + 2. Two passes of one branch lie at least 12 cycles apart, so no
+  // branch wrote twice in that time.
+  integer n;
+  reg [3:0] queued_count;
+  reg [3:0] recent_passes;
+
+  always @* begin
+    queued_count = 4'd0;
+    recent_passes = 4'd0;
+    for (n = 0; n < 8; n = n + 1) begin
+      queued_count = queued_count + queued_all[n];
+      recent_passes = recent_passes + (since_all[6*n+:6] <= queue_run);
+    end
+  end
+
+  always @* begin
+    if (!first) begin
+      assert (queue_count == queued_count);
+      assert (queue_count + queue_run == recent_passes);
+      assert (queue_count <= queue_run + 2);
+    end
+  end
+
+  // Every place up to the count has a queued branch, which leaves the solver no counting
+  // argument to make when the queue is read.
+  genvar j, k;
+  for (j = 0; j < 8; j = j + 1) begin : g_place
+    wire [7:0] owners;
+
+    for (k = 0; k < 8; k = k + 1) begin : g_owner
+      wire [4:0] distance = place_all[5*k+:5] - probe_pass_read;
+      assign owners[k] = queued_all[k] && distance == j;
+    end
+
+    always @* begin
+      if (!first && queued_all[j]) assert (place_all[5*j+:5] - probe_pass_read < queue_count);
+      if (!first && j < queue_count) assert (owners != 0);
+    end
+  end
+
   // lemmas of the tracked sample: where it and its estimate are, and how long they have waited
   wire        corrected = sample_done && estimate_done && !estimate_take_tracked;
   wire [ 2:0] tracked_position = samples_ahead - sample_leaves;
@@ -474,13 +541,16 @@ module rx_rule (
   wire [ 31:0] kind_estimate = probe_hold_kind >> 2 * estimate_entry;
   wire [511:0] data_tracked = probe_hold_data >> 32 * tracked_entry;
   wire [511:0] data_estimate = probe_hold_data >> 32 * estimate_entry;
-  wire [ 15:0] sign_shifted = probe_pass_pending_sign >> 2 * track_branch;
   wire [ 31:0] busy_shifted = output_busy_all >> 4 * track_branch;
-  wire [ 31:0] pass_hold_shifted = pass_hold_all >> 4 * track_branch;
+  wire [  7:0] queued_shifted = queued_all >> track_branch;
+  wire [ 47:0] since_shifted = since_all >> 6 * track_branch;
+  wire [ 39:0] place_shifted = place_all >> 5 * track_branch;
+  wire [ 31:0] signs_tracked = queue_signs >> 2 * place_shifted[3:0];
   wire [  1:0] tracked_kind = kind_tracked[1:0];
   wire [ 31:0] tracked_data = data_tracked[31:0];
   wire [  3:0] branch_busy = busy_shifted[3:0];
-  wire [  3:0] branch_pass_hold = pass_hold_shifted[3:0];
+  wire         branch_queued = queued_shifted[0];
+  wire [  5:0] branch_since = since_shifted[5:0];
 
   always @* begin
     if (!first) begin
@@ -525,9 +595,9 @@ module rx_rule (
       if (!corrected) assert (pass_wait == 0);
       if (sample_done && !pass_out) assert (passes_ahead < passes_owed);
       if (corrected && !pass_out)
-        assert (passes_ahead == 0 && (pass_leaves || probe_pass_pending[track_branch] && pass_wait <= branch_pass_hold + 1));
-      if (corrected && !pass_out && probe_pass_pending[track_branch] && !pass_leaves)
-        assert (sign_shifted[1:0] == {expected_q[15], expected_i[15]});
+        assert (passes_ahead == 0 && (pass_leaves || branch_queued && pass_wait <= branch_since + 1));
+      if (corrected && !pass_out && branch_queued && !pass_leaves)
+        assert (signs_tracked[1:0] == {expected_q[15], expected_i[15]});
     end
   end
 `endif
