@@ -1087,18 +1087,20 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic.
-Its draw on the RTL of aa49785 holds mutants 0 to 30 over all modules and
-90 to 110 in control logic, and sign-off proves mutant 1 and mutant 95 of
-the control draw equivalent (``signoff/bench/mutants/mutants.csv`` in
-sign-off's build folder). With the cases at the head of ``main`` the bench
-catches 28 of 30 (85% needed) and 18 of 20 (70% needed): ``signoff run
-signoff/pimc.toml --only lock,design,bench,mutants,coverage`` on aa49785
-with these cases passed, with 99.7% of lines (1,799 of 1,805) and 98.3% of
-branches (639 of 650) covered. Four survive. A proof answers mutant 96, and
-mutant 3 is checked in part. The draw on ab1b301 held the same survivors,
-with mutant 28 numbered 27, and 99.7% of lines and 98.5% of branches were
-covered there. The draw on 6aa5338 held the same survivors as 3, 26, 95 and
-107, and two more, 30 and 94.
+Its draw on the RTL of c9c6441 holds mutants 0 to 30 over all modules and
+90 to 110 in control logic, and proves one of each equivalent
+(``signoff/bench/mutants/mutants.csv`` in sign-off's build folder). With
+the cases of 0151d81 the bench catches 29 of 30 (85% needed) and 19 of 20
+(70% needed): ``make bench`` (``signoff run signoff/pimc.toml --only
+lock,design,bench,mutants,coverage``) passed on 0151d81, with 99.7% of
+lines (1,810 of 1,816) and 98.3% of branches (646 of 657) covered. Two
+survive. Mutant 3 removes the reset of ``u_tx_in.sequence_number``, as in
+earlier draws, and is checked in part. Mutant 95 sets
+``hist_bank0.pipe_landed`` after cycles without a host access, the change
+that the draw on aa49785 numbered 96, and ``tb/formal/mutant96.sby``
+proves it unobservable within the arrival rule. The draw on aa49785 held
+the survivors 3, 28, 96 and 105 with 99.7% of lines and 98.3% of branches
+covered, and its mutants 28 and 105 are not in the draw on c9c6441.
 
 The bench never moves a final younger entry up past a leaving estimate:
 the branch conditions of ``base_kind0`` and ``base_seq0`` for a move, and
@@ -1175,13 +1177,8 @@ Mutant  Change                                           Status                 
 ======= ================================================ ======================== ===========================================
 3       ``u_tx_in.sequence_number`` loses its reset      checked in part          ``mutant3_tx.sby`` to 10 cycles,
                                                                                   ``mutant3.sby`` (receive side) undecided
-28      ``!convertible`` stuck at 1 in                   no proof
-        ``step_rx_overflow``: a receive sample that
-        its estimate could correct overflows a branch
-        whose two entries are taken
-96      ``hist_bank0.pipe_landed`` set after idle        proved unobservable      ``tb/formal/mutant96.sby``
+95      ``hist_bank0.pipe_landed`` set after idle        proved unobservable      ``tb/formal/mutant96.sby``
         cycles                                           within the arrival rule
-105     as 28, for branch 6 only                         no proof
 ======= ================================================ ======================== ===========================================
 
 Mutant 3 is the change that the draw on a974855 numbered 4, and its proofs
