@@ -244,12 +244,20 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   `pimc_reset_sync` alone.
 - The late-pass segment of `rx_faults` (R3-2) relies on estimate timing
   that the model predicts to within 2 cycles, with nothing stalling.
-- Four drawn mutants survive on the RTL of aa49785: 3 and 28 over all
-  modules and 96 and 105 in control logic. Mutant 96 is proved
-  unobservable within the arrival rule. Mutant 3 is checked on the transmit
-  side to 10 cycles and argued beyond, and its receive-side proof
-  (`tb/formal/mutant3.sby`) is undecided at its timeout of 2,700 s, so
-  `make formal` leaves it out. Mutants 28 and 105 have no proof (doc/verification.rst).
+- Two drawn mutants survive on the RTL of c9c6441: 3 over all modules and
+  95 in control logic. Mutant 95 (the change of mutant 96 in the draw on
+  aa49785) is proved unobservable within the arrival rule. Mutant 3 is
+  checked on the transmit side to 10 cycles and argued beyond, and its
+  receive-side proof (`tb/formal/mutant3.sby`) is undecided at its timeout
+  of 2,700 s, so `make formal` leaves it out (doc/verification.rst).
+- No case reaches the close's wait for a cross value still in the
+  multiplier (`close_deferred` in `pimc_basis`). Inside the arrival rule
+  the value lands by the close's edge at the latest, which the close
+  bursts of `config` reach, so the wait itself is uncovered.
+- The storage segment of `rx_faults` starves branch 7 only while the
+  estimates arrive exactly when the model's sequencer and
+  `ESTIMATE_AFTER_LANES` put them. A pipeline change by a cycle would leave
+  it passing without showing the third held item.
 - No bench case moves a final younger entry of `pimc_rx` up past an older
   estimate that leaves: that step and the output arbitration's pick of the
   moved word are uncovered, and rest on the equivalence proof against the
