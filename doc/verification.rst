@@ -1265,8 +1265,8 @@ mutant3_tx ``pimc_tx_in``, to 10  the sequencer pops only a ready queue and its 
            cycles from a start    read pointer steps with each pop                  without the offset, fails at
            of zeros                                                                 step 6)
 rx_rule    ``pimc_rx``, proved    the receive rule: a branch's ready pulses at      ``stray_samples`` (the other
-           (1-induction, 260 s,   least 56 cycles apart with labels rising by one,  branches take samples outside
-           RTL of 937e922)        each item's estimate once, 10 to 40 cycles after  their windows, fails at step 22)
+           (1-induction, 657 s,   least 56 cycles apart with labels rising by one,  branches take samples outside
+           RTL of c9c6441)        each item's estimate once, 10 to 40 cycles after  their windows, fails at step 22)
                                   its ready pulse, and exactly one receive sample
                                   per item, 0 to 55 cycles after it
 ========== ====================== ================================================= =================================
@@ -1390,9 +1390,15 @@ are free, this holds for every receive sample.
 
 To make the assertions inductive, the harness also asserts lemmas on the
 state of ``pimc_rx``, which it reads through probe wires that the script
-connects after flatten. They give each item and both entries of every
-branch as the rule predicts them, and where the tracked sample and its
-estimate wait. Two of them give the output bound. Two corrections of one
+connects after flatten. They give each item, both entries and the final
+register of every branch as the rule predicts them, and where the tracked
+sample and its estimate wait. Under the rule a finished sample that loses
+the output register always moves into its branch's final register, since
+the branch's previous sample has left by then, so no entry ever holds a
+finished sample. The lemmas therefore put a corrected tracked sample in the
+final register and a raw one in the entry behind any sample of the item
+before, and they hold the final register's word to ``sat(r - e)``. Two of
+them give the output bound. Two corrections of one
 branch lie at least 12 cycles apart, so a run of cycles in which lower
 branches keep the output register busy lasts at most one cycle per lower
 branch.
@@ -1412,26 +1418,30 @@ in: one cycle more when the estimate makes the pass, and one for the output
 register. With the lemmas a k-induction of depth 1 proves everything. ``abc
 pdr`` did not finish in 25 minutes on the model of d3b0e4a, and it was not
 tried on this one. The results are from ``sby -f --sequential -j 2 --prefix
-build/formal/rx_rule tb/formal/rx_rule.sby`` on the RTL of 937e922.
+build/formal/rx_rule tb/formal/rx_rule.sby`` on the RTL of c9c6441, which
+added the final registers. The bounds are unchanged: 9 cycles for the
+corrected sample and 6 for its pass.
 
 ================= ================== ==============================================
 Task              Result             Run time and trace
 ================= ================== ==============================================
-``prove``         proved at every    260 s
+``prove``         proved at every    657 s
                   depth
-``stray_samples`` fails, as it must  192 s. At step 22 stray samples of lower
-                                     branches have kept branch 7's corrected sample
+``stray_samples`` fails, as it must  249 s. At step 22 stray samples of lower
+                                     branches have kept branch 6's corrected sample
                                      from the output for more than 9 cycles. The
                                      task fixes every data word, which only
                                      narrows it.
-``reach``         covered            15 s. The tracked sample leaves at step 13 and
+``reach``         covered            22 s. The tracked sample leaves at step 13 and
                                      its pass at step 14.
 ================= ================== ==============================================
 
-The proof takes three and a half times as long as before the queue. With one
-pending register per branch, ``sby -f -j 2`` proved the earlier harness on
-the RTL of 884db26 in 73 s. Nearly all of the time goes to the induction
-step.
+On the RTL of 937e922, before the final registers, the harness without
+their lemmas proved in 260 s, stray samples failed at step 22 in 192 s and
+reach was covered in 15 s. The proof took three and a half times as long as
+before the queue. With one pending register per branch, ``sby -f -j 2``
+proved the earlier harness on the RTL of 884db26 in 73 s. Nearly all of the
+time goes to the induction step.
 
 A cover run on a copy of the harness at the RTL of 937e922 reaches a pass 4
 cycles late at step 19, one 5 cycles late at step 22, and one 6 cycles late,
@@ -1453,7 +1463,10 @@ uncorrected at step 59 (``rxc_i`` 0x0500 where 0xFF00 was due). The lemmas
 name registers of the two-entry ``pimc_rx`` and do not apply to release 1.1.
 
 The proof leaves out resets after the first cycle and estimates later than
-40 cycles after their ready pulse.
+40 cycles after their ready pulse. With ready pulses 56 cycles apart a branch
+never holds more than two items, so the proof does not reach the case the
+final register was added for, ready edges 4 cycles apart or a closed and a
+new item ready at one edge.
 
 The pass queue of ``pimc_rx`` is proved against any input stream by
 ``tb/formal/rx_pass_queue.sby`` (``make formal``). Every input of ``pimc_rx``

@@ -141,6 +141,8 @@ module rx_rule (
   wire [ 31:0] probe_hold_seq;
   wire [511:0] probe_hold_data;
   wire [  7:0] probe_hold_ready;
+  wire [  7:0] probe_final_valid;
+  wire [255:0] probe_final_data;
   wire [  7:0] probe_winner;
   wire [  7:0] probe_sample_pass;
   wire [ 15:0] probe_est_raws;
@@ -173,6 +175,7 @@ module rx_rule (
   wire [ 7:0] estimate_owed_all;
   wire [47:0] since_all;
   wire [31:0] output_busy_all;
+  wire [ 7:0] eligible = probe_final_valid | probe_hold_ready;
   wire [ 7:0] queued_all;
   wire [39:0] place_all;
 
@@ -246,9 +249,11 @@ module rx_rule (
     wire       raw = sample_taken && !estimate_seen;
     wire       waiting = !sample_taken && estimate_seen;
     wire       uncorrected = started && !(sample_taken && estimate_seen);
+    wire       in_final = probe_final_valid[b];
     wire [3:0] in_entries = held - sample_leaves;
-    wire [3:0] finals = in_entries - raw;
-    wire [3:0] occupied = in_entries + waiting;
+    wire [3:0] stored = in_entries - in_final;
+    wire [3:0] finals = stored - raw;
+    wire [3:0] occupied = stored + waiting;
     wire [1:0] previous = older - (sample_leaves && older != 0);
     wire [1:0] younger = raw ? HoldRaw : HoldEstimate;
     wire [1:0] kind0 = probe_hold_kind[4*b+:2];
@@ -277,7 +282,8 @@ module rx_rule (
       lower_finals = 4'd0;
       lower_corrected = 4'd0;
       for (i = 0; i < b; i = i + 1) begin
-        lower_finals = lower_finals + (probe_hold_kind[4*i+:2] == HoldFinal) + (probe_hold_kind[4*i+2+:2] == HoldFinal);
+        lower_finals = lower_finals + probe_final_valid[i]
+                     + (probe_hold_kind[4*i+:2] == HoldFinal) + (probe_hold_kind[4*i+2+:2] == HoldFinal);
         lower_corrected = lower_corrected + (since_all[6*i+:6] < output_busy);
       end
     end
@@ -312,8 +318,8 @@ module rx_rule (
         if (ready_valid[b]) older <= in_entries[1:0];
         else if (sample_leaves && older != 0) older <= older - 2'd1;
         since <= step_pass ? 6'd0 : since + (since != 6'd63);
-        final_wait <= (kind0 == HoldFinal && !probe_winner[b]) ? final_wait + 4'd1 : 4'd0;
-        output_busy <= (probe_hold_ready & lower) != 0 ? output_busy + 4'd1 : 4'd0;
+        final_wait <= (in_final && !probe_winner[b]) ? final_wait + 4'd1 : 4'd0;
+        output_busy <= (eligible & lower) != 0 ? output_busy + 4'd1 : 4'd0;
         queued <= step_pass || (queued && !read_here);
         if (step_pass) place <= estimate_pass ? pass_second : probe_pass_write;
       end
@@ -350,7 +356,8 @@ module rx_rule (
         assert (held >= sample_leaves && passes >= pass_leaves);
         assert (held <= 3 && passes <= 3);
         if (!started) assert (held == 0 && passes == 0 && older == 0 && final_wait == 0);
-        assert (in_entries >= raw);
+        assert (in_entries >= raw + in_final);
+        assert (in_final == (in_entries != raw));
         assert (previous <= 1 && older <= held && in_entries >= previous && in_entries <= previous + 1);
         if (!sample_taken) assert (in_entries == previous);
         assert (occupied <= 2);
@@ -365,8 +372,8 @@ module rx_rule (
         if (queued) assert (since <= queue_run && since + distance <= QueueAhead && branch_shifted[2:0] == b);
         if (pass_leaves) assert (!queued && since != 0 && since <= QueueAhead + 1);
 
-        if (previous != 0) assert (kind0 == HoldFinal && final_wait >= age);
-        if (final_wait != 0) assert (kind0 == HoldFinal);
+        if (previous != 0) assert (in_final && final_wait >= age);
+        if (final_wait != 0) assert (in_final);
         assert (output_busy + lower_finals <= lower_corrected && output_busy <= b);
         assert (final_wait <= output_busy);
       end
@@ -532,11 +539,16 @@ module rx_rule (
   end
 
   // lemmas of the tracked sample: where it and its estimate are, and how long they have waited
-  wire        corrected = sample_done && estimate_done && !estimate_take_tracked;
-  wire [ 2:0] tracked_position = samples_ahead - sample_leaves;
-  wire [ 2:0] estimate_position = samples_held - sample_leaves;
-  wire [ 3:0] tracked_entry = {track_branch, tracked_position[0]};
-  wire [ 3:0] estimate_entry = {track_branch, estimate_position[0]};
+  wire         corrected = sample_done && estimate_done && !estimate_take_tracked;
+  wire [  7:0] final_shifted = probe_final_valid >> track_branch;
+  wire [255:0] final_data_shifted = probe_final_data >> 32 * track_branch;
+  wire         branch_final = final_shifted[0];
+  wire [  2:0] tracked_position = samples_ahead - sample_leaves;
+  wire         tracked_final = branch_final && tracked_position == 0;
+  wire [  2:0] entry_position = tracked_position - branch_final;
+  wire [  2:0] estimate_position = samples_held - sample_leaves - branch_final;
+  wire [  3:0] tracked_entry = {track_branch, entry_position[0]};
+  wire [  3:0] estimate_entry = {track_branch, estimate_position[0]};
   wire [ 31:0] kind_tracked = probe_hold_kind >> 2 * tracked_entry;
   wire [ 31:0] kind_estimate = probe_hold_kind >> 2 * estimate_entry;
   wire [511:0] data_tracked = probe_hold_data >> 32 * tracked_entry;
@@ -586,10 +598,10 @@ module rx_rule (
       if (sample_done && !corrected) assert (passes_ahead + 1 == passes_owed && !pass_out);
       if (sample_done && !sample_out && !(samples_ahead == 0 && sample_leaves)) begin
         assert (tracked_position < 2 && samples_ahead < samples_held);
-        assert (tracked_kind == (corrected ? HoldFinal : HoldRaw));
-        if (tracked_kind == HoldRaw) assert (tracked_data == track_sample && output_wait == 0);
-        if (tracked_kind == HoldFinal) assert (tracked_data == {expected_q, expected_i});
-        if (tracked_kind == HoldFinal) assert (tracked_position == 0 && output_wait <= branch_busy + 1);
+        assert (tracked_final == corrected);
+        if (tracked_final) assert (final_data_shifted[31:0] == {expected_q, expected_i} && output_wait <= branch_busy + 1);
+        if (!tracked_final) assert (entry_position < 2 && tracked_kind == HoldRaw);
+        if (!tracked_final) assert (tracked_data == track_sample && output_wait == 0);
       end
 
       if (!corrected) assert (pass_wait == 0);

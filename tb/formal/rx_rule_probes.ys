@@ -26,6 +26,8 @@ connect -nounset -set probe_hold_kind dut.hold_kind
 connect -nounset -set probe_hold_seq dut.hold_seq
 connect -nounset -set probe_hold_data dut.hold_data
 connect -nounset -set probe_hold_ready dut.hold_ready
+connect -nounset -set probe_final_valid dut.final_valid
+connect -nounset -set probe_final_data dut.final_data
 connect -nounset -set probe_winner dut.winner
 connect -nounset -set probe_sample_pass dut.sample_pass
 connect -nounset -set probe_est_raws dut.est_raws
