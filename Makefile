@@ -125,9 +125,9 @@ check-views:
 	$(PYTHON) scripts/check_views.py --db $(VIEWS_DB) --spef-dir $(VIEWS_SPEF) --spef-db $(VIEWS_SPEF_DB) \
 		--models $(VIEWS_MODELS) --out build/viewcheck
 
-# Formal miters of surviving mutants against the RTL, the receive-rule proof of pimc_rx and the
-# bound of its own pass queue for any input, and the local facts and the bound of the pass queue
-# through pimc_corr (tb/formal), each with the variant that must fail.
+# Formal miters of surviving mutants against the RTL, the receive-rule and arrival-rule proofs of
+# pimc_rx and the bound of its own pass queue for any input, and the local facts and the bound of
+# the pass queue through pimc_corr (tb/formal), each with the variant that must fail.
 # sby starts every task of a call at once whatever -j says, so each call runs its tasks in turn.
 FORMAL_OUT ?= build/formal
 SBY_RUN = sby -f --sequential -j 2
@@ -147,7 +147,7 @@ queue-streams:
 
 formal:
 	mkdir -p $(FORMAL_OUT)
-	for proof in mutant96 rx_rule rx_pass_queue; do \
+	for proof in mutant96 rx_rule rx_arrival rx_pass_queue; do \
 	  $(SBY_RUN) --prefix $(FORMAL_OUT)/$$proof tb/formal/$$proof.sby || exit 1; \
 	done
 	$(SBY_RUN) --prefix $(FORMAL_OUT)/mutant3_tx tb/formal/mutant3_tx.sby bounded labels_equal

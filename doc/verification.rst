@@ -1238,9 +1238,9 @@ synchronizer whose release flop the pulse clears, so the held request
 clears at the second host edge as well. No case has such a pulse, since the
 interface asks for a reset across at least one rising edge of its clock.
 
-``make formal`` runs the mutant checks, the receive-rule proof and the
-bound of the pass queue of ``pimc_rx`` below with SymbiYosys, then the
-pass-queue proofs. It leaves out ``mutant3``, which does not decide. The
+``make formal`` runs the mutant checks, the receive-rule and arrival-rule
+proofs and the bound of the pass queue of ``pimc_rx`` below with
+SymbiYosys, then the pass-queue proofs. It leaves out ``mutant3``, which does not decide. The
 miters of ``mutant3_tx`` and ``mutant96`` hold the original module against
 the mutated one, written from the RTL by ``tb/formal/mutate.py`` with the
 exact change of the draw, and ``mutant3`` holds two copies of ``pimc_rx``
@@ -1269,6 +1269,10 @@ rx_rule    ``pimc_rx``, proved    the receive rule: a branch's ready pulses at  
            RTL of c9c6441)        each item's estimate once, 10 to 40 cycles after  their windows, fails at step 22)
                                   its ready pulse, and exactly one receive sample
                                   per item, 0 to 55 cycles after it
+rx_arrival ``pimc_rx``, proved    one branch's ready edges as close as the arrival  ``estimates_reordered`` (the
+           (1-induction, 47 s,    rule allows, closed and new items ready at one    branch's estimates out of item
+           RTL of c9c6441)        edge included; the branches below it inside the   order, fails at step 14)
+                                  receive rule, the branches above it free
 ========== ====================== ================================================= =================================
 
 Each task ran alone at one job on the RTL of 6aa5338, three tasks side by
@@ -1466,7 +1470,77 @@ The proof leaves out resets after the first cycle and estimates later than
 40 cycles after their ready pulse. With ready pulses 56 cycles apart a branch
 never holds more than two items, so the proof does not reach the case the
 final register was added for, ready edges 4 cycles apart or a closed and a
-new item ready at one edge.
+new item ready at one edge. The arrival-rule proof below covers it.
+
+Arrival-rule proof
+~~~~~~~~~~~~~~~~~~
+
+``tb/formal/rx_arrival.sby`` proves that the final register and the two
+entries are enough for one branch whose ready edges come as close as the
+arrival rule allows. The harness ``tb/formal/rx_arrival.sv`` picks the branch
+freely. Its items become ready one at an edge or as a closed and a new item
+at one edge (``ready_closed_valid``, at most one branch per edge and only
+with its ``ready_valid``). Any three consecutive items of the branch span at
+least 60 cycles of ready edges and any four at least 120, so the edges T,
+T + 4 and T + 60 are allowed, and so are a closed and a new item at T and
+the next item at T + 60. Each item's estimate comes once, 10 to 40 cycles
+after its ready edge, and the branch's estimates come in item order, as the
+estimator delivers them. Each item gets one receive sample, 0 to 55 cycles
+after its ready edge, where the branch's samples pair with its items in
+order, as ``pimc_rx`` pairs them. The branches below it keep the receive rule
+of ``rx_rule`` with its lemmas, and the branches above it are free, since they
+never win the output register from it.
+
+It asserts that the branch never counts ``RX_OVERFLOW`` (neither its receive
+sample nor its estimate finds both entries taken), and that a picked receive
+sample leaves on ``rxc`` once, as ``sat(r - e)`` with its own item's
+estimate, at most 25 cycles after it and its estimate are both in. The
+lemmas follow the branch's two newest items in the slots of ``pimc_rx``, the
+finished sample of the item before them, and each finished sample's place
+behind the final register. A run of lower branches holds the final register
+for at most 7 cycles, as in ``rx_rule``, so each finished sample ahead costs
+at most 8 cycles, and the item of the final register's sample is at most 79
+cycles old. The fourth item is ready 120 cycles after the first at the
+earliest, so by then the first has left, and three places hold the rest. The
+bound of 25 allows for two finished samples ahead of the tracked one. The
+proof neither shows nor rules out that two can be ahead, so a tighter bound
+was not tried. A k-induction of depth 1 proves it. Without the pass queue
+the model is small, and the proof takes 47 s.
+
+=========================== ================== ==============================================
+Task                        Result             Run time and trace
+=========================== ================== ==============================================
+``prove``                   proved at every    47 s
+                            depth
+``estimates_reordered``     fails, as it must  18 s. Branch 1's closed and new items are
+                                               ready at step 1. The new item's estimate
+                                               comes at step 11 and the closed item's at
+                                               step 12, so both wait in the entries, new
+                                               item first. The closed item's sample reaches
+                                               the pairing at step 14, does not match the
+                                               first waiting estimate and finds both
+                                               entries taken (``RX_OVERFLOW``). The task
+                                               leaves out the lemmas and fixes every data
+                                               word.
+``reach``                   covered            9 s. A sample of a closed item leaves at
+                                               step 13.
+``closest_edges``           covered            33 s. A directed stream: branch 7's items
+                                               are ready at 2, 6 and 62, the first two take
+                                               their samples in the last cycles of their
+                                               windows, and estimates of branches 0 to 5
+                                               keep the output busy from 57. At step 63 the
+                                               first item's sample waits in the final
+                                               register, the second item's finished sample
+                                               and the third item's raw sample take both
+                                               entries, and the first leaves at step 64.
+=========================== ================== ==============================================
+
+The proof says nothing of passes, whose queue it leaves out, of a branch
+whose lower branches also follow the arrival rule, of resets after the
+first cycle, and of estimates later than 40 cycles after their ready edge.
+The spec's argument for the arrival rule bounds the wait for the output
+register by 24 cycles with every branch under the arrival rule, and that
+bound is not proved.
 
 The pass queue of ``pimc_rx`` is proved against any input stream by
 ``tb/formal/rx_pass_queue.sby`` (``make formal``). Every input of ``pimc_rx``
