@@ -1270,9 +1270,9 @@ rx_rule    ``pimc_rx``, proved    the receive rule: a branch's ready pulses at  
                                   its ready pulse, and exactly one receive sample
                                   per item, 0 to 55 cycles after it
 rx_arrival ``pimc_rx``, proved    one branch's ready edges as close as the arrival  ``estimates_reordered`` (the
-           (1-induction, 47 s,    rule allows, closed and new items ready at one    branch's estimates out of item
-           RTL of c9c6441)        edge included; the branches below it inside the   order, fails at step 14)
-                                  receive rule, the branches above it free
+           (1-induction, 36 s,    rule allows, closed and new items ready at one    branch's estimates out of item
+           RTL of c9c6441)        edge included; the branches below it inside the   order, fails at step 14) and
+                                  receive rule, the branches above it free          ``stray_samples`` (step 31)
 ========== ====================== ================================================= =================================
 
 Each task ran alone at one job on the RTL of 6aa5338, three tasks side by
@@ -1494,23 +1494,26 @@ never win the output register from it.
 It asserts that the branch never counts ``RX_OVERFLOW`` (neither its receive
 sample nor its estimate finds both entries taken), and that a picked receive
 sample leaves on ``rxc`` once, as ``sat(r - e)`` with its own item's
-estimate, at most 25 cycles after it and its estimate are both in. The
+estimate, at most 17 cycles after it and its estimate are both in. The
 lemmas follow the branch's two newest items in the slots of ``pimc_rx``, the
 finished sample of the item before them, and each finished sample's place
 behind the final register. A run of lower branches holds the final register
-for at most 7 cycles, as in ``rx_rule``, so each finished sample ahead costs
-at most 8 cycles, and the item of the final register's sample is at most 79
-cycles old. The fourth item is ready 120 cycles after the first at the
-earliest, so by then the first has left, and three places hold the rest. The
-bound of 25 allows for two finished samples ahead of the tracked one. The
-proof neither shows nor rules out that two can be ahead, so a tighter bound
-was not tried. A k-induction of depth 1 proves it. Without the pass queue
-the model is small, and the proof takes 47 s.
+for at most 7 cycles, as in ``rx_rule``, so a finished sample ahead costs at
+most 8 cycles. A sample is finished by its item's age of 56, so the item of
+the final register's sample is at most 71 cycles old. The item two later is
+ready at least 60 cycles after it and finished at least 12 cycles after
+that, so a branch never holds more than two finished samples, and the
+tracked sample waits behind at most one of its own branch's. The fourth item
+is ready 120 cycles after the first at the earliest, so by then the first
+has left, and three places hold the rest. A k-induction of depth 1 proves
+it. Without the pass queue the model is small, and the proof takes 36 s. A
+first form of the harness, which allowed two finished samples ahead and
+proved a bound of 25 cycles, took 47 s.
 
 =========================== ================== ==============================================
 Task                        Result             Run time and trace
 =========================== ================== ==============================================
-``prove``                   proved at every    47 s
+``prove``                   proved at every    36 s
                             depth
 ``estimates_reordered``     fails, as it must  18 s. Branch 1's closed and new items are
                                                ready at step 1. The new item's estimate
@@ -1522,9 +1525,17 @@ Task                        Result             Run time and trace
                                                entries taken (``RX_OVERFLOW``). The task
                                                leaves out the lemmas and fixes every data
                                                word.
-``reach``                   covered            9 s. A sample of a closed item leaves at
+``stray_samples``           fails, as it must  8 s. A directed stream, since a free search
+                                               was still below step 20 after several
+                                               minutes: branch 0 has no item and sends a
+                                               sample in every cycle from step 11, each of
+                                               which leaves uncorrected at once. Branch 1's
+                                               sample is corrected at step 12 and waits in
+                                               the final register from step 14, and at step
+                                               31 it has waited 18 cycles.
+``reach``                   covered            7 s. A sample of a closed item leaves at
                                                step 13.
-``closest_edges``           covered            33 s. A directed stream: branch 7's items
+``closest_edges``           covered            26 s. A directed stream: branch 7's items
                                                are ready at 2, 6 and 62, the first two take
                                                their samples in the last cycles of their
                                                windows, and estimates of branches 0 to 5

@@ -38,13 +38,14 @@ module rx_arrival (
   localparam [6:0] ThreeSpan = 7'd60;
   localparam [6:0] FourSpan = 7'd120;
 
-  // Each finished sample ahead of another in its branch holds it back by at most one busy run of
-  // the lower branches and the cycle it leaves in, 8 cycles, and at most two are ahead. A sample
-  // is finished by its item's age of 56, so the item of the final register's sample is at most
-  // FinishedAge cycles old plus the cycles it has lost there, and at most 79.
-  localparam [5:0] OutputWait = 6'd25;
+  // A finished sample ahead of another in its branch holds it back by at most one busy run of
+  // the lower branches and the cycle it leaves in, 8 cycles. A sample is finished by its item's
+  // age of 56, so the item of the final register's sample is at most FinishedAge cycles old plus
+  // the cycles it has lost there, at most 71. An item two later is ready 60 cycles after it and
+  // finished 12 cycles after that, so no more than one finished sample is ever ahead.
+  localparam [5:0] OutputWait = 6'd17;
   localparam [6:0] RunCost = 7'd8;
-  localparam [6:0] FinishedAge = 7'd72;
+  localparam [6:0] FinishedAge = 7'd64;
 
   localparam [1:0] HoldEmpty = 2'd0;
   localparam [1:0] HoldEstimate = 2'd1;
@@ -107,12 +108,20 @@ module rx_arrival (
   (* anyconst *) reg [31:0] track_sample;
   (* anyconst *) reg [31:0] track_estimate;
 
-  // The failing task lets the tracked branch's estimates come out of item order, which the
-  // estimator never does. It leaves out the lemmas and fixes the data words.
+  // The failing tasks let the tracked branch's estimates come out of item order, which the
+  // estimator never does, or let the lower branches take receive samples outside their windows.
+  // Both leave out the lemmas and fix the data words.
 `ifdef ESTIMATES_REORDERED
+  `define WITHOUT_LEMMAS
   wire reordered = 1'b1;
 `else
   wire reordered = 1'b0;
+`endif
+`ifdef STRAY_SAMPLES
+  `define WITHOUT_LEMMAS
+  wire strays = 1'b1;
+`else
+  wire strays = 1'b0;
 `endif
 
   // state of pimc_rx, connected by the script after flatten
@@ -182,7 +191,7 @@ module rx_arrival (
           assume (est_seq == label);
         end
         assume (!(estimate_owed && age > EstimateLast));
-        if (sample_now) assume (ready_valid[b] || (sample_owed && age <= WindowLast));
+        if (sample_now && !strays) assume (ready_valid[b] || (sample_owed && age <= WindowLast));
         assume (!(sample_owed && age > WindowLast));
       end
     end
@@ -261,7 +270,7 @@ module rx_arrival (
     assign output_busy_all[4*b+:4] = output_busy;
     assign final_wait_all[4*b+:4] = final_wait;
 
-`ifndef ESTIMATES_REORDERED
+`ifndef WITHOUT_LEMMAS
     always @* begin
       if (!first && ruled[b]) begin
         assert (started ? age != 0 : age == 63 && since == 63);
@@ -497,7 +506,7 @@ module rx_arrival (
   wire [1:0] place_oldest = third_held;
   wire [1:0] place_newest = third_held + finished[oldest];
 
-`ifndef ESTIMATES_REORDERED
+`ifndef WITHOUT_LEMMAS
   for (s = 0; s < 2; s = s + 1) begin : g_slot_lemma
     always @* begin
       if (!first) begin
@@ -533,12 +542,13 @@ module rx_arrival (
         if (sample_owed[oldest]) assert (sample_owed[newest]);
       end
       assert (third_age >= oldest_age);
+      if (item_started == 2'b11) assert (third_age >= newest_age + ThreeSpan || third_age == 127);
       if (!item_started[oldest]) assert (third_age == 127 && !third_held);
 
       assert (samples_held >= sample_leaves && in_entries == finished_count + raw_count);
       assert (branch_final == (finished_count != 0));
       assert (!(raw_count != 0 && waiting_count != 0));
-      assert (occupied <= 2);
+      assert (occupied <= 2 && finished_count <= 2);
       assert (kind0 == (occupied == 0 ? HoldEmpty : stored != 0 ? HoldFinal : younger));
       assert (kind1 == (occupied < 2 ? HoldEmpty : stored == 2 ? HoldFinal : younger));
       if (kind0 == HoldRaw || kind0 == HoldEstimate) assert (seq0 == first_open_label);
@@ -547,8 +557,8 @@ module rx_arrival (
       if (third_held) assert (third_age <= FinishedAge + final_wait);
       if (finished[oldest]) assert (oldest_age + RunCost * place_oldest <= FinishedAge + final_wait);
       if (finished[newest]) assert (newest_age + RunCost * place_newest <= FinishedAge + final_wait);
-      if (finished[oldest]) assert (oldest_age >= EstimateFirst + 1);
-      if (finished[newest]) assert (newest_age >= EstimateFirst + 1);
+      if (finished[oldest]) assert (oldest_age >= EstimateFirst + 2);
+      if (finished[newest]) assert (newest_age >= EstimateFirst + 2);
     end
   end
 `endif
@@ -587,7 +597,24 @@ module rx_arrival (
     sample_done <= !first && (sample_done || track_sample_now);
   end
 
-`ifdef ESTIMATES_REORDERED
+`ifdef STRAY_SAMPLES
+  // Directed stream: branch 1's item is ready at 2 and its sample and estimate reach the pairing
+  // at 12, while branch 0, with no item, sends a sample in every cycle from 11 on, each of which
+  // leaves uncorrected at once and wins the output register. A free search is too deep for bmc3.
+  reg [7:0] cycle = 8'd0;
+
+  always @(posedge clk) cycle <= cycle + (cycle != 8'd255);
+
+  always @* begin
+    assume (track_branch == 3'd1 && ready_closed_valid == 8'd0);
+    assume (pick_item == (cycle == 8'd2) && pick_sample == (cycle == 8'd10));
+    assume (ready_valid == (cycle == 8'd2 ? 8'h02 : 8'h00) && ready_seq == 16'd0);
+    assume (rx_valid == (cycle >= 8'd10) && rx_branch == (cycle == 8'd10 ? 3'd1 : 3'd0));
+    assume (est_valid == (cycle == 8'd12) && est_branch == 3'd1 && est_seq == 2'd0);
+  end
+`endif
+
+`ifdef WITHOUT_LEMMAS
   always @* begin
     assume (track_sample == 32'h0300_0500 && track_estimate == 32'h0100_0600);
     if (rx_valid && !pin_pick) assume ({rx_q, rx_i} == 0);
@@ -679,7 +706,7 @@ module rx_arrival (
     end
   end
 
-`ifndef ESTIMATES_REORDERED
+`ifndef WITHOUT_LEMMAS
   // where the tracked sample and its estimate are, and how long they have waited
   wire        corrected = sample_done && estimate_done && !estimate_take_tracked;
   wire [ 2:0] tracked_position = samples_ahead - sample_leaves;
@@ -735,7 +762,7 @@ module rx_arrival (
         if (corrected && tracked_position == 0) assert (branch_final && final_data_shifted == {expected_q, expected_i});
         if (corrected && tracked_position != 0) assert (entry_position < 2 && tracked_kind == HoldFinal);
         if (corrected && tracked_position != 0) assert (tracked_data == {expected_q, expected_i});
-        if (corrected) assert (output_wait + RunCost * tracked_place <= 2 * RunCost + 1 + final_wait);
+        if (corrected) assert (output_wait + RunCost * tracked_place <= RunCost + 1 + final_wait);
         if (!corrected) assert (entry_position < 2 && tracked_kind == HoldRaw);
         if (!corrected) assert (tracked_data == track_sample && output_wait == 0);
       end
