@@ -10,7 +10,7 @@ import sys
 MUTANTS = {
     3: {
         "file": "rtl/pimc_tx_in.sv",
-        "line": 537,
+        "line": 526,
         "find": "  always_ff @(posedge clk or negedge rst_n) begin\n"
                 "    if (!rst_n) begin\n"
                 "      started <= 1'b0;\n"
