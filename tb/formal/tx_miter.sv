@@ -17,7 +17,7 @@ module tx_miter (
     input         issue_part,
     input         issue_cross,
     input  [ 7:0] stored_in_use,
-    input  [ 7:0] forming,
+    input  [ 7:0] closing,
     input  [ 2:0] issue_branch,
     input  [ 7:0] tap_self_reader,
     input  [ 7:0] tap_cross_reader
@@ -50,6 +50,7 @@ module tx_miter (
   wire [ 2:0] gold_accept_branch, gate_accept_branch;
   wire        gold_accept_set, gate_accept_set;
   wire        gold_accept_corr_set, gate_accept_corr_set;
+  wire [ 7:0] gold_cross_request, gate_cross_request;
   wire [ 7:0] gold_form_request, gate_form_request;
   wire [ 7:0] gold_close_request, gate_close_request;
   wire [31:0] gold_item_index, gate_item_index;
@@ -71,11 +72,11 @@ module tx_miter (
       .sample_accept(gold_sample_accept), .sample_branch(gold_sample_branch), .sample_i(gold_sample_i),
       .sample_q(gold_sample_q), .queue_read_pointer(read_pointer), .queue_pop(queue_pop),
       .branch_full(branch_full), .issue_part(issue_part), .issue_cross(issue_cross),
-      .stored_in_use(stored_in_use), .forming(forming), .issue_branch(issue_branch),
+      .stored_in_use(stored_in_use), .closing(closing), .issue_branch(issue_branch),
       .tap_self_reader(tap_self_reader), .tap_cross_reader(tap_cross_reader),
       .queue_head(gold_head), .queue_ready(gold_queue_ready), .accept_valid(gold_accept_valid),
       .accept_branch(gold_accept_branch), .accept_set(gold_accept_set), .accept_corr_set(gold_accept_corr_set),
-      .form_request(gold_form_request), .close_request(gold_close_request), .item_index(gold_item_index),
+      .cross_request(gold_cross_request), .form_request(gold_form_request), .close_request(gold_close_request), .item_index(gold_item_index),
       .item_partner(gold_item_partner), .item_shift_cross(gold_item_shift_cross),
       .ready_valid(gold_ready_valid), .ready_seq(gold_ready_seq), .ready_index(gold_ready_index),
       .ready_fill(gold_ready_fill), .ready_corr_set(gold_ready_corr_set),
@@ -89,11 +90,11 @@ module tx_miter (
       .sample_accept(gate_sample_accept), .sample_branch(gate_sample_branch), .sample_i(gate_sample_i),
       .sample_q(gate_sample_q), .queue_read_pointer(read_pointer), .queue_pop(queue_pop),
       .branch_full(branch_full), .issue_part(issue_part), .issue_cross(issue_cross),
-      .stored_in_use(stored_in_use), .forming(forming), .issue_branch(issue_branch),
+      .stored_in_use(stored_in_use), .closing(closing), .issue_branch(issue_branch),
       .tap_self_reader(tap_self_reader), .tap_cross_reader(tap_cross_reader),
       .queue_head(gate_head), .queue_ready(gate_queue_ready), .accept_valid(gate_accept_valid),
       .accept_branch(gate_accept_branch), .accept_set(gate_accept_set), .accept_corr_set(gate_accept_corr_set),
-      .form_request(gate_form_request), .close_request(gate_close_request), .item_index(gate_item_index),
+      .cross_request(gate_cross_request), .form_request(gate_form_request), .close_request(gate_close_request), .item_index(gate_item_index),
       .item_partner(gate_item_partner), .item_shift_cross(gate_item_shift_cross),
       .ready_valid(gate_ready_valid), .ready_seq(gate_ready_seq), .ready_index(gate_ready_index),
       .ready_fill(gate_ready_fill), .ready_corr_set(gate_ready_corr_set),
@@ -135,6 +136,7 @@ module tx_miter (
     assert (gold_accept_branch == gate_accept_branch);
     assert (gold_accept_set == gate_accept_set);
     assert (gold_accept_corr_set == gate_accept_corr_set);
+    assert (gold_cross_request == gate_cross_request);
     assert (gold_form_request == gate_form_request);
     assert (gold_close_request == gate_close_request);
     assert (gold_item_index == gate_item_index);
