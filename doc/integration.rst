@@ -7,13 +7,14 @@ clock trees and scan chains. This page lists what the chip around it has to
 provide and what it can rely on. Port timing and registers are in
 ``interface.rst``.
 
-The committed views are those of run R21 in ``runs/release15.rst`` (the
-RTL of aa49785, ECO round 6), committed at 9128d05. That layout is signed
+The committed views are those of run R22 in ``runs/release16.rst`` (the
+RTL of c9c6441, ECO round 6), committed at a5ea68d. That layout is signed
 off: ``signoff run --record`` on its build ends SIGNOFF PASS. Figures
-marked (run R21) come from it, with its sign-off parasitics and report.
-Figures marked (run R20) come from the same layout before ECO rounds 5 and
-6, which changed 44 cells and moved the clock pins of 10 registers and one
-clock gate; they were not read again. Figures marked (run
+marked (run R22) come from it, with its sign-off parasitics and report.
+Figures marked (run R21) come from release 1.5's signed-off layout, the
+RTL of aa49785 in ``runs/release15.rst``, and figures marked (run R20)
+from that layout before its ECO rounds 5 and 6; they were not read again
+on run R22. Figures marked (run
 R15) come from the final layout of run R15 (the RTL of 6aa5338, views of
 be46b4d, setup -0.827 ns), whose clock, scan and path figures were not read
 again on runs R20 and R21. Release 1.4 (run R12 in ``runs/release14.rst``) is
@@ -242,12 +243,12 @@ chip, and the grid assumes the chip's straps there as follows.
 
 The static IR-drop analysis feeds the grid at exactly those crossings. The
 block's budget is 2% of the supply per rail, from the crossings down to the
-cell rails, and it uses 0.095% (1.14 mV) on ``VDD`` and 0.069% (0.83 mV)
-on ``VSS`` (run R21). The chip's own drop down to TopMetal2 adds to these.
+cell rails, and it uses 0.084% (1.01 mV) on ``VDD`` and 0.075% (0.90 mV)
+on ``VSS`` (run R22). The chip's own drop down to TopMetal2 adds to these.
 The figures hold for ``VDD`` lowest. With ``VSS`` lowest every feed point
 moves 50 um along its strap, and the analysis has to be repeated. The power
-at the typical corner is 70.2 mW on the bench workload, glitches left out,
-of which 46.5 mW is in the clock network (run R21).
+at the typical corner is 70.6 mW on the bench workload, glitches left out,
+of which 46.8 mW is in the clock network (run R22).
 
 SRAM test pins
 --------------
@@ -374,29 +375,29 @@ its corner, clock, direction and kind. The second bound catches a single
 wrong arc that the lumped clock pin (below) would hide under the first.
 
 The difference is model minus flat, so a positive slack difference means
-that the model is optimistic. On the layout of run R21 (the views of
-9128d05) every figure lies within 5 ps of its median at both corners. The
-core_clk figures lie within 42 ps of the flat ones at the slow corner and
-32 ps at the fast one (41 and 32 ps in run R20, 33 and 26 ps in run R15, 30 and 22 ps in release
+that the model is optimistic. On the layout of run R22 (the views of
+a5ea68d) every figure lies within 2 ps of its median at both corners. The
+core_clk figures lie within 33 ps of the flat ones at the slow corner and
+24 ps at the fast one (42 and 32 ps in run R21, 41 and 32 ps in run R20, 33 and 26 ps in run R15, 30 and 22 ps in release
 1.4, 31 and 23 ps in run R5). Release 1.3's views stood at 46 to 53 ps at slow, over the 50 ps
 bound, and release 1.2's at 48 to 49 ps. Why the offset fell in run R5 has not been traced.
 
 ======= ========= ====================== ===================== ==================
 Corner  Derates   Figure                 Largest difference    Port
-                                         (run R21)
+                                         (run R22)
 ======= ========= ====================== ===================== ==================
-slow    none      setup slack            +0.042 ns             ``rx_i[15]``
-slow    none      hold slack             -0.042 ns             ``rx_i[11]``
-slow    none      clock to output        +0.041 ns             ``rxc_branch[2]``
-fast    none      setup slack            +0.032 ns             ``rx_branch[0]``
-fast    none      hold slack             +0.031 ns             ``scan_out[6]``
-fast    none      clock to output        +0.031 ns             ``rxc_i[1]``
-slow    5%        setup slack            +0.378 ns             ``s_axi_awaddr[10]``
-slow    5%        hold slack             +0.205 ns             ``s_axi_awaddr[1]``
-slow    5%        clock to output        +0.044 ns             ``rxc_valid``
-fast    5%        setup slack            +0.146 ns             ``s_axi_awaddr[10]``
-fast    5%        hold slack             +0.082 ns             ``s_axi_awaddr[1]``
-fast    5%        clock to output        +0.032 ns             ``rxc_branch[0]``
+slow    none      setup slack            +0.033 ns             ``rx_i[6]``
+slow    none      hold slack             +0.033 ns             ``rxc_q[12]``
+slow    none      clock to output        +0.033 ns             ``rxc_q[3]``
+fast    none      setup slack            +0.024 ns             ``tx_i[6]``
+fast    none      hold slack             -0.024 ns             ``rx_branch[1]``
+fast    none      clock to output        +0.024 ns             ``rxc_i[10]``
+slow    5%        setup slack            +0.344 ns             ``s_axi_awaddr[10]``
+slow    5%        hold slack             +0.192 ns             ``s_axi_awaddr[1]``
+slow    5%        clock to output        +0.034 ns             ``scan_out[6]``
+fast    5%        setup slack            +0.134 ns             ``s_axi_awaddr[15]``
+fast    5%        hold slack             +0.077 ns             ``s_axi_awaddr[0]``
+fast    5%        clock to output        +0.025 ns             ``rxc_i[0]``
 ======= ========= ====================== ===================== ==================
 
 Without derates, nearly all of the difference comes from the clock pins.
@@ -405,11 +406,11 @@ The board's driver sees the model's clock pin as one lumped capacitance
 run sees the wire's resistance as well. The ``core_clk`` pin feeds the SRAM
 branch's first buffer beside it and the tree's root 760 um away, so most of
 that load sits behind the wire. The clock therefore reaches the model about
-41 ps later at the slow corner and 31 ps later at the fast one (the medians
-of the core_clk figures, run R21 and run R20; 32 and 25 ps in run R15, 29 and 21 ps in release 1.4, 30 and 22 ps
+32 ps later at the slow corner and 23 ps later at the fast one (the medians
+of the core_clk figures, run R22; 41 and 31 ps in runs R21 and R20, 32 and 25 ps in run R15, 29 and 21 ps in release 1.4, 30 and 22 ps
 in run R5, 52 and 33 ps in release 1.3), which delays the outputs and
-relaxes setup at the inputs by that much. The chip must take 41 ps of that
-margin from its input budgets at the slow corner (run R21). The host_clk figures lie
+relaxes setup at the inputs by that much. The chip must take 33 ps of that
+margin from its input budgets at the slow corner (run R22). The host_clk figures lie
 within 2 ps of the flat ones, since ``host_clk`` feeds one buffer at its
 pin. The one exception is the setup slack of ``scan_in[7]`` at the slow
 corner: at 13 ns it is read to 10 ps only, and the two readings differ by
@@ -420,23 +421,25 @@ that one step. A buffer at the ``core_clk`` pin, placed by the ECO, left one SRA
 Status and known weaknesses
 ---------------------------
 
-The final layout with these views is signed off (run R21,
-``runs/release15.rst``). Setup in functional mode is met at the slow
-corner by 0.002 ns and at the typical and fast corners by 1.52 and
-1.92 ns. Hold is met at every corner and mode (worst +0.050 ns at fast),
+The final layout with these views is signed off (run R22,
+``runs/release16.rst``). Setup in functional mode is met at the slow
+corner by 0.051 ns and at the typical and fast corners by 1.68 and
+2.01 ns. Hold is met at every corner and mode (worst +0.051 ns at fast),
 no pin is over its slew, capacitance or fanout limit, every port register
-lies within 0.488 ns of its clock's mean arrival (limit 0.5 ns), and the
-worst clock slew is 41.8 ps (limit 150 ps) (run R21). ``make signoff``'s
-own checks passed. The weaknesses below are found by reasoning, by the
+lies within 0.435 ns of its clock's mean arrival (limit 0.5 ns), and the
+worst clock slew is 49.1 ps (limit 150 ps) (run R22). ``make signoff``'s
+own checks passed on its build, ``check-views`` with the views of
+a5ea68d. The weaknesses below are found by reasoning, by the
 mutants or by probe runs, and are not fixed.
 
 - A receive stream outside the receive rule (``spec.rst``, Receive rule)
   can find both entries of a branch taken. The sample or estimate is then
   discarded and counted in ``RX_OVERFLOW``, so such a stream loses samples.
-- Mean ``core_clk`` insertion (midway, slow) is 2.17 ns in run R21, with
-  registers from 1.89 to 2.73 ns (``make clock-figures``), as in run R20. It was 2.45 ns in run R15, 0.38 ns
-  later than release 1.4's 2.07 ns. Its register tree starts behind nine
-  delay buffers (0.9 ns at slow), and why the tree builder added them has
+- Mean ``core_clk`` insertion (midway, slow) is 2.14 ns in run R22, with
+  registers from 1.92 to 2.69 ns (``make clock-figures``), and 2.17 ns in
+  run R21. It was 2.45 ns in run R15, 0.38 ns
+  later than release 1.4's 2.07 ns. Its register tree starts behind six
+  delay buffers in run R22 (nine in run R15, 0.9 ns at slow), and why the tree builder added them has
   not been traced (``runs/release15.rst``). Release 1.4's was 0.04 ns later than release
   1.1's 2.04 ns and 0.16 ns earlier than release 1.2's 2.23 ns
   (``runs/release14.rst``, Against release 1.2).

@@ -61,3 +61,48 @@ buffers and one more launch advance. The last failing path before round 6
 was ``u_rx.hold_kind[13]`` to ``rxc_i[3]`` (-0.011 ns), the receive output
 word once more. Every electrical and clock check passed after each round
 from the first on.
+
+Sign-off and own checks of run R22
+----------------------------------
+
+The views of the final layout were committed at a5ea68d, and ``signoff run
+signoff/pimc.toml --record`` on the build, from a clone of main at that
+commit, ended **SIGNOFF PASS** with 29 checks passed and nothing pending
+(``runs/signoff_release16.txt``). ``lock`` was not applicable in that
+clone, which lies outside the project's folder. The sign-off run inside
+``make signoff`` failed ``design`` (c9c6441 still had a thirteenth bench
+run, which the bench's limit of twelve refuses), ``rebuilt`` (the checkout
+held release 1.5's views) and ``record``, and its ``check-views`` failed
+against the same old views. ``make check-views`` on the committed views of
+a5ea68d passed. The other own checks passed on the build.
+
+============================== ================= =================
+Figure                         Run R21 (1.5)     Run R22
+============================== ================= =================
+setup, func, slow              +0.002 ns         +0.051 ns
+setup, func, typical / fast    +1.520 / +1.924   +1.676 / +2.006
+hold, worst (fast)             +0.050 ns         +0.051 ns
+worst capacitance              286.1 fF          290.4 fF
+port skew (slow)               0.488 ns          0.435 ns
+clock slew                     41.8 ps           49.1 ps
+IR drop (VDD)                  0.095%            0.084%
+power (typical)                70.2 mW           70.6 mW
+logic cells                    72,851            75,107
+standard-cell area             1,637,062 um2     1,685,471 um2
+stall group setup / hold, slow +1.158 / +0.499   +0.511 / +0.372
+core_clk insertion, mean slow  2.171 ns          2.139 ns
+EM segments over               0 of 955,402      0 of 972,365
+model check, slow / fast       42 / 32 ps        33 / 24 ps
+============================== ================= =================
+
+The run took 15,607 s from the clean clone to the end of its own checks
+at 8 threads. What was not run on this layout: the extra DRC decks
+(``extra_rules = false``, as for every earlier release), and no gate-level
+run with wire delays.
+
+``signoff run --release`` on the same build, from the project's checkout at
+bffd1af, ended SIGNOFF PASS with 31 checks passed, ``lock`` and ``record``
+(19 of 19 figures) among them (``runs/signoff_release16_release.txt``).
+Both runs note that the ``rtl`` check compares 32 of 35,202 points of the
+final netlist, bits of ``u_rx.final_data``, with the RTL by 20,000 random
+cycles only.

@@ -85,3 +85,5 @@ r15-runR20-aa49785-base,receive output word from five words (aa49785; ECO with w
 r15-runR20-aa49785-eco1,R20 after ECO round 1 (second round set aside on TNS),6_final after the ECO (sign-off: 26 passed; electrical rebuilt record failed; slack open),-0.281 (func slow),-8.68,,0.000,0,0,,,release15.rst
 r15-runR20-aa49785-eco3,R20 after ECO round 3 (gated clock branches delayed; 09325e4; round 4 set aside),6_final after the ECO (sign-off: 26 passed; electrical rebuilt record failed; slack open),-0.139 (func slow),-0.34,1.921,0.005,0,0,1636382,72.5 (final),release15.rst
 r15-runR21-aa49785-eco6,R20 after ECO rounds 5 and 6 (capture delays and launch advances; 638f443),6_final after the ECO (record run: SIGNOFF PASS; 30 passed),0.002 (func slow),0,1.924,0.050,0,0,1637062,72.6 (final),release15.rst
+r16-runR22-c9c6441-base,release 1.6 RTL (clean make signoff of c9c6441: pass queue, held partner power, close in flight, final register),6_final base (sign-off),-0.435 (func slow),-15.02,,0.034,0,0,,61.7 (floorplan),release16.rst
+r16-runR22-c9c6441-eco6,R22 after ECO rounds 1 and 3 to 6 (round 2 set aside),6_final after the ECO (record run: SIGNOFF PASS; 29 passed),0.051 (func slow),0,2.006,0.051,0,0,1685471,74.1 (final),release16.rst

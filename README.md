@@ -39,11 +39,10 @@ the rules met on release 1.5's RTL (aa49785):
 
 The streams that showed each loss run as segments of `rx_faults` and
 `config` (doc/verification.rst, Passes, acceptance and the final
-register). The bench passes at LANES 3 and 4, and `make bench` (lock,
-design, bench, mutants and coverage) passes on it. **No layout of this RTL
-is signed off yet**; run R22 (`make signoff` from a clean build of
-c9c6441) is its first. The layout of record below, run R21, is release
-1.5's, on the RTL of aa49785.
+register). The bench passes at LANES 3 and 4, `make test` and `make
+formal` pass, and `tb/formal/rx_arrival.sby` proves the receive side's
+storage for a branch whose ready edges come as close as the arrival rule
+allows.
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
@@ -54,88 +53,90 @@ the gated clock branches of failing captures. 638f443 adds two more rounds
 (`flow/eco_skew.sh`, `flow/eco_skew.tcl`): they delay the clock pins of
 failing captures one buffer at a time, clock a path's launcher one clock
 buffer earlier where its capture may not move, and resize drivers within
-2% of their capacitance limit (`runs/eco.rst`).
+2% of their capacitance limit (`runs/eco.rst`). Every round runs in `make
+signoff` and is kept only where sign-off finds no figure worse.
 
-**Release 1.5's layout is signed off.** The layout of record is run R21
-(`runs/release15.rst`): the RTL of aa49785, the flow of ac2f21d, the ECO's
-first round of 419ae4d, its third round of 09325e4 and its fifth and sixth
-rounds of 638f443, with the views committed at 9128d05 and
-`runs/signoff.csv` from `signoff run signoff/pimc.toml --record` on its
-build (`runs/signoff_release15.txt`). The record run ends **SIGNOFF
-PASS** with 30 checks passed and nothing pending, and `signoff run
---release` on the same build ends SIGNOFF PASS too (31 checks, `record`
-among them). Setup is +0.002 ns at slow, hold
-+0.053 ns at slow and +0.050 ns at fast, no slew, capacitance or fanout
-pin over its limit, port skew 0.488 ns, IR drop 0.095%, power 70.2 mW at
-typical. `make signoff` on the same build (before the views were
-committed) passed every own check, `check-views` on the committed views of
-9128d05; its sign-off run failed only on the listed rows that nothing
-failed under any more and on `rebuilt` against run R20's views, which the
-checkout then held. The layout was built in three parts (run R20's
-stages and ECO rounds 1 and 2; rounds 3 and 4 at 09325e4; rounds 5 and 6
-at 638f443), each on a copy of the build before it, and has not been
-rebuilt from a clean build; `make signoff` at this commit runs the same
-stages and rounds in the same order.
+**The layout of this RTL is signed off.** The layout of record is run R22
+(`runs/release16.rst`): `make signoff NUM_CORES=8 SIGNOFF_JOBS=8` from a
+clean clone of c9c6441, with ECO rounds 1 and 3 to 6 kept and round 2 set
+aside, the views committed at a5ea68d, and `runs/signoff.csv` from
+`signoff run signoff/pimc.toml --record` on its build
+(`runs/signoff_release16.txt`), which ends **SIGNOFF PASS** with 29 checks
+passed and nothing pending. Setup is +0.051 ns at slow, hold +0.057 ns at
+slow and +0.051 ns at fast, no slew, capacitance or fanout pin over its
+limit, port skew 0.435 ns, IR drop 0.084%, power 70.6 mW at typical. The
+sign-off run inside that `make signoff` failed only `design`, `rebuilt`
+and `record`, because c9c6441 still had a thirteenth bench run and release
+1.5's views; its own checks ran on the same build.
 
-Release 1.4 (tag `v1.4`) is the signed-off block before it, on the RTL
-of a974855, which has the defects mended above.
+Release 1.5 (tag `v1.5`, run R21 on the RTL of aa49785) is the signed-off
+block before it, and has the losses mended above.
 
 Open:
 
-- Setup at the slow corner is met by 2 ps (`u_corr.flight_head[3]` to
-  `u_corr.update_word[42]`), and the last ECO rounds reached it by moving
-  clock arrivals by script: 9 delay buffers at the clock pins of 8
-  capturing registers, 2 at a transmit clock gate's clock input, and two launchers (`u_rx.hold_kind[9]`,
-  `ready_seq[4]`) moved one clock buffer up the tree. The five `rxc_q`
-  registers they serve sit within 0.05 ns of the latest port register's
-  clock, with port skew at 0.488 ns against 0.5 ns.
-- The ECO's own capacitance check misses pins within about 1 fF of their
-  limit (run R20: 300.6 fF against 300 fF read by sign-off), so the later
-  rounds resize drivers within 2% of it.
+- Setup at the slow corner is met by 51 ps, and the last two ECO rounds
+  reached it by moving clock arrivals by script: 21 delay buffers at 20
+  clock pins and two launchers clocked one clock buffer earlier
+  (`runs/release16.rst`). The `rxc_*` registers set the port skew, 0.435 ns
+  against 0.5 ns.
 - The gated branches of the core_clk tree leave it at its root, so paths
-  from the register tree into gated registers lose up to 0.43 ns at slow
-  (run R20, `u_rx.hold_data`). The third ECO round delays such branches
-  after the fact; the tree stage does not balance them.
+  from the register tree into gated registers lose time at slow (run R22,
+  `u_rx.hold_data`). The third ECO round delays such branches after the
+  fact; the tree stage does not balance them.
 - The last gate of the receive output word drives a long wire to the west
-  edge's `rxc_*` registers (1.0 to 1.3 ns on run R20's layouts before the
-  ECO), which only the ECO's weak-driver buffers mend.
+  edge's `rxc_*` registers (1.04 ns on run R22 before the ECO), which only
+  the ECO's weak-driver buffers mend.
 - `check-floorplan` lists the floorplan utilization (62.0% against 53 +-
   2%), and LANES 5 cannot be built with these macros (`flow/pending`).
 - The core_clk register tree starts behind a string of delay buffers at its
-  root (seven on run R20, nine on run R15). Why the tree builder added them
+  root (six on run R22, seven on run R20, nine on run R15). Why the tree builder added them
   was not traced.
 
-The table gives run R21's sign-off (the record run on its build) and own
-checks on aa49785, with the views of 9128d05.
+The table gives run R22's sign-off (the record run on its build) and own
+checks on c9c6441, with the views of a5ea68d.
 
-| Target | Specification | Measured (run R21, aa49785) | Run |
+| Target | Specification | Measured (run R22, c9c6441) | Run |
 |---|---|---|---|
 | throughput | 15.36 Msps | 15.36 Msps | sign-off `bench` |
 | latency, later transmit sample to corrected sample | at most 24 cycles | 20 (workload), 22 (worst map) | sign-off `bench` |
 | bit-exact against the model, random stalls with host writes and snapshots | every run | 12 of 12 runs pass on the RTL, and on the synthesized and final netlists; 12 of 12 at LANES 3 and at LANES 4 on the RTL | sign-off `bench`, `gatesim`, `make bench-lanes3`, `make bench-lanes4` |
 | no correlator pass lost inside the rules | every stream inside the rules, LANES 3 to 5 | bound of 57 and no drop proved by 4-induction on `pimc_corr` at LANES 3 and 4 under the count's facts; `PASS_DROPPED` 0 and `PASS_PEAK` at most 57 asserted in every run; the streams that drop a pass with the lists of 8 (R4-3) and 16 (R4-4) hold with 32; LANES 5 not buildable (listed miss) | sign-off `bench`, `gatesim`, `make bench-lanes4`, `make formal`, `make queue-streams` |
-| every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run, with the two-item pairing in `rx_faults`; `tb/formal/rx_rule.sby` proved on `pimc_rx` for ready edges at least 56 cycles apart | sign-off `bench`, `make formal` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (one of them equivalent), 18 of 20 (aa49785); survivors 3, 28, 96, 105; 96 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s, 28 and 105 not | sign-off `mutants`, `make formal` |
-| coverage | 90% of lines and branches | lines 99.7%, branches 98.3% (aa49785); the bench never moves a final entry up past a leaving estimate | sign-off `coverage` |
-| cells | planned 57,000 (ceiling 1.5 times) | 72,851 logic cells, 150,034 in the synthesized netlist | sign-off `size` |
+| every matching receive sample leaves corrected, none lost or given twice | inside the receive rule | bench assertion in every run, with the two-item pairing and the storage segment in `rx_faults`; `tb/formal/rx_rule.sby` proved on `pimc_rx` for ready edges at least 56 cycles apart, `tb/formal/rx_arrival.sby` for a branch at the arrival rule's closest ready edges; the pass queue of `pimc_rx` proved never to overflow for any stream (`tb/formal/rx_pass_queue.sby`) | sign-off `bench`, `make formal` |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20, one of each proved equivalent; survivors 3 and 95; 95 answered by a proof, 3 checked to 10 cycles on the transmit side with its receive-side proof undecided at 2,700 s | sign-off `mutants`, `make formal` |
+| coverage | 90% of lines and branches | lines 99.7%, branches 98.3%; the bench never moves a final entry up past a leaving estimate, nor makes a close wait for a value in the multiplier | sign-off `coverage` |
+| cells | planned 57,000 (ceiling 1.5 times) | 75,107 logic cells, 154,924 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
-| starting utilization | about 53% | 62.0% at the frozen outline (listed miss) | `make check-floorplan` |
-| setup, func | met | +0.002 ns slow, +1.520 ns typical, +1.924 ns fast | sign-off `slack` |
-| setup, shift | met | +1.871 ns slow, +4.406 ns typical, +5.866 ns fast | sign-off `slack` |
-| hold, func and shift | met | +0.053 ns slow, +0.079 ns typical, +0.050 ns fast | sign-off `slack` |
-| stall path group | positive setup and hold, slow and fast | setup +1.158 ns slow, +5.514 ns fast; hold +0.499 ns slow, +0.156 ns fast; 824 endpoints | `make stall-group` |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst capacitance 286.1 fF against 300 fF | sign-off `electrical` |
-| clock slew, port skew | 150 ps, 500 ps | 41.8 ps; 0.488 ns at worst (slow, `rxc_i[9]` on the late clock) | sign-off `clocks` |
-| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.171 ns, registers 1.89 to 2.73 ns at slow (midway), so the latest registers are over the plan; the gated branches' delays of the third ECO round widen the spread (run R15: mean 2.448 ns, 2.23 to 2.91 ns) | sign-off `clocks`, `make clock-figures` |
+| starting utilization | about 53% | 61.7% at the frozen outline (listed miss) | `make check-floorplan` |
+| setup, func | met | +0.051 ns slow, +1.676 ns typical, +2.006 ns fast | sign-off `slack` |
+| setup, shift | met | +1.762 ns slow, +4.434 ns typical, +5.881 ns fast | sign-off `slack` |
+| hold, func and shift | met | +0.057 ns slow, +0.073 ns typical, +0.051 ns fast | sign-off `slack` |
+| stall path group | positive setup and hold, slow and fast | setup +0.511 ns slow, +5.274 ns fast; hold +0.372 ns slow, +0.132 ns fast; 813 endpoints | `make stall-group` |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over; worst capacitance 290.4 fF against 300 fF | sign-off `electrical` |
+| clock slew, port skew | 150 ps, 500 ps | 49.1 ps; 0.435 ns at worst (slow, `rxc_q[8]` on the late clock) | sign-off `clocks` |
+| core_clk insertion | at most 2.5 ns at slow (doc/spec.rst) | mean 2.139 ns, registers 1.92 to 2.69 ns at slow (midway), so the latest registers are over the plan; the ECO's clock delays widen the spread (run R21: mean 2.171 ns, 1.89 to 2.73 ns) | sign-off `clocks`, `make clock-figures` |
 | routing, antennas, LVS, equivalence, RTL match, crossings, structure | clean | clean | sign-off |
 | DRC | clean | 0 markers, main rules | sign-off `drc` |
-| static IR drop | 2% per rail | 0.095% (1.14 mV) at the worse rail | sign-off `ir` |
-| electromigration | the LEF's DC limits | 0 of 955,402 segments and vias over the limit | `make em-check` |
-| power | reported | 70.2 mW at typical on the bench workload (clock network 46.5 mW), glitches left out (release 1.4: 65.6 and 42.1 mW) | sign-off `power` |
-| scan shift, eight chains | every chain shifts | pass, chains of 1,515 to 1,516 flops on core_clk and 129 on host_clk | `make scan-shift` |
+| static IR drop | 2% per rail | 0.084% (1.01 mV) at the worse rail | sign-off `ir` |
+| electromigration | the LEF's DC limits | 0 of 972,365 segments and vias over the limit | `make em-check` |
+| power | reported | 70.6 mW at typical on the bench workload (clock network 46.8 mW), glitches left out (release 1.5: 70.2 and 46.5 mW) | sign-off `power` |
+| scan shift, eight chains | every chain shifts | pass, chains of 1,570 to 1,571 flops on core_clk and 129 on host_clk | `make scan-shift` |
 | four-state after reset, host reset across the core edge (DR-6) | no unknown control output; old or new value | pass | `make gate-sim` |
-| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal (record run); models within 42 ps at slow and 32 ps at fast without derates, every figure within 5 ps of its median | sign-off `rebuilt`, `make check-views` |
+| hand-off views | rebuilt equal to the committed ones; models within 50 ps of flat timing | equal (record run); models within 33 ps at slow and 24 ps at fast without derates, every figure within 2 ps of its median | sign-off `rebuilt`, `make check-views` |
 | core clock | 8.138 ns | 8.138 ns in every run | |
+
+## Release 1.6
+
+Release 1.6 is the RTL of c9c6441 with the tests, proofs and documents of
+the commits after it, and the layout of run R22 (`runs/release16.rst`),
+signed off by the record run above; `signoff run --release` on the same
+build, from the project's checkout at bffd1af, ends SIGNOFF PASS with 31
+checks passed, `lock` and `record` among them
+(`runs/signoff_release16_release.txt`). It is tagged `v1.6`. Against
+release 1.5 it has 381 more flops (11,120), 2,256 more logic cells
+(75,107) and 3.0% more standard-cell area (1,685,471 um2), and draws
+70.6 mW at typical (release 1.5: 70.2 mW). Open at this release: the
+floorplan utilization and LANES 5 (listed misses) and the open items
+above.
 
 ## Release 1.5
 
@@ -254,6 +255,9 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   multiplier (`close_deferred` in `pimc_basis`). Inside the arrival rule
   the value lands by the close's edge at the latest, which the close
   bursts of `config` reach, so the wait itself is uncovered.
+- Sign-off's `rtl` check compares 32 of 35,202 points of the final
+  netlist (bits of `u_rx.final_data`) with the RTL by 20,000 random cycles
+  only, not by proof (run R22).
 - The storage segment of `rx_faults` starves branch 7 only while the
   estimates arrive exactly when the model's sequencer and
   `ESTIMATE_AFTER_LANES` put them. A pipeline change by a cycle would leave
@@ -297,8 +301,8 @@ Found by reasoning, by the mutants or by probe runs, and not fixed:
   (VDD lowest). The EM check leaves the cell-pin joins to the rails
   unjudged and reads only scalar current-density limits.
 - The Liberty models carry no on-chip variation. With the block's 5%
-  derates they are optimistic at the inputs by up to 0.378 ns of setup
-  and 0.205 ns of hold at the slow corner (`make check-views`, run R21),
+  derates they are optimistic at the inputs by up to 0.344 ns of setup
+  and 0.192 ns of hold at the slow corner (`make check-views`, run R22),
   which the chip must keep in its input budgets.
 - The ECO stage times new nets on their global routes, and a changed net
   that keeps its wires keeps its old extraction until sign-off extracts it
