@@ -16,7 +16,8 @@ Release run: run R22
 
 Run R22 was ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` from a clean clone
 of c9c6441. Synthesis gave 154,844 cells with 11,120 flops (release 1.5:
-149,954 and 10,739), and the floorplan 61.7% utilization. The tree stage's
+149,954 and 10,739), and the floorplan stage 61.7% effective utilization
+(``make check-floorplan``: 63.3%, the listed miss, release 1.5 62.0%). The tree stage's
 repair ended at -0.008 ns on the flow's estimate, global routing had no
 overflow and ended its repair at -0.371 ns (158 endpoints), and detailed
 routing ended with no violation. Run R20, release 1.5's first layout, had

@@ -86,7 +86,7 @@ Open:
 - The last gate of the receive output word drives a long wire to the west
   edge's `rxc_*` registers (1.04 ns on run R22 before the ECO), which only
   the ECO's weak-driver buffers mend.
-- `check-floorplan` lists the floorplan utilization (62.0% against 53 +-
+- `check-floorplan` lists the floorplan utilization (63.3% against 53 +-
   2%), and LANES 5 cannot be built with these macros (`flow/pending`).
 - The core_clk register tree starts behind a string of delay buffers at its
   root (six on run R22, seven on run R20, nine on run R15). Why the tree builder added them
@@ -106,7 +106,7 @@ checks on c9c6441, with the views of a5ea68d.
 | coverage | 90% of lines and branches | lines 99.7%, branches 98.3%; the bench never moves a final entry up past a leaving estimate, nor makes a close wait for a value in the multiplier | sign-off `coverage` |
 | cells | planned 57,000 (ceiling 1.5 times) | 75,107 logic cells, 154,924 in the synthesized netlist | sign-off `size` |
 | outline | die at most 3,266,330 um2, aspect 1.35 to 1.45 | 3,266,328 um2, 1.394 | sign-off `goals` |
-| starting utilization | about 53% | 61.7% at the frozen outline (listed miss) | `make check-floorplan` |
+| starting utilization | about 53% | 63.3% at the frozen outline (listed miss) | `make check-floorplan` |
 | setup, func | met | +0.051 ns slow, +1.676 ns typical, +2.006 ns fast | sign-off `slack` |
 | setup, shift | met | +1.762 ns slow, +4.434 ns typical, +5.881 ns fast | sign-off `slack` |
 | hold, func and shift | met | +0.057 ns slow, +0.073 ns typical, +0.051 ns fast | sign-off `slack` |
@@ -142,13 +142,14 @@ above.
 
 Release 1.5 is the RTL of aa49785 (the behaviour of 6aa5338) with the
 tests, proofs and documents of the commits after it, and the layout of run
-R21 (`runs/release15.rst`), signed off by the record and release runs
-above, and is tagged `v1.5`.
+R21 (`runs/release15.rst`), signed off by its record and release runs
+(`runs/signoff_release15.txt`, `runs/signoff_release15_release.txt`), and
+is tagged `v1.5`.
 Against release 1.4 it has 370 more flops (10,739), 2,431 more logic cells
 (72,851) and 4.6% more standard-cell area (1,637,062 um2), and draws
 70.2 mW at typical (release 1.4: 65.6 mW). Open at this release: the
-floorplan utilization and LANES 5 (listed misses), the thin setup margin
-at slow and the open items above.
+floorplan utilization and LANES 5 (listed misses), a setup margin of 2 ps
+at slow, and the losses that release 1.6 mends.
 
 ## Release 1.4
 
