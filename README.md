@@ -42,7 +42,8 @@ The streams that showed each loss run as segments of `rx_faults` and
 register). The bench passes at LANES 3 and 4, `make test` and `make
 formal` pass, and `tb/formal/rx_arrival.sby` proves the receive side's
 storage for a branch whose ready edges come as close as the arrival rule
-allows.
+allows. A CI dry run (clean clone of 7baef49, empty HOME) passed
+`.ci/run` in 968 s; the later commits change the README only.
 
 The flow of ac2f21d removes strings of four or more rebuffer cells after
 the setup repair at global routing and gives the `rxc_*` output registers
